@@ -1,0 +1,291 @@
+psoct_engine interface
+======================
+
+This is what a user of ``psoct_engine`` sees at its ports and registers. The
+arithmetic behind the output values is in *psoct_engine specification*.
+
+Ports
+-----
+
+Every input is sampled by a register and every output comes from a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Dir
+     - Clock
+     - Function
+   * - ``clk``
+     - 1
+     - in
+     - 
+     - core clock, 120 MHz
+   * - ``rst_n``
+     - 1
+     - in
+     - async
+     - core reset, active low
+   * - ``s_axis_tdata``
+     - 64
+     - in
+     - clk
+     - one depth bin: H.I (15:0), H.Q (31:16), V.I (47:32), V.Q (63:48)
+   * - ``s_axis_tuser``
+     - 10
+     - in
+     - clk
+     - line start (0), catheter angle (9:1) on a line start
+   * - ``s_axis_tvalid``
+     - 1
+     - in
+     - clk
+     - bin valid
+   * - ``s_axis_tready``
+     - 1
+     - out
+     - clk
+     - bin accepted when valid and ready are both high
+   * - ``m_axis_tdata``
+     - 32
+     - out
+     - clk
+     - uniformity (31:24), axis angle (23:12), retardation (11:0)
+   * - ``m_axis_tuser``
+     - 10
+     - out
+     - clk
+     - line start (0) and catheter angle (9:1) on depth 0, else zero
+   * - ``m_axis_tlast``
+     - 1
+     - out
+     - clk
+     - depth 511
+   * - ``m_axis_tvalid``
+     - 1
+     - out
+     - clk
+     - pixel valid
+   * - ``m_axis_tready``
+     - 1
+     - in
+     - clk
+     - scan converter ready
+   * - ``s_axil_aclk``
+     - 1
+     - in
+     - 
+     - register clock, 60 MHz, divided from ``clk`` with aligned rising edges
+   * - ``s_axil_aresetn``
+     - 1
+     - in
+     - async
+     - register file reset, active low
+   * - ``s_axil_aw*``
+     - 14 + 1 + 1
+     - 
+     - s_axil_aclk
+     - write address (``awaddr``, ``awvalid`` in, ``awready`` out)
+   * - ``s_axil_w*``
+     - 32 + 4 + 1 + 1
+     - 
+     - s_axil_aclk
+     - write data (``wdata``, ``wstrb``, ``wvalid`` in, ``wready`` out)
+   * - ``s_axil_b*``
+     - 2 + 1 + 1
+     - 
+     - s_axil_aclk
+     - write response (``bresp``, ``bvalid`` out, ``bready`` in)
+   * - ``s_axil_ar*``
+     - 14 + 1 + 1
+     - 
+     - s_axil_aclk
+     - read address (``araddr``, ``arvalid`` in, ``arready`` out)
+   * - ``s_axil_r*``
+     - 32 + 2 + 1 + 1
+     - 
+     - s_axil_aclk
+     - read data (``rdata``, ``rresp``, ``rvalid`` out, ``rready`` in)
+   * - ``scan_en``
+     - 1
+     - in
+     - 
+     - scan shift enable, 0 in functional use
+   * - ``test_mode``
+     - 1
+     - in
+     - 
+     - bypasses the reset synchronizers, 0 in functional use
+   * - ``scan_in``
+     - 8
+     - in
+     - 
+     - scan chain inputs
+   * - ``scan_out``
+     - 8
+     - out
+     - 
+     - scan chain outputs (driven once the chains are stitched)
+
+Input stream
+------------
+
+A line is 1,024 bins. The first bin has ``s_axis_tuser[0]`` set and carries
+the catheter angle in ``s_axis_tuser[9:1]``. The user bits of the other bins
+are ignored except bit 0. Bins 0 to 511 are taken at one per cycle, and bins
+512 to 1,023 at one per ``PIXEL_CYCLES`` cycles (4), so a line takes at
+least 2,560 cycles. ``s_axis_tready`` also falls when the output FIFO is
+full, when a cut line is still being padded, and while the core is in reset.
+
+Output stream
+-------------
+
+Each enabled line gives 512 pixels, depth 0 first, one per ``PIXEL_CYCLES``
+cycles while ``m_axis_tready`` is high. ``m_axis_tvalid`` stays high until
+the pixel is taken, and the data does not change while it waits. The
+scan converter may hold ``m_axis_tready`` low for any time. The block then
+keeps up to 32 pixels and stops taking bins.
+
+Registers
+---------
+
+The register file is an AXI4-Lite slave with a 14-bit byte address and
+32-bit data. It takes one access at a time. When a write (address and data
+both present) and a read are offered in the same cycle, the write is served
+first. Write strobes select bytes. An address outside the map answers
+DECERR, and a write to a read-only register is ignored with OKAY.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x50534F43
+     - block identifier
+   * - 0x0004
+     - ``CTRL``
+     - RW
+     - 0x00000600
+     - ENABLE (0), GAIN_SHIFT (11:8); other bits read 0
+   * - 0x0008
+     - ``STATUS``
+     - RO, core
+     - 0
+     - LINE_OPEN (0): a line is being received; BUSY (1): pixels are in
+       flight
+   * - 0x000C
+     - ``LINES``
+     - RO, core
+     - 0
+     - output lines completed (15:0), saturating
+   * - 0x0010
+     - ``EARLY_STARTS``
+     - RO, core
+     - 0
+     - lines cut short by a line start (15:0), saturating
+   * - 0x0014
+     - ``DROPPED_BINS``
+     - RO, core
+     - 0
+     - bins dropped outside a line (15:0), saturating
+   * - 0x0018
+     - ``DROPPED_LINES``
+     - RO, core
+     - 0
+     - lines dropped while disabled (15:0), saturating
+   * - 0x001C
+     - ``PIXEL_CYCLES``
+     - RO
+     - 4
+     - the pixel interval the block was built with
+   * - 0x2000 to 0x3FFC
+     - calibration window
+     - RW, core
+     - none
+     - angle a, row r, half h at 0x2000 + 16a + 8r + 4h
+
+"Core" marks a resource behind the core clock domain. While the core is in
+reset, every access to such a resource answers SLVERR and has no effect.
+
+Calibration window
+~~~~~~~~~~~~~~~~~~
+
+Each angle holds a 2 x 2 complex matrix C at 2^14 scale. Half 0 of row 0 is
+C00 and half 1 is C01; half 0 of row 1 is C10 and half 1 is C11. Each half is
+I (15:0) and Q (31:16). Writes go into a 128-bit staging register, indexed by
+row and half alone. A write to half 1 of row 1 (offset 0xC of an angle)
+stores its data into staging and then commits all 128 bits of staging into
+both calibration memories at that angle in one core cycle. Its write response
+comes after the commit. So software writes the four halves of an angle, the
+one at offset 0xC last. A line that starts while an angle is being rewritten
+uses either the whole old matrix or the whole new one, never a mix.
+
+A read of the window returns that half of the stored row (the staging
+register cannot be read). The calibration memories are not reset, so every
+angle that the input stream will use must be written before ``ENABLE`` is
+set.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+* Calibration commit and a line's calibration read in the same core cycle:
+  the line's read goes first and the commit waits one cycle, so that line
+  uses the old matrix.
+* Calibration read from AXI4-Lite and a line's read: the line's read goes
+  first.
+* ``CTRL`` written during a line: the line keeps the values that it sampled
+  at its line start. The next line start takes the new values.
+* A write and a read offered together: the write is served first, so a read
+  of the same register returns the new value.
+
+Resets
+------
+
+The two resets are independent, and each is synchronized to its own clock
+by three flip-flops. Assertion and release both take effect on clock edges.
+The minimum length is 4 cycles of the reset's own clock for ``rst_n``
+(4 ``clk`` cycles) and for ``s_axil_aresetn`` (4 ``s_axil_aclk`` cycles, 8
+``clk`` cycles). This covers the three synchronizer stages and lets the
+register file see a core reset at one of its own edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Keeps
+   * - ``rst_n`` alone
+     - every core unit, the pixels in flight, the open input line and output
+       line, the history valid bits and pointer, the credits, the status
+       counters; ``s_axis_tready`` and ``m_axis_tvalid`` fall one cycle
+       before the rest is cleared
+     - ``CTRL``, the calibration memories' contents, the AXI4-Lite port
+   * - ``s_axil_aresetn`` alone
+     - ``CTRL`` (so ``ENABLE`` is 0 from the next line start on), the staging
+       register, a calibration request in progress; the AXI4-Lite readies
+       and valids fall one cycle before the rest is cleared
+     - the core, the line in progress (it completes with the values it
+       sampled), the calibration memories
+   * - both
+     - all of the above
+     - the calibration memories' contents
+
+A core reset in the middle of a calibration commit either completes the
+commit in both memories or drops it, and the access answers SLVERR. A
+register reset in the middle of a commit leaves the core to finish or drop
+it on its own, and no response is given to the access. In the first cycle
+after a reset ends, an access is taken as soon as the port shows ready.
+
+Test ports
+----------
+
+In functional use ``scan_en`` and ``test_mode`` are held at 0. In scan shift
+both are 1, both clocks run at 25 MHz, and ``scan_in[i]`` to ``scan_out[i]``
+is chain i.

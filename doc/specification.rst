@@ -1,0 +1,460 @@
+psoct_engine specification
+==========================
+
+``psoct_engine`` turns one A-line of Jones-matrix OCT data into 512 depth
+pixels of local retardation, optic-axis angle and uniformity. It sits between
+the FFT block (north) and the scan converter (south) of the catheter PS-OCT
+processor, as one flat block in IHP SG13G2 with seven
+RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs. The core clock is 120 MHz and the
+block delivers one depth pixel every ``PIXEL_CYCLES`` = 4 cycles, which gives
+a 40 kHz A-line rate. The ports, registers and reset behaviour are in
+*psoct_engine interface* (interface.rst). This document gives the data flow,
+the arithmetic that the reference model (``model/``) computes bit for bit, the
+clocking, the floorplan and the size.
+
+Data flow
+---------
+
+An A-line is 1,024 depth bins on the input stream. Each bin carries the H and
+V complex samples of one depth. Bins 0 to 511 belong to the first input
+polarization state and bins 512 to 1,023 to the second, depth-multiplexed
+state. The first state is written into the demux buffer at one bin per cycle.
+Each second-state bin 512 + z is then paired with its first-state copy at
+depth z, and the pair goes down the pipeline as pixel z. The units below each
+take one pixel per ``PIXEL_CYCLES`` cycles and share their multipliers over
+that interval.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instance
+     - Work at depth z
+     - Memories
+   * - Ingress
+     - ``u_ingress``
+     - input skid buffer, line framing, demux buffer, Jones matrix J(z),
+       credits
+     - ``u_demux_buf``
+   * - Compensation
+     - ``u_comp``
+     - K = C J with the line's calibration matrix C, transpose
+       symmetrization, narrowing to the 60-bit word S(z)
+     - ``u_cal_row0``, ``u_cal_row1``
+   * - Averaging network
+     - ``u_avg``
+     - sum over five A-lines by four depths, sample power, uniformity
+     - ``u_hist0`` to ``u_hist3``
+   * - Differential stage
+     - ``u_diff``
+     - local round-trip matrix between depths z-4 and z, its matrix log
+       (retardation and axis)
+     - none
+   * - Depth recursion
+     - ``u_recur``
+     - overlying rotation as a unit quaternion, axis correction, axis angle
+     - none
+   * - Egress
+     - ``u_egress``
+     - output FIFO and skid buffer, packing, line framing
+     - none
+   * - Register file
+     - ``u_regs``
+     - AXI4-Lite slave on ``s_axil_aclk``, configuration, status,
+       calibration window
+     - none
+
+Number formats
+--------------
+
+Every value is a two's-complement integer. A fixed-point value is written
+with its scale, so "2^14 scale" means that 16384 stands for 1.0. Angles are
+binary angles: a 16-bit binary angle counts one turn as 65,536, a 12-bit one
+as 4,096. Every narrowing uses one operation, ``rne_sat(x, s, w)``: divide by
+2^s, round to nearest with ties to even, then saturate to a signed w-bit range
+(-2^(w-1) to 2^(w-1)-1). ``rne(x, s)`` is the same without saturation, used
+where the range is proven. All intermediate sums are exact (no wrap), and the
+widths below are large enough for that.
+
+CORDIC
+~~~~~~
+
+Every CORDIC runs exactly 14 iterations (i = 0 to 13), on integers, with
+arithmetic right shifts (floor) and the angle table
+ATAN16[i] = round(atan(2^-i) x 65536 / 2 pi) = 8192, 4836, 2555, 1297, 651,
+326, 163, 81, 41, 20, 10, 5, 3, 1. The gain K of 14 iterations is about
+1.64676. Two constants follow from it: CORDIC_UNIT = round(2^14 / K) = 9949
+and CORDIC_GAIN_INVERSE = round(2^15 / K) = 19898.
+
+Vectoring mode takes (x, y) and an optional shadow vector (sx, sy). If x is
+negative, x, y, sx and sy are negated and the angle starts at 32768 (half a
+turn), else at 0. Each iteration then turns both vectors the same way:
+
+* if y >= 0: x += y >> i, y -= x >> i, sx += sy >> i, sy -= sx >> i,
+  angle += ATAN16[i]
+* else: x -= y >> i, y += x >> i, sx -= sy >> i, sy += sx >> i,
+  angle -= ATAN16[i]
+
+(each line uses the values from before the iteration). The results are x (the
+length times K), the angle modulo 65536 (atan2 of the input) and the shadow
+vector, turned by minus that angle and scaled by K.
+
+Rotation mode takes (x, y) and a signed 16-bit angle a. Each iteration: if
+a >= 0, x -= y >> i, y += x >> i, a -= ATAN16[i]; else x += y >> i,
+y -= x >> i, a += ATAN16[i]. The result is (x, y) turned by the angle and
+scaled by K. ``model/fixedpoint.py`` is the reference for both modes.
+
+Arithmetic by unit
+------------------
+
+Ingress
+~~~~~~~
+
+A bin's ``s_axis_tdata`` holds H.I (15:0), H.Q (31:16), V.I (47:32) and V.Q
+(63:48), each a signed 16-bit integer. For pixel z, with bin z giving H1 and
+V1 and bin 512 + z giving H2 and V2:
+
+J(z) = [[H1, H2], [V1, V2]]
+
+Ingress passes J(z) on unchanged. A pad pixel (see Line framing) carries
+J = 0.
+
+Compensation
+~~~~~~~~~~~~
+
+The calibration matrix C of the line's catheter angle has four complex
+entries, each part a signed 16-bit value at 2^14 scale. Row 0 of the
+calibration memory holds C00 and C01, row 1 holds C10 and C11, each entry as
+I (low 16 bits) and Q (high 16 bits), C00 or C10 in the low half of the
+64-bit word. The unit forms K = C J exactly:
+
+* K00 = C00 H1 + C01 V1, K01 = C00 H2 + C01 V2
+* K10 = C10 H1 + C11 V1, K11 = C10 H2 + C11 V2
+
+A complex product (a + ib)(c + id) is (ac - bd) + i(ad + bc). Each product is
+16 by 16 bits, and each K part fits 34 bits. Transpose symmetry replaces both
+off-diagonal terms by their mean, and the gain shift g (``CTRL.GAIN_SHIFT``,
+0 to 15, taken per line) sets the output scale. For each part (I and Q):
+
+* S00 = rne_sat(K00, 14 + g, 10)
+* Soff = rne_sat(K01 + K10, 15 + g, 10)
+* S11 = rne_sat(K11, 14 + g, 10)
+
+The 60-bit word S(z) holds S00.I (9:0), S00.Q (19:10), Soff.I (29:20),
+Soff.Q (39:30), S11.I (49:40) and S11.Q (59:50). It is also the word that the
+history memories store, with bits 63:60 zero.
+
+Averaging network
+~~~~~~~~~~~~~~~~~
+
+The network keeps the S words of the previous four A-lines in ``u_hist0`` to
+``u_hist3``, one line per memory, each with a valid bit. At pixel z it reads
+all four memories at address z, and writes S(z) of the current line into the
+write slot w, over the oldest line, after reading it. Let S_0 be the current
+line and S_1 to S_4 the history lines, where a line whose valid bit was clear
+at the current line's depth 0 counts as zero. For each of the six parts:
+
+* line sum L(z) = S_0(z) + S_1(z) + S_2(z) + S_3(z) + S_4(z) (13 bits)
+* averaged term A(z) = L(z) + L(z-1) + L(z-2) + L(z-3) (15 bits), where a
+  depth below 0 contributes zero
+
+A(z) cannot overflow 15 bits (20 samples of at most 512 in magnitude). For
+uniformity, the squared norm of one symmetric sample counts the off-diagonal
+term twice:
+
+n(S) = S00.I^2 + S00.Q^2 + 2 (Soff.I^2 + Soff.Q^2) + S11.I^2 + S11.Q^2
+
+* sample power P(z) = sum of n over the five samples at depth z (at most
+  five squares of 22 bits, under 2^24)
+* window power W(z) = P(z) + P(z-1) + P(z-2) + P(z-3) (under 2^26)
+* coherent power F(z) = |A00|^2 + 2 |Aoff|^2 + |A11|^2 (under 2^32,
+  unsigned), where |a|^2 = a.I^2 + a.Q^2
+* uniformity U(z) = 0 if W(z) = 0, else min(255, floor(256 F / (20 W)))
+
+Because F <= 20 W (Cauchy-Schwarz over the 20 samples), U is 255 for a
+perfectly coherent window, and zero samples (missing lines or depths) lower
+it. The divisor stays 20 whatever the number of valid samples.
+
+History pointer and valid bits. After reset w = 3 and every valid bit is
+clear. At each line's depth-0 pixel the network advances w to (w + 1) mod 4,
+takes a snapshot of the valid bits for the line's reads and clears valid[w].
+If the line carries the restart flag (see Line framing) the snapshot and all
+four valid bits are cleared instead. When depth 511 of a line that was not
+cut short is written, valid[w] is set. Pad pixels neither write the history
+nor set a valid bit. So a history line is used only after a whole line has
+been written into it since reset, and no output depends on an unwritten SRAM
+word.
+
+Output to the differential stage: A(z) as six 15-bit parts, in the same order
+as S (A00.I in 14:0 up to A11.Q in 89:75), and U(z).
+
+Differential stage
+~~~~~~~~~~~~~~~~~~
+
+The stage keeps A of the last four depths of the line. For z >= 4, with
+A = A(z) = [[a, b], [b, d]] and B = A(z-4) = [[a', b'], [b', d']], it forms
+the local round-trip matrix from the adjugate of B, which avoids a division
+and only scales the result by det B:
+
+M = A adj(B), adj(B) = [[d', -b'], [-b', a']]
+
+The Pauli components of M, each doubled, are then:
+
+* t0 = a d' + d a' - 2 b b'
+* t3 = a d' - d a'
+* t1 = b a' - a b' + b d' - d b'
+* t2 = i (b a' - a b' - b d' + d b'), where i (x + iy) = -y + ix
+
+These use seven distinct complex products (28 real products of 15 by 15
+bits), and each part of t0 to t3 fits 33 bits. The eight parts are
+block-normalized to 15 bits: the shift s1 is the smallest that makes the
+widest part fit 15 signed bits, and every part becomes rne_sat(part, s1, 15)
+(``block_normalize`` in the model). With the normalized parts:
+
+* r0 = t0.I^2 + t0.Q^2
+* v_k = t0.Q t_k.I - t0.I t_k.Q for k = 1, 2, 3
+
+For a pure retarder M = c (cos(delta/2) I - i sin(delta/2) n . sigma), these
+are r0 = |c|^2 cos^2(delta/2) and v = |c|^2 cos(delta/2) sin(delta/2) n, so
+the phase of c drops out. (r0, v1, v2, v3) are block-normalized again, to 16
+bits, giving r0', v1', v2', v3'. Three vectoring CORDICs follow, with inputs
+shifted left by 2 bits:
+
+1. V1 on (v1' << 2, v2' << 2), shadow (CORDIC_UNIT, 0): gives x1, and the
+   shadow (ca, -sa), which is 2^14 (cos alpha, -sin alpha)
+2. V2 on (rne(x1 CORDIC_GAIN_INVERSE, 15), v3' << 2), shadow
+   (CORDIC_UNIT, 0): gives x2 and the shadow (cb, -sb)
+3. V3 on (r0' << 2, rne(x2 CORDIC_GAIN_INVERSE, 15)): gives theta, a 16-bit
+   binary angle between 0 and 16384 (0 to 90 degrees)
+
+theta is half the local round-trip retardation. The unit axis vector, at
+2^10 scale in 12 bits, is
+
+* n1 = rne_sat(cb ca, 18, 12), n2 = rne_sat(cb sa, 18, 12),
+  n3 = rne_sat(sb, 4, 12)
+
+and the retardation code is RET = rne(theta, 3), 0 to 2048. RET is the local
+round-trip retardation over the four-depth span as a 12-bit binary angle, and
+read as a 16-bit binary angle it is also theta / 8, the half-angle of one
+depth step's one-way rotation (see Depth recursion). For z < 4 the stage
+gives RET = 0 and n = (0, 0, 0). U(z) passes through.
+
+Depth recursion
+~~~~~~~~~~~~~~~
+
+The local matrix spans four depth steps of round trip, so one depth step's
+one-way rotation is a quarter of half the round-trip retardation:
+phi = theta / 4 about the measured axis n. Its quaternion is
+q_step = (cos(phi/2), sin(phi/2) n), with phi/2 = theta / 8, the angle RET
+read as a 16-bit binary angle. The rotation CORDIC turns (CORDIC_UNIT, 0) by
+RET and gives (c, s) at 2^14 scale. Then, at 2^10 scale in 12 bits:
+
+* q_step = (rne_sat(c, 4, 12), rne_sat(s n1, 14, 12), rne_sat(s n2, 14, 12),
+  rne_sat(s n3, 14, 12))
+
+The overlying rotation q(z) starts from the identity (1024, 0, 0, 0) before
+depth 0 of every line. Each depth then forms the Hamilton product
+r = q_step(z) (x) q(z-1), where for p = (pw, px, py, pz) and
+q = (qw, qx, qy, qz):
+
+* rw = pw qw - px qx - py qy - pz qz
+* rx = pw qx + px qw + py qz - pz qy
+* ry = pw qy - px qz + py qw + pz qx
+* rz = pw qz + px qy - py qx + pz qw
+
+and renormalizes it to first order, q = u (3 - |u|^2) / 2:
+
+1. u_k = rne_sat(r_k, 10, 15) for each component
+2. m = uw^2 + ux^2 + uy^2 + uz^2 (2^20 scale)
+3. g = rne(3 x 2^20 - m, 11) (2^10 scale)
+4. q(z)_k = rne_sat(u_k g, 10, 12)
+
+This product and renormalization form the one loop of the design: q(z) needs
+q(z-1), so the loop must close within one pixel interval.
+
+The measured axis at depth z is turned by the overlying one-way rotation, so
+the true local axis is the measured one turned back by q(z-1). With
+u = (-q(z-1).x, -q(z-1).y, -q(z-1).z) and w = q(z-1).w (the conjugate):
+
+* t = 2 (u x n), then t'_k = rne(t_k, 10)
+* e1 = n1 2^10 + w t'_1 + (u_y t'_3 - u_z t'_2)
+* e3 = n3 2^10 + w t'_3 + (u_x t'_2 - u_y t'_1)
+
+Only the first and third components are needed, because the axis of a linear
+retarder lies in the sigma1-sigma3 plane. The axis angle comes from a
+vectoring CORDIC on (rne_sat(e3, 10, 12) << 2, rne_sat(e1, 10, 12) << 2),
+which returns angle 0 when both inputs are zero, and AXIS = rne(angle, 4)
+modulo 4096. AXIS is the axis angle on the Poincare sphere, twice the
+physical orientation, so 4,096 codes span 180 degrees of orientation.
+
+The depth recursion uses the measured axis in q_step and multiplies on the
+left, which composes layers in the order in which light crosses them. For
+example, take an upper layer with axis 0 degrees and 120 degrees of one-way
+retardation over a lower layer with axis 45 degrees. In the lower layer the
+measured axis is the true one turned by 120 degrees about sigma3, q(z-1) is
+that same rotation, and e is (1, 0, 0) again, so AXIS reads 1024 (45 degrees).
+The model's own tests check this with physical Jones matrices.
+
+Egress
+~~~~~~
+
+``m_axis_tdata`` holds U (31:24), AXIS (23:12) and RET (11:0). A pad pixel
+sends zero data. ``m_axis_tuser`` holds the line start (bit 0) and the line's
+catheter angle (bits 9:1) on depth 0 and zero elsewhere, and ``m_axis_tlast``
+marks depth 511.
+
+Line framing
+------------
+
+A bin with ``s_axis_tuser[0]`` set starts a line, and its bits 9:1 give the
+catheter angle. ``CTRL.ENABLE`` and ``CTRL.GAIN_SHIFT`` are sampled at that
+bin, so a register write never changes a line that has started. An enabled
+line is processed, and a disabled one is accepted and dropped in full, which
+counts in ``DROPPED_LINES``. The first enabled line after one or more dropped
+lines carries the restart flag, which clears the history, because the lines
+that it holds are unrelated to the new ones.
+
+Errors:
+
+* A line start before bin 1,023 of the open line ends that line early and
+  counts in ``EARLY_STARTS``. If pixels of it were already issued (the start
+  came after bin 512), ingress issues the rest of its depths up to 511 as pad
+  pixels, so egress completes the output line with zeros and a
+  ``m_axis_tlast``. If none were issued the line gives no output. The
+  history memory that was being written keeps its valid bit clear.
+* A bin without a line start while no line is open (after reset, or after
+  bin 1,023) is dropped and counts in ``DROPPED_BINS``.
+
+Line state. Each line's state (catheter angle, gain shift, restart flag) is
+held by ingress in a line register from its line start, and copied into the
+issue register when the line's depth-0 pixel is issued. Units load what they
+need from the issue register when the depth-0 pixel reaches them. Two depth-0
+pixels are at least 512 cycles apart (a whole first state lies between them),
+and every unit holds a pixel for far less, so each line keeps its own state
+even when a line start cuts the previous line short. Compensation reads the
+calibration matrix at the issue of depth 0 (``line_load``), into a pending
+register that it copies into the active one when depth 0 arrives.
+
+Back-pressure
+-------------
+
+No unit between ingress and egress ever stalls. Egress has a FIFO of
+``EGRESS_DEPTH`` = 32 entries, and ingress holds one credit per entry. A pixel
+(or pad pixel) is issued only against a credit, and the credit returns when
+the pixel leaves egress on the output stream. With about 20 pixels in flight
+at ``PIXEL_CYCLES`` = 4, the FIFO can take every pixel in flight when
+``m_axis_tready`` falls, and the input stream then waits at
+``s_axis_tready``.
+
+Throughput
+----------
+
+The first state enters at one bin per cycle (512 cycles) and the second at
+one bin per ``PIXEL_CYCLES`` cycles, so a line takes 512 + 512 x
+``PIXEL_CYCLES`` cycles of input: 2,560 at 4, 3,072 at 5 and 3,584 at 6. At 4
+this fits the 3,000-cycle line period of 40 kHz at 120 MHz, with 440 cycles
+to spare. The design works at every interval from 4 to 6, and the
+multiplier schedules below use four slots, so intervals of 5 or 6 leave the
+extra slots idle.
+
+Multiplier schedule at PIXEL_CYCLES = 4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Products per pixel
+     - Multipliers
+     - Slots used of available
+   * - Compensation
+     - 32 real, 16 x 16
+     - 8
+     - 32 of 32
+   * - Averaging network
+     - 30 squares 10 x 10, 6 squares 15 x 15
+     - 8 and 2
+     - 30 of 32, 6 of 8
+   * - Differential stage
+     - 28 real 15 x 15, then 8 real 15 x 15, 2 by 14 x 14 and the gain
+       constants
+     - 12
+     - 36 of 48, plus the axis products
+   * - Depth recursion
+     - 3 for q_step, 16 product, 4 squares and 4 scale in the loop, 12 for
+       the axis
+     - 16 in the loop, shared with the axis
+     - see the unit's schedule in its source
+
+Clocking and resets
+-------------------
+
+``clk`` (8.333 ns) runs every unit but the register file, which runs on
+``s_axil_aclk`` (16.666 ns). The top-level clock generator divides
+``s_axil_aclk`` from ``clk`` with rising edges aligned at the block's pins,
+so every ``s_axil_aclk`` edge is also a ``clk`` edge, and the two are timed
+together as one synchronous pair. Transfers between them are ordinary
+synchronous paths, all at the register file's boundary:
+
+* configuration (``CTRL``) into ingress, sampled at a line start
+* status counters and flags from the core into the read mux
+* the calibration request: a four-phase handshake (request from
+  ``s_axil_aclk``, acknowledge from ``clk``) whose address and data are held
+  by the requester until the acknowledge, so the core side samples stable
+  values
+* the core's reset state, so that the register file answers SLVERR while
+  the core is in reset
+
+The ``clk`` tree spans the whole strip, so the ``s_axil_aclk`` tree is built
+to the ``clk`` tree's insertion delay at the register file, and only the
+remaining skew is left to hold repair.
+
+Each clock has its own active-low reset. The raw reset reaches only a
+three-flop synchronizer (``reset_sync``). Only the second stage reads the
+first, which may go metastable. The second stage closes the domain's port
+handshakes, and the third resets the rest one cycle later, so that a port
+that showed ready still takes its beat and no port accepts a transfer while
+the logic behind it is in reset. Registers that drive SRAM enables are reset
+through their data inputs, and SRAM address, data and mask registers have no
+reset, so every SRAM pin is covered by ordinary setup and hold checks. In
+``test_mode`` both outputs follow the raw reset pin. Reset lengths and what
+each reset clears are in *psoct_engine interface*, section Resets.
+
+Clock gates (``clock_gate``, an sg13g2_slgcp_1) turn off the datapath
+registers of compensation, averaging, the differential stage and the depth
+recursion while they hold no pixel. Their test enable is ``scan_en``, so scan
+shift reaches every register.
+
+Test
+----
+
+Two modes are timed: ``func`` and ``shift`` (scan shift at 25 MHz on both
+clocks, ``scan_en`` and ``test_mode`` at 1). Every flip-flop is a scan
+flip-flop on one of 8 chains. No chain mixes the two clocks or ends on a
+synchronizer's first stage. The scan ports are declared in the RTL with
+``scan_out`` tied low, and the chains are stitched after placement.
+
+Memories
+--------
+
+Each SRAM stands behind ``sram_512x64``, which ties the BIST inputs off,
+``A_DLY`` to 1 and the bit mask to all ones, and registers the read data at
+once, in a flip-flop placed at the pins. An access presented at edge E gives
+its read data after edge E + 1. The memories power up random and are never
+reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Contents
+     - Accesses per pixel
+   * - ``u_demux_buf``
+     - first-state bins of the current line, raw 64-bit words
+     - one write per first-state bin, one read per pixel
+   * - ``u_cal_row0``, ``u_cal_row1``
+     - calibration rows 0 and 1 for 512 angles
+     - one read per line, AXI4-Lite commits and reads
+   * - ``u_hist0`` to ``u_hist3``
+     - S words of the previous four lines
+     - one read each per pixel, one write into slot w

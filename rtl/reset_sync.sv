@@ -1,0 +1,27 @@
+// Reset synchronizer: assertion and release on clock edges.
+// Only the second stage reads the first, which can go metastable. The second
+// stage closes the port handshakes and the third resets the rest of the
+// domain one cycle later. test_mode hands the raw pin to both outputs so that
+// scan controls every reset.
+module reset_sync (
+    input  logic clk,
+    input  logic reset_n_in,
+    input  logic test_mode,
+    output logic port_reset_n,
+    output logic reset_n
+);
+
+    logic stage1;
+    logic stage2;
+    logic stage3;
+
+    always_ff @(posedge clk) begin
+        stage1 <= reset_n_in;
+        stage2 <= stage1;
+        stage3 <= stage2;
+    end
+
+    assign port_reset_n = test_mode ? reset_n_in : stage2;
+    assign reset_n = test_mode ? reset_n_in : stage3;
+
+endmodule
