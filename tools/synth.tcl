@@ -1,0 +1,42 @@
+# Synthesis of psoct_engine with gatesyn
+# usage: gatesyn tools/synth.tcl OUT_DIR PIXEL_CYCLES SOURCES..
+
+lassign $argv out_dir pixel_cycles
+set sources [lrange $argv 2 end]
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram RM_IHPSG13_1P_512x64_c2_bm_bist
+file mkdir $out_dir
+
+if {[info exists ::env(SYNTH_THREADS)]} {
+    set_thread_count $::env(SYNTH_THREADS)
+}
+
+# libraries, slow corner
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $platform/lib/${sram}_slow_1p08V_125C.lib
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $platform/lef/$sram.lef
+
+# The flow bars the first four cells. Scan flip-flops are barred too, because scan insertion
+# replaces every flip-flop after the floorplan and must find none used as a multiplexer.
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf*}
+
+# Keep constant and equal registers, so that every register of the RTL has its own flip-flop
+# and the RTL check can pair them by name.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# design and constraints
+read_rtl -top psoct_engine -parameter PIXEL_CYCLES=$pixel_cycles {*}$sources
+read_sdc -read_dir /opt/signoff constraints/func.sdc
+
+synthesize -stages $out_dir/stages
+
+# results
+write_netlist $out_dir/psoct_engine.v
+write_register_record $out_dir/registers.tsv
+report_cell_usage > $out_dir/cell_usage.txt
+report_design_area > $out_dir/area.txt
+report_checks -path_count 20 > $out_dir/timing.txt

@@ -1,0 +1,89 @@
+# Synthesis (gatesyn) and equivalence (eqcheck) targets, included by the top Makefile
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM ?= RM_IHPSG13_1P_512x64_c2_bm_bist
+SLOW_LIBS ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+
+PIXEL_CYCLES ?= 4
+TOOL_THREADS ?= 4
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' \
+                2>/dev/null || ls rtl/*.sv)
+
+SYNTH_DIR ?= build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/psoct_engine.v
+
+# synthesis
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/cell_count.py
+	mkdir -p $(SYNTH_DIR)
+	TMPDIR=/tmp SYNTH_THREADS=$(TOOL_THREADS) gatesyn tools/synth.tcl $(SYNTH_DIR) $(PIXEL_CYCLES) \
+	    $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E '^(Warning|Error)|FLOW-040' $(SYNTH_DIR)/synth.log || true
+	python3 tools/cell_count.py $(SYNTH_DIR)/cell_usage.txt | tee $(SYNTH_DIR)/cells.txt
+
+# trial synthesis over the pixel interval
+TRIAL_CYCLES ?= 4 5 6
+
+.PHONY: synth-trial
+synth-trial: $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/cell_count.py
+	mkdir -p $(SYNTH_DIR)/trial
+	echo "pixel_cycles,cells,flops,cell_area_um2,total_area_um2" > $(SYNTH_DIR)/trial.csv
+	for cycles in $(TRIAL_CYCLES); do \
+	    TMPDIR=/tmp SYNTH_THREADS=$(TOOL_THREADS) gatesyn tools/synth.tcl $(SYNTH_DIR)/trial/$$cycles $$cycles \
+	        $(RTL_FILES) > $(SYNTH_DIR)/trial/$$cycles.log 2>&1 || exit 1; \
+	    python3 tools/cell_count.py --csv-row $$cycles $(SYNTH_DIR)/trial/$$cycles/cell_usage.txt \
+	        >> $(SYNTH_DIR)/trial.csv; \
+	done
+	cat $(SYNTH_DIR)/trial.csv
+
+# equivalence of a netlist with the RTL
+# eqcheck refuses paths through the build link and inputs in its working folder, so it runs
+# in the real folder with its inputs one level below.
+EQ_NAME ?= synth
+EQ_NETLIST ?= $(SYNTH_NETLIST)
+EQ_STAGES ?= $(SYNTH_DIR)/stages
+EQ_SCAN ?= 0
+EQ_BUDGET_S ?= 3600
+EQ_REGISTERS ?= free
+EQ_DIR = $(realpath build)/eqcheck/$(EQ_NAME)
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+.PHONY: equiv
+equiv: $(EQ_NETLIST)
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	TMPDIR=/tmp gatesyn ref --top psoct_engine -G PIXEL_CYCLES=$(PIXEL_CYCLES) \
+	    $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
+	    $(if $(filter 1,$(EQ_SCAN)),--remove-port scan_out) \
+	    --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1
+	$(if $(filter 1,$(EQ_SCAN)), \
+	    python3 tools/remove_output.py scan_out $(EQ_NETLIST) > $(EQ_DIR)/in/netlist.v, \
+	    cp $(EQ_NETLIST) $(EQ_DIR)/in/netlist.v)
+	if [ -d $(EQ_STAGES) ]; then cp -r $(EQ_STAGES) $(EQ_DIR)/in/stages; fi
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/netlist.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'psoct_engine'"; \
+	  echo "verilog_design2_top: 'psoct_engine'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(patsubst %,'%',$(SLOW_LIBS))))]"; \
+	  echo "mode: replace"; \
+	  echo "registers: $(EQ_REGISTERS)"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk', 's_axil_aclk']"; \
+	  echo "control_rule: off"; \
+	  $(if $(filter 1,$(EQ_SCAN)),echo "constants: {scan_en: 0}";) \
+	  if [ -d $(EQ_DIR)/in/stages ]; then echo "hints: ['in/stages']"; fi; \
+	  echo "budget_wall_s: $(EQ_BUDGET_S)"; \
+	  echo "threads: $(TOOL_THREADS)"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; \
+	} > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+	    grep -h 'Verdict' $(EQ_DIR)/eqcheck.log; exit $$status
