@@ -1,0 +1,330 @@
+// Compensation: K = C J with the line's calibration matrix, then transpose symmetry
+// and narrowing to the 60-bit word S. Each pixel waits four cycles in its input
+// register so that the matrix read at line_load has reached the pending register,
+// then eight shared multipliers form one complex K term per slot (K01, K10, K00, K11)
+// and one pair of narrowers rounds the three terms of S in the following cycles.
+// The calibration memories also serve the register file through a four-phase handshake.
+module psoct_comp #(
+    parameter int PIXEL_CYCLES = 4
+) (
+    input  logic         clk,
+    input  logic         rst_n,
+    input  logic         scan_en,
+
+    input  logic         pix_valid,
+    input  logic         pix_first,
+    input  logic         pix_pad,
+    input  logic [8:0]   pix_depth,
+    input  logic [127:0] pix_jones,
+
+    input  logic         line_load,
+    input  logic [8:0]   line_angle,
+    input  logic [3:0]   line_gain_shift,
+
+    input  logic         cal_request,
+    input  logic         cal_write,
+    input  logic [8:0]   cal_address,
+    input  logic         cal_row,
+    input  logic [127:0] cal_write_data,
+    output logic         cal_acknowledge,
+    output logic [63:0]  cal_read_data,
+
+    output logic         sym_valid,
+    output logic         sym_first,
+    output logic         sym_pad,
+    output logic [8:0]   sym_depth,
+    output logic [59:0]  sym_word
+);
+
+    localparam int PHASES = 9;
+
+    // pixel phase, one bit per cycle after the input register
+    // phase 0 to 3: held in the input register, 4 to 7: multiplier slots, 8: last narrowing
+    logic [PHASES-1:0] phase;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            phase <= '0;
+        end else begin
+            phase <= {phase[PHASES-2:0], pix_valid};
+        end
+    end
+
+    // Pixels arrive at least PIXEL_CYCLES apart, and the four slots need at least four.
+    always_ff @(posedge clk) begin
+        if (rst_n & pix_valid) begin
+            assert (phase[PIXEL_CYCLES-2:0] == '0);
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sym_valid <= 1'b0;
+        end else begin
+            sym_valid <= phase[PHASES-1];
+        end
+    end
+
+    // datapath clock gate
+    logic gated_clk;
+    logic gate_enable;
+
+    assign gate_enable = pix_valid | (|phase);
+
+    clock_gate u_clock_gate (
+        .clk(clk),
+        .enable(gate_enable),
+        .test_enable(scan_en),
+        .gated_clk(gated_clk)
+    );
+
+    // calibration memories
+    logic         sram_enable;
+    logic         sram_write;
+    logic [8:0]   sram_address;
+    logic [63:0]  row0_data;
+    logic [63:0]  row1_data;
+    logic [63:0]  row0_read;
+    logic [63:0]  row1_read;
+
+    sram_512x64 u_cal_row0 (
+        .clk(clk),
+        .enable(sram_enable),
+        .write(sram_write),
+        .address(sram_address),
+        .write_data(row0_data),
+        .read_data(row0_read)
+    );
+
+    sram_512x64 u_cal_row1 (
+        .clk(clk),
+        .enable(sram_enable),
+        .write(sram_write),
+        .address(sram_address),
+        .write_data(row1_data),
+        .read_data(row1_read)
+    );
+
+    // access issue, the line read first
+    logic       cal_issue;
+    logic [2:0] line_step;
+    logic [2:0] cal_step;
+
+    assign cal_issue = cal_request & ~cal_acknowledge & ~(|cal_step) & ~line_load;
+
+    // The enables take the reset through their data input, so that the macro pins
+    // only change on clock edges and are covered by setup and hold checks.
+    always_ff @(posedge clk) begin
+        sram_enable <= rst_n & (line_load | cal_issue);
+        sram_write <= rst_n & cal_issue & cal_write;
+    end
+
+    always_ff @(posedge clk) begin
+        if (line_load) begin
+            sram_address <= line_angle;
+        end else if (cal_issue) begin
+            sram_address <= cal_address;
+        end
+    end
+
+    // Row 0 write data also holds the word of a read while the acknowledge is high.
+    always_ff @(posedge clk) begin
+        if (cal_issue & cal_write) begin
+            row0_data <= cal_write_data[63:0];
+            row1_data <= cal_write_data[127:64];
+        end else if (cal_step[2] & ~cal_write) begin
+            row0_data <= cal_row ? row1_read : row0_read;
+        end
+    end
+
+    assign cal_read_data = row0_data;
+
+    // read data arrives three cycles after the issue
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            line_step <= '0;
+            cal_step <= '0;
+            cal_acknowledge <= 1'b0;
+        end else begin
+            line_step <= {line_step[1:0], line_load};
+            cal_step <= {cal_step[1:0], cal_issue};
+            cal_acknowledge <= cal_request & (cal_acknowledge | cal_step[2]);
+        end
+    end
+
+    // pending matrix
+    logic [127:0] pending_matrix;
+
+    always_ff @(posedge clk) begin
+        if (line_step[2]) begin
+            pending_matrix <= {row1_read, row0_read};
+        end
+    end
+
+    // input register
+    logic [127:0] in_jones;
+    logic         in_first;
+    logic         in_pad;
+    logic [8:0]   in_depth;
+
+    always_ff @(posedge gated_clk) begin
+        if (pix_valid) begin
+            in_jones <= pix_jones;
+            in_first <= pix_first;
+            in_pad <= pix_pad;
+            in_depth <= pix_depth;
+        end
+    end
+
+    // multiplier operands and the active matrix
+    logic [127:0] mul_jones;
+    logic [127:0] active_matrix;
+    logic         mul_first;
+    logic         mul_pad;
+    logic [8:0]   mul_depth;
+
+    always_ff @(posedge gated_clk) begin
+        if (phase[3]) begin
+            mul_jones <= in_jones;
+            mul_first <= in_first;
+            mul_pad <= in_pad;
+            mul_depth <= in_depth;
+        end
+    end
+
+    always_ff @(posedge gated_clk) begin
+        if (phase[3] & in_first) begin
+            active_matrix <= pending_matrix;
+        end
+    end
+
+    // slot order K01, K10, K00, K11
+    logic        row_select;
+    logic        column_select;
+    logic        accumulate;
+    logic [63:0] matrix_row;
+    logic [63:0] jones_column;
+
+    assign row_select = phase[5] | phase[7];
+    assign column_select = phase[4] | phase[7];
+    assign accumulate = phase[5];
+    assign matrix_row = row_select ? active_matrix[127:64] : active_matrix[63:0];
+    assign jones_column = column_select ? mul_jones[127:64] : mul_jones[63:0];
+
+    // eight products: C(r,0) J(0,c) and C(r,1) J(1,c)
+    logic signed [15:0] c0_real;
+    logic signed [15:0] c0_imag;
+    logic signed [15:0] c1_real;
+    logic signed [15:0] c1_imag;
+    logic signed [15:0] j0_real;
+    logic signed [15:0] j0_imag;
+    logic signed [15:0] j1_real;
+    logic signed [15:0] j1_imag;
+
+    assign c0_real = matrix_row[15:0];
+    assign c0_imag = matrix_row[31:16];
+    assign c1_real = matrix_row[47:32];
+    assign c1_imag = matrix_row[63:48];
+    assign j0_real = jones_column[15:0];
+    assign j0_imag = jones_column[31:16];
+    assign j1_real = jones_column[47:32];
+    assign j1_imag = jones_column[63:48];
+
+    logic signed [31:0] product [8];
+
+    assign product[0] = c0_real * j0_real;
+    assign product[1] = c0_imag * j0_imag;
+    assign product[2] = c0_real * j0_imag;
+    assign product[3] = c0_imag * j0_real;
+    assign product[4] = c1_real * j1_real;
+    assign product[5] = c1_imag * j1_imag;
+    assign product[6] = c1_real * j1_imag;
+    assign product[7] = c1_imag * j1_real;
+
+    // term register, accumulating K01 + K10
+    logic signed [34:0] term_real;
+    logic signed [34:0] term_imag;
+    logic signed [34:0] carry_real;
+    logic signed [34:0] carry_imag;
+
+    assign carry_real = accumulate ? term_real : 35'sd0;
+    assign carry_imag = accumulate ? term_imag : 35'sd0;
+
+    always_ff @(posedge gated_clk) begin
+        if (|phase[7:4]) begin
+            term_real <= carry_real + 35'(product[0]) - 35'(product[1]) + 35'(product[4]) - 35'(product[5]);
+            term_imag <= carry_imag + 35'(product[2]) + 35'(product[3]) + 35'(product[6]) + 35'(product[7]);
+        end
+    end
+
+    // narrowing, shift 14 + g, one more for the off-diagonal sum
+    logic [3:0] gain_shift;
+    logic [4:0] narrow_amount;
+    logic [9:0] narrow_real;
+    logic [9:0] narrow_imag;
+
+    always_ff @(posedge gated_clk) begin
+        if (phase[5] & mul_first) begin
+            gain_shift <= line_gain_shift;
+        end
+    end
+
+    assign narrow_amount = {1'b0, gain_shift} + {4'd0, phase[6]};
+
+    function automatic logic [9:0] narrow(input logic signed [34:0] value, input logic [4:0] amount);
+        logic signed [21:0] upper;
+        logic signed [21:0] shifted;
+        logic [21:0]        lost;
+        logic               sticky;
+        logic               round_up;
+        logic signed [21:0] rounded;
+        upper = value[34:13];
+        shifted = upper >>> amount;
+        lost = upper & ~({22{1'b1}} << amount);
+        sticky = (|value[12:0]) | (|lost);
+        round_up = shifted[0] & (sticky | shifted[1]);
+        rounded = (shifted >>> 1) + $signed({21'd0, round_up});
+        if (rounded > 22'sd511) begin
+            narrow = 10'h1FF;
+        end else if (rounded < -22'sd512) begin
+            narrow = 10'h200;
+        end else begin
+            narrow = rounded[9:0];
+        end
+    endfunction
+
+    assign narrow_real = narrow(term_real, narrow_amount);
+    assign narrow_imag = narrow(term_imag, narrow_amount);
+
+    // S word assembly
+    logic [19:0] off_part;
+    logic [19:0] s00_part;
+    logic        narrow_first;
+    logic        narrow_pad;
+    logic [8:0]  narrow_depth;
+
+    always_ff @(posedge gated_clk) begin
+        if (phase[6]) begin
+            off_part <= {narrow_imag, narrow_real};
+            narrow_first <= mul_first;
+            narrow_pad <= mul_pad;
+            narrow_depth <= mul_depth;
+        end
+    end
+
+    always_ff @(posedge gated_clk) begin
+        if (phase[7]) begin
+            s00_part <= {narrow_imag, narrow_real};
+        end
+    end
+
+    always_ff @(posedge gated_clk) begin
+        if (phase[8]) begin
+            sym_word <= {narrow_imag, narrow_real, off_part, s00_part};
+            sym_first <= narrow_first;
+            sym_pad <= narrow_pad;
+            sym_depth <= narrow_depth;
+        end
+    end
+
+endmodule
