@@ -62,7 +62,7 @@ class Engine:
     def _close_line(self):
         line = self.line
         self.line = None
-        if line is None:
+        if line is None or line.get("done"):
             return
         if len(line["bins"]) < LINE_BINS:
             self.counters["early_starts"] = min(0xFFFF, self.counters["early_starts"] + 1)

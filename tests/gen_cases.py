@@ -10,10 +10,12 @@ run `python3 tests/gen_cases.py` after a model change and commit the result.
 """
 
 import cmath
+import filecmp
 import math
 import os
 import random
 import sys
+import tempfile
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
 
@@ -125,6 +127,7 @@ class Case:
         self.lines = []
         self.records = []
         self.versions = [{}]
+        self.phase = self.rng.uniform(-math.pi, math.pi)
 
     def calibrate(self, angle, version):
         rows = calibration_rows(calibration_matrix(self.rng))
@@ -140,8 +143,7 @@ class Case:
         if angle not in table:
             self.calibrate(angle, 0)
             table = self.versions[version]
-        bins = line_bins(profile, table[angle], self.rng, amplitude, coherent, 40.0,
-                         self.rng.uniform(-math.pi, math.pi))
+        bins = line_bins(profile, table[angle], self.rng, amplitude, coherent, 40.0, self.phase)
         if cut is not None:
             bins = bins[:cut]
         self.bins.append((1 | (angle << 1), bins[0]))
@@ -235,11 +237,23 @@ def short():
 
 
 def main():
+    global CASES
+    check = "--check" in sys.argv
+    committed = CASES
+    if check:
+        CASES = tempfile.mkdtemp()
     os.makedirs(CASES, exist_ok=True)
     for build in (workload, layers, config, errors, short):
         case = build()
         counters, count = case.write()
         print(f"{case.name}: {len(case.bins)} bins, {count} pixels, {counters}")
+    if check:
+        differ = [name for name in sorted(os.listdir(CASES))
+                  if not filecmp.cmp(os.path.join(CASES, name), os.path.join(committed, name), shallow=False)]
+        if differ:
+            print("cases differ from the model: " + " ".join(differ))
+            sys.exit(1)
+        print("cases match the model")
 
 
 if __name__ == "__main__":
