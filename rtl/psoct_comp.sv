@@ -250,11 +250,11 @@ module psoct_comp #(
     assign carry_real = accumulate ? term_real : 35'sd0;
     assign carry_imag = accumulate ? term_imag : 35'sd0;
 
+    // The term register loads on every gated cycle, because a term is only read in the
+    // three cycles after its slot and an enable would cost a multiplexer per bit.
     always_ff @(posedge gated_clk) begin
-        if (|phase[7:4]) begin
-            term_real <= carry_real + 35'(product[0]) - 35'(product[1]) + 35'(product[4]) - 35'(product[5]);
-            term_imag <= carry_imag + 35'(product[2]) + 35'(product[3]) + 35'(product[6]) + 35'(product[7]);
-        end
+        term_real <= carry_real + 35'(product[0]) - 35'(product[1]) + 35'(product[4]) - 35'(product[5]);
+        term_imag <= carry_imag + 35'(product[2]) + 35'(product[3]) + 35'(product[6]) + 35'(product[7]);
     end
 
     // narrowing, shift 14 + g, one more for the off-diagonal sum
@@ -296,7 +296,7 @@ module psoct_comp #(
     assign narrow_real = narrow(term_real, narrow_amount);
     assign narrow_imag = narrow(term_imag, narrow_amount);
 
-    // S word assembly
+    // S word assembly, Soff and S00 shift along behind the narrowers
     logic [19:0] off_part;
     logic [19:0] s00_part;
     logic        narrow_first;
@@ -304,17 +304,15 @@ module psoct_comp #(
     logic [8:0]  narrow_depth;
 
     always_ff @(posedge gated_clk) begin
-        if (phase[6]) begin
-            off_part <= {narrow_imag, narrow_real};
-            narrow_first <= mul_first;
-            narrow_pad <= mul_pad;
-            narrow_depth <= mul_depth;
-        end
+        s00_part <= {narrow_imag, narrow_real};
+        off_part <= s00_part;
     end
 
     always_ff @(posedge gated_clk) begin
-        if (phase[7]) begin
-            s00_part <= {narrow_imag, narrow_real};
+        if (phase[6]) begin
+            narrow_first <= mul_first;
+            narrow_pad <= mul_pad;
+            narrow_depth <= mul_depth;
         end
     end
 
