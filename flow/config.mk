@@ -1,0 +1,54 @@
+# psoct_engine layout settings for OpenROAD-flow-scripts
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+export DESIGN_NAME = psoct_engine
+export PLATFORM = ihp-sg13g2
+
+# design and libraries
+SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
+
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/func.sdc
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds
+
+# The SRAM views give A_DOUT a max_capacitance of 6.4e-14 pF, which no wire meets and which
+# makes repair buffer every read-data pin. The flow reads copies with 0.064 pF there, made by
+# flow/flow.mk in SRAM_LIB_DIR.
+SRAM_LIB_DIR ?= $(PLATFORM_DIR)/lib
+
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(SRAM_LIB_DIR)/$(SRAM)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(SRAM_LIB_DIR)/$(SRAM)_fast_1p32V_m55C.lib
+export ADDITIONAL_LIBS = $(SRAM_LIB_DIR)/$(SRAM)_typ_1p20V_25C.lib
+
+# floorplan
+include $(FLOW_DIR)/floorplan.mk
+
+export MAKE_TRACKS = $(FLOW_DIR)/make_tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
+export MACRO_PLACE_HALO = 10 10
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export HOLD_SLACK_MARGIN = 0.1
+
+# routing
+export MIN_ROUTING_LAYER = Metal1
+export MAX_ROUTING_LAYER = Metal5
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal4
+
+# finishing
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,0 +1,92 @@
+# Layout targets from the synthesized netlist to the placed design
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_OPENROAD ?= openroad
+FLOW_VIEWER ?= openroad
+FLOW_NETLIST ?= build/synth/psoct_engine.v
+FLOW_SDC ?= constraints/func.sdc
+FLOW_WORK ?= $(abspath build/flow)
+FLOW_CORES ?= 8
+FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/psoct_engine/base
+FLOW_PLACED = $(FLOW_WORK)/place
+FLOW_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+FLOW_SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
+FLOW_LIBS = $(FLOW_WORK)/lib
+FLOW_SRAM_VIEWS = $(foreach corner,slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C,\
+	$(FLOW_LIBS)/$(FLOW_SRAM)_$(corner).lib)
+
+# The netlist and constraints are copied in by hand and marked old for the stock flow, which
+# would else rerun its synthesis step on every call.
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+	FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+	OPENROAD_EXE=$(FLOW_OPENROAD) SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) \
+	SDC_FILE=$(abspath $(FLOW_SDC)) NUM_CORES=$(FLOW_CORES) SRAM_LIB_DIR=$(FLOW_LIBS) $(FLOW_ARGS) \
+	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+FLOW_ENV = FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_RESULTS=$(FLOW_RESULTS) FLOW_LIBS=$(FLOW_LIBS) \
+	FLOW_SDC=$(abspath $(FLOW_SDC)) FLOW_PLACED=$(FLOW_PLACED)
+
+.PHONY: flow-outline flow-floorplan flow-global-place flow-ci flow-place flow-timing \
+	flow-image flow-early flow-clean check-floorplan check-floorplan-case
+
+# outline from the synthesized area
+flow-outline: $(FLOW_NETLIST)
+	python3 scripts/floorplan.py --netlist $(FLOW_NETLIST) --output flow/floorplan.mk
+
+# SRAM views with a read-data load limit that a wire can meet
+$(FLOW_LIBS)/%.lib: $(FLOW_PLATFORM)/lib/%.lib
+	mkdir -p $(FLOW_LIBS)
+	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : 0.064/' $< > $@
+
+$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_SRAM_VIEWS)
+	mkdir -p $(FLOW_RESULTS)
+	cp $(FLOW_NETLIST) $@
+	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	rm -f $(FLOW_RESULTS)/1_synth.odb
+
+# stages
+flow-floorplan: $(FLOW_RESULTS)/1_2_yosys.v
+	$(ORFS) floorplan
+
+flow-global-place: $(FLOW_RESULTS)/1_2_yosys.v
+	$(ORFS) $(FLOW_RESULTS)/3_3_place_gp.odb
+
+flow-place: $(FLOW_RESULTS)/1_2_yosys.v
+	$(ORFS) place
+	$(MAKE) --no-print-directory $(FLOW_PLACED)/psoct_engine.def
+
+# Continuous integration stops after global placement and fails on an unconstrained endpoint,
+# a constraint that matches nothing, an illegal macro or an unconnected supply.
+flow-ci: flow-global-place
+	mkdir -p $(FLOW_PLACED)
+	$(FLOW_ENV) FLOW_DB=$(FLOW_RESULTS)/3_3_place_gp.odb \
+	    $(FLOW_OPENROAD) -exit flow/ci_check.tcl > $(FLOW_PLACED)/ci_check.log 2>&1; \
+	    status=$$?; grep -E '^(FAIL|PASS)' $(FLOW_PLACED)/ci_check.log; exit $$status
+
+# placed design as DEF, for the sign-off command's early run and for pictures
+$(FLOW_PLACED)/psoct_engine.def: $(FLOW_RESULTS)/3_place.odb
+	mkdir -p $(FLOW_PLACED)
+	$(FLOW_ENV) FLOW_DB=$< FLOW_DEF=$@ $(FLOW_OPENROAD) -exit flow/write_def.tcl
+
+flow-timing: $(FLOW_PLACED)/psoct_engine.def
+	$(FLOW_ENV) FLOW_DB=$(FLOW_RESULTS)/3_place.odb \
+	    $(FLOW_OPENROAD) -exit flow/report_timing.tcl > $(FLOW_PLACED)/timing.log 2>&1
+	python3 scripts/triage_timing.py $(FLOW_PLACED)/paths.tsv | tee $(FLOW_PLACED)/triage.txt
+
+flow-image: $(FLOW_PLACED)/psoct_engine.def
+	$(FLOW_ENV) FLOW_DEF=$< FLOW_IMAGE=$(FLOW_PLACED)/psoct_engine.png QT_QPA_PLATFORM=offscreen \
+	    $(FLOW_VIEWER) -exit flow/save_image.tcl
+
+flow-early: $(FLOW_PLACED)/psoct_engine.def
+	signoff run signoff/psoct_engine.toml --early $<
+
+flow-clean:
+	rm -rf $(FLOW_WORK)
+
+# floorplan and scan targets on the placed design
+check-floorplan: $(FLOW_PLACED)/psoct_engine.def
+	python3 scripts/check_floorplan.py --def $< --config flow/config.mk --netlist $(FLOW_NETLIST)
+
+# A bad floorplan must be rejected.
+check-floorplan-case:
+	! python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --config flow/config.mk
