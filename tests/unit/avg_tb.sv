@@ -1,0 +1,216 @@
+// Unit testbench of the averaging network, against vectors from tests/unit/avg_vectors.py
+`timescale 1ns/1ps
+
+module avg_tb;
+
+    parameter int PIXEL_CYCLES = 4;
+
+    localparam int LATENCY = 12;
+    localparam int MAX_PIXELS = 65536;
+    localparam int RESET_CYCLES = 4;
+
+    logic        clk = 1'b0;
+    logic        rst_n = 1'b0;
+    logic        sym_valid = 1'b0;
+    logic        sym_first = 1'b0;
+    logic        sym_pad = 1'b0;
+    logic [8:0]  sym_depth = '0;
+    logic [59:0] sym_word = '0;
+    logic        line_restart = 1'b0;
+    logic        avg_valid;
+    logic        avg_first;
+    logic        avg_pad;
+    logic [8:0]  avg_depth;
+    logic [89:0] avg_terms;
+    logic [7:0]  avg_uniformity;
+
+    always #4.1665 clk = ~clk;
+
+    psoct_avg #(
+        .PIXEL_CYCLES(PIXEL_CYCLES)
+    ) dut (
+        .clk(clk),
+        .rst_n(rst_n),
+        .scan_en(1'b0),
+        .sym_valid(sym_valid),
+        .sym_first(sym_first),
+        .sym_pad(sym_pad),
+        .sym_depth(sym_depth),
+        .sym_word(sym_word),
+        .line_restart(line_restart),
+        .avg_valid(avg_valid),
+        .avg_first(avg_first),
+        .avg_pad(avg_pad),
+        .avg_depth(avg_depth),
+        .avg_terms(avg_terms),
+        .avg_uniformity(avg_uniformity)
+    );
+
+    // vectors
+    logic [80:0]  stimulus [MAX_PIXELS];
+    logic [108:0] expected [MAX_PIXELS];
+    logic [31:0]  count_word [1];
+    int           count;
+    string        folder;
+
+    initial begin
+        if (!$value$plusargs("vectors=%s", folder)) begin
+            folder = "build/avg/vectors";
+        end
+        $readmemh({folder, "/avg_count.hex"}, count_word);
+        $readmemh({folder, "/avg_stimulus.hex"}, stimulus);
+        $readmemh({folder, "/avg_expected.hex"}, expected);
+        count = int'(count_word[0]);
+        if (count <= 0 || count > MAX_PIXELS) begin
+            $fatal(1, "no vectors in %s", folder);
+        end
+    end
+
+    // history writes that the non-pad pixels must make, in order
+    logic [68:0] write_queue [$];
+
+    // cycle counter and issue times
+    longint cycle = 0;
+    longint issue_cycle [MAX_PIXELS];
+    int     issued = 0;
+    int     received = 0;
+    int     errors = 0;
+
+    always @(posedge clk) begin
+        cycle <= cycle + 1;
+    end
+
+    // driver, which changes the inputs at falling edges
+    task automatic idle(input int cycles);
+        repeat (cycles) @(negedge clk);
+    endtask
+
+    initial begin
+        idle(RESET_CYCLES + 1);
+        rst_n = 1'b1;
+        idle(3);
+        for (int index = 0; index < count; index++) begin
+            logic [80:0] entry;
+            entry = stimulus[index];
+
+            // reset between lines, once every pixel has left
+            if (entry[72]) begin
+                wait (received == issued);
+                idle(2);
+                rst_n = 1'b0;
+                idle(RESET_CYCLES);
+                rst_n = 1'b1;
+                idle(2);
+            end
+
+            // line state changes ahead of the line's first pixel and stays
+            if (entry[70]) begin
+                line_restart = entry[71];
+                idle(1);
+            end
+            idle(int'(entry[80:73]));
+
+            sym_valid = 1'b1;
+            sym_first = entry[70];
+            sym_pad = entry[69];
+            sym_depth = entry[68:60];
+            sym_word = entry[59:0];
+            issue_cycle[index] = cycle;
+            issued = index + 1;
+            if (!entry[69]) begin
+                write_queue.push_back(entry[68:0]);
+            end
+            idle(1);
+            sym_valid = 1'b0;
+            sym_first = 1'b0;
+            sym_pad = 1'b0;
+            sym_depth = 'x;
+            sym_word = 'x;
+            idle(PIXEL_CYCLES - 1);
+        end
+    end
+
+    // monitor
+    always @(posedge clk) begin
+        if (rst_n && avg_valid !== 1'b0) begin
+            if (avg_valid !== 1'b1) begin
+                $error("avg_valid is unknown at cycle %0d", cycle);
+                errors++;
+            end else if (received >= issued) begin
+                $error("output without a pixel at cycle %0d", cycle);
+                errors++;
+            end else begin
+                logic [108:0] want;
+                logic [108:0] seen;
+                want = expected[received];
+                seen = {avg_first, avg_pad, avg_depth, avg_uniformity, avg_terms};
+                if (seen !== want) begin
+                    if (errors < 20) begin
+                        $error("pixel %0d (depth %0d): got first %b pad %b depth %0d U %0d terms %h, want first %b pad %b depth %0d U %0d terms %h",
+                               received, want[106:98], seen[108], seen[107], seen[106:98], seen[97:90], seen[89:0],
+                               want[108], want[107], want[106:98], want[97:90], want[89:0]);
+                    end
+                    errors++;
+                end
+                if (cycle - issue_cycle[received] != LATENCY) begin
+                    if (errors < 20) begin
+                        $error("pixel %0d left after %0d cycles, not %0d", received, cycle - issue_cycle[received], LATENCY);
+                    end
+                    errors++;
+                end
+                received++;
+            end
+        end
+    end
+
+    // history writes at the memory pins
+    always @(posedge clk) begin
+        logic [3:0] writes;
+        logic [59:0] data;
+        writes = {dut.u_hist3.enable & dut.u_hist3.write, dut.u_hist2.enable & dut.u_hist2.write,
+                  dut.u_hist1.enable & dut.u_hist1.write, dut.u_hist0.enable & dut.u_hist0.write};
+        data = dut.u_hist0.write_data[59:0];
+        if (rst_n && writes !== 4'b0000) begin
+            if (!$onehot(writes)) begin
+                $error("history writes %b at cycle %0d", writes, cycle);
+                errors++;
+            end else if (write_queue.size() == 0) begin
+                $error("history write with no non-pad pixel to make it at cycle %0d", cycle);
+                errors++;
+            end else begin
+                logic [68:0] want;
+                want = write_queue.pop_front();
+                if ({dut.u_hist0.address, data} !== want) begin
+                    $error("history write of depth %0d at cycle %0d, want depth %0d", dut.u_hist0.address, cycle, want[68:60]);
+                    errors++;
+                end
+            end
+        end
+    end
+
+    // end and watchdog
+    initial begin
+        wait (count > 0);
+        wait (received == count);
+        idle(LATENCY + PIXEL_CYCLES);
+        if (write_queue.size() != 0) begin
+            $error("%0d history writes missing", write_queue.size());
+            errors++;
+        end
+        if (errors == 0 && received == count) begin
+            $display("%0d pixels at PIXEL_CYCLES = %0d, latency %0d", received, PIXEL_CYCLES, LATENCY);
+            $display("UNIT PASS");
+            $finish;
+        end else begin
+            $fatal(1, "UNIT FAIL: %0d errors", errors);
+        end
+    end
+
+    initial begin
+        idle(100);
+        wait (count > 0);
+        idle(count * (PIXEL_CYCLES + 8) + 50000);
+        $fatal(1, "UNIT FAIL: watchdog, %0d of %0d pixels out", received, count);
+    end
+
+endmodule
