@@ -41,13 +41,28 @@ foreach item $unmatched {
 }
 
 # Unconstrained endpoints
+# The timer lists endpoints that only a set_max_delay bounds (the reset synchronizers' first
+# stages), so each listed one is checked for a timed path.
 set report $placed/check_setup.rpt
 check_setup -verbose -unconstrained_endpoints > $report
 set stream [open $report]
-set text [read $stream]
+set listed {}
+foreach line [split [read $stream] "\n"] {
+  if {[string match "  *" $line]} {
+    lappend listed [string trim $line]
+  }
+}
 close $stream
-if {[regexp {There (?:is|are) (\d+) unconstrained endpoint} $text -> count]} {
-  lappend failures "$count unconstrained endpoints, listed in $report"
+set unconstrained {}
+foreach pin $listed {
+  set pattern [string map {[ \\[ ] \\]} $pin]
+  if {[llength [find_timing_paths -to [get_pins -quiet $pattern] -path_delay max]] == 0} {
+    lappend unconstrained $pin
+  }
+}
+if {[llength $unconstrained] > 0} {
+  lappend failures "[llength $unconstrained] unconstrained endpoints, such as\
+    [join [lrange $unconstrained 0 4] {, }]"
 }
 
 # Macros: placed and fixed, inside the core, on the manufacturing grid, apart
