@@ -1,0 +1,645 @@
+// Differential stage: local round-trip matrix between depths z-4 and z, and its retardation and axis.
+// We keep A of the last four pixels of the line and form the Pauli components of
+// A(z) adj(A(z-4)) with seven multipliers over four slots, then r0 and v with two more, and run
+// three vectoring CORDICs at two iterations per cycle. Each shared resource holds a pixel for at
+// most four consecutive cycles, so pixels may arrive at any spacing of four cycles or more.
+module psoct_diff #(
+    parameter int PIXEL_CYCLES = 4
+) (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        scan_en,
+    input  logic        avg_valid,
+    input  logic        avg_first,
+    input  logic        avg_pad,
+    input  logic [8:0]  avg_depth,
+    input  logic [89:0] avg_terms,
+    input  logic [7:0]  avg_uniformity,
+    output logic        loc_valid,
+    output logic        loc_first,
+    output logic        loc_pad,
+    output logic [8:0]  loc_depth,
+    output logic [11:0] loc_retardation,
+    output logic [35:0] loc_axis,
+    output logic [7:0]  loc_uniformity
+);
+
+    // offsets from the input strobe
+    localparam int MULTIPLY = 1;
+    localparam int ACCUMULATE = 2;
+    localparam int NORMALIZE = 6;
+    localparam int PRODUCT = 7;
+    localparam int SCALE = 11;
+    localparam int FIRST_LOAD = 12;
+    localparam int SECOND_LOAD = 20;
+    localparam int THIRD_LOAD = 28;
+    localparam int OUTPUT = 36;
+    localparam int FLAG_COPIES = OUTPUT / 4 - 1;
+
+    localparam logic signed [15:0] CORDIC_UNIT = 16'sd9949;
+    localparam logic signed [15:0] CORDIC_GAIN_INVERSE = 16'sd19898;
+
+    // valid pipeline, stage[k] holds the pixel k cycles after its strobe
+    logic [OUTPUT:1] stage;
+    logic            gate_enable;
+    logic            gated_clk;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stage <= '0;
+        end else begin
+            stage <= {stage[OUTPUT-1:1], avg_valid};
+        end
+    end
+
+    assign gate_enable = avg_valid | (|stage);
+
+    clock_gate u_clock_gate (
+        .clk(clk),
+        .enable(gate_enable),
+        .test_enable(scan_en),
+        .gated_clk(gated_clk)
+    );
+
+    // flags travel in copies four cycles apart
+    logic [18:0] flags [FLAG_COPIES + 1];
+
+    always_ff @(posedge gated_clk) begin
+        if (avg_valid) begin
+            flags[0] <= {avg_uniformity, avg_depth, avg_pad, avg_first};
+        end
+        for (int copy = 1; copy <= FLAG_COPIES; copy++) begin
+            if (stage[4 * copy]) begin
+                flags[copy] <= flags[copy - 1];
+            end
+        end
+    end
+
+    // depth history of the line
+    logic [89:0] current;
+    logic [89:0] history [4];
+
+    always_ff @(posedge gated_clk) begin
+        if (avg_valid) begin
+            current <= avg_terms;
+            history[0] <= current;
+            history[1] <= history[0];
+            history[2] <= history[1];
+            history[3] <= history[2];
+        end
+    end
+
+    function automatic logic signed [14:0] term(input logic [89:0] word, input int index);
+        term = word[15 * index +: 15];
+    endfunction
+
+    // matrix products, slot 0 to 3: xI yI, xQ yQ, xI yQ, xQ yI
+    logic [1:0]         multiply_slot;
+    logic               x_quadrature;
+    logic               y_quadrature;
+    logic signed [14:0] a_now;
+    logic signed [14:0] b_now;
+    logic signed [14:0] d_now;
+    logic signed [14:0] a_before;
+    logic signed [14:0] b_before;
+    logic signed [14:0] d_before;
+    logic signed [29:0] product [7];
+    logic signed [30:0] sum_t0;
+    logic signed [30:0] sum_t3;
+    logic signed [30:0] sum_upper;
+    logic signed [30:0] sum_lower;
+
+    assign multiply_slot[1] = stage[MULTIPLY + 2] | stage[MULTIPLY + 3];
+    assign multiply_slot[0] = stage[MULTIPLY + 1] | stage[MULTIPLY + 3];
+    assign x_quadrature = multiply_slot[0];
+    assign y_quadrature = multiply_slot[0] ^ multiply_slot[1];
+
+    assign a_now = term(current, {31'd0, x_quadrature});
+    assign b_now = term(current, 2 + {31'd0, x_quadrature});
+    assign d_now = term(current, 4 + {31'd0, x_quadrature});
+    assign a_before = term(history[3], {31'd0, y_quadrature});
+    assign b_before = term(history[3], 2 + {31'd0, y_quadrature});
+    assign d_before = term(history[3], 4 + {31'd0, y_quadrature});
+
+    assign product[0] = a_now * d_before;
+    assign product[1] = d_now * a_before;
+    assign product[2] = b_now * b_before;
+    assign product[3] = b_now * a_before;
+    assign product[4] = a_now * b_before;
+    assign product[5] = b_now * d_before;
+    assign product[6] = d_now * b_before;
+
+    always_ff @(posedge gated_clk) begin
+        if (|stage[MULTIPLY + 3:MULTIPLY]) begin
+            sum_t0 <= 31'(product[0]) + 31'(product[1]) - (31'(product[2]) <<< 1);
+            sum_t3 <= 31'(product[0]) - 31'(product[1]);
+            sum_upper <= 31'(product[3]) - 31'(product[4]);
+            sum_lower <= 31'(product[5]) - 31'(product[6]);
+        end
+    end
+
+    // accumulation: slots 0 and 1 give the I parts, slots 2 and 3 the Q parts (t2 the other way round)
+    logic [1:0]         accumulate_slot;
+    logic               restart;
+    logic               negate;
+    logic               negate_t2;
+    logic signed [31:0] addend [4];
+    logic signed [31:0] in_phase [4];
+    logic signed [31:0] quadrature [4];
+    logic signed [31:0] base [4];
+
+    assign accumulate_slot[1] = stage[ACCUMULATE + 2] | stage[ACCUMULATE + 3];
+    assign accumulate_slot[0] = stage[ACCUMULATE + 1] | stage[ACCUMULATE + 3];
+    assign restart = ~accumulate_slot[0];
+    assign negate = accumulate_slot == 2'd1;
+    assign negate_t2 = accumulate_slot != 2'd0;
+
+    always_comb begin
+        addend[0] = negate ? -32'(sum_t0) : 32'(sum_t0);
+        addend[1] = negate ? -(32'(sum_upper) + 32'(sum_lower)) : 32'(sum_upper) + 32'(sum_lower);
+        addend[2] = negate_t2 ? -(32'(sum_upper) - 32'(sum_lower)) : 32'(sum_upper) - 32'(sum_lower);
+        addend[3] = negate ? -32'(sum_t3) : 32'(sum_t3);
+        for (int tree = 0; tree < 4; tree++) begin
+            if (restart) begin
+                base[tree] = '0;
+            end else if (accumulate_slot[1]) begin
+                base[tree] = quadrature[tree];
+            end else begin
+                base[tree] = in_phase[tree];
+            end
+        end
+    end
+
+    always_ff @(posedge gated_clk) begin
+        for (int tree = 0; tree < 4; tree++) begin
+            if (|stage[ACCUMULATE + 1:ACCUMULATE]) begin
+                in_phase[tree] <= base[tree] + addend[tree];
+            end
+            if (|stage[ACCUMULATE + 3:ACCUMULATE + 2]) begin
+                quadrature[tree] <= base[tree] + addend[tree];
+            end
+        end
+    end
+
+    // first block normalization: t0.I t0.Q t1.I t1.Q t2.I t2.Q t3.I t3.Q
+    logic [7:0][31:0] components;
+    logic [7:0][14:0] components_normalized;
+    logic [7:0][14:0] normalized;
+
+    assign components = {
+        quadrature[3], in_phase[3],
+        in_phase[2], quadrature[2],
+        quadrature[1], in_phase[1],
+        quadrature[0], in_phase[0]
+    };
+
+    psoct_diff_normalize #(
+        .COUNT(8),
+        .IN_WIDTH(32),
+        .OUT_WIDTH(15)
+    ) u_components (
+        .values(components),
+        .normalized(components_normalized)
+    );
+
+    always_ff @(posedge gated_clk) begin
+        if (stage[NORMALIZE]) begin
+            normalized <= components_normalized;
+        end
+    end
+
+    // r0 and v1 to v3, one per slot on two multipliers
+    logic [1:0]         product_slot;
+    logic               power_slot;
+    logic signed [14:0] t0_in_phase;
+    logic signed [14:0] t0_quadrature;
+    logic signed [14:0] other_in_phase;
+    logic signed [14:0] other_quadrature;
+    logic signed [14:0] left_x;
+    logic signed [14:0] left_y;
+    logic signed [14:0] right_x;
+    logic signed [14:0] right_y;
+    logic signed [30:0] dot;
+    logic [3:0][30:0]   power_terms;
+
+    assign product_slot[1] = stage[PRODUCT + 2] | stage[PRODUCT + 3];
+    assign product_slot[0] = stage[PRODUCT + 1] | stage[PRODUCT + 3];
+    assign power_slot = product_slot == 2'd0;
+    assign t0_in_phase = normalized[0];
+    assign t0_quadrature = normalized[1];
+    assign other_in_phase = normalized[2 * product_slot];
+    assign other_quadrature = normalized[2 * product_slot + 1];
+
+    // The subtracted product takes the inverted t0.I and adds t_k.Q back, since ~x y + y = -x y.
+    assign left_x = power_slot ? t0_in_phase : t0_quadrature;
+    assign left_y = power_slot ? t0_in_phase : other_in_phase;
+    assign right_x = power_slot ? t0_quadrature : ~t0_in_phase;
+    assign right_y = power_slot ? t0_quadrature : other_quadrature;
+    assign dot = 31'(left_x * left_y) + 31'(right_x * right_y) + (power_slot ? 31'sd0 : 31'(right_y));
+
+    always_ff @(posedge gated_clk) begin
+        for (int slot = 0; slot < 4; slot++) begin
+            if (stage[PRODUCT + slot]) begin
+                power_terms[slot] <= dot;
+            end
+        end
+    end
+
+    // second block normalization: r0, v1, v2, v3
+    logic [3:0][15:0] scaled_terms;
+    logic [3:0][15:0] scaled;
+
+    psoct_diff_normalize #(
+        .COUNT(4),
+        .IN_WIDTH(31),
+        .OUT_WIDTH(16)
+    ) u_power_terms (
+        .values(power_terms),
+        .normalized(scaled_terms)
+    );
+
+    always_ff @(posedge gated_clk) begin
+        if (stage[SCALE]) begin
+            scaled <= scaled_terms;
+        end
+    end
+
+    // first CORDIC on (v1', v2'), turned half a turn when v1' is negative
+    logic               turn;
+    logic signed [19:0] first_x;
+    logic signed [18:0] first_y;
+    logic signed [15:0] first_shadow_x;
+    logic [1:0]         first_step;
+    logic               first_advance;
+    logic               first_handover;
+    logic [1:0]         first_late_step;
+    logic               first_late_advance;
+    logic signed [19:0] first_head_x;
+    logic signed [18:0] first_head_y;
+    logic signed [15:0] first_head_shadow_x;
+    logic signed [15:0] first_head_shadow_y;
+    logic signed [19:0] first_result;
+    logic signed [15:0] alpha_cosine;
+    logic signed [15:0] alpha_sine_negated;
+    logic signed [15:0] first_power;
+    logic signed [15:0] first_third;
+    logic signed [15:0] second_power;
+    logic signed [15:0] second_third;
+
+    assign turn = scaled[1][15];
+    assign first_x = turn ? -(20'(signed'(scaled[1])) <<< 2) : 20'(signed'(scaled[1])) <<< 2;
+    assign first_y = turn ? -(19'(signed'(scaled[2])) <<< 2) : 19'(signed'(scaled[2])) <<< 2;
+    assign first_shadow_x = turn ? -CORDIC_UNIT : CORDIC_UNIT;
+
+    assign first_step[1] = stage[FIRST_LOAD + 3] | stage[FIRST_LOAD + 4];
+    assign first_step[0] = stage[FIRST_LOAD + 2] | stage[FIRST_LOAD + 4];
+    assign first_advance = |stage[FIRST_LOAD + 3:FIRST_LOAD + 1];
+    assign first_handover = stage[FIRST_LOAD + 4];
+    assign first_late_step[1] = stage[FIRST_LOAD + 7];
+    assign first_late_step[0] = stage[FIRST_LOAD + 6];
+    assign first_late_advance = |stage[FIRST_LOAD + 7:FIRST_LOAD + 5];
+
+    psoct_diff_cordic #(
+        .FIRST(0),
+        .SHADOW(1'b1),
+        .ANGLE(1'b0)
+    ) u_first_head (
+        .clk(gated_clk),
+        .load(stage[FIRST_LOAD]),
+        .advance(first_advance),
+        .step(first_step),
+        .load_x(first_x),
+        .load_y(first_y),
+        .load_shadow_x(first_shadow_x),
+        .load_shadow_y(16'sd0),
+        .load_angle(15'd0),
+        .x(),
+        .y(),
+        .shadow_x(),
+        .shadow_y(),
+        .angle(),
+        .next_x(first_head_x),
+        .next_y(first_head_y),
+        .next_shadow_x(first_head_shadow_x),
+        .next_shadow_y(first_head_shadow_y),
+        .next_angle()
+    );
+
+    psoct_diff_cordic #(
+        .FIRST(8),
+        .SHADOW(1'b1),
+        .ANGLE(1'b0)
+    ) u_first_tail (
+        .clk(gated_clk),
+        .load(first_handover),
+        .advance(first_late_advance),
+        .step(first_late_step),
+        .load_x(first_head_x),
+        .load_y(first_head_y),
+        .load_shadow_x(first_head_shadow_x),
+        .load_shadow_y(first_head_shadow_y),
+        .load_angle(15'd0),
+        .x(first_result),
+        .y(),
+        .shadow_x(alpha_cosine),
+        .shadow_y(alpha_sine_negated),
+        .angle(),
+        .next_x(),
+        .next_y(),
+        .next_shadow_x(),
+        .next_shadow_y(),
+        .next_angle()
+    );
+
+    // r0' and v3' ride along with the first CORDIC
+    always_ff @(posedge gated_clk) begin
+        if (stage[FIRST_LOAD]) begin
+            first_power <= scaled[0];
+            first_third <= scaled[3];
+        end
+        if (first_handover) begin
+            second_power <= first_power;
+            second_third <= first_third;
+        end
+    end
+
+    // gain correction of x1 and the second CORDIC on (x1 / K, v3')
+    logic [33:0]        first_corrected_product;
+    logic signed [19:0] second_x;
+    logic [1:0]         second_step;
+    logic               second_advance;
+    logic               second_handover;
+    logic [1:0]         second_late_step;
+    logic               second_late_advance;
+    logic signed [19:0] second_head_x;
+    logic signed [18:0] second_head_y;
+    logic signed [15:0] second_head_shadow_x;
+    logic signed [15:0] second_head_shadow_y;
+    logic signed [19:0] second_result;
+    logic signed [15:0] beta_cosine;
+    logic signed [15:0] beta_sine_negated;
+    logic signed [15:0] third_power;
+    logic signed [15:0] third_cosine;
+    logic signed [15:0] third_sine_negated;
+    logic signed [15:0] fourth_power;
+    logic signed [15:0] fourth_cosine;
+    logic signed [15:0] fourth_sine_negated;
+
+    function automatic logic signed [19:0] round_half_even(input logic signed [35:0] value, input int shift);
+        logic signed [35:0] truncated;
+        logic               half;
+        logic               sticky;
+        truncated = value >>> shift;
+        half = value[shift - 1];
+        sticky = |(value & ((36'd1 << (shift - 1)) - 36'd1));
+        round_half_even = 20'(truncated) + 20'(half & (sticky | truncated[0]));
+    endfunction
+
+    // x1 is never negative and stays below 2^19
+    assign first_corrected_product = 34'(first_result[18:0]) * 34'(CORDIC_GAIN_INVERSE);
+    assign second_x = round_half_even(36'(signed'({1'b0, first_corrected_product})), 15);
+
+    assign second_step[1] = stage[SECOND_LOAD + 3] | stage[SECOND_LOAD + 4];
+    assign second_step[0] = stage[SECOND_LOAD + 2] | stage[SECOND_LOAD + 4];
+    assign second_advance = |stage[SECOND_LOAD + 3:SECOND_LOAD + 1];
+    assign second_handover = stage[SECOND_LOAD + 4];
+    assign second_late_step[1] = stage[SECOND_LOAD + 7];
+    assign second_late_step[0] = stage[SECOND_LOAD + 6];
+    assign second_late_advance = |stage[SECOND_LOAD + 7:SECOND_LOAD + 5];
+
+    psoct_diff_cordic #(
+        .FIRST(0),
+        .SHADOW(1'b1),
+        .ANGLE(1'b0)
+    ) u_second_head (
+        .clk(gated_clk),
+        .load(stage[SECOND_LOAD]),
+        .advance(second_advance),
+        .step(second_step),
+        .load_x(second_x),
+        .load_y(19'(second_third) <<< 2),
+        .load_shadow_x(CORDIC_UNIT),
+        .load_shadow_y(16'sd0),
+        .load_angle(15'd0),
+        .x(),
+        .y(),
+        .shadow_x(),
+        .shadow_y(),
+        .angle(),
+        .next_x(second_head_x),
+        .next_y(second_head_y),
+        .next_shadow_x(second_head_shadow_x),
+        .next_shadow_y(second_head_shadow_y),
+        .next_angle()
+    );
+
+    psoct_diff_cordic #(
+        .FIRST(8),
+        .SHADOW(1'b1),
+        .ANGLE(1'b0)
+    ) u_second_tail (
+        .clk(gated_clk),
+        .load(second_handover),
+        .advance(second_late_advance),
+        .step(second_late_step),
+        .load_x(second_head_x),
+        .load_y(second_head_y),
+        .load_shadow_x(second_head_shadow_x),
+        .load_shadow_y(second_head_shadow_y),
+        .load_angle(15'd0),
+        .x(second_result),
+        .y(),
+        .shadow_x(beta_cosine),
+        .shadow_y(beta_sine_negated),
+        .angle(),
+        .next_x(),
+        .next_y(),
+        .next_shadow_x(),
+        .next_shadow_y(),
+        .next_angle()
+    );
+
+    // r0' and the first shadow ride along with the second CORDIC
+    always_ff @(posedge gated_clk) begin
+        if (stage[SECOND_LOAD]) begin
+            third_power <= second_power;
+            third_cosine <= alpha_cosine;
+            third_sine_negated <= alpha_sine_negated;
+        end
+        if (second_handover) begin
+            fourth_power <= third_power;
+            fourth_cosine <= third_cosine;
+            fourth_sine_negated <= third_sine_negated;
+        end
+    end
+
+    // shared multiplier: x2 / K, then cb ca and cb sa
+    logic signed [19:0] shared_left;
+    logic signed [15:0] shared_right;
+    logic signed [35:0] shared_product;
+    logic signed [19:0] third_y;
+    logic signed [15:0] axis_beta_cosine;
+    logic signed [15:0] axis_beta_sine_negated;
+    logic signed [15:0] axis_alpha_cosine;
+    logic signed [15:0] axis_alpha_sine_negated;
+    logic signed [11:0] axis_first;
+    logic signed [11:0] axis_second;
+    logic signed [11:0] axis_third;
+    logic signed [11:0] rounded_axis;
+
+    always_comb begin
+        if (stage[THIRD_LOAD]) begin
+            shared_left = second_result;
+            shared_right = CORDIC_GAIN_INVERSE;
+        end else if (stage[THIRD_LOAD + 1]) begin
+            shared_left = 20'(axis_beta_cosine);
+            shared_right = axis_alpha_cosine;
+        end else begin
+            shared_left = 20'(axis_beta_cosine);
+            shared_right = axis_alpha_sine_negated;
+        end
+    end
+
+    assign shared_product = shared_left * shared_right;
+    assign third_y = round_half_even(shared_product, 15);
+
+    // The axis parts cannot saturate: every shadow part stays within +-16416, so the
+    // 12-bit range is never reached and rne_sat reduces to rne.
+    assign rounded_axis = 12'(round_half_even(shared_product, 18));
+
+    always_ff @(posedge gated_clk) begin
+        if (stage[THIRD_LOAD]) begin
+            axis_beta_cosine <= beta_cosine;
+            axis_beta_sine_negated <= beta_sine_negated;
+            axis_alpha_cosine <= fourth_cosine;
+            axis_alpha_sine_negated <= fourth_sine_negated;
+        end
+        if (stage[THIRD_LOAD + 1]) begin
+            axis_first <= rounded_axis;
+        end
+        if (stage[THIRD_LOAD + 2]) begin
+            axis_second <= -rounded_axis;
+        end
+    end
+
+    // third CORDIC on (r0', x2 / K) for theta
+    logic [1:0]         third_step;
+    logic               third_advance;
+    logic               third_handover;
+    logic [1:0]         third_late_step;
+    logic               third_late_advance;
+    logic signed [19:0] third_head_x;
+    logic signed [18:0] third_head_y;
+    logic [14:0]        third_head_angle;
+    logic [14:0]        theta;
+    logic signed [11:0] final_first;
+    logic signed [11:0] final_second;
+    logic signed [11:0] final_third;
+
+    assign third_step[1] = stage[THIRD_LOAD + 3] | stage[THIRD_LOAD + 4];
+    assign third_step[0] = stage[THIRD_LOAD + 2] | stage[THIRD_LOAD + 4];
+    assign third_advance = |stage[THIRD_LOAD + 3:THIRD_LOAD + 1];
+    assign third_handover = stage[THIRD_LOAD + 4];
+    assign third_late_step[1] = stage[THIRD_LOAD + 7];
+    assign third_late_step[0] = stage[THIRD_LOAD + 6];
+    assign third_late_advance = |stage[THIRD_LOAD + 7:THIRD_LOAD + 5];
+
+    psoct_diff_cordic #(
+        .FIRST(0),
+        .SHADOW(1'b0),
+        .ANGLE(1'b1)
+    ) u_third_head (
+        .clk(gated_clk),
+        .load(stage[THIRD_LOAD]),
+        .advance(third_advance),
+        .step(third_step),
+        .load_x(20'(fourth_power) <<< 2),
+        .load_y(19'(third_y)),
+        .load_shadow_x(16'sd0),
+        .load_shadow_y(16'sd0),
+        .load_angle(15'd0),
+        .x(),
+        .y(),
+        .shadow_x(),
+        .shadow_y(),
+        .angle(),
+        .next_x(third_head_x),
+        .next_y(third_head_y),
+        .next_shadow_x(),
+        .next_shadow_y(),
+        .next_angle(third_head_angle)
+    );
+
+    psoct_diff_cordic #(
+        .FIRST(8),
+        .SHADOW(1'b0),
+        .ANGLE(1'b1)
+    ) u_third_tail (
+        .clk(gated_clk),
+        .load(third_handover),
+        .advance(third_late_advance),
+        .step(third_late_step),
+        .load_x(third_head_x),
+        .load_y(third_head_y),
+        .load_shadow_x(16'sd0),
+        .load_shadow_y(16'sd0),
+        .load_angle(third_head_angle),
+        .x(),
+        .y(),
+        .shadow_x(),
+        .shadow_y(),
+        .angle(theta),
+        .next_x(),
+        .next_y(),
+        .next_shadow_x(),
+        .next_shadow_y(),
+        .next_angle()
+    );
+
+    // n3 = rne(sb, 4) with sb = -shadow_y; the axis rides along with the third CORDIC
+    assign axis_third = -12'(round_half_even(36'(axis_beta_sine_negated), 4));
+
+    always_ff @(posedge gated_clk) begin
+        if (third_handover) begin
+            final_first <= axis_first;
+            final_second <= axis_second;
+            final_third <= axis_third;
+        end
+    end
+
+    // output
+    logic [18:0] output_flags;
+    logic        near_line_start;
+    logic [12:0] retardation_rounded;
+
+    assign output_flags = flags[FLAG_COPIES];
+    assign near_line_start = output_flags[10:2] < 9'd4;
+    assign retardation_rounded = 13'(round_half_even(36'(signed'({1'b0, theta})), 3));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            loc_valid <= 1'b0;
+            loc_first <= 1'b0;
+            loc_pad <= 1'b0;
+        end else begin
+            loc_valid <= stage[OUTPUT];
+            loc_first <= stage[OUTPUT] & output_flags[0];
+            loc_pad <= stage[OUTPUT] & output_flags[1];
+        end
+    end
+
+    always_ff @(posedge gated_clk) begin
+        if (stage[OUTPUT]) begin
+            loc_depth <= output_flags[10:2];
+            loc_uniformity <= output_flags[18:11];
+            if (near_line_start) begin
+                loc_retardation <= '0;
+                loc_axis <= '0;
+            end else begin
+                loc_retardation <= retardation_rounded[11:0];
+                loc_axis <= {final_third, final_second, final_first};
+            end
+        end
+    end
+
+endmodule
