@@ -124,7 +124,7 @@ module psoct_avg #(
         end
     end
 
-    // history memories, read in phase 1 and written in phase 2
+    // history memories, read in phase 1 and written in phase 2, read data held in phases 3 to 6
     logic       pixel_writes;
     logic [3:0] write_select;
     logic [3:0] memory_enable;
@@ -175,15 +175,6 @@ module psoct_avg #(
         .write_data({4'd0, pixel_word}),
         .read_data(history_data[3])
     );
-
-    // history lines that count, held in the read registers for phases 3 to 6
-    logic [59:0] history_word [4];
-
-    always_comb begin
-        for (int line = 0; line < 4; line++) begin
-            history_word[line] = history_data[line][59:0] & {60{read_mask[line]}};
-        end
-    end
 
     // current sample power, phases 1 to 3
     // The Soff parts go first and the sum is doubled in phase 2, which gives them their
@@ -256,8 +247,10 @@ module psoct_avg #(
     ) u_pair_even (
         .clk(datapath_clk),
         .slot(phase[6:3]),
-        .north_word(history_word[0]),
-        .south_word(history_word[2]),
+        .north_word(history_data[0][59:0]),
+        .south_word(history_data[2][59:0]),
+        .north_counts(read_mask[0]),
+        .south_counts(read_mask[2]),
         .current_parts(current_parts),
         .current_power(current_power),
         .part_sums(even_sums),
@@ -269,8 +262,10 @@ module psoct_avg #(
     ) u_pair_odd (
         .clk(datapath_clk),
         .slot(phase[6:3]),
-        .north_word(history_word[1]),
-        .south_word(history_word[3]),
+        .north_word(history_data[1][59:0]),
+        .south_word(history_data[3][59:0]),
+        .north_counts(read_mask[1]),
+        .south_counts(read_mask[3]),
         .current_parts(20'd0),
         .current_power(22'd0),
         .part_sums(odd_sums),

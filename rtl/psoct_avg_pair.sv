@@ -1,4 +1,5 @@
-// One facing pair of history memories: part sums and the pair's share of the sample power
+// One facing pair of history memories: part sums and the pair's share of the sample power.
+// A memory whose line does not count gives zero operands.
 module psoct_avg_pair #(
     parameter int SUM_WIDTH = 11
 ) (
@@ -6,6 +7,8 @@ module psoct_avg_pair #(
     input  logic [3:0]             slot,
     input  logic [59:0]            north_word,
     input  logic [59:0]            south_word,
+    input  logic                   north_counts,
+    input  logic                   south_counts,
     input  logic [19:0]            current_parts,
     input  logic [21:0]            current_power,
     output logic [2*SUM_WIDTH-1:0] part_sums,
@@ -35,6 +38,12 @@ module psoct_avg_pair #(
             if (slot[2]) begin
                 north_part[lane] = part(north_word, 4 + lane);
                 south_part[lane] = part(south_word, 4 + lane);
+            end
+            if (!north_counts) begin
+                north_part[lane] = '0;
+            end
+            if (!south_counts) begin
+                south_part[lane] = '0;
             end
         end
     end
@@ -77,6 +86,18 @@ module psoct_avg_pair #(
             north_operand = part(north_word, 5);
             south_operand = part(south_word, 5);
             off_operand = part(south_word, 3);
+        end
+        if (!north_counts) begin
+            north_operand = '0;
+        end
+        if (!south_counts) begin
+            south_operand = '0;
+        end
+        if ((slot[0] | slot[1]) & !north_counts) begin
+            off_operand = '0;
+        end
+        if ((slot[2] | slot[3]) & !south_counts) begin
+            off_operand = '0;
         end
     end
 
