@@ -1,0 +1,40 @@
+# Unit test of the averaging network in Poppy (four states) and Verilator
+# usage: make -f tools/sim_avg.mk avg-unit   (or include it beside tools/tools.mk)
+
+PDK_ROOT ?= /opt/pdk
+AVG_BUILD ?= build/avg
+AVG_VECTORS ?= $(AVG_BUILD)/vectors
+AVG_CYCLES ?= 4 6
+AVG_THREADS ?= 4
+
+AVG_SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+                   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+AVG_CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+AVG_RTL := rtl/psoct_avg.sv rtl/psoct_avg_pair.sv rtl/sram_512x64.sv rtl/clock_gate.sv
+AVG_BENCH := tests/unit/avg_tb.sv
+
+.PHONY: avg-unit avg-vectors avg-poppy avg-verilator
+
+avg-unit: avg-poppy avg-verilator
+
+avg-vectors:
+	python3 tests/unit/avg_vectors.py $(AVG_VECTORS)
+
+# the cell file is read as a library, so that only the clock gate is built from it
+avg-poppy: avg-vectors
+	for cycles in $(AVG_CYCLES); do \
+	    poppy sim +define+FUNCTIONAL -G PIXEL_CYCLES=$$cycles --top avg_tb --seed 1 \
+	        $(AVG_BENCH) $(AVG_RTL) $(AVG_SRAM_MODELS) $(AVG_CELL_MODELS:%sg13g2_stdcell.v=-v %sg13g2_stdcell.v) \
+	        +vectors=$(AVG_VECTORS) || exit 1; \
+	done
+
+avg-verilator: avg-vectors
+	for cycles in $(AVG_CYCLES); do \
+	    verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j $(AVG_THREADS) \
+	        +define+FUNCTIONAL -GPIXEL_CYCLES=$$cycles --top-module avg_tb \
+	        -Mdir $(AVG_BUILD)/verilator_$$cycles -o avg_tb \
+	        $(AVG_BENCH) $(AVG_RTL) $(AVG_SRAM_MODELS) $(AVG_CELL_MODELS) > $(AVG_BUILD)/verilator_$$cycles.log \
+	        || { tail -20 $(AVG_BUILD)/verilator_$$cycles.log; exit 1; }; \
+	    $(AVG_BUILD)/verilator_$$cycles/avg_tb +vectors=$(AVG_VECTORS) || exit 1; \
+	done
