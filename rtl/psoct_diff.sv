@@ -130,12 +130,10 @@ module psoct_diff #(
     assign product[6] = d_now * b_before;
 
     always_ff @(posedge gated_clk) begin
-        if (|stage[MULTIPLY + 3:MULTIPLY]) begin
-            sum_t0 <= 31'(product[0]) + 31'(product[1]) - (31'(product[2]) <<< 1);
-            sum_t3 <= 31'(product[0]) - 31'(product[1]);
-            sum_upper <= 31'(product[3]) - 31'(product[4]);
-            sum_lower <= 31'(product[5]) - 31'(product[6]);
-        end
+        sum_t0 <= 31'(product[0]) + 31'(product[1]) - (31'(product[2]) <<< 1);
+        sum_t3 <= 31'(product[0]) - 31'(product[1]);
+        sum_upper <= 31'(product[3]) - 31'(product[4]);
+        sum_lower <= 31'(product[5]) - 31'(product[6]);
     end
 
     // accumulation: slots 0 and 1 give the I parts, slots 2 and 3 the Q parts (t2 the other way round)
@@ -237,12 +235,9 @@ module psoct_diff #(
     assign right_y = power_slot ? t0_quadrature : other_quadrature;
     assign dot = 31'(left_x * left_y) + 31'(right_x * right_y) + (power_slot ? 31'sd0 : 31'(right_y));
 
+    // r0 enters at the top and has moved to the bottom when v3 comes in
     always_ff @(posedge gated_clk) begin
-        for (int slot = 0; slot < 4; slot++) begin
-            if (stage[PRODUCT + slot]) begin
-                power_terms[slot] <= dot;
-            end
-        end
+        power_terms <= {dot, power_terms[3:1]};
     end
 
     // second block normalization: r0, v1, v2, v3
@@ -259,9 +254,7 @@ module psoct_diff #(
     );
 
     always_ff @(posedge gated_clk) begin
-        if (stage[SCALE]) begin
-            scaled <= scaled_terms;
-        end
+        scaled <= scaled_terms;
     end
 
     // first CORDIC on (v1', v2'), turned half a turn when v1' is negative
@@ -270,10 +263,8 @@ module psoct_diff #(
     logic signed [18:0] first_y;
     logic signed [15:0] first_shadow_x;
     logic [1:0]         first_step;
-    logic               first_advance;
     logic               first_handover;
     logic [1:0]         first_late_step;
-    logic               first_late_advance;
     logic signed [19:0] first_head_x;
     logic signed [18:0] first_head_y;
     logic signed [15:0] first_head_shadow_x;
@@ -293,11 +284,9 @@ module psoct_diff #(
 
     assign first_step[1] = stage[FIRST_LOAD + 3] | stage[FIRST_LOAD + 4];
     assign first_step[0] = stage[FIRST_LOAD + 2] | stage[FIRST_LOAD + 4];
-    assign first_advance = |stage[FIRST_LOAD + 3:FIRST_LOAD + 1];
     assign first_handover = stage[FIRST_LOAD + 4];
     assign first_late_step[1] = stage[FIRST_LOAD + 7];
     assign first_late_step[0] = stage[FIRST_LOAD + 6];
-    assign first_late_advance = |stage[FIRST_LOAD + 7:FIRST_LOAD + 5];
 
     psoct_diff_cordic #(
         .FIRST(0),
@@ -306,7 +295,6 @@ module psoct_diff #(
     ) u_first_head (
         .clk(gated_clk),
         .load(stage[FIRST_LOAD]),
-        .advance(first_advance),
         .step(first_step),
         .load_x(first_x),
         .load_y(first_y),
@@ -332,7 +320,6 @@ module psoct_diff #(
     ) u_first_tail (
         .clk(gated_clk),
         .load(first_handover),
-        .advance(first_late_advance),
         .step(first_late_step),
         .load_x(first_head_x),
         .load_y(first_head_y),
@@ -367,10 +354,8 @@ module psoct_diff #(
     logic [33:0]        first_corrected_product;
     logic signed [19:0] second_x;
     logic [1:0]         second_step;
-    logic               second_advance;
     logic               second_handover;
     logic [1:0]         second_late_step;
-    logic               second_late_advance;
     logic signed [19:0] second_head_x;
     logic signed [18:0] second_head_y;
     logic signed [15:0] second_head_shadow_x;
@@ -401,11 +386,9 @@ module psoct_diff #(
 
     assign second_step[1] = stage[SECOND_LOAD + 3] | stage[SECOND_LOAD + 4];
     assign second_step[0] = stage[SECOND_LOAD + 2] | stage[SECOND_LOAD + 4];
-    assign second_advance = |stage[SECOND_LOAD + 3:SECOND_LOAD + 1];
     assign second_handover = stage[SECOND_LOAD + 4];
     assign second_late_step[1] = stage[SECOND_LOAD + 7];
     assign second_late_step[0] = stage[SECOND_LOAD + 6];
-    assign second_late_advance = |stage[SECOND_LOAD + 7:SECOND_LOAD + 5];
 
     psoct_diff_cordic #(
         .FIRST(0),
@@ -414,7 +397,6 @@ module psoct_diff #(
     ) u_second_head (
         .clk(gated_clk),
         .load(stage[SECOND_LOAD]),
-        .advance(second_advance),
         .step(second_step),
         .load_x(second_x),
         .load_y(19'(second_third) <<< 2),
@@ -440,7 +422,6 @@ module psoct_diff #(
     ) u_second_tail (
         .clk(gated_clk),
         .load(second_handover),
-        .advance(second_late_advance),
         .step(second_late_step),
         .load_x(second_head_x),
         .load_y(second_head_y),
@@ -524,10 +505,8 @@ module psoct_diff #(
 
     // third CORDIC on (r0', x2 / K) for theta
     logic [1:0]         third_step;
-    logic               third_advance;
     logic               third_handover;
     logic [1:0]         third_late_step;
-    logic               third_late_advance;
     logic signed [19:0] third_head_x;
     logic signed [18:0] third_head_y;
     logic [14:0]        third_head_angle;
@@ -538,11 +517,9 @@ module psoct_diff #(
 
     assign third_step[1] = stage[THIRD_LOAD + 3] | stage[THIRD_LOAD + 4];
     assign third_step[0] = stage[THIRD_LOAD + 2] | stage[THIRD_LOAD + 4];
-    assign third_advance = |stage[THIRD_LOAD + 3:THIRD_LOAD + 1];
     assign third_handover = stage[THIRD_LOAD + 4];
     assign third_late_step[1] = stage[THIRD_LOAD + 7];
     assign third_late_step[0] = stage[THIRD_LOAD + 6];
-    assign third_late_advance = |stage[THIRD_LOAD + 7:THIRD_LOAD + 5];
 
     psoct_diff_cordic #(
         .FIRST(0),
@@ -551,7 +528,6 @@ module psoct_diff #(
     ) u_third_head (
         .clk(gated_clk),
         .load(stage[THIRD_LOAD]),
-        .advance(third_advance),
         .step(third_step),
         .load_x(20'(fourth_power) <<< 2),
         .load_y(19'(third_y)),
@@ -577,7 +553,6 @@ module psoct_diff #(
     ) u_third_tail (
         .clk(gated_clk),
         .load(third_handover),
-        .advance(third_late_advance),
         .step(third_late_step),
         .load_x(third_head_x),
         .load_y(third_head_y),
@@ -629,16 +604,14 @@ module psoct_diff #(
     end
 
     always_ff @(posedge gated_clk) begin
-        if (stage[OUTPUT]) begin
-            loc_depth <= output_flags[10:2];
-            loc_uniformity <= output_flags[18:11];
-            if (near_line_start) begin
-                loc_retardation <= '0;
-                loc_axis <= '0;
-            end else begin
-                loc_retardation <= retardation_rounded[11:0];
-                loc_axis <= {final_third, final_second, final_first};
-            end
+        loc_depth <= output_flags[10:2];
+        loc_uniformity <= output_flags[18:11];
+        if (near_line_start) begin
+            loc_retardation <= '0;
+            loc_axis <= '0;
+        end else begin
+            loc_retardation <= retardation_rounded[11:0];
+            loc_axis <= {final_third, final_second, final_first};
         end
     end
 

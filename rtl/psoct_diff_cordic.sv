@@ -6,7 +6,6 @@ module psoct_diff_cordic #(
 ) (
     input  logic               clk,
     input  logic               load,
-    input  logic               advance,
     input  logic [1:0]         step,
     input  logic signed [19:0] load_x,
     input  logic signed [18:0] load_y,
@@ -93,12 +92,13 @@ module psoct_diff_cordic #(
         next_angle = angle_now;
     end
 
-    // state
+    // The state takes the next value on every cycle of the gated clock, not only on its own steps,
+    // because each step reads only what the step before it wrote.
     always_ff @(posedge clk) begin
         if (load) begin
             x <= load_x;
             y <= load_y;
-        end else if (advance) begin
+        end else begin
             x <= next_x;
             y <= next_y;
         end
@@ -109,7 +109,7 @@ module psoct_diff_cordic #(
             if (load) begin
                 shadow_x <= load_shadow_x;
                 shadow_y <= load_shadow_y;
-            end else if (advance) begin
+            end else begin
                 shadow_x <= next_shadow_x;
                 shadow_y <= next_shadow_y;
             end
@@ -123,7 +123,7 @@ module psoct_diff_cordic #(
         always_ff @(posedge clk) begin
             if (load) begin
                 angle <= load_angle;
-            end else if (advance) begin
+            end else begin
                 angle <= next_angle;
             end
         end
