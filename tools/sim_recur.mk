@@ -1,0 +1,28 @@
+# Unit test of the depth recursion with Poppy and Verilator, included by the top Makefile
+
+RECUR_BUILD ?= build/recur
+RECUR_VECTORS ?= $(RECUR_BUILD)/vectors
+RECUR_FILES = tests/unit/recur_tb.sv rtl/psoct_recur.sv rtl/psoct_recur_dot.sv rtl/clock_gate.sv \
+              tests/models/sg13g2_slgcp_1.v
+RECUR_CYCLES ?= 4 6
+
+.PHONY: recur-vectors recur-poppy recur-verilator recur-unit
+recur-vectors:
+	python3 tests/unit/recur_vectors.py $(RECUR_VECTORS)
+
+recur-poppy: recur-vectors
+	for cycles in $(RECUR_CYCLES); do \
+	    poppy sim --top recur_tb -G PIXEL_CYCLES=$$cycles --threads 4 $(RECUR_FILES) \
+	        +vectors=$(RECUR_VECTORS) || exit 1; \
+	done
+
+recur-verilator: recur-vectors
+	for cycles in $(RECUR_CYCLES); do \
+	    verilator --binary --timing -Wno-fatal --assert -j 4 --top-module recur_tb \
+	        -GPIXEL_CYCLES=$$cycles --Mdir $(RECUR_BUILD)/verilator$$cycles $(RECUR_FILES) \
+	        > $(RECUR_BUILD)/verilator$$cycles.log 2>&1 || exit 1; \
+	    $(RECUR_BUILD)/verilator$$cycles/Vrecur_tb +vectors=$(RECUR_VECTORS) | tee $(RECUR_BUILD)/run$$cycles.log; \
+	    grep -q "UNIT PASS" $(RECUR_BUILD)/run$$cycles.log || exit 1; \
+	done
+
+recur-unit: recur-poppy recur-verilator
