@@ -1,0 +1,214 @@
+Differential stage (u_diff)
+===========================
+
+``psoct_diff`` keeps A of the last four pixels of the line and, for every
+pixel at depth 4 or more, forms the Pauli components of A(z) adj(A(z-4)),
+normalizes them twice and runs the three vectoring CORDICs of the
+specification. A pixel takes 37 cycles from ``avg_valid`` to ``loc_valid`` at
+every ``PIXEL_CYCLES``. The uniformity and the flags pass through, and pad
+pixels go through the same arithmetic as the others, so the unit and the
+model agree on them too. For a depth below 4 the output is forced to zero at
+the last register.
+
+Pipeline
+--------
+
+Pixels arrive at least four cycles apart, but at any spacing beyond that.
+A shared resource is therefore used by one pixel only within four
+consecutive cycles, and every folded block below keeps to that rule. A shift
+register of valid bits on ``clk`` (with reset) tells each block which cycle
+of its pixel it is in. Cycle n ends with the nth edge after ``avg_valid``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycles
+     - Work
+   * - 0
+     - A(z) into the input register, the history shifts by one pixel
+   * - 1 to 4
+     - seven matrix multipliers, one slot per cycle (table below)
+   * - 2 to 5
+     - accumulation into the I parts (slots 0 and 1) and Q parts (2 and 3)
+   * - 6
+     - first block normalization, eight parts of 32 bits to 15
+   * - 7 to 10
+     - r0, v1, v2, v3 on two multipliers, one per cycle
+   * - 11
+     - second block normalization, four parts of 31 bits to 16
+   * - 12
+     - sign fold of (v1', v2') and the first shadow, load of CORDIC V1
+   * - 13 to 19
+     - V1, iterations 0 to 13
+   * - 20
+     - x1 / K by a constant multiplier, load of V2
+   * - 21 to 27
+     - V2, iterations 0 to 13
+   * - 28
+     - x2 / K on the shared multiplier, load of V3
+   * - 29, 30
+     - cb ca and cb sa on the shared multiplier
+   * - 29 to 35
+     - V3, iterations 0 to 13, with the angle kept modulo 2^15
+   * - 36
+     - RET, n and the flags into the output register
+
+Every CORDIC is a head engine for iterations 0 to 7 (four cycles) and a tail
+engine for 8 to 13 (three cycles), each doing two iterations per cycle with
+the shift chosen by the step. Four iterations of about 2 ns each do not fit
+the clock at the slow corner, and two engines keep each one within its four
+cycles. The head hands over in the cycle of its last step, so its next
+pixel can load in that same cycle.
+
+Values that later steps need ride along in registers that are copied every
+four cycles or less: r0' and v3' with V1, r0' and the first shadow with V2,
+both shadows in the axis registers, and n with the V3 tail. The flags travel
+in nine registers, four cycles apart.
+
+Multiplier schedule
+-------------------
+
+The matrix product uses seven 15 x 15 multipliers, one complex product each.
+The operands are A(z) = [[a, b], [b, d]] and B = A(z-4) = [[a', b'], [b', d']].
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slot (cycle)
+     - 0 (1)
+     - 1 (2)
+     - 2 (3)
+     - 3 (4)
+   * - Each multiplier x y
+     - xI yI
+     - xQ yQ
+     - xI yQ
+     - xQ yI
+   * - Sign in the I or Q part
+     - \+
+     - \-
+     - \+
+     - \+
+
+The seven products are a d', d a', b b', b a', a b', b d' and d b'. In the
+same cycle they are summed into four partial sums, which are registered:
+
+* t0 sum = a d' + d a' - 2 b b'
+* t3 sum = a d' - d a'
+* upper sum = b a' - a b'
+* lower sum = b d' - d b'
+
+The next cycle adds each sum, with the slot's sign, into its part: t0 and t3
+directly, t1 as upper + lower, and t2 as upper - lower. The I part of t2 is
+the negated Q part of (upper - lower), so its sign is minus in slots 1, 2 and
+3. Slots 0 and 2 start a part afresh. So the I parts are ready after cycle 3,
+the Q parts after cycle 5, and both hold through cycle 6, when the next pixel
+has not yet overwritten either.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Multiplier
+     - Cycle 7
+     - Cycle 8
+     - Cycle 9
+     - Cycle 10
+   * - left
+     - t0.I t0.I
+     - t0.Q t1.I
+     - t0.Q t2.I
+     - t0.Q t3.I
+   * - right
+     - t0.Q t0.Q
+     - ~t0.I t1.Q
+     - ~t0.I t2.Q
+     - ~t0.I t3.Q
+   * - result
+     - r0
+     - v1
+     - v2
+     - v3
+
+The right multiplier takes the inverted t0.I and t_k.Q is added back to the
+sum, because ~x y + y = -x y. The four results shift down a chain of four
+registers, so r0 is at the bottom when v3 comes in.
+
+The 20 x 16 shared multiplier forms x2 x 19898 in cycle 28, cb ca in cycle
+29 and cb sa in cycle 30. x1 x 19898 in cycle 20 uses a constant multiplier of
+its own, because no multiplier of the stage is free within four cycles of it.
+That gives eleven multipliers in all: 36 products of 48 slots on the nine
+15 x 15 ones, three of four slots on the shared one, and the constant one.
+
+Widths
+------
+
+The t parts are largest on the corners of the 15-bit input box, because they
+are bilinear in A(z) and A(z-4), and the model was run on all 4,096 corners.
+The later widths follow from the gain of the CORDIC and were checked with
+the model on random and extreme pixels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - Range
+     - Bits
+   * - t0, t1, t2 parts
+     - +-(2^31 - 2^16)
+     - 32
+   * - t3 parts
+     - +-(2^30 - 2^15)
+     - 31
+   * - r0, v1 to v3
+     - 0 to 2^29, +-(2^29 - 2^14)
+     - 31
+   * - CORDIC x
+     - 0 to 431,654
+     - 20
+   * - CORDIC y
+     - within +-2^18
+     - 19
+   * - shadow parts
+     - +-16,416
+     - 16
+
+Because every shadow part stays within +-16,416, n1, n2 and n3 stay within
++-1,028 and the saturation of rne_sat never acts, so the unit rounds them
+without it. The angle of V3 is kept modulo 2^15, which is enough for RET
+modulo 4096.
+
+Special cases
+-------------
+
+theta is not always between 0 and 16384. With x = 0 and y = 0 every
+iteration turns the same way, and theta is 18181 (RET 2273). A pair of zero
+pixels gives that value. With a small
+positive x and y = 0, y stays at -1 from the second iteration on, and theta
+is -1797 modulo 65536, so RET is 7967 before it is cut to its 12 bits (3871).
+The unit and the model both take RET modulo 4096. theta is always odd, so
+RET never meets a rounding tie.
+
+Size
+----
+
+Synthesis of the unit alone at the slow corner, with registers kept one for
+one as in the block's flow, gives 26,295 cells without buffers and ties, of
+which 2,089 are flip-flops, and meets 8.33 ns by the layout estimate. This
+is more than twice the planned 12,000 cells and 1,600 flip-flops. A 15 x 15
+multiplier synthesized alone is about 850 cells in this kit, so the
+multipliers take about 9,000. The six CORDIC engines take about 6,800 and the
+two normalizers about 2,900. Among the flip-flops, the input register and the
+four-pixel history take 450 and the parts of t 254.
+
+Test
+----
+
+``tests/unit/diff_vectors.py`` writes eight lines of pixels with the model's
+outputs: a directed line of pixel pairs placed four depths apart, chosen for
+rounding ties, both saturations, the largest shift, the sign fold and theta
+outside its quarter turn, then random, extreme, small, sparse, zero and
+smooth lines, and lines cut short with pads from depth 300 and from depth 5.
+About one gap in five is longer than ``PIXEL_CYCLES``, some by up to 60
+cycles. ``tests/unit/diff_tb.sv`` drives the pixels, compares every output
+bit and checks that the latency never changes. The run commands are in
+``tools/``.
