@@ -54,11 +54,8 @@ module psoct_recur #(
     end
 
     // pixels closer than PIXEL_CYCLES would collide in the shared multipliers
-    always_ff @(posedge clk) begin
-        if (rst_n && loc_valid) begin
-            assert (stage_valid[PIXEL_CYCLES-2:0] == '0);
-        end
-    end
+    assert property (@(posedge clk) disable iff (!rst_n)
+        loc_valid |-> stage_valid[PIXEL_CYCLES-2:0] == '0);
 
     // datapath clock
     logic datapath_clk;
