@@ -38,7 +38,8 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # placement
 export PLACE_DENSITY = 0.55
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/sram_registers.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/after_global_place.tcl
 
 # clock tree
 export CTS_CLUSTER_SIZE = 8

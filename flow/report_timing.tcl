@@ -22,7 +22,7 @@ proc pin_xy {block pin} {
   if {[get_property $pin is_port]} {
     set box [[$block findBTerm [get_full_name $pin]] getBBox]
   } else {
-    set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+    set box [[sta::sta_to_db_pin $pin] getBBox]
   }
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
