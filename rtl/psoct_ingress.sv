@@ -1,0 +1,317 @@
+// Ingress: input skid buffer, line framing, demux buffer and pixel issue.
+// The first state of a line (bins 0 to 511) is written into the demux buffer at one
+// bin per cycle. Each second-state bin 512 + z is read back against depth z and sent
+// out as pixel z, at most one every PIXEL_CYCLES cycles and only against a credit for
+// the egress FIFO. A line cut short after its first pixel is completed with pad pixels.
+module psoct_ingress #(
+    parameter int PIXEL_CYCLES = 4,
+    parameter int EGRESS_DEPTH = 32
+) (
+    input  logic         clk,
+    input  logic         rst_n,
+    input  logic         port_rst_n,
+
+    input  logic [63:0]  s_axis_tdata,
+    input  logic [9:0]   s_axis_tuser,
+    input  logic         s_axis_tvalid,
+    output logic         s_axis_tready,
+
+    input  logic         cfg_enable,
+    input  logic [3:0]   cfg_gain_shift,
+    input  logic         credit_return,
+
+    output logic         pix_valid,
+    output logic         pix_first,
+    output logic         pix_pad,
+    output logic [8:0]   pix_depth,
+    output logic [127:0] pix_jones,
+
+    output logic         line_load,
+    output logic [8:0]   line_angle,
+    output logic [3:0]   line_gain_shift,
+    output logic         line_restart,
+
+    output logic         status_line_open,
+    output logic         status_busy,
+    output logic [15:0]  count_early_starts,
+    output logic [15:0]  count_dropped_bins,
+    output logic [15:0]  count_dropped_lines
+);
+
+    localparam int CREDIT_WIDTH = $clog2(EGRESS_DEPTH + 1);
+    localparam int HOLD_WIDTH = $clog2(PIXEL_CYCLES);
+    localparam logic [HOLD_WIDTH-1:0] PIXEL_HOLD = HOLD_WIDTH'(PIXEL_CYCLES - 1);
+    localparam logic [CREDIT_WIDTH-1:0] CREDITS_FULL = CREDIT_WIDTH'(EGRESS_DEPTH);
+
+    // input skid buffer
+    logic [73:0] head_word;
+    logic        head_valid;
+    logic        head_take;
+    logic        head_start;
+    logic [8:0]  head_angle;
+    logic [63:0] head_data;
+
+    psoct_ingress_skid #(
+        .WIDTH(74)
+    ) u_skid (
+        .clk(clk),
+        .rst_n(rst_n),
+        .port_rst_n(port_rst_n),
+        .in_data({s_axis_tuser, s_axis_tdata}),
+        .in_valid(s_axis_tvalid),
+        .in_ready(s_axis_tready),
+        .out_data(head_word),
+        .out_valid(head_valid),
+        .out_take(head_take)
+    );
+
+    assign head_start = head_word[64];
+    assign head_angle = head_word[73:65];
+    assign head_data = head_word[63:0];
+
+    // line register
+    logic       line_open;
+    logic       line_enabled;
+    logic [9:0] bin_index;
+    logic [8:0] held_angle;
+    logic [3:0] held_gain_shift;
+    logic       line_loaded;
+    logic       restart_pending;
+
+    // issue control
+    logic                    pad_active;
+    logic [8:0]              pad_depth;
+    logic [HOLD_WIDTH-1:0]   issue_hold;
+    logic [CREDIT_WIDTH-1:0] credits;
+    logic [CREDIT_WIDTH-1:0] credits_next;
+
+    // issue pipeline, matched to the demux buffer read
+    logic stage1_valid;
+    logic stage1_first;
+    logic stage1_pad;
+    logic stage2_valid;
+    logic stage2_first;
+    logic stage2_pad;
+
+    // demux buffer port
+    logic        demux_enable;
+    logic        demux_write;
+    logic [8:0]  demux_address;
+    logic [63:0] demux_read_data;
+    logic [63:0] held_data;
+
+    // head classification
+    logic slot_free;
+    logic credit_free;
+    logic read_busy;
+    logic depth_zero;
+    logic bin_outside;
+    logic bin_discarded;
+    logic bin_first_state;
+    logic bin_second_state;
+    logic second_ready;
+    logic do_start;
+    logic do_store;
+    logic do_load;
+    logic do_read;
+    logic do_pad;
+    logic do_issue;
+    logic do_advance;
+    logic early_start;
+    logic start_pads;
+    logic demux_write_next;
+    logic demux_access_next;
+
+    assign slot_free = issue_hold == '0;
+    assign credit_free = credits != '0;
+    assign depth_zero = bin_index[8:0] == 9'd0;
+
+    // The held data register doubles as the write data of the demux buffer, so no
+    // write may start while a second-state bin in it is still on its way out.
+    assign read_busy = (stage1_valid & ~stage1_pad) | (stage2_valid & ~stage2_pad);
+
+    assign bin_outside = head_valid & ~head_start & ~line_open;
+    assign bin_discarded = head_valid & ~head_start & line_open & ~line_enabled;
+    assign bin_first_state = head_valid & ~head_start & line_open & line_enabled & ~bin_index[9];
+    assign bin_second_state = head_valid & ~head_start & line_open & line_enabled & bin_index[9];
+
+    assign second_ready = bin_second_state & ~pad_active & slot_free;
+    assign do_load = second_ready & depth_zero & ~line_loaded;
+    assign do_read = second_ready & (line_loaded | ~depth_zero) & credit_free;
+    assign do_start = head_valid & head_start & ~read_busy;
+    assign do_store = bin_first_state & ~read_busy;
+    assign do_pad = pad_active & slot_free & credit_free;
+    assign do_issue = do_read | do_pad;
+    assign do_advance = bin_discarded | do_store | do_read;
+
+    assign head_take = bin_outside | do_start | do_advance;
+
+    assign early_start = do_start & line_open;
+    assign start_pads = early_start & line_enabled & bin_index[9] & ~depth_zero;
+
+    assign demux_write_next = (do_start & cfg_enable) | do_store;
+    assign demux_access_next = demux_write_next | do_read;
+
+    // line framing
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            line_open <= 1'b0;
+            line_enabled <= 1'b0;
+            bin_index <= 10'd0;
+            line_loaded <= 1'b0;
+            restart_pending <= 1'b0;
+        end else begin
+            if (do_start) begin
+                line_open <= 1'b1;
+                line_enabled <= cfg_enable;
+                bin_index <= 10'd1;
+                line_loaded <= 1'b0;
+            end else if (do_advance) begin
+                bin_index <= bin_index + 10'd1;
+                if (bin_index == 10'd1023) begin
+                    line_open <= 1'b0;
+                end
+            end else if (do_load) begin
+                line_loaded <= 1'b1;
+            end
+
+            // a dropped line makes the next issued line clear the history
+            if (do_start & ~cfg_enable) begin
+                restart_pending <= 1'b1;
+            end else if (do_load) begin
+                restart_pending <= 1'b0;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (do_start) begin
+            held_angle <= head_angle;
+            held_gain_shift <= cfg_gain_shift;
+        end
+    end
+
+    // issue register
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            line_load <= 1'b0;
+            line_angle <= 9'd0;
+            line_gain_shift <= 4'd0;
+            line_restart <= 1'b0;
+        end else begin
+            line_load <= do_load;
+            if (do_load) begin
+                line_angle <= held_angle;
+                line_gain_shift <= held_gain_shift;
+                line_restart <= restart_pending;
+            end
+        end
+    end
+
+    // pads and pacing
+    assign credits_next = credits - CREDIT_WIDTH'(do_issue) + CREDIT_WIDTH'(credit_return);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pad_active <= 1'b0;
+            pad_depth <= 9'd0;
+            issue_hold <= '0;
+            credits <= CREDITS_FULL;
+            status_busy <= 1'b0;
+        end else begin
+            if (start_pads) begin
+                pad_active <= 1'b1;
+                pad_depth <= bin_index[8:0];
+            end else if (do_pad) begin
+                pad_depth <= pad_depth + 9'd1;
+                if (pad_depth == 9'd511) begin
+                    pad_active <= 1'b0;
+                end
+            end
+
+            // depth 0 leaves at least two cycles after line_load
+            if (do_issue) begin
+                issue_hold <= PIXEL_HOLD;
+            end else if (do_load) begin
+                issue_hold <= HOLD_WIDTH'(1);
+            end else if (!slot_free) begin
+                issue_hold <= issue_hold - HOLD_WIDTH'(1);
+            end
+
+            credits <= credits_next;
+            status_busy <= credits_next != CREDITS_FULL;
+        end
+    end
+
+    // demux buffer
+    always_ff @(posedge clk) begin
+        demux_enable <= demux_access_next;
+        demux_write <= demux_write_next;
+        demux_address <= do_start ? 9'd0 : bin_index[8:0];
+        if (demux_access_next) begin
+            held_data <= head_data;
+        end
+    end
+
+    sram_512x64 u_demux_buf (
+        .clk(clk),
+        .enable(demux_enable),
+        .write(demux_write),
+        .address(demux_address),
+        .write_data(held_data),
+        .read_data(demux_read_data)
+    );
+
+    // pixel output
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stage1_valid <= 1'b0;
+            stage1_first <= 1'b0;
+            stage1_pad <= 1'b0;
+            stage2_valid <= 1'b0;
+            stage2_first <= 1'b0;
+            stage2_pad <= 1'b0;
+            pix_valid <= 1'b0;
+            pix_first <= 1'b0;
+            pix_pad <= 1'b0;
+            pix_depth <= 9'd0;
+        end else begin
+            stage1_valid <= do_issue;
+            stage1_first <= do_read & depth_zero;
+            stage1_pad <= do_pad;
+            stage2_valid <= stage1_valid;
+            stage2_first <= stage1_first;
+            stage2_pad <= stage1_pad;
+            pix_valid <= stage2_valid;
+            pix_first <= stage2_first;
+            pix_pad <= stage2_pad;
+            if (stage2_valid) begin
+                pix_depth <= stage2_first ? 9'd0 : pix_depth + 9'd1;
+            end
+        end
+    end
+
+    assign pix_jones = {held_data, demux_read_data} & {128{~pix_pad}};
+
+    // status
+    assign status_line_open = line_open;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            count_early_starts <= 16'd0;
+            count_dropped_bins <= 16'd0;
+            count_dropped_lines <= 16'd0;
+        end else begin
+            if (early_start & (count_early_starts != 16'hFFFF)) begin
+                count_early_starts <= count_early_starts + 16'd1;
+            end
+            if (bin_outside & (count_dropped_bins != 16'hFFFF)) begin
+                count_dropped_bins <= count_dropped_bins + 16'd1;
+            end
+            if (do_start & ~cfg_enable & (count_dropped_lines != 16'hFFFF)) begin
+                count_dropped_lines <= count_dropped_lines + 16'd1;
+            end
+        end
+    end
+
+endmodule
