@@ -1,0 +1,125 @@
+// Egress: output FIFO, packing and line framing of the output stream.
+// Each result is packed into a FIFO slot as it arrives, and the head moves into the
+// registered output stage. The output stage is the last of the EGRESS_DEPTH entries,
+// so the slots number one fewer. Ingress holds one credit per entry, so the FIFO
+// never overflows, and a credit goes back as each beat is taken.
+module psoct_egress #(
+    parameter int EGRESS_DEPTH = 32
+) (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        port_rst_n,
+
+    input  logic        res_valid,
+    input  logic        res_first,
+    input  logic        res_pad,
+    input  logic [8:0]  res_depth,
+    input  logic [11:0] res_retardation,
+    input  logic [11:0] res_axis_angle,
+    input  logic [7:0]  res_uniformity,
+    input  logic [8:0]  line_angle,
+
+    output logic [31:0] m_axis_tdata,
+    output logic [9:0]  m_axis_tuser,
+    output logic        m_axis_tlast,
+    output logic        m_axis_tvalid,
+    input  logic        m_axis_tready,
+
+    output logic        credit_return,
+    output logic [15:0] count_lines
+);
+
+    localparam int SLOTS = EGRESS_DEPTH - 1;
+    localparam int POINTER_WIDTH = $clog2(SLOTS);
+    localparam int COUNT_WIDTH = $clog2(SLOTS + 1);
+    localparam logic [POINTER_WIDTH-1:0] LAST_SLOT = POINTER_WIDTH'(SLOTS - 1);
+
+    // A slot keeps {tlast, first, tdata}. Depth-0 pixels are 512 apart and the FIFO
+    // holds far fewer, so one angle register serves the single depth 0 inside.
+    logic [33:0]              slot_data [SLOTS];
+    logic [33:0]              slot_in;
+    logic [33:0]              head;
+    logic [POINTER_WIDTH-1:0] write_pointer;
+    logic [POINTER_WIDTH-1:0] read_pointer;
+    logic [COUNT_WIDTH-1:0]   used;
+    logic [8:0]               first_angle;
+    logic                     output_free;
+    logic                     move;
+    logic                     take;
+
+    assign slot_in[33] = res_depth == 9'd511;
+    assign slot_in[32] = res_first;
+    assign slot_in[31:0] = res_pad ? 32'd0 : {res_uniformity, res_axis_angle, res_retardation};
+
+    // head select, written out so that no pointer value reads past the last slot
+    always_comb begin
+        head = '0;
+        for (int slot = 0; slot < SLOTS; slot++) begin
+            head = head | (slot_data[slot] & {34{read_pointer == POINTER_WIDTH'(slot)}});
+        end
+    end
+    assign take = m_axis_tvalid & m_axis_tready;
+    assign output_free = ~m_axis_tvalid | m_axis_tready;
+    assign move = (used != '0) & output_free;
+
+    // slots
+    always_ff @(posedge clk) begin
+        if (res_valid) begin
+            slot_data[write_pointer] <= slot_in;
+        end
+        if (res_valid & res_first) begin
+            first_angle <= line_angle;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_pointer <= '0;
+            read_pointer <= '0;
+            used <= '0;
+        end else begin
+            if (res_valid) begin
+                write_pointer <= (write_pointer == LAST_SLOT) ? '0 : write_pointer + POINTER_WIDTH'(1);
+            end
+            if (move) begin
+                read_pointer <= (read_pointer == LAST_SLOT) ? '0 : read_pointer + POINTER_WIDTH'(1);
+            end
+            used <= used + COUNT_WIDTH'(res_valid) - COUNT_WIDTH'(move);
+        end
+    end
+
+    // output stage
+    always_ff @(posedge clk or negedge port_rst_n) begin
+        if (!port_rst_n) begin
+            m_axis_tvalid <= 1'b0;
+        end else if (output_free) begin
+            m_axis_tvalid <= used != '0;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            m_axis_tdata <= 32'd0;
+            m_axis_tuser <= 10'd0;
+            m_axis_tlast <= 1'b0;
+        end else if (move) begin
+            m_axis_tdata <= head[31:0];
+            m_axis_tuser <= head[32] ? {first_angle, 1'b1} : 10'd0;
+            m_axis_tlast <= head[33];
+        end
+    end
+
+    // credits and line count
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            credit_return <= 1'b0;
+            count_lines <= 16'd0;
+        end else begin
+            credit_return <= take;
+            if (take & m_axis_tlast & (count_lines != 16'hFFFF)) begin
+                count_lines <= count_lines + 16'd1;
+            end
+        end
+    end
+
+endmodule
