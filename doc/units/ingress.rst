@@ -1,0 +1,170 @@
+Ingress (u_ingress)
+===================
+
+``psoct_ingress`` takes the input stream through a two-entry skid buffer, frames
+it into lines, writes each line's first state into the demux buffer and pairs
+every second-state bin with its first-state copy. The pair leaves on the pix
+bus as J(z) = {V2, H2, V1, H1}, at most one pixel every ``PIXEL_CYCLES``
+cycles and only against a credit for the egress FIFO.
+
+Input and framing
+-----------------
+
+``s_axis_tready`` is a register of its own, high while the spare entry of the
+skid buffer (``psoct_ingress_skid``) is empty. Entries load whenever they are
+free, so ``s_axis_tvalid`` only reaches the two valid flags and the ready
+register, and the wide enables depend on the head alone. The head entry is
+the bin that the framer looks at. It is taken in the same cycle when one of
+these holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Head bin
+     - Taken when
+     - Action
+   * - line start
+     - no second-state read is still in the issue pipeline
+     - samples ``cfg_enable`` and ``cfg_gain_shift`` with the angle into the
+       line register, writes bin 0 if enabled, counts an early start if a
+       line was open
+   * - no line open
+     - always
+     - dropped, counted in ``count_dropped_bins``
+   * - disabled line
+     - always
+     - dropped, at one bin per cycle
+   * - bins 1 to 511
+     - no second-state read is still in the issue pipeline
+     - written into ``u_demux_buf`` at address z
+   * - bins 512 to 1,023
+     - no pads are pending, the pacing counter is zero and a credit is left
+     - read at address z and issued as pixel z
+
+The configuration inputs come from the register file, whose clock is
+synchronous with ``clk``, so they are sampled directly. A register write
+reaches only lines that start after it.
+
+Issue pipeline
+--------------
+
+The demux buffer has one port and a registered enable, address and write
+data, so a read decided in cycle 0 reaches the macro at edge 1 and its data
+lands in the wrapper's read register at edge 2. Two stages of flags (valid,
+first, pad) follow it, and the pix flags are the third. ``pix_jones`` is the
+wrapper's read register (H1, V1) beside the held second-state bin (H2, V2),
+forced to zero for a pad.
+
+The held bin register is also the write data register of the demux buffer.
+A first-state write must therefore wait until the last read's pixel has gone
+out, which costs two cycles only where a line follows bin 1,023 at once. So
+``pix_jones`` is valid in the ``pix_valid`` cycle, and compensation registers
+it there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Cycles
+   * - bin taken at the port
+     - head of the skid buffer
+     - 1
+   * - second-state bin at the head
+     - ``pix_valid``
+     - 3
+   * - ``line_load``
+     - ``pix_valid`` of depth 0
+     - 4
+   * - credit taken
+     - ``pix_valid``
+     - 3
+
+The pacing counter is loaded with ``PIXEL_CYCLES`` - 1 at every issue, pads
+included, so pixels are never closer than ``PIXEL_CYCLES`` cycles.
+
+Line state
+----------
+
+When bin 512 reaches the head, the framer first strobes ``line_load`` and
+copies the line register into the issue register (``line_angle``,
+``line_gain_shift``, ``line_restart``), and takes the bin two cycles later.
+Depth 0 thus leaves four cycles after ``line_load``, which gives compensation
+time to read the line's calibration. The issue register then holds until the
+next ``line_load``, which is at least 512 cycles later because a whole first
+state lies between two depth-0 bins.
+
+A line whose sampled enable is 0 sets a restart flag, counted in
+``count_dropped_lines``. The flag is copied into ``line_restart`` at the next
+``line_load`` and cleared there. A line that is cut before its first pixel
+never loads, so it does not use up the flag, and the next line that gives
+output clears the history. For example, a disabled line, then an enabled line
+cut at bin 100, then an enabled full line gives ``line_restart`` = 1 on the
+full line.
+
+Credits
+-------
+
+The credit counter starts at ``EGRESS_DEPTH`` (32). It is decremented when a
+pixel or a pad is issued and incremented by each ``credit_return`` strobe
+from egress. Without a credit the second-state bin waits at the head, the
+skid buffer fills and ``s_axis_tready`` falls. ``status_busy`` is high while
+credits are below ``EGRESS_DEPTH``, which means pixels are in the pipeline or
+in the egress FIFO.
+
+Early starts
+------------
+
+A line start that arrives while a line is open counts in
+``count_early_starts``, whether the cut line is enabled or not. If the cut
+line had issued pixels (the start came after bin 512), ingress sets a pad
+counter to the next depth and issues pads up to depth 511 at the pixel rate,
+each against a credit, with ``pix_pad`` = 1 and J = 0. The new line's first
+state is written meanwhile, because pads read nothing, but its bin 512 waits
+until the last pad has gone. If no pixel had been issued the cut line gives
+nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line start after bin
+     - Pixels of the cut line
+     - Pads
+   * - 0 to 511
+     - 0
+     - 0
+   * - 512 + k (k = 0 to 510)
+     - k + 1
+     - 511 - k
+
+Resets
+------
+
+``s_axis_tready`` resets on ``port_rst_n``, one cycle before ``rst_n`` clears
+the rest, so a beat that was shown ready is still taken and then cleared with
+the line. Control registers reset asynchronously on ``rst_n``. The demux
+buffer enable register has no reset pin: its input is zero whenever the skid
+buffer head is empty, which it is throughout reset. The address, write and
+data registers of the demux buffer have no reset.
+
+Size
+----
+
+Synthesis of the unit alone at the slow corner, with registers kept one for
+one, gives 1,533 cells without buffers and ties and 418 flip-flops, of which
+65 are the demux buffer's read register. The worst path, the macro's read
+data into that register, meets 8.33 ns with about 0.75 ns to spare by the
+synthesis estimate.
+
+Unit test
+---------
+
+``tests/unit/ingress_tb.sv`` keeps its own line-framing reference, fed with
+every beat that the port takes, and checks every pixel (flags, depth and J),
+the issue register at each depth 0, the ``line_load`` spacing, the pixel
+spacing, the credit limit, the status flags and the counters. Its scenarios
+are back-to-back lines, random input gaps, credit starvation, early starts
+before and after bin 512 with their pads, extra bins, bins before the first
+line start, disabled lines and restart, and resets in the middle of traffic.
+The register inputs change at random while lines are open, after the framer
+has taken the last line start. The run commands are in ``tools/``.
