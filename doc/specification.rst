@@ -225,7 +225,12 @@ shifted left by 2 bits:
 2. V2 on (rne(x1 CORDIC_GAIN_INVERSE, 15), v3' << 2), shadow
    (CORDIC_UNIT, 0): gives x2 and the shadow (cb, -sb)
 3. V3 on (r0' << 2, rne(x2 CORDIC_GAIN_INVERSE, 15)): gives theta, a 16-bit
-   binary angle between 0 and 16384 (0 to 90 degrees)
+   binary angle, which is read as signed and clamped to 0 to 16384 (0 to 90
+   degrees)
+
+The clamp matters only for degenerate inputs. A CORDIC cannot converge when
+x and y are both tiny, and it then ends up to about 10 degrees outside the
+quadrant. With M = 0, for example, theta ends at 16384 and RET is 2048.
 
 theta is half the local round-trip retardation. The unit axis vector, at
 2^10 scale in 12 bits, is

@@ -58,7 +58,7 @@ def pauli_components(current, previous):
 def local_retardation(current, previous):
     """RET and (n1, n2, n3) for one pixel at z >= 4, from A(z) and A(z-4) as six-part tuples.
 
-    RET is returned modulo 4096, the width of its field.
+    theta is clamped to 0 to 90 degrees, so RET lies in 0 to 2048.
     """
     t0, t1, t2, t3 = pauli_components(current, previous)
     parts, _ = block_normalize(list(t0 + t1 + t2 + t3), 15)
@@ -75,7 +75,8 @@ def local_retardation(current, previous):
     sb = -minus_sb
     _, theta, _, _ = cordic_vector(r0 << 2, rne(x2 * CORDIC_GAIN_INVERSE, 15))
 
-    retardation = rne(theta, 3) & 0xFFF
+    theta = min(max(to_signed(theta, 16), 0), 16384)
+    retardation = rne(theta, 3)
     n1 = rne_sat(cb * ca, 18, 12)
     n2 = rne_sat(cb * sa, 18, 12)
     n3 = rne_sat(sb, 4, 12)

@@ -589,7 +589,12 @@ module psoct_diff #(
 
     assign output_flags = flags[FLAG_COPIES];
     assign near_line_start = output_flags[10:2] < 9'd4;
-    assign retardation_rounded = 13'(round_half_even(36'(signed'({1'b0, theta})), 3));
+    logic [14:0] theta_clamped;
+
+    // A degenerate input leaves theta up to 10 degrees past either end of its range, so it
+    // is clamped to 0 to 90 degrees: bit 14 with bit 13 is a small negative angle.
+    assign theta_clamped = theta[14] ? (theta[13] ? 15'd0 : 15'd16384) : theta;
+    assign retardation_rounded = 13'(round_half_even(36'(signed'({1'b0, theta_clamped})), 3));
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
