@@ -411,32 +411,43 @@ module psoct_avg #(
     // uniformity, two quotient bits in each of phases 8 to 11
     // F <= 20 W holds for every window (Cauchy-Schwarz over the 20 samples), so the
     // remainder never exceeds the divisor, and F = 20 W gives all ones, which is the
-    // saturated 255. W = 0 is the one case the divider cannot give.
-    function automatic logic [DIVISOR_WIDTH:0] divide_step(input logic [DIVISOR_WIDTH-1:0] partial,
-                                                           input logic [DIVISOR_WIDTH-1:0] denominator);
-        logic [DIVISOR_WIDTH+1:0] difference;
-        difference = {1'b0, partial, 1'b0} - {2'b00, denominator};
-        if (difference[DIVISOR_WIDTH+1]) begin
-            return {1'b0, partial[DIVISOR_WIDTH-2:0], 1'b0};
+    // saturated 255. W = 0 is the one case the divider cannot give. Each cycle compares
+    // 4 r with D, 2 D and 3 D side by side, which keeps one subtraction on the path.
+    function automatic logic [DIVISOR_WIDTH+1:0] divide_step(input logic [DIVISOR_WIDTH-1:0] partial,
+                                                             input logic [DIVISOR_WIDTH-1:0] denominator);
+        logic [DIVISOR_WIDTH+2:0] scaled;
+        logic [DIVISOR_WIDTH+2:0] less_one;
+        logic [DIVISOR_WIDTH+2:0] less_two;
+        logic [DIVISOR_WIDTH+2:0] less_three;
+        scaled = {1'b0, partial, 2'b00};
+        less_one = scaled - {3'b000, denominator};
+        less_two = scaled - {2'b00, denominator, 1'b0};
+        less_three = scaled - {3'b000, denominator} - {2'b00, denominator, 1'b0};
+        if (!less_three[DIVISOR_WIDTH+2]) begin
+            return {2'd3, less_three[DIVISOR_WIDTH-1:0]};
         end
-        return {1'b1, difference[DIVISOR_WIDTH-1:0]};
+        if (!less_two[DIVISOR_WIDTH+2]) begin
+            return {2'd2, less_two[DIVISOR_WIDTH-1:0]};
+        end
+        if (!less_one[DIVISOR_WIDTH+2]) begin
+            return {2'd1, less_one[DIVISOR_WIDTH-1:0]};
+        end
+        return {2'd0, scaled[DIVISOR_WIDTH-1:0]};
     endfunction
 
     logic [DIVISOR_WIDTH-1:0] remainder;
     logic [DIVISOR_WIDTH-1:0] divide_input;
-    logic [DIVISOR_WIDTH:0]   first_step;
-    logic [DIVISOR_WIDTH:0]   second_step;
+    logic [DIVISOR_WIDTH+1:0] divide_result;
     logic [5:0]               quotient;
 
     assign divide_input = phase[8] ? coherent : remainder;
-    assign first_step = divide_step(divide_input, divisor);
-    assign second_step = divide_step(first_step[DIVISOR_WIDTH-1:0], divisor);
+    assign divide_result = divide_step(divide_input, divisor);
 
     always_ff @(posedge datapath_clk) begin
-        remainder <= second_step[DIVISOR_WIDTH-1:0];
-        quotient <= {quotient[3:0], first_step[DIVISOR_WIDTH], second_step[DIVISOR_WIDTH]};
+        remainder <= divide_result[DIVISOR_WIDTH-1:0];
+        quotient <= {quotient[3:0], divide_result[DIVISOR_WIDTH+1:DIVISOR_WIDTH]};
         if (phase[11]) begin
-            avg_uniformity <= (divisor == '0) ? 8'd0 : {quotient, first_step[DIVISOR_WIDTH], second_step[DIVISOR_WIDTH]};
+            avg_uniformity <= (divisor == '0) ? 8'd0 : {quotient, divide_result[DIVISOR_WIDTH+1:DIVISOR_WIDTH]};
         end
     end
 
