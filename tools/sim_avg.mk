@@ -6,6 +6,7 @@ AVG_BUILD ?= build/avg
 AVG_VECTORS ?= $(AVG_BUILD)/vectors
 AVG_CYCLES ?= 4 6
 AVG_THREADS ?= 4
+AVG_SEED ?= 1
 
 AVG_SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
                    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
@@ -19,7 +20,7 @@ AVG_BENCH := tests/unit/avg_tb.sv
 avg-unit: avg-poppy avg-verilator
 
 avg-vectors:
-	python3 tests/unit/avg_vectors.py $(AVG_VECTORS)
+	python3 tests/unit/avg_vectors.py $(AVG_VECTORS) --seed $(AVG_SEED)
 
 # the cell file is read as a library, so that only the clock gate is built from it
 avg-poppy: avg-vectors
