@@ -183,33 +183,36 @@ module psoct_comp #(
     logic         mul_pad;
     logic [8:0]   mul_depth;
 
+    // Slot order K01, K10, K00, K11. The row and column of a slot are turned into the
+    // low halves by swapping the halves of the registers, which keeps the operand
+    // multiplexers out of the multiplier paths. The matrix swaps four times a pixel
+    // and so is back in order for the next one.
     always_ff @(posedge gated_clk) begin
         if (phase[3]) begin
-            mul_jones <= in_jones;
+            mul_jones <= {in_jones[63:0], in_jones[127:64]};
             mul_first <= in_first;
             mul_pad <= in_pad;
             mul_depth <= in_depth;
+        end else if (phase[4] | phase[6]) begin
+            mul_jones <= {mul_jones[63:0], mul_jones[127:64]};
         end
     end
 
     always_ff @(posedge gated_clk) begin
         if (phase[3] & in_first) begin
             active_matrix <= pending_matrix;
+        end else if (|phase[7:4]) begin
+            active_matrix <= {active_matrix[63:0], active_matrix[127:64]};
         end
     end
 
-    // slot order K01, K10, K00, K11
-    logic        row_select;
-    logic        column_select;
     logic        accumulate;
     logic [63:0] matrix_row;
     logic [63:0] jones_column;
 
-    assign row_select = phase[5] | phase[7];
-    assign column_select = phase[4] | phase[7];
     assign accumulate = phase[5];
-    assign matrix_row = row_select ? active_matrix[127:64] : active_matrix[63:0];
-    assign jones_column = column_select ? mul_jones[127:64] : mul_jones[63:0];
+    assign matrix_row = active_matrix[63:0];
+    assign jones_column = mul_jones[63:0];
 
     // eight products: C(r,0) J(0,c) and C(r,1) J(1,c)
     logic signed [15:0] c0_real;
@@ -259,7 +262,7 @@ module psoct_comp #(
 
     // narrowing, shift 14 + g, one more for the off-diagonal sum
     logic [3:0] gain_shift;
-    logic [4:0] narrow_amount;
+    logic       narrow_off;
     logic [9:0] narrow_real;
     logic [9:0] narrow_imag;
 
@@ -269,32 +272,37 @@ module psoct_comp #(
         end
     end
 
-    assign narrow_amount = {1'b0, gain_shift} + {4'd0, phase[6]};
+    assign narrow_off = phase[6];
 
-    function automatic logic [9:0] narrow(input logic signed [34:0] value, input logic [4:0] amount);
+    // The saturation tests look at the quotient before rounding, so that they run
+    // beside the 10-bit increment instead of after a full-width one.
+    function automatic logic [9:0] narrow(input logic signed [34:0] value, input logic [3:0] gain,
+                                          input logic off);
         logic signed [21:0] upper;
         logic signed [21:0] shifted;
         logic [21:0]        lost;
+        logic signed [20:0] quotient;
+        logic               half;
         logic               sticky;
         logic               round_up;
-        logic signed [21:0] rounded;
         upper = value[34:13];
-        shifted = upper >>> amount;
-        lost = upper & ~({22{1'b1}} << amount);
-        sticky = (|value[12:0]) | (|lost);
-        round_up = shifted[0] & (sticky | shifted[1]);
-        rounded = (shifted >>> 1) + $signed({21'd0, round_up});
-        if (rounded > 22'sd511) begin
+        shifted = upper >>> gain;
+        lost = upper & ~({22{1'b1}} << gain);
+        sticky = (|value[12:0]) | (|lost) | (off & shifted[0]);
+        half = off ? shifted[1] : shifted[0];
+        quotient = off ? 21'(shifted >>> 2) : 21'(shifted >>> 1);
+        round_up = half & (sticky | quotient[0]);
+        if (quotient > 21'sd511 || (quotient == 21'sd511 && round_up)) begin
             narrow = 10'h1FF;
-        end else if (rounded < -22'sd512) begin
+        end else if (quotient < -21'sd512) begin
             narrow = 10'h200;
         end else begin
-            narrow = rounded[9:0];
+            narrow = quotient[9:0] + {9'd0, round_up};
         end
     endfunction
 
-    assign narrow_real = narrow(term_real, narrow_amount);
-    assign narrow_imag = narrow(term_imag, narrow_amount);
+    assign narrow_real = narrow(term_real, gain_shift, narrow_off);
+    assign narrow_imag = narrow(term_imag, gain_shift, narrow_off);
 
     // S word assembly, Soff and S00 shift along behind the narrowers
     logic [19:0] off_part;
