@@ -463,3 +463,80 @@ reset.
    * - ``u_hist0`` to ``u_hist3``
      - S words of the previous four lines
      - one read each per pixel, one write into slot w
+
+Size
+----
+
+The first synthesis of the whole design, at the slow corner with every
+register kept, gave about 82,000 cells (buffers and ties aside) and 6,626
+flip-flops, against the plan's 40,500 and the requirements' early estimate of
+31,000. The count barely moves with the pixel interval, because every unit's
+multiplier schedule uses four slots and leaves the extra slots idle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``PIXEL_CYCLES``
+     - Cells
+     - Flip-flops
+     - Cell area (um2)
+   * - 4
+     - 81,487
+     - 6,626
+     - 1,060,830
+   * - 5
+     - 82,295
+     - 6,627
+     - 1,071,633
+   * - 6
+     - 81,932
+     - 6,627
+     - 1,066,193
+
+So ``PIXEL_CYCLES`` stays at 4, the only interval that also meets the
+3,000-cycle line period, and the planned size is corrected to about 82,000
+cells rather than cut. Synthesized alone, the units come to:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flip-flops
+     - Main contents
+   * - Ingress
+     - 1,537
+     - 418
+     - skid buffer, framing, credits
+   * - Compensation
+     - 12,115
+     - 1,016
+     - eight 16 x 16 multipliers, calibration port
+   * - Averaging network
+     - 8,822
+     - 1,095
+     - ten squarers, adders, divider
+   * - Differential stage
+     - 24,279
+     - 2,089
+     - eleven multipliers, three CORDICs with shadows, two normalizers
+   * - Depth recursion
+     - 17,613
+     - 622
+     - thirteen loop multipliers, two folded CORDICs
+   * - Egress
+     - 4,156
+     - 1,139
+     - 32-entry output FIFO
+   * - Register file
+     - 969
+     - 241
+     - AXI4-Lite slave, staging register
+
+The plan underestimated the multipliers. In this kit a 15 x 15 multiplier
+takes about 850 cells and a 12 x 12 about 550, because there is no full or
+half adder cell, and several products are wider than planned (the depth
+recursion's squares are 14 x 14 and its scale products 18 x 14). Flat
+synthesis of the whole block adds about 12,000 cells over the sum of the
+units, mostly to meet the clock. The figures come from the trial synthesis
+run (runs/01-trial-synthesis.rst).
