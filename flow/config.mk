@@ -37,7 +37,7 @@ export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # placement
-export PLACE_DENSITY = 0.55
+export PLACE_DENSITY = 0.70
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/sram_registers.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/after_global_place.tcl
 
