@@ -165,6 +165,7 @@ the issue register at each depth 0, the ``line_load`` spacing, the pixel
 spacing, the credit limit, the status flags and the counters. Its scenarios
 are back-to-back lines, random input gaps, credit starvation, early starts
 before and after bin 512 with their pads, extra bins, bins before the first
-line start, disabled lines and restart, and resets in the middle of traffic.
+line start, disabled lines and restart, resets in the middle of traffic, and
+the three error counters running into saturation.
 The register inputs change at random while lines are open, after the framer
 has taken the last line start. The run commands are in ``tools/``.

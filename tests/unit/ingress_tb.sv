@@ -96,6 +96,7 @@ module ingress_tb;
     int     pixels_seen = 0;
     int     pads_seen = 0;
     int     lines_seen = 0;
+    int     restarts_seen = 0;
     int     max_outstanding = 0;
     int     stall_cycles = 0;
     longint last_pixel_cycle = -100;
@@ -263,6 +264,9 @@ module ingress_tb;
                     end
                     if (want.first) begin
                         lines_seen++;
+                        if (want.restart) begin
+                            restarts_seen++;
+                        end
                         if (loads_since_first != 1) begin
                             fail("depth 0 without its line_load");
                         end
@@ -390,6 +394,7 @@ module ingress_tb;
             end
         end
         repeat (3 * PIXEL_CYCLES + 8) @(posedge clk);
+        config_lock = 0;
         if (expected.size() != 0 || pix_valid) begin
             fail({name, ": pixels after drain"});
         end
@@ -549,9 +554,24 @@ module ingress_tb;
         core_reset(6);
         drain("reset in the first state");
 
+        // counters saturate at 65,535
+        add_line(1024, 1);
+        add_bins(65540);
+        drain("dropped bins saturate");
+        for (int line = 0; line < 65540; line++) begin
+            add_line(1, 0);
+        end
+        drain("early starts and dropped lines saturate");
+        add_line(1024, 1);
+        add_line(1024, 1);
+        drain("restart after saturation");
+
+        if (restarts_seen < 3) begin
+            fail($sformatf("only %0d lines with the restart flag", restarts_seen));
+        end
         if (errors == 0) begin
-            $display("UNIT PASS ingress PIXEL_CYCLES=%0d: %0d pixels, %0d pads, %0d lines",
-                     PIXEL_CYCLES, pixels_seen, pads_seen, lines_seen);
+            $display("UNIT PASS ingress PIXEL_CYCLES=%0d: %0d pixels, %0d pads, %0d lines, %0d restarts",
+                     PIXEL_CYCLES, pixels_seen, pads_seen, lines_seen, restarts_seen);
         end else begin
             $error("UNIT FAIL ingress: %0d errors", errors);
         end
