@@ -28,34 +28,40 @@ proc pin_xy {block pin} {
 }
 
 # Worst path to each endpoint within 1 ns of failing, with its wire and logic
-# The wire is the sum of the driver-to-load distances along the path.
+# The wire is the sum of the driver-to-load distances along the path, and its delay the sum of
+# the driver-to-load arrival steps.
 set stream [open $placed/paths.tsv w]
-puts $stream "slack_ns\tarrival_ns\tstart\tend\tcells\twire_um\tspan_um"
+puts $stream "slack_ns\tarrival_ns\twire_ns\tstart\tend\tcells\twire_um\tspan_um"
 set ends [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
   -slack_max 1.0 -sort_by_slack]
 foreach path_end $ends {
   set points [get_property $path_end points]
   set wire 0
+  set wire_delay 0.0
   set cells 0
   set previous {}
+  set previous_arrival 0.0
   foreach point $points {
     set pin [get_property $point pin]
     set xy [pin_xy $block $pin]
     set port [get_property $pin is_port]
     set load [expr {([get_property $pin direction] eq "input") != $port}]
+    set arrival [get_property $point arrival]
     if {$load && $previous ne {}} {
       set wire [expr {$wire + abs([lindex $xy 0] - [lindex $previous 0])
                       + abs([lindex $xy 1] - [lindex $previous 1])}]
+      set wire_delay [expr {$wire_delay + $arrival - $previous_arrival}]
     } elseif {!$load && !$port} {
       incr cells
     }
     set previous $xy
+    set previous_arrival $arrival
   }
   set first [pin_xy $block [get_property [lindex $points 0] pin]]
   set last [pin_xy $block [get_property [lindex $points end] pin]]
   set span [expr {abs([lindex $first 0] - [lindex $last 0]) + abs([lindex $first 1] - [lindex $last 1])}]
-  puts $stream [format "%.3f\t%.3f\t%s\t%s\t%d\t%.0f\t%.0f" [get_property $path_end slack] \
-    [get_property [lindex $points end] arrival] \
+  puts $stream [format "%.3f\t%.3f\t%.3f\t%s\t%s\t%d\t%.0f\t%.0f" [get_property $path_end slack] \
+    [get_property [lindex $points end] arrival] $wire_delay \
     [get_full_name [get_property $path_end startpoint]] \
     [get_full_name [get_property $path_end endpoint]] $cells \
     [expr {double($wire) / $dbu}] [expr {double($span) / $dbu}]]

@@ -31,7 +31,7 @@ def read_paths(path):
     with open(path) as stream:
         rows = list(csv.DictReader(stream, delimiter="\t"))
     for row in rows:
-        for key in ("slack_ns", "arrival_ns", "wire_um", "span_um"):
+        for key in ("slack_ns", "arrival_ns", "wire_ns", "wire_um", "span_um"):
             row[key] = float(row[key])
         row["cells"] = int(row["cells"])
         row["from"] = unit(row["start"])
@@ -41,13 +41,14 @@ def read_paths(path):
 
 def table(title, groups):
     print(f"\n{title}")
-    print(f"  {'group':<32} {'paths':>6} {'worst ns':>9} {'total ns':>9} {'wire um':>8} {'cells':>6}")
+    print(f"  {'group':<32} {'paths':>6} {'worst ns':>9} {'total ns':>9} {'wire um':>8} {'wire ns':>8} "
+          f"{'cells':>6}")
     ordered = sorted(groups.items(), key=lambda item: min(row["slack_ns"] for row in item[1]))
     for name, rows in ordered:
         worst = min(rows, key=lambda row: row["slack_ns"])
         total = sum(min(row["slack_ns"], 0.0) for row in rows)
         print(f"  {name:<32} {len(rows):>6} {worst['slack_ns']:>9.3f} {total:>9.3f} "
-              f"{worst['wire_um']:>8.0f} {worst['cells']:>6}")
+              f"{worst['wire_um']:>8.0f} {worst['wire_ns']:>8.3f} {worst['cells']:>6}")
 
 
 def main():
@@ -80,8 +81,8 @@ def main():
     for name, group in sorted(by_unit.items(), key=lambda item: min(r["slack_ns"] for r in item[1])):
         print(f"  {name}")
         for row in sorted(group, key=lambda row: row["slack_ns"])[:args.worst]:
-            print(f"    {row['slack_ns']:7.3f} ns  {row['cells']:3d} cells  {row['wire_um']:6.0f} um  "
-                  f"{row['start']} -> {row['end']}")
+            print(f"    {row['slack_ns']:7.3f} ns  {row['cells']:3d} cells  {row['wire_um']:6.0f} um "
+                  f"{row['wire_ns']:6.3f} ns  {row['start']} -> {row['end']}")
     return 0
 
 
