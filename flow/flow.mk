@@ -38,7 +38,8 @@ $(FLOW_LIBS)/%.lib: $(FLOW_PLATFORM)/lib/%.lib
 	mkdir -p $(FLOW_LIBS)
 	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : 0.064/' $< > $@
 
-$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_SRAM_VIEWS)
+# A change to the netlist, the constraints or any layout script starts the flow again.
+$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_SRAM_VIEWS) $(wildcard flow/*.tcl flow/*.mk)
 	mkdir -p $(FLOW_RESULTS)
 	cp $(FLOW_NETLIST) $@
 	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
