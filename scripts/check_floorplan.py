@@ -267,7 +267,7 @@ def check_chains(design, outputs, findings):
     stitched = set()
     for index in range(CHAINS):
         start = port_net.get(f"scan_in[{index}]")
-        chain, seen, ends = [], set(), None
+        chain, seen = [], set()
         reached = follow(start, seen) if start else []
         while len(reached) == 1 and reached[0] in scan_flops and reached[0] not in stitched:
             chain.append(reached[0])
