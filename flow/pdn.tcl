@@ -1,13 +1,13 @@
 # Power grid of psoct_engine
 
 # Sizing, for the 3% limit per rail (36 mV at 1.2 V)
-# We take 100 mA for the block, above the estimate of the SRAM accesses (about 20 mW) and the
-# logic, spread over the 3.97 x 0.99 mm core: J = 25 mA/mm2.
+# We take 100 mA for the block, above the 81 mA (98 mW) that the placed design draws at an
+# activity of 0.2, spread over the 4.38 x 1.10 mm core: J = 21 mA/mm2.
 # TopMetal1 straps (0.021 ohm/sq) 2.2 um wide, each net every 151.2 um: a strap carries
-# J x 151.2 um x 990 um = 3.8 mA (EM limit 15 mA/um, 33 mA). Fed only at its two ends by the top
-# level, its drop is I x R / 8 = 3.8 mA x 9.5 ohm / 8 = 4.5 mV.
+# J x 151.2 um x 1,096 um = 3.4 mA (EM limit 15 mA/um, 33 mA). Fed only at its two ends by the
+# top level, its drop is I x R / 8 = 3.4 mA x 10.5 ohm / 8 = 4.5 mV.
 # Metal1 rails (0.44 um, 0.31 ohm/um) feed 7.56 um of rows each and span 151.2 um between straps
-# of their net: i x r x L^2 / 8 = 0.19 uA/um x 0.31 ohm/um x (151.2 um)^2 / 8 = 0.2 mV.
+# of their net: i x r x L^2 / 8 = 0.16 uA/um x 0.31 ohm/um x (151.2 um)^2 / 8 = 0.14 mV.
 # The grid thus stays near 0.4% of the supply, which leaves the rest of the limit to the top level.
 
 # Supply nets
