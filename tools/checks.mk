@@ -1,0 +1,72 @@
+# Checks of our own on a placed or routed layout: scan shift in Poppy, supply current density and the
+# averaging network's worst paths (laypnr reads the database)
+# usage: make -f tools/checks.mk check-scan   (or include it beside tools/flow.mk)
+
+PDK_ROOT ?= /opt/pdk
+CHECKS_WORK ?= build/checks
+CHECKS_THREADS ?= 4
+CHECKS_OPENROAD ?= /usr/local/bin/laypnr
+CHECKS_PLATFORM ?= /opt/orfs/flow/platforms/ihp-sg13g2
+CHECKS_LIBS ?= build/flow/lib
+CHECKS_SDC ?= constraints/func.sdc
+CHECKS_RESULTS ?= build/flow/results/ihp-sg13g2/psoct_engine/base
+CHECKS_DB ?= $(CHECKS_RESULTS)/3_place.odb
+CHECKS_STITCH_LOG ?= build/flow/logs/ihp-sg13g2/psoct_engine/base/3_3_place_gp.log
+CHECKS_SIGNOFF ?= build/signoff/full
+CHECKS_SPEF ?=
+
+CHECKS_CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+                      $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                      $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                      -v $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+SCAN_SIM = poppy sim -nospecify --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS) \
+	--top scan_shift_tb --seed 1 tests/scan/scan_shift_tb.sv
+SCAN_DIR = $(CHECKS_WORK)/scan
+CHECKS_ENV = FLOW_PLATFORM=$(CHECKS_PLATFORM) FLOW_LIBS=$(CHECKS_LIBS) FLOW_SDC=$(CHECKS_SDC) \
+	FLOW_SPEF=$(CHECKS_SPEF)
+
+.PHONY: check-scan check-scan-case check-current-density check-current-density-case report-avg-paths checks
+
+checks: check-scan check-scan-case check-current-density-case report-avg-paths
+
+# scan shift through every chain of the database's netlist
+$(SCAN_DIR)/psoct_engine.v: $(CHECKS_DB)
+	mkdir -p $(SCAN_DIR)
+	FLOW_DB=$< FLOW_NETLIST_OUT=$@ $(CHECKS_OPENROAD) -exit flow/write_netlist.tcl > $(SCAN_DIR)/write_netlist.log 2>&1 \
+	    || { tail -5 $(SCAN_DIR)/write_netlist.log; exit 1; }
+
+$(SCAN_DIR)/lengths.txt: $(SCAN_DIR)/psoct_engine.v $(CHECKS_STITCH_LOG) scripts/scan_chains.py
+	python3 scripts/scan_chains.py --log $(CHECKS_STITCH_LOG) --netlist $< --output $@
+
+check-scan: $(SCAN_DIR)/lengths.txt
+	$(SCAN_SIM) $(SCAN_DIR)/psoct_engine.v $(CHECKS_CELL_MODELS) +lengths=$< > $(SCAN_DIR)/shift.log 2>&1; \
+	    status=$$?; cat $(SCAN_DIR)/shift.log; exit $$status
+
+# A netlist with chain 3 cut in the middle must fail on that chain alone.
+check-scan-case: $(SCAN_DIR)/lengths.txt
+	python3 tests/scan/break_chain.py $(SCAN_DIR)/psoct_engine.v $(SCAN_DIR)/psoct_engine_cut.v --chain 3
+	! $(SCAN_SIM) $(SCAN_DIR)/psoct_engine_cut.v $(CHECKS_CELL_MODELS) +lengths=$< > $(SCAN_DIR)/shift_cut.log 2>&1
+	cat $(SCAN_DIR)/shift_cut.log
+	grep -q '^chain 3: .*FAIL' $(SCAN_DIR)/shift_cut.log
+	grep -q 'scan shift: 7 passed, 1 failed' $(SCAN_DIR)/shift_cut.log
+
+# supply current density of the sign-off run's drop analysis
+check-current-density:
+	python3 scripts/check_current_density.py --lef $(CHECKS_PLATFORM)/lef/sg13g2_tech.lef \
+	    --ir $(CHECKS_SIGNOFF)/ir --def $(CHECKS_SIGNOFF)/layout/final.def
+
+# The hand-written sample passes, the same grid over its limits fails.
+check-current-density-case:
+	python3 scripts/check_current_density.py --lef $(CHECKS_PLATFORM)/lef/sg13g2_tech.lef \
+	    --ir tests/cases/ir_sample --def tests/cases/ir_sample/grid.def
+	! python3 scripts/check_current_density.py --lef $(CHECKS_PLATFORM)/lef/sg13g2_tech.lef \
+	    --ir tests/cases/ir_over_limit --def tests/cases/ir_sample/grid.def
+	python3 -m pytest -q tests/checks
+
+# twenty worst setup paths of the averaging network at the slow corner
+report-avg-paths:
+	mkdir -p $(CHECKS_WORK)/avg_paths
+	$(CHECKS_ENV) FLOW_DB=$(CHECKS_DB) FLOW_AVG_COUNT=20 FLOW_AVG_PATHS=$(CHECKS_WORK)/avg_paths/paths.tsv \
+	    $(CHECKS_OPENROAD) -exit flow/report_avg_paths.tcl > $(CHECKS_WORK)/avg_paths/report.log 2>&1 \
+	    || { tail -5 $(CHECKS_WORK)/avg_paths/report.log; exit 1; }
+	python3 scripts/format_avg_paths.py $(CHECKS_WORK)/avg_paths/paths.tsv | tee $(CHECKS_WORK)/avg_paths/avg_paths.txt
