@@ -29,7 +29,6 @@ module psoct_diff #(
     localparam int ACCUMULATE = 2;
     localparam int NORMALIZE = 6;
     localparam int PRODUCT = 7;
-    localparam int SCALE = 11;
     localparam int FIRST_LOAD = 12;
     localparam int SECOND_LOAD = 20;
     localparam int THIRD_LOAD = 28;
@@ -179,10 +178,15 @@ module psoct_diff #(
         end
     end
 
-    // first block normalization: t0.I t0.Q t1.I t1.Q t2.I t2.Q t3.I t3.Q
+    // first block normalization
+    // The I bank holds t0.I t1.I t2.Q t3.I and is rewritten by the next pixel after this cycle, so
+    // those four are normalized at once with t0.Q and t1.Q, and t2.I and t3.Q follow a cycle later.
     logic [7:0][31:0] components;
-    logic [7:0][14:0] components_normalized;
-    logic [7:0][14:0] normalized;
+    logic [5:0][31:0] first_members;
+    logic [4:0]       first_shift_found;
+    logic [4:0]       first_shift;
+    logic [5:0][14:0] first_normalized;
+    logic [14:0]      normalized [8];
 
     assign components = {
         quadrature[3], in_phase[3],
@@ -191,23 +195,40 @@ module psoct_diff #(
         quadrature[0], in_phase[0]
     };
 
+    assign first_members[3:0] = components[3:0];
+    assign first_members[4] = stage[NORMALIZE + 1] ? quadrature[2] : in_phase[2];
+    assign first_members[5] = stage[NORMALIZE + 1] ? quadrature[3] : in_phase[3];
+
     psoct_diff_normalize #(
         .COUNT(8),
+        .MEMBERS(6),
         .IN_WIDTH(32),
         .OUT_WIDTH(15)
     ) u_components (
         .values(components),
-        .normalized(components_normalized)
+        .members(first_members),
+        .hold(stage[NORMALIZE + 1]),
+        .held_shift(first_shift),
+        .shift(first_shift_found),
+        .normalized(first_normalized)
     );
 
     always_ff @(posedge gated_clk) begin
+        first_shift <= first_shift_found;
         if (stage[NORMALIZE]) begin
-            normalized <= components_normalized;
+            for (int part = 0; part < 4; part++) begin
+                normalized[part] <= first_normalized[part];
+            end
+            normalized[5] <= first_normalized[4];
+            normalized[6] <= first_normalized[5];
+        end
+        if (stage[NORMALIZE + 1]) begin
+            normalized[4] <= first_normalized[4];
+            normalized[7] <= first_normalized[5];
         end
     end
 
-    // r0 and v1 to v3, one per slot on two multipliers
-    logic [1:0]         product_slot;
+    // v1, r0, v2, v3 on two multipliers, one per slot
     logic               power_slot;
     logic signed [14:0] t0_in_phase;
     logic signed [14:0] t0_quadrature;
@@ -220,13 +241,22 @@ module psoct_diff #(
     logic signed [30:0] dot;
     logic [3:0][30:0]   power_terms;
 
-    assign product_slot[1] = stage[PRODUCT + 2] | stage[PRODUCT + 3];
-    assign product_slot[0] = stage[PRODUCT + 1] | stage[PRODUCT + 3];
-    assign power_slot = product_slot == 2'd0;
+    assign power_slot = stage[PRODUCT + 1];
     assign t0_in_phase = normalized[0];
     assign t0_quadrature = normalized[1];
-    assign other_in_phase = normalized[2 * product_slot];
-    assign other_quadrature = normalized[2 * product_slot + 1];
+
+    always_comb begin
+        if (stage[PRODUCT]) begin
+            other_in_phase = normalized[2];
+            other_quadrature = normalized[3];
+        end else if (stage[PRODUCT + 2]) begin
+            other_in_phase = normalized[4];
+            other_quadrature = normalized[5];
+        end else begin
+            other_in_phase = normalized[6];
+            other_quadrature = normalized[7];
+        end
+    end
 
     // The subtracted product takes the inverted t0.I and adds t_k.Q back, since ~x y + y = -x y.
     assign left_x = power_slot ? t0_in_phase : t0_quadrature;
@@ -235,26 +265,37 @@ module psoct_diff #(
     assign right_y = power_slot ? t0_quadrature : other_quadrature;
     assign dot = 31'(left_x * left_y) + 31'(right_x * right_y) + (power_slot ? 31'sd0 : 31'(right_y));
 
-    // r0 enters at the top and has moved to the bottom when v3 comes in
+    // v1 enters at the top and has moved to the bottom when v3 comes in
     always_ff @(posedge gated_clk) begin
         power_terms <= {dot, power_terms[3:1]};
     end
 
-    // second block normalization: r0, v1, v2, v3
-    logic [3:0][15:0] scaled_terms;
-    logic [3:0][15:0] scaled;
+    // second block normalization: v1 and v2 first, r0 and v3 one shift of the chain later
+    logic [1:0][30:0] second_members;
+    logic [4:0]       second_shift_found;
+    logic [4:0]       second_shift;
+    logic [1:0][15:0] second_normalized;
+    logic [1:0][15:0] scaled;
+
+    assign second_members = {power_terms[2], power_terms[0]};
 
     psoct_diff_normalize #(
         .COUNT(4),
+        .MEMBERS(2),
         .IN_WIDTH(31),
         .OUT_WIDTH(16)
     ) u_power_terms (
         .values(power_terms),
-        .normalized(scaled_terms)
+        .members(second_members),
+        .hold(stage[FIRST_LOAD]),
+        .held_shift(second_shift),
+        .shift(second_shift_found),
+        .normalized(second_normalized)
     );
 
     always_ff @(posedge gated_clk) begin
-        scaled <= scaled_terms;
+        second_shift <= second_shift_found;
+        scaled <= second_normalized;
     end
 
     // first CORDIC on (v1', v2'), turned half a turn when v1' is negative
@@ -277,9 +318,9 @@ module psoct_diff #(
     logic signed [15:0] second_power;
     logic signed [15:0] second_third;
 
-    assign turn = scaled[1][15];
-    assign first_x = turn ? -(20'(signed'(scaled[1])) <<< 2) : 20'(signed'(scaled[1])) <<< 2;
-    assign first_y = turn ? -(19'(signed'(scaled[2])) <<< 2) : 19'(signed'(scaled[2])) <<< 2;
+    assign turn = scaled[0][15];
+    assign first_x = turn ? -(20'(signed'(scaled[0])) <<< 2) : 20'(signed'(scaled[0])) <<< 2;
+    assign first_y = turn ? -(19'(signed'(scaled[1])) <<< 2) : 19'(signed'(scaled[1])) <<< 2;
     assign first_shadow_x = turn ? -CORDIC_UNIT : CORDIC_UNIT;
 
     assign first_step[1] = stage[FIRST_LOAD + 3] | stage[FIRST_LOAD + 4];
@@ -341,8 +382,8 @@ module psoct_diff #(
     // r0' and v3' ride along with the first CORDIC
     always_ff @(posedge gated_clk) begin
         if (stage[FIRST_LOAD]) begin
-            first_power <= scaled[0];
-            first_third <= scaled[3];
+            first_power <= second_normalized[0];
+            first_third <= second_normalized[1];
         end
         if (first_handover) begin
             second_power <= first_power;
