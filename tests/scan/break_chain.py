@@ -1,5 +1,10 @@
 #!/usr/bin/env python3
-"""Copy of a stitched netlist with one scan chain cut in the middle, for the scan shift testbench."""
+"""Copy of a stitched netlist with one scan chain broken, for the scan shift testbench.
+
+cut: the middle flip-flop shifts in a constant 0. short: the middle flip-flop takes its
+predecessor's scan input, so the chain loses one flip-flop. swap: the chain's scan output
+changes places with that of the next chain of the same length.
+"""
 
 import argparse
 import pathlib
@@ -10,29 +15,68 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2] / "scripts"))
 
 import scan_chains  # noqa: E402
 
+SCAN_INPUT = re.compile(r"\.SCD\(\s*(\\\S+|[^()\s]+)\s*\)")
+
+
+def instance_span(text, name):
+    match = re.search(r"\s" + re.escape(name) + r"\s*\(", text)
+    if not match:
+        sys.exit(f"break chain: {name} not found")
+    return match.start(), text.index(");", match.start())
+
+
+def rewire(text, name, scan_input):
+    start, end = instance_span(text, name)
+    # An escaped name ends at white space, so one is kept before the parenthesis.
+    connection = f".SCD({scan_input} )" if scan_input.startswith("\\") else f".SCD({scan_input})"
+    instance, count = SCAN_INPUT.subn(lambda match: connection, text[start:end])
+    if count != 1:
+        sys.exit(f"break chain: no scan input on {name}")
+    return text[:start] + instance + text[end:]
+
+
+def scan_input_of(text, name):
+    start, end = instance_span(text, name)
+    return SCAN_INPUT.search(text[start:end]).group(1)
+
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("netlist")
     parser.add_argument("output")
     parser.add_argument("--chain", type=int, default=3)
+    parser.add_argument("--mode", choices=("cut", "short", "swap"), default="cut")
     args = parser.parse_args()
 
-    members = scan_chains.trace(args.netlist)[args.chain]
-    victim = members[len(members) // 2]
+    chains = scan_chains.trace(args.netlist)
+    members = chains[args.chain]
+    middle = len(members) // 2
     text = pathlib.Path(args.netlist).read_text()
 
-    # The cut flip-flop shifts in a constant 0 in place of its predecessor's bit.
-    match = re.search(r"\s" + re.escape(victim) + r"\s*\(", text)
-    if not match:
-        sys.exit(f"break chain: {victim} not found")
-    start = match.start()
-    end = text.index(");", start)
-    instance, count = re.subn(r"\.SCD\(\s*(\\\S+|[^()\s]+)\s*\)", ".SCD(1'b0)", text[start:end])
-    if count != 1:
-        sys.exit(f"break chain: no scan input on {victim}")
-    pathlib.Path(args.output).write_text(text[:start] + instance + text[end:])
-    print(f"chain {args.chain} cut at flip-flop {len(members) // 2 + 1} of {len(members)} ({victim})")
+    if args.mode == "cut":
+        text = rewire(text, members[middle], "1'b0")
+        print(f"chain {args.chain} cut at flip-flop {middle + 1} of {len(members)} ({members[middle]})")
+    elif args.mode == "short":
+        text = rewire(text, members[middle], scan_input_of(text, members[middle - 1]))
+        print(f"chain {args.chain} skips flip-flop {middle} of {len(members)} ({members[middle - 1]})")
+    else:
+        partner = next((index for index in sorted(chains) if index != args.chain
+                        and len(chains[index]) == len(members)), None)
+        if partner is None:
+            sys.exit(f"break chain: no other chain of {len(members)} flip-flops")
+        outputs = {}
+        for index in (args.chain, partner):
+            match = re.search(rf"assign scan_out\[{index}\] = (.*?);", text)
+            if not match:
+                sys.exit(f"break chain: scan_out[{index}] is not a plain assignment")
+            outputs[index] = match
+        for index, other in ((args.chain, partner), (partner, args.chain)):
+            text = text.replace(outputs[index].group(0),
+                                f"assign scan_out[{index}] = {outputs[other].group(1)}#SWAPPED;")
+        text = text.replace("#SWAPPED;", ";")
+        print(f"scan_out[{args.chain}] and scan_out[{partner}] swapped")
+
+    pathlib.Path(args.output).write_text(text)
 
 
 if __name__ == "__main__":
