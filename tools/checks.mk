@@ -42,13 +42,21 @@ check-scan: $(SCAN_DIR)/lengths.txt
 	$(SCAN_SIM) $(SCAN_DIR)/psoct_engine.v $(CHECKS_CELL_MODELS) +lengths=$< > $(SCAN_DIR)/shift.log 2>&1; \
 	    status=$$?; cat $(SCAN_DIR)/shift.log; exit $$status
 
-# A netlist with chain 3 cut in the middle must fail on that chain alone.
+# Netlist copies with chain 3 cut, one flip-flop short, or its output swapped with that of another
+# chain of the same length must each fail on the broken chains alone.
 check-scan-case: $(SCAN_DIR)/lengths.txt
-	python3 tests/scan/break_chain.py $(SCAN_DIR)/psoct_engine.v $(SCAN_DIR)/psoct_engine_cut.v --chain 3
-	! $(SCAN_SIM) $(SCAN_DIR)/psoct_engine_cut.v $(CHECKS_CELL_MODELS) +lengths=$< > $(SCAN_DIR)/shift_cut.log 2>&1
-	cat $(SCAN_DIR)/shift_cut.log
-	grep -q '^chain 3: .*FAIL' $(SCAN_DIR)/shift_cut.log
-	grep -q 'scan shift: 7 passed, 1 failed' $(SCAN_DIR)/shift_cut.log
+	for mode in cut short swap; do \
+	    python3 tests/scan/break_chain.py $(SCAN_DIR)/psoct_engine.v $(SCAN_DIR)/psoct_engine_$$mode.v \
+	        --chain 3 --mode $$mode || exit 1; \
+	    if $(SCAN_SIM) $(SCAN_DIR)/psoct_engine_$$mode.v $(CHECKS_CELL_MODELS) +lengths=$< \
+	        > $(SCAN_DIR)/shift_$$mode.log 2>&1; then \
+	        echo "$$mode: the broken netlist passed"; exit 1; \
+	    fi; \
+	    grep -E 'FAIL|passed' $(SCAN_DIR)/shift_$$mode.log; \
+	    grep -q '^chain 3: .*FAIL' $(SCAN_DIR)/shift_$$mode.log || exit 1; \
+	    failed=$$(grep -c 'FAIL' $(SCAN_DIR)/shift_$$mode.log); \
+	    if [ $$mode = swap ]; then [ $$failed = 2 ] || exit 1; else [ $$failed = 1 ] || exit 1; fi; \
+	done
 
 # supply current density of the sign-off run's drop analysis
 check-current-density:
