@@ -53,6 +53,32 @@ module psoct_diff #(
 
     assign gate_enable = avg_valid | (|stage);
 
+    // CORDIC steps, registered so that no decode lies on the iteration paths
+    logic [1:0] first_step;
+    logic [1:0] first_late_step;
+    logic [1:0] second_step;
+    logic [1:0] second_late_step;
+    logic [1:0] third_step;
+    logic [1:0] third_late_step;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            first_step <= '0;
+            first_late_step <= '0;
+            second_step <= '0;
+            second_late_step <= '0;
+            third_step <= '0;
+            third_late_step <= '0;
+        end else begin
+            first_step <= {stage[FIRST_LOAD + 2] | stage[FIRST_LOAD + 3], stage[FIRST_LOAD + 1] | stage[FIRST_LOAD + 3]};
+            first_late_step <= {stage[FIRST_LOAD + 6], stage[FIRST_LOAD + 5]};
+            second_step <= {stage[SECOND_LOAD + 2] | stage[SECOND_LOAD + 3], stage[SECOND_LOAD + 1] | stage[SECOND_LOAD + 3]};
+            second_late_step <= {stage[SECOND_LOAD + 6], stage[SECOND_LOAD + 5]};
+            third_step <= {stage[THIRD_LOAD + 2] | stage[THIRD_LOAD + 3], stage[THIRD_LOAD + 1] | stage[THIRD_LOAD + 3]};
+            third_late_step <= {stage[THIRD_LOAD + 6], stage[THIRD_LOAD + 5]};
+        end
+    end
+
     clock_gate u_clock_gate (
         .clk(clk),
         .enable(gate_enable),
@@ -303,9 +329,7 @@ module psoct_diff #(
     logic signed [19:0] first_x;
     logic signed [18:0] first_y;
     logic signed [15:0] first_shadow_x;
-    logic [1:0]         first_step;
     logic               first_handover;
-    logic [1:0]         first_late_step;
     logic signed [19:0] first_head_x;
     logic signed [18:0] first_head_y;
     logic signed [15:0] first_head_shadow_x;
@@ -323,11 +347,7 @@ module psoct_diff #(
     assign first_y = turn ? -(19'(signed'(scaled[1])) <<< 2) : 19'(signed'(scaled[1])) <<< 2;
     assign first_shadow_x = turn ? -CORDIC_UNIT : CORDIC_UNIT;
 
-    assign first_step[1] = stage[FIRST_LOAD + 3] | stage[FIRST_LOAD + 4];
-    assign first_step[0] = stage[FIRST_LOAD + 2] | stage[FIRST_LOAD + 4];
     assign first_handover = stage[FIRST_LOAD + 4];
-    assign first_late_step[1] = stage[FIRST_LOAD + 7];
-    assign first_late_step[0] = stage[FIRST_LOAD + 6];
 
     psoct_diff_cordic #(
         .FIRST(0),
@@ -394,9 +414,7 @@ module psoct_diff #(
     // gain correction of x1 and the second CORDIC on (x1 / K, v3')
     logic [33:0]        first_corrected_product;
     logic signed [19:0] second_x;
-    logic [1:0]         second_step;
     logic               second_handover;
-    logic [1:0]         second_late_step;
     logic signed [19:0] second_head_x;
     logic signed [18:0] second_head_y;
     logic signed [15:0] second_head_shadow_x;
@@ -421,15 +439,11 @@ module psoct_diff #(
         round_half_even = 20'(truncated) + 20'(half & (sticky | truncated[0]));
     endfunction
 
-    // x1 is never negative and stays below 2^19
-    assign first_corrected_product = 34'(first_result[18:0]) * 34'(CORDIC_GAIN_INVERSE);
-    assign second_x = round_half_even(36'(signed'({1'b0, first_corrected_product})), 15);
+    // x1 is never negative and stays below 2^19, and the half for rounding enters the product
+    assign first_corrected_product = 34'(first_result[18:0]) * 34'(CORDIC_GAIN_INVERSE) + 34'd16384;
+    assign second_x = {1'b0, first_corrected_product[33:16], first_corrected_product[15] & (|first_corrected_product[14:0])};
 
-    assign second_step[1] = stage[SECOND_LOAD + 3] | stage[SECOND_LOAD + 4];
-    assign second_step[0] = stage[SECOND_LOAD + 2] | stage[SECOND_LOAD + 4];
     assign second_handover = stage[SECOND_LOAD + 4];
-    assign second_late_step[1] = stage[SECOND_LOAD + 7];
-    assign second_late_step[0] = stage[SECOND_LOAD + 6];
 
     psoct_diff_cordic #(
         .FIRST(0),
@@ -498,7 +512,9 @@ module psoct_diff #(
     // shared multiplier: x2 / K, then cb ca and cb sa
     logic signed [19:0] shared_left;
     logic signed [15:0] shared_right;
-    logic signed [35:0] shared_product;
+    logic signed [35:0] shared_sum;
+    logic               gain_select;
+    logic               cosine_select;
     logic signed [19:0] third_y;
     logic signed [15:0] axis_beta_cosine;
     logic signed [15:0] axis_beta_sine_negated;
@@ -509,11 +525,21 @@ module psoct_diff #(
     logic signed [11:0] axis_third;
     logic signed [11:0] rounded_axis;
 
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            gain_select <= 1'b0;
+            cosine_select <= 1'b0;
+        end else begin
+            gain_select <= stage[THIRD_LOAD - 1];
+            cosine_select <= stage[THIRD_LOAD];
+        end
+    end
+
     always_comb begin
-        if (stage[THIRD_LOAD]) begin
+        if (gain_select) begin
             shared_left = second_result;
             shared_right = CORDIC_GAIN_INVERSE;
-        end else if (stage[THIRD_LOAD + 1]) begin
+        end else if (cosine_select) begin
             shared_left = 20'(axis_beta_cosine);
             shared_right = axis_alpha_cosine;
         end else begin
@@ -522,12 +548,14 @@ module psoct_diff #(
         end
     end
 
-    assign shared_product = shared_left * shared_right;
-    assign third_y = round_half_even(shared_product, 15);
+    // The half for rounding enters the product. A tie then leaves the bits below the result at
+    // zero, and rounding to even clears the lowest bit of the result.
+    assign shared_sum = shared_left * shared_right + (gain_select ? 36'sd16384 : 36'sd131072);
+    assign third_y = {shared_sum[34:16], shared_sum[15] & (|shared_sum[14:0])};
 
     // The axis parts cannot saturate: every shadow part stays within +-16416, so the
     // 12-bit range is never reached and rne_sat reduces to rne.
-    assign rounded_axis = 12'(round_half_even(shared_product, 18));
+    assign rounded_axis = {shared_sum[29:19], shared_sum[18] & (|shared_sum[17:0])};
 
     always_ff @(posedge gated_clk) begin
         if (stage[THIRD_LOAD]) begin
@@ -540,14 +568,12 @@ module psoct_diff #(
             axis_first <= rounded_axis;
         end
         if (stage[THIRD_LOAD + 2]) begin
-            axis_second <= -rounded_axis;
+            axis_second <= rounded_axis;
         end
     end
 
     // third CORDIC on (r0', x2 / K) for theta
-    logic [1:0]         third_step;
     logic               third_handover;
-    logic [1:0]         third_late_step;
     logic signed [19:0] third_head_x;
     logic signed [18:0] third_head_y;
     logic [14:0]        third_head_angle;
@@ -556,11 +582,7 @@ module psoct_diff #(
     logic signed [11:0] final_second;
     logic signed [11:0] final_third;
 
-    assign third_step[1] = stage[THIRD_LOAD + 3] | stage[THIRD_LOAD + 4];
-    assign third_step[0] = stage[THIRD_LOAD + 2] | stage[THIRD_LOAD + 4];
     assign third_handover = stage[THIRD_LOAD + 4];
-    assign third_late_step[1] = stage[THIRD_LOAD + 7];
-    assign third_late_step[0] = stage[THIRD_LOAD + 6];
 
     psoct_diff_cordic #(
         .FIRST(0),
@@ -618,7 +640,7 @@ module psoct_diff #(
     always_ff @(posedge gated_clk) begin
         if (third_handover) begin
             final_first <= axis_first;
-            final_second <= axis_second;
+            final_second <= -axis_second;
             final_third <= axis_third;
         end
     end
