@@ -377,13 +377,14 @@ module psoct_diff #(
     psoct_diff_cordic #(
         .FIRST(8),
         .SHADOW(1'b1),
-        .ANGLE(1'b0)
+        .ANGLE(1'b0),
+        .Y_WIDTH(14)
     ) u_first_tail (
         .clk(gated_clk),
         .load(first_handover),
         .step(first_late_step),
         .load_x(first_head_x),
-        .load_y(first_head_y),
+        .load_y(14'(first_head_y)),
         .load_shadow_x(first_head_shadow_x),
         .load_shadow_y(first_head_shadow_y),
         .load_angle(15'd0),
@@ -473,13 +474,14 @@ module psoct_diff #(
     psoct_diff_cordic #(
         .FIRST(8),
         .SHADOW(1'b1),
-        .ANGLE(1'b0)
+        .ANGLE(1'b0),
+        .Y_WIDTH(14)
     ) u_second_tail (
         .clk(gated_clk),
         .load(second_handover),
         .step(second_late_step),
         .load_x(second_head_x),
-        .load_y(second_head_y),
+        .load_y(14'(second_head_y)),
         .load_shadow_x(second_head_shadow_x),
         .load_shadow_y(second_head_shadow_y),
         .load_angle(15'd0),
@@ -612,13 +614,14 @@ module psoct_diff #(
     psoct_diff_cordic #(
         .FIRST(8),
         .SHADOW(1'b0),
-        .ANGLE(1'b1)
+        .ANGLE(1'b1),
+        .Y_WIDTH(14)
     ) u_third_tail (
         .clk(gated_clk),
         .load(third_handover),
         .step(third_late_step),
         .load_x(third_head_x),
-        .load_y(third_head_y),
+        .load_y(14'(third_head_y)),
         .load_shadow_x(16'sd0),
         .load_shadow_y(16'sd0),
         .load_angle(third_head_angle),

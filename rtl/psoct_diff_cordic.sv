@@ -1,24 +1,26 @@
-// Vectoring CORDIC engine of the differential stage, two iterations per cycle
+// Vectoring CORDIC engine of the differential stage, two iterations per cycle.
+// From iteration 8 on, y stays within +-2^12, so a tail engine keeps 14 bits of it.
 module psoct_diff_cordic #(
     parameter int FIRST = 0,
     parameter bit SHADOW = 1'b1,
-    parameter bit ANGLE = 1'b0
+    parameter bit ANGLE = 1'b0,
+    parameter int Y_WIDTH = 19
 ) (
     input  logic               clk,
     input  logic               load,
     input  logic [1:0]         step,
     input  logic signed [19:0] load_x,
-    input  logic signed [18:0] load_y,
+    input  logic signed [Y_WIDTH-1:0] load_y,
     input  logic signed [15:0] load_shadow_x,
     input  logic signed [15:0] load_shadow_y,
     input  logic [14:0]        load_angle,
     output logic signed [19:0] x,
-    output logic signed [18:0] y,
+    output logic signed [Y_WIDTH-1:0] y,
     output logic signed [15:0] shadow_x,
     output logic signed [15:0] shadow_y,
     output logic [14:0]        angle,
     output logic signed [19:0] next_x,
-    output logic signed [18:0] next_y,
+    output logic signed [Y_WIDTH-1:0] next_y,
     output logic signed [15:0] next_shadow_x,
     output logic signed [15:0] next_shadow_y,
     output logic [14:0]        next_angle
@@ -47,7 +49,7 @@ module psoct_diff_cordic #(
     // two iterations from the state
     always_comb begin
         logic signed [19:0] x_now;
-        logic signed [18:0] y_now;
+        logic signed [Y_WIDTH-1:0] y_now;
         logic signed [15:0] shadow_x_now;
         logic signed [15:0] shadow_y_now;
         logic [14:0]        angle_now;
@@ -60,17 +62,17 @@ module psoct_diff_cordic #(
         for (int half = 0; half < 2; half++) begin
             logic [4:0]         amount;
             logic signed [19:0] y_shifted;
-            logic signed [18:0] x_shifted;
+            logic signed [Y_WIDTH-1:0] x_shifted;
             logic signed [15:0] shadow_y_shifted;
             logic signed [15:0] shadow_x_shifted;
             logic               upward;
 
             amount = 5'(FIRST + half) + {2'b00, step, 1'b0};
             y_shifted = 20'(y_now >>> amount);
-            x_shifted = 19'(x_now >>> amount);
+            x_shifted = Y_WIDTH'(x_now >>> amount);
             shadow_y_shifted = shadow_y_now >>> amount;
             shadow_x_shifted = shadow_x_now >>> amount;
-            upward = ~y_now[18];
+            upward = ~y_now[Y_WIDTH-1];
             if (upward) begin
                 x_now = x_now + y_shifted;
                 y_now = y_now - x_shifted;
