@@ -8,10 +8,11 @@ read_db $::env(FLOW_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# A routed database has its clock tree, so the constraints propagate the clocks.
+# Once the tree is built, clk drives a few root buffers instead of every register, and the
+# constraints then propagate the clocks.
 set clock_net [[$block findBTerm clk] getNet]
 set routed [expr {[$clock_net getWire] ne "NULL"}]
-if {$routed} {
+if {[llength [$clock_net getITerms]] < 100} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(FLOW_SDC)
@@ -22,7 +23,11 @@ if {[info exists ::env(FLOW_SPEF)] && $::env(FLOW_SPEF) ne ""} {
   read_spef $::env(FLOW_SPEF)
   set parasitics "read from $::env(FLOW_SPEF)"
 } elseif {$routed} {
+  # Timing sees the extraction only once it is read back as SPEF.
+  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $::env(FLOW_AVG_PATHS).spef
+  read_spef $::env(FLOW_AVG_PATHS).spef
   set parasitics "extracted from the routed wires"
 } else {
   estimate_parasitics -placement

@@ -55,14 +55,15 @@ def main():
     print(f"Worst setup paths through u_avg, slow corner, parasitics {parasitics}")
     if parasitics.startswith("estimated"):
         print("Note: wire delays are estimates from placement; rerun on the routed database.")
+    print("The clock column is the launch clock's arrival at the startpoint, counted as neither cell nor wire.")
     print()
-    print(f"{'':>3} {'slack':>7} {'cell':>7} {'wire':>7} {'wire':>5} {'cells':>5} {'length':>7}  "
+    print(f"{'':>3} {'slack':>7} {'clock':>7} {'cell':>7} {'wire':>7} {'wire':>5} {'cells':>5} {'length':>7}  "
           f"{'kind':<8} start -> end")
-    print(f"{'':>3} {'ns':>7} {'ns':>7} {'ns':>7} {'%':>5} {'':>5} {'um':>7}")
+    print(f"{'':>3} {'ns':>7} {'ns':>7} {'ns':>7} {'ns':>7} {'%':>5} {'':>5} {'um':>7}")
     for rank, row in enumerate(rows, start=1):
         data = row["cell_ns"] + row["wire_ns"]
         share = 100.0 * row["wire_ns"] / data if data > 0 else 0.0
-        print(f"{rank:>3} {row['slack_ns']:>7.3f} {row['cell_ns']:>7.3f} {row['wire_ns']:>7.3f} "
+        print(f"{rank:>3} {row['slack_ns']:>7.3f} {row['launch_ns']:>7.3f} {row['cell_ns']:>7.3f} {row['wire_ns']:>7.3f} "
               f"{share:>5.1f} {row['cells']:>5} {row['length_um']:>7.0f}  {kind(row['start'], row['end']):<8} "
               f"{short(row['start'])} -> {short(row['end'])}")
 
