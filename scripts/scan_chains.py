@@ -13,7 +13,7 @@ ASSIGN = re.compile(r"^\s*assign\s+scan_out\[(\d+)\]\s*=\s*(\\\S+|[^;\s]+)\s*;",
 STITCH = re.compile(r"scan chain (\d+): (\d+) flip-flops on (\w+)")
 
 # Buffers and delay cells that repair may put on a scan net pass the bit unchanged.
-TRANSPARENT = re.compile(r"^sg13g2_(buf|dlygate|dlygate4sd\d|dlygate4sd\d+)_?\w*$")
+TRANSPARENT = re.compile(r"^sg13g2_(buf|dlygate)\w*$")
 
 
 def read_netlist(path):
