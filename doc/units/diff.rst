@@ -31,13 +31,16 @@ of its pixel it is in. Cycle n ends with the nth edge after ``avg_valid``.
    * - 2 to 5
      - accumulation into the I parts (slots 0 and 1) and Q parts (2 and 3)
    * - 6
-     - first block normalization, eight parts of 32 bits to 15
+     - block shift of the eight t parts, six of them normalized to 15 bits
+   * - 7
+     - t2.I and t3.Q normalized with the kept shift
    * - 7 to 10
-     - r0, v1, v2, v3 on two multipliers, one per cycle
+     - v1, r0, v2, v3 on two multipliers, one per cycle
    * - 11
-     - second block normalization, four parts of 31 bits to 16
+     - block shift of r0, v1, v2, v3, with v1 and v2 normalized to 16 bits
    * - 12
-     - sign fold of (v1', v2') and the first shadow, load of CORDIC V1
+     - r0 and v3 normalized with the kept shift, sign fold of (v1', v2')
+       and the first shadow, load of CORDIC V1
    * - 13 to 19
      - V1, iterations 0 to 13
    * - 20
@@ -58,10 +61,13 @@ engine for 8 to 13 (three cycles), each doing two iterations per cycle with
 the shift chosen by the step. Four iterations of about 2 ns each do not fit
 the clock at the slow corner, and two engines keep each one within its four
 cycles. The head hands over in the cycle of its last step, so its next
-pixel can load in that same cycle.
+pixel can load in that same cycle. The steps come from registers that are
+set from the valid pipeline a cycle ahead, so no decode lies on the
+iteration paths.
 
 Values that later steps need ride along in registers that are copied every
-four cycles or less: r0' and v3' with V1, r0' and the first shadow with V2,
+four cycles or less: r0' and v3' with V1 (loaded straight from the second
+normalizer), r0' and the first shadow with V2,
 both shadows in the axis registers, and n with the V3 tail. The flags travel
 in nine registers, four cycles apart.
 
@@ -101,9 +107,17 @@ same cycle they are summed into four partial sums, which are registered:
 The next cycle adds each sum, with the slot's sign, into its part: t0 and t3
 directly, t1 as upper + lower, and t2 as upper - lower. The I part of t2 is
 the negated Q part of (upper - lower), so its sign is minus in slots 1, 2 and
-3. Slots 0 and 2 start a part afresh. So the I parts are ready after cycle 3,
-the Q parts after cycle 5, and both hold through cycle 6, when the next pixel
-has not yet overwritten either.
+3. Slots 0 and 2 start a part afresh. So one bank (t0.I, t1.I, t2.Q, t3.I) is
+ready after cycle 3 and the other (t0.Q, t1.Q, t2.I, t3.Q) after cycle 5.
+The next pixel can rewrite the first bank at the end of cycle 6 and the
+second at the end of cycle 8.
+
+Both banks are complete only in cycle 6, so the block shift is found there
+over all eight parts. The first bank must be normalized in that cycle, and
+t0.Q and t1.Q with it because v1 takes the first product slot. The shift is
+kept in a register, and two of the six normalizer members take t2.I and t3.Q
+in cycle 7. Each normalized part is then held for the four cycles after it
+is written, which covers every slot that reads it.
 
 .. list-table::
    :header-rows: 1
@@ -114,24 +128,33 @@ has not yet overwritten either.
      - Cycle 9
      - Cycle 10
    * - left
-     - t0.I t0.I
      - t0.Q t1.I
+     - t0.I t0.I
      - t0.Q t2.I
      - t0.Q t3.I
    * - right
-     - t0.Q t0.Q
      - ~t0.I t1.Q
+     - t0.Q t0.Q
      - ~t0.I t2.Q
      - ~t0.I t3.Q
    * - result
-     - r0
      - v1
+     - r0
      - v2
      - v3
 
 The right multiplier takes the inverted t0.I and t_k.Q is added back to the
 sum, because ~x y + y = -x y. The four results shift down a chain of four
-registers, so r0 is at the bottom when v3 comes in.
+registers, so v1 is at the bottom when v3 comes in, with v2 two places
+above it. In cycle 11 the block shift is found over the whole chain and the
+two normalizer members take v1 and v2 from those two places, for V1. One
+shift later the same places hold r0 and v3, which are normalized with the
+kept shift in cycle 12. This order is why v1 comes before r0.
+
+The products x1 x 19898, x2 x 19898, cb ca and cb sa are rounded to nearest
+even without an adder after the multiplier. The half of the last kept bit
+is added inside the product, and where the bits below it are then all zero
+the product was a tie and bit 0 of the result is cleared.
 
 The 20 x 16 shared multiplier forms x2 x 19898 in cycle 28, cb ca in cycle
 29 and cb sa in cycle 30. x1 x 19898 in cycle 20 uses a constant multiplier of
@@ -168,13 +191,19 @@ the model on random and extreme pixels.
    * - CORDIC y
      - within +-2^18
      - 19
+   * - CORDIC y from iteration 8
+     - within +-2^12
+     - 14
    * - shadow parts
      - +-16,416
      - 16
 
 Because every shadow part stays within +-16,416, n1, n2 and n3 stay within
 +-1,028 and the saturation of rne_sat never acts, so the unit rounds them
-without it. The angle of V3 is kept modulo 2^15, which is enough for RET
+without it. After eight iterations the angle left to y is below
+atan(2^-7), so y is below x / 128 plus the truncation of the shifts, under
+3,400 for the largest x. The model gave at most 3,480 over 300,000 random
+CORDIC inputs and 200,000 pixels, and the tail engines keep 14 bits. The angle of V3 is kept modulo 2^15, which is enough for RET
 modulo 4096.
 
 Special cases
@@ -192,13 +221,33 @@ Size
 ----
 
 Synthesis of the unit alone at the slow corner, with registers kept one for
-one as in the block's flow, gives 26,295 cells without buffers and ties, of
-which 2,089 are flip-flops, and meets 8.33 ns by the layout estimate. This
-is more than twice the planned 12,000 cells and 1,600 flip-flops. A 15 x 15
-multiplier synthesized alone is about 850 cells in this kit, so the
-multipliers take about 9,000. The six CORDIC engines take about 6,800 and the
-two normalizers about 2,900. Among the flip-flops, the input register and the
-four-pixel history take 450 and the parts of t 254.
+one as in the block's flow, gives the figures below (cells without buffers
+and ties). The slack is the layout estimate at 8.333 ns. Synthesis uses
+what slack there is to save area, so the margin is checked with a second
+run that aims at 0.96 of the period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells
+   * - six CORDIC engines
+     - 6,263
+   * - first normalizer (six members)
+     - 1,766
+   * - second normalizer (two members)
+     - 663
+   * - multipliers, accumulators, history and the rest
+     - 17,380
+   * - whole unit
+     - 25,239, of which 2,066 flip-flops
+   * - slack at 8.333 ns
+     - +0.17 ns, and +0.42 ns when aimed at 0.96 of the period (25,354 cells)
+
+This is still about twice the planned 12,000 cells. The multipliers are at
+their count for four slots and take about 9,000 cells, and the flip-flops
+are mostly the history (450), the two banks of t parts with their partial
+sums (380) and the values that ride along with the CORDICs.
 
 Test
 ----
