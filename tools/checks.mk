@@ -25,31 +25,31 @@ SCAN_DIR = $(CHECKS_WORK)/scan
 CHECKS_ENV = FLOW_PLATFORM=$(CHECKS_PLATFORM) FLOW_LIBS=$(CHECKS_LIBS) FLOW_SDC=$(CHECKS_SDC) \
 	FLOW_SPEF=$(CHECKS_SPEF)
 
-.PHONY: check-scan check-scan-case check-current-density check-current-density-case report-avg-paths checks
+.PHONY: scan-netlist check-scan check-scan-case check-current-density check-current-density-case report-avg-paths checks
 
 checks: check-scan check-scan-case check-current-density-case report-avg-paths
 
 # scan shift through every chain of the database's netlist
-$(SCAN_DIR)/psoct_engine.v: $(CHECKS_DB)
+# The netlist is written afresh on each call, as the database may be swapped for an older one.
+scan-netlist:
 	mkdir -p $(SCAN_DIR)
-	FLOW_DB=$< FLOW_NETLIST_OUT=$@ $(CHECKS_OPENROAD) -exit flow/write_netlist.tcl > $(SCAN_DIR)/write_netlist.log 2>&1 \
-	    || { tail -5 $(SCAN_DIR)/write_netlist.log; exit 1; }
+	FLOW_DB=$(CHECKS_DB) FLOW_NETLIST_OUT=$(SCAN_DIR)/psoct_engine.v $(CHECKS_OPENROAD) -exit flow/write_netlist.tcl \
+	    > $(SCAN_DIR)/write_netlist.log 2>&1 || { tail -5 $(SCAN_DIR)/write_netlist.log; exit 1; }
+	python3 scripts/scan_chains.py --log $(CHECKS_STITCH_LOG) --netlist $(SCAN_DIR)/psoct_engine.v \
+	    --output $(SCAN_DIR)/lengths.txt
 
-$(SCAN_DIR)/lengths.txt: $(SCAN_DIR)/psoct_engine.v $(CHECKS_STITCH_LOG) scripts/scan_chains.py
-	python3 scripts/scan_chains.py --log $(CHECKS_STITCH_LOG) --netlist $< --output $@
-
-check-scan: $(SCAN_DIR)/lengths.txt
-	$(SCAN_SIM) $(SCAN_DIR)/psoct_engine.v $(CHECKS_CELL_MODELS) +lengths=$< > $(SCAN_DIR)/shift.log 2>&1; \
-	    status=$$?; cat $(SCAN_DIR)/shift.log; exit $$status
+check-scan: scan-netlist
+	$(SCAN_SIM) $(SCAN_DIR)/psoct_engine.v $(CHECKS_CELL_MODELS) +lengths=$(SCAN_DIR)/lengths.txt \
+	    > $(SCAN_DIR)/shift.log 2>&1; status=$$?; cat $(SCAN_DIR)/shift.log; exit $$status
 
 # Netlist copies with chain 3 cut, one flip-flop short, or its output swapped with that of another
 # chain of the same length must each fail on the broken chains alone.
-check-scan-case: $(SCAN_DIR)/lengths.txt
+check-scan-case: scan-netlist
 	for mode in cut short swap; do \
 	    python3 tests/scan/break_chain.py $(SCAN_DIR)/psoct_engine.v $(SCAN_DIR)/psoct_engine_$$mode.v \
 	        --chain 3 --mode $$mode || exit 1; \
-	    if $(SCAN_SIM) $(SCAN_DIR)/psoct_engine_$$mode.v $(CHECKS_CELL_MODELS) +lengths=$< \
-	        > $(SCAN_DIR)/shift_$$mode.log 2>&1; then \
+	    if $(SCAN_SIM) $(SCAN_DIR)/psoct_engine_$$mode.v $(CHECKS_CELL_MODELS) \
+	        +lengths=$(SCAN_DIR)/lengths.txt > $(SCAN_DIR)/shift_$$mode.log 2>&1; then \
 	        echo "$$mode: the broken netlist passed"; exit 1; \
 	    fi; \
 	    grep -E 'FAIL|passed' $(SCAN_DIR)/shift_$$mode.log; \
@@ -77,4 +77,5 @@ report-avg-paths:
 	$(CHECKS_ENV) FLOW_DB=$(CHECKS_DB) FLOW_AVG_COUNT=20 FLOW_AVG_PATHS=$(CHECKS_WORK)/avg_paths/paths.tsv \
 	    $(CHECKS_OPENROAD) -exit flow/report_avg_paths.tcl > $(CHECKS_WORK)/avg_paths/report.log 2>&1 \
 	    || { tail -5 $(CHECKS_WORK)/avg_paths/report.log; exit 1; }
-	python3 scripts/format_avg_paths.py $(CHECKS_WORK)/avg_paths/paths.tsv | tee $(CHECKS_WORK)/avg_paths/avg_paths.txt
+	python3 scripts/format_avg_paths.py $(CHECKS_WORK)/avg_paths/paths.tsv > $(CHECKS_WORK)/avg_paths/avg_paths.txt
+	cat $(CHECKS_WORK)/avg_paths/avg_paths.txt
