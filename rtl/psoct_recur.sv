@@ -1,9 +1,10 @@
 // Depth recursion: keeps the line's overlying one-way rotation as a unit quaternion, turns
-// each measured axis back by it and gives the axis angle. A pixel spends cycles 1-3 in a
-// folded rotation CORDIC and 4-6 on one multiplier for the step quaternion, cycles 7-10 in
-// the loop q(z) = renorm(q_step (x) q(z-1)), whose 13 multipliers also do the axis
-// correction, and cycles 10-13 in a folded vectoring CORDIC. Pixels are at least four
-// cycles apart, and every shared resource is used within four cycles of one pixel.
+// each measured axis back by it and gives the axis angle. A pixel spends cycles 1-4 in a
+// folded rotation CORDIC and 5-7 on one multiplier for the step quaternion, cycles 8-11 in
+// the loop q(z) = renorm(q_step (x) q(z-1)), whose 12 multipliers also do the axis
+// correction, and cycles 11-15 in a folded vectoring CORDIC. Pixels are at least four
+// cycles apart, and every shared register or multiplier is used within four cycles of one
+// pixel.
 module psoct_recur #(
     parameter int PIXEL_CYCLES = 4
 ) (
@@ -26,7 +27,7 @@ module psoct_recur #(
     output logic [7:0]  res_uniformity
 );
 
-    localparam int STAGES = 14;
+    localparam int STAGES = 16;
 
     // CORDIC angle table, 16-bit binary angle
     localparam logic [15:0] ATAN [14] = '{
@@ -139,7 +140,7 @@ module psoct_recur #(
         end
     end
 
-    // step rotation CORDIC, iterations 2-5, 6-9 and 10-13 in cycles 1-3
+    // step rotation CORDIC, iterations 2-4, 5-7, 8-10 and 11-13 in cycles 1-4
     logic signed [15:0] rotate_x;
     logic signed [15:0] rotate_y;
     logic signed [13:0] rotate_angle;
@@ -147,6 +148,8 @@ module psoct_recur #(
     logic signed [15:0] rotate_y_next;
     logic signed [13:0] rotate_angle_next;
 
+    // Cycle 1 starts from the constants rather than from the registers, so that a pixel
+    // writes x and y only at edges 1 to 4 and the next pixel can start at edge 4.
     always_comb begin
         logic signed [15:0] x;
         logic signed [15:0] y;
@@ -154,23 +157,32 @@ module psoct_recur #(
         logic signed [15:0] x_shifted;
         logic signed [15:0] y_shifted;
         logic [15:0]        step;
-        x = rotate_x;
-        y = rotate_y;
+        x = stage_valid[0] ? ROTATE_X2 : rotate_x;
+        y = stage_valid[0] ? ROTATE_Y2 : rotate_y;
         angle = rotate_angle;
-        for (int j = 0; j < 4; j++) begin
-            if (stage_valid[0]) begin
-                x_shifted = x >>> (2 + j);
-                y_shifted = y >>> (2 + j);
-                step = ATAN[2 + j];
-            end else if (stage_valid[1]) begin
-                x_shifted = x >>> (6 + j);
-                y_shifted = y >>> (6 + j);
-                step = ATAN[6 + j];
-            end else begin
-                x_shifted = x >>> (10 + j);
-                y_shifted = y >>> (10 + j);
-                step = ATAN[10 + j];
-            end
+        for (int j = 0; j < 3; j++) begin
+            case (1'b1)
+                stage_valid[0]: begin
+                    x_shifted = x >>> (2 + j);
+                    y_shifted = y >>> (2 + j);
+                    step = ATAN[2 + j];
+                end
+                stage_valid[1]: begin
+                    x_shifted = x >>> (5 + j);
+                    y_shifted = y >>> (5 + j);
+                    step = ATAN[5 + j];
+                end
+                stage_valid[2]: begin
+                    x_shifted = x >>> (8 + j);
+                    y_shifted = y >>> (8 + j);
+                    step = ATAN[8 + j];
+                end
+                default: begin
+                    x_shifted = x >>> (11 + j);
+                    y_shifted = y >>> (11 + j);
+                    step = ATAN[11 + j];
+                end
+            endcase
             if (angle >= 0) begin
                 x = x - y_shifted;
                 y = y + x_shifted;
@@ -190,25 +202,27 @@ module psoct_recur #(
     logic signed [13:0] sine;
 
     always_ff @(posedge datapath_clk) begin
+        rotate_x <= rotate_x_next;
+        rotate_y <= rotate_y_next;
         if (loc_valid) begin
-            rotate_x <= ROTATE_X2;
-            rotate_y <= ROTATE_Y2;
             rotate_angle <= $signed({2'b00, loc_retardation}) - ROTATE_ANGLE2;
-        end else if (|stage_valid[2:0]) begin
-            rotate_x <= rotate_x_next;
-            rotate_y <= rotate_y_next;
+        end else begin
             rotate_angle <= rotate_angle_next;
         end
-        if (stage_valid[2]) begin
+        if (stage_valid[3]) begin
             sine <= rotate_y_next[13:0];
         end
     end
 
-    // step quaternion: pw from the cosine, then one product per cycle for px, py, pz
+    // step quaternion: pw from the cosine, then one product per cycle for px, py, pz, and
+    // each vector part negated one cycle later
     logic signed [11:0] step_w;
     logic signed [10:0] step_x;
     logic signed [10:0] step_y;
     logic signed [10:0] step_z;
+    logic signed [10:0] negative_x;
+    logic signed [10:0] negative_y;
+    logic signed [10:0] negative_z;
     logic [11:0]        cosine_rounded;
     logic signed [11:0] step_axis;
     logic signed [25:0] step_product;
@@ -218,9 +232,9 @@ module psoct_recur #(
                           & ~12'(rotate_x[3:0] == 4'b1000);
 
     always_comb begin
-        if (stage_valid[3]) begin
-            step_axis = n1_a;
-        end else if (stage_valid[4]) begin
+        if (stage_valid[4]) begin
+            step_axis = n1_b;
+        end else if (stage_valid[5]) begin
             step_axis = n2_b;
         end else begin
             step_axis = n3_b;
@@ -231,15 +245,20 @@ module psoct_recur #(
     assign step_rounded = {step_product[25:15], step_product[14] & (step_product[13:0] != '0)};
 
     always_ff @(posedge datapath_clk) begin
-        if (stage_valid[3]) begin
+        if (stage_valid[4]) begin
             step_w <= cosine_rounded;
             step_x <= step_rounded[10:0];
         end
-        if (stage_valid[4]) begin
-            step_y <= step_rounded[10:0];
-        end
         if (stage_valid[5]) begin
+            step_y <= step_rounded[10:0];
+            negative_x <= -step_x;
+        end
+        if (stage_valid[6]) begin
             step_z <= step_rounded[10:0];
+            negative_y <= -step_y;
+        end
+        if (stage_valid[7]) begin
+            negative_z <= -step_z;
         end
     end
 
@@ -253,15 +272,15 @@ module psoct_recur #(
     logic signed [11:0] rotation_y_next;
     logic signed [11:0] rotation_z_next;
 
-    // The identity is written in cycle 6 of a first pixel, which is the cycle in which the
+    // The identity is written in cycle 7 of a first pixel, which is the cycle in which the
     // pixel before it writes its own result when they are four cycles apart, so it must win.
     always_ff @(posedge datapath_clk) begin
-        if (stage_valid[5] && first_b) begin
+        if (stage_valid[6] && first_b) begin
             rotation_w <= 12'sd1024;
             rotation_x <= '0;
             rotation_y <= '0;
             rotation_z <= '0;
-        end else if (stage_valid[9]) begin
+        end else if (stage_valid[10]) begin
             rotation_w <= rotation_w_next;
             rotation_x <= rotation_x_next;
             rotation_y <= rotation_y_next;
@@ -272,7 +291,7 @@ module psoct_recur #(
     // loop operands
     logic [3:0] loop_phase;
 
-    assign loop_phase = stage_valid[9:6];
+    assign loop_phase = stage_valid[10:7];
 
     logic signed [13:0] unit_w;
     logic signed [13:0] unit_x;
@@ -281,247 +300,64 @@ module psoct_recur #(
     logic signed [14:0] cross1;
     logic signed [14:0] cross2;
     logic signed [14:0] cross3;
-    logic [16:0]        magnitude_rounded;
-    logic signed [17:0] magnitude_inverse;
-    logic signed [11:0] gain_offset;
+    logic signed [27:0] square_partial;
+    logic signed [15:0] gain;
 
-    // u g = u (1536 - R) = u ~R + 1537 u, so the gain needs no subtractor in the loop
-    assign magnitude_inverse = ~$signed({1'b0, magnitude_rounded});
-    assign gain_offset = 12'sd1537;
+    // unit A: r_y, r_w, e1, scale of u_w
+    logic signed [13:0] unit_a_a0;
+    logic signed [11:0] unit_a_a1;
+    logic signed [11:0] unit_a_a2;
+    logic signed [10:0] unit_a_a3;
+    logic signed [15:0] unit_a_b0;
+    logic signed [14:0] unit_a_b1;
+    logic signed [14:0] unit_a_b2;
+    logic signed [11:0] unit_a_b3;
+    logic signed [29:0] unit_a_addend;
+    logic signed [29:0] unit_a_sum;
 
-    logic signed [17:0] unit0_a0;
-    logic signed [13:0] unit0_a1;
-    logic signed [13:0] unit0_a2;
-    logic signed [13:0] unit0_a3;
-    logic signed [13:0] unit0_b0;
-    logic signed [13:0] unit0_b1;
-    logic signed [13:0] unit0_b2;
-    logic signed [13:0] unit0_b3;
-    logic [3:0]         unit0_negate;
-    logic signed [30:0] unit0_addend;
-    logic signed [30:0] unit0_sum;
-
-    logic signed [17:0] unit1_a0;
-    logic signed [14:0] unit1_a1;
-    logic signed [14:0] unit1_a2;
-    logic signed [10:0] unit1_a3;
-    logic signed [13:0] unit1_b0;
-    logic signed [13:0] unit1_b1;
-    logic signed [11:0] unit1_b2;
-    logic signed [11:0] unit1_b3;
-    logic [3:0]         unit1_negate;
-    logic signed [30:0] unit1_addend;
-    logic signed [30:0] unit1_sum;
-
-    logic signed [17:0] unit2_a0;
-    logic signed [14:0] unit2_a1;
-    logic signed [14:0] unit2_a2;
-    logic signed [13:0] unit2_b0;
-    logic signed [13:0] unit2_b1;
-    logic signed [11:0] unit2_b2;
-    logic [2:0]         unit2_negate;
-    logic signed [30:0] unit2_addend;
-    logic signed [30:0] unit2_sum;
-
-    logic signed [17:0] unit3_a0;
-    logic signed [11:0] unit3_a1;
-    logic signed [13:0] unit3_b0;
-    logic signed [13:0] unit3_b1;
-    logic [1:0]         unit3_negate;
-    logic signed [30:0] unit3_addend;
-    logic signed [30:0] unit3_sum;
-
-    // unit 0: r_w, r_y, |u|^2, scale of u_w
     always_comb begin
-        unit0_a0 = '0;
-        unit0_a1 = '0;
-        unit0_a2 = '0;
-        unit0_a3 = '0;
-        unit0_b0 = '0;
-        unit0_b1 = '0;
-        unit0_b2 = '0;
-        unit0_b3 = '0;
-        unit0_negate = '0;
-        unit0_addend = '0;
+        unit_a_a0 = '0;
+        unit_a_a1 = '0;
+        unit_a_a2 = '0;
+        unit_a_a3 = '0;
+        unit_a_b0 = '0;
+        unit_a_b1 = '0;
+        unit_a_b2 = '0;
+        unit_a_b3 = '0;
+        unit_a_addend = 30'sd512;
         case (1'b1)
             loop_phase[0]: begin
-                unit0_a0 = step_w;
-                unit0_a1 = step_x;
-                unit0_a2 = step_y;
-                unit0_a3 = step_z;
-                unit0_b0 = rotation_w;
-                unit0_b1 = rotation_x;
-                unit0_b2 = rotation_y;
-                unit0_b3 = rotation_z;
-                unit0_negate = 4'b1110;
-                unit0_addend = 31'sd512;
+                unit_a_a0 = step_w;
+                unit_a_a1 = negative_x;
+                unit_a_a2 = step_y;
+                unit_a_a3 = step_z;
+                unit_a_b0 = rotation_y;
+                unit_a_b1 = rotation_z;
+                unit_a_b2 = rotation_w;
+                unit_a_b3 = rotation_x;
             end
             loop_phase[1]: begin
-                unit0_a0 = step_w;
-                unit0_a1 = step_x;
-                unit0_a2 = step_y;
-                unit0_a3 = step_z;
-                unit0_b0 = rotation_y;
-                unit0_b1 = rotation_z;
-                unit0_b2 = rotation_w;
-                unit0_b3 = rotation_x;
-                unit0_negate = 4'b0010;
-                unit0_addend = 31'sd512;
+                unit_a_a0 = step_w;
+                unit_a_a1 = negative_x;
+                unit_a_a2 = negative_y;
+                unit_a_a3 = negative_z;
+                unit_a_b0 = rotation_w;
+                unit_a_b1 = rotation_x;
+                unit_a_b2 = rotation_y;
+                unit_a_b3 = rotation_z;
             end
             loop_phase[2]: begin
-                unit0_a0 = unit_w;
-                unit0_a1 = unit_x;
-                unit0_a2 = unit_y;
-                unit0_a3 = unit_z;
-                unit0_b0 = unit_w;
-                unit0_b1 = unit_x;
-                unit0_b2 = unit_y;
-                unit0_b3 = unit_z;
-                unit0_addend = 31'sd1024;
+                unit_a_a0 = rotation_w;
+                unit_a_a1 = rotation_y;
+                unit_a_a2 = rotation_z;
+                unit_a_b0 = cross1;
+                unit_a_b1 = cross3;
+                unit_a_b2 = cross2;
+                unit_a_addend = {{8{n1_c[11]}}, n1_c, 10'd512};
             end
             loop_phase[3]: begin
-                unit0_a0 = magnitude_inverse;
-                unit0_a1 = gain_offset;
-                unit0_b0 = unit_w;
-                unit0_b1 = unit_w;
-                unit0_addend = 31'sd512;
-            end
-            default: begin
-            end
-        endcase
-    end
-
-    // unit 1: r_x, r_z, e1, scale of u_x
-    always_comb begin
-        unit1_a0 = '0;
-        unit1_a1 = '0;
-        unit1_a2 = '0;
-        unit1_a3 = '0;
-        unit1_b0 = '0;
-        unit1_b1 = '0;
-        unit1_b2 = '0;
-        unit1_b3 = '0;
-        unit1_negate = '0;
-        unit1_addend = '0;
-        case (1'b1)
-            loop_phase[0]: begin
-                unit1_a0 = step_w;
-                unit1_a1 = step_x;
-                unit1_a2 = step_y;
-                unit1_a3 = step_z;
-                unit1_b0 = rotation_x;
-                unit1_b1 = rotation_w;
-                unit1_b2 = rotation_z;
-                unit1_b3 = rotation_y;
-                unit1_negate = 4'b1000;
-                unit1_addend = 31'sd512;
-            end
-            loop_phase[1]: begin
-                unit1_a0 = step_w;
-                unit1_a1 = step_x;
-                unit1_a2 = step_y;
-                unit1_a3 = step_z;
-                unit1_b0 = rotation_z;
-                unit1_b1 = rotation_y;
-                unit1_b2 = rotation_x;
-                unit1_b3 = rotation_w;
-                unit1_negate = 4'b0100;
-                unit1_addend = 31'sd512;
-            end
-            loop_phase[2]: begin
-                unit1_a0 = cross3;
-                unit1_a1 = cross1;
-                unit1_a2 = cross2;
-                unit1_b0 = rotation_y;
-                unit1_b1 = rotation_w;
-                unit1_b2 = rotation_z;
-                unit1_negate = 4'b0110;
-                unit1_addend = {{9{n1_c[11]}}, n1_c, 10'd512};
-            end
-            loop_phase[3]: begin
-                unit1_a0 = magnitude_inverse;
-                unit1_a1 = gain_offset;
-                unit1_b0 = unit_x;
-                unit1_b1 = unit_x;
-                unit1_addend = 31'sd512;
-            end
-            default: begin
-            end
-        endcase
-    end
-
-    // unit 2: cross products 1 and 3, e3, scale of u_y
-    always_comb begin
-        unit2_a0 = '0;
-        unit2_a1 = '0;
-        unit2_a2 = '0;
-        unit2_b0 = '0;
-        unit2_b1 = '0;
-        unit2_b2 = '0;
-        unit2_negate = '0;
-        unit2_addend = '0;
-        case (1'b1)
-            loop_phase[0]: begin
-                unit2_a0 = n3_b;
-                unit2_a1 = n2_b;
-                unit2_b0 = rotation_y;
-                unit2_b1 = rotation_z;
-                unit2_negate = 3'b010;
-                unit2_addend = 31'sd256;
-            end
-            loop_phase[1]: begin
-                unit2_a0 = n2_b;
-                unit2_a1 = n1_b;
-                unit2_b0 = rotation_x;
-                unit2_b1 = rotation_y;
-                unit2_negate = 3'b010;
-                unit2_addend = 31'sd256;
-            end
-            loop_phase[2]: begin
-                unit2_a0 = cross2;
-                unit2_a1 = cross3;
-                unit2_a2 = cross1;
-                unit2_b0 = rotation_x;
-                unit2_b1 = rotation_w;
-                unit2_b2 = rotation_y;
-                unit2_negate = 3'b110;
-                unit2_addend = {{9{n3_c[11]}}, n3_c, 10'd512};
-            end
-            loop_phase[3]: begin
-                unit2_a0 = magnitude_inverse;
-                unit2_a1 = gain_offset;
-                unit2_b0 = unit_y;
-                unit2_b1 = unit_y;
-                unit2_addend = 31'sd512;
-            end
-            default: begin
-            end
-        endcase
-    end
-
-    // unit 3: cross product 2, scale of u_z
-    always_comb begin
-        unit3_a0 = '0;
-        unit3_a1 = '0;
-        unit3_b0 = '0;
-        unit3_b1 = '0;
-        unit3_negate = '0;
-        unit3_addend = '0;
-        case (1'b1)
-            loop_phase[0]: begin
-                unit3_a0 = n1_b;
-                unit3_a1 = n3_b;
-                unit3_b0 = rotation_z;
-                unit3_b1 = rotation_x;
-                unit3_negate = 2'b10;
-                unit3_addend = 31'sd256;
-            end
-            loop_phase[3]: begin
-                unit3_a0 = magnitude_inverse;
-                unit3_a1 = gain_offset;
-                unit3_b0 = unit_z;
-                unit3_b1 = unit_z;
-                unit3_addend = 31'sd512;
+                unit_a_a0 = unit_w;
+                unit_a_b0 = gain;
             end
             default: begin
             end
@@ -529,133 +365,281 @@ module psoct_recur #(
     end
 
     psoct_recur_dot #(
-        .A0_WIDTH(18),
-        .B0_WIDTH(14),
-        .A1_WIDTH(14),
-        .B1_WIDTH(14),
-        .A2_WIDTH(14),
-        .B2_WIDTH(14),
-        .A3_WIDTH(14),
-        .B3_WIDTH(14),
-        .SUM_WIDTH(31)
-    ) u_unit0 (
-        .a0(unit0_a0),
-        .b0(unit0_b0),
-        .a1(unit0_a1),
-        .b1(unit0_b1),
-        .a2(unit0_a2),
-        .b2(unit0_b2),
-        .a3(unit0_a3),
-        .b3(unit0_b3),
-        .negate(unit0_negate),
-        .addend(unit0_addend),
-        .sum(unit0_sum)
-    );
-
-    psoct_recur_dot #(
-        .A0_WIDTH(18),
-        .B0_WIDTH(14),
-        .A1_WIDTH(15),
-        .B1_WIDTH(14),
-        .A2_WIDTH(15),
-        .B2_WIDTH(12),
+        .A0_WIDTH(14),
+        .B0_WIDTH(16),
+        .A1_WIDTH(12),
+        .B1_WIDTH(15),
+        .A2_WIDTH(12),
+        .B2_WIDTH(15),
         .A3_WIDTH(11),
         .B3_WIDTH(12),
-        .SUM_WIDTH(31)
-    ) u_unit1 (
-        .a0(unit1_a0),
-        .b0(unit1_b0),
-        .a1(unit1_a1),
-        .b1(unit1_b1),
-        .a2(unit1_a2),
-        .b2(unit1_b2),
-        .a3(unit1_a3),
-        .b3(unit1_b3),
-        .negate(unit1_negate),
-        .addend(unit1_addend),
-        .sum(unit1_sum)
+        .SUM_WIDTH(30)
+    ) u_unit_a (
+        .a0(unit_a_a0),
+        .b0(unit_a_b0),
+        .a1(unit_a_a1),
+        .b1(unit_a_b1),
+        .a2(unit_a_a2),
+        .b2(unit_a_b2),
+        .a3(unit_a_a3),
+        .b3(unit_a_b3),
+        .negate({2'b00, loop_phase[2], 1'b0}),
+        .addend(unit_a_addend),
+        .sum(unit_a_sum)
     );
 
-    psoct_recur_dot #(
-        .A0_WIDTH(18),
-        .B0_WIDTH(14),
-        .A1_WIDTH(15),
-        .B1_WIDTH(14),
-        .A2_WIDTH(15),
-        .B2_WIDTH(12),
-        .A3_WIDTH(1),
-        .B3_WIDTH(1),
-        .SUM_WIDTH(31)
-    ) u_unit2 (
-        .a0(unit2_a0),
-        .b0(unit2_b0),
-        .a1(unit2_a1),
-        .b1(unit2_b1),
-        .a2(unit2_a2),
-        .b2(unit2_b2),
-        .a3(1'b0),
-        .b3(1'b0),
-        .negate({1'b0, unit2_negate}),
-        .addend(unit2_addend),
-        .sum(unit2_sum)
-    );
+    // unit B: r_z, r_x, e3, scale of u_x
+    logic signed [13:0] unit_b_a0;
+    logic signed [11:0] unit_b_a1;
+    logic signed [11:0] unit_b_a2;
+    logic signed [10:0] unit_b_a3;
+    logic signed [15:0] unit_b_b0;
+    logic signed [14:0] unit_b_b1;
+    logic signed [14:0] unit_b_b2;
+    logic signed [11:0] unit_b_b3;
+    logic signed [29:0] unit_b_addend;
+    logic signed [29:0] unit_b_sum;
+
+    always_comb begin
+        unit_b_a0 = '0;
+        unit_b_a1 = '0;
+        unit_b_a2 = '0;
+        unit_b_a3 = '0;
+        unit_b_b0 = '0;
+        unit_b_b1 = '0;
+        unit_b_b2 = '0;
+        unit_b_b3 = '0;
+        unit_b_addend = 30'sd512;
+        case (1'b1)
+            loop_phase[0]: begin
+                unit_b_a0 = step_w;
+                unit_b_a1 = step_x;
+                unit_b_a2 = negative_y;
+                unit_b_a3 = step_z;
+                unit_b_b0 = rotation_z;
+                unit_b_b1 = rotation_y;
+                unit_b_b2 = rotation_x;
+                unit_b_b3 = rotation_w;
+            end
+            loop_phase[1]: begin
+                unit_b_a0 = step_w;
+                unit_b_a1 = step_x;
+                unit_b_a2 = step_y;
+                unit_b_a3 = negative_z;
+                unit_b_b0 = rotation_x;
+                unit_b_b1 = rotation_w;
+                unit_b_b2 = rotation_z;
+                unit_b_b3 = rotation_y;
+            end
+            loop_phase[2]: begin
+                unit_b_a0 = rotation_w;
+                unit_b_a1 = rotation_x;
+                unit_b_a2 = rotation_y;
+                unit_b_b0 = cross3;
+                unit_b_b1 = cross2;
+                unit_b_b2 = cross1;
+                unit_b_addend = {{8{n3_c[11]}}, n3_c, 10'd512};
+            end
+            loop_phase[3]: begin
+                unit_b_a0 = unit_x;
+                unit_b_b0 = gain;
+            end
+            default: begin
+            end
+        endcase
+    end
 
     psoct_recur_dot #(
-        .A0_WIDTH(18),
-        .B0_WIDTH(14),
+        .A0_WIDTH(14),
+        .B0_WIDTH(16),
         .A1_WIDTH(12),
+        .B1_WIDTH(15),
+        .A2_WIDTH(12),
+        .B2_WIDTH(15),
+        .A3_WIDTH(11),
+        .B3_WIDTH(12),
+        .SUM_WIDTH(30)
+    ) u_unit_b (
+        .a0(unit_b_a0),
+        .b0(unit_b_b0),
+        .a1(unit_b_a1),
+        .b1(unit_b_b1),
+        .a2(unit_b_a2),
+        .b2(unit_b_b2),
+        .a3(unit_b_a3),
+        .b3(unit_b_b3),
+        .negate({2'b00, loop_phase[2], 1'b0}),
+        .addend(unit_b_addend),
+        .sum(unit_b_sum)
+    );
+
+    // unit C: (q x n)_1, the two halves of 3 x 2^20 - |u|^2, scale of u_y
+    logic signed [13:0] unit_c_a0;
+    logic signed [13:0] unit_c_a1;
+    logic signed [15:0] unit_c_b0;
+    logic signed [13:0] unit_c_b1;
+    logic [1:0]         unit_c_negate;
+    logic signed [29:0] unit_c_addend;
+    logic signed [29:0] unit_c_sum;
+
+    always_comb begin
+        unit_c_a0 = '0;
+        unit_c_a1 = '0;
+        unit_c_b0 = '0;
+        unit_c_b1 = '0;
+        unit_c_negate = 2'b11;
+        unit_c_addend = 30'sd512;
+        case (1'b1)
+            loop_phase[0]: begin
+                unit_c_a0 = rotation_z;
+                unit_c_a1 = rotation_y;
+                unit_c_b0 = n2_b;
+                unit_c_b1 = n3_b;
+                unit_c_negate = 2'b10;
+                unit_c_addend = 30'sd256;
+            end
+            loop_phase[1]: begin
+                unit_c_a0 = unit_y;
+                unit_c_a1 = unit_z;
+                unit_c_b0 = unit_y;
+                unit_c_b1 = unit_z;
+                unit_c_addend = 30'sd3146752;
+            end
+            loop_phase[2]: begin
+                unit_c_a0 = unit_w;
+                unit_c_a1 = unit_x;
+                unit_c_b0 = unit_w;
+                unit_c_b1 = unit_x;
+                unit_c_addend = {{2{square_partial[27]}}, square_partial};
+            end
+            loop_phase[3]: begin
+                unit_c_a0 = unit_y;
+                unit_c_b0 = gain;
+                unit_c_negate = 2'b00;
+            end
+            default: begin
+            end
+        endcase
+    end
+
+    psoct_recur_dot #(
+        .A0_WIDTH(14),
+        .B0_WIDTH(16),
+        .A1_WIDTH(14),
         .B1_WIDTH(14),
         .A2_WIDTH(1),
         .B2_WIDTH(1),
         .A3_WIDTH(1),
         .B3_WIDTH(1),
-        .SUM_WIDTH(31)
-    ) u_unit3 (
-        .a0(unit3_a0),
-        .b0(unit3_b0),
-        .a1(unit3_a1),
-        .b1(unit3_b1),
+        .SUM_WIDTH(30)
+    ) u_unit_c (
+        .a0(unit_c_a0),
+        .b0(unit_c_b0),
+        .a1(unit_c_a1),
+        .b1(unit_c_b1),
         .a2(1'b0),
         .b2(1'b0),
         .a3(1'b0),
         .b3(1'b0),
-        .negate({2'b00, unit3_negate}),
-        .addend(unit3_addend),
-        .sum(unit3_sum)
+        .negate({2'b00, unit_c_negate}),
+        .addend(unit_c_addend),
+        .sum(unit_c_sum)
+    );
+
+    // unit D: (q x n)_3, (q x n)_2, scale of u_z
+    logic signed [13:0] unit_d_a0;
+    logic signed [11:0] unit_d_a1;
+    logic signed [15:0] unit_d_b0;
+    logic signed [11:0] unit_d_b1;
+    logic signed [29:0] unit_d_addend;
+    logic signed [29:0] unit_d_sum;
+
+    always_comb begin
+        unit_d_a0 = '0;
+        unit_d_a1 = '0;
+        unit_d_b0 = '0;
+        unit_d_b1 = '0;
+        unit_d_addend = 30'sd512;
+        case (1'b1)
+            loop_phase[0]: begin
+                unit_d_a0 = rotation_y;
+                unit_d_a1 = rotation_x;
+                unit_d_b0 = n1_b;
+                unit_d_b1 = n2_b;
+                unit_d_addend = 30'sd256;
+            end
+            loop_phase[1]: begin
+                unit_d_a0 = rotation_x;
+                unit_d_a1 = rotation_z;
+                unit_d_b0 = n3_c;
+                unit_d_b1 = n1_c;
+                unit_d_addend = 30'sd256;
+            end
+            loop_phase[3]: begin
+                unit_d_a0 = unit_z;
+                unit_d_b0 = gain;
+            end
+            default: begin
+            end
+        endcase
+    end
+
+    psoct_recur_dot #(
+        .A0_WIDTH(14),
+        .B0_WIDTH(16),
+        .A1_WIDTH(12),
+        .B1_WIDTH(12),
+        .A2_WIDTH(1),
+        .B2_WIDTH(1),
+        .A3_WIDTH(1),
+        .B3_WIDTH(1),
+        .SUM_WIDTH(30)
+    ) u_unit_d (
+        .a0(unit_d_a0),
+        .b0(unit_d_b0),
+        .a1(unit_d_a1),
+        .b1(unit_d_b1),
+        .a2(1'b0),
+        .b2(1'b0),
+        .a3(1'b0),
+        .b3(1'b0),
+        .negate(4'b0010),
+        .addend(unit_d_addend),
+        .sum(unit_d_sum)
     );
 
     // Each sum already holds half an LSB of its rounding, so rne is the shifted sum with the
     // LSB cleared on an exact tie.
-    logic signed [20:0] unit0_round10;
-    logic signed [20:0] unit1_round10;
-    logic signed [20:0] unit2_round10;
-    logic signed [20:0] unit3_round10;
-    logic signed [21:0] unit2_round9;
-    logic signed [21:0] unit3_round9;
-    logic [19:0]        unit0_round11;
+    logic signed [19:0] unit_a_round10;
+    logic signed [19:0] unit_b_round10;
+    logic signed [19:0] unit_c_round10;
+    logic signed [19:0] unit_d_round10;
+    logic signed [14:0] unit_c_round9;
+    logic signed [14:0] unit_d_round9;
+    logic signed [15:0] unit_c_round11;
 
-    assign unit0_round10 = {unit0_sum[30:11], unit0_sum[10] & (unit0_sum[9:0] != '0)};
-    assign unit1_round10 = {unit1_sum[30:11], unit1_sum[10] & (unit1_sum[9:0] != '0)};
-    assign unit2_round10 = {unit2_sum[30:11], unit2_sum[10] & (unit2_sum[9:0] != '0)};
-    assign unit3_round10 = {unit3_sum[30:11], unit3_sum[10] & (unit3_sum[9:0] != '0)};
-    assign unit2_round9 = {unit2_sum[30:10], unit2_sum[9] & (unit2_sum[8:0] != '0)};
-    assign unit3_round9 = {unit3_sum[30:10], unit3_sum[9] & (unit3_sum[8:0] != '0)};
-    assign unit0_round11 = {unit0_sum[30:12], unit0_sum[11] & (unit0_sum[10:0] != '0)};
+    assign unit_a_round10 = {unit_a_sum[29:11], unit_a_sum[10] & (unit_a_sum[9:0] != '0)};
+    assign unit_b_round10 = {unit_b_sum[29:11], unit_b_sum[10] & (unit_b_sum[9:0] != '0)};
+    assign unit_c_round10 = {unit_c_sum[29:11], unit_c_sum[10] & (unit_c_sum[9:0] != '0)};
+    assign unit_d_round10 = {unit_d_sum[29:11], unit_d_sum[10] & (unit_d_sum[9:0] != '0)};
+    assign unit_c_round9 = {unit_c_sum[23:10], unit_c_sum[9] & (unit_c_sum[8:0] != '0)};
+    assign unit_d_round9 = {unit_d_sum[23:10], unit_d_sum[9] & (unit_d_sum[8:0] != '0)};
+    assign unit_c_round11 = {unit_c_sum[26:12], unit_c_sum[11] & (unit_c_sum[10:0] != '0)};
 
-    function automatic logic signed [11:0] saturate12(input logic signed [20:0] value);
-        if (value > 21'sd2047) begin
+    function automatic logic signed [11:0] saturate12(input logic signed [19:0] value);
+        if (value > 20'sd2047) begin
             return 12'sd2047;
-        end else if (value < -21'sd2048) begin
+        end else if (value < -20'sd2048) begin
             return -12'sd2048;
         end else begin
             return value[11:0];
         end
     endfunction
 
-    assign rotation_w_next = saturate12(unit0_round10);
-    assign rotation_x_next = saturate12(unit1_round10);
-    assign rotation_y_next = saturate12(unit2_round10);
-    assign rotation_z_next = saturate12(unit3_round10);
+    assign rotation_w_next = saturate12(unit_a_round10);
+    assign rotation_x_next = saturate12(unit_b_round10);
+    assign rotation_y_next = saturate12(unit_c_round10);
+    assign rotation_z_next = saturate12(unit_d_round10);
 
     // loop and axis-correction registers
     logic signed [11:0] corrected1;
@@ -663,31 +647,32 @@ module psoct_recur #(
 
     always_ff @(posedge datapath_clk) begin
         if (loop_phase[0]) begin
-            unit_w <= unit0_round10[13:0];
-            unit_x <= unit1_round10[13:0];
-            cross1 <= unit2_round9[14:0];
-            cross2 <= unit3_round9[14:0];
+            unit_y <= unit_a_round10[13:0];
+            unit_z <= unit_b_round10[13:0];
+            cross1 <= unit_c_round9;
+            cross3 <= unit_d_round9;
         end
         if (loop_phase[1]) begin
-            unit_y <= unit0_round10[13:0];
-            unit_z <= unit1_round10[13:0];
-            cross3 <= unit2_round9[14:0];
+            unit_w <= unit_a_round10[13:0];
+            unit_x <= unit_b_round10[13:0];
+            cross2 <= unit_d_round9;
         end
-        if (loop_phase[2]) begin
-            magnitude_rounded <= unit0_round11[16:0];
-            corrected1 <= saturate12(unit1_round10);
-            corrected3 <= saturate12(unit2_round10);
-        end
+        square_partial <= unit_c_sum[27:0];
+        gain <= unit_c_round11;
+        corrected1 <= saturate12(unit_a_round10);
+        corrected3 <= saturate12(unit_b_round10);
     end
 
-    // axis vectoring CORDIC: sign fold and iterations 0-1 in cycle 10, then 2-13 in 11-13
+    // axis vectoring CORDIC: sign fold and iterations 0-1 in cycle 11, then 2-13 in 12-15
     logic signed [15:0] vector_x;
     logic signed [15:0] vector_y;
     logic [15:0]        vector_angle;
-    logic               vector_zero;
     logic signed [15:0] vector_x_start;
     logic signed [15:0] vector_y_start;
     logic [15:0]        vector_angle_start;
+    logic signed [15:0] vector_x_first;
+    logic signed [15:0] vector_y_first;
+    logic [15:0]        vector_angle_first;
     logic signed [15:0] vector_x_next;
     logic signed [15:0] vector_y_next;
     logic [15:0]        vector_angle_next;
@@ -713,9 +698,9 @@ module psoct_recur #(
                 angle = angle - ATAN[i];
             end
         end
-        vector_x_start = x;
-        vector_y_start = y;
-        vector_angle_start = angle;
+        vector_x_first = x;
+        vector_y_first = y;
+        vector_angle_first = angle;
     end
 
     always_comb begin
@@ -725,23 +710,32 @@ module psoct_recur #(
         logic signed [15:0] x_shifted;
         logic signed [15:0] y_shifted;
         logic [15:0]        step;
-        x = vector_x;
-        y = vector_y;
-        angle = vector_angle;
-        for (int j = 0; j < 4; j++) begin
-            if (stage_valid[10]) begin
-                x_shifted = x >>> (2 + j);
-                y_shifted = y >>> (2 + j);
-                step = ATAN[2 + j];
-            end else if (stage_valid[11]) begin
-                x_shifted = x >>> (6 + j);
-                y_shifted = y >>> (6 + j);
-                step = ATAN[6 + j];
-            end else begin
-                x_shifted = x >>> (10 + j);
-                y_shifted = y >>> (10 + j);
-                step = ATAN[10 + j];
-            end
+        x = stage_valid[11] ? vector_x_start : vector_x;
+        y = stage_valid[11] ? vector_y_start : vector_y;
+        angle = stage_valid[11] ? vector_angle_start : vector_angle;
+        for (int j = 0; j < 3; j++) begin
+            case (1'b1)
+                stage_valid[11]: begin
+                    x_shifted = x >>> (2 + j);
+                    y_shifted = y >>> (2 + j);
+                    step = ATAN[2 + j];
+                end
+                stage_valid[12]: begin
+                    x_shifted = x >>> (5 + j);
+                    y_shifted = y >>> (5 + j);
+                    step = ATAN[5 + j];
+                end
+                stage_valid[13]: begin
+                    x_shifted = x >>> (8 + j);
+                    y_shifted = y >>> (8 + j);
+                    step = ATAN[8 + j];
+                end
+                default: begin
+                    x_shifted = x >>> (11 + j);
+                    y_shifted = y >>> (11 + j);
+                    step = ATAN[11 + j];
+                end
+            endcase
             if (y >= 0) begin
                 x = x + y_shifted;
                 y = y - x_shifted;
@@ -758,16 +752,12 @@ module psoct_recur #(
     end
 
     always_ff @(posedge datapath_clk) begin
-        if (stage_valid[9]) begin
-            vector_x <= vector_x_start;
-            vector_y <= vector_y_start;
-            vector_angle <= vector_angle_start;
-            vector_zero <= (corrected1 == '0) && (corrected3 == '0);
-        end else if (|stage_valid[12:10]) begin
-            vector_x <= vector_x_next;
-            vector_y <= vector_y_next;
-            vector_angle <= vector_angle_next;
-        end
+        vector_x_start <= vector_x_first;
+        vector_y_start <= vector_y_first;
+        vector_angle_start <= vector_angle_first;
+        vector_x <= vector_x_next;
+        vector_y <= vector_y_next;
+        vector_angle <= vector_angle_next;
     end
 
     // outputs
@@ -776,14 +766,15 @@ module psoct_recur #(
     assign angle_rounded = (vector_angle[15:4] + 12'(vector_angle[3]))
                          & ~12'(vector_angle[3:0] == 4'b1000);
 
+    // x never shrinks in vectoring mode, so it ends at zero exactly when the input was (0, 0)
     always_ff @(posedge datapath_clk) begin
-        if (stage_valid[13]) begin
+        if (stage_valid[15]) begin
             res_first <= first_d;
             res_pad <= pad_d;
             res_depth <= depth_d;
             res_retardation <= retardation_d;
             res_uniformity <= uniformity_d;
-            res_axis_angle <= vector_zero ? '0 : angle_rounded;
+            res_axis_angle <= (vector_x == '0) ? '0 : angle_rounded;
         end
     end
 

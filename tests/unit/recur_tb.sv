@@ -7,7 +7,7 @@ module recur_tb #(
 
     localparam int MAX_PIXELS = 65536;
     localparam int REPORT_LIMIT = 20;
-    localparam int LATENCY = 15;
+    localparam int LATENCY = 17;
 
     logic        clk = 1'b0;
     logic        rst_n = 1'b0;
