@@ -12,12 +12,16 @@ PIN = re.compile(r"\.(\w+)\(\s*(\\\S+|[^()\s]+)\s*\)")
 ASSIGN = re.compile(r"^\s*assign\s+scan_out\[(\d+)\]\s*=\s*(\\\S+|[^;\s]+)\s*;", re.MULTILINE)
 STITCH = re.compile(r"scan chain (\d+): (\d+) flip-flops on (\w+)")
 
-# Buffers and delay cells that repair may put on a scan net pass the bit unchanged.
-TRANSPARENT = re.compile(r"^sg13g2_(buf|dlygate)\w*$")
+# Repair may put buffers, delay cells and inverter pairs on a scan net.
+BUFFER = re.compile(r"^sg13g2_(buf|dlygate)\w*$")
+INVERTER = re.compile(r"^sg13g2_inv_\w+$")
 
 
 def read_netlist(path):
-    """Scan flip-flops by the net on their SCD pin, buffers by input, and scan_out sources."""
+    """Scan flip-flops by the net on their SCD pin, buffers and inverters by input, and scan_out sources.
+
+    Each buffer or inverter output comes with 0 or 1 for its inversion.
+    """
     with open(path) as stream:
         text = stream.read()
     flops_by_scan_input = {}
@@ -27,40 +31,52 @@ def read_netlist(path):
         pins = dict(PIN.findall(body))
         if "SCD" in pins and "Q" in pins:
             flops_by_scan_input.setdefault(pins["SCD"], []).append((name, pins["Q"]))
-        elif TRANSPARENT.match(master) and "A" in pins and "X" in pins:
-            buffers_by_input.setdefault(pins["A"], []).append(pins["X"])
+        elif BUFFER.match(master) and "A" in pins and "X" in pins:
+            buffers_by_input.setdefault(pins["A"], []).append((pins["X"], 0))
+        elif INVERTER.match(master) and "A" in pins and "Y" in pins:
+            buffers_by_input.setdefault(pins["A"], []).append((pins["Y"], 1))
     outputs = {int(index): net for index, net in ASSIGN.findall(text)}
     return flops_by_scan_input, buffers_by_input, outputs
 
 
 def trace(netlist):
-    """Flip-flops of each chain in shift order; an error for a chain that does not reach its port."""
+    """Flip-flops of each chain in shift order and whether the chain inverts; an error for a chain
+    that does not reach its port."""
     flops_by_scan_input, buffers_by_input, outputs = read_netlist(netlist)
     chains = {}
+    inversions = {}
     for index in range(CHAINS):
         net = f"scan_in[{index}]"
         end = outputs.get(index, f"scan_out[{index}]")
         members = []
+        inverted = 0
         seen = set()
         while True:
             if net in seen:
                 raise ValueError(f"chain {index} loops at {net}")
             seen.add(net)
-            reached = [net]
-            for reached_net in reached:
-                reached.extend(buffers_by_input.get(reached_net, []))
-            if end in reached:
+            reached = [(net, 0)]
+            for reached_net, parity in reached:
+                reached.extend((output, parity ^ inversion)
+                               for output, inversion in buffers_by_input.get(reached_net, []))
+            ends = [parity for reached_net, parity in reached if reached_net == end]
+            if ends:
+                inverted ^= ends[0]
                 break
-            flops = [flop for reached_net in reached for flop in flops_by_scan_input.get(reached_net, [])]
+            flops = [(flop, parity) for reached_net, parity in reached
+                     for flop in flops_by_scan_input.get(reached_net, [])]
             if not flops:
                 raise ValueError(f"chain {index} ends at {net} after {len(members)} flip-flops, "
                                  f"short of scan_out[{index}]")
             if len(flops) > 1:
                 raise ValueError(f"chain {index} forks at {net}")
-            members.append(flops[0][0])
-            net = flops[0][1]
+            (name, q_net), parity = flops[0]
+            members.append(name)
+            inverted ^= parity
+            net = q_net
         chains[index] = members
-    return chains
+        inversions[index] = inverted
+    return chains, inversions
 
 
 def read_log(path):
@@ -87,25 +103,26 @@ def main():
 
     try:
         logged = read_log(args.log) if args.log else None
-        traced = trace(args.netlist) if args.netlist else None
+        traced, inversions = trace(args.netlist) if args.netlist else (None, None)
     except (OSError, ValueError) as error:
         sys.exit(f"scan chains: {error}")
 
-    lengths = []
+    lines = []
     mismatches = 0
     for index in range(CHAINS):
         if logged and traced is not None and logged[index][0] != len(traced[index]):
             print(f"chain {index}: {logged[index][0]} flip-flops stitched, {len(traced[index])} in the netlist")
             mismatches += 1
         length = logged[index][0] if logged else len(traced[index])
+        inverted = inversions[index] if inversions else 0
         clock = f" on {logged[index][1]}" if logged else ""
-        print(f"chain {index}: {length} flip-flops{clock}")
-        lengths.append(length)
+        print(f"chain {index}: {length} flip-flops{clock}{', inverting' if inverted else ''}")
+        lines.append(f"{length} {inverted}\n")
     if mismatches:
         sys.exit(f"scan chains: {mismatches} chains differ between the log and the netlist")
 
     with open(args.output, "w") as stream:
-        stream.write("".join(f"{length}\n" for length in lengths))
+        stream.write("".join(lines))
 
 
 if __name__ == "__main__":

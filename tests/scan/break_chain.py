@@ -48,7 +48,7 @@ def main():
     parser.add_argument("--mode", choices=("cut", "short", "swap"), default="cut")
     args = parser.parse_args()
 
-    chains = scan_chains.trace(args.netlist)
+    chains, _ = scan_chains.trace(args.netlist)
     members = chains[args.chain]
     middle = len(members) // 2
     text = pathlib.Path(args.netlist).read_text()

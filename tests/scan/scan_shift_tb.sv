@@ -56,11 +56,12 @@ module scan_shift_tb;
     );
 
     int length [CHAINS];
+    int inverted [CHAINS];
     logic pattern [CHAINS][MAX_LENGTH + EXTRA_CYCLES + 1];
     int errors [CHAINS];
     int first_error [CHAINS];
 
-    // expected chain lengths, one decimal number a line
+    // expected chain lengths, a line a chain: flip-flops, then 1 where the chain inverts
     task automatic read_lengths();
         string path;
         int file;
@@ -72,7 +73,7 @@ module scan_shift_tb;
             $fatal(1, "cannot open %s", path);
         end
         for (int chain = 0; chain < CHAINS; chain++) begin
-            if ($fscanf(file, "%d", length[chain]) != 1 || length[chain] < 1
+            if ($fscanf(file, "%d %d", length[chain], inverted[chain]) != 2 || length[chain] < 1
                     || length[chain] > MAX_LENGTH) begin
                 $fatal(1, "%s: no valid length for chain %0d", path, chain);
             end
@@ -115,7 +116,7 @@ module scan_shift_tb;
             @(negedge clk);
             for (int chain = 0; chain < CHAINS; chain++) begin
                 if (edge_index >= length[chain] - 1) begin
-                    expected = pattern[chain][edge_index - length[chain] + 1];
+                    expected = pattern[chain][edge_index - length[chain] + 1] ^ inverted[chain][0];
                 end else begin
                     expected = 1'bx;
                 end
