@@ -1,9 +1,10 @@
 // Compensation: K = C J with the line's calibration matrix, then transpose symmetry
 // and narrowing to the 60-bit word S. Each pixel waits four cycles in its input
 // register so that the matrix read at line_load has reached the pending register,
-// then eight shared multipliers form one complex K term per slot (K01, K10, K00, K11)
-// and one pair of narrowers rounds the three terms of S in the following cycles.
-// The calibration memories also serve the register file through a four-phase handshake.
+// then six shared multipliers form one complex K term per slot (K01, K10, K00, K11),
+// the next stage adds up their products, and one pair of narrowers rounds the three
+// terms of S. The calibration memories also serve the register file through a
+// four-phase handshake.
 module psoct_comp #(
     parameter int PIXEL_CYCLES = 4
 ) (
@@ -36,10 +37,11 @@ module psoct_comp #(
     output logic [59:0]  sym_word
 );
 
-    localparam int PHASES = 9;
+    localparam int PHASES = 10;
 
     // pixel phase, one bit per cycle after the input register
-    // phase 0 to 3: held in the input register, 4 to 7: multiplier slots, 8: last narrowing
+    // phase 0 to 3: held in the input register, 4 to 7: multiplier slots, 5 to 8: sums,
+    // 7 to 9: narrowing
     logic [PHASES-1:0] phase;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -206,58 +208,51 @@ module psoct_comp #(
         end
     end
 
-    logic        accumulate;
-    logic [63:0] matrix_row;
-    logic [63:0] jones_column;
+    // Each complex product c j takes three real products that share the first:
+    // c.re (j.re + j.im) - j.im (c.re + c.im) is the real part,
+    // c.re (j.re + j.im) + j.re (c.im - c.re) the imaginary part.
+    // The multipliers of the two complex products of a slot add up in pairs.
+    logic signed [15:0] matrix_real [2];
+    logic signed [15:0] matrix_imag [2];
+    logic signed [15:0] jones_real [2];
+    logic signed [15:0] jones_imag [2];
 
-    assign accumulate = phase[5];
-    assign matrix_row = active_matrix[63:0];
-    assign jones_column = mul_jones[63:0];
+    for (genvar k = 0; k < 2; k++) begin : g_operand
+        assign matrix_real[k] = active_matrix[32*k +: 16];
+        assign matrix_imag[k] = active_matrix[32*k+16 +: 16];
+        assign jones_real[k] = mul_jones[32*k +: 16];
+        assign jones_imag[k] = mul_jones[32*k+16 +: 16];
+    end
 
-    // eight products: C(r,0) J(0,c) and C(r,1) J(1,c)
-    logic signed [15:0] c0_real;
-    logic signed [15:0] c0_imag;
-    logic signed [15:0] c1_real;
-    logic signed [15:0] c1_imag;
-    logic signed [15:0] j0_real;
-    logic signed [15:0] j0_imag;
-    logic signed [15:0] j1_real;
-    logic signed [15:0] j1_imag;
+    logic signed [33:0] product_common;
+    logic signed [33:0] product_real;
+    logic signed [32:0] product_imag;
 
-    assign c0_real = matrix_row[15:0];
-    assign c0_imag = matrix_row[31:16];
-    assign c1_real = matrix_row[47:32];
-    assign c1_imag = matrix_row[63:48];
-    assign j0_real = jones_column[15:0];
-    assign j0_imag = jones_column[31:16];
-    assign j1_real = jones_column[47:32];
-    assign j1_imag = jones_column[63:48];
-
-    logic signed [31:0] product [8];
-
-    assign product[0] = c0_real * j0_real;
-    assign product[1] = c0_imag * j0_imag;
-    assign product[2] = c0_real * j0_imag;
-    assign product[3] = c0_imag * j0_real;
-    assign product[4] = c1_real * j1_real;
-    assign product[5] = c1_imag * j1_imag;
-    assign product[6] = c1_real * j1_imag;
-    assign product[7] = c1_imag * j1_real;
+    always_ff @(posedge gated_clk) begin
+        product_common <= matrix_real[0] * (17'(jones_real[0]) + 17'(jones_imag[0]))
+                          + matrix_real[1] * (17'(jones_real[1]) + 17'(jones_imag[1]));
+        product_real <= jones_imag[0] * (17'(matrix_real[0]) + 17'(matrix_imag[0]))
+                        + jones_imag[1] * (17'(matrix_real[1]) + 17'(matrix_imag[1]));
+        product_imag <= jones_real[0] * (17'(matrix_imag[0]) - 17'(matrix_real[0]))
+                        + jones_real[1] * (17'(matrix_imag[1]) - 17'(matrix_real[1]));
+    end
 
     // term register, accumulating K01 + K10
+    logic               accumulate;
     logic signed [34:0] term_real;
     logic signed [34:0] term_imag;
     logic signed [34:0] carry_real;
     logic signed [34:0] carry_imag;
 
+    assign accumulate = phase[6];
     assign carry_real = accumulate ? term_real : 35'sd0;
     assign carry_imag = accumulate ? term_imag : 35'sd0;
 
-    // The term register loads on every gated cycle, because a term is only read in the
-    // three cycles after its slot and an enable would cost a multiplexer per bit.
+    // The product and term registers load on every gated cycle, because each value is
+    // only read in the cycle after it and an enable would cost a multiplexer per bit.
     always_ff @(posedge gated_clk) begin
-        term_real <= carry_real + 35'(product[0]) - 35'(product[1]) + 35'(product[4]) - 35'(product[5]);
-        term_imag <= carry_imag + 35'(product[2]) + 35'(product[3]) + 35'(product[6]) + 35'(product[7]);
+        term_real <= carry_real + 35'(product_common) - 35'(product_real);
+        term_imag <= carry_imag + 35'(product_common) + 35'(product_imag);
     end
 
     // narrowing, shift 14 + g, one more for the off-diagonal sum
@@ -267,12 +262,12 @@ module psoct_comp #(
     logic [9:0] narrow_imag;
 
     always_ff @(posedge gated_clk) begin
-        if (phase[5] & mul_first) begin
+        if (phase[6] & mul_first) begin
             gain_shift <= line_gain_shift;
         end
     end
 
-    assign narrow_off = phase[6];
+    assign narrow_off = phase[7];
 
     // The saturation tests look at the quotient before rounding, so that they run
     // beside the 10-bit increment instead of after a full-width one.
@@ -317,7 +312,7 @@ module psoct_comp #(
     end
 
     always_ff @(posedge gated_clk) begin
-        if (phase[6]) begin
+        if (phase[7]) begin
             narrow_first <= mul_first;
             narrow_pad <= mul_pad;
             narrow_depth <= mul_depth;
@@ -325,7 +320,7 @@ module psoct_comp #(
     end
 
     always_ff @(posedge gated_clk) begin
-        if (phase[8]) begin
+        if (phase[9]) begin
             sym_word <= {narrow_imag, narrow_real, off_part, s00_part};
             sym_first <= narrow_first;
             sym_pad <= narrow_pad;
