@@ -299,32 +299,28 @@ module psoct_comp #(
     assign narrow_real = narrow(term_real, gain_shift, narrow_off);
     assign narrow_imag = narrow(term_imag, gain_shift, narrow_off);
 
-    // S word assembly, Soff and S00 shift along behind the narrowers
-    logic [19:0] off_part;
-    logic [19:0] s00_part;
-    logic        narrow_first;
-    logic        narrow_pad;
-    logic [8:0]  narrow_depth;
+    // The parts of S come out as Soff, S00, S11 and shift along on every gated cycle,
+    // so the word is whole in the sym_valid cycle only, which is when the next unit
+    // reads it.
+    logic [19:0] part_newest;
+    logic [19:0] part_middle;
+    logic [19:0] part_oldest;
 
     always_ff @(posedge gated_clk) begin
-        s00_part <= {narrow_imag, narrow_real};
-        off_part <= s00_part;
+        part_newest <= {narrow_imag, narrow_real};
+        part_middle <= part_newest;
+        part_oldest <= part_middle;
     end
 
+    assign sym_word = {part_newest, part_oldest, part_middle};
+
+    // The flags are taken in the last slot, before the next pixel's flags move up, and
+    // hold until its last slot, which is after its sym_valid.
     always_ff @(posedge gated_clk) begin
         if (phase[7]) begin
-            narrow_first <= mul_first;
-            narrow_pad <= mul_pad;
-            narrow_depth <= mul_depth;
-        end
-    end
-
-    always_ff @(posedge gated_clk) begin
-        if (phase[9]) begin
-            sym_word <= {narrow_imag, narrow_real, off_part, s00_part};
-            sym_first <= narrow_first;
-            sym_pad <= narrow_pad;
-            sym_depth <= narrow_depth;
+            sym_first <= mul_first;
+            sym_pad <= mul_pad;
+            sym_depth <= mul_depth;
         end
     end
 
