@@ -655,8 +655,8 @@ module psoct_recur #(
         if (loop_phase[1]) begin
             unit_w <= unit_a_round10[13:0];
             unit_x <= unit_b_round10[13:0];
-            cross2 <= unit_d_round9;
         end
+        cross2 <= unit_d_round9;
         square_partial <= unit_c_sum[27:0];
         gain <= unit_c_round11;
         corrected1 <= saturate12(unit_a_round10);
@@ -667,12 +667,12 @@ module psoct_recur #(
     logic signed [15:0] vector_x;
     logic signed [15:0] vector_y;
     logic [15:0]        vector_angle;
-    logic signed [15:0] vector_x_start;
-    logic signed [15:0] vector_y_start;
-    logic [15:0]        vector_angle_start;
+    logic [2:0]         vector_turns;
+    logic               vector_zero;
     logic signed [15:0] vector_x_first;
     logic signed [15:0] vector_y_first;
-    logic [15:0]        vector_angle_first;
+    logic [2:0]         vector_turns_first;
+    logic [15:0]        vector_angle_start;
     logic signed [15:0] vector_x_next;
     logic signed [15:0] vector_y_next;
     logic [15:0]        vector_angle_next;
@@ -680,27 +680,32 @@ module psoct_recur #(
     always_comb begin
         logic signed [15:0] x;
         logic signed [15:0] y;
-        logic [15:0]        angle;
         x = {{2{corrected3[11]}}, corrected3, 2'b00};
         y = {{2{corrected1[11]}}, corrected1, 2'b00};
-        angle = '0;
+        vector_turns_first[2] = x < 0;
         if (x < 0) begin
             x = -x;
             y = -y;
-            angle = 16'd32768;
         end
         for (int i = 0; i < 2; i++) begin
+            vector_turns_first[1 - i] = y >= 0;
             if (y >= 0) begin
                 {x, y} = {x + (y >>> i), y - (x >>> i)};
-                angle = angle + ATAN[i];
             end else begin
                 {x, y} = {x - (y >>> i), y + (x >>> i)};
-                angle = angle - ATAN[i];
             end
         end
         vector_x_first = x;
         vector_y_first = y;
-        vector_angle_first = angle;
+    end
+
+    // angle after the fold and iterations 0-1, from their three decisions
+    always_comb begin
+        vector_angle_start = vector_turns[2] ? 16'd32768 : 16'd0;
+        vector_angle_start = vector_turns[1] ? vector_angle_start + ATAN[0]
+                                             : vector_angle_start - ATAN[0];
+        vector_angle_start = vector_turns[0] ? vector_angle_start + ATAN[1]
+                                             : vector_angle_start - ATAN[1];
     end
 
     always_comb begin
@@ -710,8 +715,8 @@ module psoct_recur #(
         logic signed [15:0] x_shifted;
         logic signed [15:0] y_shifted;
         logic [15:0]        step;
-        x = stage_valid[11] ? vector_x_start : vector_x;
-        y = stage_valid[11] ? vector_y_start : vector_y;
+        x = vector_x;
+        y = vector_y;
         angle = stage_valid[11] ? vector_angle_start : vector_angle;
         for (int j = 0; j < 3; j++) begin
             case (1'b1)
@@ -751,13 +756,20 @@ module psoct_recur #(
         vector_angle_next = angle;
     end
 
+    // A pixel writes x and y at edges 11 to 14 and its angle at edges 12 to 15, so the next
+    // pixel's start at edge 15 drops only x and y of the last cycle. x never shrinks in
+    // vectoring mode, so it is zero after iteration 10 exactly when the input was (0, 0).
     always_ff @(posedge datapath_clk) begin
-        vector_x_start <= vector_x_first;
-        vector_y_start <= vector_y_first;
-        vector_angle_start <= vector_angle_first;
-        vector_x <= vector_x_next;
-        vector_y <= vector_y_next;
+        if (stage_valid[10]) begin
+            vector_x <= vector_x_first;
+            vector_y <= vector_y_first;
+        end else begin
+            vector_x <= vector_x_next;
+            vector_y <= vector_y_next;
+        end
+        vector_turns <= vector_turns_first;
         vector_angle <= vector_angle_next;
+        vector_zero <= vector_x == '0;
     end
 
     // outputs
@@ -766,7 +778,6 @@ module psoct_recur #(
     assign angle_rounded = (vector_angle[15:4] + 12'(vector_angle[3]))
                          & ~12'(vector_angle[3:0] == 4'b1000);
 
-    // x never shrinks in vectoring mode, so it ends at zero exactly when the input was (0, 0)
     always_ff @(posedge datapath_clk) begin
         if (stage_valid[15]) begin
             res_first <= first_d;
@@ -774,7 +785,7 @@ module psoct_recur #(
             res_depth <= depth_d;
             res_retardation <= retardation_d;
             res_uniformity <= uniformity_d;
-            res_axis_angle <= (vector_x == '0) ? '0 : angle_rounded;
+            res_axis_angle <= vector_zero ? '0 : angle_rounded;
         end
     end
 
