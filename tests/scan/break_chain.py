@@ -64,16 +64,10 @@ def main():
                         and len(chains[index]) == len(members)), None)
         if partner is None:
             sys.exit(f"break chain: no other chain of {len(members)} flip-flops")
-        outputs = {}
-        for index in (args.chain, partner):
-            match = re.search(rf"assign scan_out\[{index}\] = (.*?);", text)
-            if not match:
-                sys.exit(f"break chain: scan_out[{index}] is not a plain assignment")
-            outputs[index] = match
-        for index, other in ((args.chain, partner), (partner, args.chain)):
-            text = text.replace(outputs[index].group(0),
-                                f"assign scan_out[{index}] = {outputs[other].group(1)}#SWAPPED;")
-        text = text.replace("#SWAPPED;", ";")
+        # Every reference to the two ports changes places, whether an assignment or a driver pin.
+        text = text.replace(f"scan_out[{args.chain}]", "scan_out[SWAPPED]")
+        text = text.replace(f"scan_out[{partner}]", f"scan_out[{args.chain}]")
+        text = text.replace("scan_out[SWAPPED]", f"scan_out[{partner}]")
         print(f"scan_out[{args.chain}] and scan_out[{partner}] swapped")
 
     pathlib.Path(args.output).write_text(text)
