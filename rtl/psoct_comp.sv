@@ -1,10 +1,10 @@
 // Compensation: K = C J with the line's calibration matrix, then transpose symmetry
-// and narrowing to the 60-bit word S. Each pixel waits four cycles in its input
-// register so that the matrix read at line_load has reached the pending register,
-// then six shared multipliers form one complex K term per slot (K01, K10, K00, K11),
-// the next stage adds up their products, and one pair of narrowers rounds the three
-// terms of S. The calibration memories also serve the register file through a
-// four-phase handshake.
+// and narrowing to the 60-bit word S. Each pixel goes to the multipliers as it
+// arrives, so the line's matrix must be read at least four cycles before depth 0.
+// Six shared multipliers form one complex K term per slot (K01, K10, K00, K11), the
+// next stage adds up their products, and one pair of narrowers rounds the three terms
+// of S. The calibration memories also serve the register file through a four-phase
+// handshake.
 module psoct_comp #(
     parameter int PIXEL_CYCLES = 4
 ) (
@@ -37,11 +37,10 @@ module psoct_comp #(
     output logic [59:0]  sym_word
 );
 
-    localparam int PHASES = 10;
+    localparam int PHASES = 6;
 
-    // pixel phase, one bit per cycle after the input register
-    // phase 0 to 3: held in the input register, 4 to 7: multiplier slots, 5 to 8: sums,
-    // 7 to 9: narrowing
+    // pixel phase, one bit per cycle after pix_valid
+    // phase 0 to 3: multiplier slots, 1 to 4: sums, 3 to 5: narrowing
     logic [PHASES-1:0] phase;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -163,48 +162,57 @@ module psoct_comp #(
         end
     end
 
-    // input register
-    logic [127:0] in_jones;
-    logic         in_first;
-    logic         in_pad;
-    logic [8:0]   in_depth;
-
-    always_ff @(posedge gated_clk) begin
-        if (pix_valid) begin
-            in_jones <= pix_jones;
-            in_first <= pix_first;
-            in_pad <= pix_pad;
-            in_depth <= pix_depth;
+    // Depth 0 takes the pending matrix as it arrives, so the line read must be done
+    // by then. Ingress issues depth 0 four cycles after line_load.
+    always_ff @(posedge clk) begin
+        if (rst_n & pix_valid & pix_first) begin
+            assert (!line_load && line_step == '0);
         end
     end
 
-    // multiplier operands and the active matrix
-    logic [127:0] mul_jones;
-    logic [127:0] active_matrix;
-    logic         mul_first;
-    logic         mul_pad;
-    logic [8:0]   mul_depth;
+    // Pixel flags. The output flags are taken in the last slot, before the next pixel
+    // arrives, and hold until its last slot, which is after its sym_valid.
+    logic       pixel_first;
+    logic       pixel_pad;
+    logic [8:0] pixel_depth;
+
+    always_ff @(posedge gated_clk) begin
+        if (pix_valid) begin
+            pixel_first <= pix_first;
+            pixel_pad <= pix_pad;
+            pixel_depth <= pix_depth;
+        end
+    end
+
+    always_ff @(posedge gated_clk) begin
+        if (phase[3]) begin
+            sym_first <= pixel_first;
+            sym_pad <= pixel_pad;
+            sym_depth <= pixel_depth;
+        end
+    end
+
+    // operand registers
+    logic [127:0] jones;
+    logic [127:0] matrix;
 
     // Slot order K01, K10, K00, K11. The row and column of a slot are turned into the
     // low halves by swapping the halves of the registers, which keeps the operand
     // multiplexers out of the multiplier paths. The matrix swaps four times a pixel
     // and so is back in order for the next one.
     always_ff @(posedge gated_clk) begin
-        if (phase[3]) begin
-            mul_jones <= {in_jones[63:0], in_jones[127:64]};
-            mul_first <= in_first;
-            mul_pad <= in_pad;
-            mul_depth <= in_depth;
-        end else if (phase[4] | phase[6]) begin
-            mul_jones <= {mul_jones[63:0], mul_jones[127:64]};
+        if (pix_valid) begin
+            jones <= {pix_jones[63:0], pix_jones[127:64]};
+        end else if (phase[0] | phase[2]) begin
+            jones <= {jones[63:0], jones[127:64]};
         end
     end
 
     always_ff @(posedge gated_clk) begin
-        if (phase[3] & in_first) begin
-            active_matrix <= pending_matrix;
-        end else if (|phase[7:4]) begin
-            active_matrix <= {active_matrix[63:0], active_matrix[127:64]};
+        if (pix_valid & pix_first) begin
+            matrix <= pending_matrix;
+        end else if (|phase[3:0]) begin
+            matrix <= {matrix[63:0], matrix[127:64]};
         end
     end
 
@@ -218,10 +226,10 @@ module psoct_comp #(
     logic signed [15:0] jones_imag [2];
 
     for (genvar k = 0; k < 2; k++) begin : g_operand
-        assign matrix_real[k] = active_matrix[32*k +: 16];
-        assign matrix_imag[k] = active_matrix[32*k+16 +: 16];
-        assign jones_real[k] = mul_jones[32*k +: 16];
-        assign jones_imag[k] = mul_jones[32*k+16 +: 16];
+        assign matrix_real[k] = matrix[32*k +: 16];
+        assign matrix_imag[k] = matrix[32*k+16 +: 16];
+        assign jones_real[k] = jones[32*k +: 16];
+        assign jones_imag[k] = jones[32*k+16 +: 16];
     end
 
     logic signed [33:0] product_common;
@@ -244,7 +252,7 @@ module psoct_comp #(
     logic signed [34:0] carry_real;
     logic signed [34:0] carry_imag;
 
-    assign accumulate = phase[6];
+    assign accumulate = phase[2];
     assign carry_real = accumulate ? term_real : 35'sd0;
     assign carry_imag = accumulate ? term_imag : 35'sd0;
 
@@ -262,12 +270,12 @@ module psoct_comp #(
     logic [9:0] narrow_imag;
 
     always_ff @(posedge gated_clk) begin
-        if (phase[6] & mul_first) begin
+        if (phase[2] & pixel_first) begin
             gain_shift <= line_gain_shift;
         end
     end
 
-    assign narrow_off = phase[7];
+    assign narrow_off = phase[3];
 
     // The saturation tests look at the quotient before rounding, so that they run
     // beside the 10-bit increment instead of after a full-width one.
@@ -313,15 +321,5 @@ module psoct_comp #(
     end
 
     assign sym_word = {part_newest, part_oldest, part_middle};
-
-    // The flags are taken in the last slot, before the next pixel's flags move up, and
-    // hold until its last slot, which is after its sym_valid.
-    always_ff @(posedge gated_clk) begin
-        if (phase[7]) begin
-            sym_first <= mul_first;
-            sym_pad <= mul_pad;
-            sym_depth <= mul_depth;
-        end
-    end
 
 endmodule

@@ -21,6 +21,9 @@ MODE_COMMIT_SAME_CYCLE = 1
 MODE_READ_SAME_CYCLE = 2
 MODE_COMMIT_BEFORE = 3
 
+# Depth 0 comes at least four cycles after line_load, as ingress issues it.
+LOAD_LEAD = 4
+
 EXTREMES = [-32768, -32767, -1, 0, 1, 32767]
 
 
@@ -80,7 +83,10 @@ class Bench:
         self.commands.append(command(OP_CAL_READ, angle=angle, row=row, data=self.table[angle][row]))
 
     def line(self, angle, gain, pixels, lead=0, gap=8, mode=MODE_PLAIN, new_rows=None, read_row=0):
-        """pixels: list of 128-bit Jones words; the rest of the 512 depths are pad pixels."""
+        """pixels: list of 128-bit Jones words; the rest of the 512 depths are pad pixels.
+
+        Depth 0 comes LOAD_LEAD + lead cycles after line_load.
+        """
         data = 0
         if mode in (MODE_COMMIT_SAME_CYCLE, MODE_COMMIT_BEFORE):
             data = new_rows[0] | (new_rows[1] << 64)
@@ -88,8 +94,8 @@ class Bench:
             self.table[angle] = tuple(new_rows)
         if mode == MODE_READ_SAME_CYCLE:
             data = self.table[angle][read_row]
-        self.commands.append(command(OP_LINE, angle=angle, gain=gain, count=len(pixels), lead=lead,
-                                     gap=gap, mode=mode, row=read_row, data=data))
+        self.commands.append(command(OP_LINE, angle=angle, gain=gain, count=len(pixels),
+                                     lead=LOAD_LEAD + lead, gap=gap, mode=mode, row=read_row, data=data))
         row0, row1 = self.table[angle]
         for depth in range(DEPTHS):
             pad = depth >= len(pixels)
