@@ -214,8 +214,7 @@ module psoct_recur #(
         end
     end
 
-    // step quaternion: pw from the cosine, then one product per cycle for px, py, pz, and
-    // each vector part negated one cycle later
+    // step quaternion: pw from the cosine, then one product per cycle for px, py, pz
     logic signed [11:0] step_w;
     logic signed [10:0] step_x;
     logic signed [10:0] step_y;
@@ -251,15 +250,18 @@ module psoct_recur #(
         end
         if (stage_valid[5]) begin
             step_y <= step_rounded[10:0];
-            negative_x <= -step_x;
         end
         if (stage_valid[6]) begin
             step_z <= step_rounded[10:0];
-            negative_y <= -step_y;
         end
-        if (stage_valid[7]) begin
-            negative_z <= -step_z;
-        end
+    end
+
+    // The negated parts follow their sources one cycle late, which holds them from edges 6,
+    // 7 and 8 until the loop has read them in cycle 9.
+    always_ff @(posedge datapath_clk) begin
+        negative_x <= -step_x;
+        negative_y <= -step_y;
+        negative_z <= -step_z;
     end
 
     // overlying rotation q(z-1), identity before depth 0 of a line
