@@ -1,7 +1,7 @@
 // Compensation: K = C J with the line's calibration matrix, then transpose symmetry
 // and narrowing to the 60-bit word S. Each pixel goes to the multipliers as it
 // arrives, so the line's matrix must be read at least four cycles before depth 0.
-// Six shared multipliers form one complex K term per slot (K01, K10, K00, K11), the
+// Six shared multipliers form one complex K term per slot (K01, K10, K11, K00), the
 // next stage adds up their products, and one pair of narrowers rounds the three terms
 // of S. The calibration memories also serve the register file through a four-phase
 // handshake.
@@ -196,14 +196,15 @@ module psoct_comp #(
     logic [127:0] jones;
     logic [127:0] matrix;
 
-    // Slot order K01, K10, K00, K11. The row and column of a slot are turned into the
+    // Slot order K01, K10, K11, K00. The row and column of a slot are turned into the
     // low halves by swapping the halves of the registers, which keeps the operand
-    // multiplexers out of the multiplier paths. The matrix swaps four times a pixel
-    // and so is back in order for the next one.
+    // multiplexers out of the multiplier paths. The Jones register swaps on every
+    // cycle that it does not load, and the matrix swaps twice a pixel, so it is back
+    // in order for the next one.
     always_ff @(posedge gated_clk) begin
         if (pix_valid) begin
             jones <= {pix_jones[63:0], pix_jones[127:64]};
-        end else if (phase[0] | phase[2]) begin
+        end else begin
             jones <= {jones[63:0], jones[127:64]};
         end
     end
@@ -211,7 +212,7 @@ module psoct_comp #(
     always_ff @(posedge gated_clk) begin
         if (pix_valid & pix_first) begin
             matrix <= pending_matrix;
-        end else if (|phase[3:0]) begin
+        end else if (phase[0] | phase[2]) begin
             matrix <= {matrix[63:0], matrix[127:64]};
         end
     end
@@ -307,7 +308,7 @@ module psoct_comp #(
     assign narrow_real = narrow(term_real, gain_shift, narrow_off);
     assign narrow_imag = narrow(term_imag, gain_shift, narrow_off);
 
-    // The parts of S come out as Soff, S00, S11 and shift along on every gated cycle,
+    // The parts of S come out as Soff, S11, S00 and shift along on every gated cycle,
     // so the word is whole in the sym_valid cycle only, which is when the next unit
     // reads it.
     logic [19:0] part_newest;
@@ -320,6 +321,6 @@ module psoct_comp #(
         part_oldest <= part_middle;
     end
 
-    assign sym_word = {part_newest, part_oldest, part_middle};
+    assign sym_word = {part_middle, part_oldest, part_newest};
 
 endmodule
