@@ -46,6 +46,9 @@
   "bench": {
     "top": "psoct_engine_tb",
     "files": [
+      "tb/axil_master.sv",
+      "tb/stream_source.sv",
+      "tb/stream_sink.sv",
       "tb/psoct_engine_tb.sv"
     ],
     "inc": [
@@ -56,7 +59,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=config",
+      "+test=errors",
+      "+test=layers",
+      "+test=reset_core",
+      "+test=reset_axil",
+      "+test=reset_both",
+      "+test=reset_sweep",
+      "+test=regs"
     ]
   },
   "spec": "doc/specification.rst",
