@@ -41,15 +41,12 @@ export PLACE_DENSITY = 0.70
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/sram_registers.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/after_global_place.tcl
 
-# clock tree
-export CTS_CLUSTER_SIZE = 8
-export HOLD_SLACK_MARGIN = 0.1
-
-# routing
+# routing layers
 export MIN_ROUTING_LAYER = Metal1
 export MAX_ROUTING_LAYER = Metal5
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal4
 
-# finishing
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+# clock tree, routing and finishing
+include $(FLOW_DIR)/clock_tree.mk
+include $(FLOW_DIR)/routing.mk

@@ -5,6 +5,7 @@ FLOW_OPENROAD ?= openroad
 FLOW_VIEWER ?= openroad
 FLOW_NETLIST ?= build/synth/psoct_engine.v
 FLOW_SDC ?= constraints/func.sdc
+FLOW_SHIFT_SDC ?= constraints/shift.sdc
 FLOW_WORK ?= $(abspath build/flow)
 FLOW_CORES ?= 8
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/psoct_engine/base
@@ -20,14 +21,16 @@ FLOW_SRAM_VIEWS = $(foreach corner,slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
 	OPENROAD_EXE=$(FLOW_OPENROAD) SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) \
-	SDC_FILE=$(abspath $(FLOW_SDC)) NUM_CORES=$(FLOW_CORES) SRAM_LIB_DIR=$(FLOW_LIBS) $(FLOW_ARGS) \
+	SDC_FILE=$(abspath $(FLOW_SDC)) TIMING_SDC=$(abspath $(FLOW_SDC)) \
+	SHIFT_SDC=$(abspath $(FLOW_SHIFT_SDC)) NUM_CORES=$(FLOW_CORES) SRAM_LIB_DIR=$(FLOW_LIBS) $(FLOW_ARGS) \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 FLOW_ENV = FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_RESULTS=$(FLOW_RESULTS) FLOW_LIBS=$(FLOW_LIBS) \
 	FLOW_SDC=$(abspath $(FLOW_SDC)) FLOW_PLACED=$(FLOW_PLACED)
 
-.PHONY: flow-outline flow-floorplan flow-global-place flow-ci flow-place flow-timing \
-	flow-image flow-early flow-clean check-floorplan check-floorplan-case
+.PHONY: flow-outline flow-floorplan flow-global-place flow-ci flow-place flow-cts flow-grt \
+	flow-route flow-final flow-clock-report flow-timing flow-image flow-final-image flow-early \
+	flow-clean check-floorplan check-floorplan-case
 
 # outline from the synthesized area
 flow-outline: $(FLOW_NETLIST)
@@ -38,8 +41,16 @@ $(FLOW_LIBS)/%.lib: $(FLOW_PLATFORM)/lib/%.lib
 	mkdir -p $(FLOW_LIBS)
 	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : 0.064/' $< > $@
 
-# A change to the netlist, the constraints or any layout script starts the flow again.
-$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_SRAM_VIEWS) $(wildcard flow/*.tcl flow/*.mk)
+# Each stage starts again when its own scripts or settings change, and every later stage follows.
+# A change to the netlist, the constraints or a floorplan or placement script starts from the top.
+FLOW_PLACE_INPUTS = flow/config.mk flow/floorplan.mk $(addprefix flow/,floorplan.tcl make_tracks.tcl \
+	fastroute.tcl scan_replace.tcl tapcell.tcl pdn.tcl sram_registers.tcl after_global_place.tcl \
+	scan_stitch.tcl)
+FLOW_CTS_INPUTS = $(FLOW_SHIFT_SDC) flow/clock_tree.mk flow/after_clock_tree.tcl flow/clock_latency.tcl
+FLOW_ROUTE_INPUTS = flow/routing.mk flow/before_global_route.tcl
+FLOW_FINAL = $(FLOW_WORK)/final
+
+$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_SRAM_VIEWS) $(FLOW_PLACE_INPUTS)
 	mkdir -p $(FLOW_RESULTS)
 	cp $(FLOW_NETLIST) $@
 	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
@@ -55,6 +66,40 @@ flow-global-place: $(FLOW_RESULTS)/1_2_yosys.v
 flow-place: $(FLOW_RESULTS)/1_2_yosys.v
 	$(ORFS) place
 	$(MAKE) --no-print-directory $(FLOW_PLACED)/psoct_engine.def
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/1_2_yosys.v
+	$(ORFS) place
+
+# clock trees and repair
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_CTS_INPUTS)
+	$(ORFS) do-cts
+
+flow-cts: $(FLOW_RESULTS)/4_cts.odb
+
+# global routing, to judge a change before detailed routing
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_ROUTE_INPUTS)
+	$(ORFS) do-5_1_grt
+
+flow-grt: $(FLOW_RESULTS)/5_1_grt.odb
+
+# detailed routing and fill cells
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+flow-route: $(FLOW_RESULTS)/5_route.odb
+
+# final database, netlist, DEF and GDS
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+
+$(FLOW_FINAL)/psoct_engine.def: $(FLOW_RESULTS)/6_final.odb
+	mkdir -p $(FLOW_FINAL)
+	$(FLOW_ENV) FLOW_DB=$< FLOW_DEF=$@ $(FLOW_OPENROAD) -exit flow/write_def.tcl
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_FINAL)/psoct_engine.gds
+	cp $(FLOW_RESULTS)/6_final.v $(FLOW_FINAL)/psoct_engine.v
+
+flow-final: $(FLOW_FINAL)/psoct_engine.def
 
 # Continuous integration stops after global placement and fails on an unconstrained endpoint,
 # a constraint that matches nothing, an illegal macro or an unconnected supply.
@@ -74,8 +119,19 @@ flow-timing: $(FLOW_PLACED)/psoct_engine.def
 	    $(FLOW_OPENROAD) -exit flow/report_timing.tcl > $(FLOW_PLACED)/timing.log 2>&1
 	python3 scripts/triage_timing.py $(FLOW_PLACED)/paths.tsv | tee $(FLOW_PLACED)/triage.txt
 
+# clock trees of a saved stage, by default right after their repair
+FLOW_CLOCK_STAGE ?= 4_cts
+flow-clock-report: $(FLOW_RESULTS)/$(FLOW_CLOCK_STAGE).odb
+	$(FLOW_ENV) FLOW_DB=$< FLOW_REPORT=$(FLOW_WORK)/clock_tree_$(FLOW_CLOCK_STAGE).txt \
+	    $(FLOW_OPENROAD) -exit flow/report_clock_tree.tcl > $(FLOW_WORK)/clock_tree.log 2>&1
+	cat $(FLOW_WORK)/clock_tree_$(FLOW_CLOCK_STAGE).txt
+
 flow-image: $(FLOW_PLACED)/psoct_engine.def
 	$(FLOW_ENV) FLOW_DEF=$< FLOW_IMAGE=$(FLOW_PLACED)/psoct_engine.png QT_QPA_PLATFORM=offscreen \
+	    $(FLOW_VIEWER) -exit flow/save_image.tcl
+
+flow-final-image: $(FLOW_FINAL)/psoct_engine.def
+	$(FLOW_ENV) FLOW_DEF=$< FLOW_IMAGE=$(FLOW_FINAL)/psoct_engine.png QT_QPA_PLATFORM=offscreen \
 	    $(FLOW_VIEWER) -exit flow/save_image.tcl
 
 flow-early: $(FLOW_PLACED)/psoct_engine.def

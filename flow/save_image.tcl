@@ -1,4 +1,4 @@
-# Picture of the placed design
+# Picture of a placed or routed design
 set platform $::env(FLOW_PLATFORM)
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
