@@ -63,13 +63,17 @@ set_output_delay {*}$axil_clock -min 0.0 $axil_outputs
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_n s_axil_aresetn}]
 set_false_path -hold -from [get_ports {rst_n s_axil_aresetn}]
 
-# scan outputs
-# Nothing samples the chain ends in this mode. A zero output delay keeps them timed without
-# a false path, which would match no path before the chains are stitched. Chain 7 holds the
+# scan ports
+# The tester budgets these only in shift. In this mode they keep a quarter of the core period,
+# the tester's share in shift, so that the chain heads and ends stay timed. Chain 7 holds the
 # s_axil_aclk registers.
-set_output_delay {*}$core_clock -max 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]
-                                                     scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]
-                                                     scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay {*}$axil_clock -max 0.0 [get_ports {scan_out[7]}]
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core_clock -max 2.0 $core_scan_inputs
+set_input_delay {*}$core_clock -min 0.0 $core_scan_inputs
+set_output_delay {*}$core_clock -max 2.0 $core_scan_outputs
+set_output_delay {*}$core_clock -min 0.0 $core_scan_outputs
+set_input_delay {*}$axil_clock -max 2.0 [get_ports {scan_in[7]}]
+set_input_delay {*}$axil_clock -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$axil_clock -max 2.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$axil_clock -min 0.0 [get_ports {scan_out[7]}]
