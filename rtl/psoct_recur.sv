@@ -214,8 +214,8 @@ module psoct_recur #(
         end
     end
 
-    // step quaternion: pw from the cosine, then one product per cycle for px, py, pz
-    logic signed [11:0] step_w;
+    // step quaternion: -pw from the cosine, then one product per cycle for px, py, pz
+    logic signed [11:0] negative_w;
     logic signed [10:0] step_x;
     logic signed [10:0] step_y;
     logic signed [10:0] step_z;
@@ -245,7 +245,7 @@ module psoct_recur #(
 
     always_ff @(posedge datapath_clk) begin
         if (stage_valid[4]) begin
-            step_w <= cosine_rounded;
+            negative_w <= -$signed(cosine_rounded);
             step_x <= step_rounded[10:0];
         end
         if (stage_valid[5]) begin
@@ -295,6 +295,8 @@ module psoct_recur #(
 
     assign loop_phase = stage_valid[10:7];
 
+    // Units A and B form -r from -p, so unit_w to unit_z hold -u, and unit C gives -g from
+    // positive squares. The scale (-u)(-g) is then exact without a negated square.
     logic signed [13:0] unit_w;
     logic signed [13:0] unit_x;
     logic signed [13:0] unit_y;
@@ -305,7 +307,7 @@ module psoct_recur #(
     logic signed [27:0] square_partial;
     logic signed [15:0] gain;
 
-    // unit A: r_y, r_w, e1, scale of u_w
+    // unit A: -r_w, -r_y, e1, scale of u_w
     logic signed [13:0] unit_a_a0;
     logic signed [11:0] unit_a_a1;
     logic signed [11:0] unit_a_a2;
@@ -329,24 +331,24 @@ module psoct_recur #(
         unit_a_addend = 30'sd512;
         case (1'b1)
             loop_phase[0]: begin
-                unit_a_a0 = step_w;
-                unit_a_a1 = negative_x;
+                unit_a_a0 = negative_w;
+                unit_a_a1 = step_x;
                 unit_a_a2 = step_y;
                 unit_a_a3 = step_z;
-                unit_a_b0 = rotation_y;
-                unit_a_b1 = rotation_z;
-                unit_a_b2 = rotation_w;
-                unit_a_b3 = rotation_x;
-            end
-            loop_phase[1]: begin
-                unit_a_a0 = step_w;
-                unit_a_a1 = negative_x;
-                unit_a_a2 = negative_y;
-                unit_a_a3 = negative_z;
                 unit_a_b0 = rotation_w;
                 unit_a_b1 = rotation_x;
                 unit_a_b2 = rotation_y;
                 unit_a_b3 = rotation_z;
+            end
+            loop_phase[1]: begin
+                unit_a_a0 = negative_w;
+                unit_a_a1 = step_x;
+                unit_a_a2 = negative_y;
+                unit_a_a3 = negative_z;
+                unit_a_b0 = rotation_y;
+                unit_a_b1 = rotation_z;
+                unit_a_b2 = rotation_w;
+                unit_a_b3 = rotation_x;
             end
             loop_phase[2]: begin
                 unit_a_a0 = rotation_w;
@@ -390,7 +392,7 @@ module psoct_recur #(
         .sum(unit_a_sum)
     );
 
-    // unit B: r_z, r_x, e3, scale of u_x
+    // unit B: -r_x, -r_z, e3, scale of u_x
     logic signed [13:0] unit_b_a0;
     logic signed [11:0] unit_b_a1;
     logic signed [11:0] unit_b_a2;
@@ -414,24 +416,24 @@ module psoct_recur #(
         unit_b_addend = 30'sd512;
         case (1'b1)
             loop_phase[0]: begin
-                unit_b_a0 = step_w;
-                unit_b_a1 = step_x;
+                unit_b_a0 = negative_w;
+                unit_b_a1 = negative_x;
                 unit_b_a2 = negative_y;
                 unit_b_a3 = step_z;
-                unit_b_b0 = rotation_z;
-                unit_b_b1 = rotation_y;
-                unit_b_b2 = rotation_x;
-                unit_b_b3 = rotation_w;
-            end
-            loop_phase[1]: begin
-                unit_b_a0 = step_w;
-                unit_b_a1 = step_x;
-                unit_b_a2 = step_y;
-                unit_b_a3 = negative_z;
                 unit_b_b0 = rotation_x;
                 unit_b_b1 = rotation_w;
                 unit_b_b2 = rotation_z;
                 unit_b_b3 = rotation_y;
+            end
+            loop_phase[1]: begin
+                unit_b_a0 = negative_w;
+                unit_b_a1 = negative_x;
+                unit_b_a2 = step_y;
+                unit_b_a3 = negative_z;
+                unit_b_b0 = rotation_z;
+                unit_b_b1 = rotation_y;
+                unit_b_b2 = rotation_x;
+                unit_b_b3 = rotation_w;
             end
             loop_phase[2]: begin
                 unit_b_a0 = rotation_w;
@@ -475,7 +477,7 @@ module psoct_recur #(
         .sum(unit_b_sum)
     );
 
-    // unit C: (q x n)_1, the two halves of 3 x 2^20 - |u|^2, scale of u_y
+    // unit C: (q x n)_1, the two halves of |u|^2 - 3 x 2^20, scale of u_y
     logic signed [13:0] unit_c_a0;
     logic signed [13:0] unit_c_a1;
     logic signed [15:0] unit_c_b0;
@@ -489,7 +491,7 @@ module psoct_recur #(
         unit_c_a1 = '0;
         unit_c_b0 = '0;
         unit_c_b1 = '0;
-        unit_c_negate = 2'b11;
+        unit_c_negate = 2'b00;
         unit_c_addend = 30'sd512;
         case (1'b1)
             loop_phase[0]: begin
@@ -501,23 +503,22 @@ module psoct_recur #(
                 unit_c_addend = 30'sd256;
             end
             loop_phase[1]: begin
-                unit_c_a0 = unit_y;
-                unit_c_a1 = unit_z;
-                unit_c_b0 = unit_y;
-                unit_c_b1 = unit_z;
-                unit_c_addend = 30'sd3146752;
-            end
-            loop_phase[2]: begin
                 unit_c_a0 = unit_w;
                 unit_c_a1 = unit_x;
                 unit_c_b0 = unit_w;
                 unit_c_b1 = unit_x;
+                unit_c_addend = -30'sd3144704;
+            end
+            loop_phase[2]: begin
+                unit_c_a0 = unit_y;
+                unit_c_a1 = unit_z;
+                unit_c_b0 = unit_y;
+                unit_c_b1 = unit_z;
                 unit_c_addend = {{2{square_partial[27]}}, square_partial};
             end
             loop_phase[3]: begin
                 unit_c_a0 = unit_y;
                 unit_c_b0 = gain;
-                unit_c_negate = 2'b00;
             end
             default: begin
             end
@@ -649,14 +650,14 @@ module psoct_recur #(
 
     always_ff @(posedge datapath_clk) begin
         if (loop_phase[0]) begin
-            unit_y <= unit_a_round10[13:0];
-            unit_z <= unit_b_round10[13:0];
+            unit_w <= unit_a_round10[13:0];
+            unit_x <= unit_b_round10[13:0];
             cross1 <= unit_c_round9;
             cross3 <= unit_d_round9;
         end
         if (loop_phase[1]) begin
-            unit_w <= unit_a_round10[13:0];
-            unit_x <= unit_b_round10[13:0];
+            unit_y <= unit_a_round10[13:0];
+            unit_z <= unit_b_round10[13:0];
         end
         cross2 <= unit_d_round9;
         square_partial <= unit_c_sum[27:0];
