@@ -218,7 +218,10 @@ module comp_tb #(
         end
         line_load = 1'b0;
         pix_valid = 1'b0;
-        repeat (next_pixel - cycle) tick();
+
+        // Ingress paces line_load like a pixel issue, which reaches pix_valid two cycles
+        // later, so the next line_load may come that much ahead of the next pixel slot.
+        repeat (next_pixel - cycle - 2) tick();
         wait fork;
     endtask
 
