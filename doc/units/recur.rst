@@ -32,7 +32,7 @@ cycle that ends with the nth edge after the input register.
      - rotation CORDIC, three iterations per cycle (2-4, 5-7, 8-10, 11-13)
    * - 5 to 7
      - one 14 x 12 multiplier forms s n1, s n2 and s n3, one per cycle, and
-       pw is rounded from c in cycle 5
+       -pw is rounded from c in cycle 5
    * - 6 to 8
      - each vector part of the step quaternion is negated into a register of
        its own, which follows its source one cycle late
@@ -80,19 +80,19 @@ and the next pixel reads it in its own L0 four or more cycles later.
      - L2 (cycle 10)
      - L3 (cycle 11)
    * - A (4)
-     - r_y, 4 products
-     - r_w, 4 products
+     - -r_w, 4 products
+     - -r_y, 4 products
      - e1, 3 products
      - u_w g
    * - B (4)
-     - r_z, 4 products
-     - r_x, 4 products
+     - -r_x, 4 products
+     - -r_z, 4 products
      - e3, 3 products
      - u_x g
    * - C (2)
      - (q x n)_1, 2 products
-     - 3 x 2^20 + 2^10 - u_y^2 - u_z^2
-     - g, 2 squares and the sum of L1
+     - u_w^2 + u_x^2 - 3 x 2^20 + 2^10
+     - -g, 2 squares and the sum of L1
      - u_y g
    * - D (2)
      - (q x n)_3, 2 products
@@ -101,16 +101,18 @@ and the next pixel reads it in its own L0 four or more cycles later.
      - u_z g
 
 The 12 loop multipliers serve 36 products per pixel in 48 slots, and the
-step multiplier 3 in 4. The Hamilton signs come from the registers of -px,
--py and -pz, so the product needs no extra rows. r_y and r_z go first
-because they use only -px and -py, which are ready by cycle 8, while -pz is
-ready for r_w and r_x in cycle 9. The squares, one product of each cross
-product and one product of each of e1 and e3 are subtracted in their trees.
+step multiplier 3 in 4. The loop forms -r = (-p) (x) q, with its signs taken
+from registers of -pw, px, py, pz and their negations, so the Hamilton
+product needs no extra rows. The loop registers then hold -u, whose squares
+are the same, and unit C gives -g = rne(m - 3 x 2^20, 11) from positive
+squares, with half an LSB in the constant of L1. L3 is a single product
+(-u) (-g) = u g per component. -r_w and -r_x go first because they use only
+-px and -py, which are ready by cycle 8, while -pz is ready for -r_y and -r_z
+in cycle 9. One product of each cross product and one product of each of e1
+and e3 are subtracted in their trees.
 
-Unit C forms g = rne(3 x 2^20 - m, 11) directly, with half an LSB in the
-constant of L1, so L3 is a single product u g per component. The cross
-products use q(z-1) as it stands in the loop register. t'_1 is formed as
-rne(q_z n2 - q_y n3, 9), and likewise t'_2 and t'_3, which equals
+The cross products use q(z-1) as it stands in the loop register. t'_1 is
+formed as rne(q_z n2 - q_y n3, 9), and likewise t'_2 and t'_3, which equals
 rne(2 (u x n), 10) because rounding to nearest even is symmetric.
 
 Every rounding adds half an LSB as the addend of its tree. rne is then the
@@ -138,7 +140,7 @@ holds exactly for the integer product. With |p|^2 at most
 1024^2 + 3 x 784^2 and every q component within 2048, |r|^2 / 2^20 is at
 most 46,280,704. Rounding adds at most sum |r_k| / 1024 + 1, or 13,607, so m
 stays below 46,294,312, R = rne(m, 11) at most 22,605 and g within -21,069
-to 1,536, which fits 16 signed bits. The scale products are therefore
+to 1,536. Both g and -g fit 16 signed bits. The scale products are therefore
 14 x 16 and the squares 14 x 14, and every tree is 30 bits wide.
 
 .. list-table:: Unit size from synthesis of the unit alone (slow corner, 8.33 ns)
@@ -148,15 +150,15 @@ to 1,536, which fits 16 signed bits. The scale products are therefore
      - Flip-flops
      - Area (um2)
      - Slack estimate (ns)
-   * - 16,970
+   * - 16,798
      - 687
-     - 188,665
+     - 186,643
      - +0.06
 
 By the synthesis's own operator estimates, the four trees and the step
 multiplier take about half of that area. Synthesis spends the rest of the
 period on area, so the slack estimate stays small at 8.33 ns. The same RTL
-closes at 8.03 ns for 1.5% more cells, which is the margin left for wires
+closes at 8.03 ns for 0.9% more cells, which is the margin left for wires
 and clock skew.
 
 The exact arithmetic for any 12-bit input, together with the kit's lack of
