@@ -1,10 +1,9 @@
 // Compensation: K = C J with the line's calibration matrix, then transpose symmetry
-// and narrowing to the 60-bit word S. Each pixel goes to the multipliers as it
-// arrives, so the line's matrix must be read at least four cycles before depth 0.
-// Six shared multipliers form one complex K term per slot (K01, K10, K11, K00), the
-// next stage adds up their products, and one pair of narrowers rounds the three terms
-// of S. The calibration memories also serve the register file through a four-phase
-// handshake.
+// and narrowing to the 60-bit word S. The matrix is loaded when the line read returns,
+// and each pixel goes to the multipliers as it arrives. Six shared multipliers form
+// one complex K term per slot (K01, K10, K11, K00), the next stage adds up their
+// products, and one pair of narrowers rounds the three terms of S. The calibration
+// memories also serve the register file through a four-phase handshake.
 module psoct_comp #(
     parameter int PIXEL_CYCLES = 4
 ) (
@@ -153,23 +152,6 @@ module psoct_comp #(
         end
     end
 
-    // pending matrix
-    logic [127:0] pending_matrix;
-
-    always_ff @(posedge clk) begin
-        if (line_step[2]) begin
-            pending_matrix <= {row1_read, row0_read};
-        end
-    end
-
-    // Depth 0 takes the pending matrix as it arrives, so the line read must be done
-    // by then. Ingress issues depth 0 four cycles after line_load.
-    always_ff @(posedge clk) begin
-        if (rst_n & pix_valid & pix_first) begin
-            assert (!line_load && line_step == '0);
-        end
-    end
-
     // Pixel flags. The output flags are taken in the last slot, before the next pixel
     // arrives, and hold until its last slot, which is after its sym_valid.
     logic       pixel_first;
@@ -209,11 +191,24 @@ module psoct_comp #(
         end
     end
 
-    always_ff @(posedge gated_clk) begin
-        if (pix_valid & pix_first) begin
-            matrix <= pending_matrix;
+    // The matrix loads straight from the memories when the line read returns, three
+    // cycles after line_load. Ingress paces line_load like a pixel issue and sends
+    // depth 0 four cycles after it, so by then the previous line's last pixel has left
+    // the slots and depth 0 is still to come.
+    always_ff @(posedge clk) begin
+        if (line_step[2]) begin
+            matrix <= {row1_read, row0_read};
         end else if (phase[0] | phase[2]) begin
             matrix <= {matrix[63:0], matrix[127:64]};
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst_n & line_step[2]) begin
+            assert (phase[2:0] == '0 && !pix_valid);
+        end
+        if (rst_n & pix_valid & pix_first) begin
+            assert (!line_load && line_step == '0);
         end
     end
 
