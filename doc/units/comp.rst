@@ -6,71 +6,97 @@ calibration matrix C of its line, makes the result transpose-symmetric and
 narrows it to the 60-bit word S(z), with the arithmetic of the specification's
 section Compensation. It owns the calibration memories ``u_cal_row0`` and
 ``u_cal_row1`` and serves them to the register file. Every pixel leaves exactly
-10 cycles after ``pix_valid``, at any ``PIXEL_CYCLES`` from 4 to 6, and the unit
+7 cycles after ``pix_valid``, at any ``PIXEL_CYCLES`` from 4 to 6, and the unit
 needs at least 4 cycles between pixels (an assertion checks the interval
 against ``PIXEL_CYCLES``).
 
 Line state
 ----------
 
-At ``line_load`` both memories are read at ``line_angle``. The two rows reach
-the pending matrix register three cycles later. A pixel waits four cycles in
-the input register, and when the pixel flagged ``pix_first`` moves on to the
-multipliers, the pending matrix is copied into the active one. So
-``line_load`` may come in the same cycle as the depth-0 pixel or any time
-before it, but never after it. The gain shift is taken from
-``line_gain_shift`` two cycles later, when depth 0 reaches the narrowers,
-because the last pixel of the previous line is still being narrowed when
-depth 0 starts its products.
+At ``line_load`` both memories are read at ``line_angle``, and three cycles
+later the two rows go straight into the matrix register that the multipliers
+use. There is no separate pending copy, because the unit relies on two
+properties of the way ingress issues a line:
+
+* Depth 0 comes at least four cycles after ``line_load``, so the matrix is in
+  place when depth 0 arrives.
+* ``line_load`` is paced like a pixel issue, so it comes at least
+  ``PIXEL_CYCLES`` - 2 cycles after the previous line's last ``pix_valid``.
+  That pixel has used the matrix for the last time one cycle before the new
+  rows arrive.
+
+Two assertions check these bounds in simulation. The unit test drives both at
+their limits: depth 0 four cycles after ``line_load``, and the next
+``line_load`` two cycles ahead of the next pixel slot. The gain shift is taken
+from ``line_gain_shift`` in phase 2 of depth 0, one cycle before its first
+narrowing and after the previous pixel's last.
 
 Schedule
 --------
 
-The phase register has one bit per cycle after ``pix_valid``. Phases 0 to 3
-hold the pixel in the input register. The eight 16x16 multipliers form one
-complex term of K = C J per slot, as C(r,0) J(0,c) + C(r,1) J(1,c), which is
-eight real products and a four-operand sum for each part.
+Each complex product c j is formed from three real products, which share the
+first one:
+
+* real part: c.re (j.re + j.im) - j.im (c.re + c.im)
+* imaginary part: c.re (j.re + j.im) + j.re (c.im - c.re)
+
+For example, c = 3 + 2i and j = 5 + 7i give the products 3 x 12 = 36,
+7 x 5 = 35 and 5 x (-1) = -5, so c j = (36 - 35) + (36 - 5)i = 1 + 31i, the
+same as (15 - 14) + (21 + 10)i. The operand sums are 17 bits wide, so the
+multipliers are 17 x 16. A K term C(r,0) J(0,c) + C(r,1) J(1,c) takes six
+real products, which are added up in pairs inside the multiplier trees into
+three product registers (34, 34 and 33 bits). The next cycle forms the term
+from them, so no stage holds a multiplier and a wide sum.
+
+The phase register has one bit per cycle after ``pix_valid``. The pixel is
+loaded into the Jones register in the ``pix_valid`` cycle and goes to the
+multipliers at once.
 
 .. list-table::
    :header-rows: 1
 
    * - Phase
-     - Multipliers (8 of 8)
-     - Term register after the slot
+     - Multipliers (6 of 6)
+     - Term register after the cycle
      - Narrowers (2, I and Q)
-   * - 3
-     - operands loaded, matrix copied on depth 0
-     -
-     -
-   * - 4
-     - K01
+   * - 0
      - K01
      -
-   * - 5
-     - K10, plus the term register
+     -
+   * - 1
+     - K10
+     - K01
+     -
+   * - 2
+     - K11
      - K01 + K10
      -
-   * - 6
+   * - 3
      - K00
-     - K00
+     - K11
      - Soff, shift 15 + g
-   * - 7
-     - K11
-     - K11
-     - S00, shift 14 + g
-   * - 8
+   * - 4
+     -
+     - K00
+     - S11, shift 14 + g
+   * - 5
      -
      -
-     - S11, then ``sym_word`` and ``sym_valid``
+     - S00, shift 14 + g, then ``sym_word`` and ``sym_valid``
 
 The row and column of each slot are always taken from the low halves of the
-active matrix and operand registers. These registers swap their halves
-between slots, so no operand multiplexer sits in front of the multipliers.
-The matrix swaps four times per pixel and is back in order for the next one.
-The term register and the two partial S registers load on every gated cycle,
-because each value is read within the next cycles and an enable would cost a
-multiplexer per bit. ``sym_word`` and the flags hold from ``sym_valid`` until
-the next pixel's ``sym_valid``.
+matrix and Jones registers. The Jones register is loaded with its halves
+swapped, so that column 1 comes first, and swaps its halves on every cycle
+that it does not load. The matrix swaps after phases 0 and 2 and is back in
+order for the next pixel. No operand multiplexer sits in front of the
+multipliers, and the Jones register needs no hold multiplexer.
+
+The product, term and part registers load on every gated cycle, because each
+value is read in the next cycles only. The narrowed parts shift along three
+20-bit registers, so ``sym_word`` is whole only in the ``sym_valid`` cycle,
+which is the only cycle in which averaging reads it. The output flags are
+taken in phase 3 from the flags that load with the Jones register, and they
+hold until after ``sym_valid``.
 
 Each narrower takes the 35-bit term, drops the 13 bits that every shift
 removes into a sticky bit, shifts by g (and one more bit for the off-diagonal
@@ -118,30 +144,49 @@ Clock gating
 
 One ``clock_gate`` turns on the datapath registers while ``pix_valid`` or any
 phase bit is high, with ``scan_en`` as its test enable. The phase register,
-``sym_valid``, the pending matrix and the whole calibration port stay on
+``sym_valid``, the matrix register and the whole calibration port stay on
 ``clk``, because line reads and register accesses come while no pixel is in
 the unit.
 
 Size
 ----
 
-A synthesis of the unit alone at 8.33 ns on the slow corner (1.08 V, 125 C)
-gives the figures below. The eight multipliers with their sums take about
-9,000 of the cells, so the plan's 7,500 cells for the unit cannot be met with
-eight 16x16 multipliers.
+A synthesis of the unit alone on the slow corner (1.08 V, 125 C), with the
+technology LEF and every register kept, gives the figures below. The clock is
+8.33 ns with 0.3 ns of setup uncertainty as margin, so an estimate that is
+met leaves at least 0.3 ns against the bare clock. The three pairs of
+multipliers take about 57,000 um2 of the 139,000 um2 of standard cells.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value
-   * - Cells, macros included
-     - 13,500
+     - Eight 16 x 16 multipliers, 10 cycles
+     - Six 17 x 16 multipliers, 7 cycles
+   * - Cells, the two macros included
+     - 13,528
+     - 11,439
    * - Flip-flops, the 130 of the two memory wrappers included
      - 1,016
-   * - Worst path, ideal clocks, no uncertainty
-     - -0.08 ns, operand register through a multiplier and its sum to the
-       term register
+     - 796
+   * - Standard cell area (um2)
+     - 167,470
+     - 139,319
+   * - Synthesis estimate of the layout, against 8.33 ns less 0.3 ns
+     - met, 0.15 ns to spare
+     - met, 0.09 ns to spare
+   * - Timing report, ideal clocks, no uncertainty
+     - +0.01 ns
+     - -0.20 ns
+
+The worst path by the estimate runs from the matrix register through an
+operand sum and a pair of multipliers to a product register. The timing
+report loads wires more heavily than the estimate and builds no buffers, and
+it shows the term sum and the multiplier pairs up to 0.2 ns short, so these
+are the paths to watch after placement. Both versions reach the same
+shortest period in synthesis (6.5 ns with the same margin is missed by
+0.22 ns in both), so the new stages do not lengthen the critical path, and
+at 8.33 ns synthesis spends the time that they leave on smaller cells.
 
 The unit test is ``tests/unit/comp_tb.sv`` with vectors from
 ``tests/unit/comp_vectors.py``. Its run commands are in ``tools/``.
