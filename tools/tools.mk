@@ -43,13 +43,15 @@ synth-trial: $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/cell_count.
 
 # equivalence of a netlist with the RTL
 # eqcheck refuses paths through the build link and inputs in its working folder, so it runs
-# in the real folder with its inputs one level below.
+# in the real folder with its inputs one level below. Both resets are held through the
+# synchronizers, and where the findings list an x of the reference, it may take any value.
 EQ_NAME ?= synth
 EQ_NETLIST ?= $(SYNTH_NETLIST)
 EQ_STAGES ?= $(SYNTH_DIR)/stages
 EQ_SCAN ?= 0
 EQ_BUDGET_S ?= 3600
 EQ_REGISTERS ?= free
+EQ_RESET_CYCLES ?= 8
 EQ_DIR = $(realpath build)/eqcheck/$(EQ_NAME)
 empty :=
 space := $(empty) $(empty)
@@ -66,7 +68,7 @@ equiv: $(EQ_NETLIST)
 	    python3 tools/remove_output.py scan_out $(EQ_NETLIST) > $(EQ_DIR)/in/netlist.v, \
 	    cp $(EQ_NETLIST) $(EQ_DIR)/in/netlist.v)
 	if [ -d $(EQ_STAGES) ]; then cp -r $(EQ_STAGES) $(EQ_DIR)/in/stages; fi
-	{ echo "input_paths:"; \
+	@{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/netlist.v', 'in/ref.v.boxes']"; \
 	  echo "verilog_design1_top: 'psoct_engine'"; \
@@ -74,10 +76,13 @@ equiv: $(EQ_NETLIST)
 	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(patsubst %,'%',$(SLOW_LIBS))))]"; \
 	  echo "mode: replace"; \
 	  echo "registers: $(EQ_REGISTERS)"; \
-	  echo "golden_x: free"; \
+	  if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQ_DIR)/in/findings.txt; then \
+	      echo "golden_x: dont_care"; else echo "golden_x: free"; fi; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['clk', 's_axil_aclk']"; \
 	  echo "control_rule: off"; \
+	  echo "reset: {rst_n: 0, s_axil_aresetn: 0}"; \
+	  echo "reset_cycles: $(EQ_RESET_CYCLES)"; \
 	  $(if $(filter 1,$(EQ_SCAN)),echo "constants: {scan_en: 0}";) \
 	  if [ -d $(EQ_DIR)/in/stages ]; then echo "hints: ['in/stages']"; fi; \
 	  echo "budget_wall_s: $(EQ_BUDGET_S)"; \
@@ -85,5 +90,5 @@ equiv: $(EQ_NETLIST)
 	  echo "report_json: 'report.json'"; \
 	  echo "log_file: 'eqcheck.log'"; \
 	} > $(EQ_DIR)/job.yaml
-	cd $(EQ_DIR) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+	@cd $(EQ_DIR) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
 	    grep -h 'Verdict' $(EQ_DIR)/eqcheck.log; exit $$status
