@@ -214,8 +214,8 @@ module axil_master (
     endtask
 
     // stability checks at every register-clock cycle
-    bit         held_b;
-    bit         held_r;
+    bit         held_b = 0;
+    bit         held_r = 0;
     logic [1:0] last_bresp;
     logic [1:0] last_rresp;
     logic [31:0] last_rdata;

@@ -172,6 +172,8 @@ module psoct_engine_tb;
 
     task automatic finish_run();
         int total;
+        if (u_source.held_cycles != 0)
+            $display("bin 512 held %0d cycles for register writes", u_source.held_cycles);
         total = error_total();
         if (total == 0) begin
             $display("BENCH PASS");
@@ -599,6 +601,12 @@ module psoct_engine_tb;
             fail($sformatf("mean pixel interval %0.3f over PIXEL_CYCLES %0d", pixel_mean, pixel_cycles));
         if (line_mean > real'(512 + 512 * pixel_cycles + LINE_OVERHEAD))
             fail($sformatf("mean line period %0.1f over %0d", line_mean, 512 + 512 * pixel_cycles + LINE_OVERHEAD));
+        if (u_sink.gap_min != pixel_cycles || u_sink.gap_max != pixel_cycles)
+            fail($sformatf("pixels of a line %0d to %0d cycles apart, expected %0d", u_sink.gap_min, u_sink.gap_max,
+                           pixel_cycles));
+        if (line_mean < real'(512 + 512 * pixel_cycles))
+            fail($sformatf("mean line period %0.1f below the %0d cycles of one line", line_mean,
+                           512 + 512 * pixel_cycles));
         if (pixel_cycles == 4 && line_mean > 3000.0) fail($sformatf("mean line period %0.1f over 3000", line_mean));
     endtask
 
@@ -607,7 +615,14 @@ module psoct_engine_tb;
         read_pixel_cycles();
         start_case("workload");
         u_sink.ready_percent = 100;
-        run_case();
+        stream_from_start();
+        wait_position(3, 700);
+        reg_expect(STATUS, 32'h0000_0003, "STATUS inside a line");
+        wait_source_idle();
+        wait_pixels(pixel_total);
+        drain();
+        if (u_sink.received != pixel_total)
+            fail($sformatf("%0d pixels received, expected %0d", u_sink.received, pixel_total));
         report_figures();
         check_case_counters();
     endtask
@@ -616,14 +631,17 @@ module psoct_engine_tb;
     task automatic test_stalls();
         release_initial_resets(0);
         start_case("workload");
-        u_source.gap_percent = 25;
-        u_sink.ready_percent = 60;
-        u_sink.long_stall_at = 700;
-        u_sink.long_stall_cycles = 150;
+        u_source.gap_percent = 10 + $urandom_range(40);
+        u_sink.ready_percent = 15 + $urandom_range(60);
+        $display("input gaps %0d%%, output ready %0d%%", u_source.gap_percent, u_sink.ready_percent);
         stream_from_start();
-        wait_pixels(1800);
-        u_sink.long_stall_at = 1900;
-        u_sink.long_stall_cycles = 600;
+
+        // long stalls inside lines, from a few cycles past a full FIFO to several lines of input
+        for (int stall = 0; stall < 4; stall++) begin
+            u_sink.long_stall_at = 700 + 1100 * stall + $urandom_range(300);
+            u_sink.long_stall_cycles = 100 + $urandom_range(900);
+            wait_pixels(u_sink.long_stall_at + 1);
+        end
         wait_source_idle();
         wait_pixels(pixel_total);
         drain();
@@ -656,6 +674,27 @@ module psoct_engine_tb;
         u_sink.ready_percent = 100;
         run_case();
         check_case_counters();
+    endtask
+
+    // error case, then every error counter driven into saturation
+    localparam int SATURATING_BURST = 65540;
+
+    task automatic send_burst(input logic [9:0] user);
+        u_source.burst_user = user;
+        u_source.burst_left = SATURATING_BURST;
+        wait_source_idle();
+    endtask
+
+    task automatic test_errors();
+        test_case("errors");
+        rule_enabled = 0;
+        send_burst(10'd0);
+        send_burst({9'd50, 1'b1});
+        write_ctrl(32'h0000_0300);
+        send_burst({9'd51, 1'b1});
+        drain();
+        expect_counters(output_lines, 16'hffff, 16'hffff, 16'hffff, 1);
+        if (u_sink.received != pixel_total) fail("pixels after the bursts of line starts");
     endtask
 
     // rst_n alone during streaming, once long with register accesses inside it and once at its minimum
@@ -811,10 +850,7 @@ module psoct_engine_tb;
         int response;
 
         release_initial_resets(0);
-        for (int angle = 0; angle < 512; angle++) begin
-            if (is_sweep_neighbour(angle))
-                write_matrix(angle, {$urandom, $urandom, $urandom, $urandom});
-        end
+        for (int angle = 0; angle < 512; angle++) write_matrix(angle, {$urandom, $urandom, $urandom, $urandom});
         old_matrix = cal_shadow[SWEEP_ANGLE];
 
         for (int kind = 0; kind < 3; kind++) begin
@@ -861,6 +897,7 @@ module psoct_engine_tb;
                 if (is_sweep_neighbour(angle)) expect_matrix(angle);
             end
         end
+        expect_all_matrices();
     endtask
 
     // register map, strobes, responses and ordering
@@ -1040,7 +1077,7 @@ module psoct_engine_tb;
             "workload": test_workload();
             "stalls": test_stalls();
             "config": test_config();
-            "errors": test_case("errors");
+            "errors": test_errors();
             "layers": test_case("layers");
             "reset_core": test_reset_core();
             "reset_axil": test_reset_axil();

@@ -38,6 +38,8 @@ module stream_sink (
     bit in_line = 0;
     longint gap_sum = 0;
     longint gap_count = 0;
+    int gap_min = 1 << 30;
+    int gap_max = 0;
 
     // hold check
     bit waiting = 0;
@@ -129,6 +131,8 @@ module stream_sink (
             if (in_line && !m_axis_tuser[0]) begin
                 gap_sum += cycle - last_pixel_cycle;
                 gap_count++;
+                if (cycle - last_pixel_cycle < gap_min) gap_min = int'(cycle - last_pixel_cycle);
+                if (cycle - last_pixel_cycle > gap_max) gap_max = int'(cycle - last_pixel_cycle);
             end
             in_line = !m_axis_tlast;
             last_pixel_cycle = cycle;

@@ -19,6 +19,11 @@ module stream_source (
     int stop_at = 0;
     int gap_percent = 0;
 
+    // synthetic bins sent after the case, all with the same user bits
+    int burst_left = 0;
+    logic [9:0] burst_user = '0;
+    bit bursting = 0;
+
     // progress
     int next = 0;
     int accepted = 0;
@@ -30,6 +35,8 @@ module stream_source (
     bit depth64 = 0;
     bit depth64_pulse = 0;
     int depth64_line = 0;
+
+    int held_cycles = 0;
 
     // accepted line starts, for the line period
     int starts = 0;
@@ -72,7 +79,7 @@ module stream_source (
     endfunction
 
     function automatic bit idle();
-        return !s_axis_tvalid && next >= stop_at;
+        return !s_axis_tvalid && next >= stop_at && burst_left == 0;
     endfunction
 
     always @(negedge clk) begin
@@ -80,7 +87,12 @@ module stream_source (
         depth64_pulse = 0;
 
         // beat taken at the edge just passed
-        if (fire) begin
+        if (fire && bursting) begin
+            accepted++;
+            burst_left--;
+            bursting = 0;
+            s_axis_tvalid = 1'b0;
+        end else if (fire) begin
             accepted++;
             if (s_axis_tuser[0]) begin
                 line++;
@@ -102,11 +114,17 @@ module stream_source (
         // offer the next bin unless a beat is already waiting
         if (!s_axis_tvalid && next < stop_at && next < bin_count) begin
             offered_position = position_of(next);
+            if (hold_depth0 && offered_position == 512) held_cycles++;
             if (!(hold_depth0 && offered_position == 512) && ($urandom_range(99) >= gap_percent)) begin
                 s_axis_tdata = bin_words[next][63:0];
                 s_axis_tuser = bin_words[next][73:64];
                 s_axis_tvalid = 1'b1;
             end
+        end else if (!s_axis_tvalid && burst_left > 0) begin
+            s_axis_tdata = {$urandom, $urandom};
+            s_axis_tuser = burst_user;
+            s_axis_tvalid = 1'b1;
+            bursting = 1;
         end
 
         fire = s_axis_tvalid && s_axis_tready;

@@ -1,0 +1,201 @@
+Verification plan
+=================
+
+The top-level testbench ``psoct_engine_tb`` (``tb/psoct_engine_tb.sv``) checks
+``psoct_engine`` at its ports only. It was written from *psoct_engine
+interface* and *psoct_engine specification*, and it takes its expected pixels
+from the case files in ``tests/cases``, which ``tests/gen_cases.py`` writes
+from the reference model. Every run prints ``BENCH PASS`` or ``BENCH FAIL`` as
+its last line, and a watchdog ends a run that hangs.
+
+How the bench works
+-------------------
+
+Three bench units sit around the design:
+
+* ``stream_source`` (``tb/stream_source.sv``) sends the bins of a case on the
+  input stream, as fast as ``s_axis_tready`` allows or with random gaps. Once
+  it raises ``s_axis_tvalid`` it holds the beat until it is taken.
+* ``stream_sink`` (``tb/stream_sink.sv``) drives ``m_axis_tready``, always
+  high or random with long stalls, and compares all 43 bits of every pixel
+  (data, user and last) with the case, in order. A lost, duplicated or
+  reordered pixel shows up as a mismatch or a wrong count.
+* ``axil_master`` (``tb/axil_master.sv``) runs AXI4-Lite accesses and checks
+  the port on every ``s_axil_aclk`` edge.
+
+``clk`` takes its period from ``+period_ns``. ``s_axil_aclk`` toggles in the
+same simulation step as every rising edge of ``clk``, so both domains sample
+on the same edge, as the block sees them. The bench drives every input on the
+falling edge of ``clk`` and samples outputs either there or at the rising
+edge before any register updates, so a netlist without delays behaves like
+the RTL. No check looks at an output before the resets have acted.
+
+Each run follows the writing rule of the case files. Before the stream the
+bench writes every version-0 calibration record (four writes per angle, offset
+0xC last) and the CTRL value of line 0. When bin 64 of line k is taken, it
+writes the records of version(k) if that is newer than version(k-1), and the
+CTRL value of line k+1 if it differs from that of line k. The source holds
+bin 512 of a line until these writes are done, so they always land before
+the line's calibration read. In the present cases they finish well before
+bin 512 and the hold never acts. A run prints how long it held, if it did.
+
+The bench reads ``PIXEL_CYCLES`` (0x1C) and derives its expected figures from
+it, so it follows the parameter the design was built with.
+
+Checks in every run
+-------------------
+
+* Every pixel matches the case bit for bit, with no pixel missing or extra
+  after the stream has drained. Where a case has ``NAME.pixels_alt.hex``,
+  either stream passes.
+* A pixel that was offered and not taken stays offered, unchanged, until it
+  is taken.
+* From the third ``clk`` edge of a core reset until the first edge after
+  ``rst_n`` rises, ``s_axis_tready`` and ``m_axis_tvalid`` are low. The
+  same window on ``s_axil_aclk`` applies to the AXI4-Lite readies and valids
+  during a register reset.
+* An AXI4-Lite response stays unchanged until it is taken, and no response
+  comes without an access.
+* At the end of a case, ``LINES``, ``EARLY_STARTS``, ``DROPPED_BINS``,
+  ``DROPPED_LINES`` and ``STATUS`` read exactly what the case implies. The
+  bench derives the error counts from the bins and the CTRL value of each
+  line (a line start in an open line is an early start, a bin outside a line
+  is a dropped bin, a line that starts disabled is a dropped line), and takes
+  the number of output lines from the case's meta file.
+
+Runs
+----
+
+Design review entries are cited by their number in *Design review*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 36 20
+
+   * - Run
+     - Drives
+     - Checks
+     - Covers
+   * - ``+test=workload``
+     - The ``workload`` case (10 back-to-back enabled lines), input at full
+       rate, ``m_axis_tready`` always high.
+     - Bit-exact output, counters, ``STATUS`` reads 3 inside line 3. Every
+       pixel of a line comes exactly ``PIXEL_CYCLES`` cycles after the one
+       before. The mean line period lies between 512 + 512 ``PIXEL_CYCLES``
+       and that plus 32 cycles, and under 3,000 at ``PIXEL_CYCLES`` = 4.
+       Prints ``FIGURE pixel_cycles`` and ``FIGURE line_cycles``.
+     - Throughput; review 6, 7, 8. Activity for power.
+   * - ``+test=stalls +seed=N``
+     - The ``workload`` case with 10 to 50% random input gaps, random
+       ``m_axis_tready`` (15 to 75% high) and four stalls of 100 to 1,000
+       cycles inside lines.
+     - Bit-exact output under back-pressure, the hold rule on the output,
+       counters.
+     - Back-pressure; review 13.
+   * - ``+test=config``
+     - The ``config`` case: gain shifts change between lines, calibration
+       of the angle in use is rewritten while lines stream.
+     - Bit-exact output. Every calibration record and CTRL value is read
+       back as soon as it is written, and every written angle again at the
+       end.
+     - Line state; review 2, 4.
+   * - ``+test=errors``
+     - The ``errors`` case (bins before the first line start, a line cut at
+       bin 700, one at bin 300, one at bin 513, extra bins after a line,
+       disabled lines, then enabled ones). Then 65,540 stray bins, 65,540
+       enabled line starts and 65,540 disabled line starts.
+     - Bit-exact output including the padded lines, exact counters after
+       the case, then all three error counters saturated at 0xFFFF and no
+       further pixel.
+     - Line framing; review 5, 15, 16.
+   * - ``+test=layers``
+     - The ``layers`` case (upper layer axis 0 degrees, lower 45 degrees).
+     - Bit-exact output, counters.
+     - Depth recursion; review 1, 11.
+   * - ``+test=reset_core``
+     - The ``short`` case. ``rst_n`` is held low for 200 cycles in the
+       second state of line 0, while the source keeps offering bins. Inside
+       the reset the bench reads and writes core registers and the
+       calibration window. Then the case from its start with a 4-cycle
+       reset at bin 20 of line 1, while line 0 drains. Then the case once
+       more.
+     - Ports closed during reset. Core resources answer SLVERR and the
+       refused writes change nothing, while ``ID`` and ``CTRL`` answer OKAY.
+       The bins offered after the reset (from its first cycle on) are taken
+       once each and counted exactly in ``DROPPED_BINS``. ``CTRL`` and every
+       calibration angle are kept. Each replay matches the case bit for bit.
+     - Review 3, 12.
+   * - ``+test=reset_axil``
+     - The ``short`` case with a 4-cycle ``s_axil_aresetn`` pulse at bin 300
+       of line 0. A read of ``CTRL`` is offered in the first cycle after the
+       reset.
+     - ``CTRL`` reads 0x600, a lone commit stores zeros from the cleared
+       staging register, line 0 completes bit-exact, line 1 is dropped.
+       After ``ENABLE`` is written again the case matches from a fresh start
+       (restart flag), with ``LINES`` = 3 and ``DROPPED_LINES`` = 1.
+     - Review 3, 15.
+   * - ``+test=reset_both``
+     - Both resets at their minimum length from the random start state,
+       then the ``short`` case with both resets at minimum length at bin 700
+       of line 1.
+     - Reset values, bit-exact output before and after, remaining bins
+       counted as dropped, calibration kept, ``CTRL`` back to 0x600.
+     - Review 3, 12.
+   * - ``+test=reset_sweep``
+     - Every angle written. For each reset kind (core, register, both) and
+       each of 24 ``clk`` cycles after a commit to angle 300 is offered, the
+       reset is asserted at minimum length in that cycle. The angle is read
+       in the first cycle after the reset.
+     - The angle holds the whole old or the whole new matrix, and the new
+       one if the commit answered OKAY. A core reset never leaves the commit
+       without a response. Angles whose address bits are a subset of 300's
+       are intact after each kind, and every angle at the end.
+     - Review 3, 14.
+   * - ``+test=regs``
+     - Register accesses with no stream.
+     - Reset values, writes to read-only registers ignored with OKAY,
+       ``CTRL`` fields and byte strobes, address and data on different
+       cycles, slow response handshakes, DECERR outside the map, a write
+       and a read offered together (register and window), staging indexed
+       by row and half alone, byte strobes into staging, SLVERR for every
+       core resource during a core reset with no effect.
+     - *psoct_engine interface*, Registers.
+
+Four-state reset check
+----------------------
+
+``tests/xcheck_tb.sv`` runs in the simulator's four-state mode. It drives
+every input from time zero, holds both resets for 8 ``clk`` cycles, and from 4
+cycles after their release checks on every falling edge, for 400 cycles, that
+``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast`` and the AXI4-Lite
+readies, valids and responses are neither X nor Z. Meanwhile it loads one
+calibration angle, enables the engine and sends a line start and 39 bins.
+
+To see the check fail, we ran a copy with ``rst_n`` left undriven (no initial
+value, never released). It failed at the first checked cycle with
+``s_axis_tready``, ``m_axis_tvalid`` and ``m_axis_tlast`` unknown and exited
+with status 1.
+
+Commands and run times
+----------------------
+
+``tools/sim_tb.mk`` holds the simulator commands: ``tb-build`` builds the
+bench, ``tb-runs`` runs every run from the project root with
+``+period_ns=8.333`` last, and ``xcheck`` runs the four-state check. Each run
+takes well under a second in the simulator, all eleven together about 1.7
+seconds. The build takes about 90 seconds on 4 threads.
+
+Known limits
+------------
+
+* The expected data come from the case files only. A fault shared by the
+  model and the RTL passes.
+* The bench never overrides ``PIXEL_CYCLES``, so one build checks one
+  interval. The expected figures follow the register.
+* Counter saturation is checked for the three error counters only, because
+  65,535 output lines would take far too long.
+* The reset sweep covers calibration commits. A reset in every cycle of a
+  stream beat is covered only at the positions the reset runs choose.
+* ``STATUS.BUSY`` is checked inside a line and at the end of a case, not at
+  the exact cycle it falls.
+* Scan ports are held at 0 and ``scan_out`` is not checked.
