@@ -11,6 +11,7 @@ from collections import defaultdict
 
 BUCKET_UM = 20.0
 TOLERANCE_UM = 0.005
+VIA_SEARCH_UM = 5.0
 
 
 class CheckError(Exception):
@@ -101,6 +102,70 @@ def read_lef(path):
     return layers, order
 
 
+def read_macro_pins(paths):
+    """Supply pin rectangles of each macro, in um about its origin, with the macro's size."""
+    macros = {}
+    for path in paths:
+        macro = pin = layer = None
+        supply = False
+        for statement in lef_statements(path):
+            # A bare END closes a PORT or OBS block, END NAME a pin or the macro.
+            while statement and statement[0] == "END":
+                if len(statement) >= 2 and pin and statement[1] == pin:
+                    pin = None
+                    statement = statement[2:]
+                elif len(statement) >= 2 and macro and statement[1] == macro:
+                    macro = None
+                    statement = statement[2:]
+                else:
+                    statement = statement[1:]
+            if not statement:
+                continue
+            if statement[0] == "MACRO":
+                macro = statement[1]
+                macros[macro] = {"size": None, "pins": []}
+                statement = statement[2:]
+            if macro is None or not statement:
+                continue
+            if statement[0] == "PIN":
+                pin, supply, layer = statement[1], False, None
+                statement = statement[2:]
+                if not statement:
+                    continue
+            where = f"{path}: macro {macro}"
+            if statement[0] == "SIZE" and pin is None:
+                macros[macro]["size"] = (number(statement[1], where), number(statement[3], where))
+            elif statement[0] == "ORIGIN" and pin is None and any(number(value, where) for value in statement[1:3]):
+                raise CheckError(f"{where}: ORIGIN other than 0 0")
+            elif pin and statement[0] == "USE":
+                supply = statement[1] in ("POWER", "GROUND")
+            elif pin and supply and statement[0] == "PORT" and len(statement) >= 3 and statement[1] == "LAYER":
+                layer = statement[2]
+            elif pin and supply and statement[0] == "LAYER":
+                layer = statement[1]
+            elif pin and supply and layer and statement[0] == "RECT":
+                values = [number(value, where) for value in statement[1:5]]
+                macros[macro]["pins"].append((pin, layer, tuple(values)))
+    return macros
+
+
+def placed_box(box, origin, size, orientation, where):
+    """A macro's rectangle in the layout, for the orientations that keep its axes."""
+    x0, y0, x1, y1 = box
+    width, height = size
+    if orientation == "N":
+        corners = (x0, y0, x1, y1)
+    elif orientation == "S":
+        corners = (width - x1, height - y1, width - x0, height - y0)
+    elif orientation == "FN":
+        corners = (width - x1, y0, width - x0, y1)
+    elif orientation == "FS":
+        corners = (x0, height - y1, x1, height - y0)
+    else:
+        raise CheckError(f"{where}: orientation {orientation} is not handled")
+    return (origin[0] + corners[0], origin[1] + corners[1], origin[0] + corners[2], origin[1] + corners[3])
+
+
 def limit_at(points, key):
     """Limit at a width or cut area, interpolated between table points and held past its ends."""
     if key is None or len(points) == 1 or key <= points[0][0]:
@@ -137,6 +202,17 @@ class Shapes:
             for by in range(int(y0 // BUCKET_UM), int(y1 // BUCKET_UM) + 1):
                 self.buckets[(layer, bx, by)].append((box, payload))
 
+    def near(self, layer, x, y, radius):
+        """Shapes within radius of a point, nearest first."""
+        found = {}
+        for bx in range(int((x - radius) // BUCKET_UM), int((x + radius) // BUCKET_UM) + 1):
+            for by in range(int((y - radius) // BUCKET_UM), int((y + radius) // BUCKET_UM) + 1):
+                for box, payload in self.buckets.get((layer, bx, by), ()):
+                    distance = math.hypot(max(box[0] - x, 0.0, x - box[2]), max(box[1] - y, 0.0, y - box[3]))
+                    if distance <= radius:
+                        found[(box, payload)] = distance
+        return [item for item, _ in sorted(found.items(), key=lambda entry: entry[1])]
+
     def at(self, layer, x, y):
         key = (layer, int(x // BUCKET_UM), int(y // BUCKET_UM))
         return [(box, payload) for box, payload in self.buckets.get(key, ())
@@ -146,7 +222,7 @@ class Shapes:
 
 def def_sections(path):
     """Statements of the VIAS and SPECIALNETS sections of a DEF file, as token lists."""
-    sections = {"VIAS": [], "SPECIALNETS": []}
+    sections = {"VIAS": [], "SPECIALNETS": [], "COMPONENTS": []}
     section = None
     statement = []
     units = None
@@ -210,12 +286,18 @@ def read_vias(statements, layers, units, path):
     return vias
 
 
-def read_supply_layout(path, layers, nets):
-    """Wire rectangles and via instances of the given supply nets in a DEF file."""
+def read_supply_layout(path, layers, nets, macros):
+    """Wire rectangles and via instances of the given supply nets in a DEF file, with the supply
+    pins of the macros that the net names."""
     units, sections = def_sections(path)
     vias = read_vias(sections["VIAS"], layers, units, path)
     wires = {net: Shapes() for net in nets}
     cuts = {net: Shapes() for net in nets}
+    placements = []
+    for statement in sections["COMPONENTS"]:
+        if len(statement) >= 9 and statement[2] in macros and statement[4] in ("PLACED", "FIXED"):
+            origin = (number(statement[6], path) / units, number(statement[7], path) / units)
+            placements.append((statement[1], statement[2], origin, statement[9]))
     found = set()
     for statement in sections["SPECIALNETS"]:
         if len(statement) < 2 or statement[0] != "-" or statement[1] not in nets:
@@ -223,6 +305,15 @@ def read_supply_layout(path, layers, nets):
         net = statement[1]
         found.add(net)
         add_wiring(statement[2:], wires[net], cuts[net], vias, units, path)
+
+        # macro pins joined by the net, as ( instance pin ) pairs before its first option
+        head = statement[2:statement.index("+")] if "+" in statement else statement[2:]
+        joined = {(head[index + 1], head[index + 2]) for index, token in enumerate(head[:-2]) if token == "("}
+        for instance, master, origin, orientation in placements:
+            for pin, layer, box in macros[master]["pins"]:
+                if (instance, pin) in joined or ("*", pin) in joined:
+                    wires[net].add(layer, placed_box(box, origin, macros[master]["size"], orientation,
+                                                     f"{path}: {instance}"))
     missing = set(nets) - found
     if missing:
         raise CheckError(f"{path}: no special wiring for {', '.join(sorted(missing))}")
@@ -452,8 +543,16 @@ def check_net(net, segments, layers, order, wires, cuts):
             cut = cut_between(order, layers, layer0, layer1)
             if not layers[cut]["limit"]:
                 raise CheckError(f"{net}: {cut} carries current but has no DCCURRENTDENSITY")
+            # The analysis snaps each node to its own layer's node pitch, so a via's two nodes can
+            # lie a few um apart and either may miss the cut array: the nearest array is taken.
             x, y = (x0 + x1) / 2, (y0 + y1) / 2
-            found = cuts[net].at(cut, x, y) if cuts is not None else []
+            found = []
+            if cuts is not None:
+                for point in ((x0, y0), (x1, y1), (x, y)):
+                    found = found or cuts[net].at(cut, *point)
+                if not found:
+                    nearby = cuts[net].near(cut, x0, y0, VIA_SEARCH_UM) + cuts[net].near(cut, x1, y1, VIA_SEARCH_UM)
+                    found = nearby[:1]
             if found:
                 cx, cy, count = min((payload for _, payload in found),
                                     key=lambda item: (item[0] - x) ** 2 + (item[1] - y) ** 2)
@@ -483,6 +582,7 @@ def main():
     parser.add_argument("--lef", required=True, help="technology LEF")
     parser.add_argument("--ir", required=True, help="folder with NET.current.csv and NET.voltage.csv")
     parser.add_argument("--def", dest="def_file", help="layout DEF, for wire widths and via cuts")
+    parser.add_argument("--macro-lef", nargs="*", default=[], help="macro LEFs, for the widths of their supply pins")
     parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
     parser.add_argument("--list", type=int, default=10, help="failing segments listed")
     args = parser.parse_args()
@@ -491,7 +591,7 @@ def main():
         layers, order = read_lef(args.lef)
         wires = cuts = None
         if args.def_file:
-            wires, cuts = read_supply_layout(args.def_file, layers, args.nets)
+            wires, cuts = read_supply_layout(args.def_file, layers, args.nets, read_macro_pins(args.macro_lef))
         total_failures = 0
         for net in args.nets:
             folder = pathlib.Path(args.ir)

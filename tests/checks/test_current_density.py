@@ -101,3 +101,19 @@ def test_layer_without_limit_fails(tmp_path):
     status, output = run(SAMPLE, lef=lef)
     assert status == 1
     assert "Metal2 carries current but has no DCCURRENTDENSITY" in output
+
+
+def test_macro_supply_pins_are_placed():
+    sys.path.insert(0, str(ROOT / "scripts"))
+    import check_current_density as check
+
+    sram = LEF.parent / "RM_IHPSG13_1P_512x64_c2_bm_bist.lef"
+    macros = check.read_macro_pins([sram])
+    pins = macros["RM_IHPSG13_1P_512x64_c2_bm_bist"]["pins"]
+    assert {pin for pin, _, _ in pins} == {"VDD!", "VDDARRAY!", "VSS!"}
+    name, layer, box = pins[0]
+    assert layer == "Metal4" and abs(box[2] - box[0] - 2.81) < 1e-6
+
+    size = macros["RM_IHPSG13_1P_512x64_c2_bm_bist"]["size"]
+    placed = check.placed_box((1.0, 2.0, 3.0, 5.0), (100.0, 200.0), size, "FS", "test")
+    assert placed == (101.0, 200.0 + size[1] - 5.0, 103.0, 200.0 + size[1] - 2.0)
