@@ -61,7 +61,8 @@ check-scan-case: scan-netlist
 # supply current density of the sign-off run's drop analysis
 check-current-density:
 	python3 scripts/check_current_density.py --lef $(CHECKS_PLATFORM)/lef/sg13g2_tech.lef \
-	    --ir $(CHECKS_SIGNOFF)/ir --def $(CHECKS_SIGNOFF)/layout/final.def
+	    --ir $(CHECKS_SIGNOFF)/ir --def $(CHECKS_SIGNOFF)/layout/final.def \
+	    --macro-lef $(CHECKS_PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 
 # The hand-written sample passes, the same grid over its limits fails.
 check-current-density-case:
