@@ -21,7 +21,20 @@ module reset_sync (
         stage3 <= stage2;
     end
 
-    assign port_reset_n = test_mode ? reset_n_in : stage2;
-    assign reset_n = test_mode ? reset_n_in : stage3;
+    // The bypass uses kit multiplexers, because the one that synthesis built from gates let
+    // the raw reset reach the domain's flip-flops with test_mode low.
+    sg13g2_mux2_1 u_port_bypass (
+        .A0(stage2),
+        .A1(reset_n_in),
+        .S(test_mode),
+        .X(port_reset_n)
+    );
+
+    sg13g2_mux2_1 u_reset_bypass (
+        .A0(stage3),
+        .A1(reset_n_in),
+        .S(test_mode),
+        .X(reset_n)
+    );
 
 endmodule
