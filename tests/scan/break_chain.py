@@ -3,7 +3,7 @@
 
 cut: the middle flip-flop shifts in a constant 0. short: the middle flip-flop takes its
 predecessor's scan input, so the chain loses one flip-flop. swap: the chain's scan output
-changes places with that of the next chain of the same length.
+changes places with that of another chain, of the same length where there is one.
 """
 
 import argparse
@@ -60,10 +60,10 @@ def main():
         text = rewire(text, members[middle], scan_input_of(text, members[middle - 1]))
         print(f"chain {args.chain} skips flip-flop {middle} of {len(members)} ({members[middle - 1]})")
     else:
-        partner = next((index for index in sorted(chains) if index != args.chain
-                        and len(chains[index]) == len(members)), None)
-        if partner is None:
-            sys.exit(f"break chain: no other chain of {len(members)} flip-flops")
+        # A partner of the same length is the harder case, as only the patterns tell them apart.
+        others = [index for index in sorted(chains) if index != args.chain]
+        same = [index for index in others if len(chains[index]) == len(members)]
+        partner = (same or others)[0]
         # Every reference to the two ports changes places, whether an assignment or a driver pin.
         text = text.replace(f"scan_out[{args.chain}]", "scan_out[SWAPPED]")
         text = text.replace(f"scan_out[{partner}]", f"scan_out[{args.chain}]")
