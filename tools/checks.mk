@@ -43,7 +43,7 @@ check-scan: scan-netlist
 	    > $(SCAN_DIR)/shift.log 2>&1; status=$$?; cat $(SCAN_DIR)/shift.log; exit $$status
 
 # Netlist copies with chain 3 cut, one flip-flop short, or its output swapped with that of another
-# chain of the same length must each fail on the broken chains alone.
+# chain (of the same length where there is one) must each fail on the broken chains alone.
 check-scan-case: scan-netlist
 	for mode in cut short swap; do \
 	    python3 tests/scan/break_chain.py $(SCAN_DIR)/psoct_engine.v $(SCAN_DIR)/psoct_engine_$$mode.v \
