@@ -50,10 +50,11 @@ Checks in every run
   either stream passes.
 * A pixel that was offered and not taken stays offered, unchanged, until it
   is taken.
-* From the third ``clk`` edge of a core reset until the first edge after
-  ``rst_n`` rises, ``s_axis_tready`` and ``m_axis_tvalid`` are low. The
-  same window on ``s_axil_aclk`` applies to the AXI4-Lite readies and valids
-  during a register reset.
+* From the second ``clk`` edge of a core reset, when the second
+  synchronizer stage closes the ports, until the first edge after ``rst_n``
+  rises, ``s_axis_tready`` and ``m_axis_tvalid`` are low. The same window on
+  ``s_axil_aclk`` applies to the AXI4-Lite readies and valids during a
+  register reset.
 * An AXI4-Lite response stays unchanged until it is taken, and no response
   comes without an access.
 * At the end of a case, ``LINES``, ``EARLY_STARTS``, ``DROPPED_BINS``,
@@ -88,13 +89,16 @@ Design review entries are cited by their number in *Design review*.
    * - ``+test=stalls +seed=N``
      - The ``workload`` case with 10 to 50% random input gaps, random
        ``m_axis_tready`` (15 to 75% high) and four stalls of 100 to 1,000
-       cycles inside lines.
+       cycles inside lines. A commit to an unused angle at a random bin
+       between 460 and 510 of every line.
      - Bit-exact output under back-pressure, the hold rule on the output,
-       counters.
+       counters, the unused angles read back.
      - Back-pressure; review 13.
    * - ``+test=config``
      - The ``config`` case: gain shifts change between lines, calibration
-       of the angle in use is rewritten while lines stream.
+       of the angle in use is rewritten while lines stream. A commit to an
+       unused angle in each line, 5 bins later from line to line, so that
+       commits meet the calibration read of bin 512.
      - Bit-exact output. Every calibration record and CTRL value is read
        back as soon as it is written, and every written angle again at the
        end.
@@ -109,21 +113,27 @@ Design review entries are cited by their number in *Design review*.
        further pixel.
      - Line framing; review 5, 15, 16.
    * - ``+test=layers``
-     - The ``layers`` case (upper layer axis 0 degrees, lower 45 degrees).
-     - Bit-exact output, counters.
+     - The ``layers`` case (upper layer axis 0 degrees, lower 45 degrees),
+       with commits to unused angles as in ``config``, 6 bins apart.
+     - Bit-exact output, counters, the unused angles read back.
      - Depth recursion; review 1, 11.
    * - ``+test=reset_core``
      - The ``short`` case. ``rst_n`` is held low for 200 cycles in the
        second state of line 0, while the source keeps offering bins. Inside
        the reset the bench reads and writes core registers and the
-       calibration window. Then the case from its start with a 4-cycle
-       reset at bin 20 of line 1, while line 0 drains. Then the case once
-       more.
+       calibration window. Then 34 passes from the start, each ending in a
+       4-cycle reset, in each cycle of two beats of the second state and
+       twice in the first state. In 32 of them a commit to an unused angle
+       is offered at bin 496 to 511, in both phases of ``s_axil_aclk``, so
+       that commits meet line 0's calibration read cycle by cycle. Then the case from its start with a 4-cycle
+       reset at bin 20 of line 1, while line 0 drains. Then a line cut after
+       its 512 first-state bins, and the case once more.
      - Ports closed during reset. Core resources answer SLVERR and the
        refused writes change nothing, while ``ID`` and ``CTRL`` answer OKAY.
        The bins offered after the reset (from its first cycle on) are taken
        once each and counted exactly in ``DROPPED_BINS``. ``CTRL`` and every
-       calibration angle are kept. Each replay matches the case bit for bit.
+       calibration angle are kept. Each replay matches the case bit for bit,
+       and the cut line gives no output and one early start.
      - Review 3, 12.
    * - ``+test=reset_axil``
      - The ``short`` case with a 4-cycle ``s_axil_aresetn`` pulse at bin 300
@@ -194,8 +204,9 @@ Known limits
   interval. The expected figures follow the register.
 * Counter saturation is checked for the three error counters only, because
   65,535 output lines would take far too long.
-* The reset sweep covers calibration commits. A reset in every cycle of a
-  stream beat is covered only at the positions the reset runs choose.
+* The reset sweeps cover calibration commits and core resets over two input
+  beats. The register reset meets the stream at one position only, because
+  it does not touch the stream ports.
 * ``STATUS.BUSY`` is checked inside a line and at the end of a case, not at
   the exact cycle it falls.
 * Scan ports are held at 0 and ``scan_out`` is not checked.

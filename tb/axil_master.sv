@@ -235,7 +235,7 @@ module axil_master (
     // sampled at the edge, before the port's registers update
     always @(posedge s_axil_aclk) begin
         if (checking) begin
-            if (reset_edges >= 3) begin
+            if (reset_edges >= 2) begin
                 if (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid)
                     fail("port active while the register file is in reset");
             end

@@ -216,8 +216,9 @@ module psoct_engine_tb;
 
     assign core_masked = !rst_n || core_reset_edges != 0;
 
+    // the second synchronizer stage closes the ports, so they are low from the second edge on
     always @(posedge clk) begin
-        if (core_reset_edges >= 3) begin
+        if (core_reset_edges >= 2) begin
             if (s_axis_tready) fail("s_axis_tready high while the core is in reset");
             if (m_axis_tvalid) fail("m_axis_tvalid high while the core is in reset");
         end
@@ -348,10 +349,16 @@ module psoct_engine_tb;
         return WINDOW + 14'(16 * angle) + 14'(4 * word);
     endfunction
 
+    // staging is shared, so one process at a time writes a whole matrix
+    bit staging_busy = 0;
+
     task automatic write_matrix(input int angle, input logic [127:0] matrix);
+        while (staging_busy) @(negedge clk);
+        staging_busy = 1;
         for (int word = 0; word < 4; word++) reg_write(window(angle, word), matrix[32 * word +: 32]);
         cal_shadow[angle] = matrix;
         cal_known[angle] = 1;
+        staging_busy = 0;
     endtask
 
     task automatic read_matrix(input int angle, output logic [127:0] matrix);
@@ -610,6 +617,16 @@ module psoct_engine_tb;
         if (pixel_cycles == 4 && line_mean > 3000.0) fail($sformatf("mean line period %0.1f over 3000", line_mean));
     endtask
 
+    // commits to unused angles timed around each line's calibration read, which must keep its own matrix
+    localparam int SPARE_ANGLE = 400;
+
+    task automatic collide_commits(input int first_position, input int step, input int spread);
+        for (int line = 0; line < line_total; line++) begin
+            wait_position(line, first_position + step * line + (spread > 0 ? $urandom_range(spread) : 0));
+            write_matrix(SPARE_ANGLE + line, {$urandom, $urandom, $urandom, $urandom});
+        end
+    endtask
+
     task automatic test_workload();
         release_initial_resets(0);
         read_pixel_cycles();
@@ -635,6 +652,9 @@ module psoct_engine_tb;
         u_sink.ready_percent = 15 + $urandom_range(60);
         $display("input gaps %0d%%, output ready %0d%%", u_source.gap_percent, u_sink.ready_percent);
         stream_from_start();
+        fork
+            collide_commits(460, 0, 50);
+        join_none
 
         // long stalls inside lines, from a few cycles past a full FIFO to several lines of input
         for (int stall = 0; stall < 4; stall++) begin
@@ -648,6 +668,7 @@ module psoct_engine_tb;
         if (u_sink.received != pixel_total)
             fail($sformatf("%0d pixels received, expected %0d", u_sink.received, pixel_total));
         check_case_counters();
+        expect_all_matrices();
     endtask
 
     task automatic expect_all_matrices();
@@ -662,6 +683,9 @@ module psoct_engine_tb;
         rule_readback = 1;
         start_case("config");
         u_sink.ready_percent = 100;
+        fork
+            collide_commits(470, 5, 0);
+        join_none
         run_case();
         check_case_counters();
         reg_expect(CTRL, ctrl_shadow, "CTRL");
@@ -674,6 +698,18 @@ module psoct_engine_tb;
         u_sink.ready_percent = 100;
         run_case();
         check_case_counters();
+    endtask
+
+    task automatic test_layers();
+        release_initial_resets(0);
+        start_case("layers");
+        u_sink.ready_percent = 100;
+        fork
+            collide_commits(472, 6, 0);
+        join_none
+        run_case();
+        check_case_counters();
+        expect_all_matrices();
     endtask
 
     // error case, then every error counter driven into saturation
@@ -740,6 +776,33 @@ module psoct_engine_tb;
         reg_expect(CTRL, ctrl_shadow, "CTRL after core reset");
         expect_all_matrices();
 
+        // Minimum-length resets swept over two beats of the second state, and twice in the first.
+        // Each pass also commits an unused angle near bin 512, one clk cycle later from pass to pass
+        // in both phases of s_axil_aclk, so that one commit meets the calibration read of line 0.
+        for (int word = 0; word < 3; word++) reg_write(window(SPARE_ANGLE, word), 32'(word + 1));
+        for (int step = 0; step < 34; step++) begin
+            restore_case_start();
+            if (step % 2) @(negedge clk);
+            stream_from_start();
+            if (step < 32) begin
+                wait_position(0, 496 + step / 2);
+                reg_write(window(SPARE_ANGLE, 3), 32'(step));
+                cal_shadow[SPARE_ANGLE] = {32'(step), 32'd3, 32'd2, 32'd1};
+                cal_known[SPARE_ANGLE] = 1;
+            end
+            wait_position(0, step < 32 ? 700 : 200);
+            repeat (step % 8) @(negedge clk);
+            u_source.stop_at = u_source.next_start(u_source.next);
+            pulse_core_reset(4);
+            accepted = u_source.accepted;
+            u_sink.restart();
+            wait_source_idle();
+            drain();
+            reg_read_after_core_reset(LINES, data);
+            expect_counters(0, 0, u_source.accepted - accepted, 0, 0);
+        end
+        expect_all_matrices();
+
         // the case from its start, with a minimum-length reset early in line 1 while line 0 drains
         restore_case_start();
         stream_from_start();
@@ -754,9 +817,16 @@ module psoct_engine_tb;
         expect_counters(0, 0, u_source.accepted - accepted, 0, 0);
         accepted = u_source.accepted - accepted;
 
+        // a line cut after its 512 first-state bins issues nothing, so the case still matches
         restore_case_start();
+        u_source.burst_user = {u_source.bin_words[0][73:65], 1'b1};
+        u_source.burst_left = 1;
+        wait_source_idle();
+        u_source.burst_user = 10'd0;
+        u_source.burst_left = 511;
+        wait_source_idle();
         run_case();
-        expect_counters(output_lines, 0, accepted, 0, 0);
+        expect_counters(output_lines, 1, accepted, 0, 0);
     endtask
 
     // s_axil_aresetn alone during streaming: line 0 completes, later lines are dropped until ENABLE returns
@@ -1078,7 +1148,7 @@ module psoct_engine_tb;
             "stalls": test_stalls();
             "config": test_config();
             "errors": test_errors();
-            "layers": test_case("layers");
+            "layers": test_layers();
             "reset_core": test_reset_core();
             "reset_axil": test_reset_axil();
             "reset_both": test_reset_both();
