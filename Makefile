@@ -6,13 +6,14 @@ PYTHON ?= python3
 
 export TMPDIR := /tmp
 
-.PHONY: all ci model-test cases cases-check unit bench signoff-early signoff clean
+.PHONY: all ci ci-model ci-function ci-layout model-test cases cases-check bench ci-def ci-netlist \
+	ci-equiv ci-early ci-floorplan ci-scan clean
 
 all: ci
 
-# reference model
+# reference model and the own checks' unit tests
 model-test:
-	$(PYTHON) -m pytest -q tests/model
+	$(PYTHON) -m pytest -q tests/model tests/checks
 
 cases:
 	$(PYTHON) tests/gen_cases.py
@@ -21,12 +22,52 @@ cases-check:
 	$(PYTHON) tests/gen_cases.py --check
 
 # bench, coverage and mutants through the sign-off command
-bench:
-	signoff run signoff/psoct_engine.toml --only lock,design,bench
+BENCH_CHECKS ?= lock,design,bench
 
--include tools/tools.mk
--include tools/flow.mk
--include tools/sim.mk
+bench:
+	signoff run signoff/psoct_engine.toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff/bench -j 4
+
+include tools/tools.mk
+include tools/flow.mk
+include tools/sim.mk
+include tools/sim_tb.mk
+include tools/checks.mk
+
+# Continuous integration: the model, the unit tests, the bench through sign-off, then synthesis and the
+# flow through global placement, which must prove equal to the RTL and pass the early sign-off run.
+ci: ci-model ci-function ci-layout
+
+ci-model: model-test cases-check
+
+ci-function: unit xcheck bench
+
+CI_DIR = $(BUILD)/flow/ci
+CI_DB = $(FLOW_RESULTS)/3_3_place_gp.odb
+
+ci-layout: flow-ci ci-floorplan check-floorplan-case ci-early ci-equiv ci-scan check-current-density-case
+
+ci-def: flow-ci
+	mkdir -p $(CI_DIR)
+	FLOW_DB=$(CI_DB) FLOW_DEF=$(CI_DIR)/psoct_engine.def $(FLOW_OPENROAD) -exit flow/write_def.tcl \
+	    > $(CI_DIR)/write_def.log 2>&1 || { tail -5 $(CI_DIR)/write_def.log; exit 1; }
+
+ci-netlist: flow-ci
+	mkdir -p $(CI_DIR)
+	FLOW_DB=$(CI_DB) FLOW_NETLIST_OUT=$(CI_DIR)/psoct_engine.v $(FLOW_OPENROAD) -exit flow/write_netlist.tcl \
+	    > $(CI_DIR)/write_netlist.log 2>&1 || { tail -5 $(CI_DIR)/write_netlist.log; exit 1; }
+
+ci-floorplan: ci-def
+	$(PYTHON) scripts/check_floorplan.py --def $(CI_DIR)/psoct_engine.def --config flow/config.mk \
+	    --netlist $(SYNTH_NETLIST)
+
+ci-early: ci-def
+	signoff run signoff/psoct_engine.toml --early $(CI_DIR)/psoct_engine.def --out $(BUILD)/signoff/ci.early
+
+ci-equiv: ci-netlist
+	$(MAKE) --no-print-directory equiv EQ_NAME=ci EQ_NETLIST=$(CI_DIR)/psoct_engine.v EQ_SCAN=1
+
+ci-scan: flow-ci
+	$(MAKE) --no-print-directory check-scan check-scan-case CHECKS_DB=$(CI_DB) CHECKS_WORK=$(CI_DIR)/checks
 
 clean:
 	rm -rf $(BUILD)/*
