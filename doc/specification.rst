@@ -337,8 +337,11 @@ need from the issue register when the depth-0 pixel reaches them. Two depth-0
 pixels are at least 512 cycles apart (a whole first state lies between them),
 and every unit holds a pixel for far less, so each line keeps its own state
 even when a line start cuts the previous line short. Compensation reads the
-calibration matrix at the issue of depth 0 (``line_load``), into a pending
-register that it copies into the active one when depth 0 arrives.
+calibration matrix at the issue of depth 0 (``line_load``) and loads it into
+its active matrix register when the read returns. Ingress issues
+``line_load`` at least four cycles before the depth-0 pixel and, like a pixel,
+no earlier than ``PIXEL_CYCLES`` - 2 cycles after the previous line's last
+pixel, which has left the multipliers by then.
 
 Back-pressure
 -------------
@@ -373,23 +376,25 @@ Multiplier schedule at PIXEL_CYCLES = 4
      - Multipliers
      - Slots used of available
    * - Compensation
-     - 32 real, 16 x 16
-     - 8
-     - 32 of 32
+     - 24 real, 17 x 16 (three for each complex product)
+     - 6
+     - 24 of 24
    * - Averaging network
      - 30 squares 10 x 10, 6 squares 15 x 15
      - 8 and 2
      - 30 of 32, 6 of 8
    * - Differential stage
-     - 28 real 15 x 15, then 8 real 15 x 15, 2 by 14 x 14 and the gain
-       constants
-     - 12
-     - 36 of 48, plus the axis products
+     - 28 real 15 x 15 for M, 8 real for r0 and v, 3 for the gain and the
+       axis, 1 constant
+     - 7, 2, 1 shared and 1 constant
+     - 28 of 28, 8 of 8, 3 of 4
    * - Depth recursion
-     - 3 for q_step, 16 product, 4 squares and 4 scale in the loop, 12 for
-       the axis
-     - 16 in the loop, shared with the axis
-     - see the unit's schedule in its source
+     - 3 for q_step, 16 for the product, 4 squares, 4 scale and 12 for the
+       axis
+     - 1 for q_step and 12 in four loop units
+     - 3 of 4, 36 of 48
+
+Each unit's own document under doc/units gives the slot of every product.
 
 Clocking and resets
 -------------------
