@@ -6,7 +6,7 @@ PYTHON ?= python3
 
 export TMPDIR := /tmp
 
-.PHONY: all ci ci-model ci-function ci-layout model-test cases cases-check bench ci-def ci-netlist \
+.PHONY: all ci ci-model ci-function ci-layout model-test cases cases-check bench ci-netlist \
 	ci-equiv ci-early ci-floorplan ci-scan clean
 
 all: ci
@@ -42,32 +42,25 @@ ci-model: model-test cases-check
 ci-function: unit xcheck bench
 
 CI_DIR = $(BUILD)/flow/ci
-CI_DB = $(FLOW_RESULTS)/3_3_place_gp.odb
+CI_DB = $(FLOW_RESULTS)/3_place.odb
+CI_DEF = $(FLOW_PLACED)/psoct_engine.def
 
-ci-layout: flow-ci ci-floorplan check-floorplan-case ci-early ci-equiv ci-scan check-current-density-case
+ci-layout: flow-ci flow-place ci-floorplan check-floorplan-case ci-early ci-equiv ci-scan \
+	check-current-density-case
 
-ci-def: flow-ci
-	mkdir -p $(CI_DIR)
-	FLOW_DB=$(CI_DB) FLOW_DEF=$(CI_DIR)/psoct_engine.def $(FLOW_OPENROAD) -exit flow/write_def.tcl \
-	    > $(CI_DIR)/write_def.log 2>&1 || { tail -5 $(CI_DIR)/write_def.log; exit 1; }
-
-ci-netlist: flow-ci
+ci-netlist: flow-place
 	mkdir -p $(CI_DIR)
 	FLOW_DB=$(CI_DB) FLOW_NETLIST_OUT=$(CI_DIR)/psoct_engine.v $(FLOW_OPENROAD) -exit flow/write_netlist.tcl \
 	    > $(CI_DIR)/write_netlist.log 2>&1 || { tail -5 $(CI_DIR)/write_netlist.log; exit 1; }
 
-ci-floorplan: ci-def
-	$(PYTHON) scripts/check_floorplan.py --def $(CI_DIR)/psoct_engine.def --config flow/config.mk \
-	    --netlist $(SYNTH_NETLIST)
+ci-floorplan: flow-place
+	$(PYTHON) scripts/check_floorplan.py --def $(CI_DEF) --config flow/config.mk --netlist $(SYNTH_NETLIST)
 
-ci-early: ci-def
-	signoff run signoff/psoct_engine.toml --early $(CI_DIR)/psoct_engine.def --out $(BUILD)/signoff/ci.early
+ci-early: flow-place
+	signoff run signoff/psoct_engine.toml --early $(CI_DEF) --out $(BUILD)/signoff/ci.early
 
 ci-equiv: ci-netlist
 	$(MAKE) --no-print-directory equiv EQ_NAME=ci EQ_NETLIST=$(CI_DIR)/psoct_engine.v EQ_SCAN=1
 
-ci-scan: flow-ci
+ci-scan: flow-place
 	$(MAKE) --no-print-directory check-scan check-scan-case CHECKS_DB=$(CI_DB) CHECKS_WORK=$(CI_DIR)/checks
-
-clean:
-	rm -rf $(BUILD)/*
