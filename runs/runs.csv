@@ -1,3 +1,5 @@
 run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,note
 01-trial-synthesis,4e8d135,synthesis,,,,,,81487,1060830,PIXEL_CYCLES 4 5 6 within 1%; 4 chosen
 02-floorplan-placement,e4d71b9,placement,-0.096,-0.895,,0,,90353,1203069,density 0.70; read registers held at SRAM pins; overflow from a global route before the tree
+03-clock-trees,c323052,cts,0.19,0,0.10,,,83205,1132692,clk tree over the strip; 4 delay cells at the s_axil_aclk root; hold cells 732 (1 on the crossings) against 1264 (574) without them
+04-routing,c323052,route,0.47,0,,0,0,84006,1138647,router's derating on Metal2/4/5; 0 overflow on the first route and 1 edge over the derated capacity after repair; 82 nets given diodes
