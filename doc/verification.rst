@@ -191,9 +191,59 @@ Commands and run times
 
 ``tools/sim_tb.mk`` holds the simulator commands: ``tb-build`` builds the
 bench, ``tb-runs`` runs every run from the project root with
-``+period_ns=8.333`` last, and ``xcheck`` runs the four-state check. Each run
-takes well under a second in the simulator, all eleven together about 1.7
-seconds. The build takes about 90 seconds on 4 threads.
+``+period_ns=8.333`` last, and ``xcheck`` runs the four-state check. The build
+takes about 90 seconds on 4 threads. On the RTL of this commit the runs gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Time (ms)
+   * - ``+test=workload``
+     - pass, ``pixel_cycles`` 4.000, ``line_cycles`` 2560.4
+     - 124
+   * - ``+test=stalls +seed=1``
+     - pass
+     - 146
+   * - ``+test=stalls +seed=2``
+     - pass
+     - 170
+   * - ``+test=config``
+     - pass
+     - 110
+   * - ``+test=errors``
+     - pass
+     - 648
+   * - ``+test=layers``
+     - pass
+     - 81
+   * - ``+test=reset_core``
+     - pass
+     - 302
+   * - ``+test=reset_axil``
+     - pass
+     - 53
+   * - ``+test=reset_both``
+     - pass
+     - 61
+   * - ``+test=reset_sweep``
+     - pass
+     - 241
+   * - ``+test=regs``
+     - fail, see below
+     - 21
+
+All eleven take about 2 seconds together. The errors run is the longest
+because of its three bursts of 65,540 bins.
+
+The register run fails on one check. In the first cycle after a write
+response the register file shows ``s_axil_arready`` high but
+``s_axil_awready`` and ``s_axil_wready`` low, so a read offered together with
+a write in that cycle is taken and served first. The interface requires the
+write to be served first, so the read returned the old calibration word
+(0x00000000) instead of 0x77778888. The same pair offered after a read is
+served in the right order.
 
 Known limits
 ------------
