@@ -192,7 +192,7 @@ Commands and run times
 ``tools/sim_tb.mk`` holds the simulator commands: ``tb-build`` builds the
 bench, ``tb-runs`` runs every run from the project root with
 ``+period_ns=8.333`` last, and ``xcheck`` runs the four-state check. The build
-takes about 90 seconds on 4 threads. On the RTL of this commit the runs gave:
+takes about 90 seconds on 4 threads. On the integrated RTL the runs gave:
 
 .. list-table::
    :header-rows: 1
