@@ -169,6 +169,19 @@ module psoct_regs #(
         endcase
     end
 
+    // Readies follow the held flags as they stand after the response, so that in the first
+    // cycle back in COLLECT a write and a read offered together are both taken and the write
+    // goes first.
+    logic response_done;
+    logic aw_held_after;
+    logic w_held_after;
+    logic ar_held_after;
+
+    assign response_done = (state == RESPOND) & (state_next != RESPOND);
+    assign aw_held_after = response_done ? (aw_held & ~access_write) : aw_held_next;
+    assign w_held_after = response_done ? (w_held & ~access_write) : w_held_next;
+    assign ar_held_after = response_done ? (ar_held & access_write) : ar_held_next;
+
     always_ff @(posedge s_axil_aclk or negedge rst_n) begin
         if (!rst_n) begin
             state <= COLLECT;
@@ -178,10 +191,10 @@ module psoct_regs #(
             access_write <= 1'b0;
         end else begin
             state <= state_next;
-            if (state == RESPOND && state_next != RESPOND) begin
-                aw_held <= aw_held & ~access_write;
-                w_held <= w_held & ~access_write;
-                ar_held <= ar_held & access_write;
+            if (response_done) begin
+                aw_held <= aw_held_after;
+                w_held <= w_held_after;
+                ar_held <= ar_held_after;
                 access_write <= 1'b0;
             end else begin
                 aw_held <= aw_held_next;
@@ -203,9 +216,9 @@ module psoct_regs #(
             s_axil_bvalid <= 1'b0;
             s_axil_rvalid <= 1'b0;
         end else begin
-            s_axil_awready <= (state_next == COLLECT) & ~aw_held_next;
-            s_axil_wready <= (state_next == COLLECT) & ~w_held_next;
-            s_axil_arready <= (state_next == COLLECT) & ~ar_held_next;
+            s_axil_awready <= (state_next == COLLECT) & ~aw_held_after;
+            s_axil_wready <= (state_next == COLLECT) & ~w_held_after;
+            s_axil_arready <= (state_next == COLLECT) & ~ar_held_after;
             s_axil_bvalid <= (state_next == RESPOND) & access_write;
             s_axil_rvalid <= (state_next == RESPOND) & ~access_write;
         end
