@@ -283,9 +283,13 @@ module psoct_regs #(
         if (!rst_n) begin
             staging <= '0;
         end else if (write_effect & in_window) begin
-            for (int b = 0; b < 4; b++) begin
-                if (write_strobe[b]) begin
-                    staging[32 * access_address[3:2] + 8 * b +: 8] <= write_data[8 * b +: 8];
+            // Each half is selected by a constant part-select: the open-source reader used for
+            // mutants built the variable-based form wrongly.
+            for (int half = 0; half < 4; half++) begin
+                for (int b = 0; b < 4; b++) begin
+                    if (access_address[3:2] == 2'(half) && write_strobe[b]) begin
+                        staging[32 * half + 8 * b +: 8] <= write_data[8 * b +: 8];
+                    end
                 end
             end
         end
