@@ -1,0 +1,120 @@
+# Hand-off views of the routed block for chip integration
+
+VIEWS_DIR = build/views
+VIEWS_WORK = $(VIEWS_DIR)/work
+VIEWS_TECH_LEF = $(FLOW_PLATFORM)/lef/sg13g2_tech.lef
+VIEWS_RULES = $(FLOW_PLATFORM)/rcx_patterns.rules
+VIEWS_ABSTRACT_ARGS ?= -bloat_occupied_layers
+VIEWS_THREADS ?= 4
+
+VIEWS_LIBS_SLOW = $(FLOW_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(FLOW_LIBS)/$(FLOW_SRAM)_slow_1p08V_125C.lib
+VIEWS_LIBS_FAST = $(FLOW_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(FLOW_LIBS)/$(FLOW_SRAM)_fast_1p32V_m55C.lib
+
+# The kit has one set of extraction rules. The slow corner takes its capacitance 12% high and the
+# fast corner 12% low, as our sign-off timing does, through the SPEF's capacitance unit.
+VIEWS_CAP_UNIT_slow = 1.12
+VIEWS_CAP_UNIT_fast = 0.88
+
+VIEWS = $(addprefix $(VIEWS_DIR)/psoct_engine,.gds .lef .v .sdc .pins \
+	_slow.lib _fast.lib _slow.spef _fast.spef)
+
+.PHONY: views views-check check-pins-case
+
+views: $(VIEWS)
+
+# The flow's final database and GDS are copied together, so every view comes from one layout
+# while the flow goes on.
+$(VIEWS_WORK)/final.odb: $(FLOW_RESULTS)/6_final.odb
+	mkdir -p $(VIEWS_WORK)
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_WORK)/final.gds
+	cp $< $@
+
+$(VIEWS_DIR)/psoct_engine.gds: $(VIEWS_WORK)/final.odb
+	cp $(VIEWS_WORK)/final.gds $@
+
+# abstract, DEF, netlist and parasitics
+VIEWS_LAYOUT = $(VIEWS_WORK)/abstract.lef $(VIEWS_WORK)/psoct_engine.def $(VIEWS_DIR)/psoct_engine.v \
+	$(VIEWS_WORK)/nominal.spef
+
+$(VIEWS_LAYOUT) &: $(VIEWS_WORK)/final.odb flow/views_layout.tcl
+	VIEWS_DB=$< VIEWS_TECH_LEF=$(VIEWS_TECH_LEF) VIEWS_RULES=$(VIEWS_RULES) \
+	    VIEWS_ABSTRACT_ARGS="$(VIEWS_ABSTRACT_ARGS)" VIEWS_ABSTRACT=$(VIEWS_WORK)/abstract.lef \
+	    VIEWS_DEF=$(VIEWS_WORK)/psoct_engine.def VIEWS_NETLIST=$(VIEWS_DIR)/psoct_engine.v \
+	    VIEWS_SPEF=$(VIEWS_WORK)/nominal.spef $(FLOW_OPENROAD) -threads $(VIEWS_THREADS) \
+	    -exit flow/views_layout.tcl > $(VIEWS_WORK)/layout.log 2>&1 \
+	    || { rm -f $(VIEWS_LAYOUT); tail -20 $(VIEWS_WORK)/layout.log; exit 1; }
+
+$(VIEWS_DIR)/psoct_engine.lef: $(VIEWS_WORK)/abstract.lef scripts/abstract_lef.py
+	$(PYTHON) scripts/abstract_lef.py --lef $< --tech $(VIEWS_TECH_LEF) --output $@
+
+$(VIEWS_DIR)/psoct_engine.pins: $(VIEWS_WORK)/psoct_engine.def scripts/pin_order.py
+	$(PYTHON) scripts/pin_order.py --def $< --output $@
+
+$(VIEWS_DIR)/psoct_engine_%.spef: $(VIEWS_WORK)/nominal.spef
+	sed '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT $(VIEWS_CAP_UNIT_$*) PF/' $< > $@.part
+	grep -q '^\*C_UNIT $(VIEWS_CAP_UNIT_$*) PF$$' $@.part
+	mv $@.part $@
+
+# timing models, one session a corner
+$(VIEWS_WORK)/func.sdc: $(FLOW_SDC)
+	mkdir -p $(VIEWS_WORK)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS_DIR)/psoct_engine_slow.lib: VIEWS_CORNER_LIBS = $(VIEWS_LIBS_SLOW)
+$(VIEWS_DIR)/psoct_engine_fast.lib: VIEWS_CORNER_LIBS = $(VIEWS_LIBS_FAST)
+$(VIEWS_DIR)/psoct_engine_%.lib: $(VIEWS_DIR)/psoct_engine_%.spef $(VIEWS_WORK)/func.sdc \
+		$(VIEWS_WORK)/final.odb $(FLOW_SRAM_VIEWS) flow/views_model.tcl
+	VIEWS_CORNER=$* VIEWS_LIBS="$(VIEWS_CORNER_LIBS)" VIEWS_DB=$(VIEWS_WORK)/final.odb \
+	    VIEWS_SPEF=$< VIEWS_SDC=$(VIEWS_WORK)/func.sdc VIEWS_LIB=$@ \
+	    $(FLOW_OPENROAD) -threads $(VIEWS_THREADS) -exit flow/views_model.tcl \
+	    > $(VIEWS_WORK)/model_$*.log 2>&1 || { rm -f $@; tail -20 $(VIEWS_WORK)/model_$*.log; exit 1; }
+
+# constraints for the integrator
+$(VIEWS_DIR)/psoct_engine.sdc: $(FLOW_SDC) $(VIEWS_DIR)/psoct_engine_slow.spef \
+		$(VIEWS_DIR)/psoct_engine_fast.spef $(VIEWS_WORK)/final.odb $(FLOW_SRAM_VIEWS) \
+		flow/views_sdc.tcl
+	VIEWS_LIBS_SLOW="$(VIEWS_LIBS_SLOW)" VIEWS_LIBS_FAST="$(VIEWS_LIBS_FAST)" \
+	    VIEWS_DB=$(VIEWS_WORK)/final.odb VIEWS_SPEF_SLOW=$(VIEWS_DIR)/psoct_engine_slow.spef \
+	    VIEWS_SPEF_FAST=$(VIEWS_DIR)/psoct_engine_fast.spef VIEWS_SDC=$(FLOW_SDC) VIEWS_OUTPUT=$@ \
+	    $(FLOW_OPENROAD) -threads $(VIEWS_THREADS) -exit flow/views_sdc.tcl \
+	    > $(VIEWS_WORK)/sdc.log 2>&1 || { rm -f $@; tail -20 $(VIEWS_WORK)/sdc.log; exit 1; }
+	grep 'budgets count from' $(VIEWS_WORK)/sdc.log
+
+# A bad pin order must be rejected.
+check-pins-case:
+	! $(PYTHON) scripts/pin_order.py --def tests/cases/pins_bad.def > /dev/null
+
+# views in a small top, one corner a session
+VIEWS_CHECK_DIR = $(VIEWS_DIR)/check
+VIEWS_CHECK_OPENROAD ?= openroad
+VIEWS_CHECK_STA ?= sta
+
+views-check: $(addprefix $(VIEWS_CHECK_DIR)/,top_slow.log top_fast.log block_slow.log block_fast.log)
+
+$(VIEWS_CHECK_DIR)/top_slow.log: VIEWS_CHECK_CELLS = $(firstword $(VIEWS_LIBS_SLOW))
+$(VIEWS_CHECK_DIR)/top_fast.log: VIEWS_CHECK_CELLS = $(firstword $(VIEWS_LIBS_FAST))
+$(VIEWS_CHECK_DIR)/top_%.log: $(VIEWS_DIR)/psoct_engine.lef $(VIEWS_DIR)/psoct_engine_%.lib \
+		flow/views_check.tcl
+	mkdir -p $(VIEWS_CHECK_DIR)
+	VIEWS_CORNER=$* VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR) \
+	    VIEWS_CHECK_MODEL=$(VIEWS_DIR)/psoct_engine_$*.lib VIEWS_CHECK_LEFS="$(VIEWS_TECH_LEF) $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef $<" \
+	    VIEWS_CHECK_LIBS="$(VIEWS_CHECK_CELLS) $(VIEWS_DIR)/psoct_engine_$*.lib" \
+	    $(VIEWS_CHECK_OPENROAD) -threads $(VIEWS_THREADS) -exit flow/views_check.tcl > $@.part 2>&1 \
+	    || { tail -20 $@.part; exit 1; }
+	mv $@.part $@
+	grep -E '^(abstract:|$* )' $@
+
+# the netlist, parasitics and integrator's constraints in a timer without the flow's helpers
+$(VIEWS_CHECK_DIR)/block_slow.log: VIEWS_CORNER_LIBS = $(VIEWS_LIBS_SLOW)
+$(VIEWS_CHECK_DIR)/block_fast.log: VIEWS_CORNER_LIBS = $(VIEWS_LIBS_FAST)
+$(VIEWS_CHECK_DIR)/block_%.log: $(VIEWS_DIR)/psoct_engine.v $(VIEWS_DIR)/psoct_engine_%.spef \
+		$(VIEWS_DIR)/psoct_engine.sdc flow/views_check_block.tcl
+	mkdir -p $(VIEWS_CHECK_DIR)
+	VIEWS_CORNER=$* VIEWS_CHECK_LIBS="$(VIEWS_CORNER_LIBS)" VIEWS_NETLIST=$< \
+	    VIEWS_SPEF=$(VIEWS_DIR)/psoct_engine_$*.spef VIEWS_SDC=$(VIEWS_DIR)/psoct_engine.sdc \
+	    $(VIEWS_CHECK_STA) -threads $(VIEWS_THREADS) flow/views_check_block.tcl > $@.part 2>&1 \
+	    || { tail -20 $@.part; exit 1; }
+	mv $@.part $@
+	grep -E '^$* block' $@
