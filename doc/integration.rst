@@ -48,6 +48,9 @@ Outline and pins
 ----------------
 
 Every signal pin is 0.2 um wide and 1.0 um deep, and lies on the die edge.
+In the abstract, no obstruction comes within 0.6 um of a pin (the largest
+spacing of Metal3 and Metal4), so the top's wires can land on the whole pin.
+The pin's own wire inside the block is part of the obstruction beyond that.
 
 .. list-table::
    :header-rows: 1

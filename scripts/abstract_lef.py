@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Finish the block's abstract: the supply layer is obstructed only between its straps."""
+"""Clear the abstract's obstructions round its signal pins and open its supply layer over the straps."""
 
 import argparse
 import re
@@ -7,24 +7,47 @@ import sys
 
 
 def layer_spacing(tech_lef, layer):
+    """Largest spacing that the technology LEF asks on the layer, from SPACING or SPACINGTABLE."""
     text = open(tech_lef).read()
-    block = re.search(r"^LAYER %s\b(.*?)^END %s\b" % (layer, layer), text, re.S | re.M)
-    return float(re.search(r"^\s*SPACING\s+([\d.]+)\s*;", block.group(1), re.M).group(1))
+    block = re.search(r"^LAYER %s\b(.*?)^END %s\b" % (layer, layer), text, re.S | re.M).group(1)
+    values = [float(v) for v in re.findall(r"^\s*SPACING\s+([\d.]+)", block, re.M)]
+    table = re.search(r"SPACINGTABLE\s+PARALLELRUNLENGTH[\d.\s]+(WIDTH.*?);", block, re.S)
+    if table:
+        for row in re.findall(r"WIDTH\s+[\d.]+((?:\s+[\d.]+)+)", table.group(1)):
+            values += [float(v) for v in row.split()]
+    return max(values)
 
 
-def supply_straps(lef, layer):
-    """x ranges of the supply pins' shapes on the layer, merged where they touch."""
-    ranges = []
+def pin_shapes(lef):
+    """(pin, supply, layer, x1, y1, x2, y2) of every pin shape."""
+    shapes = []
     for pin in re.finditer(r"^  PIN (\S+)\n(.*?)^  END \1$", lef, re.S | re.M):
-        if not re.search(r"USE (POWER|GROUND)", pin.group(2)):
+        supply = bool(re.search(r"USE (POWER|GROUND)", pin.group(2)))
+        for layer, rects in re.findall(r"LAYER (\S+) ;\n((?:\s+RECT [^;]+;\n)+)", pin.group(2)):
+            for rect in re.findall(r"RECT\s+([-\d.]+) ([-\d.]+) ([-\d.]+) ([-\d.]+)", rects):
+                shapes.append((pin.group(1), supply, layer) + tuple(float(v) for v in rect))
+    return shapes
+
+
+def subtract(rects, window):
+    """Rectangles less one window, split into at most four pieces each."""
+    wx1, wy1, wx2, wy2 = window
+    kept = []
+    for x1, y1, x2, y2 in rects:
+        if x1 >= wx2 or x2 <= wx1 or y1 >= wy2 or y2 <= wy1:
+            kept.append((x1, y1, x2, y2))
             continue
-        for port_layer, rects in re.findall(r"LAYER (\S+) ;\n((?:\s+RECT [^;]+;\n)+)", pin.group(2)):
-            if port_layer != layer:
-                continue
-            for rect in re.findall(r"RECT\s+([-\d.]+) [-\d.]+ ([-\d.]+) [-\d.]+", rects):
-                ranges.append((float(rect[0]), float(rect[1])))
+        pieces = [(x1, y1, wx1, y2), (wx2, y1, x2, y2),
+                  (max(x1, wx1), y1, min(x2, wx2), wy1), (max(x1, wx1), wy2, min(x2, wx2), y2)]
+        kept += [piece for piece in pieces if piece[2] > piece[0] and piece[3] > piece[1]]
+    return kept
+
+
+def supply_straps(shapes, layer):
+    """x ranges of the supply pins' shapes on the layer, merged where they touch."""
+    ranges = sorted((x1, x2) for _, supply, on, x1, _, x2, _ in shapes if supply and on == layer)
     merged = []
-    for low, high in sorted(ranges):
+    for low, high in ranges:
         if merged and low <= merged[-1][1]:
             merged[-1] = (merged[-1][0], max(merged[-1][1], high))
         else:
@@ -53,27 +76,46 @@ def main():
 
     lef = open(args.lef).read()
     width, height = (float(v) for v in re.search(r"SIZE ([\d.]+) BY ([\d.]+) ;", lef).groups())
-    straps = supply_straps(lef, args.layer)
+    shapes = pin_shapes(lef)
+    straps = supply_straps(shapes, args.layer)
     if not straps:
         sys.exit("abstract_lef: no supply pins on %s in %s" % (args.layer, args.lef))
-    spacing = layer_spacing(args.tech, args.layer)
 
-    # The router closes the layer over the whole block, pins included, which would keep the top's
-    # vias off the straps. Only the straps use the layer here, so we close the gaps between them
-    # instead, a spacing away from each strap.
     obstruction = re.search(r"^  OBS\n(.*?)^  END\n", lef, re.S | re.M)
-    layers = re.split(r"(?m)^(?=    LAYER )", obstruction.group(1))
-    kept = [part for part in layers if part and not part.startswith("    LAYER %s ;" % args.layer)]
-    closed = "    LAYER %s ;\n" % args.layer + "".join(
-        "     RECT  %.3f 0 %.3f %.3f ;\n" % (low, high, height)
-        for low, high in gaps(straps, width, spacing))
-    lef = lef[:obstruction.start(1)] + "".join(kept) + closed + lef[obstruction.end(1):]
+    layers = {}
+    for part in re.split(r"(?m)^(?=    LAYER )", obstruction.group(1)):
+        name = re.match(r"    LAYER (\S+) ;", part)
+        if name:
+            layers[name.group(1)] = [tuple(float(v) for v in rect) for rect in re.findall(
+                r"RECT\s+([-\d.]+) ([-\d.]+) ([-\d.]+) ([-\d.]+)", part)]
 
+    # The router merges each pin's own wire into the obstruction, which then covers most of the
+    # pin. We clear a window of the layer's largest spacing round every signal pin, so the top's
+    # wire can land on the whole pin without facing an obstruction closer than that.
+    windows = 0
+    for _, supply, layer, x1, y1, x2, y2 in shapes:
+        if supply or layer not in layers:
+            continue
+        clearance = layer_spacing(args.tech, layer)
+        window = (max(x1 - clearance, 0.0), max(y1 - clearance, 0.0),
+                  min(x2 + clearance, width), min(y2 + clearance, height))
+        layers[layer] = subtract(layers[layer], window)
+        windows += 1
+
+    # The router also closes the supply layer over the whole block, straps included, which would
+    # keep the top's vias off them. Only the straps use the layer here, so we close the gaps
+    # between them instead, a spacing away from each strap.
+    spacing = layer_spacing(args.tech, args.layer)
+    layers[args.layer] = [(low, 0.0, high, height) for low, high in gaps(straps, width, spacing)]
+
+    text = "".join("    LAYER %s ;\n" % layer + "".join(
+        "     RECT  %.3f %.3f %.3f %.3f ;\n" % rect for rect in rects)
+        for layer, rects in layers.items() if rects)
+    lef = lef[:obstruction.start(1)] + text + lef[obstruction.end(1):]
     with open(args.output, "w") as output:
         output.write(lef)
-    print("%s: %d straps on %s, %d gaps closed" % (args.output, len(straps), args.layer,
-                                                  len(gaps(straps, width, spacing))))
-
+    print("%s: %d pins cleared, %d straps on %s, %d gaps closed" % (
+        args.output, windows, len(straps), args.layer, len(layers[args.layer])))
 
 if __name__ == "__main__":
     main()
