@@ -69,7 +69,8 @@
       "+test=reset_axil",
       "+test=reset_both",
       "+test=reset_sweep",
-      "+test=regs"
+      "+test=regs",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

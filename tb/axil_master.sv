@@ -4,6 +4,7 @@ module axil_master (
     input  logic        clk,
     input  logic        s_axil_aclk,
     input  logic        s_axil_aresetn,
+    input  logic        test_mode,
     output logic [13:0] s_axil_awaddr,
     output logic        s_axil_awvalid,
     input  logic        s_axil_awready,
@@ -213,6 +214,158 @@ module axil_master (
         join
     endtask
 
+    // a read left with its response pending, for the reset checks
+    task automatic start_read(input logic [13:0] address, output bit shown);
+        int waited;
+
+        align();
+        shown = 0;
+        reads_open++;
+        s_axil_araddr = address;
+        s_axil_arvalid = 1'b1;
+        waited = 0;
+        while (!s_axil_rvalid) begin
+            if (s_axil_arvalid && s_axil_arready) begin
+                cycle();
+                s_axil_arvalid = 1'b0;
+            end else begin
+                cycle();
+            end
+            waited++;
+            if (in_reset() || waited > ACCESS_LIMIT) begin
+                drop_all();
+                return;
+            end
+        end
+        s_axil_arvalid = 1'b0;
+        shown = 1;
+    endtask
+
+    // one access's address (and data), offered until taken
+    task automatic offer(input bit is_write, input logic [13:0] address, input logic [31:0] data, output bit taken);
+        bit address_done;
+        bit data_done;
+        bit address_fire;
+        bit data_fire;
+        int waited;
+
+        address_done = 0;
+        data_done = !is_write;
+        waited = 0;
+        if (is_write) begin
+            s_axil_awaddr = address;
+            s_axil_awvalid = 1'b1;
+            s_axil_wdata = data;
+            s_axil_wstrb = 4'hf;
+            s_axil_wvalid = 1'b1;
+        end else begin
+            s_axil_araddr = address;
+            s_axil_arvalid = 1'b1;
+        end
+        while (!(address_done && data_done)) begin
+            address_fire = is_write ? s_axil_awvalid && s_axil_awready : s_axil_arvalid && s_axil_arready;
+            data_fire = s_axil_wvalid && s_axil_wready;
+            cycle();
+            if (address_fire) begin
+                address_done = 1;
+                if (is_write) s_axil_awvalid = 1'b0;
+                else s_axil_arvalid = 1'b0;
+            end
+            if (data_fire) begin
+                data_done = 1;
+                s_axil_wvalid = 1'b0;
+            end
+            if (++waited > ACCESS_LIMIT) begin
+                fail($sformatf("%s 0x%04h not taken", is_write ? "write" : "read", address));
+                s_axil_awvalid = 1'b0;
+                s_axil_wvalid = 1'b0;
+                s_axil_arvalid = 1'b0;
+                taken = 0;
+                return;
+            end
+        end
+        taken = 1;
+    endtask
+
+    // Two accesses, the second offered gap cycles after the first's address (and data) were taken,
+    // with both responses held off for hold cycles. Each response goes to the oldest access of its
+    // kind, and answered gives the cycle in which it was taken.
+    task automatic pair(input bit is_write [2], input logic [13:0] address [2], input logic [31:0] data [2],
+                        input int gap, input int hold, output int response [2], output logic [31:0] read_data [2],
+                        output int answered [2]);
+        int cycles;
+        bit taken;
+
+        align();
+        cycles = 0;
+        for (int i = 0; i < 2; i++) begin
+            response[i] = ABORTED;
+            read_data[i] = '0;
+            answered[i] = -1;
+            if (is_write[i]) writes_open++;
+            else reads_open++;
+        end
+        fork
+            begin
+                offer(is_write[0], address[0], data[0], taken);
+                if (taken) begin
+                    repeat (gap) cycle();
+                    offer(is_write[1], address[1], data[1], taken);
+                end
+            end
+            begin
+                int count;
+                bit b_fire;
+                bit r_fire;
+
+                count = 0;
+                repeat (hold) begin
+                    cycle();
+                    cycles++;
+                end
+                s_axil_bready = 1'b1;
+                s_axil_rready = 1'b1;
+                while (count < 2 && cycles < ACCESS_LIMIT) begin
+                    int closed_writes;
+                    int closed_reads;
+
+                    closed_writes = 0;
+                    closed_reads = 0;
+                    b_fire = s_axil_bvalid;
+                    r_fire = s_axil_rvalid;
+                    for (int i = 0; i < 2 && (b_fire || r_fire); i++) begin
+                        if (answered[i] < 0 && ((is_write[i] && b_fire) || (!is_write[i] && r_fire))) begin
+                            answered[i] = cycles;
+                            if (is_write[i]) begin
+                                response[i] = int'(s_axil_bresp);
+                                b_fire = 0;
+                                closed_writes++;
+                            end else begin
+                                response[i] = int'(s_axil_rresp);
+                                read_data[i] = s_axil_rdata;
+                                r_fire = 0;
+                                closed_reads++;
+                            end
+                            count++;
+                        end
+                    end
+                    if (b_fire) fail("write response with no write waiting");
+                    if (r_fire) fail("read response with no read waiting");
+                    cycle();
+                    cycles++;
+                    writes_open -= closed_writes;
+                    reads_open -= closed_reads;
+                end
+                s_axil_bready = 1'b0;
+                s_axil_rready = 1'b0;
+                if (count < 2) begin
+                    fail($sformatf("%0d of two accesses answered", count));
+                    drop_all();
+                end
+            end
+        join
+    endtask
+
     // stability checks at every register-clock cycle
     bit         held_b = 0;
     bit         held_r = 0;
@@ -232,10 +385,11 @@ module axil_master (
         end
     end
 
-    // sampled at the edge, before the port's registers update
+    // Sampled at the edge, before the port's registers update. The port closes at the second edge of
+    // the reset, or at once in test_mode, and stays closed through the first edge after its release.
     always @(posedge s_axil_aclk) begin
         if (checking) begin
-            if (reset_edges >= 2) begin
+            if (test_mode ? !s_axil_aresetn || (reset_edges != 0 && release_edges == 0) : reset_edges >= 2) begin
                 if (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid)
                     fail("port active while the register file is in reset");
             end

@@ -74,6 +74,7 @@ module psoct_engine_tb;
     logic        s_axil_rvalid;
     logic        s_axil_rready;
     logic [7:0]  scan_out;
+    logic        test_mode = 1'b0;
 
     psoct_engine dut (
         .clk(clk),
@@ -107,7 +108,7 @@ module psoct_engine_tb;
         .s_axil_rvalid(s_axil_rvalid),
         .s_axil_rready(s_axil_rready),
         .scan_en(1'b0),
-        .test_mode(1'b0),
+        .test_mode(test_mode),
         .scan_in(8'd0),
         .scan_out(scan_out)
     );
@@ -120,6 +121,7 @@ module psoct_engine_tb;
         .clk(clk),
         .s_axil_aclk(s_axil_aclk),
         .s_axil_aresetn(s_axil_aresetn),
+        .test_mode(test_mode),
         .s_axil_awaddr(s_axil_awaddr),
         .s_axil_awvalid(s_axil_awvalid),
         .s_axil_awready(s_axil_awready),
@@ -216,9 +218,9 @@ module psoct_engine_tb;
 
     assign core_masked = !rst_n || core_reset_edges != 0;
 
-    // the second synchronizer stage closes the ports, so they are low from the second edge on
+    // the second synchronizer stage closes the ports, so they are low from the second edge on (at once in test_mode)
     always @(posedge clk) begin
-        if (core_reset_edges >= 2) begin
+        if (test_mode ? !rst_n || (core_reset_edges != 0 && core_release_edges == 0) : core_reset_edges >= 2) begin
             if (s_axis_tready) fail("s_axis_tready high while the core is in reset");
             if (m_axis_tvalid) fail("m_axis_tvalid high while the core is in reset");
         end
@@ -970,6 +972,131 @@ module psoct_engine_tb;
         expect_all_matrices();
     endtask
 
+    // Raw resets with the synchronizers in use and bypassed. With test_mode high both reset outputs
+    // follow the pin, so the ports must close as soon as it falls instead of at the second edge.
+    function automatic bit core_ports_open();
+        return s_axis_tready && m_axis_tvalid;
+    endfunction
+
+    function automatic bit axil_readies_open();
+        return s_axil_awready && s_axil_wready && s_axil_arready;
+    endfunction
+
+    function automatic bit axil_ports_closed();
+        return !(s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid);
+    endfunction
+
+    // checks shortly after the falling clk edge, once the bypassed reset has acted
+    task automatic settle();
+        #(period_ns / 8.0);
+    endtask
+
+    task automatic core_port_timing(input bit bypass, output int dropped);
+        int accepted;
+        logic [31:0] data;
+
+        // start with an empty history, so that line 0 matches the case
+        pulse_core_reset(4);
+        reg_read_after_core_reset(LINES, data);
+        restore_case_start();
+        stream_from_start();
+        wait_position(0, 1016);
+        u_sink.ready_percent = 0;
+        wait_position(1, 40);
+        u_source.stop_at = u_source.next_start(u_source.next);
+        @(negedge clk);
+        if (!core_ports_open()) fail("s_axis_tready and m_axis_tvalid not both high before the core reset");
+
+        rst_n = 1'b0;
+        settle();
+        if (bypass && (s_axis_tready || m_axis_tvalid)) fail("core ports still open as rst_n falls in test_mode");
+        if (!bypass && !core_ports_open()) fail("core ports closed as rst_n falls, before any clk edge");
+        @(negedge clk);
+        if (!bypass && !core_ports_open()) fail("core ports closed one clk edge after rst_n fell");
+        @(negedge clk);
+        if (s_axis_tready || m_axis_tvalid)
+            fail($sformatf("core ports open two clk edges after rst_n fell (test_mode %0d)", bypass));
+        repeat (2) @(posedge clk);
+        @(negedge clk);
+        rst_n = 1'b1;
+
+        accepted = u_source.accepted;
+        u_sink.ready_percent = 100;
+        u_sink.restart();
+        wait_source_idle();
+        drain();
+        if (u_sink.received != 0) fail($sformatf("%0d pixels after the core reset", u_sink.received));
+        dropped = u_source.accepted - accepted;
+        reg_read_after_core_reset(LINES, data);
+        expect_counters(0, 0, dropped, 0, 0);
+    endtask
+
+    task automatic axil_port_timing(input bit bypass);
+        bit shown;
+
+        // idle port: the three readies are high
+        while (s_axil_aclk) @(negedge clk);
+        if (!axil_readies_open()) fail("AXI4-Lite readies not high on an idle port");
+        s_axil_aresetn = 1'b0;
+        settle();
+        if (bypass && !axil_ports_closed()) fail("AXI4-Lite readies still high as s_axil_aresetn falls in test_mode");
+        if (!bypass && !axil_readies_open()) fail("AXI4-Lite readies low as s_axil_aresetn falls, before any edge");
+        repeat (2) @(negedge clk);
+        if (!bypass && !axil_readies_open()) fail("AXI4-Lite readies low one s_axil_aclk edge after the reset fell");
+        repeat (2) @(negedge clk);
+        if (!axil_ports_closed())
+            fail($sformatf("AXI4-Lite port open two s_axil_aclk edges after the reset fell (test_mode %0d)", bypass));
+        repeat (2) @(posedge s_axil_aclk);
+        @(negedge clk);
+        s_axil_aresetn = 1'b1;
+        ctrl_shadow = CTRL_RESET;
+        repeat (8) @(negedge clk);
+
+        // a read response waiting to be taken
+        lock_axil();
+        u_axil.start_read(ID, shown);
+        if (!shown) fail("no read response to hold");
+        while (s_axil_aclk) @(negedge clk);
+        s_axil_aresetn = 1'b0;
+        settle();
+        if (bypass && s_axil_rvalid) fail("s_axil_rvalid still high as s_axil_aresetn falls in test_mode");
+        if (!bypass && !s_axil_rvalid) fail("s_axil_rvalid low as s_axil_aresetn falls, before any edge");
+        repeat (2) @(negedge clk);
+        if (!bypass && !s_axil_rvalid) fail("s_axil_rvalid low one s_axil_aclk edge after the reset fell");
+        repeat (2) @(negedge clk);
+        if (s_axil_rvalid)
+            fail($sformatf("s_axil_rvalid high two s_axil_aclk edges after the reset fell (test_mode %0d)", bypass));
+        u_axil.drop_all();
+        repeat (2) @(posedge s_axil_aclk);
+        @(negedge clk);
+        s_axil_aresetn = 1'b1;
+        unlock_axil();
+        reg_expect(CTRL, CTRL_RESET, "CTRL after register reset");
+    endtask
+
+    task automatic test_test_mode();
+        int dropped;
+
+        release_initial_resets(0);
+        start_case("corners");
+        u_sink.ready_percent = 100;
+        run_case();
+        check_case_counters();
+
+        for (int bypass = 0; bypass < 2; bypass++) begin
+            @(negedge clk);
+            test_mode = bypass[0];
+            axil_port_timing(bypass[0]);
+            core_port_timing(bypass[0], dropped);
+
+            // the case from its start, in this mode
+            restore_case_start();
+            run_case();
+            expect_counters(output_lines, 0, dropped, 0, 0);
+        end
+        test_mode = 1'b0;
+    endtask
+
     // register map, strobes, responses and ordering
     logic [13:0] decode_misses [6] = '{14'h0020, 14'h0024, 14'h0100, 14'h1000, 14'h1ffc, 14'h0ffc};
 
@@ -978,6 +1105,40 @@ module psoct_engine_tb;
         u_axil.write_split(address, data, strobe, 0, 0, response);
         if (response != OKAY) fail($sformatf("write 0x%04h with strobe %b: %s", address, strobe,
                                              response_name(response)));
+    endtask
+
+    // A second access offered while one is in progress must be taken after it, exactly once, and
+    // answered in order. For a write, value is the data written, for a read the data expected.
+    task automatic overlap(input bit first_write, input logic [13:0] first_address, input logic [31:0] first_value,
+                           input bit second_write, input logic [13:0] second_address,
+                           input logic [31:0] second_value, input int gap, input int hold);
+        bit          is_write [2];
+        logic [13:0] address [2];
+        logic [31:0] value [2];
+        int          response [2];
+        logic [31:0] read_data [2];
+        int          answered [2];
+
+        is_write = '{first_write, second_write};
+        address = '{first_address, second_address};
+        value = '{first_value, second_value};
+        lock_axil();
+        u_axil.pair(is_write, address, value, gap, hold, response, read_data, answered);
+        unlock_axil();
+        for (int i = 0; i < 2; i++) begin
+            if (response[i] != OKAY)
+                fail($sformatf("overlap gap %0d hold %0d: access %0d to 0x%04h answered %s", gap, hold, i, address[i],
+                               response_name(response[i])));
+            else if (!is_write[i] && read_data[i] !== value[i])
+                fail($sformatf("overlap gap %0d hold %0d: read %0d of 0x%04h returned 0x%08h, expected 0x%08h", gap,
+                               hold, i, address[i], read_data[i], value[i]));
+        end
+        if (answered[0] >= answered[1])
+            fail($sformatf("overlap gap %0d hold %0d: second access answered in cycle %0d, first in %0d", gap, hold,
+                           answered[1], answered[0]));
+        for (int i = 0; i < 2; i++) begin
+            if (is_write[i] && address[i] == CTRL) ctrl_shadow = value[i] & 32'h0000_0f01;
+        end
     endtask
 
     task automatic test_regs();
@@ -1098,6 +1259,22 @@ module psoct_engine_tb;
         cal_known[12] = 1;
         expect_matrix(12);
 
+        // second access offered during the first, in each cycle of it, with and without held responses
+        for (int hold = 0; hold <= 4; hold += 4) begin
+            for (int gap = 0; gap < 6; gap++) begin
+                overlap(0, ID, ID_VALUE, 0, CTRL, ctrl_shadow, gap, hold);
+                overlap(0, window(10, 1), cal_shadow[10][63:32], 0, window(11, 2), cal_shadow[11][95:64], gap, hold);
+                overlap(0, window(12, 3), cal_shadow[12][127:96], 0, PIXEL_CYCLES, 32'(pixel_cycles), gap, hold);
+                overlap(1, CTRL, 32'(gap << 8) | 32'(hold != 0), 0, CTRL, 32'(gap << 8) | 32'(hold != 0), gap, hold);
+                overlap(0, CTRL, ctrl_shadow, 1, CTRL, 32'h0000_0e01, gap, hold);
+                reg_expect(CTRL, 32'h0000_0e01, "CTRL after read and write");
+                overlap(1, CTRL, 32'h0000_0d00, 1, CTRL, 32'(gap << 8), gap, hold);
+                reg_expect(CTRL, 32'(gap << 8), "CTRL after two writes");
+                // staging word 0 keeps the value of the last commit, which the core reset check below relies on
+                overlap(1, window(14, 0), 32'h1111_2222, 0, window(10, 0), cal_shadow[10][31:0], gap, hold);
+            end
+        end
+
         // core resources answer SLVERR during a core reset and keep their contents
         fork
             pulse_core_reset(300);
@@ -1154,6 +1331,7 @@ module psoct_engine_tb;
             "reset_both": test_reset_both();
             "reset_sweep": test_reset_sweep();
             "regs": test_regs();
+            "test_mode": test_test_mode();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         finish_run();
