@@ -21,7 +21,10 @@ Three bench units sit around the design:
   (data, user and last) with the case, in order. A lost, duplicated or
   reordered pixel shows up as a mismatch or a wrong count.
 * ``axil_master`` (``tb/axil_master.sv``) runs AXI4-Lite accesses and checks
-  the port on every ``s_axil_aclk`` edge.
+  the port on every ``s_axil_aclk`` edge. It can also run two accesses
+  back to back, offering the second while the first is still in progress
+  and holding both responses for a few cycles if asked, and it matches each
+  response to its access by channel and order.
 
 ``clk`` takes its period from ``+period_ns``. ``s_axil_aclk`` toggles in the
 same simulation step as every rising edge of ``clk``, so both domains sample
@@ -42,6 +45,27 @@ bin 512 and the hold never acts. A run prints how long it held, if it did.
 The bench reads ``PIXEL_CYCLES`` (0x1C) and derives its expected figures from
 it, so it follows the parameter the design was built with.
 
+``scan_en`` and ``scan_in`` are held at 0. ``test_mode`` is 0 except in the
+``test_mode`` run, which raises it between accesses while no reset is in
+progress.
+
+Cases
+-----
+
+Five cases model layered tissue through a random calibration (``workload``,
+``layers``, ``config``, ``errors`` and ``short``). The sixth, ``corners``, is
+directed at the first block normalization of the differential stage. Its
+calibration is the identity and its gain shift is 0, so every bin sets one S
+word directly. The depths come in groups of four, alternating between the two
+words of a pair, so from line 4 on (when the history holds four equal lines)
+every depth 8p + 7 sees A(z - 4) = 20 X and A(z) = 20 Y. Each of the eight
+pairs in ``tests/gen_cases.py`` makes one of the eight Pauli parts lie just
+under a power of two, for example t0.I = 134,216,800 next to 2^27, so that
+rounding gives the largest 15-bit code and the result must saturate at 16,383.
+We found the pairs with a random search over the model, and the generator
+checks each one again. In the model, a wrap to -16,384 in any one part
+changes between 896 and 1,010 of the case's 3,072 pixels.
+
 Checks in every run
 -------------------
 
@@ -54,7 +78,8 @@ Checks in every run
   synchronizer stage closes the ports, until the first edge after ``rst_n``
   rises, ``s_axis_tready`` and ``m_axis_tvalid`` are low. The same window on
   ``s_axil_aclk`` applies to the AXI4-Lite readies and valids during a
-  register reset.
+  register reset. With ``test_mode`` high the window opens as soon as the
+  reset pin falls.
 * An AXI4-Lite response stays unchanged until it is taken, and no response
   comes without an access.
 * At the end of a case, ``LINES``, ``EARLY_STARTS``, ``DROPPED_BINS``,
@@ -162,14 +187,34 @@ Design review entries are cited by their number in *Design review*.
        are intact after each kind, and every angle at the end.
      - Review 3, 14.
    * - ``+test=regs``
-     - Register accesses with no stream.
+     - Register accesses with no stream. Pairs of accesses (read and read,
+       window read and window read, write and read, read and write, write
+       and write, staging write and window read), the second offered 0 to 5
+       cycles after the first was taken, with responses taken at once or
+       held for 4 cycles.
      - Reset values, writes to read-only registers ignored with OKAY,
        ``CTRL`` fields and byte strobes, address and data on different
        cycles, slow response handshakes, DECERR outside the map, a write
        and a read offered together (register and window), staging indexed
        by row and half alone, byte strobes into staging, SLVERR for every
-       core resource during a core reset with no effect.
+       core resource during a core reset with no effect. In each pair both
+       accesses are answered OKAY exactly once, the first before the
+       second, each read with the data of its own address, and a read
+       after a write returns the new value.
      - *psoct_engine interface*, Registers.
+   * - ``+test=test_mode``
+     - The ``corners`` case. Then, with ``test_mode`` at 0 and again at 1,
+       a register reset on an idle port and one with a read response
+       waiting, a core reset at bin 40 of line 1 with ``m_axis_tready``
+       held low since bin 1,016 of line 0, and the case from its start.
+     - Bit-exact output and counters in both modes. With ``test_mode`` at
+       1 the readies, ``s_axil_rvalid``, ``s_axis_tready`` and
+       ``m_axis_tvalid`` are low right after the reset pin falls. At 0 they
+       stay high through the first edge and are low after the second.
+       Bins after the core reset are counted as dropped and no pixel
+       follows.
+     - Normalization saturation, reset bypass (*psoct_engine
+       specification*, Clocking and resets).
 
 Four-state reset check
 ----------------------
@@ -190,9 +235,10 @@ Commands and run times
 ----------------------
 
 ``tools/sim_tb.mk`` holds the simulator commands: ``tb-build`` builds the
-bench, ``tb-runs`` runs every run from the project root with
-``+period_ns=8.333`` last, and ``xcheck`` runs the four-state check. The build
-takes about 90 seconds on 4 threads. On the integrated RTL the runs gave:
+bench, ``tb-runs`` runs the runs listed in ``TB_RUNS`` from the project root
+with ``+period_ns=8.333`` last, and ``xcheck`` runs the four-state check. The
+build takes about two minutes on 4 threads. On the integrated RTL the runs
+gave:
 
 .. list-table::
    :header-rows: 1
@@ -202,48 +248,103 @@ takes about 90 seconds on 4 threads. On the integrated RTL the runs gave:
      - Time (ms)
    * - ``+test=workload``
      - pass, ``pixel_cycles`` 4.000, ``line_cycles`` 2560.4
-     - 124
+     - 121
    * - ``+test=stalls +seed=1``
      - pass
-     - 146
+     - 147
    * - ``+test=stalls +seed=2``
      - pass
-     - 170
+     - 164
    * - ``+test=config``
      - pass
-     - 110
+     - 93
    * - ``+test=errors``
      - pass
-     - 648
+     - 572
    * - ``+test=layers``
      - pass
-     - 81
+     - 83
    * - ``+test=reset_core``
      - pass
-     - 302
+     - 182
    * - ``+test=reset_axil``
      - pass
-     - 53
+     - 58
    * - ``+test=reset_both``
      - pass
-     - 61
+     - 62
    * - ``+test=reset_sweep``
      - pass
-     - 241
+     - 198
    * - ``+test=regs``
-     - fail, see below
-     - 21
+     - pass
+     - 27
+   * - ``+test=test_mode``
+     - pass
+     - 231
 
-All eleven take about 2 seconds together. The errors run is the longest
-because of its three bursts of 65,540 bins.
+All twelve take about 2 seconds together. The errors run is the longest
+because of its three bursts of 65,540 bins. The register run used to fail
+because a read offered with a write in the first cycle after a write response
+was served first. The register file now opens all three readies in that
+cycle, and the run passes.
 
-The register run fails on one check. In the first cycle after a write
-response the register file shows ``s_axil_arready`` high but
-``s_axil_awready`` and ``s_axil_wready`` low, so a read offered together with
-a write in that cycle is taken and served first. The interface requires the
-write to be served first, so the read returned the old calibration word
-(0x00000000) instead of 0x77778888. The same pair offered after a read is
-served in the right order.
+Coverage and mutants
+--------------------
+
+The sign-off runs of the bench (``--only coverage`` and ``--only mutants``)
+reach 100% of the RTL's lines (1,215) and 99.2% of its branches (492 of 496).
+The mutant check draws 30 mutants over all modules and 20 more in control
+logic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Needed
+     - Before the pair and test_mode checks
+     - Now
+   * - All modules
+     - 26 of 30
+     - 25
+     - 28
+   * - Control logic
+     - 14 of 20
+     - 19
+     - 19
+
+Three survivors of the earlier bench are now caught:
+
+* ``s_axil_arready`` forced high in the register file took a second read
+  address while a read was in progress, and that read was lost. The
+  register run catches it.
+* ``test_mode`` stuck at 0 on the port bypass of ``u_core_reset`` closed
+  the core ports two edges late in test mode. The test_mode run catches it.
+* Bit 9 of the shifted value stuck at 0 in the saturation compare of the
+  first block normalization let a part that rounds up to 16,383 wrap to
+  -16,384. The ``corners`` case reaches it in the test_mode run.
+
+Two survive in the all-modules draw, and no legal input can reach either:
+
+* ``u_recur.loop_phase[2]`` stuck at 1 as the condition of the phase 2 arm
+  of operand a1 in loop unit A. The arms for phases 0 and 1 come first, so
+  only phase 3 and idle cycles change, where a1 takes ``rotation_y``
+  instead of 0. In those cycles b1 is 0 and ``negate[1]`` (which is
+  ``loop_phase[2]`` itself) is 0, so the product a1 b1 and its correction
+  are both 0 and the sum does not change. The mutant is equivalent, but
+  the proof did not finish within its time because of the multipliers.
+* Bit 8 of the constant index in the part-select that gives ``d_now``
+  (``word[15 * index +: 15]``). The index is 60 or 75, and with bit 8 set it
+  points outside the 90-bit word, where the select is undefined. The
+  simulator keeps only the index bits that a 90-bit word needs, so it
+  reads the same bits as before (a select at {1'b1, 8'd60} of a 90-bit
+  vector returns bits 60 to 74 in a small trial). Synthesis may also keep
+  the original bits, so no stimulus can tell the two apart.
+
+In the control draw, ``read_pending`` of ``u_avg.u_hist3`` stuck at 1
+survives as it did before. It lets the read register follow the macro's
+output in every cycle, and we have not analysed it further, because the
+draw passes.
 
 Known limits
 ------------
@@ -259,4 +360,6 @@ Known limits
   it does not touch the stream ports.
 * ``STATUS.BUSY`` is checked inside a line and at the end of a case, not at
   the exact cycle it falls.
-* Scan ports are held at 0 and ``scan_out`` is not checked.
+* ``scan_en`` and ``scan_in`` are held at 0 and ``scan_out`` is not
+  checked. ``test_mode`` is raised only for the reset checks and the
+  ``corners`` case of the test_mode run.
