@@ -81,6 +81,12 @@ The pin's own wire inside the block is part of the obstruction beyond that.
      -
      -
 
+The pin centres stand on the block's own routing grid
+(``flow/make_tracks.tcl``), 0.48 um in x and 0.42 um in y, counted from its
+lower left corner. The top must use the same track pitches on Metal3 and Metal4 and place
+the block on a point of that grid (for example at x = 96.0 um,
+y = 151.2 um), so that every pin falls on a track.
+
 The input stream sits at the west end of the north edge, above the demux
 buffer's gap, and the output stream at the east end of the south edge, next to
 egress. ``clk`` is at y = 551.88 um, the middle of the west edge's band, with
@@ -242,11 +248,14 @@ domain.
 Checks of the views
 -------------------
 
-``make views-check`` reads the LEF and each Liberty model in OpenROAD, one
-corner a session, places the block in a small top with registers on both
-clocks, and times every path through six of its ports. It also times the
-netlist, SPEF and ``psoct_engine.sdc`` alone in OpenSTA. On the layout of
-runs/04-routing.rst:
+``make views-check`` places the abstract in a small top in OpenROAD, joins
+its straps from a TopMetal2 grid and routes a pin on each edge. On the layout
+of runs/04-routing.rst the grid lands 551 vias on the VDD straps and 522 on
+the VSS straps, and the five nets route with no router marker. It then reads
+the LEF and each Liberty model, one corner a session, in a small top with
+registers on both clocks, and times every path through six of the block's
+ports. Last, it times the netlist, SPEF and ``psoct_engine.sdc`` alone in
+OpenSTA.
 
 ==========================================  =========  =========
 Check                                       Slow (ns)  Fast (ns)

@@ -91,7 +91,8 @@ VIEWS_CHECK_DIR = $(VIEWS_DIR)/check
 VIEWS_CHECK_OPENROAD ?= openroad
 VIEWS_CHECK_STA ?= sta
 
-views-check: $(addprefix $(VIEWS_CHECK_DIR)/,top_slow.log top_fast.log block_slow.log block_fast.log)
+views-check: $(addprefix $(VIEWS_CHECK_DIR)/,route.log top_slow.log top_fast.log block_slow.log \
+	block_fast.log)
 
 $(VIEWS_CHECK_DIR)/top_slow.log: VIEWS_CHECK_CELLS = $(firstword $(VIEWS_LIBS_SLOW))
 $(VIEWS_CHECK_DIR)/top_fast.log: VIEWS_CHECK_CELLS = $(firstword $(VIEWS_LIBS_FAST))
@@ -105,6 +106,16 @@ $(VIEWS_CHECK_DIR)/top_%.log: $(VIEWS_DIR)/psoct_engine.lef $(VIEWS_DIR)/psoct_e
 	    || { tail -20 $@.part; exit 1; }
 	mv $@.part $@
 	grep -E '^(abstract:|$* )' $@
+
+# the abstract placed, joined to a top grid and routed to
+$(VIEWS_CHECK_DIR)/route.log: $(VIEWS_DIR)/psoct_engine.lef flow/views_check_route.tcl
+	mkdir -p $(VIEWS_CHECK_DIR)
+	VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR) VIEWS_CHECK_TRACKS=flow/make_tracks.tcl \
+	    VIEWS_CHECK_LEFS="$(VIEWS_TECH_LEF) $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef $<" \
+	    $(VIEWS_CHECK_OPENROAD) -threads $(VIEWS_THREADS) -exit flow/views_check_route.tcl > $@.part 2>&1 \
+	    || { tail -20 $@.part; exit 1; }
+	mv $@.part $@
+	grep '^route:' $@
 
 # the netlist, parasitics and integrator's constraints in a timer without the flow's helpers
 $(VIEWS_CHECK_DIR)/block_slow.log: VIEWS_CORNER_LIBS = $(VIEWS_LIBS_SLOW)
