@@ -7,10 +7,10 @@ read_db $::env(VIEWS_DB)
 read_spef $::env(VIEWS_SPEF)
 
 # constraints
-# The model is written with this corner alone loaded, because with two corners loaded the fast
-# model takes the slow corner's clock-to-output delays. The constraints come without the port
-# drivers, which would else be counted into every arc of the model. The clocks are propagated,
-# so each arc carries the clock tree's insertion delay from the clock pin.
+# The model is written with this corner alone loaded, because OpenROAD's model writer gives the
+# fast model the slow corner's clock-to-output delays when both are loaded. The constraints come
+# without the port drivers, which would else be counted into every arc of the model. The clocks
+# are propagated, so each arc carries the clock tree's insertion delay from the clock pin.
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
 
