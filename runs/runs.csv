@@ -3,3 +3,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,note
 02-floorplan-placement,e4d71b9,placement,-0.096,-0.895,,0,,90353,1203069,density 0.70; read registers held at SRAM pins; overflow from a global route before the tree
 03-clock-trees,c323052,cts,0.19,0,0.10,,,83205,1132692,clk tree over the strip; 4 delay cells at the s_axil_aclk root; hold cells 732 (1 on the crossings) against 1264 (574) without them
 04-routing,c323052,route,0.47,0,,0,0,84006,1138647,router's derating on Metal2/4/5; 0 overflow on the first route and 1 edge over the derated capacity after repair; 82 nets given diodes
+05-first-signoff,c323052,signoff,0.392,0,0.070,0,0,83999,1138647,whole run: timing layout LVS power 78.5 mW and drop 0.47% pass; bench regs run and the reset bypass from synthesis fail; DRC extra sets 0 and 4 stopped after two hours
