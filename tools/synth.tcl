@@ -32,6 +32,10 @@ set_design_rules -same_polarity
 read_rtl -top psoct_engine -parameter PIXEL_CYCLES=$pixel_cycles {*}$sources
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
+# The reset synchronizers' test bypass multiplexers are kit cells in the RTL; left free, synthesis
+# merged one into a gate that let the raw reset reach the port registers with test_mode low.
+set_dont_touch [get_cells {u_core_reset.u_port_bypass u_core_reset.u_reset_bypass u_axil_reset.u_port_bypass u_axil_reset.u_reset_bypass}]
+
 synthesize -stages $out_dir/stages
 
 # results
