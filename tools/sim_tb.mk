@@ -16,7 +16,7 @@ TB_BINARY := $(TB_BUILD)/obj/psoct_engine_tb
 
 # one word a run: the test, then further plusargs after colons
 TB_RUNS ?= workload stalls:seed=1 stalls:seed=2 config errors layers reset_core reset_axil reset_both \
-           reset_sweep regs
+           reset_sweep regs test_mode
 
 .PHONY: tb-build tb-runs xcheck
 
