@@ -7,7 +7,7 @@ PYTHON ?= python3
 export TMPDIR := /tmp
 
 .PHONY: all ci ci-model ci-function ci-layout model-test cases cases-check bench ci-netlist \
-	ci-equiv ci-early ci-floorplan ci-scan clean
+	ci-equiv ci-early ci-floorplan ci-scan signoff own-checks clean
 
 all: ci
 
@@ -22,7 +22,7 @@ cases-check:
 	$(PYTHON) tests/gen_cases.py --check
 
 # bench, coverage and mutants through the sign-off command
-BENCH_CHECKS ?= lock,design,bench
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 bench:
 	signoff run signoff/psoct_engine.toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff/bench -j 4
@@ -32,6 +32,7 @@ include tools/flow.mk
 include tools/sim.mk
 include tools/sim_tb.mk
 include tools/checks.mk
+include tools/views.mk
 
 # Continuous integration: the model, the unit tests, the bench through sign-off, then synthesis and the
 # flow through global placement, which must prove equal to the RTL and pass the early sign-off run.
@@ -46,7 +47,7 @@ CI_DB = $(FLOW_RESULTS)/3_place.odb
 CI_DEF = $(FLOW_PLACED)/psoct_engine.def
 
 ci-layout: flow-ci flow-place ci-floorplan check-floorplan-case ci-early ci-equiv ci-scan \
-	check-current-density-case
+	check-current-density-case check-pins-case
 
 ci-netlist: flow-place
 	mkdir -p $(CI_DIR)
@@ -64,3 +65,23 @@ ci-equiv: ci-netlist
 
 ci-scan: flow-place
 	$(MAKE) --no-print-directory check-scan check-scan-case CHECKS_DB=$(CI_DB) CHECKS_WORK=$(CI_DIR)/checks
+
+# Sign-off: every stage to GDS, the sign-off command, then the checks that it does not make. Each part
+# runs even when an earlier one fails, and the target fails if any did.
+SIGNOFF_OUT = $(BUILD)/signoff/psoct_engine
+SIGNOFF_CORES ?= 8
+
+signoff: flow-final
+	status=0; \
+	signoff run signoff/psoct_engine.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
+
+own-checks:
+	$(MAKE) --no-print-directory -k xcheck check-floorplan check-floorplan-case check-scan check-scan-case \
+	    check-current-density check-current-density-case report-avg-paths \
+	    CHECKS_DB=$(FLOW_RESULTS)/6_final.odb CHECKS_SIGNOFF=$(SIGNOFF_OUT) \
+	    CHECKS_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
+
+clean:
+	rm -rf $(BUILD)/*
