@@ -473,10 +473,12 @@ Size
 ----
 
 The first synthesis of the whole design, at the slow corner with every
-register kept, gave about 82,000 cells (buffers and ties aside) and 6,626
-flip-flops, against the plan's 40,500 and the requirements' early estimate of
-31,000. The count barely moves with the pixel interval, because every unit's
-multiplier schedule uses four slots and leaves the extra slots idle:
+register kept, gave about 82,000 cells (buffers and ties aside), against the
+plan's 40,500 and the requirements' early estimate of 31,000. The units were
+then reworked for area without a change of function (three real products per
+complex product in compensation, narrower CORDIC tails and split
+normalizations in the differential stage, fewer and wider-shared multipliers
+in the depth recursion). The frozen RTL synthesizes to:
 
 .. list-table::
    :header-rows: 1
@@ -486,21 +488,23 @@ multiplier schedule uses four slots and leaves the extra slots idle:
      - Flip-flops
      - Cell area (um2)
    * - 4
-     - 81,487
-     - 6,626
-     - 1,060,830
+     - 72,772
+     - 6,448
+     - 963,949
    * - 5
-     - 82,295
-     - 6,627
-     - 1,071,633
+     - 72,525
+     - 6,449
+     - 965,089
    * - 6
-     - 81,932
-     - 6,627
-     - 1,066,193
+     - 71,946
+     - 6,449
+     - 958,965
 
-So ``PIXEL_CYCLES`` stays at 4, the only interval that also meets the
-3,000-cycle line period, and the planned size is corrected to about 82,000
-cells rather than cut. Synthesized alone, the units come to:
+The count barely moves with the pixel interval, because every unit's
+multiplier schedule uses four slots and leaves the extra slots idle. So
+``PIXEL_CYCLES`` stays at 4, the only interval that also meets the 3,000-cycle
+line period, and the planned size is corrected to about 73,000 cells rather
+than cut. Synthesized alone, the units come to:
 
 .. list-table::
    :header-rows: 1
@@ -514,34 +518,44 @@ cells rather than cut. Synthesized alone, the units come to:
      - 418
      - skid buffer, framing, credits
    * - Compensation
-     - 12,115
-     - 1,016
-     - eight 16 x 16 multipliers, calibration port
+     - 10,318
+     - 796
+     - six 17 x 16 multipliers, calibration port
    * - Averaging network
-     - 8,822
+     - 8,926
      - 1,095
      - ten squarers, adders, divider
    * - Differential stage
-     - 24,279
-     - 2,089
+     - 23,673
+     - 2,066
      - eleven multipliers, three CORDICs with shadows, two normalizers
    * - Depth recursion
-     - 17,613
-     - 622
-     - thirteen loop multipliers, two folded CORDICs
+     - 15,088
+     - 687
+     - thirteen multipliers, two folded CORDICs
    * - Egress
      - 4,156
      - 1,139
      - 32-entry output FIFO
    * - Register file
-     - 969
+     - 964
      - 241
      - AXI4-Lite slave, staging register
 
 The plan underestimated the multipliers. In this kit a 15 x 15 multiplier
 takes about 850 cells and a 12 x 12 about 550, because there is no full or
 half adder cell, and several products are wider than planned (the depth
-recursion's squares are 14 x 14 and its scale products 18 x 14). Flat
-synthesis of the whole block adds about 12,000 cells over the sum of the
-units, mostly to meet the clock. The figures come from the trial synthesis
-run (runs/01-trial-synthesis.rst).
+recursion's squares are 14 x 14 and its scale products 14 x 16). Flat
+synthesis adds about 8,000 cells over the sum of the units, mostly to meet the
+clock. The figures come from the trial synthesis runs
+(runs/01-trial-synthesis.rst).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 0cc2efa. The outline that 46% starting
+utilization gives for its netlist is fixed with it: core 4,278.72 x
+1,069.74 um (4.00:1, 4.577 mm2), die 4,286.40 x 1,077.30 um (4.618 mm2), at
+46.1% over 1,058,508 um2 of cells counted with scan flip-flops and 1,050,717
+um2 of SRAM. From here on an RTL change needs a reason from a report, a review
+or a failing test.

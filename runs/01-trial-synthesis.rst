@@ -30,3 +30,20 @@ is within it. The outline grows with it (see the floorplan run record).
 Not done here: no unit was reworked for area. The differential stage's two
 normalizers (about 2,900 cells) and its unshared CORDIC engines are the first
 candidates if area must come down.
+
+Repeat at the RTL freeze
+------------------------
+
+Commit 0cc2efa, after the area rework of compensation, the differential stage
+and the depth recursion, by the same target:
+
+.. code-block:: text
+
+   pixel_cycles,cells,flops,cell_area_um2,total_area_um2
+   4,72772,6448,963949,2014666
+   5,72525,6449,965089,2015805
+   6,71946,6449,958965,2009682
+
+The interval still moves the count by under 1%, and 4 stays. The planned size
+is now about 73,000 cells, within the size check's allowance of 1.5 times the
+62,000 of the limits (93,000) but above the limits' 62,000 itself.
