@@ -5,3 +5,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,note
 04-routing,c323052,route,0.47,0,,0,0,84006,1138647,router's derating on Metal2/4/5; 0 overflow on the first route and 1 edge over the derated capacity after repair; 82 nets given diodes
 05-first-signoff,c323052,signoff,0.392,0,0.070,0,0,83999,1138647,whole run: timing layout LVS power 78.5 mW and drop 0.47% pass; bench regs run and the reset bypass from synthesis fail; DRC extra sets 0 and 4 stopped after two hours
 01b-trial-synthesis-freeze,0cc2efa,synthesis,,,,,,72772,963949,frozen RTL; PIXEL_CYCLES 4 5 6 within 1%
+06-signoff-pass,e2b8763,signoff,0.309,0,0.022,0,0,83737,1131030,SIGNOFF PASS; 78.5 mW; drop 0.46%; extra DRC rule sets not run
