@@ -75,3 +75,26 @@ The kit's extra DRC rule sets and the density rules were not run, and there
 is no metal fill. The scan outputs are compared only in functional mode by
 the equivalence checks, and the chains are checked by the project's own
 shift simulation. Glitch power is left out of the power figure.
+
+Own checks on this layout
+-------------------------
+
+``make own-checks`` ran on the same database and sign-off folder and passed:
+all 8 scan chains shift (886 to 888 flip-flops on ``clk``, 244 on
+``s_axil_aclk``), and the three broken netlist copies fail on the broken
+chains alone; the four-state reset check, the floorplan check and the current
+density check pass. Current density, worst against the technology LEF::
+
+   VDD  Metal1  0.3644 mA/um of 1.000 (36.4%), Via1-4 3.9%, TopVia1 10.8%, TopMetal1 4.8%
+   VSS  Metal1  0.3393 mA/um of 1.000 (33.9%), Via1-4 3.3%, TopVia1 11.2%, TopMetal1 4.8%
+
+The Metal1 figures take about 50,000 segments inside cell pins at the minimum
+width of 0.16 um, so they overstate the density there.
+
+The twenty worst setup paths through the averaging network at the slow
+corner, with extracted parasitics, are in 06-avg-paths.txt. The worst,
++0.445 ns, runs from the pixel word register into the current sample's power
+sum over 1.4 mm, with 0.117 ns of wire. The others are the history memories'
+read paths into the registers beside their pins, with about 1 ps of wire
+each, so the channels between the facing history memories carry no long
+wire.
