@@ -49,9 +49,10 @@ CI_DEF = $(FLOW_PLACED)/psoct_engine.def
 ci-layout: flow-ci flow-place ci-floorplan check-floorplan-case ci-early ci-equiv ci-scan \
 	check-current-density-case check-pins-case
 
-ci-netlist: flow-place
+# Equivalence takes the netlist of global placement, the last stage that CI's flow requires.
+ci-netlist: flow-ci
 	mkdir -p $(CI_DIR)
-	FLOW_DB=$(CI_DB) FLOW_NETLIST_OUT=$(CI_DIR)/psoct_engine.v $(FLOW_OPENROAD) -exit flow/write_netlist.tcl \
+	FLOW_DB=$(FLOW_RESULTS)/3_3_place_gp.odb FLOW_NETLIST_OUT=$(CI_DIR)/psoct_engine.v $(FLOW_OPENROAD) -exit flow/write_netlist.tcl \
 	    > $(CI_DIR)/write_netlist.log 2>&1 || { tail -5 $(CI_DIR)/write_netlist.log; exit 1; }
 
 ci-floorplan: flow-place
