@@ -2,7 +2,7 @@ psoct_engine integration notes
 ==============================
 
 ``psoct_engine`` is handed to chip integration as a hardened block: a
-4,392.48 x 1,103.76 um strip in IHP SG13G2 that is placed between the FFT
+4,286.40 x 1,077.30 um strip in IHP SG13G2 that is placed between the FFT
 block to the north and the scan converter to the south. Its signals are routed
 on Metal1 to Metal5, its supply pins are TopMetal1 straps over the whole block,
 and TopMetal2 is left to the top. The ports and registers are described in
@@ -69,12 +69,12 @@ The pin's own wire inside the block is part of the obstruction beyond that.
      - output stream (``m_axis_*``), 45 pins
      - Metal4
      - 2.4 um
-     - x = 4,263.36 to 4,368.96 um
+     - x = 4,157.28 to 4,262.88 um
    * - west
      - clocks, resets, AXI4-Lite and test ports, 132 pins
      - Metal3
      - 2.1 um
-     - y = 388.08 to 663.18 um
+     - y = 375.06 to 650.16 um
    * - east
      - none
      -
@@ -119,10 +119,10 @@ the edge. ``make check-pins-case`` shows it rejecting a bad DEF
 Supply and top layers
 ---------------------
 
-The block's VDD and VSS pins are 29 TopMetal1 straps each, 2.2 um wide and
+The block's VDD and VSS pins are 28 and 29 TopMetal1 straps, 2.2 um wide and
 running the full height of the block. VDD straps stand at
-x = 117.24 + 151.2 n um and VSS straps at x = 41.64 + 151.2 n um, for
-n = 0 to 28. The top joins them from its TopMetal2 grid with a macro grid that
+x = 117.24 + 151.2 n um (n = 0 to 27) and VSS straps at
+x = 41.64 + 151.2 n um (n = 0 to 28). The top joins them from its TopMetal2 grid with a macro grid that
 only adds vias (``add_pdn_connect`` between TopMetal2 and TopMetal1), and
 feeds each strap at least at its north and south ends, as the block's grid was
 sized in ``flow/pdn.tcl``. TopMetal2 is free over the whole block, and the
@@ -152,14 +152,14 @@ The ``clk`` tree spans the whole strip, so both clocks reach the block's
 registers long after the pins. The timing models carry this insertion delay
 in two ways. Every arc to or from a register already contains it, and each
 clock pin has ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs that
-give the earliest and latest register. On the layout of
-runs/04-routing.rst these are:
+give the earliest and latest register. On the signed-off layout of
+runs/06-signoff-pass.rst, at the smallest input transition, these are:
 
 ==================  ================  ================
 Clock pin           Slow (ns)         Fast (ns)
 ==================  ================  ================
-``clk``             2.695 to 2.910    1.165 to 1.275
-``s_axil_aclk``     2.859 to 2.879    1.229 to 1.241
+``clk``             2.592 to 2.821    1.128 to 1.223
+``s_axil_aclk``     2.671 to 2.696    1.147 to 1.163
 ==================  ================  ================
 
 The top's clock tree must treat the block's clock pins as sinks with this
@@ -250,7 +250,7 @@ Checks of the views
 
 ``make views-check`` places the abstract in a small top in OpenROAD, joins
 its straps from a TopMetal2 grid and routes a pin on each edge. On the layout
-of runs/04-routing.rst the grid lands 551 vias on the VDD straps and 522 on
+of runs/06-signoff-pass.rst the grid lands 504 vias on the VDD straps and 522 on
 the VSS straps, and the five nets route with no router marker. It then reads
 the LEF and each Liberty model, one corner a session, in a small top with
 registers on both clocks, and times every path through six of the block's
@@ -260,10 +260,10 @@ OpenSTA.
 ==========================================  =========  =========
 Check                                       Slow (ns)  Fast (ns)
 ==========================================  =========  =========
-Block alone, worst setup slack              +0.286     +3.256
-Block alone, worst hold slack               +0.220     +0.069
-Small top, ideal clocks, worst setup slack  +4.341     +6.532
-Small top, ideal clocks, worst hold slack   +0.554     +0.198
+Block alone, worst setup slack              +0.265     +3.528
+Block alone, worst hold slack               +0.200     +0.027
+Small top, ideal clocks, worst setup slack  +4.465     +6.680
+Small top, ideal clocks, worst hold slack   +0.518     +0.187
 ==========================================  =========  =========
 
 The small top's registers launch straight into the pins, so its setup slack
