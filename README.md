@@ -39,6 +39,11 @@ run at commit e2b8763 (RTL frozen at 0cc2efa) unless another run is named.
 
 ## What is closed and what is open
 
+The RTL is frozen at commit 0cc2efa with `PIXEL_CYCLES` = 4, and the outline
+with it: die 4,286.40 x 1,077.30 um, core 4,278.72 x 1,069.74 um at 46.1%
+starting utilization. From here on an RTL change needs a reason from a
+report, a review or a failing test.
+
 Closed: the specification, the interface and the review table, the reference
 model and its cases, the RTL (frozen), the bench with coverage (100% lines,
 99.2% branches) and mutants (93%), the layout to GDS, the whole sign-off run,
