@@ -83,7 +83,7 @@ equiv: $(EQ_NETLIST)
 	  echo "control_rule: off"; \
 	  echo "reset: {rst_n: 0, s_axil_aresetn: 0}"; \
 	  echo "reset_cycles: $(EQ_RESET_CYCLES)"; \
-	  $(if $(filter 1,$(EQ_SCAN)),echo "constants: {scan_en: 0}";) \
+	  $(if $(filter 1,$(EQ_SCAN)),echo "constants: {scan_en: 0$(comma) test_mode: 0}";) \
 	  if [ -d $(EQ_DIR)/in/stages ]; then echo "hints: ['in/stages']"; fi; \
 	  echo "budget_wall_s: $(EQ_BUDGET_S)"; \
 	  echo "threads: $(TOOL_THREADS)"; \
