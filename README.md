@@ -59,6 +59,11 @@ Open or left out, with the reason in the run record:
 - The planned size of about 31,000 cells was corrected to about 73,000 after
   synthesis (doc/specification.rst, section Size). The limits' `cells` of
   62,000 is below that; the size check's allowance of 93,000 holds.
+- The equivalence checker proves the synthesized netlist equal to the RTL in
+  CI, but left 208 of the compare points undecided on the netlist of global
+  placement after 800 s, so that proof is not made. The final netlist is
+  compared by the sign-off run's `equiv` and `rtl` checks, which pass (603 of
+  21,418 points rest on 20,000 random cycles there).
 - Two mutants in the all-modules draw and one in the control draw survive;
   doc/verification.rst says why no legal input reaches them.
 
@@ -75,7 +80,7 @@ rebuilt from the committed files by make:
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: model tests, bench cases, unit tests, the four-state check, bench, coverage and mutants through sign-off, synthesis, the flow through placement with its checks, the early sign-off run, equivalence of the placed netlist and the scan shift |
+| `make ci` | the test command: model tests, bench cases, unit tests, the four-state check, bench, coverage and mutants through sign-off, synthesis and its equivalence with the RTL, the flow through placement with its checks, the early sign-off run and the scan shift |
 | `make synth` | synthesis into `build/synth/` |
 | `make flow-place`, `make flow-final` | layout to placement, or to GDS |
 | `make signoff` | every stage to GDS, the whole sign-off run and the project's own checks |
