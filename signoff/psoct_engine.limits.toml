@@ -77,3 +77,16 @@ max = 4.0
 [[goal]]
 figure = "bench_line_cycles"
 max = 3000
+
+# outline fixed at RTL freeze: 46% starting utilization of the frozen netlist, a 4:1 strip
+[[goal]]
+figure = "die_area_um2"
+max = 4617739
+
+[[goal]]
+figure = "die_width_um"
+max = 4286.4
+
+[[goal]]
+figure = "die_height_um"
+max = 1077.3
