@@ -13,9 +13,10 @@ export SDC_FILE ?= $(PROJECT_DIR)/constraints/func.sdc
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef
 export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds
 
-# The SRAM views give A_DOUT a max_capacitance of 6.4e-14 pF, which no wire meets and which
-# makes repair buffer every read-data pin. The flow reads copies with 0.064 pF there, made by
-# flow/flow.mk in SRAM_LIB_DIR.
+# The platform's copies of the SRAM views quote A_DOUT's max_capacitance as "6.4e-14", which the
+# timer reads in pF, so repair buffered every read-data pin. The kit's own SRAM Liberty gives
+# 0.064 pF there, and the flow reads copies of the platform views with that value, made by
+# flow/flow.mk in SRAM_LIB_DIR. Sign-off reads the platform views and holds A_DOUT to 64 fF.
 SRAM_LIB_DIR ?= $(PLATFORM_DIR)/lib
 
 export CORNERS = slow fast

@@ -36,7 +36,7 @@ FLOW_ENV = FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_RESULTS=$(FLOW_RESULTS) FLOW_LIBS
 flow-outline: $(FLOW_NETLIST)
 	python3 scripts/floorplan.py --netlist $(FLOW_NETLIST) --output flow/floorplan.mk
 
-# SRAM views with a read-data load limit that a wire can meet
+# SRAM views with the kit's own read-data load limit
 $(FLOW_LIBS)/%.lib: $(FLOW_PLATFORM)/lib/%.lib
 	mkdir -p $(FLOW_LIBS)
 	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : 0.064/' $< > $@

@@ -58,19 +58,6 @@ scheme = "reset"
 from = ["rst_n", "s_axil_aresetn"]
 reason = "each raw reset reaches only the first stage of its own three-flop synchronizer, and the domain is reset from the later stages"
 
-# SRAM read data
-[[timing.macro_pin]]
-name = [
-  "u_ingress.u_demux_buf.u_macro/A_DOUT*",
-  "u_comp.u_cal_row0.u_macro/A_DOUT*",
-  "u_comp.u_cal_row1.u_macro/A_DOUT*",
-  "u_avg.u_hist0.u_macro/A_DOUT*",
-  "u_avg.u_hist1.u_macro/A_DOUT*",
-  "u_avg.u_hist2.u_macro/A_DOUT*",
-  "u_avg.u_hist3.u_macro/A_DOUT*",
-]
-reason = "the kit's SRAM views limit A_DOUT to 6.4e-14 pF, which reads as 0.064 fF and which no wire or cell input meets; the layout was repaired against 0.064 pF, and each pin drives only the read register placed beside it"
-
 # power
 # The workload is the testbench's sustained run. The top level feeds each TopMetal1 strap at its
 # north and south ends, as the grid was sized in flow/pdn.tcl. The lists below are written by
