@@ -83,3 +83,6 @@ own-checks:
 
 clean:
 	rm -rf $(BUILD)/*
+
+# formal checks of the surviving mutants
+include tests/formal/formal.mk
