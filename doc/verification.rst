@@ -331,15 +331,28 @@ Two survive in the all-modules draw, and no legal input can reach either:
   only phase 3 and idle cycles change, where a1 takes ``rotation_y``
   instead of 0. In those cycles b1 is 0 and ``negate[1]`` (which is
   ``loop_phase[2]`` itself) is 0, so the product a1 b1 and its correction
-  are both 0 and the sum does not change. The mutant is equivalent, but
-  the proof did not finish within its time because of the multipliers.
+  are both 0 and the sum does not change. The mutant is equivalent, and
+  ``make formal-mutants`` proves it on ``psoct_recur`` (case
+  ``recur_a1_phase2_stuck1``). We cut every register into an input shared
+  by the RTL and the mutated copy and compare the outputs, next states and
+  register clocks, so equality from any state follows. The proof took
+  1.5 s in ABC and 12 s with the netlist build, with the multipliers left
+  in, at commit 60786d1 on the frozen RTL. The same check finds a
+  difference at once in a mutant that the bench kills (bit 1 of a1 in
+  unit C stuck at 1).
 * Bit 8 of the constant index in the part-select that gives ``d_now``
-  (``word[15 * index +: 15]``). The index is 60 or 75, and with bit 8 set it
-  points outside the 90-bit word, where the select is undefined. The
-  simulator keeps only the index bits that a 90-bit word needs, so it
-  reads the same bits as before (a select at {1'b1, 8'd60} of a 90-bit
-  vector returns bits 60 to 74 in a small trial). Synthesis may also keep
-  the original bits, so no stimulus can tell the two apart.
+  (``word[15 * index +: 15]``). The index is 60 or 75, and the netlist
+  holds it as a signed 9-bit value, so with bit 8 set it becomes -196 or
+  -181 and the whole select lies outside the 90-bit word, where the
+  language leaves it undefined. The mutant is therefore not equivalent.
+  The same check on ``psoct_diff`` (case ``diff_d_now_index_bit8``, 21 s
+  at commit 60786d1) takes the undefined bits as free values and finds a
+  difference at once, while the unmutated copy proves equal. The mutant survives because the
+  sign-off runs the bench in Verilator, which keeps only the index bits
+  that a 90-bit word needs and so reads bits 60 to 74 or 75 to 89 as
+  before. Icarus Verilog returns x for the same select in a small trial,
+  so a four-state simulator would show x on ``d_now``. That the two-state
+  bench cannot kill it stays an argument, not a proof.
 
 In the control draw, ``read_pending`` of ``u_avg.u_hist3`` stuck at 1
 survives as it did before. It lets the read register follow the macro's
