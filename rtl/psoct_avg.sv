@@ -463,14 +463,11 @@ module psoct_avg #(
         end
     end
 
-    // pixel spacing and divider range
-    always_ff @(posedge clk) begin
-        if (rst_n & sym_valid) begin
-            pixel_spacing : assert (phase[PIXEL_CYCLES-1:1] == '0);
-        end
-        if (rst_n & phase[8]) begin
-            coherent_range : assert (coherent <= divisor);
-        end
-    end
+    // Pixel spacing and divider range, checked from three edges after the synchronized reset
+    // was high, since a random power-up state can hold it high before the pin's reset arrives.
+    pixel_spacing : assert property (@(posedge clk) disable iff (!rst_n)
+        $past(rst_n, 3) && sym_valid |-> phase[PIXEL_CYCLES-1:1] == '0);
+    coherent_range : assert property (@(posedge clk) disable iff (!rst_n)
+        $past(rst_n, 3) && phase[8] |-> coherent <= divisor);
 
 endmodule

@@ -51,11 +51,11 @@ module psoct_comp #(
     end
 
     // Pixels arrive at least PIXEL_CYCLES apart, and the four slots need at least four.
-    always_ff @(posedge clk) begin
-        if (rst_n & pix_valid) begin
-            assert (phase[PIXEL_CYCLES-2:0] == '0);
-        end
-    end
+    // Each check in this unit waits until rst_n was already high three edges before, because a
+    // random power-up state can hold the synchronized reset high for the first three edges,
+    // until the pin's reset has passed the synchronizer.
+    assert property (@(posedge clk) disable iff (!rst_n)
+        $past(rst_n, 3) && pix_valid |-> phase[PIXEL_CYCLES-2:0] == '0);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -203,14 +203,10 @@ module psoct_comp #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (rst_n & line_step[2]) begin
-            assert (phase[2:0] == '0 && !pix_valid);
-        end
-        if (rst_n & pix_valid & pix_first) begin
-            assert (!line_load && line_step == '0);
-        end
-    end
+    assert property (@(posedge clk) disable iff (!rst_n)
+        $past(rst_n, 3) && line_step[2] |-> phase[2:0] == '0 && !pix_valid);
+    assert property (@(posedge clk) disable iff (!rst_n)
+        $past(rst_n, 3) && pix_valid && pix_first |-> !line_load && line_step == '0);
 
     // Each complex product c j takes three real products that share the first:
     // c.re (j.re + j.im) - j.im (c.re + c.im) is the real part,

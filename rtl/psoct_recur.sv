@@ -54,9 +54,11 @@ module psoct_recur #(
         end
     end
 
-    // pixels closer than PIXEL_CYCLES would collide in the shared multipliers
+    // Pixels closer than PIXEL_CYCLES would collide in the shared multipliers. The check waits
+    // until rst_n was high three edges before, since a random power-up state can hold the
+    // synchronized reset high until the pin's reset has passed the synchronizer.
     assert property (@(posedge clk) disable iff (!rst_n)
-        loc_valid |-> stage_valid[PIXEL_CYCLES-2:0] == '0);
+        $past(rst_n, 3) && loc_valid |-> stage_valid[PIXEL_CYCLES-2:0] == '0);
 
     // datapath clock
     logic datapath_clk;
