@@ -18,7 +18,7 @@ TB_BINARY := $(TB_BUILD)/obj/psoct_engine_tb
 TB_RUNS ?= workload stalls:seed=1 stalls:seed=2 config errors layers reset_core reset_axil reset_both \
            reset_sweep regs test_mode
 
-.PHONY: tb-build tb-runs xcheck
+.PHONY: tb-build tb-runs xcheck tb-random-start tb-random-ci
 
 tb-build: $(TB_BINARY)
 
@@ -49,3 +49,41 @@ xcheck:
 	    $(TB_RTL) $(TB_SRAM_MODELS) $(TB_CELL_MODELS:%sg13g2_stdcell.v=-v %sg13g2_stdcell.v) \
 	    > $(TB_BUILD)/xcheck.log 2>&1 || { tail -20 $(TB_BUILD)/xcheck.log; exit 1; }
 	tail -1 $(TB_BUILD)/xcheck.log
+
+# Bench runs in Poppy with psoct_engine started from a random two-state value, one draw a seed,
+# while the bench stays four-state. A run passes with exit status 0, BENCH PASS as its last line
+# and no ERROR line, which is where a failed assertion shows.
+TB_RANDOM_DIR ?= $(TB_BUILD)/random_start
+TB_RANDOM_RUNS ?= $(TB_RUNS)
+TB_RANDOM_SEEDS ?= $(shell seq 1 50)
+TB_RANDOM_CI_RUNS ?= reset_core reset_axil reset_both reset_sweep test_mode
+TB_RANDOM_CI_SEEDS ?= 1 2
+
+tb-random-start:
+	rm -rf $(TB_RANDOM_DIR) && mkdir -p $(TB_RANDOM_DIR)
+	{ echo +define+FUNCTIONAL; echo $(TB_RTL) $(TB_SRAM_MODELS); \
+	  echo $(TB_CELL_MODELS:%sg13g2_stdcell.v=-v %sg13g2_stdcell.v); echo $(TB_FILES); } > $(TB_RANDOM_DIR)/files.f
+	for run in $(TB_RANDOM_RUNS); do for seed in $(TB_RANDOM_SEEDS); do echo $$run $$seed; done; done \
+	| xargs -P $(TB_THREADS) -L 1 sh -c ' \
+	    log=$(TB_RANDOM_DIR)/$$0.$$1.log; \
+	    poppy sim -f $(TB_RANDOM_DIR)/files.f --top psoct_engine_tb --threads 1 --seed $$1 \
+	        --two-state=random:$$1 --two-state-module psoct_engine \
+	        +test=$$(echo $$0 | sed "s/:/ +/g") +period_ns=$(PERIOD_NS) > $$log 2>&1; status=$$?; \
+	    if [ $$status -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ] && ! grep -q "^ERROR" $$log; \
+	    then echo "$$0 $$1 pass"; else echo "$$0 $$1 FAIL"; fi' \
+	| sort -k1,1 -k2,2n > $(TB_RANDOM_DIR)/results.txt
+	@awk '{ runs[$$1]++; if ($$3 != "pass") { misses[$$1]++; seeds[$$1] = seeds[$$1] " " $$2 } } \
+	     END { for (r in runs) printf "%-22s %3d seeds, %3d failed%s\n", r, runs[r], misses[r], seeds[r] }' \
+	    $(TB_RANDOM_DIR)/results.txt | sort | tee $(TB_RANDOM_DIR)/summary.txt
+	@expected=$$(( $(words $(TB_RANDOM_RUNS)) * $(words $(TB_RANDOM_SEEDS)) )); \
+	    found=$$(wc -l < $(TB_RANDOM_DIR)/results.txt); \
+	    [ "$$found" -eq "$$expected" ] || { echo "$$found results, expected $$expected"; exit 1; }; \
+	    ! grep -q ' FAIL$$' $(TB_RANDOM_DIR)/results.txt
+
+# a cheap share of the same runs for CI
+tb-random-ci:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) tb-random-start \
+	    TB_RANDOM_DIR=$(TB_BUILD)/random_start_ci TB_RANDOM_RUNS="$(TB_RANDOM_CI_RUNS)" \
+	    TB_RANDOM_SEEDS="$(TB_RANDOM_CI_SEEDS)"
+
+ci-function: tb-random-ci
