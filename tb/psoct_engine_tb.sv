@@ -906,68 +906,302 @@ module psoct_engine_tb;
         expect_counters(output_lines, 0, accepted, 0, 0);
     endtask
 
-    // each reset asserted in every cycle of a calibration commit
+    // Each reset kind (core, register, both) at its minimum length, asserted in every clk cycle of
+    // the transfers between the two clocks: a calibration commit and a window read, a counter read
+    // and the CTRL value that ingress samples at a line start. Around an access the reset falls from
+    // ACCESS_LEAD cycles before it is offered to SWEEP_CYCLES - 1 after, so that the release meets
+    // its first cycles too.
     localparam int SWEEP_ANGLE = 300;
     localparam int SWEEP_CYCLES = 24;
+    localparam int ACCESS_LEAD = 8;
+    localparam int SWEEP_DROPPED_BINS = 5;
+    localparam int START_LEAD = 10;
+    localparam int START_CYCLES = 18;
+
+    longint clk_edges = 0;
+
+    always @(posedge clk) clk_edges <= clk_edges + 1;
 
     function automatic bit is_sweep_neighbour(input int angle);
         return (angle & ~SWEEP_ANGLE) == 0;
     endfunction
 
-    task automatic test_reset_sweep();
+    function automatic string kind_name(input int kind);
+        return kind == 0 ? "core reset" : kind == 1 ? "register reset" : "both resets";
+    endfunction
+
+    // input beats taken when rst_n rose; none is taken in the last cycles of a reset
+    int core_release_accepted;
+
+    task automatic pulse_kind(input int kind);
+        if (kind == 0) begin
+            pulse_core_reset(4);
+            core_release_accepted = u_source.accepted;
+        end else if (kind == 1) begin
+            pulse_axil_reset(4);
+        end else begin
+            fork
+                begin
+                    pulse_core_reset(4);
+                    core_release_accepted = u_source.accepted;
+                end
+                pulse_axil_reset(4);
+            join
+        end
+    endtask
+
+    // The sweep must reach past the cycle in which the access is answered.
+    task automatic check_sweep_length(input string transfer, input longint cycles, input int sweep);
+        $display("%s takes %0d clk cycles, swept over %0d", transfer, cycles, sweep);
+        if (cycles >= sweep) fail($sformatf("%s takes %0d clk cycles, more than the %0d swept", transfer, cycles, sweep));
+    endtask
+
+    // responses seen in a sweep: OKAY, SLVERR, none
+    int answers [3];
+
+    task automatic count_answer(input int response);
+        answers[response == OKAY ? 0 : response == SLVERR ? 1 : 2]++;
+    endtask
+
+    task automatic report_answers(input int kind, input string transfer);
+        $display("%s over %s: %0d OKAY, %0d SLVERR, %0d without response", kind_name(kind), transfer, answers[0],
+                 answers[1], answers[2]);
+        answers = '{0, 0, 0};
+    endtask
+
+    function automatic bit response_allowed(input int kind, input int response);
+        if (response == OKAY || response == SLVERR) return kind != 1 || response == OKAY;
+        return response == ABORTED && kind != 0;
+    endfunction
+
+    task automatic sweep_commits(input int kind);
         logic [127:0] old_matrix;
         logic [127:0] new_matrix;
         logic [127:0] matrix;
         logic [31:0] data;
         int response;
 
+        old_matrix = cal_shadow[SWEEP_ANGLE];
+        for (int offset = -ACCESS_LEAD; offset < SWEEP_CYCLES; offset++) begin
+            new_matrix = {$urandom, $urandom, $urandom, $urandom};
+            for (int word = 0; word < 3; word++)
+                reg_write(window(SWEEP_ANGLE, word), new_matrix[32 * word +: 32]);
+            lock_axil();
+            fork
+                begin
+                    repeat (ACCESS_LEAD) @(negedge clk);
+                    u_axil.write(window(SWEEP_ANGLE, 3), new_matrix[127:96], response);
+                end
+                begin
+                    repeat (offset + ACCESS_LEAD) @(negedge clk);
+                    pulse_kind(kind);
+                end
+            join
+            unlock_axil();
+            count_answer(response);
+
+            for (int word = 0; word < 4; word++) begin
+                reg_read_after_core_reset(window(SWEEP_ANGLE, word), data);
+                matrix[32 * word +: 32] = data;
+            end
+            if (response == OKAY && matrix !== new_matrix)
+                fail($sformatf("%s at commit cycle %0d: commit answered OKAY but angle holds 0x%032h",
+                               kind_name(kind), offset, matrix));
+            else if (matrix !== new_matrix && matrix !== old_matrix)
+                fail($sformatf("%s at commit cycle %0d: angle holds 0x%032h, neither old 0x%032h nor new 0x%032h",
+                               kind_name(kind), offset, matrix, old_matrix, new_matrix));
+            if (response != OKAY && response != SLVERR && response != ABORTED)
+                fail($sformatf("%s at commit cycle %0d: commit answered %s", kind_name(kind), offset,
+                               response_name(response)));
+            if (kind == 0 && response == ABORTED)
+                fail($sformatf("core reset at commit cycle %0d: commit got no response", offset));
+            old_matrix = matrix;
+            cal_shadow[SWEEP_ANGLE] = matrix;
+        end
+        report_answers(kind, "a commit");
+    endtask
+
+    // A window read answers OKAY with the stored word, SLVERR with zero (core reset), or not at all
+    // (register reset), and leaves the angle as it was.
+    task automatic sweep_window_reads(input int kind);
+        logic [31:0] data;
+        logic [31:0] expected;
+        int response;
+        int word;
+
+        for (int offset = -ACCESS_LEAD; offset < SWEEP_CYCLES; offset++) begin
+            word = (offset + ACCESS_LEAD) % 4;
+            expected = cal_shadow[SWEEP_ANGLE][32 * word +: 32];
+            lock_axil();
+            fork
+                begin
+                    repeat (ACCESS_LEAD) @(negedge clk);
+                    u_axil.read(window(SWEEP_ANGLE, word), data, response);
+                end
+                begin
+                    repeat (offset + ACCESS_LEAD) @(negedge clk);
+                    pulse_kind(kind);
+                end
+            join
+            unlock_axil();
+            count_answer(response);
+            if (!response_allowed(kind, response))
+                fail($sformatf("%s at window read cycle %0d: read answered %s", kind_name(kind), offset,
+                               response_name(response)));
+            else if (response == OKAY && data !== expected)
+                fail($sformatf("%s at window read cycle %0d: read 0x%08h, expected 0x%08h", kind_name(kind), offset,
+                               data, expected));
+            else if (response == SLVERR && data !== 32'd0)
+                fail($sformatf("%s at window read cycle %0d: SLVERR with data 0x%08h", kind_name(kind), offset, data));
+            reg_read_after_core_reset(window(SWEEP_ANGLE, word), data);
+            if (data !== expected)
+                fail($sformatf("%s at window read cycle %0d: word %0d reads 0x%08h afterwards, expected 0x%08h",
+                               kind_name(kind), offset, word, data, expected));
+        end
+        report_answers(kind, "a window read");
+    endtask
+
+    // Stray bins set DROPPED_BINS before each pass. A read during a core reset sees the count or zero,
+    // and the core reset clears it. The register reset alone leaves it.
+    task automatic send_stray_bins(input int count);
+        u_source.burst_user = 10'd0;
+        u_source.burst_left = count;
+        wait_source_idle();
+        repeat (4) @(negedge clk);
+    endtask
+
+    task automatic sweep_counter_reads(input int kind);
+        logic [31:0] data;
+        int response;
+
+        for (int offset = -ACCESS_LEAD; offset < SWEEP_CYCLES; offset++) begin
+            pulse_core_reset(4);
+            reg_read_after_core_reset(DROPPED_BINS, data);
+            send_stray_bins(SWEEP_DROPPED_BINS);
+            lock_axil();
+            fork
+                begin
+                    repeat (ACCESS_LEAD) @(negedge clk);
+                    u_axil.read(DROPPED_BINS, data, response);
+                end
+                begin
+                    repeat (offset + ACCESS_LEAD) @(negedge clk);
+                    pulse_kind(kind);
+                end
+            join
+            unlock_axil();
+            count_answer(response);
+            if (!response_allowed(kind, response))
+                fail($sformatf("%s at counter read cycle %0d: read answered %s", kind_name(kind), offset,
+                               response_name(response)));
+            else if (response == OKAY && data !== 32'(SWEEP_DROPPED_BINS) && !(kind != 1 && data === 32'd0))
+                fail($sformatf("%s at counter read cycle %0d: DROPPED_BINS read %0d", kind_name(kind), offset, data));
+            else if (response == SLVERR && data !== 32'd0)
+                fail($sformatf("%s at counter read cycle %0d: SLVERR with data 0x%08h", kind_name(kind), offset,
+                               data));
+            reg_read_after_core_reset(DROPPED_BINS, data);
+            if (data !== 32'(kind == 1 ? SWEEP_DROPPED_BINS : 0))
+                fail($sformatf("%s at counter read cycle %0d: DROPPED_BINS reads %0d afterwards", kind_name(kind),
+                               offset, data));
+        end
+        report_answers(kind, "a counter read");
+    endtask
+
+    // A lone line start is offered while ENABLE is 1, and the reset falls from START_LEAD cycles before
+    // the offer on. A start taken before the core port closed is cleared with the core. One taken later
+    // opens the line, as a dropped line where the register reset had cleared ENABLE. The later the
+    // register reset falls, the later ENABLE clears, so once a start finds ENABLE set, every later pass
+    // must too. Each sweep must see both outcomes.
+    task automatic sweep_line_starts(input int kind, input int angle);
+        logic [31:0] status;
+        logic [31:0] dropped;
+        logic [31:0] data;
+        int accepted;
+        bit taken_after;
+        bit open;
+        bit enabled_seen;
+        bit dropped_seen;
+        bit before_seen;
+        bit after_seen;
+
+        enabled_seen = 0;
+        dropped_seen = 0;
+        before_seen = 0;
+        after_seen = 0;
+        for (int offset = 0; offset < START_CYCLES; offset++) begin
+            pulse_core_reset(4);
+            reg_read_after_core_reset(LINES, data);
+            write_ctrl(32'h0000_0601);
+            accepted = u_source.accepted;
+            fork
+                begin
+                    repeat (START_LEAD) @(negedge clk);
+                    u_source.burst_user = {9'(angle), 1'b1};
+                    u_source.burst_left = 1;
+                end
+                begin
+                    repeat (offset) @(negedge clk);
+                    pulse_kind(kind);
+                end
+            join
+            taken_after = kind == 1 || core_release_accepted == accepted;
+            wait_source_idle();
+            repeat (4) @(negedge clk);
+            reg_read_after_core_reset(STATUS, status);
+            reg_read(DROPPED_LINES, dropped);
+            reg_read(CTRL, data);
+            ctrl_shadow = data;
+            open = status[0] === 1'b1;
+            if (taken_after) after_seen = 1;
+            else before_seen = 1;
+            if (data !== (kind == 0 ? 32'h0000_0601 : CTRL_RESET))
+                fail($sformatf("%s at line start cycle %0d: CTRL reads 0x%08h", kind_name(kind), offset, data));
+            if (status[0] !== taken_after || !(dropped === 32'd0 || (dropped === 32'd1 && taken_after && kind != 0)))
+                fail($sformatf("%s at line start cycle %0d: line open %0d, %0d dropped lines, start taken %s",
+                               kind_name(kind), offset, open, dropped, taken_after ? "after" : "before"));
+            if (kind != 0 && taken_after) begin
+                if (dropped === 32'd0) enabled_seen = 1;
+                else if (enabled_seen)
+                    fail($sformatf("%s at line start cycle %0d: line dropped after an earlier pass found ENABLE set",
+                                   kind_name(kind), offset));
+                else dropped_seen = 1;
+            end
+        end
+        if (kind == 1 && !(enabled_seen && dropped_seen))
+            fail("register reset sweep over a line start never met the cycle in which ENABLE clears");
+        if (kind != 1 && !(before_seen && after_seen))
+            fail($sformatf("%s sweep over a line start never met the cycle in which the input port closes",
+                           kind_name(kind)));
+    endtask
+
+    task automatic test_reset_sweep();
+        longint cycles;
+        int response;
+        logic [31:0] data;
+
         release_initial_resets(0);
         for (int angle = 0; angle < 512; angle++) write_matrix(angle, {$urandom, $urandom, $urandom, $urandom});
-        old_matrix = cal_shadow[SWEEP_ANGLE];
+
+        // each transfer's length without a reset
+        for (int word = 0; word < 3; word++) reg_write(window(SWEEP_ANGLE, word), cal_shadow[SWEEP_ANGLE][32 * word +: 32]);
+        cycles = clk_edges;
+        reg_write(window(SWEEP_ANGLE, 3), cal_shadow[SWEEP_ANGLE][127:96]);
+        check_sweep_length("a calibration commit", clk_edges - cycles, SWEEP_CYCLES);
+        cycles = clk_edges;
+        reg_read(window(SWEEP_ANGLE, 1), data);
+        check_sweep_length("a window read", clk_edges - cycles, SWEEP_CYCLES);
+        cycles = clk_edges;
+        reg_read(DROPPED_BINS, data);
+        check_sweep_length("a counter read", clk_edges - cycles, SWEEP_CYCLES);
 
         for (int kind = 0; kind < 3; kind++) begin
-            for (int offset = 0; offset < SWEEP_CYCLES; offset++) begin
-                new_matrix = {$urandom, $urandom, $urandom, $urandom};
-                for (int word = 0; word < 3; word++)
-                    reg_write(window(SWEEP_ANGLE, word), new_matrix[32 * word +: 32]);
-                lock_axil();
-                fork
-                    u_axil.write(window(SWEEP_ANGLE, 3), new_matrix[127:96], response);
-                    begin
-                        repeat (offset) @(negedge clk);
-                        if (kind == 0) pulse_core_reset(4);
-                        else if (kind == 1) pulse_axil_reset(4);
-                        else begin
-                            fork
-                                pulse_core_reset(4);
-                                pulse_axil_reset(4);
-                            join
-                        end
-                    end
-                join
-                unlock_axil();
-
-                for (int word = 0; word < 4; word++) begin
-                    reg_read_after_core_reset(window(SWEEP_ANGLE, word), data);
-                    matrix[32 * word +: 32] = data;
-                end
-                if (response == OKAY && matrix !== new_matrix)
-                    fail($sformatf("reset %0d at cycle %0d: commit answered OKAY but angle holds 0x%032h",
-                                   kind, offset, matrix));
-                else if (matrix !== new_matrix && matrix !== old_matrix)
-                    fail($sformatf("reset %0d at cycle %0d: angle holds 0x%032h, neither old 0x%032h nor new 0x%032h",
-                                   kind, offset, matrix, old_matrix, new_matrix));
-                if (response != OKAY && response != SLVERR && response != ABORTED)
-                    fail($sformatf("reset %0d at cycle %0d: commit answered %s", kind, offset,
-                                   response_name(response)));
-                if (kind == 0 && response == ABORTED)
-                    fail($sformatf("core reset at cycle %0d: commit got no response", offset));
-                old_matrix = matrix;
-                cal_shadow[SWEEP_ANGLE] = matrix;
-            end
+            sweep_commits(kind);
+            sweep_window_reads(kind);
             for (int angle = 0; angle < 512; angle++) begin
                 if (is_sweep_neighbour(angle)) expect_matrix(angle);
             end
+            sweep_counter_reads(kind);
+            sweep_line_starts(kind, SWEEP_ANGLE);
         end
         expect_all_matrices();
     endtask
