@@ -17,8 +17,9 @@ VIEWS_LIBS_FAST = $(FLOW_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 VIEWS_CAP_UNIT_slow = 1.12
 VIEWS_CAP_UNIT_fast = 0.88
 
-VIEWS = $(addprefix $(VIEWS_DIR)/psoct_engine,.gds .lef .v .sdc .pins \
-	_slow.lib _fast.lib _slow.spef _fast.spef)
+VIEWS_PINS = $(addprefix $(VIEWS_DIR)/psoct_engine_,north.pins south.pins west.pins)
+VIEWS = $(addprefix $(VIEWS_DIR)/psoct_engine,.gds .lef .v .sdc _slow.lib _fast.lib _slow.spef \
+	_fast.spef) $(VIEWS_PINS)
 
 .PHONY: views views-check check-pins-case
 
@@ -49,8 +50,9 @@ $(VIEWS_LAYOUT) &: $(VIEWS_WORK)/final.odb flow/views_layout.tcl
 $(VIEWS_DIR)/psoct_engine.lef: $(VIEWS_WORK)/abstract.lef scripts/abstract_lef.py
 	$(PYTHON) scripts/abstract_lef.py --lef $< --tech $(VIEWS_TECH_LEF) --output $@
 
-$(VIEWS_DIR)/psoct_engine.pins: $(VIEWS_WORK)/psoct_engine.def scripts/pin_order.py
-	$(PYTHON) scripts/pin_order.py --def $< --output $@
+# one pin order file for each neighbour
+$(VIEWS_PINS) &: $(VIEWS_WORK)/psoct_engine.def scripts/pin_order.py
+	$(PYTHON) scripts/pin_order.py --def $< --prefix $(VIEWS_DIR)/psoct_engine
 
 $(VIEWS_DIR)/psoct_engine_%.spef: $(VIEWS_WORK)/nominal.spef
 	sed '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT $(VIEWS_CAP_UNIT_$*) PF/' $< > $@.part
@@ -82,32 +84,37 @@ $(VIEWS_DIR)/psoct_engine.sdc: $(FLOW_SDC) $(VIEWS_DIR)/psoct_engine_slow.spef \
 	    > $(VIEWS_WORK)/sdc.log 2>&1 || { rm -f $@; tail -20 $(VIEWS_WORK)/sdc.log; exit 1; }
 	grep 'budgets count from' $(VIEWS_WORK)/sdc.log
 
-# A bad pin order must be rejected.
+# A bad pin order must be rejected for its faults, and not by a crash.
 check-pins-case:
-	! $(PYTHON) scripts/pin_order.py --def tests/cases/pins_bad.def > /dev/null
+	mkdir -p $(VIEWS_WORK)
+	$(PYTHON) scripts/pin_order.py --def tests/cases/pins_bad.def > $(VIEWS_WORK)/pins_bad.log 2>&1; \
+	    test $$? -eq 1
+	grep -q 'is on the north edge, not the south edge' $(VIEWS_WORK)/pins_bad.log
+	grep -q 'lies among the input_stream pins' $(VIEWS_WORK)/pins_bad.log
+	cat $(VIEWS_WORK)/pins_bad.log
 
 # views in a small top, one corner a session
 VIEWS_CHECK_DIR = $(VIEWS_DIR)/check
 VIEWS_CHECK_OPENROAD ?= openroad
 VIEWS_CHECK_STA ?= sta
 
-views-check: $(addprefix $(VIEWS_CHECK_DIR)/,route.log top_slow.log top_fast.log block_slow.log \
-	block_fast.log)
+views-check: $(addprefix $(VIEWS_CHECK_DIR)/,route.log density.log block_slow.log block_fast.log \
+	top_slow.log top_fast.log)
 
+# the models between stand-ins of the neighbours, against the block's own port paths
 $(VIEWS_CHECK_DIR)/top_slow.log: VIEWS_CHECK_CELLS = $(firstword $(VIEWS_LIBS_SLOW))
 $(VIEWS_CHECK_DIR)/top_fast.log: VIEWS_CHECK_CELLS = $(firstword $(VIEWS_LIBS_FAST))
-$(VIEWS_CHECK_DIR)/top_%.log: $(VIEWS_DIR)/psoct_engine.lef $(VIEWS_DIR)/psoct_engine_%.lib \
+$(VIEWS_CHECK_DIR)/top_%.log: $(VIEWS_DIR)/psoct_engine_%.lib $(VIEWS_CHECK_DIR)/block_%.log \
 		flow/views_check.tcl
 	mkdir -p $(VIEWS_CHECK_DIR)
-	VIEWS_CORNER=$* VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR) \
-	    VIEWS_CHECK_MODEL=$(VIEWS_DIR)/psoct_engine_$*.lib VIEWS_CHECK_LEFS="$(VIEWS_TECH_LEF) $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef $<" \
-	    VIEWS_CHECK_LIBS="$(VIEWS_CHECK_CELLS) $(VIEWS_DIR)/psoct_engine_$*.lib" \
-	    $(VIEWS_CHECK_OPENROAD) -threads $(VIEWS_THREADS) -exit flow/views_check.tcl > $@.part 2>&1 \
-	    || { tail -20 $@.part; exit 1; }
+	VIEWS_CORNER=$* VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR) VIEWS_CHECK_MODEL=$< \
+	    VIEWS_CHECK_BLOCK=$(VIEWS_CHECK_DIR)/block_$*.log VIEWS_CHECK_LIBS="$(VIEWS_CHECK_CELLS) $<" \
+	    $(VIEWS_CHECK_STA) -threads $(VIEWS_THREADS) -exit flow/views_check.tcl > $@.part 2>&1 \
+	    || { tail -30 $@.part; exit 1; }
 	mv $@.part $@
-	grep -E '^(abstract:|$* )' $@
+	grep -E '^$* ' $@
 
-# the abstract placed, joined to a top grid and routed to
+# the abstract between the neighbours' stand-ins, joined to a top grid and routed to
 $(VIEWS_CHECK_DIR)/route.log: $(VIEWS_DIR)/psoct_engine.lef flow/views_check_route.tcl
 	mkdir -p $(VIEWS_CHECK_DIR)
 	VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR) VIEWS_CHECK_TRACKS=flow/make_tracks.tcl \
@@ -115,7 +122,7 @@ $(VIEWS_CHECK_DIR)/route.log: $(VIEWS_DIR)/psoct_engine.lef flow/views_check_rou
 	    $(VIEWS_CHECK_OPENROAD) -threads $(VIEWS_THREADS) -exit flow/views_check_route.tcl > $@.part 2>&1 \
 	    || { tail -20 $@.part; exit 1; }
 	mv $@.part $@
-	grep '^route:' $@
+	grep -E '^(abstract|route):' $@
 
 # the netlist, parasitics and integrator's constraints in a timer without the flow's helpers
 $(VIEWS_CHECK_DIR)/block_slow.log: VIEWS_CORNER_LIBS = $(VIEWS_LIBS_SLOW)
@@ -127,5 +134,14 @@ $(VIEWS_CHECK_DIR)/block_%.log: $(VIEWS_DIR)/psoct_engine.v $(VIEWS_DIR)/psoct_e
 	    VIEWS_SPEF=$(VIEWS_DIR)/psoct_engine_$*.spef VIEWS_SDC=$(VIEWS_DIR)/psoct_engine.sdc \
 	    $(VIEWS_CHECK_STA) -threads $(VIEWS_THREADS) flow/views_check_block.tcl > $@.part 2>&1 \
 	    || { tail -20 $@.part; exit 1; }
+	grep -q '^$* block input_stream' $@.part || { tail -20 $@.part; exit 1; }
 	mv $@.part $@
-	grep -E '^$* block' $@
+	grep -E '^$* (block|reference)' $@
+
+# metal and front-end density of the GDS against the kit's rules; the block has no metal fill
+$(VIEWS_CHECK_DIR)/density.log: $(VIEWS_DIR)/psoct_engine.gds scripts/layer_density.py
+	mkdir -p $(VIEWS_CHECK_DIR)
+	$(PYTHON) scripts/layer_density.py --gds $< --threads $(VIEWS_THREADS) > $@.part 2>&1 \
+	    || { tail -20 $@.part; exit 1; }
+	mv $@.part $@
+	cat $@

@@ -66,11 +66,62 @@ def gaps(straps, width, spacing):
     return found
 
 
+def covered(rects, window):
+    """Area of the window that the rectangles cover, by strips between their x edges."""
+    wx1, wy1, wx2, wy2 = window
+    clipped = [(max(x1, wx1), max(y1, wy1), min(x2, wx2), min(y2, wy2)) for x1, y1, x2, y2 in rects]
+    clipped = [rect for rect in clipped if rect[2] > rect[0] and rect[3] > rect[1]]
+    edges = sorted({rect[0] for rect in clipped} | {rect[2] for rect in clipped})
+    area = 0.0
+    for left, right in zip(edges, edges[1:]):
+        spans = sorted((y1, y2) for x1, y1, x2, y2 in clipped if x1 <= left and x2 >= right)
+        length, top = 0.0, None
+        for low, high in spans:
+            if top is None or low > top:
+                length += high - low
+                top = high
+            elif high > top:
+                length += high - top
+                top = high
+        area += length * (right - left)
+    return area
+
+
+def check_abstract(shapes, layers, width, height, signal_layers, supply_layer, inset):
+    """Faults of the finished abstract: a signal layer open inside, or the supply layer closed over a strap."""
+    faults = []
+    inside = (inset, inset, width - inset, height - inset)
+    inside_area = (inside[2] - inside[0]) * (inside[3] - inside[1])
+    for layer in signal_layers:
+        rects = layers.get(layer, []) + [shape[3:] for shape in shapes if shape[2] == layer]
+        open_area = inside_area - covered(rects, inside)
+        if open_area > 1e-6:
+            faults.append("%s is open over %.3f um2 inside the block" % (layer, open_area))
+    for name, supply, layer, x1, y1, x2, y2 in shapes:
+        if supply and layer != supply_layer:
+            faults.append("supply pin %s has a shape on %s" % (name, layer))
+        if not supply and layer not in signal_layers:
+            faults.append("signal pin %s is on %s" % (name, layer))
+        if supply and layer == supply_layer and (x2 - x1) < (y2 - y1):
+            if y1 > 0 or y2 < height:
+                faults.append("strap of %s at x = %.3f does not run the full height" % (name, x1))
+            if covered(layers.get(supply_layer, []), (x1, y1, x2, y2)) > 0:
+                faults.append("%s closes the strap of %s at x = %.3f" % (supply_layer, name, x1))
+    for layer in layers:
+        if layer not in signal_layers and layer != supply_layer and layers[layer]:
+            faults.append("%s is obstructed, but is left to the top" % layer)
+    return faults
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lef", required=True, help="abstract written by the router")
     parser.add_argument("--tech", required=True, help="technology LEF, for the layer's spacing")
     parser.add_argument("--layer", default="TopMetal1")
+    parser.add_argument("--signal-layers", default="Metal1,Metal2,Metal3,Metal4,Metal5",
+                        help="layers that must be closed inside the edge band")
+    parser.add_argument("--inset", type=float, default=2.0,
+                        help="depth of the edge band in which the router keeps real shapes, in um")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -108,6 +159,13 @@ def main():
     spacing = layer_spacing(args.tech, args.layer)
     layers[args.layer] = [(low, 0.0, high, height) for low, high in gaps(straps, width, spacing)]
 
+    signal_layers = args.signal_layers.split(",")
+    faults = check_abstract(shapes, layers, width, height, signal_layers, args.layer, args.inset)
+    if faults:
+        for fault in faults:
+            print("FAIL: %s" % fault)
+        sys.exit(1)
+
     text = "".join("    LAYER %s ;\n" % layer + "".join(
         "     RECT  %.3f %.3f %.3f %.3f ;\n" % rect for rect in rects)
         for layer, rects in layers.items() if rects)
@@ -116,6 +174,8 @@ def main():
         output.write(lef)
     print("%s: %d pins cleared, %d straps on %s, %d gaps closed" % (
         args.output, windows, len(straps), args.layer, len(layers[args.layer])))
+    print("PASS: %s closed more than %g um inside the edge, %s open over every strap, "
+          "nothing above" % ("-".join((signal_layers[0], signal_layers[-1])), args.inset, args.layer))
 
 if __name__ == "__main__":
     main()

@@ -14,6 +14,17 @@ GROUPS = [
 # edge, coordinate along it and the direction of the order
 EDGES = {"north": (0, "west to east"), "south": (0, "west to east"), "west": (1, "south to north"),
          "east": (1, "south to north")}
+# the neighbour that each file is written for
+NEIGHBOURS = {"north": "the FFT block", "south": "the scan converter",
+              "west": "the AXI4-Lite interconnect, clocking, resets and test"}
+INTERFACES = [
+    ("input_stream", re.compile(r"^s_axis_")),
+    ("output_stream", re.compile(r"^m_axis_")),
+    ("clock", re.compile(r"^(clk|s_axil_aclk)$")),
+    ("reset", re.compile(r"^(rst_n|s_axil_aresetn)$")),
+    ("axi4_lite", re.compile(r"^s_axil_")),
+    ("test", re.compile(r"^(scan_\w+|test_mode)\b")),
+]
 
 
 def read_pins(path):
@@ -37,8 +48,11 @@ def read_pins(path):
                 start = re.match(r"\s*- (\S+) ", line)
                 if start:
                     entry = {"name": start.group(1).replace("\\", ""), "shapes": [],
-                             "supply": False}
+                             "supply": False, "direction": None}
                     pins.append(entry)
+                direction = re.search(r"DIRECTION (\w+)", line)
+                if direction:
+                    entry["direction"] = direction.group(1).lower()
                 if "USE POWER" in line or "USE GROUND" in line:
                     entry["supply"] = True
                 shape = re.search(r"LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
@@ -78,8 +92,15 @@ def group_of(name):
     return None, None, None
 
 
+def interface_of(name):
+    for interface, pattern in INTERFACES:
+        if pattern.match(name):
+            return interface
+    return None
+
+
 def place_pins(die, pins):
-    """Edge entries (name, group, layer, centre, width) and a list of faults."""
+    """Edge entries (name, group, layer, centre, width, direction) and a list of faults."""
     faults = []
     placed = {edge: [] for edge in EDGES}
     for pin in pins:
@@ -102,7 +123,8 @@ def place_pins(die, pins):
                           % (pin["name"], group, found[0], edge))
         axis = EDGES[found[0]][0]
         low, high = shape[1 + axis], shape[3 + axis]
-        placed[found[0]].append((pin["name"], group, shape[0], (low + high) / 2, high - low))
+        placed[found[0]].append((pin["name"], group, shape[0], (low + high) / 2, high - low,
+                                 pin["direction"]))
     for edge in placed:
         placed[edge].sort(key=lambda entry: entry[3])
     return placed, faults
@@ -128,51 +150,49 @@ def check_groups(die, placed):
     return faults
 
 
-def supply_straps(pins):
-    straps = []
-    for pin in pins:
-        if not pin["supply"]:
-            continue
-        for layer, lx, ly, ux, uy in pin["shapes"]:
-            if (ux - lx) < (uy - ly):
-                straps.append((pin["name"], layer, (lx + ux) / 2, ux - lx))
-    return sorted(set(straps), key=lambda strap: strap[2])
-
-
-def write_order(output, source, die, placed, straps):
-    output.write("# psoct_engine pin order, written by scripts/pin_order.py from %s\n" % source)
+def write_edge(output, source, die, edge, entries):
+    axis = EDGES[edge][0]
+    position = {"north": ("y", die[3]), "south": ("y", die[1]), "west": ("x", die[0])}[edge]
+    output.write("# psoct_engine pins on the %s edge, for %s\n" % (edge, NEIGHBOURS[edge]))
+    output.write("# Written by scripts/pin_order.py from %s. Coordinates in um from the block's "
+                 "south-west corner.\n" % source)
     output.write("die %.3f %.3f\n" % (die[2] - die[0], die[3] - die[1]))
-    for edge in ("north", "south", "west"):
-        output.write("\nedge %s %s\n" % (edge, EDGES[edge][1].replace(" ", "_")))
-        for name, group, layer, centre, width in placed[edge]:
-            output.write("%-22s %-14s %-9s %9.3f %6.3f\n" % (name, group, layer, centre, width))
-    output.write("\nstraps west_to_east\n")
-    for name, layer, centre, width in straps:
-        output.write("%-22s %-14s %-9s %9.3f %6.3f\n" % (name, "supply", layer, centre, width))
+    output.write("edge %s %s %.3f %s\n" % (edge, position[0], position[1],
+                                           EDGES[edge][1].replace(" ", "_")))
+    output.write("# %-20s %-14s %-9s %-9s %9s %6s\n"
+                 % ("pin", "interface", "direction", "layer", "xy"[axis], "width"))
+    for name, _, layer, centre, width, direction in entries:
+        output.write("%-22s %-14s %-9s %-9s %9.3f %6.3f\n"
+                     % (name, interface_of(name), direction, layer, centre, width))
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--output", help="pin order file; standard output if left out")
+    parser.add_argument("--prefix", help="write PREFIX_north.pins, _south.pins and _west.pins; "
+                        "all edges to standard output if left out")
     args = parser.parse_args()
 
     die, pins = read_pins(args.def_file)
     placed, faults = place_pins(die, pins)
     faults += check_groups(die, placed)
+    for edge in ("north", "south", "west"):
+        for entry in placed[edge]:
+            if interface_of(entry[0]) is None or entry[5] not in ("input", "output"):
+                faults.append("%s has no interface or direction" % entry[0])
     if faults:
         for fault in faults:
             print("FAIL: %s" % fault)
         sys.exit(1)
 
-    straps = supply_straps(pins)
-    if args.output:
-        with open(args.output, "w") as output:
-            write_order(output, args.def_file, die, placed, straps)
-    else:
-        write_order(sys.stdout, args.def_file, die, placed, straps)
+    for edge in ("north", "south", "west"):
+        if args.prefix:
+            with open("%s_%s.pins" % (args.prefix, edge), "w") as output:
+                write_edge(output, args.def_file, die, edge, placed[edge])
+        else:
+            write_edge(sys.stdout, args.def_file, die, edge, placed[edge])
     counts = ", ".join("%d %s" % (len(placed[edge]), edge) for edge in ("north", "south", "west"))
-    print("PASS: pin order (%s, %d straps)" % (counts, len(straps)), file=sys.stderr)
+    print("PASS: pin order (%s)" % counts, file=sys.stderr)
 
 
 if __name__ == "__main__":
