@@ -3,12 +3,18 @@ psoct_engine integration notes
 
 ``psoct_engine`` is handed to chip integration as a hardened block: a
 4,286.40 x 1,077.30 um strip in IHP SG13G2 that is placed between the FFT
-block to the north and the scan converter to the south. Its signals are routed
-on Metal1 to Metal5, its supply pins are TopMetal1 straps over the whole block,
-and TopMetal2 is left to the top. The ports and registers are described in
-*psoct_engine interface* (interface.rst), and the clocking and floorplan in
-*psoct_engine specification* (specification.rst). These notes cover what the
-top needs to place the block, feed it and time against its views.
+block to the north and the scan converter to the south, with the AXI4-Lite
+interconnect and the clocks arriving from the west. Its signals are
+routed on Metal1 to Metal5, its supply pins are TopMetal1 straps over the
+whole block, and TopMetal2 is left to the top. The ports and registers are
+described in *psoct_engine interface*, and the clocking and floorplan in
+*psoct_engine specification*. These notes cover what the top needs to place
+the block, feed it, fill it and time against its views.
+
+Every figure below comes from the routed layout of the sign-off run
+(runs/06-signoff-pass.rst, commit e2b8763), whose DEF the views are written
+from, unless another run is named. The views and their checks were rebuilt by
+``make views views-check`` at commit fed94d9.
 
 Views
 -----
@@ -35,8 +41,9 @@ database, which it copies first, so that all views come from one layout.
      - extracted parasitics, for flat timing with ``read_spef -path``
    * - ``psoct_engine.sdc``
      - the functional constraints that the block was closed against
-   * - ``psoct_engine.pins``
-     - our pin order of each edge, for the neighbours (see below)
+   * - ``psoct_engine_north.pins``, ``psoct_engine_south.pins``,
+       ``psoct_engine_west.pins``
+     - our pin order along each edge, one file for each neighbour (see below)
 
 The kit has one set of extraction rules. The slow SPEF states its
 capacitance 12% high and the fast one 12% low, through its ``*C_UNIT`` line,
@@ -56,26 +63,31 @@ The pin's own wire inside the block is part of the obstruction beyond that.
    :header-rows: 1
 
    * - Edge
+     - Neighbour
      - Ports
      - Layer
      - Pitch
      - Span along the edge
    * - north
+     - FFT block
      - input stream (``s_axis_*``), 76 pins
      - Metal4
      - 2.4 um
-     - x = 24.0 to 204.0 um
+     - x = 24.00 to 204.00 um
    * - south
+     - scan converter
      - output stream (``m_axis_*``), 45 pins
      - Metal4
      - 2.4 um
      - x = 4,157.28 to 4,262.88 um
    * - west
+     - AXI4-Lite interconnect, clocks, resets, test
      - clocks, resets, AXI4-Lite and test ports, 132 pins
      - Metal3
      - 2.1 um
      - y = 375.06 to 650.16 um
    * - east
+     - none
      - none
      -
      -
@@ -83,38 +95,49 @@ The pin's own wire inside the block is part of the obstruction beyond that.
 
 The pin centres stand on the block's own routing grid
 (``flow/make_tracks.tcl``), 0.48 um in x and 0.42 um in y, counted from its
-lower left corner. The top must use the same track pitches on Metal3 and Metal4 and place
-the block on a point of that grid (for example at x = 96.0 um,
-y = 151.2 um), so that every pin falls on a track.
+lower left corner. The top must use the same track pitches on Metal3 and
+Metal4 and place the block on a point of that grid (for example at
+x = 96.0 um, y = 151.2 um), so that every pin falls on a track.
 
 The input stream sits at the west end of the north edge, above the demux
 buffer's gap, and the output stream at the east end of the south edge, next to
-egress. ``clk`` is at y = 551.88 um, the middle of the west edge's band, with
-``s_axil_aclk`` 2.1 um below it.
+egress. On the west edge the clocks and resets are in the middle of the band,
+with ``clk`` at y = 538.86 um, ``s_axil_aclk`` and ``s_axil_aresetn`` below
+it and ``rst_n`` above it, each 2.1 um from the next. The AXI4-Lite write
+channels lie below them, the read channels above, and the scan and test ports
+at the south end of the band.
 
-Pin order file
-~~~~~~~~~~~~~~
+The neighbours need not keep a wide channel. In the views check the FFT and
+scan converter stand-ins sit 10.08 um from the block, with a pin facing each
+of ours, and every one of the 253 signal pins routes straight across.
+Abutment with no channel was not tried.
 
-``psoct_engine.pins`` is plain text and is written by ``scripts/pin_order.py``
-from the routed DEF. A line ``die W H`` gives the outline in um. Each edge
-starts with a line ``edge EDGE ORDER``, and the north and south edges are
-listed west to east, the west edge south to north. Every following line holds
-one pin: its name, its group, its layer, the centre of the pin along the edge
-in um (x on the north and south edges, y on the west edge, from the die's
-south-west corner) and its width in um. The last section, ``straps``, lists
-the supply straps west to east in the same columns. For example::
+Pin order files
+~~~~~~~~~~~~~~~
 
-   edge north west_to_east
-   s_axis_tready          input_stream   Metal4       24.000  0.200
-   s_axis_tvalid          input_stream   Metal4       26.400  0.200
-   s_axis_tuser[0]        input_stream   Metal4       28.800  0.200
+``scripts/pin_order.py`` writes one plain text file for each neighbour from
+the routed DEF. Each begins with a line ``die W H``, giving the outline in um,
+and a line ``edge EDGE AXIS POSITION ORDER``, giving the edge's coordinate.
+The north and south edges are listed west to east, the west edge south to
+north. Every following line holds one pin: its name, its interface, its
+direction as seen from the block, its layer, its centre along the edge in um
+(x on the north and south edges, y on the west edge, from the block's
+south-west corner) and its width in um. For example, from
+``psoct_engine_north.pins``::
 
-The FFT block can order its stream pins along its south edge to match, and
-the scan converter its pins along its north edge. The script fails, and
-writes no file, when a pin lies on another edge than its group's, when a pin
-lies among another group's pins, or when a stream group leaves its half of
-the edge. ``make check-pins-case`` shows it rejecting a bad DEF
-(``tests/cases/pins_bad.def``).
+   die 4286.400 1077.300
+   edge north y 1077.300 west_to_east
+   s_axis_tready          input_stream   output    Metal4       24.000  0.200
+   s_axis_tvalid          input_stream   input     Metal4       26.400  0.200
+   s_axis_tuser[0]        input_stream   input     Metal4       28.800  0.200
+
+The FFT block can order its stream pins along its south edge to match, the
+scan converter its pins along its north edge, and the interconnect its
+channel's wires along the west edge. The script fails, and writes no file,
+when a pin lies on another edge than its group's, when a pin lies among
+another group's pins, when a stream group leaves its half of the edge, or when
+a pin has no direction. ``make check-pins-case`` shows it rejecting a bad DEF
+(``tests/cases/pins_bad.def``) for those faults.
 
 Supply and top layers
 ---------------------
@@ -122,19 +145,22 @@ Supply and top layers
 The block's VDD and VSS pins are 28 and 29 TopMetal1 straps, 2.2 um wide and
 running the full height of the block. VDD straps stand at
 x = 117.24 + 151.2 n um (n = 0 to 27) and VSS straps at
-x = 41.64 + 151.2 n um (n = 0 to 28). The top joins them from its TopMetal2 grid with a macro grid that
-only adds vias (``add_pdn_connect`` between TopMetal2 and TopMetal1), and
-feeds each strap at least at its north and south ends, as the block's grid was
-sized in ``flow/pdn.tcl``. TopMetal2 is free over the whole block, and the
-abstract obstructs TopMetal1 only between the straps, a spacing of 1.64 um
-away from each.
+x = 41.64 + 151.2 n um (n = 0 to 28), so a strap of one net lies every
+75.6 um. TopMetal2 is free over the whole block, and the abstract obstructs
+TopMetal1 only between the straps, a spacing of 1.64 um away from each.
+
+The top joins the straps from its TopMetal2 grid with a macro grid that only
+adds vias (``add_pdn_connect`` between TopMetal2 and TopMetal1). In the views
+check a TopMetal2 grid of 4 um stripes every 60 um lands 504 vias on the VDD
+straps and 522 on the VSS straps.
 
 The block was closed against a static drop of 3% of the supply on each rail,
 counted from the strap ends (``ir_drop_pct`` in the sign-off limits). The
-drops of the two levels add, so the chip's budget must hold the block's 3%
-plus the top's own drop from the bumps to the strap ends. The grid sizing in
-``flow/pdn.tcl`` expects about 0.4% inside the block, which leaves most of
-the 3% unused, but only the 3% is promised.
+sign-off run fed every strap at its north and south ends and measured 0.46%
+(5.5 mV) on the worse rail. The top must feed every strap at least at both
+ends, or more often along it, and its own drop from the bumps to the straps
+comes on top of the block's. The chip's budget must therefore hold the
+block's 3% plus the top's share. Only the 3% is promised, not the 0.46%.
 
 Clocks
 ------
@@ -152,8 +178,7 @@ The ``clk`` tree spans the whole strip, so both clocks reach the block's
 registers long after the pins. The timing models carry this insertion delay
 in two ways. Every arc to or from a register already contains it, and each
 clock pin has ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs that
-give the earliest and latest register. On the signed-off layout of
-runs/06-signoff-pass.rst, at the smallest input transition, these are:
+give the earliest and latest register, at the smallest input transition:
 
 ==================  ================  ================
 Clock pin           Slow (ns)         Fast (ns)
@@ -163,23 +188,30 @@ Clock pin           Slow (ns)         Fast (ns)
 ==================  ================  ================
 
 The top's clock tree must treat the block's clock pins as sinks with this
-insertion delay and reach them that much earlier than its own registers.
-OpenSTA takes the insertion delay off the arcs while clocks are ideal, which
-gives the same picture as a balanced tree. With propagated clocks and a tree
-that ignores it, hold at the block's inputs misses by up to 2.0 ns at the
-slow corner and 0.9 ns at the fast corner (``make views-check``).
+insertion delay, and reach them that much earlier than the neighbours'
+registers. A top that feeds the block's clock pins together with the
+neighbours' registers launches into the block an insertion delay early. Hold
+at the inputs would then miss by about that delay less the hold slack in the
+table of the views check, about 2.2 ns at the slow corner and 1.0 ns at the
+fast corner.
 
 The models are written one corner at a time, from the functional constraints
 without their ``set_driving_cell`` lines, so that the fast model has its own
 clock-to-output delays and no arc counts the port driver twice. They carry no
-on-chip variation derates, so the top applies its own to them as to any cell.
+on-chip variation derates on their delay arcs. The top must apply the block's
+5% derates (0.95 early, 1.05 late) to the model as to any cell, as the views
+check does. Without them its setup slack on the outputs comes out too good by
+5% of the clock-to-output delay, about 0.24 ns on the output stream at the
+slow corner.
 
 Port budgets
 ------------
 
-The block was closed against these budgets. Each counts from the mean clock
-arrival at the block's registers, which ``psoct_engine.sdc`` names as the
-``-reference_pin`` of every port delay. Every minimum delay is 0.
+The block was closed against these budgets. Each counts from the clock edge
+at the block's register nearest the mean clock arrival, which
+``psoct_engine.sdc`` names as the ``-reference_pin`` of every port delay
+(``u_egress.m_axis_tdata[19]`` for ``clk``, ``u_regs.read_address[13]`` for
+``s_axil_aclk``). Every minimum delay is 0.
 
 .. list-table::
    :header-rows: 1
@@ -211,17 +243,31 @@ arrival at the block's registers, which ``psoct_engine.sdc`` names as the
      - ``s_axil_aclk``
      - 2.0 ns
 
+The edge that the budgets count from reaches the reference register after the
+block's clock pin by these delays (early in hold checks and late in setup
+checks, with the 5% derates, from the block's own timing in ``sta``):
+
+==================  ================  ================
+Reference           Slow (ns)         Fast (ns)
+==================  ================  ================
+``clk``             2.571 to 2.841    1.125 to 1.243
+``s_axil_aclk``     2.568 to 2.839    1.103 to 1.219
+==================  ================  ================
+
 For example, a bin of the input stream may arrive at the north pins up to
-3.75 ns after the clock edge at the block's registers, and the FFT block's
-register that launches it sees the same edge if the top balances the trees.
-Every input was driven by an ``sg13g2_buf_4``, and every output loaded with
-10 fF, except the AXI4-Lite outputs, which were loaded with 20 fF for the
-longer route to the interconnect.
+3.75 ns after the clock edge at the block's registers. If the top balances
+its tree so that the FFT block's launching register sees the same edge as
+ours, its clock-to-pin delay may be 3.75 ns. Measured from a clock pin that
+the top feeds at the same time as the block's, the FFT block may take
+2.841 + 3.75 = 6.591 ns at the slow corner, which is how the stand-ins of the
+views check are drawn. Every input was driven by an ``sg13g2_buf_4``, and
+every output loaded with 10 fF, except the AXI4-Lite outputs, which were
+loaded with 20 fF for the longer route to the interconnect.
 
 ``psoct_engine.sdc`` is the project's ``constraints/func.sdc`` with the
-registers that count as the mean arrival written out as pin names, and with
-the clocks propagated. It reads in any timer without our helper scripts, and
-timing the netlist with it and the SPEF alone gives the layout's own slack.
+reference registers written out as pin names, and with the clocks
+propagated. It reads in any timer without our helper scripts, and timing the
+netlist with it and the SPEF alone gives the layout's own slack.
 
 Resets
 ------
@@ -230,9 +276,29 @@ Resets
 Both are active low and asynchronous at the pins, and each is synchronized
 inside by three flip-flops of its own clock, so the top need not time their
 release. Inside, each raw reset reaches only the first stage of its
-synchronizer, within 8.0 ns of the pin. The minimum lengths (4 ``clk``
-cycles for ``rst_n``, 4 ``s_axil_aclk`` cycles for ``s_axil_aresetn``) and
-what each reset clears are in *psoct_engine interface*, section Resets.
+synchronizer, within 8.0 ns of the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Clears
+     - Keeps
+   * - ``rst_n``
+     - 4 ``clk`` cycles
+     - every core unit, the pixels in flight, the open input and output
+       lines, the history valid bits and pointer, the credits and the status
+       counters
+     - ``CTRL``, the calibration memories, the AXI4-Lite port
+   * - ``s_axil_aresetn``
+     - 4 ``s_axil_aclk`` cycles (8 ``clk`` cycles)
+     - ``CTRL``, the staging register and a calibration request in progress
+     - the core, the line in progress, the calibration memories
+
+No reset clears the calibration memories, so the top's software must load
+them after power-up. *psoct_engine interface*, section Resets, gives the
+order in which each reset closes the ports.
 
 Test ports
 ----------
@@ -240,40 +306,158 @@ Test ports
 ``scan_en`` and ``test_mode`` must be held at 0 in functional use, and the
 views are written with both at 0. In scan shift both are 1 and both clocks
 run in phase at 25 MHz. ``scan_in[i]`` to ``scan_out[i]`` is chain i, for
-8 chains. Chains 0 to 6 hold the ``clk`` registers and chain 7 the register
-file's ``s_axil_aclk`` registers. ``test_mode`` bypasses the reset
-synchronizers, so in shift each raw reset reaches every register of its
-domain.
+8 chains. Chains 0 to 6 hold the ``clk`` registers (886 to 888 flip-flops
+each) and chain 7 the register file's 244 ``s_axil_aclk`` registers, as the
+project's own shift check found on the signed-off layout. ``test_mode``
+bypasses the reset synchronizers, so in shift each raw reset reaches every
+register of its domain. Shift was timed by the sign-off run (setup
++12.428 ns, hold +0.022 ns), and there are no views for the test modes.
+
+Metal fill and density
+----------------------
+
+The block's GDS holds fill cells but no metal fill, and the kit's density
+rules were not run at sign-off. ``scripts/layer_density.py`` measures every
+layer of the GDS with KLayout, over the whole block and in every 800 x 800 um
+window inside it, slid in 50 um steps from both the lower left and the upper
+right corner (840 windows). It reads the rule values from the kit's KLayout
+rule deck, and fails if a layer is over a maximum, which fill cannot mend
+(a GDS of solid Metal1 is rejected).
+Its global figures equal those of the kit's own density deck
+(``run_drc.py --density_only``, run once on the same GDS), and its least
+windows equal the deck's worst markers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Global (%)
+     - Windows (%)
+     - Kit's rules
+   * - Activ
+     - 29.35
+     - 24.20 to 33.28
+     - AFil.g and AFil.g1: 35 to 55 global; AFil.g2 and AFil.g3: 25 to 65 in a window
+   * - GatPoly
+     - 20.12
+     - 18.53 to 22.18
+     - GFil.g: at least 15 global
+   * - Metal1
+     - 25.00
+     - 15.61 to 30.11
+     - M1.j and M1.k: 35 to 60 global; M1Fil.h and M1Fil.k: 25 to 75 in a window
+   * - Metal2
+     - 12.82
+     - 2.20 to 16.09
+     - M2.j, M2.k, M2Fil.h, M2Fil.k: as Metal1
+   * - Metal3
+     - 14.91
+     - 2.62 to 18.77
+     - M3.j, M3.k, M3Fil.h, M3Fil.k: as Metal1
+   * - Metal4
+     - 14.06
+     - 1.64 to 17.54
+     - M4.j, M4.k, M4Fil.h, M4Fil.k: as Metal1
+   * - Metal5
+     - 6.40
+     - 0.96 to 8.84
+     - M5.j, M5.k, M5Fil.h, M5Fil.k: as Metal1
+   * - TopMetal1
+     - 2.93
+     - 2.75 to 3.02
+     - TM1.c and TM1.d: 25 to 70 global
+
+The rules are those of the kit's design rules, sections 5.6 (Activ fill),
+5.9 (GatPoly fill), 5.16 to 5.18 (Metal1 to Metal5 and their fill) and 5.22
+(TopMetal1), with the values of ihp-sg13g2 0.3.0. The least dense windows of
+every metal and of Activ lie at the east end (x = 3,486 um and beyond).
+
+No layer is over a maximum, and every metal layer is under its minimum,
+both over the block and in each of its windows. The block is taller than a
+window, so windows lie wholly over it, and fill around the block cannot
+raise them. The top's fill must therefore be drawn inside the block's
+outline, on the merged GDS, since the abstract closes Metal1 to Metal5 over
+the whole block. It must bring:
+
+* every 800 um window over the block to at least 25% on each of Metal1 to
+  Metal5 (M1Fil.h to M5Fil.h), which is up to 24 points more on Metal5,
+  22 to 23 on Metal2 to Metal4 and 9.4 on Metal1, all at the east end;
+* the chip to 35% on Metal1 to Metal5 (M1.j to M5.j), to which the block
+  brings 6.4% to 25%;
+* the chip to 25% on TopMetal1 (TM1.c), for which the 73.4 um gaps between
+  the straps can take fill at the kit's 3 um from the straps (TM1Fil.c);
+* the chip to 35% on Activ (AFil.g), and the block's east windows from 24.2%
+  to 25% (AFil.g2).
+
+GatPoly needs no fill. Metal fill adds capacitance that the block's SPEF does
+not hold, so the top must extract the filled block for its final timing. The
+block's own margin at the slow corner is +0.265 ns setup in ``sta``.
 
 Checks of the views
 -------------------
 
-``make views-check`` places the abstract in a small top in OpenROAD, joins
-its straps from a TopMetal2 grid and routes a pin on each edge. On the layout
-of runs/06-signoff-pass.rst the grid lands 504 vias on the VDD straps and 522 on
-the VSS straps, and the five nets route with no router marker. It then reads
-the LEF and each Liberty model, one corner a session, in a small top with
-registers on both clocks, and times every path through six of the block's
-ports. Last, it times the netlist, SPEF and ``psoct_engine.sdc`` alone in
-OpenSTA.
+``make views`` checks the abstract as it writes it
+(``scripts/abstract_lef.py``). Metal1 to Metal5 must be closed more than
+2 um inside the edge, TopMetal1 open over every strap, each strap must run
+the full height, and nothing above TopMetal1 may be obstructed. A copy whose
+Metal1 obstruction was removed is rejected. ``make views-check`` then runs
+four checks on the views in ``build/views/``. On the views rebuilt at commit
+fed94d9 from the layout of runs/06-signoff-pass.rst, all of them passed.
 
-==========================================  =========  =========
-Check                                       Slow (ns)  Fast (ns)
-==========================================  =========  =========
-Block alone, worst setup slack              +0.265     +3.528
-Block alone, worst hold slack               +0.200     +0.027
-Small top, ideal clocks, worst setup slack  +4.465     +6.680
-Small top, ideal clocks, worst hold slack   +0.518     +0.187
-==========================================  =========  =========
+* The abstract is placed in a small top between stand-ins of the FFT block
+  (north) and the scan converter (south), each 10.08 um away with a pin facing
+  every pin of ours on that edge. A TopMetal2 grid is joined to the straps
+  (504 vias on VDD, 522 on VSS), and all 253 signal pins are routed, 76 to the
+  FFT stand-in, 45 to the scan converter stand-in and 132 to the top's west
+  ports, with no router marker.
+* The netlist, the SPEF and ``psoct_engine.sdc`` are timed alone in ``sta``,
+  one corner a session, which gives the block's own slack on every port path
+  and the clock arrival at the reference registers.
+* Each model is timed in ``sta`` between stand-ins of the FFT block, the scan
+  converter and the AXI4-Lite interconnect, with the block's clock
+  uncertainty and derates, and a driving cell on the top's clock ports as in
+  the block's own run. Each stand-in is a cell whose outputs launch at the
+  block's reference arrival plus the budget, drive like an ``sg13g2_buf_4``,
+  and whose inputs capture at the reference arrival less the budget, with the
+  block's output loads. The check fails if a port path's slack through the
+  models differs from the block's own by more than 50 ps. A fast model timed
+  against the slow corner's figures fails it.
+* The GDS's density is measured as above.
 
-The small top's registers launch straight into the pins, so its setup slack
-shows the room left for the top's wires and the neighbours' logic.
+Worst slack of the port paths, through the models and in the block's own
+timing (ns):
+
+================================  =======  =======  =======  =======
+Port paths                        Slow,    Slow,    Fast,    Fast,
+                                  models   block    models   block
+================================  =======  =======  =======  =======
+Input stream in, setup            2.350    2.345    3.588    3.585
+Input stream in, hold             0.478    0.476    0.138    0.138
+``s_axis_tready`` out, setup      3.558    3.564    4.043    4.045
+``s_axis_tready`` out, hold       0.619    0.620    0.201    0.200
+Output stream out, setup          2.645    2.652    4.046    4.047
+Output stream out, hold           0.570    0.571    0.190    0.190
+``m_axis_tready`` in, setup       1.664    1.669    3.519    3.528
+``m_axis_tready`` in, hold        0.530    0.506    0.175    0.159
+AXI4-Lite in, setup               5.148    5.146    6.383    6.382
+AXI4-Lite in, hold                0.335    0.341    0.094    0.095
+AXI4-Lite out, setup              6.305    6.306    6.873    6.874
+AXI4-Lite out, hold               0.490    0.491    0.169    0.169
+================================  =======  =======  =======  =======
+
+The largest difference is 24 ps, on the hold path of ``m_axis_tready`` at
+the slow corner, so the models stand for the block at its ports within the
+50 ps that the check allows. The block alone has a worst slack of
++0.265 ns setup and +0.200 ns hold at the slow corner and +3.528 ns and
++0.027 ns at the fast corner.
 
 Rebuilding the views
 --------------------
 
-``make views`` rebuilds every file above from the committed scripts, once the
-flow's final database exists, and ``make views-check`` runs the checks. The
-targets are in ``flow/views.mk``, and the router's own abstract options in
-``tools/views.mk``. Metal fill, a typical-corner model and views for scan
-shift are not part of the hand-off yet.
+``make views`` rebuilds every file above from the committed scripts, once
+``make flow-final`` has written the flow's final database, and
+``make views-check`` runs the checks. The targets are in
+``flow/views.mk``, and the router's own abstract options in
+``tools/views.mk``. Together they take about 2.5 minutes on 4 threads
+(``VIEWS_THREADS``). A typical-corner model and views for scan shift are not
+part of the hand-off.
