@@ -387,7 +387,9 @@ the whole block. It must bring:
 * the chip to 25% on TopMetal1 (TM1.c), for which the 73.4 um gaps between
   the straps can take fill at the kit's 3 um from the straps (TM1Fil.c);
 * the chip to 35% on Activ (AFil.g), and the block's east windows from 24.2%
-  to 25% (AFil.g2).
+  to 25% (AFil.g2);
+* the chip to 25% on TopMetal2 (TM2.c), which the block leaves empty, by the
+  top's own grid and fill.
 
 GatPoly needs no fill. Metal fill adds capacitance that the block's SPEF does
 not hold, so the top must extract the filled block for its final timing. The
