@@ -92,3 +92,40 @@ equiv: $(EQ_NETLIST)
 	} > $(EQ_DIR)/job.yaml
 	@cd $(EQ_DIR) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
 	    grep -h 'Verdict' $(EQ_DIR)/eqcheck.log; exit $$status
+
+# equivalence of a layout netlist with the synthesized one
+# The layout keeps every register and net name, so the flip-flops are paired by name and the proof
+# is combinational. make equiv on the synthesized netlist carries it on to the RTL, because a direct
+# proof of the placed netlist left the squares of the averaging network undecided.
+EQ_GOLDEN ?= $(SYNTH_NETLIST)
+EQ_LAYOUT_BUDGET_S ?= 600
+
+.PHONY: equiv-layout equiv-layout-case
+equiv-layout: $(EQ_GOLDEN) $(EQ_NETLIST)
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	python3 tools/remove_output.py scan_out $(EQ_GOLDEN) > $(EQ_DIR)/in/golden.v
+	python3 tools/remove_output.py scan_out $(EQ_NETLIST) > $(EQ_DIR)/in/netlist.v
+	@{ echo "input_paths: ['in/golden.v', 'in/netlist.v']"; \
+	  echo "verilog_design1_top: 'psoct_engine'"; \
+	  echo "verilog_design2_top: 'psoct_engine'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(patsubst %,'%',$(SLOW_LIBS))))]"; \
+	  echo "registers: paired"; \
+	  echo "clock: ['clk', 's_axil_aclk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0, test_mode: 0}"; \
+	  echo "budget_wall_s: $(EQ_LAYOUT_BUDGET_S)"; \
+	  echo "threads: $(TOOL_THREADS)"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; \
+	} > $(EQ_DIR)/job.yaml
+	@cd $(EQ_DIR) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+	    grep -h 'Verdict' $(EQ_DIR)/eqcheck.log; exit $$status
+
+# A layout netlist with one NAND turned into a NOR must be found different (exit 1), not undecided.
+EQ_CHANGED = $(EQ_DIR)-changed.v
+
+equiv-layout-case: $(EQ_GOLDEN) $(EQ_NETLIST)
+	mkdir -p $(dir $(EQ_DIR))
+	python3 tools/change_gate.py $(EQ_NETLIST) --cell sg13g2_nand2_1 --to sg13g2_nor2_1 > $(EQ_CHANGED)
+	-$(MAKE) --no-print-directory equiv-layout EQ_NAME=$(EQ_NAME)-case EQ_NETLIST=$(EQ_CHANGED)
+	grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(EQ_DIR)-case/eqcheck.log
