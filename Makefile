@@ -49,11 +49,17 @@ CI_DEF = $(FLOW_PLACED)/psoct_engine.def
 ci-layout: flow-ci flow-place ci-floorplan check-floorplan-case ci-early ci-equiv ci-scan \
 	check-current-density-case check-pins-case
 
-# The equivalence checker proves the synthesized netlist in under a minute, but left 208 compare
-# points undecided on the netlist of global placement after 800 s, so CI proves the former and
-# the placed netlist is compared by the sign-off run's equiv and rtl checks.
-ci-equiv: synth
-	$(MAKE) --no-print-directory equiv EQ_NAME=ci
+# The placed netlist is proved equal to the synthesized one register by register, and that one to
+# the RTL. A direct proof of the placed netlist left the squares of the averaging network undecided.
+CI_NETLIST = $(CI_DIR)/psoct_engine.v
+CI_EQ = ci
+
+ci-equiv: synth flow-place
+	$(MAKE) --no-print-directory equiv EQ_NAME=$(CI_EQ)
+	mkdir -p $(CI_DIR)
+	FLOW_DB=$(CI_DB) FLOW_NETLIST_OUT=$(CI_NETLIST) $(FLOW_OPENROAD) -exit flow/write_netlist.tcl \
+	    > $(CI_DIR)/write_netlist.log 2>&1 || { tail -5 $(CI_DIR)/write_netlist.log; exit 1; }
+	$(MAKE) --no-print-directory equiv-layout equiv-layout-case EQ_NAME=$(CI_EQ)_place EQ_NETLIST=$(CI_NETLIST)
 
 ci-floorplan: flow-place
 	$(PYTHON) scripts/check_floorplan.py --def $(CI_DEF) --config flow/config.mk --netlist $(SYNTH_NETLIST)

@@ -231,6 +231,65 @@ value, never released). It failed at the first checked cycle with
 ``s_axis_tready``, ``m_axis_tvalid`` and ``m_axis_tlast`` unknown and exited
 with status 1.
 
+Equivalence
+-----------
+
+CI proves the placed netlist equal to the RTL. This is the last netlist of CI's
+flow, written from the placement database (``3_place.odb``) after detailed
+placement, with the scan chains stitched. The proof takes two steps, and
+``make ci-equiv`` runs both:
+
+1. The synthesized netlist is proved against the RTL from a reset of both
+   domains held for eight cycles. Registers may be merged or moved, and an
+   unknown value of the RTL may take any value.
+2. The placed netlist is proved against the synthesized netlist register by
+   register, with ``scan_en`` and ``test_mode`` held at 0 and the scan outputs
+   taken off both netlists. The layout flow swaps in the scan flip-flops, adds
+   buffers and resizes cells, but it keeps every register and net name, so all
+   6,452 flip-flops pair by name and this step is a combinational proof.
+
+Step 2 holds in every state, so with step 1 the placed netlist behaves as the
+RTL from reset in functional mode. Scan shift is left to the scan check of the
+own checks. Glitches on clocks and resets are not looked for, because the
+block has two clocks. Only a proof passes: an undecided or failed step fails
+CI. As a bad input, CI also proves a copy of the placed netlist with its first
+two-input NAND turned into a NOR, which must be found different.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof
+     - Compare points
+     - Result
+     - Time (s)
+   * - Synthesized netlist against the RTL
+     - 2,094
+     - equal
+     - 33.8
+   * - Placed netlist against the synthesized netlist
+     - 21,430
+     - equal
+     - 1.0
+   * - Placed netlist with one NAND turned into a NOR
+     - 21,430
+     - different, at ``u_recur.unit_x[0]``
+     - 1.3
+
+These are wall times on 4 threads, from ``make ci-equiv`` at commit ac54ccb on
+the placement database of the layout signed off in run 06. The whole target
+took 40 s after synthesis and placement. We also changed a NAND inside the
+coherent-power squares of ``u_avg`` by hand, and the second step found the
+difference at ``u_avg.coherent[15]`` to ``[29]`` in 1.3 s.
+
+A direct proof of the placed netlist against the RTL does not end. With a
+budget of 800 s it left 143 compare points undecided (792 s), all of them bits 9
+to 24 of ``u_avg.coherent``, the sum of two squares of 15-bit terms and the
+running sum, with cones of 1,728 to 8,260 gates. The netlist of global
+placement alone left 208 undecided after 800 s. Giving the synthesized netlist
+to that proof as one more guiding stage did not help (416 undecided when a
+300 s budget ran out). The final netlist is compared with the RTL by the
+sign-off run's own equivalence checks.
+
 Commands and run times
 ----------------------
 
