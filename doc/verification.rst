@@ -177,14 +177,28 @@ Design review entries are cited by their number in *Design review*.
        counted as dropped, calibration kept, ``CTRL`` back to 0x600.
      - Review 3, 12.
    * - ``+test=reset_sweep``
-     - Every angle written. For each reset kind (core, register, both) and
-       each of 24 ``clk`` cycles after a commit to angle 300 is offered, the
-       reset is asserted at minimum length in that cycle. The angle is read
-       in the first cycle after the reset.
+     - Every angle written. For each reset kind (core, register, both) at
+       minimum length, a sweep over a commit to angle 300, one over a read
+       of one of its words and one over a read of ``DROPPED_BINS`` (five
+       stray bins before each pass), with the reset falling in each
+       ``clk`` cycle from 8 before the access is offered to 23 after. Then
+       a lone line start offered with ``ENABLE`` at 1, with the reset
+       falling in each cycle from 10 before the offer to 7 after. The
+       table below gives the windows.
      - The angle holds the whole old or the whole new matrix, and the new
-       one if the commit answered OKAY. A core reset never leaves the commit
-       without a response. Angles whose address bits are a subset of 300's
-       are intact after each kind, and every angle at the end.
+       one if the commit answered OKAY. A read answers OKAY with the stored
+       word or the count (or 0 once a core reset has cleared it), SLVERR
+       with zero data, or, under a register reset only, not at all. A core
+       reset never leaves an access without a response. Afterwards the word
+       reads back, ``DROPPED_BINS`` reads 0 after a core reset and 5 after
+       a register reset alone, and ``CTRL`` reads 0x600 after a register
+       reset. A line start taken before the core port closed leaves no open
+       line, one taken after opens it, as a dropped line where ``ENABLE``
+       had been cleared. Along the register reset sweep ``ENABLE`` clears
+       exactly once, and each sweep sees both outcomes. Each access is
+       shorter than the window after it. Angles whose address bits are a
+       subset of 300's are intact after each kind, and every angle at the
+       end.
      - Review 3, 14.
    * - ``+test=regs``
      - Register accesses with no stream. Pairs of accesses (read and read,
@@ -216,6 +230,65 @@ Design review entries are cited by their number in *Design review*.
      - Normalization saturation, reset bypass (*psoct_engine
        specification*, Clocking and resets).
 
+Resets against the clock-domain transfers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+*psoct_engine specification*, section Clocking and resets, lists the
+transfers between ``clk`` and ``s_axil_aclk``. Every one of them meets each
+reset alone and both together at the minimum length of *psoct_engine
+interface*, section Resets, with the reset falling in each ``clk`` cycle of
+the window given here. Cycles count from the ``clk`` falling edge on which
+the access is offered (for the line start, on which the bench hands the
+beat to the source), so a window covers both phases of ``s_axil_aclk``.
+The access lengths were measured in the same run without a reset, from the
+offer to the response taken, and the run prints them. The outcomes are
+those of the Verilator run at commit 5931dd2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 12 12 44
+
+   * - Transfer
+     - Run
+     - Window (cycles)
+     - Access (cycles)
+     - Outcomes over the window
+   * - Calibration commit (request, acknowledge, both memories written)
+     - ``reset_sweep``
+     - -8 to 23
+     - 14
+     - Core reset: 20 OKAY, 12 SLVERR. Register reset and both: 12 OKAY,
+       20 without response.
+   * - Calibration window read (same handshake)
+     - ``reset_sweep``
+     - -8 to 23
+     - 14
+     - As for the commit.
+   * - Status counter into the read multiplexer (``DROPPED_BINS``)
+     - ``reset_sweep``
+     - -8 to 23
+     - 6
+     - Core reset: 28 OKAY, 4 SLVERR. Register reset and both: 20 OKAY,
+       12 without response.
+   * - ``CTRL`` sampled at a line start
+     - ``reset_sweep``
+     - -10 to 7
+     - 1 beat
+     - Core reset: start taken after the reset (line open) up to -2,
+       cleared with the core from -1. Register reset: dropped line up to
+       -5, enabled line from -4. Both: dropped line up to -2, cleared from
+       -1.
+
+The core's reset state reaches the register file as the SLVERR answers of
+the first three rows, which come with zero data and change neither the
+memories nor the counters. Commits against a line's own calibration read
+(bin 512) are swept in ``reset_core``, one commit a pass at bins 496 to 511
+in both phases of ``s_axil_aclk``, under the core reset only.
+
+Because the sweeps cover each kind on every transfer, the register reset
+also meets the input stream at a line start. Inside a line it meets the
+stream only in ``reset_axil`` (bin 300 of line 0).
+
 Four-state reset check
 ----------------------
 
@@ -230,6 +303,54 @@ To see the check fail, we ran a copy with ``rst_n`` left undriven (no initial
 value, never released). It failed at the first checked cycle with
 ``s_axis_tready``, ``m_axis_tvalid`` and ``m_axis_tlast`` unknown and exited
 with status 1.
+
+Reset runs from random start states
+-----------------------------------
+
+Every run starts with both reset pins low from time zero, so the design must
+reach a known state through its resets alone, whatever its flip-flops and
+memories power up with. We run the bench in the simulator with
+``psoct_engine`` in two-state mode, started from random values that the seed
+draws, while the bench itself stays four-state. A run passes when the
+simulator exits with status 0, its last line is ``BENCH PASS`` and it printed
+no ``ERROR`` line, which is where a failed RTL assertion shows.
+
+``make tb-random-start`` runs all twelve runs over seeds 1 to 50 on four
+processes and writes ``results.txt`` and ``summary.txt`` to
+``build/tb/random_start``. It is not part of CI. ``make tb-random-ci`` runs
+seeds 1 and 2 of ``reset_core``, ``reset_axil``, ``reset_both``,
+``reset_sweep`` and ``test_mode`` in about 3 s, and ``ci-function`` includes
+it. At commit 5931dd2 the 600 runs took about 7 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs
+     - Seeds
+     - Failed
+   * - ``reset_core``, ``reset_axil``, ``reset_both``, ``reset_sweep``,
+       ``test_mode``
+     - 1 to 50 each
+     - none
+   * - ``workload``, ``stalls +seed=1``, ``stalls +seed=2``, ``config``,
+       ``errors``, ``layers``, ``regs``
+     - 1 to 50 each
+     - none
+
+Before commit ab6859b, 28 of the 50 seeds of ``reset_both`` failed (4 to
+14, 17, 21 to 23, 25, 26, 30 to 32, 34, 37, 39, 41, 42, 44, 45 and 47).
+The assertions of compensation, averaging and the depth recursion fired at
+the first three ``clk`` edges. There the synchronized core reset can still
+be high from the random start, before the pin's reset has passed the three
+stages, and the core's state is random. The one in the depth recursion
+already had ``disable iff`` on the synchronized reset and fired as well.
+Each assertion is now disabled while the synchronized reset is low and
+checks only where it was also high three edges before, which the simulator
+takes as unknown, and so false, in the first three edges. To see the
+assertions still act, we made each one cycle stricter in a copy of the RTL,
+and all three fired throughout ``reset_both``. On the RTL before the change,
+``make tb-random-start`` over seeds 3 to 5 of ``reset_both`` failed seeds 4
+and 5 and exited with status 1.
 
 Equivalence
 -----------
@@ -414,9 +535,27 @@ Two survive in the all-modules draw, and no legal input can reach either:
   bench cannot kill it stays an argument, not a proof.
 
 In the control draw, ``read_pending`` of ``u_avg.u_hist3`` stuck at 1
-survives as it did before. It lets the read register follow the macro's
-output in every cycle, and we have not analysed it further, because the
-draw passes.
+survives (mutant 95 in the sign-off run of the bench at commit 29e3e4b).
+It is equivalent with the kit's model of the memory, so no bench run can
+kill it and none was added. The wrapper
+loads its read register only in the cycle after a read, so that the
+register holds through writes and idle cycles. The model changes
+``A_DOUT`` only in a read, because ``A_REN`` is tied to the inverse of
+``A_WEN``, so a write never passes its data through, and a cycle without
+``A_MEN`` keeps the output too. Once the memory has been read, the register
+therefore equals ``A_DOUT`` in every cycle without a read, and loading it
+there as well changes nothing. The averaging network uses the history word
+in phases 3 to 6 of the pixel that read it in phase 1, after the register
+has taken it. Before the first read after power-up the two could differ
+only if the register and the model's output started from different values,
+and the mutant runs start both from all ones. We checked the argument with
+a k-induction proof (SymbiYosys with Yices) of ``sram_512x64`` and the
+kit's model from any start state: after the first read the register equals
+``A_DOUT`` in every cycle without a read, and a register that loads
+``A_DOUT`` at every edge equals it from the second edge after the first
+read. Both properties failed at once with a copy of the model that passes
+write data through. The proof took under a second at commit ab6859b, but
+its harness is not in the repository, so no make target repeats it.
 
 Known limits
 ------------
@@ -427,9 +566,15 @@ Known limits
   interval. The expected figures follow the register.
 * Counter saturation is checked for the three error counters only, because
   65,535 output lines would take far too long.
-* The reset sweeps cover calibration commits and core resets over two input
-  beats. The register reset meets the stream at one position only, because
-  it does not touch the stream ports.
+* The register reset meets the input stream at a line start and at one
+  position inside a line. Commits against a line's calibration read are
+  swept under the core reset only.
+* The RTL assertions skip the first three ``clk`` edges after power-up and
+  after each core reset. Verilator runs them too, but the sign-off runs
+  start it from zeros, so only the simulator's runs above start them from
+  a random state.
+* The random start covers the design alone. The bench starts from its
+  declared values.
 * ``STATUS.BUSY`` is checked inside a line and at the end of a case, not at
   the exact cycle it falls.
 * ``scan_en`` and ``scan_in`` are held at 0 and ``scan_out`` is not
