@@ -473,7 +473,9 @@ Coverage and mutants
 --------------------
 
 The sign-off runs of the bench (``--only coverage`` and ``--only mutants``)
-reach 100% of the RTL's lines (1,215) and 99.2% of its branches (492 of 496).
+at commit 29e3e4b reach 100% of the RTL's lines (1,202) and 99.2% of its
+branches (482 of 486). The counts fell from 1,215 and 496 when the
+assertions left their ``always_ff`` blocks.
 The mutant check draws 30 mutants over all modules and 20 more in control
 logic:
 
@@ -504,7 +506,9 @@ Three survivors of the earlier bench are now caught:
   first block normalization let a part that rounds up to 16,383 wrap to
   -16,384. The ``corners`` case reaches it in the test_mode run.
 
-Two survive in the all-modules draw, and no legal input can reach either:
+Two survive in the all-modules draw. One is proved equal to the RTL, and the
+other is undefined by the language and reads as the original in the two-state
+simulator that the sign-off bench uses:
 
 * ``u_recur.loop_phase[2]`` stuck at 1 as the condition of the phase 2 arm
   of operand a1 in loop unit A. The arms for phases 0 and 1 come first, so
