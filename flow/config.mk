@@ -34,6 +34,7 @@ export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
 export MACRO_PLACE_HALO = 10 10
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_parasitics.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
