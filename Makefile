@@ -7,7 +7,7 @@ PYTHON ?= python3
 export TMPDIR := /tmp
 
 .PHONY: all ci ci-model ci-function ci-layout model-test cases cases-check bench \
-	ci-equiv ci-early ci-floorplan ci-scan signoff own-checks clean
+	ci-equiv ci-early ci-floorplan ci-scan signoff own-checks drc-extra clean
 
 all: ci
 
@@ -40,7 +40,7 @@ ci: ci-model ci-function ci-layout
 
 ci-model: model-test cases-check
 
-ci-function: unit xcheck bench
+ci-function: unit xcheck bench formal-mutants
 
 CI_DIR = $(BUILD)/flow/ci
 CI_DB = $(FLOW_RESULTS)/3_place.odb
@@ -86,6 +86,18 @@ own-checks:
 	    check-current-density check-current-density-case report-avg-paths \
 	    CHECKS_DB=$(FLOW_RESULTS)/6_final.odb CHECKS_SIGNOFF=$(SIGNOFF_OUT) \
 	    CHECKS_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
+
+# The kit's extra DRC rule sets, which a release of this size leaves out, in a run of their own on
+# the routed layout. They run flat on one core each, so the tools' time-outs are stretched.
+DRC_EXTRA_DIR = $(BUILD)/drc_extra
+DRC_EXTRA_PATIENCE ?= 12
+
+drc-extra:
+	mkdir -p $(DRC_EXTRA_DIR)
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e 's/^patience = .*/patience = $(DRC_EXTRA_PATIENCE)/' \
+	    signoff/psoct_engine.toml > $(DRC_EXTRA_DIR)/psoct_engine.toml
+	grep -q '^extra_rules = true$$' $(DRC_EXTRA_DIR)/psoct_engine.toml
+	signoff run $(DRC_EXTRA_DIR)/psoct_engine.toml --only drc --out $(BUILD)/signoff/drc_extra -j 2
 
 clean:
 	rm -rf $(BUILD)/*
