@@ -11,10 +11,11 @@ described in *psoct_engine interface*, and the clocking and floorplan in
 *psoct_engine specification*. These notes cover what the top needs to place
 the block, feed it, fill it and time against its views.
 
-Every figure below comes from the routed layout of the sign-off run
-(runs/06-signoff-pass.rst, commit e2b8763), whose DEF the views are written
-from, unless another run is named. The views and their checks were rebuilt by
-``make views views-check`` at commit fed94d9.
+The timing figures below come from the views of release 1.0
+(runs/08-release-1.0.rst, commit df9d972), written by ``make views
+views-check`` from the routed layout of that run. The density figures come
+from the views of runs/06-signoff-pass.rst, rebuilt at commit fed94d9. Those
+of release 1.0 differ by at most 0.1 point (Metal5 6.36% against 6.40%).
 
 Views
 -----
@@ -183,8 +184,8 @@ give the earliest and latest register, at the smallest input transition:
 ==================  ================  ================
 Clock pin           Slow (ns)         Fast (ns)
 ==================  ================  ================
-``clk``             2.592 to 2.821    1.128 to 1.223
-``s_axil_aclk``     2.671 to 2.696    1.147 to 1.163
+``clk``             2.472 to 2.798    1.080 to 1.213
+``s_axil_aclk``     2.664 to 2.699    1.174 to 1.185
 ==================  ================  ================
 
 The top's clock tree must treat the block's clock pins as sinks with this
@@ -250,8 +251,8 @@ checks, with the 5% derates, from the block's own timing in ``sta``):
 ==================  ================  ================
 Reference           Slow (ns)         Fast (ns)
 ==================  ================  ================
-``clk``             2.571 to 2.841    1.125 to 1.243
-``s_axil_aclk``     2.568 to 2.839    1.103 to 1.219
+``clk``             2.575 to 2.847    1.128 to 1.246
+``s_axil_aclk``     2.570 to 2.840    1.130 to 1.249
 ==================  ================  ================
 
 For example, a bin of the input stream may arrive at the north pins up to
@@ -259,7 +260,7 @@ For example, a bin of the input stream may arrive at the north pins up to
 its tree so that the FFT block's launching register sees the same edge as
 ours, its clock-to-pin delay may be 3.75 ns. Measured from a clock pin that
 the top feeds at the same time as the block's, the FFT block may take
-2.841 + 3.75 = 6.591 ns at the slow corner, which is how the stand-ins of the
+2.847 + 3.75 = 6.597 ns at the slow corner, which is how the stand-ins of the
 views check are drawn. Every input was driven by an ``sg13g2_buf_4``, and
 every output loaded with 10 fF, except the AXI4-Lite outputs, which were
 loaded with 20 fF for the longer route to the interconnect.
@@ -393,7 +394,7 @@ the whole block. It must bring:
 
 GatPoly needs no fill. Metal fill adds capacitance that the block's SPEF does
 not hold, so the top must extract the filled block for its final timing. The
-block's own margin at the slow corner is +0.265 ns setup in ``sta``.
+block's own margin at the slow corner is +0.157 ns setup in ``sta`` (release 1.0).
 
 Checks of the views
 -------------------
@@ -403,8 +404,8 @@ Checks of the views
 2 um inside the edge, TopMetal1 open over every strap, each strap must run
 the full height, and nothing above TopMetal1 may be obstructed. A copy whose
 Metal1 obstruction was removed is rejected. ``make views-check`` then runs
-four checks on the views in ``build/views/``. On the views rebuilt at commit
-fed94d9 from the layout of runs/06-signoff-pass.rst, all of them passed.
+four checks on the views in ``build/views/``. On the views of release 1.0,
+all of them passed.
 
 * The abstract is placed in a small top between stand-ins of the FFT block
   (north) and the scan converter (south), each 10.08 um away with a pin facing
@@ -433,25 +434,25 @@ timing (ns):
 Port paths                        Slow,    Slow,    Fast,    Fast,
                                   models   block    models   block
 ================================  =======  =======  =======  =======
-Input stream in, setup            2.350    2.345    3.588    3.585
-Input stream in, hold             0.478    0.476    0.138    0.138
-``s_axis_tready`` out, setup      3.558    3.564    4.043    4.045
-``s_axis_tready`` out, hold       0.619    0.620    0.201    0.200
-Output stream out, setup          2.645    2.652    4.046    4.047
-Output stream out, hold           0.570    0.571    0.190    0.190
-``m_axis_tready`` in, setup       1.664    1.669    3.519    3.528
-``m_axis_tready`` in, hold        0.530    0.506    0.175    0.159
-AXI4-Lite in, setup               5.148    5.146    6.383    6.382
-AXI4-Lite in, hold                0.335    0.341    0.094    0.095
-AXI4-Lite out, setup              6.305    6.306    6.873    6.874
-AXI4-Lite out, hold               0.490    0.491    0.169    0.169
+Input stream in, setup            2.493    2.483    3.674    3.666
+Input stream in, hold             0.328    0.337    0.093    0.096
+``s_axis_tready`` out, setup      3.387    3.396    3.968    3.974
+``s_axis_tready`` out, hold       0.775    0.772    0.269    0.265
+Output stream out, setup          2.522    2.532    3.998    4.004
+Output stream out, hold           0.838    0.834    0.306    0.303
+``m_axis_tready`` in, setup       1.198    1.187    3.295    3.288
+``m_axis_tready`` in, hold        0.388    0.389    0.144    0.147
+AXI4-Lite in, setup               4.801    4.800    6.243    6.243
+AXI4-Lite in, hold                0.369    0.372    0.112    0.113
+AXI4-Lite out, setup              6.287    6.288    6.865    6.865
+AXI4-Lite out, hold               0.484    0.487    0.169    0.170
 ================================  =======  =======  =======  =======
 
-The largest difference is 24 ps, on the hold path of ``m_axis_tready`` at
-the slow corner, so the models stand for the block at its ports within the
-50 ps that the check allows. The block alone has a worst slack of
-+0.265 ns setup and +0.200 ns hold at the slow corner and +3.528 ns and
-+0.027 ns at the fast corner.
+The largest difference is 10 ps, so the models stand for the block at its
+ports within the 50 ps that the check allows. On the layout of run 06 the
+largest was 24 ps, on the hold path of ``m_axis_tready`` at the slow corner.
+The block alone has a worst slack of +0.157 ns setup and +0.263 ns hold at
+the slow corner and +3.288 ns and +0.074 ns at the fast corner in ``sta``.
 
 Rebuilding the views
 --------------------
