@@ -40,7 +40,7 @@ ci: ci-model ci-function ci-layout
 
 ci-model: model-test cases-check
 
-ci-function: unit xcheck bench formal-mutants
+ci-function: unit xcheck bench formal-mutants formal-sram-hold
 
 CI_DIR = $(BUILD)/flow/ci
 CI_DB = $(FLOW_RESULTS)/3_place.odb

@@ -558,8 +558,9 @@ kit's model from any start state: after the first read the register equals
 ``A_DOUT`` in every cycle without a read, and a register that loads
 ``A_DOUT`` at every edge equals it from the second edge after the first
 read. Both properties failed at once with a copy of the model that passes
-write data through. The proof took under a second at commit ab6859b, but
-its harness is not in the repository, so no make target repeats it.
+write data through. ``make formal-sram-hold`` repeats the proof
+(``tests/formal/sram_hold.sv``) and the failing write-through copy, in about
+two seconds, and CI runs it.
 
 Known limits
 ------------

@@ -7,3 +7,29 @@ FORMAL_OUT = $(BUILD)/formal
 
 formal-mutants:
 	YOSYS_MAX_THREADS=4 $(PYTHON) tests/formal/mutants.py --out $(FORMAL_OUT)
+
+# read_pending of an SRAM wrapper stuck at 1 (a survivor in u_avg.u_hist3) against the kit's
+# memory model, by k-induction; a model that drives the output on writes too must fail it
+SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SRAM_HOLD_DIR = $(FORMAL_OUT)/sram_hold
+
+.PHONY: formal-sram-hold
+
+formal-sram-hold:
+	rm -rf $(SRAM_HOLD_DIR) && mkdir -p $(SRAM_HOLD_DIR)/kit $(SRAM_HOLD_DIR)/write_through
+	for case in kit write_through; do \
+	    cp tests/formal/sram_hold.sv rtl/sram_512x64.sv $(SRAM_HOLD_DIR)/$$case/ || exit 1; \
+	    grep -v celldefine $(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v > $(SRAM_HOLD_DIR)/$$case/macro.v; \
+	    printf '%s\n' '[options]' 'mode prove' 'depth 4' '[engines]' 'smtbmc yices' '[script]' \
+	        'read_slang -DFUNCTIONAL --top hold_check sram_hold.sv sram_512x64.sv macro.v core.v' \
+	        'prep -top hold_check' '[files]' sram_hold.sv sram_512x64.sv macro.v core.v \
+	        > $(SRAM_HOLD_DIR)/$$case/hold.sby; \
+	done
+	cp $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SRAM_HOLD_DIR)/kit/core.v
+	sed "s/if (REN_MUX==1'b1) begin/if (1) begin/" $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	    > $(SRAM_HOLD_DIR)/write_through/core.v
+	! cmp -s $(SRAM_HOLD_DIR)/kit/core.v $(SRAM_HOLD_DIR)/write_through/core.v
+	cd $(SRAM_HOLD_DIR)/kit && timeout 600 sby -f hold.sby > sby.log 2>&1; status=$$?; tail -1 sby.log; \
+	    [ $$status -eq 0 ] && grep -q 'DONE (PASS' sby.log
+	cd $(SRAM_HOLD_DIR)/write_through && timeout 600 sby -f hold.sby > sby.log 2>&1; tail -1 sby.log; \
+	    grep -q 'DONE (FAIL' sby.log
