@@ -70,12 +70,11 @@ them:
 - The block carries no metal fill, and its layers lie under the kit's minimum
   density (Metal5 6.4%). The top's fill must bring them up
   (doc/integration.rst). `block-metal-density` in `signoff/pending`.
-- Two mutants survive the bench. `read_pending` of `u_avg.u_hist3` stuck at
-  1 is equal under the kit's memory model, shown by a proof that is not yet
-  in the repository (`mutant-hist3-read-pending`). Bit 8 of the `d_now` select
-  index makes the select undefined, which the two-state bench reads as the
-  original (`mutant-d-now-index`). The third survivor is proved equal by
-  `make formal-mutants`.
+- Three mutants survive the bench. Two are proved equal to the design
+  (`make formal-mutants` for `loop_phase[2]` of `u_recur`, `make
+  formal-sram-hold` for `read_pending` of `u_avg.u_hist3`, both in CI). Bit 8
+  of the `d_now` select index makes the select undefined, which the two-state
+  bench reads as the original (`mutant-d-now-index`).
 - The locked `cells` of 62,000 is below the synthesized 72,772. The size
   check's ceiling of 93,000 holds, and the specification derives the
   corrected planned size of about 73,000 (section Size).
