@@ -107,5 +107,8 @@ drc-extra:
 clean:
 	rm -rf $(BUILD)/*
 
+# release 1.2 ECO
+include eco/eco.mk
+
 # formal checks of the surviving mutants
 include tests/formal/formal.mk

@@ -1,0 +1,26 @@
+# Release 1.2 ECO: a patched copy of the release 1.1 sources, built and signed off beside them
+
+ECO_DIR = $(BUILD)/eco
+ECO_SOURCE = $(ECO_DIR)/src
+ECO_PATCHES = $(wildcard eco/rtl.patch eco/model.patch eco/bench.patch)
+ECO_COPIED = rtl tb model tests/gen_cases.py design.json
+
+.PHONY: eco-source
+
+# The copy is made in a scratch folder and synced by content, so that files which the patches
+# leave alone keep their dates and nothing downstream is rebuilt for them. A patch that does
+# not apply exactly stops the build.
+eco-source:
+	rm -rf $(ECO_DIR)/scratch && mkdir -p $(ECO_DIR)/scratch/tests $(ECO_SOURCE)
+	for path in $(ECO_COPIED); do cp -r $$path $(ECO_DIR)/scratch/$$path; done
+	for patch in $(ECO_PATCHES); do \
+	    patch -p1 -d $(ECO_DIR)/scratch --batch --forward --fuzz=0 --no-backup-if-mismatch < $$patch \
+	        || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	rm -rf $(ECO_SOURCE).old && mv $(ECO_SOURCE) $(ECO_SOURCE).old && mkdir -p $(ECO_SOURCE)
+	cd $(ECO_DIR)/scratch && find . -type f | while read -r file; do \
+	    mkdir -p ../src/$$(dirname $$file); \
+	    if cmp -s $$file ../src.old/$$file; then cp -p ../src.old/$$file ../src/$$file; else cp $$file ../src/$$file; fi; \
+	done
+	rm -rf $(ECO_DIR)/scratch $(ECO_SOURCE).old
+	rm -rf $(ECO_DIR)/scratch
