@@ -24,3 +24,12 @@ eco-source:
 	done
 	rm -rf $(ECO_DIR)/scratch $(ECO_SOURCE).old
 	rm -rf $(ECO_DIR)/scratch
+
+# synthesis of the patched copy, with the release's script and settings
+ECO_SYNTH_DIR = $(ECO_DIR)/synth
+ECO_RTL_FILES = $(addprefix $(ECO_SOURCE)/,$(shell $(DESIGN_FILES)))
+
+.PHONY: eco-synth
+
+eco-synth: eco-source
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)"
