@@ -147,6 +147,14 @@ the pixel is taken, and the data does not change while it waits. The
 scan converter may hold ``m_axis_tready`` low for any time. The block then
 keeps up to 32 pixels and stops taking bins.
 
+A pixel whose uniformity (bits 31:24) is below ``CTRL.UNIFORMITY_MIN`` is
+sent with retardation and axis at zero and its uniformity as computed. The
+threshold applies per line, with the value that ``CTRL`` held at the line's
+start, to the line's real pixels and to the zeros that complete a cut line.
+At 0, the reset value, no pixel is masked. The field was added in release
+1.2. In releases 1.0 and 1.1 bits 23:16 of ``CTRL`` read 0 and nothing is
+masked.
+
 Registers
 ---------
 
@@ -173,7 +181,8 @@ DECERR, and a write to a read-only register is ignored with OKAY.
      - ``CTRL``
      - RW
      - 0x00000600
-     - ENABLE (0), GAIN_SHIFT (11:8); other bits read 0
+     - ENABLE (0), GAIN_SHIFT (11:8), UNIFORMITY_MIN (23:16, release
+       1.2); other bits read 0
    * - 0x0008
      - ``STATUS``
      - RO, core
@@ -242,6 +251,13 @@ Where requests meet
   first.
 * ``CTRL`` written during a line: the line keeps the values that it sampled
   at its line start. The next line start takes the new values.
+* ``CTRL`` written in the cycle of a line start: the register changes at an
+  ``s_axil_aclk`` edge, which is also a ``clk`` edge, and a line start taken
+  at that edge samples the old values (``ENABLE``, ``GAIN_SHIFT`` and
+  ``UNIFORMITY_MIN`` alike).
+* A line start before the previous line's depth 0 has left the block (a line
+  cut at bin 513): each line is masked with its own threshold, the cut line's
+  pads included.
 * A write and a read offered together: the write is served first, so a read
   of the same register returns the new value.
 
@@ -268,7 +284,8 @@ register file see a core reset at one of its own edges.
        before the rest is cleared
      - ``CTRL``, the calibration memories' contents, the AXI4-Lite port
    * - ``s_axil_aresetn`` alone
-     - ``CTRL`` (so ``ENABLE`` is 0 from the next line start on), the staging
+     - ``CTRL`` (so ``ENABLE`` and ``UNIFORMITY_MIN`` are 0 from the next line
+       start on), the staging
        register, a calibration request in progress; the AXI4-Lite readies
        and valids fall one cycle before the rest is cleared
      - the core, the line in progress (it completes with the values it

@@ -716,3 +716,144 @@ outline, macro places, grid and pins stay as frozen above.
 
 The cell count falls by 9,358 because the gated flip-flops lose their enable
 multiplexers.
+
+Release 1.2 ECO: uniformity threshold
+-------------------------------------
+
+Release 1.2 adds ``CTRL.UNIFORMITY_MIN`` (bits 23:16, reset 0). A pixel whose
+uniformity U is below the threshold leaves with RET and AXIS at zero and U as
+computed, so software can blank the retardation and axis of pixels whose
+polarization state is too scrambled to trust. At 0 nothing is masked, so
+after reset the block behaves as release 1.1. The change is made as an ECO on
+the signed-off release 1.1 layout. The RTL, model and bench of release 1.1
+stay as they are, the change is a set of patches in ``eco/``, and the ECO
+is a scripted stage on release 1.1's routed database.
+
+Registers
+~~~~~~~~~
+
+The threshold follows the same path as ``GAIN_SHIFT`` and the catheter angle,
+and every new register joins a clock or gate that its neighbours already use.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Clock
+     - Reset
+     - Loads
+   * - ``u_regs.cfg_uniformity_min``
+     - 8
+     - ``s_axil_aclk``, plain with enable
+     - 0
+     - a write to ``CTRL`` with strobe 2
+   * - ``u_ingress.held_uniformity_min``
+     - 8
+     - ``clk``, plain with enable
+     - 0
+     - at the line start (``do_start``), beside ``held_gain_shift``
+   * - ``u_ingress.line_uniformity_min``
+     - 8
+     - ``clk`` behind ``u_line_load_gate``
+     - 0
+     - at the issue of depth 0 (``do_load``), beside ``line_angle``
+   * - ``u_egress.first_uniformity_min``
+     - 8
+     - ``clk`` behind ``u_first_angle_gate``
+     - 0
+     - when depth 0 reaches egress, beside ``first_angle``
+
+The held copy is on the plain clock because it samples a register of the
+``s_axil_aclk`` domain, as every capture of that transfer does. All four
+have a reset, unlike ``held_gain_shift`` and ``first_angle``, so that the
+threshold is 0 everywhere after a reset and the ECO can be proved equal to
+release 1.1 with the field held at 0.
+
+Path to egress
+~~~~~~~~~~~~~~
+
+A line's threshold is taken from ``CTRL`` at its line start, moves into the
+issue register when its depth-0 pixel is issued, and is copied once more in
+egress when that pixel arrives there. Depth 0 is compared with the issue
+register's value directly, and depths 1 to 511 with the egress copy. The
+egress copy is needed because the issue register takes the next line's value
+at that line's depth-0 issue, which can come while the previous line's deep
+pixels are still in the pipeline. The issue register itself is safe for depth
+0 for the reason given in section Line framing: two depth-0 issues are at
+least 512 cycles apart and a pixel reaches egress in far less.
+
+Egress compares U with the threshold as each result arrives and clears bits
+23:0 of the FIFO slot that it writes:
+
+.. code-block:: text
+
+   masked        = U < (first ? line_uniformity_min : first_uniformity_min)
+   slot[31:24]   = pad ? 0 : U
+   slot[23:0]    = (pad | masked) ? 0 : {AXIS, RET}
+
+Pad pixels are zero already. The FIFO, the output stage and the credits are
+unchanged, so a stalled output holds masked pixels like any others.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+* A ``CTRL`` write changes the field at an ``s_axil_aclk`` edge, which is
+  also a ``clk`` edge. A line start taken at that same edge samples the old
+  value, and so does every pixel of that line. The next line start takes the
+  new value.
+* A line cut short keeps its own threshold for its real pixels and its pads,
+  and the line that cut it uses its own, even when it starts before the cut
+  line's depth 0 has reached egress (a cut at bin 513).
+* A reset of the register domain alone sets the field to 0. The open line
+  keeps the value it sampled, and the next line start samples 0.
+* A reset of the core alone clears the three core copies with the pixels in
+  flight. ``CTRL`` keeps its value, and the next line start samples it.
+
+ECO plan
+~~~~~~~~
+
+*Size.* The patch adds 32 flip-flops. Synthesis of the patched RTL gives the
+logic that feeds them, the wider ``CTRL`` read data (bits 23:16 of the read
+data register) and the mask. The fan-in cones of the 40 new and changed
+register-file and threshold flip-flops hold 144 cells in the patched netlist,
+most of them the read-data select that those bits share with the others, and
+the FIFO slot inputs add 58 (24 mask gates, the 8-bit compare and the
+threshold select). We expect about 250 cells with the flip-flops, and a few
+dozen hold and fanout buffers on top, against 75,016 placed cells.
+
+*How it is brought in.* Synthesis of the patched RTL restructures the whole
+netlist, so gate and net names do not match release 1.1, while register and
+clock gate names do (every register is kept by name). The ECO therefore
+copies the fan-in cones of the new and changed registers from the patched
+netlist into the database, stopping at registers, ports, macros and clock
+gates, which it finds by name, and sweeps the gates that nothing reads any
+more. The changed FIFO inputs feed 31 entries each through buffer trees built
+by the flow. The copied gate of each bit drives the root net of that tree,
+so the trees stay as placed and routed. A listed patch written by hand was
+not chosen because the read data select would have to be traced by hand in a
+netlist that synthesis may restructure at every run.
+
+*Placement.* Fill cells are taken out only where the patch goes. Each new
+cell is put on free sites beside its loads and drivers, and only the new and
+resized cells may move while the unchanged cells are locked.
+
+*Clock tree.* Each new flip-flop takes the net that its register group uses:
+the ``s_axil_aclk`` or ``clk`` leaf buffer nearest to it with fanout room
+under the kit's limit of 8, or the output net of ``u_line_load_gate`` or
+``u_first_angle_gate`` (or a leaf buffer of it). A new leaf buffer is added
+only where no such net has room.
+
+*Scan.* The new flip-flops become scan flip-flops like every other. The 8 of
+the register file join chain 7, the ``s_axil_aclk`` chain (244 to 252), and
+the 24 ``clk`` flip-flops join the ``clk`` chain that passes nearest (886 or
+888 to about 910). No chain mixes clocks or ends on a synchronizer.
+
+*Frozen layout.* The ECO's sign-off configuration compares the final layout
+with release 1.1's routed DEF. It keeps the pins, the pin order, the outline,
+the placement and the clock tree. Its exceptions are the fill cells taken out
+and put back, the cells that the patch removes or resizes, and the tree's new
+sinks and buffers, each with its reason. The ECO's own targets bound the cells
+added, removed and moved and the nets rerouted, from the patch above with room
+for hold buffers. They stand in the ECO's configuration as goals and are not
+part of the specification's limits.
