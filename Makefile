@@ -7,7 +7,7 @@ PYTHON ?= python3
 export TMPDIR := /tmp
 
 .PHONY: all ci ci-model ci-function ci-layout model-test cases cases-check bench \
-	ci-equiv ci-early ci-floorplan ci-scan signoff own-checks report-power drc-extra clean
+	ci-equiv ci-early ci-floorplan ci-scan signoff own-checks report-power report-hold-cells drc-extra clean
 
 all: ci
 
@@ -91,6 +91,13 @@ own-checks:
 # power of the sign-off run by part and unit, and how long each clock gate is open
 report-power:
 	$(PYTHON) scripts/power_parts.py $(SIGNOFF_OUT) | tee $(SIGNOFF_OUT)/power_parts.txt
+
+# hold cells of the routed netlist by the class of path that they delay, with their power
+HOLD_NETLIST ?= $(BUILD)/flow/final/psoct_engine.v
+
+report-hold-cells:
+	$(PYTHON) scripts/hold_cells.py $(HOLD_NETLIST) $(SIGNOFF_OUT)/power/instances.tsv \
+	    | tee $(SIGNOFF_OUT)/hold_cells.txt
 
 # The kit's extra DRC rule sets, which a release of this size leaves out, in a run of their own on
 # the routed layout. They run flat on one core each, so the tools' time-outs are stretched.
