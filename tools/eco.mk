@@ -1,0 +1,74 @@
+# Equivalence of the release 1.2 ECO with release 1.1 while the new field is held at its reset value
+# (gatesyn and eqcheck), included by eco/eco.mk
+#
+# A copy of the patched RTL has UNIFORMITY_MIN's register tied to its reset value. gatesyn's default
+# register policy drops the registers that are constant from reset on (the field and its three
+# copies), and eqcheck proves that netlist equal to the release RTL and to the tied copy, each from
+# the reset, with free registers. Every output is compared, CTRL's read data included.
+ECO_TIE_CHANGE ?= s/cfg_uniformity_min <= write_data\[23:16\];/cfg_uniformity_min <= 8'd0;/
+ECO_TIE_DROPPED ?= 1
+ECO_TIE_NAME ?= eco-tie
+ECO_TIE_DIR = $(realpath build)/eqcheck/$(ECO_TIE_NAME)
+ECO_TIE_BUDGET_S ?= 1800
+ECO_TIE_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/$(SRAM).lef
+ECO_TIE_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+ECO_TIE_REF = TMPDIR=/tmp gatesyn ref --top psoct_engine -G PIXEL_CYCLES=$(PIXEL_CYCLES) \
+	$(foreach lib,$(SLOW_LIBS),--lib $(lib))
+
+# job.yaml of one proof: $(1) folder, $(2) golden reference
+define eco_tie_job
+	{ echo "input_paths:"; \
+	  echo "  - ['in/$(2)', 'in/$(2).boxes']"; \
+	  echo "  - ['in/netlist.v', 'in/$(2).boxes']"; \
+	  echo "verilog_design1_top: 'psoct_engine'"; \
+	  echo "verilog_design2_top: 'psoct_engine'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(patsubst %,'%',$(SLOW_LIBS))))]"; \
+	  echo "mode: replace"; \
+	  echo "registers: free"; \
+	  echo "golden_x: dont_care"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk', 's_axil_aclk']"; \
+	  echo "control_rule: off"; \
+	  echo "reset: {rst_n: 0, s_axil_aresetn: 0}"; \
+	  echo "reset_cycles: $(EQ_RESET_CYCLES)"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "budget_wall_s: $(ECO_TIE_BUDGET_S)"; \
+	  echo "threads: $(TOOL_THREADS)"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; \
+	} > $(1)/job.yaml
+endef
+
+.PHONY: equiv-eco-tie equiv-eco-tie-case
+
+equiv-eco-tie: eco-source
+	rm -rf $(ECO_TIE_DIR) && mkdir -p $(ECO_TIE_DIR)/tied $(ECO_TIE_DIR)/release/in $(ECO_TIE_DIR)/copy/in
+	cp -r $(ECO_SOURCE)/rtl $(ECO_SOURCE)/design.json $(ECO_TIE_DIR)/tied/
+	sed -i "$(ECO_TIE_CHANGE)" $(ECO_TIE_DIR)/tied/rtl/psoct_regs.sv
+	! cmp -s $(ECO_SOURCE)/rtl/psoct_regs.sv $(ECO_TIE_DIR)/tied/rtl/psoct_regs.sv
+	cd $(ECO_TIE_DIR)/tied && TMPDIR=/tmp gatesyn --top psoct_engine -G PIXEL_CYCLES=$(PIXEL_CYCLES) \
+	    $(foreach lib,$(SLOW_LIBS),--lib $(lib)) $(foreach lef,$(ECO_TIE_LEF),--lef $(lef)) \
+	    $(foreach cell,$(ECO_TIE_DONT_USE),--dont-use $(cell)) --same-polarity --threads $(TOOL_THREADS) \
+	    --stages $(ECO_TIE_DIR)/release/in/stages -o $(ECO_TIE_DIR)/release/in/netlist.v \
+	    $$($(DESIGN_FILES)) > $(ECO_TIE_DIR)/synth.log 2>&1 || { tail -20 $(ECO_TIE_DIR)/synth.log; exit 1; }
+	$(if $(filter 1,$(ECO_TIE_DROPPED)),! grep -q 'uniformity_min' $(ECO_TIE_DIR)/release/in/netlist.v)
+	cp -r $(ECO_TIE_DIR)/release/in/netlist.v $(ECO_TIE_DIR)/release/in/stages $(ECO_TIE_DIR)/copy/in/
+	$(ECO_TIE_REF) --findings $(ECO_TIE_DIR)/release/in/findings.txt -o $(ECO_TIE_DIR)/release/in/release.v \
+	    $$($(DESIGN_FILES)) > $(ECO_TIE_DIR)/release.log 2>&1 || { tail -20 $(ECO_TIE_DIR)/release.log; exit 1; }
+	cd $(ECO_TIE_DIR)/tied && $(ECO_TIE_REF) --findings $(ECO_TIE_DIR)/copy/in/findings.txt \
+	    -o $(ECO_TIE_DIR)/copy/in/tied.v $$($(DESIGN_FILES)) > $(ECO_TIE_DIR)/tied.log 2>&1 \
+	    || { tail -20 $(ECO_TIE_DIR)/tied.log; exit 1; }
+	@$(call eco_tie_job,$(ECO_TIE_DIR)/release,release.v)
+	@$(call eco_tie_job,$(ECO_TIE_DIR)/copy,tied.v)
+	@status=0; for proof in release copy; do \
+	    (cd $(ECO_TIE_DIR)/$$proof && eqcheck --config job.yaml > run.log 2>&1); \
+	    grep -h 'Verdict' $(ECO_TIE_DIR)/$$proof/eqcheck.log | cut -c1-160 || tail -5 $(ECO_TIE_DIR)/$$proof/run.log; \
+	    grep -q 'Verdict: EQUIVALENT (exit 0)' $(ECO_TIE_DIR)/$$proof/eqcheck.log || status=1; \
+	done; exit $$status
+
+# With the field held at 1 from reset on instead, the netlist reads 1 in CTRL bits 23:16 and masks
+# pixels of uniformity 0, so the proof against the release must end different (exit 1), not undecided.
+equiv-eco-tie-case:
+	-$(MAKE) --no-print-directory equiv-eco-tie ECO_TIE_NAME=$(ECO_TIE_NAME)-case ECO_TIE_DROPPED=0 \
+	    ECO_TIE_CHANGE="s/cfg_uniformity_min <= [^;]*;/cfg_uniformity_min <= 8'd1;/"
+	grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(realpath build)/eqcheck/$(ECO_TIE_NAME)-case/release/eqcheck.log
