@@ -90,9 +90,14 @@ them:
 - The locked `cells` of 62,000 is below the synthesized 63,414. The size
   check's ceiling of 93,000 holds, and the specification derives the
   corrected planned size (section Size).
-- CI proves the netlist of placement. The final netlist after the clock tree
-  is compared by the sign-off run's `equiv` and `rtl` checks, which leave
-  603 to 765 of 21,418 compare points to 20,000 random cycles (run 09).
+- The final netlist reaches the RTL through a chain of proofs. The sign-off
+  run's `equiv` check proves it equal to the synthesized netlist, with no
+  point left open (an undecided point fails there), and `make equiv` proves
+  the synthesized netlist equal to the RTL (in CI). Both run on every
+  `make signoff` and CI run respectively. Only the sign-off run's direct
+  `rtl` check of the final netlist against the RTL leaves points to random
+  cycles: 603 of 21,418 (the squares of `u_avg.coherent`) in the rebuild of
+  release 1.1 in the release 1.2 session, 603 to 765 in run 09.
 
 The block is one level, so no flat timing across a hierarchy is needed.
 
