@@ -234,3 +234,72 @@ answers from release 1.0, and the plan now states them.
        ``row0_data``) and their clocks. The held bin keeps ``cfg_enable`` as
        an enable inside its gate.
      - sign-off ``crossings`` and timing
+   * - 25
+     - Release 1.2 ECO plan. The patches held only the RTL, so the ECO copy
+       ran the release 1.1 bench and model. On the patched RTL the ``regs``
+       run fails (``CTRL`` all ones reads 0x00ff0f01), and a wrong compare
+       (U <= threshold) passed every other run, so neither the bench nor the
+       mutants could tell a wrong mask from the right one.
+     - high
+     - The model and bench patches carry the field. The bench's only changed
+       expectations are ``CTRL`` bits 23:16, and a ``threshold`` run checks
+       the threshold case bit-exactly with thresholds 0, 1 and 255, pixels
+       at and one below the threshold, a write at a line start, a cut at bin
+       513, a reset of either domain alone and a full FIFO.
+     - ECO bench (``+test=threshold``), coverage and mutants of
+       ``psoct_engine_eco1``
+   * - 26
+     - The ECO's sign-off configuration had no ``[frozen]`` table and no
+       targets, so the frozen check had nothing to judge. A sweep of the
+       release 1.1 netlist gives 58 cells that the patch leaves unread.
+     - medium
+     - ``[frozen]`` starts from release 1.1's routed DEF and keeps pins, pin
+       order, outline, placement and clock tree, with the fill, removed and
+       resized cells and the tree's new sinks as exceptions. Goals bound the
+       cells added, removed and moved and the nets rerouted.
+     - sign-off ``frozen`` and ``goals`` of ``psoct_engine_eco1``
+   * - 27
+     - The plan claimed that the ECO with the field at 0 equals release 1.1,
+       but no target made that proof.
+     - medium
+     - ``make equiv-eco-tie`` ties the field's register to 0 in a copy and
+       proves it equal to release 1.1. Its case holds the field at 1 and must
+       be found different.
+     - ``make equiv-eco-tie``, ``make equiv-eco-tie-case`` (both in ``make
+       signoff``)
+   * - 28
+     - The egress copy of the threshold and its select served no function.
+       At every depth-0 issue no real pixel of the line before was in flight
+       (at least 439 cycles to spare), so comparing always with the issue
+       register, or always with the egress copy, passed every case. The
+       plan's reason for the copy was wrong.
+     - medium
+     - The egress copy and the select are removed (8 flip-flops fewer).
+       Egress compares with the issue register, and the specification gives
+       the 512-cycle argument.
+     - ``+test=threshold`` (thresholds that change every line, a cut at bin
+       513); the review's side-by-side runs of release 1.1 and the patched
+       RTL
+   * - 29
+     - The placement rule conflicted for the issue register's copy. Its
+       clock leaves under ``u_line_load_gate`` lie at x = 312 to 718 um and
+       its loads in egress near x = 1,955 um, so flip-flops placed beside
+       their loads would hang 1.3 mm from the clock leaf.
+     - medium
+     - Each new flip-flop is placed beside the clock leaf that it joins, and
+       its data nets cross to egress like ``line_angle``, buffered where the
+       repair asks.
+     - sign-off ``clocks``, ``electrical`` and ``slack`` of
+       ``psoct_engine_eco1``
+   * - 30
+     - The copy rule would have copied the reset bypass multiplexer that the
+       read-data cone passes through. The plan did not say what a register
+       reset at a line start does, named one chain for flip-flops of two
+       places, and gave no timing budget for the new paths.
+     - low
+     - The copy stops at kit cells that the RTL places by name. The outcome of
+       the reset at a line start (the line keeps the old value), the chains
+       and the slack of the nearest existing paths (at least 4.6 ns) are
+       stated.
+     - sign-off ``equiv`` and ``structure`` of ``psoct_engine_eco1``; scan
+       shift on the ECO database

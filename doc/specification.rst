@@ -758,37 +758,35 @@ and every new register joins a clock or gate that its neighbours already use.
      - ``clk`` behind ``u_line_load_gate``
      - 0
      - at the issue of depth 0 (``do_load``), beside ``line_angle``
-   * - ``u_egress.first_uniformity_min``
-     - 8
-     - ``clk`` behind ``u_first_angle_gate``
-     - 0
-     - when depth 0 reaches egress, beside ``first_angle``
 
 The held copy is on the plain clock because it samples a register of the
-``s_axil_aclk`` domain, as every capture of that transfer does. All four
-have a reset, unlike ``held_gain_shift`` and ``first_angle``, so that the
-threshold is 0 everywhere after a reset and the ECO can be proved equal to
-release 1.1 with the field held at 0.
+``s_axil_aclk`` domain, as every capture of that transfer does. All three
+have a reset, unlike ``held_gain_shift``, so that the threshold is 0
+everywhere after a reset and the ECO can be proved equal to release 1.1 with
+the field held at 0.
 
 Path to egress
 ~~~~~~~~~~~~~~
 
-A line's threshold is taken from ``CTRL`` at its line start, moves into the
-issue register when its depth-0 pixel is issued, and is copied once more in
-egress when that pixel arrives there. Depth 0 is compared with the issue
-register's value directly, and depths 1 to 511 with the egress copy. The
-egress copy is needed because the issue register takes the next line's value
-at that line's depth-0 issue, which can come while the previous line's deep
-pixels are still in the pipeline. The issue register itself is safe for depth
-0 for the reason given in section Line framing: two depth-0 issues are at
-least 512 cycles apart and a pixel reaches egress in far less.
+A line's threshold is taken from ``CTRL`` at its line start and moves into
+the issue register when its depth-0 pixel is issued. Egress compares every
+pixel of the line with the issue register's value. No copy is needed in
+egress, unlike the catheter angle, which egress reads only when depth 0
+leaves the FIFO, possibly much later. The issue register takes the next
+line's threshold at that line's depth-0 issue, which comes at least 512
+cycles after the last real pixel of the line before: that pixel is issued
+before the next line start is taken, and the next line's first state takes
+512 bins. A pixel reaches egress about 80 cycles after its issue (section
+Back-pressure), so every real pixel is compared with its own line's
+threshold. Only the pads of a cut line can still be in flight then, and they
+are zero whatever the threshold.
 
 Egress compares U with the threshold as each result arrives and clears bits
 23:0 of the FIFO slot that it writes:
 
 .. code-block:: text
 
-   masked        = U < (first ? line_uniformity_min : first_uniformity_min)
+   masked        = U < line_uniformity_min
    slot[31:24]   = pad ? 0 : U
    slot[23:0]    = (pad | masked) ? 0 : {AXIS, RET}
 
@@ -806,28 +804,40 @@ Where requests meet
   and the line that cut it uses its own, even when it starts before the cut
   line's depth 0 has reached egress (a cut at bin 513).
 * A reset of the register domain alone sets the field to 0. The open line
-  keeps the value it sampled, and the next line start samples 0.
-* A reset of the core alone clears the three core copies with the pixels in
+  keeps the value it sampled, and the next line start samples 0. A line
+  start taken at the edge at which the reset clears the field samples the
+  old value.
+* A reset of the core alone clears the two core copies with the pixels in
   flight. ``CTRL`` keeps its value, and the next line start samples it.
 
 ECO plan
 ~~~~~~~~
 
-*Size.* The patch adds 32 flip-flops. Synthesis of the patched RTL gives the
+*Size.* The patch adds 24 flip-flops. Synthesis of the patched RTL gives the
 logic that feeds them, the wider ``CTRL`` read data (bits 23:16 of the read
-data register) and the mask. The fan-in cones of the 40 new and changed
-register-file and threshold flip-flops hold 144 cells in the patched netlist,
-most of them the read-data select that those bits share with the others, and
-the FIFO slot inputs add 58 (24 mask gates, the 8-bit compare and the
-threshold select). We expect about 250 cells with the flip-flops, and a few
-dozen hold and fanout buffers on top, against 75,016 placed cells.
+data register) and the mask. The fan-in cones of the 32 new and changed
+register-file and threshold flip-flops hold about 140 cells in the patched
+netlist, most of them the read-data select that those bits share with the
+others, and the FIFO slot inputs add about 50 (24 mask gates and the 8-bit
+compare). We expect about 220 cells with the flip-flops, and a few dozen hold
+and fanout buffers on top, against 75,016 placed cells. The old gates that
+the patch replaces (24 slot-input gates and about 35 of the read-data
+select) are removed.
+
+*Timing.* The new paths are short against 8.333 ns. On release 1.1's routed
+database the nearest existing paths have at least 4.6 ns of setup slack at
+the slow corner (``res_pad`` into the slot inputs 4.61 ns, read data bit 20
+5.06 ns, the catheter angle from the issue register to egress 5.79 ns over
+about 1.3 mm), and the compare adds under 1 ns. The ECO is judged against
+release 1.1's setup and hold at both corners.
 
 *How it is brought in.* Synthesis of the patched RTL restructures the whole
 netlist, so gate and net names do not match release 1.1, while register and
 clock gate names do (every register is kept by name). The ECO therefore
 copies the fan-in cones of the new and changed registers from the patched
-netlist into the database, stopping at registers, ports, macros and clock
-gates, which it finds by name, and sweeps the gates that nothing reads any
+netlist into the database, stopping at registers, ports, macros, clock
+gates and the kit cells that the RTL places by name (the reset bypass
+multiplexers), which it finds by name, and sweeps the gates that nothing reads any
 more. The changed FIFO inputs feed 31 entries each through buffer trees built
 by the flow. The copied gate of each bit drives the root net of that tree,
 so the trees stay as placed and routed. A listed patch written by hand was
@@ -835,19 +845,23 @@ not chosen because the read data select would have to be traced by hand in a
 netlist that synthesis may restructure at every run.
 
 *Placement.* Fill cells are taken out only where the patch goes. Each new
-cell is put on free sites beside its loads and drivers, and only the new and
-resized cells may move while the unchanged cells are locked.
+flip-flop is put on free sites beside the clock leaf that it joins, and each
+new gate beside its loads, so the issue register's copy sits in ingress and
+its eight nets cross to egress like ``line_angle``, with buffers where the
+repair asks for them. Only the new and resized cells may move while the
+unchanged cells are locked.
 
 *Clock tree.* Each new flip-flop takes the net that its register group uses:
 the ``s_axil_aclk`` or ``clk`` leaf buffer nearest to it with fanout room
-under the kit's limit of 8, or the output net of ``u_line_load_gate`` or
-``u_first_angle_gate`` (or a leaf buffer of it). A new leaf buffer is added
+under the kit's limit of 8, or the output net of ``u_line_load_gate`` (or a
+leaf buffer of it). A new leaf buffer is added
 only where no such net has room.
 
 *Scan.* The new flip-flops become scan flip-flops like every other. The 8 of
 the register file join chain 7, the ``s_axil_aclk`` chain (244 to 252), and
-the 24 ``clk`` flip-flops join the ``clk`` chain that passes nearest (886 or
-888 to about 910). No chain mixes clocks or ends on a synchronizer.
+the 16 ``clk`` flip-flops in ingress join the ``clk`` chain that passes
+through ingress (886 or 888 to about 904). No chain mixes clocks or ends on a
+synchronizer.
 
 *Frozen layout.* The ECO's sign-off configuration compares the final layout
 with release 1.1's routed DEF. It keeps the pins, the pin order, the outline,

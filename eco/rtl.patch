@@ -1,5 +1,5 @@
 diff --git a/rtl/psoct_egress.sv b/rtl/psoct_egress.sv
-index 8e6304a..5320f71 100644
+index 8e6304a..546aa83 100644
 --- a/rtl/psoct_egress.sv
 +++ b/rtl/psoct_egress.sv
 @@ -19,6 +19,7 @@ module psoct_egress #(
@@ -10,18 +10,15 @@ index 8e6304a..5320f71 100644
  
      output logic [31:0] m_axis_tdata,
      output logic [9:0]  m_axis_tuser,
-@@ -48,9 +49,19 @@ module psoct_egress #(
+@@ -48,9 +49,16 @@ module psoct_egress #(
      logic                     move;
      logic                     take;
  
-+    // Depth 0 is compared with the threshold that arrives with it, and the rest of the line
-+    // with the copy taken then, because ingress may load the next line's before this one ends.
-+    logic [7:0] first_uniformity_min;
-+    logic [7:0] uniformity_min;
-+    logic       masked;
++    // Ingress loads the next line's threshold at that line's depth-0 issue, at least 512 cycles
++    // after this line's last real pixel, so the threshold stands while the line arrives here.
++    logic masked;
 +
-+    assign uniformity_min = res_first ? line_uniformity_min : first_uniformity_min;
-+    assign masked = res_uniformity < uniformity_min;
++    assign masked = res_uniformity < line_uniformity_min;
 +
      assign slot_in[33] = res_depth == 9'd511;
      assign slot_in[32] = res_first;
@@ -31,30 +28,6 @@ index 8e6304a..5320f71 100644
  
      // head select, written out so that no pointer value reads past the last slot
      always_comb begin
-@@ -82,7 +93,7 @@ module psoct_egress #(
-         end
-     end
- 
--    // line start angle
-+    // line start angle and threshold
-     logic first_angle_write;
-     logic first_angle_clk;
- 
-@@ -99,6 +110,14 @@ module psoct_egress #(
-         first_angle <= line_angle;
-     end
- 
-+    always_ff @(posedge first_angle_clk or negedge rst_n) begin
-+        if (!rst_n) begin
-+            first_uniformity_min <= 8'd0;
-+        end else begin
-+            first_uniformity_min <= line_uniformity_min;
-+        end
-+    end
-+
-     always_ff @(posedge clk or negedge rst_n) begin
-         if (!rst_n) begin
-             write_pointer <= '0;
 diff --git a/rtl/psoct_engine.sv b/rtl/psoct_engine.sv
 index ccc7fa6..5ee553f 100644
 --- a/rtl/psoct_engine.sv
