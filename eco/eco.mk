@@ -3,7 +3,7 @@
 ECO_DIR = $(BUILD)/eco
 ECO_SOURCE = $(ECO_DIR)/src
 ECO_PATCHES = $(wildcard eco/rtl.patch eco/model.patch eco/bench.patch)
-ECO_COPIED = rtl tb model tests/gen_cases.py design.json
+ECO_COPIED = rtl tb model tests/gen_cases.py tests/model design.json
 
 .PHONY: eco-source
 
@@ -33,3 +33,25 @@ ECO_RTL_FILES = $(addprefix $(ECO_SOURCE)/,$(shell $(DESIGN_FILES)))
 
 eco-synth: eco-source
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)"
+
+# model tests and cases of the patched copy, written into and checked against tests/cases
+.PHONY: eco-model-test eco-cases eco-cases-check eco-cases-check-case
+
+eco-model-test: eco-source
+	$(PYTHON) -m pytest -q $(ECO_SOURCE)/tests/model
+
+eco-cases: eco-source
+	$(PYTHON) $(ECO_SOURCE)/tests/gen_cases.py --cases tests/cases
+
+eco-cases-check: eco-source
+	$(PYTHON) $(ECO_SOURCE)/tests/gen_cases.py --check --cases tests/cases
+
+# The check must fail on a copy of the cases with one pixel word changed.
+ECO_CASES_BAD = $(ECO_DIR)/cases_bad
+
+eco-cases-check-case: eco-source
+	rm -rf $(ECO_CASES_BAD) && mkdir -p $(ECO_CASES_BAD)
+	cp tests/cases/*.hex $(ECO_CASES_BAD)/
+	sed -i '1000y/0123456789abcdef/123456789abcdef0/' $(ECO_CASES_BAD)/threshold.pixels.hex
+	! $(PYTHON) $(ECO_SOURCE)/tests/gen_cases.py --check --cases $(ECO_CASES_BAD) > $(ECO_DIR)/cases_bad.log
+	grep -q 'differ from the model: threshold.pixels.hex$$' $(ECO_DIR)/cases_bad.log
