@@ -35,7 +35,7 @@ eco-synth: eco-source
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)"
 
 # model tests and cases of the patched copy, written into and checked against tests/cases
-.PHONY: eco-model-test eco-cases eco-cases-check eco-cases-check-case
+.PHONY: eco-model-test eco-cases eco-cases-check eco-cases-check-case eco-bench
 
 eco-model-test: eco-source
 	$(PYTHON) -m pytest -q $(ECO_SOURCE)/tests/model
@@ -55,3 +55,21 @@ eco-cases-check-case: eco-source
 	sed -i '1000y/0123456789abcdef/123456789abcdef0/' $(ECO_CASES_BAD)/threshold.pixels.hex
 	! $(PYTHON) $(ECO_SOURCE)/tests/gen_cases.py --check --cases $(ECO_CASES_BAD) > $(ECO_DIR)/cases_bad.log
 	grep -q 'differ from the model: threshold.pixels.hex$$' $(ECO_DIR)/cases_bad.log
+
+# The sign-off's bench check runs only the twelve runs of the design file, and an extra bench
+# counts only for coverage and mutants. The threshold run is therefore checked as the only run of
+# a second configuration, whose design file is eco/design.json with that run.
+ECO_THRESHOLD_DESIGN = $(ECO_DIR)/design_threshold.json
+
+$(ECO_THRESHOLD_DESIGN): eco/design.json
+	mkdir -p $(@D)
+	$(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	    design["bench"]["plusargs"] = ["+test=threshold"]; json.dump(design, open(sys.argv[2], "w"), indent=2)' $< $@
+
+eco-bench: eco-source $(ECO_THRESHOLD_DESIGN)
+	status=0; \
+	signoff run signoff/psoct_engine_eco1.toml --only lock,design,bench --out $(BUILD)/signoff/eco1.bench -j 4 \
+	    || status=1; \
+	signoff run signoff/psoct_engine_eco1_threshold.toml --only design,bench --out $(BUILD)/signoff/eco1.threshold \
+	    -j 4 || status=1; \
+	exit $$status
