@@ -43,7 +43,7 @@ index 3760622..c511f11 100644
                      "restart": False,
                      "bins": [tdata],
 diff --git a/tests/gen_cases.py b/tests/gen_cases.py
-index bb315ab..15fd298 100644
+index bb315ab..7b981a0 100644
 --- a/tests/gen_cases.py
 +++ b/tests/gen_cases.py
 @@ -7,13 +7,17 @@ matrices J^T J, spoils them with the inverse of the angle's calibration
@@ -145,7 +145,7 @@ index bb315ab..15fd298 100644
 -        CASES = tempfile.mkdtemp()
 -    os.makedirs(CASES, exist_ok=True)
 -    for build in (workload, layers, config, errors, short, corners):
-+# A vessel in the second layer. Blood moving along the beam turns the speckle phase from line to
++# A vessel in the third layer. Blood moving along the beam turns the speckle phase from line to
 +# line, most at the centre (a parabolic profile) and not at all at the walls. Where the step comes
 +# near 72 degrees a window of five lines cancels and the uniformity falls to 0, so the lumen gives
 +# every uniformity from 0 up to that of the still tissue around it.
