@@ -599,6 +599,290 @@ write data through. ``make formal-sram-hold`` repeats the proof
 (``tests/formal/sram_hold.sv``) and the failing write-through copy, in about
 two seconds, and CI runs it.
 
+Release 1.2 ECO
+---------------
+
+Release 1.2 adds ``CTRL.UNIFORMITY_MIN`` (bits 23:16, reset 0). Every pixel
+whose uniformity is below it is sent with retardation and axis 0, and every
+line uses the value that ``CTRL`` held at its line start. The release 1.1
+sources stay as they are. The RTL, the reference model with the case
+generator and the testbench are changed by patches in ``eco/``, which ``make
+eco-source`` applies to a copy in ``build/eco/src``.
+
+The patched model masks each pixel with its own line's value, and
+``tests/model/test_mask.py`` checks the edges of the comparison, that each
+line keeps its own value, that the other ``CTRL`` bits change nothing and
+that pads stay zero. In the lines file, bits 31:24 of a line's word carry the
+field, above the calibration version (23:16) and ``CTRL`` bits 11:0. The
+locked cases have 0 there, and the patched generator writes them byte for
+byte as before. ``--cases`` points it at the repository's ``tests/cases``
+from the copy.
+
+The patched bench keeps every check of the locked one. Only the expected
+``CTRL`` bits 23:16 change, which now read back what was written: the
+register run expects 0x00FF0F01 after a write of all ones, and the writing
+rule and every ``CTRL`` shadow carry the field.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make eco-model-test``
+     - the model tests of the patched copy
+   * - ``make eco-cases``
+     - writes every case with the patched generator into ``tests/cases``
+   * - ``make eco-cases-check``
+     - writes every case into a scratch folder and fails on any difference
+       with ``tests/cases``, or on a committed case file that no case writes
+   * - ``make eco-cases-check-case``
+     - the same check on a copy of the cases with one pixel word changed,
+       which must fail
+   * - ``make eco-bench``
+     - the sign-off's design and bench checks of the patched bench (see
+       below)
+
+Threshold case
+~~~~~~~~~~~~~~
+
+The ``threshold`` case is twelve lines of the layered tissue at one angle
+with a vessel across depths 241 to 359. The flow in the vessel turns the
+speckle phase from line to line, by up to 100 degrees at its centre and not
+at all at its walls. Where the step is near 72 degrees five lines cancel and
+the uniformity falls to 0, so the vessel gives every uniformity from 0 up to
+that of the tissue around it. Lines 6 and 8 are cut by early line starts at
+bins 513 and 520. The thresholds were picked from the uniformities of each
+line. The generator prints the table below, and it fails if 0, 1 or 255 lose
+their pixels at the threshold (and, for 1 and 255, one below it), if
+uniformity 0 is not both masked and sent, or if two lines in a row share a
+threshold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - UNIFORMITY_MIN
+     - Pixels with data
+     - Masked (changed)
+     - At the threshold
+     - One below
+     - At uniformity 0
+   * - 0
+     - 51
+     - 512
+     - 139 (136)
+     - 373
+     - 136
+     - 0
+   * - 1
+     - 101
+     - 512
+     - 117 (114)
+     - 116
+     - 3
+     - 0
+   * - 2
+     - 8
+     - 512
+     - 12 (12)
+     - 7
+     - 12
+     - 0
+   * - 3
+     - 1
+     - 512
+     - 23 (23)
+     - 13
+     - 23
+     - 23
+   * - 4
+     - 255
+     - 512
+     - 231 (228)
+     - 281
+     - 107
+     - 10
+   * - 5
+     - 0
+     - 512
+     - 0
+     - 10
+     - none
+     - 10
+   * - 6 (cut at bin 513)
+     - 64
+     - 1
+     - 1 (0)
+     - 0
+     - 1
+     - 0
+   * - 7
+     - 26
+     - 512
+     - 47 (47)
+     - 30
+     - 4
+     - 0
+   * - 8 (cut at bin 520)
+     - 205
+     - 8
+     - 8 (4)
+     - 0
+     - 5
+     - 0
+   * - 9
+     - 0
+     - 512
+     - 0
+     - 8
+     - none
+     - 8
+   * - 10
+     - 153
+     - 512
+     - 232 (229)
+     - 280
+     - 107
+     - 0
+   * - 11
+     - 204
+     - 512
+     - 232 (229)
+     - 280
+     - 107
+     - 0
+
+"Changed" counts the masked pixels whose retardation or axis is not 0. The
+other pixels of the cut lines are pads, which stay zero. Depths 0 to 3 never
+carry a retardation or an axis, because the differential stage needs depth
+z - 4, so the mask cannot show there, and the only pixel of line 6 is one of
+them. The cut at bin 520 therefore keeps depths 4 to 7, which its threshold
+of 205 masks and the next line's 0 would not.
+
+Threshold run
+~~~~~~~~~~~~~
+
+``+test=threshold`` first checks the field in ``CTRL``: byte strobe 2 alone
+writes it, byte 3 is ignored and bits 31:24 read 0. It then runs the case
+four times. Each pass after the first starts with a core reset, so that the
+history is empty as in the model, and every pass must match the case bit for
+bit and end with the counters that the case implies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Pass
+     - Drives
+     - Checks
+   * - 1
+     - The writing rule, which writes the next line's ``CTRL`` in mid-line
+       (bin 64). ``m_axis_tready`` is held low for 600 cycles from depth 300
+       of line 4 (threshold 255).
+     - No bin is taken in the second half of the stall, and 32 pixels (a
+       full FIFO) leave within 34 cycles after it. The line after the cut at
+       bin 513 starts before the cut line's depth 0 leaves.
+   * - 2
+     - Every line start but the first is held and then offered against a
+       ``CTRL`` write. At odd lines the line's own value is written in
+       mid-line of the line before (bin 700, or bin 300 of a cut line), and a
+       decoy (threshold 0 or 255) lands on the edge at which ingress samples
+       the start, one edge after the input port takes it. At even lines the
+       line's own value lands on the edge at which the port takes the start.
+     - Odd lines keep their own value and even lines take the new one.
+       ``CTRL`` takes a written value at the edge that raises
+       ``s_axil_bvalid``, and the bench fails if that edge is not 1 or 0
+       edges after the start, or if the case cannot tell the two values
+       apart on that line.
+   * - 3
+     - ``s_axil_aresetn`` at its minimum length at bin 300 of line 4
+       (threshold 255), with the writing rule off in that line. Then
+       ``ENABLE`` and ``GAIN_SHIFT`` are written with strobes 0 and 1 only.
+     - ``CTRL`` reads 0x600 after the reset and 0x301 after the write. Line
+       4 keeps 255, and line 5 starts with 0.
+   * - 4
+     - ``rst_n`` at its minimum length at bin 700 of line 0, with ``CTRL`` at
+       line 0's value. Then the case from its start with no ``CTRL`` write.
+     - ``CTRL`` is kept, and line 0 uses its threshold of 51. The rest of
+       line 0 counts as dropped bins.
+
+The sign-off's bench check runs only the runs of the design file, and the
+locked list already has the twelve that a design may have. The sign-off
+configuration ``psoct_engine_eco1`` therefore names the threshold run as an
+extra bench of the same top, which the sign-off accepted and counts for
+coverage and mutants (not at a release), but its bench check left the run
+out. ``make eco-bench`` runs the design and bench checks of
+``psoct_engine_eco1`` and of ``psoct_engine_eco1_threshold``, whose design
+file is ``eco/design.json`` with ``+test=threshold`` as its only run.
+
+The results below come from ``make eco-bench`` and the model and case
+targets at commit c389e36, and from the coverage and mutant run at commit
+b58613f, whose RTL and bench patches are the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``make eco-bench``, ``psoct_engine_eco1``
+     - design 14 of 14, bench 16 of 16 (the twelve locked runs, 3.1 s of
+       simulation), lock not applicable (no locked copy on the machine)
+   * - ``make eco-bench``, ``psoct_engine_eco1_threshold``
+     - design 14 of 14, bench 5 of 5 (the threshold run, 0.6 s of
+       simulation). Line 7 started 80 cycles before depth 0 of line 6 left,
+       and a ``CTRL`` write took effect 4 edges after it was offered.
+   * - ``signoff run signoff/psoct_engine_eco1.toml --only
+       coverage,mutants -j 4`` (5 min 56 s)
+     - lines 1,228 of 1,228, branches 416 of 420 (99.0%, the four of release
+       1.1), mutants 28 of 30 (93.3%) and 19 of 20 (95%) with the three
+       survivors of release 1.1
+   * - ``make eco-model-test``, ``make eco-cases-check``, ``make
+       eco-cases-check-case``
+     - 11 tests passed, the cases match, the changed copy failed as it must
+
+Every new line and both arms of every new branch are reached, by the locked
+runs alone too (the pads of the ``errors`` case reach the zero arm of the
+mask). None of the 50 mutants that the sign-off drew lies in the new logic.
+So we planted faults in a copy of the patched RTL, each switched on by a
+plusarg, and ran the threshold run of the bench at commit b58613f on each in
+Verilator. The copy was made for this run only and is not kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Threshold run
+   * - compare with ``<=`` instead of ``<``
+     - fails at line 0, depth 4
+   * - ingress takes the threshold at ``line_load`` instead of the line start
+     - fails at line 0
+   * - ingress samples the line start one edge late
+     - fails at line 1 (the decoy is taken)
+   * - ingress samples ``CTRL`` as it was one edge earlier
+     - fails at line 2 (the new value is missed)
+   * - the field not cleared by the register reset
+     - fails (``CTRL`` reads 0x00FF0600)
+   * - the field written by byte strobe 1
+     - fails (``CTRL`` byte 2)
+   * - pads send their uniformity
+     - fails at line 6, depth 1 (the ``errors`` run fails too)
+   * - egress compares every depth with the issue register's value
+     - passes
+   * - egress compares depth 0 with the copy taken at the line before
+     - passes
+   * - the egress copy, the held threshold or the issue register's
+       threshold resets to 255
+     - passes (one run each)
+
+The faults that pass change nothing at the ports. The next line's threshold
+reaches the issue register when its depth 0 is issued, at least 512 cycles
+after the last pixel of the line before, which has reached egress long
+before. So the copy in egress equals the issue register whenever depths 1 to
+511 arrive, and depth 0 itself has no retardation or axis. Each
+of the three registers is loaded before it is used after a reset. A mutant
+that a later draw puts there will survive any bench and needs an argument
+like this one.
+
 Known limits
 ------------
 
