@@ -815,9 +815,9 @@ out. ``make eco-bench`` runs the design and bench checks of
 ``psoct_engine_eco1`` and of ``psoct_engine_eco1_threshold``, whose design
 file is ``eco/design.json`` with ``+test=threshold`` as its only run.
 
-The results below come from ``make eco-bench`` and the model and case
-targets at commit c389e36, and from the coverage and mutant run at commit
-b58613f, whose RTL and bench patches are the same.
+The results below come from ``make eco-bench`` and the coverage and mutant
+run at commit 4834fa9, with the RTL patch after the design review, and from
+the model and case targets at commit c389e36, whose model patch is the same.
 
 .. list-table::
    :header-rows: 1
@@ -825,15 +825,14 @@ b58613f, whose RTL and bench patches are the same.
    * - Run
      - Result
    * - ``make eco-bench``, ``psoct_engine_eco1``
-     - design 14 of 14, bench 16 of 16 (the twelve locked runs, 3.1 s of
-       simulation), lock not applicable (no locked copy on the machine)
+     - lock 2 of 2, design 14 of 14, bench 16 of 16 (the twelve locked
+       runs)
    * - ``make eco-bench``, ``psoct_engine_eco1_threshold``
-     - design 14 of 14, bench 5 of 5 (the threshold run, 0.6 s of
-       simulation). Line 7 started 80 cycles before depth 0 of line 6 left,
+     - design 14 of 14, bench 5 of 5 (the threshold run). Line 7 started 80 cycles before depth 0 of line 6 left,
        and a ``CTRL`` write took effect 4 edges after it was offered.
    * - ``signoff run signoff/psoct_engine_eco1.toml --only
-       coverage,mutants -j 4`` (5 min 56 s)
-     - lines 1,228 of 1,228, branches 416 of 420 (99.0%, the four of release
+       coverage,mutants -j 4`` (8 min 35 s)
+     - lines 1,222 of 1,222, branches 412 of 416 (99.0%, the four of release
        1.1), mutants 28 of 30 (93.3%) and 19 of 20 (95%) with the three
        survivors of release 1.1
    * - ``make eco-model-test``, ``make eco-cases-check``, ``make
@@ -866,22 +865,24 @@ Verilator. The copy was made for this run only and is not kept.
      - fails (``CTRL`` byte 2)
    * - pads send their uniformity
      - fails at line 6, depth 1 (the ``errors`` run fails too)
-   * - egress compares every depth with the issue register's value
-     - passes
-   * - egress compares depth 0 with the copy taken at the line before
-     - passes
-   * - the egress copy, the held threshold or the issue register's
-       threshold resets to 255
+   * - the held threshold or the issue register's threshold resets to 255
      - passes (one run each)
 
-The faults that pass change nothing at the ports. The next line's threshold
-reaches the issue register when its depth 0 is issued, at least 512 cycles
-after the last pixel of the line before, which has reached egress long
-before. So the copy in egress equals the issue register whenever depths 1 to
-511 arrive, and depth 0 itself has no retardation or axis. Each
-of the three registers is loaded before it is used after a reset. A mutant
-that a later draw puts there will survive any bench and needs an argument
-like this one.
+The faults that pass change nothing at the ports. Each of the two registers
+is loaded before it is used after a reset (the held copy at the line start,
+the issue register at depth 0 from the held copy), so its reset value never
+reaches a pixel. The resets are there for the proof that the ECO with the
+field at 0 equals release 1.1 (``make equiv-eco-tie``). A mutant that a
+later draw puts there will survive any bench and needs an argument like this
+one.
+
+An earlier form of the patch kept a copy of the threshold in egress, taken
+when depth 0 arrived, and compared depths 1 to 511 with it. Comparing every
+depth with the issue register, or depth 0 with the copy of the line before,
+passed the threshold run too, and the design review showed why: the next
+line's threshold reaches the issue register at its depth-0 issue, at least
+512 cycles after the last real pixel of the line before, which has reached
+egress long before. The copy was removed (review entry 28).
 
 Known limits
 ------------
