@@ -33,3 +33,70 @@ ECO_RTL_FILES = $(addprefix $(ECO_SOURCE)/,$(shell $(DESIGN_FILES)))
 
 eco-synth: eco-source
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)"
+
+# Layout ECO on the release 1.1 database
+# The patch is worked out from the two synthesized netlists, and the ECO stage runs in the stock
+# flow's environment under a variant of its own, from the release's final database and the
+# parasitics that sign-off extracted from it. The stock flow then writes the final report and GDS.
+ECO_VARIANT = eco1
+ECO_PATCH = $(ECO_DIR)/patch/$(ECO_VARIANT).tcl
+ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/psoct_engine/$(ECO_VARIANT)
+ECO_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/psoct_engine/$(ECO_VARIANT)
+ECO_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/psoct_engine/$(ECO_VARIANT)
+ECO_SPEF_DIR = $(BUILD)/signoff/psoct_engine/parasitics
+ECO_SPEFS = $(ECO_SPEF_DIR)/slow_1p08V_125C.spef $(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
+ECO_FINAL = $(ECO_DIR)/final
+ECO_LIBERTY = $(FLOW_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(FLOW_LIBS)/$(FLOW_SRAM)_slow_1p08V_125C.lib
+ECO_SCRIPTS = $(wildcard flow/eco/*.tcl) flow/fastroute.tcl flow/layer_parasitics.tcl flow/before_global_route.tcl
+
+.PHONY: eco-patch eco-inputs eco-layout
+
+# The patch is written again on every call, but replaced only when its text changes.
+eco-patch: eco-synth $(FLOW_RESULTS)/1_2_yosys.v
+	mkdir -p $(dir $(ECO_PATCH))
+	$(PYTHON) scripts/eco_patch.py --old $(FLOW_RESULTS)/1_2_yosys.v --new $(ECO_SYNTH_DIR)/psoct_engine.v \
+	    --liberty $(ECO_LIBERTY) --prefix $(ECO_VARIANT)_ --output $(ECO_PATCH).new
+	if cmp -s $(ECO_PATCH).new $(ECO_PATCH); then rm $(ECO_PATCH).new; else mv $(ECO_PATCH).new $(ECO_PATCH); fi
+
+# The stage runs again when the content of an input changes, not its date, so that a release
+# database rebuilt the same does not start it.
+ECO_INPUTS = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(ECO_SPEFS) $(ECO_PATCH) $(ECO_SCRIPTS) \
+	flow/config.mk flow/routing.mk flow/clock_tree.mk constraints/shift.sdc
+ECO_STAMP = $(ECO_DIR)/inputs.sha256
+
+$(ECO_SPEFS):
+	@echo "$@ is missing: the ECO starts from the parasitics of the release's sign-off run (make signoff)"; exit 1
+
+eco-inputs: eco-patch $(FLOW_RESULTS)/6_final.odb $(ECO_SPEFS)
+	mkdir -p $(ECO_DIR)
+	sha256sum $(ECO_INPUTS) | sed 's|$(CURDIR)/||' > $(ECO_STAMP).new
+	if cmp -s $(ECO_STAMP).new $(ECO_STAMP); then rm $(ECO_STAMP).new; else mv $(ECO_STAMP).new $(ECO_STAMP); fi
+
+ECO_ENV = ECO_START_DB=$(FLOW_RESULTS)/6_final.odb ECO_START_SDC=$(FLOW_RESULTS)/6_final.sdc \
+	ECO_SPEF_SLOW=$(abspath $(word 1,$(ECO_SPEFS))) ECO_SPEF_FAST=$(abspath $(word 2,$(ECO_SPEFS))) \
+	ECO_PATCH=$(abspath $(ECO_PATCH)) ECO_PREFIX=$(ECO_VARIANT)_
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_STAMP)
+	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
+	$(ECO_ENV) $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco/eco1.tcl RUN_LOG_NAME_STEM=6_0_eco
+
+$(ECO_FINAL)/psoct_engine.def: $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	mkdir -p $(ECO_FINAL)
+	$(FLOW_ENV) FLOW_DB=$(ECO_RESULTS)/6_final.odb FLOW_DEF=$@ $(FLOW_OPENROAD) -exit flow/write_def.tcl
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_FINAL)/psoct_engine.gds
+	cp $(ECO_RESULTS)/6_final.v $(ECO_FINAL)/psoct_engine.v
+
+eco-layout: eco-inputs
+	$(MAKE) --no-print-directory $(ECO_FINAL)/psoct_engine.def
+
+# The ECO's final netlist against the patched synthesis, register by register, and scan shift
+# through the re-stitched chains, each with its broken case.
+.PHONY: eco-checks
+
+eco-checks: eco-layout
+	$(MAKE) --no-print-directory -k equiv-layout equiv-layout-case EQ_NAME=$(ECO_VARIANT)_final \
+	    EQ_GOLDEN=$(ECO_SYNTH_DIR)/psoct_engine.v EQ_NETLIST=$(ECO_FINAL)/psoct_engine.v
+	$(MAKE) --no-print-directory -k check-scan check-scan-case CHECKS_DB=$(ECO_RESULTS)/6_final.odb \
+	    CHECKS_STITCH_LOG=$(ECO_LOGS)/6_0_eco.log CHECKS_WORK=$(ECO_DIR)/checks
