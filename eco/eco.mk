@@ -100,3 +100,17 @@ eco-checks: eco-layout
 	    EQ_GOLDEN=$(ECO_SYNTH_DIR)/psoct_engine.v EQ_NETLIST=$(ECO_FINAL)/psoct_engine.v
 	$(MAKE) --no-print-directory -k check-scan check-scan-case CHECKS_DB=$(ECO_RESULTS)/6_final.odb \
 	    CHECKS_STITCH_LOG=$(ECO_LOGS)/6_0_eco.log CHECKS_WORK=$(ECO_DIR)/checks
+
+# The ECO's own paths on the parasitics of its sign-off run
+ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/$(ECO_VARIANT)
+ECO_PATHS = $(ECO_DIR)/paths.tsv
+
+.PHONY: eco-paths
+
+eco-paths:
+	ECO_SPEF_SLOW=$(abspath $(ECO_SIGNOFF_OUT))/parasitics/slow_1p08V_125C.spef \
+	ECO_SPEF_FAST=$(abspath $(ECO_SIGNOFF_OUT))/parasitics/fast_1p32V_m40C.spef \
+	ECO_PREFIX=$(ECO_VARIANT)_ FLOW_DB=$(ECO_RESULTS)/6_final.odb FLOW_SDC=$(abspath $(FLOW_SDC)) \
+	FLOW_REPORT=$(abspath $(ECO_PATHS)) \
+	    $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco/report_paths.tcl RUN_LOG_NAME_STEM=6_paths
+	column -t -s '	' $(ECO_PATHS)
