@@ -115,6 +115,8 @@ rebuilt from the committed files by make:
 | `make equiv-release` | the proof of the RTL against release 1.0, with the clock gates read as enables (also run by `make signoff`) |
 | `make report-power` | the sign-off run's power by part and unit, and how long each clock gate is open (also run by `make signoff`) |
 | `make drc-extra` | the kit's extra DRC rule sets through the sign-off command, in a run of its own |
+| `make eco-layout` | the release 1.2 ECO on the release 1.1 layout, from its final database and the parasitics of its sign-off run, to `build/eco/final/` (DEF, GDS, netlist) |
+| `make eco-checks`, `make eco-paths` | the ECO netlist's equivalence with the patched synthesis and scan shift on the ECO layout, each with its broken case, and the worst paths of the ECO's own logic |
 
 `make ci` also needs the Python package pytest, which `.ci/run` installs;
 `make signoff` needs nothing beyond the tools above. `build/` may be a link
