@@ -40,6 +40,7 @@ eco-synth: eco-source
 # parasitics that sign-off extracted from it. The stock flow then writes the final report and GDS.
 ECO_VARIANT = eco1
 ECO_PATCH = $(ECO_DIR)/patch/$(ECO_VARIANT).tcl
+ECO_PATCHED = $(ECO_DIR)/patched/psoct_engine.v
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/psoct_engine/$(ECO_VARIANT)
 ECO_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/psoct_engine/$(ECO_VARIANT)
 ECO_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/psoct_engine/$(ECO_VARIANT)
@@ -51,12 +52,15 @@ ECO_SCRIPTS = $(wildcard flow/eco/*.tcl) flow/fastroute.tcl flow/layer_parasitic
 
 .PHONY: eco-patch eco-inputs eco-layout
 
-# The patch is written again on every call, but replaced only when its text changes.
+# The patch is written again on every call, but replaced only when its text changes. The release's
+# synthesized netlist with the same patch applied is written beside it, for sign-off to compare the
+# layout with gate for gate.
 eco-patch: eco-synth $(FLOW_RESULTS)/1_2_yosys.v
-	mkdir -p $(dir $(ECO_PATCH))
+	mkdir -p $(dir $(ECO_PATCH)) $(dir $(ECO_PATCHED))
 	$(PYTHON) scripts/eco_patch.py --old $(FLOW_RESULTS)/1_2_yosys.v --new $(ECO_SYNTH_DIR)/psoct_engine.v \
-	    --liberty $(ECO_LIBERTY) --prefix $(ECO_VARIANT)_ --output $(ECO_PATCH).new
+	    --liberty $(ECO_LIBERTY) --prefix $(ECO_VARIANT)_ --output $(ECO_PATCH).new --netlist $(ECO_PATCHED).new
 	if cmp -s $(ECO_PATCH).new $(ECO_PATCH); then rm $(ECO_PATCH).new; else mv $(ECO_PATCH).new $(ECO_PATCH); fi
+	if cmp -s $(ECO_PATCHED).new $(ECO_PATCHED); then rm $(ECO_PATCHED).new; else mv $(ECO_PATCHED).new $(ECO_PATCHED); fi
 
 # The stage runs again when the content of an input changes, not its date, so that a release
 # database rebuilt the same does not start it.
@@ -91,11 +95,14 @@ $(ECO_FINAL)/psoct_engine.def: $(ECO_RESULTS)/6_1_fill.odb
 eco-layout: eco-inputs
 	$(MAKE) --no-print-directory $(ECO_FINAL)/psoct_engine.def
 
-# The ECO's final netlist against the patched synthesis, register by register, and scan shift
-# through the re-stitched chains, each with its broken case.
+# The patched release netlist and the ECO's final netlist against the synthesis of the patched
+# RTL, register by register, and scan shift through the re-stitched chains, each with its broken
+# case.
 .PHONY: eco-checks
 
 eco-checks: eco-layout
+	$(MAKE) --no-print-directory equiv-layout EQ_NAME=$(ECO_VARIANT)_patched \
+	    EQ_GOLDEN=$(ECO_SYNTH_DIR)/psoct_engine.v EQ_NETLIST=$(ECO_PATCHED)
 	$(MAKE) --no-print-directory -k equiv-layout equiv-layout-case EQ_NAME=$(ECO_VARIANT)_final \
 	    EQ_GOLDEN=$(ECO_SYNTH_DIR)/psoct_engine.v EQ_NETLIST=$(ECO_FINAL)/psoct_engine.v
 	$(MAKE) --no-print-directory -k check-scan check-scan-case CHECKS_DB=$(ECO_RESULTS)/6_final.odb \

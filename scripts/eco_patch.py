@@ -71,6 +71,7 @@ class Library:
 class Netlist:
     def __init__(self, path, library):
         self.library = library
+        self.path = path
         self.cells = {}
         self.driver = {}
         self.loads = defaultdict(list)
@@ -270,6 +271,89 @@ class Writer:
         self.lines.append(" ".join(words))
 
 
+def verilog_name(name, prefix=""):
+    if name.startswith("\\"):
+        return "\\" + prefix + name[1:]
+    return prefix + name
+
+
+def verilog_net(name):
+    return name + " " if name.startswith("\\") else name
+
+
+def write_patched(path, old, new, added, changed, kept, cells, prefix, library):
+    """The release's synthesized netlist with the same patch: the cones copied, the new flip-flops
+    added, the changed endpoints rewired and the dead cells swept. Its gates outside the patch are
+    those of the layout, so that the layout can be compared with it gate for gate."""
+    def translate(net):
+        source = new.driver.get(net)
+        if source is None:
+            return net
+        name, pin = source
+        if name in added:
+            return net
+        if library.is_boundary(new.master(name)) or name in kept:
+            return old.cells[name][1][pin]
+        return verilog_name(net, prefix + "net_")
+
+    patched = {name: (master, dict(pins)) for name, (master, pins) in old.cells.items()}
+    for name, pin in changed:
+        patched[name][1][pin] = translate(new.cells[name][1][pin])
+    for name in cells:
+        master, pins = new.cells[name]
+        patched[verilog_name(name, prefix)] = (master, {pin: translate(net) for pin, net in pins.items()})
+    for name in added:
+        master, pins = new.cells[name]
+        patched[name] = (master, {pin: translate(net) for pin, net in pins.items()})
+
+    with open(new.path) as stream:
+        text = stream.read()
+    header = text[:text.index("\n  wire ")]
+    outputs = set()
+    for width, names in re.findall(r"^\s*output\s+(\[\d+:0\]\s+)?([^;]+);", header, re.MULTILINE):
+        for port in names.split(","):
+            port = port.strip()
+            size = int(re.search(r"\d+", width).group()) + 1 if width else 0
+            outputs.update([f"{port}[{bit}]" for bit in range(size)] if size else [port])
+
+    # sweep
+    while True:
+        used = set(outputs)
+        for master, pins in patched.values():
+            used.update(net for pin, net in pins.items() if library.pin_direction(master, pin) == "input")
+        dead = [name for name, (master, pins) in patched.items()
+                if not library.is_boundary(master) and master in library.function
+                and all(net not in used for pin, net in pins.items() if library.pin_direction(master, pin) == "output")]
+        if not dead:
+            break
+        for name in dead:
+            del patched[name]
+
+    ports = set(re.findall(r"[\w$]+", header))
+    lines = [header]
+    wires = sorted({net for master, pins in patched.values() for net in pins.values()
+                    if re.sub(r"\[\d+\]$", "", net) not in ports})
+    lines.extend(f"  wire {verilog_net(net)};" for net in wires)
+    for name, (master, pins) in patched.items():
+        buses = defaultdict(dict)
+        plain = []
+        for pin, net in pins.items():
+            match = re.match(r"(\w+)\[(\d+)\]$", pin)
+            if match:
+                buses[match.group(1)][int(match.group(2))] = net
+            else:
+                plain.append(f"    .{pin}({verilog_net(net)})")
+        for bus, bits in buses.items():
+            nets = " , ".join(verilog_net(bits[bit]).strip() + (" " if bits[bit].startswith("\\") else "")
+                              for bit in sorted(bits, reverse=True))
+            plain.append(f"    .{bus}({{ {nets} }})")
+        lines.append(f"  {master} {verilog_net(name)} (\n" + ",\n".join(plain) + "\n  );")
+    lines.append("endmodule")
+    with open(path, "w") as stream:
+        stream.write("\n".join(lines) + "\n")
+    return len(patched)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--old", required=True, help="synthesized netlist of the layout's release")
@@ -278,6 +362,7 @@ def main():
     parser.add_argument("--prefix", default="eco1_", help="start of the names of new cells and nets")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--output", required=True, help="Tcl file of the patch")
+    parser.add_argument("--netlist", help="the old netlist with the patch applied, written here")
     args = parser.parse_args()
 
     random.seed(args.seed)
@@ -335,6 +420,10 @@ def main():
 
     with open(args.output, "w") as stream:
         stream.write("\n".join(writer.lines) + "\n")
+
+    if args.netlist:
+        count = write_patched(args.netlist, old, new, added, changed, kept, cells, args.prefix, library)
+        print(f"patched netlist: {count} cells in {args.netlist}")
 
     replaced = cone(old, {old.cells[name][1][pin] for name, pin in changed}, set())
     kinds = defaultdict(int)
