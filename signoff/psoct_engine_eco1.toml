@@ -4,8 +4,11 @@ name = "psoct_engine_eco1"
 design = "eco/design.json"
 patience = 4
 
+# The layout is compared with the release's synthesized netlist carrying the ECO patch, which
+# make eco-checks proves equal to the synthesis of the patched copy. Against that synthesis itself,
+# whose multipliers came out differently, the proof left 39 registers of u_comp undecided.
 [files]
-synth = "build/eco/synth/psoct_engine.v"
+synth = "build/eco/patched/psoct_engine.v"
 def = "build/eco/final/psoct_engine.def"
 gds = "build/eco/final/psoct_engine.gds"
 
