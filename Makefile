@@ -6,7 +6,7 @@ PYTHON ?= python3
 
 export TMPDIR := /tmp
 
-.PHONY: all ci ci-model ci-function ci-layout model-test cases cases-check bench \
+.PHONY: all ci ci-model ci-function ci-layout ci-eco model-test cases cases-check bench \
 	ci-equiv ci-early ci-floorplan ci-scan signoff own-checks report-power report-hold-cells drc-extra clean
 
 all: ci
@@ -36,11 +36,14 @@ include tools/views.mk
 
 # Continuous integration: the model, the unit tests, the bench through sign-off, then synthesis and the
 # flow through global placement, which must prove equal to the RTL and pass the early sign-off run.
-ci: ci-model ci-function ci-layout
+ci: ci-model ci-function ci-layout ci-eco
 
 ci-model: model-test cases-check
 
 ci-function: unit xcheck bench formal-mutants formal-sram-hold
+
+# release 1.2: the patches must apply, and the patched model, cases and bench must pass
+ci-eco: eco-source eco-model-test eco-cases-check eco-cases-check-case eco-bench
 
 CI_DIR = $(BUILD)/flow/ci
 CI_DB = $(FLOW_RESULTS)/3_place.odb
@@ -70,8 +73,9 @@ ci-early: flow-place
 ci-scan: flow-place
 	$(MAKE) --no-print-directory check-scan check-scan-case CHECKS_DB=$(CI_DB) CHECKS_WORK=$(CI_DIR)/checks
 
-# Sign-off: every stage to GDS, the sign-off command, then the checks that it does not make. Each part
-# runs even when an earlier one fails, and the target fails if any did.
+# Sign-off: every stage to GDS, the sign-off command, then the checks that it does not make, and the
+# same for the release 1.2 ECO on that database. Each part runs even when an earlier one fails, and
+# the target fails if any did.
 SIGNOFF_OUT = $(BUILD)/signoff/psoct_engine
 SIGNOFF_CORES ?= 8
 
@@ -80,6 +84,7 @@ signoff: flow-final
 	signoff run signoff/psoct_engine.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	$(MAKE) --no-print-directory report-power || status=1; \
+	$(MAKE) --no-print-directory -k eco-signoff || status=1; \
 	exit $$status
 
 own-checks:

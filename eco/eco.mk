@@ -7,9 +7,9 @@ ECO_COPIED = rtl tb model tests/gen_cases.py tests/model design.json
 
 .PHONY: eco-source
 
-# The copy is made in a scratch folder and synced by content, so that files which the patches
-# leave alone keep their dates and nothing downstream is rebuilt for them. A patch that does
-# not apply exactly stops the build.
+# The copy is made in a scratch folder and updated file by file, so that files which the patches
+# leave alone keep their dates, nothing downstream is rebuilt for them, and a run that reads the
+# copy meanwhile never finds it missing. A patch that does not apply exactly stops the build.
 eco-source:
 	rm -rf $(ECO_DIR)/scratch && mkdir -p $(ECO_DIR)/scratch/tests $(ECO_SOURCE)
 	for path in $(ECO_COPIED); do cp -r $$path $(ECO_DIR)/scratch/$$path; done
@@ -17,15 +17,14 @@ eco-source:
 	    patch -p1 -d $(ECO_DIR)/scratch --batch --forward --fuzz=0 --no-backup-if-mismatch < $$patch \
 	        || { echo "$$patch does not apply"; exit 1; }; \
 	done
-	rm -rf $(ECO_SOURCE).old && mv $(ECO_SOURCE) $(ECO_SOURCE).old && mkdir -p $(ECO_SOURCE)
 	cd $(ECO_DIR)/scratch && find . -type f | while read -r file; do \
 	    mkdir -p ../src/$$(dirname $$file); \
-	    if cmp -s $$file ../src.old/$$file; then cp -p ../src.old/$$file ../src/$$file; else cp $$file ../src/$$file; fi; \
+	    cmp -s $$file ../src/$$file || cp $$file ../src/$$file; \
 	done
-	rm -rf $(ECO_DIR)/scratch $(ECO_SOURCE).old
+	cd $(ECO_SOURCE) && find . -type f | while read -r file; do \
+	    [ -f ../scratch/$$file ] || rm $$file; \
+	done
 	rm -rf $(ECO_DIR)/scratch
-
-include tools/eco.mk
 
 # synthesis of the patched copy, with the release's script and settings
 ECO_SYNTH_DIR = $(ECO_DIR)/synth
@@ -151,7 +150,7 @@ eco-checks: eco-layout
 	    CHECKS_STITCH_LOG=$(ECO_LOGS)/6_0_eco.log CHECKS_WORK=$(ECO_DIR)/checks
 
 # The ECO's own paths on the parasitics of its sign-off run
-ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/$(ECO_VARIANT)
+ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/psoct_engine_$(ECO_VARIANT)
 ECO_PATHS = $(ECO_DIR)/paths.tsv
 
 .PHONY: eco-paths
@@ -163,3 +162,38 @@ eco-paths:
 	FLOW_REPORT=$(abspath $(ECO_PATHS)) \
 	    $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco/report_paths.tcl RUN_LOG_NAME_STEM=6_paths
 	column -t -s '	' $(ECO_PATHS)
+
+# Sign-off of the ECO: the whole run of its configuration, the threshold run on the RTL and both
+# netlists, and the checks that the command does not make, on the ECO database. Each part runs
+# even when an earlier one fails.
+ECO_THRESHOLD_OUT = $(BUILD)/signoff/psoct_engine_eco1_threshold
+
+.PHONY: eco-signoff eco-own-checks eco-report-power eco-views
+
+eco-signoff: eco-layout $(ECO_THRESHOLD_DESIGN)
+	status=0; \
+	signoff run signoff/psoct_engine_eco1.toml --out $(ECO_SIGNOFF_OUT) -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/psoct_engine_eco1_threshold.toml --only design,bench,gatesim --out $(ECO_THRESHOLD_OUT) \
+	    -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) --no-print-directory -k eco-own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-report-power eco-paths || status=1; \
+	exit $$status
+
+eco-own-checks:
+	$(MAKE) --no-print-directory -k eco-checks eco-model-test eco-cases-check eco-cases-check-case \
+	    equiv-eco-tie equiv-eco-tie-case check-floorplan-case check-current-density-case
+	$(MAKE) --no-print-directory -k xcheck TB_RTL="$(ECO_RTL_FILES)" TB_BUILD=$(ECO_DIR)/tb
+	python3 scripts/check_floorplan.py --def $(ECO_FINAL)/psoct_engine.def --config flow/config.mk \
+	    --netlist $(ECO_SYNTH_DIR)/psoct_engine.v
+	$(MAKE) --no-print-directory -k check-current-density report-avg-paths CHECKS_DB=$(ECO_RESULTS)/6_final.odb \
+	    CHECKS_SIGNOFF=$(ECO_SIGNOFF_OUT) CHECKS_SPEF=$(ECO_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
+	    CHECKS_WORK=$(ECO_DIR)/checks
+
+eco-report-power:
+	$(PYTHON) scripts/power_parts.py $(ECO_SIGNOFF_OUT) | tee $(ECO_SIGNOFF_OUT)/power_parts.txt
+	$(PYTHON) scripts/hold_cells.py $(ECO_FINAL)/psoct_engine.v $(ECO_SIGNOFF_OUT)/power/instances.tsv \
+	    | tee $(ECO_SIGNOFF_OUT)/hold_cells.txt
+
+# The hand-off views of release 1.2 come from the ECO database, into build/eco/views.
+eco-views:
+	$(MAKE) --no-print-directory views views-check FLOW_RESULTS=$(ECO_RESULTS) VIEWS_DIR=$(ECO_DIR)/views

@@ -29,7 +29,6 @@ set groups [list \
   "CTRL field write" [list -to [data_pins u_regs.cfg_uniformity_min*]] \
   "CTRL read data" [list -to [data_pins u_regs.s_axil_rdata* 16 23]] \
   "issue register" [list -to [data_pins u_ingress.line_uniformity_min*]] \
-  "line copy in egress" [list -to [data_pins u_egress.first_uniformity_min*]] \
   "compare and mask into the FIFO" [list -through [get_pins $::env(ECO_PREFIX)*/*] -to [data_pins u_egress.slot_data*]]]
 
 set stream [open $::env(FLOW_REPORT) w]
