@@ -197,3 +197,16 @@ eco-report-power:
 # The hand-off views of release 1.2 come from the ECO database, into build/eco/views.
 eco-views:
 	$(MAKE) --no-print-directory views views-check FLOW_RESULTS=$(ECO_RESULTS) VIEWS_DIR=$(ECO_DIR)/views
+
+# pictures of the ECO layout with the patch highlighted, whole and the register file's end
+ECO_IMAGES = $(ECO_DIR)/images
+
+.PHONY: eco-image
+
+eco-image: $(ECO_FINAL)/psoct_engine.def
+	mkdir -p $(ECO_IMAGES)
+	QT_QPA_PLATFORM=offscreen FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_DEF=$< ECO_PREFIX=$(ECO_VARIANT)_ \
+	    FLOW_IMAGE=$(ECO_IMAGES)/layout.png FLOW_IMAGE_AREA="0 0 700 1077.3" \
+	    FLOW_IMAGE_DETAIL=$(ECO_IMAGES)/west.png $(FLOW_VIEWER) -gui -exit flow/eco/save_image.tcl \
+	    > $(ECO_IMAGES)/image.log 2>&1 || { tail -5 $(ECO_IMAGES)/image.log; exit 1; }
+	! grep -q 'Failed to write image' $(ECO_IMAGES)/image.log
