@@ -867,7 +867,31 @@ synchronizer.
 with release 1.1's routed DEF. It keeps the pins, the pin order, the outline,
 the placement and the clock tree. Its exceptions are the fill cells taken out
 and put back, the cells that the patch removes or resizes, and the tree's new
-sinks and buffers, each with its reason. The ECO's own targets bound the cells
-added, removed and moved and the nets rerouted, from the patch above with room
-for hold buffers. They stand in the ECO's configuration as goals and are not
-part of the specification's limits.
+sinks and buffers, each with its reason. The ECO's own targets bound the
+frozen figures from the patch, and stand in the ECO's configuration as goals,
+not among the specification's limits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - At most
+     - Derivation
+   * - ``cells_added``
+     - 282
+     - 193 copied gates and 24 flip-flops, a new leaf on each of the clock,
+       reset and scan enable trees for each of the three groups of eight
+       flip-flops (9), and a repair buffer on each of the 56 nets that feed a
+       changed endpoint
+   * - ``cells_removed``
+     - 135
+     - the 103 cells of the old cones of the changed endpoints, and one
+       buffer or hold cell on each of their 32 endpoint nets
+   * - ``cells_moved``, ``cells_resized``
+     - 0
+     - every release cell is locked while the new ones are placed and held
+       while the touched nets are repaired
+   * - ``nets_rerouted``
+     - 545
+     - the 380 nets whose pins the patch changes, 56 that repair may add, and
+       a quarter again for neighbours that the router moves aside

@@ -14,3 +14,18 @@ psoct_engine,setup_slack_ns,0.30885
 psoct_engine,synth_cells,64275
 psoct_engine,timed_endpoints,27926
 psoct_engine,wire_length_um,3.21207e+06
+psoct_engine_eco1,bench_line_cycles,2560.4
+psoct_engine_eco1,bench_pixel_cycles,4
+psoct_engine_eco1,cell_area_um2,1.06714e+06
+psoct_engine_eco1,core_area_um2,4.57712e+06
+psoct_engine_eco1,die_area_um2,4.61774e+06
+psoct_engine_eco1,excepted_endpoints,1350
+psoct_engine_eco1,exceptions,8
+psoct_engine_eco1,hold_slack_ns,0.090415
+psoct_engine_eco1,max_delays_ns,28
+psoct_engine_eco1,period_ns,8.333
+psoct_engine_eco1,power_mw,61.9876
+psoct_engine_eco1,setup_slack_ns,0.353314
+psoct_engine_eco1,synth_cells,64441
+psoct_engine_eco1,timed_endpoints,28230
+psoct_engine_eco1,wire_length_um,3.25355e+06

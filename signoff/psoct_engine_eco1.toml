@@ -45,20 +45,20 @@ except = [
   "u_regs.cfg_uniformity_min*", "u_ingress.held_uniformity_min*", "u_ingress.line_uniformity_min*",
   "eco1_clk_leaf_*",
 ]
-reason = "the patch of CTRL.UNIFORMITY_MIN removes the old read-data and FIFO slot logic that it replaces, and its 32 flip-flops join the clock trees"
+reason = "the patch of CTRL.UNIFORMITY_MIN removes the old read-data and FIFO slot logic that it replaces, and its 24 flip-flops join the clock trees"
 
-# Bounds from the patch (scripts/eco_patch.py and the ECO log). The patch copies 199 cells and
-# 32 flip-flops (231). Each of the four groups of 8 new flip-flops may need a new leaf on each of
-# the clock, reset and scan enable trees (12), and repair may add a buffer on each of the 64 nets
-# that feed a changed endpoint (24 FIFO slot roots, 8 read-data bits, 32 flip-flop inputs), so at
-# most 307 cells are added. The old cones of the 752 changed endpoints hold 103 synthesized cells,
+# Bounds from the patch (scripts/eco_patch.py and the ECO log). The patch copies 193 cells and
+# 24 flip-flops (217). Each of the three groups of 8 new flip-flops may need a new leaf on each of
+# the clock, reset and scan enable trees (9), and repair may add a buffer on each of the 56 nets
+# that feed a changed endpoint (24 FIFO slot roots, 8 read-data bits, 24 flip-flop inputs), so at
+# most 282 cells are added. The old cones of the 752 changed endpoints hold 103 synthesized cells,
 # and the layout hung at most one buffer or hold cell on each of the 32 old endpoint nets, so at
 # most 135 go. Every release cell is locked while the new ones are placed and held by dont_touch
-# while repair runs, so none moves or changes size. The patch changes the pins of 411 nets, repair
-# may add 64 more, and a quarter again allows for neighbours that the router moves aside (600).
+# while repair runs, so none moves or changes size. The patch changes the pins of 380 nets, repair
+# may add 56 more, and a quarter again allows for neighbours that the router moves aside (545).
 [[goal]]
 figure = "cells_added"
-max = 307
+max = 282
 
 [[goal]]
 figure = "cells_removed"
@@ -74,4 +74,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 600
+max = 545
