@@ -26,6 +26,8 @@ eco-source:
 	done
 	rm -rf $(ECO_DIR)/scratch
 
+include tools/eco.mk
+
 # synthesis of the patched copy, with the release's script and settings
 ECO_SYNTH_DIR = $(ECO_DIR)/synth
 ECO_RTL_FILES = $(addprefix $(ECO_SOURCE)/,$(shell $(DESIGN_FILES)))
