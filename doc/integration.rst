@@ -11,18 +11,38 @@ described in *psoct_engine interface*, and the clocking and floorplan in
 *psoct_engine specification*. These notes cover what the top needs to place
 the block, feed it, fill it and time against its views.
 
-The figures below come from the views of release 1.1
-(runs/09-release-1.1.rst, commit 5747df5), written by ``make views
-views-check`` from the routed layout of that run, unless another release is
+The figures below come from the views of release 1.2
+(runs/10-release-1.2-eco.rst, commit f01b6b4), written by ``make eco-views``
+from the ECO's routed layout on a clean checkout, unless another release is
 named. The density table comes from the views of runs/06-signoff-pass.rst
-(commit fed94d9). Those of release 1.1 differ by at most 0.5 point (Metal1
-24.55% against 25.00%, Metal5 6.38% against 6.40%), and no rule changes side.
+(commit fed94d9). Those of releases 1.1 and 1.2 differ by at most 0.5 point
+(Metal1 24.55% and 24.58% against 25.00%, Metal5 6.38% and 6.46% against
+6.40%), and no rule changes side.
+
+Release 1.2
+-----------
+
+Release 1.2 is a functional ECO on the release 1.1 layout. For the top, the
+register map gains ``CTRL.UNIFORMITY_MIN`` (bits 23:16, reset 0, see
+*psoct_engine interface*), which masks the retardation and axis of pixels
+below the threshold. At 0 the block behaves as release 1.1, so software
+that never writes the field sees no change. The pins, their shapes, the pin
+order files, the outline and the supply straps are unchanged, which the
+ECO's sign-off run checks against release 1.1's routed DEF (0 changes). The
+views are delivered again from the ECO database because the netlist, the
+parasitics and the timing models change. Against release 1.1 the port
+slacks through the models move by up to 44 ps (the AXI4-Lite outputs at the
+slow corner, now +6.209 ns), and the clock insertion range of
+``s_axil_aclk`` widens by about 45 ps at the slow corner, so a top built on
+the release 1.1 views must be timed again with the new ones.
 
 Views
 -----
 
 ``make views`` writes every view into ``build/views/`` from the flow's final
 database, which it copies first, so that all views come from one layout.
+``make eco-views`` writes those of release 1.2 into ``build/eco/views/`` from
+the ECO's final database in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -158,8 +178,8 @@ straps and 522 on the VSS straps.
 
 The block was closed against a static drop of 3% of the supply on each rail,
 counted from the strap ends (``ir_drop_pct`` in the sign-off limits). The
-sign-off run of release 1.1 fed every strap at its north and south ends and
-measured 0.39% (4.7 mV) on the worse rail, at 61.9 mW on the sustained
+sign-off run of release 1.2 fed every strap at its north and south ends and
+measured 0.39% (4.7 mV) on the worse rail, at 62.0 mW on the sustained
 workload (typical corner). The top must feed every strap at least at both
 ends, or more often along it, and its own drop from the bumps to the straps
 comes on top of the block's. The chip's budget must therefore hold the
@@ -186,8 +206,8 @@ give the earliest and latest register, at the smallest input transition:
 ==================  ================  ================
 Clock pin           Slow (ns)         Fast (ns)
 ==================  ================  ================
-``clk``             2.907 to 3.173    1.189 to 1.300
-``s_axil_aclk``     3.061 to 3.099    1.328 to 1.342
+``clk``             2.907 to 3.176    1.189 to 1.300
+``s_axil_aclk``     3.047 to 3.131    1.328 to 1.349
 ==================  ================  ================
 
 The top's clock tree must treat the block's clock pins as sinks with this
@@ -255,8 +275,8 @@ checks, with the 5% derates, from the block's own timing in ``sta``):
 ==================  ================  ================
 Reference           Slow (ns)         Fast (ns)
 ==================  ================  ================
-``clk``             2.925 to 3.233    1.219 to 1.347
-``s_axil_aclk``     2.949 to 3.260    1.281 to 1.416
+``clk``             2.928 to 3.236    1.220 to 1.348
+``s_axil_aclk``     2.956 to 3.267    1.284 to 1.419
 ==================  ================  ================
 
 For example, a bin of the input stream may arrive at the north pins up to
@@ -311,9 +331,10 @@ Test ports
 ``scan_en`` and ``test_mode`` must be held at 0 in functional use, and the
 views are written with both at 0. In scan shift both are 1 and both clocks
 run in phase at 25 MHz. ``scan_in[i]`` to ``scan_out[i]`` is chain i, for
-8 chains. Chains 0 to 6 hold the ``clk`` registers (886 to 888 flip-flops
-each) and chain 7 the register file's 244 ``s_axil_aclk`` registers, as the
-project's own shift check found on the signed-off layout. ``test_mode``
+8 chains. Chains 0 to 6 hold the ``clk`` registers (886 to 903 flip-flops
+each, chain 3 the longest since the ECO) and chain 7 the register file's 252
+``s_axil_aclk`` registers, as the project's own shift check found on the ECO
+layout. ``test_mode``
 bypasses the reset synchronizers, so in shift each raw reset reaches every
 register of its domain. Shift was timed by the sign-off run (setup
 +12.428 ns, hold +0.022 ns), and there are no views for the test modes.
@@ -398,7 +419,7 @@ the whole block. It must bring:
 
 GatPoly needs no fill. Metal fill adds capacitance that the block's SPEF does
 not hold, so the top must extract the filled block for its final timing. The
-block's own margin at the slow corner is +0.256 ns setup in ``sta`` (release 1.1).
+block's own margin at the slow corner is +0.254 ns setup in ``sta`` (release 1.2).
 
 Checks of the views
 -------------------
@@ -408,8 +429,8 @@ Checks of the views
 2 um inside the edge, TopMetal1 open over every strap, each strap must run
 the full height, and nothing above TopMetal1 may be obstructed. A copy whose
 Metal1 obstruction was removed is rejected. ``make views-check`` then runs
-four checks on the views in ``build/views/``. On the views of release 1.1,
-all of them passed.
+four checks on the views in ``build/views/``. On the views of release 1.2
+(``build/eco/views/``), as on those of release 1.1, all of them passed.
 
 * The abstract is placed in a small top between stand-ins of the FFT block
   (north) and the scan converter (south), each 10.08 um away with a pin facing
@@ -438,26 +459,26 @@ timing (ns):
 Port paths                        Slow,    Slow,    Fast,    Fast,
                                   models   block    models   block
 ================================  =======  =======  =======  =======
-Input stream in, setup            2.451    2.443    3.613    3.608
-Input stream in, hold             0.569    0.571    0.193    0.194
-``s_axis_tready`` out, setup      3.464    3.472    4.006    4.010
-``s_axis_tready`` out, hold       0.703    0.700    0.234    0.233
-Output stream out, setup          2.415    2.424    3.932    3.938
-Output stream out, hold           0.749    0.746    0.288    0.285
-``m_axis_tready`` in, setup       1.288    1.279    3.331    3.326
-``m_axis_tready`` in, hold        0.894    0.896    0.351    0.352
-AXI4-Lite in, setup               4.661    4.661    6.177    6.176
-AXI4-Lite in, hold                0.381    0.382    0.111    0.111
-AXI4-Lite out, setup              6.253    6.253    6.855    6.855
-AXI4-Lite out, hold               0.513    0.516    0.180    0.180
+Input stream in, setup            2.448    2.440    3.612    3.607
+Input stream in, hold             0.572    0.574    0.194    0.193
+``s_axis_tready`` out, setup      3.467    3.475    4.007    4.011
+``s_axis_tready`` out, hold       0.700    0.697    0.233    0.232
+Output stream out, setup          2.416    2.425    3.933    3.938
+Output stream out, hold           0.749    0.746    0.287    0.285
+``m_axis_tready`` in, setup       1.308    1.298    3.337    3.332
+``m_axis_tready`` in, hold        0.895    0.897    0.351    0.352
+AXI4-Lite in, setup               4.654    4.653    6.174    6.174
+AXI4-Lite in, hold                0.384    0.385    0.112    0.111
+AXI4-Lite out, setup              6.209    6.209    6.849    6.849
+AXI4-Lite out, hold               0.514    0.515    0.177    0.179
 ================================  =======  =======  =======  =======
 
-The largest difference is 9 ps, so the models stand for the block at its
-ports within the 50 ps that the check allows. On the views of release 1.0
-the largest was 10 ps, and on the layout of run 06 it was 24 ps, on the hold
+The largest difference is 10 ps, so the models stand for the block at its
+ports within the 50 ps that the check allows. On the views of release 1.1
+it was 9 ps, on those of release 1.0 10 ps, and on the layout of run 06 it was 24 ps, on the hold
 path of ``m_axis_tready`` at the slow corner. The block alone has a worst
-slack of +0.256 ns setup and +0.271 ns hold at the slow corner and +3.326 ns
-and +0.089 ns at the fast corner in ``sta``.
+slack of +0.254 ns setup and +0.271 ns hold at the slow corner and +3.332 ns
+and +0.092 ns at the fast corner in ``sta``.
 
 Rebuilding the views
 --------------------

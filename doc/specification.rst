@@ -824,12 +824,17 @@ and fanout buffers on top, against 75,016 placed cells. The old gates that
 the patch replaces (24 slot-input gates and about 35 of the read-data
 select) are removed.
 
-*Timing.* The new paths are short against 8.333 ns. On release 1.1's routed
-database the nearest existing paths have at least 4.6 ns of setup slack at
-the slow corner (``res_pad`` into the slot inputs 4.61 ns, read data bit 20
-5.06 ns, the catheter angle from the issue register to egress 5.79 ns over
-about 1.3 mm), and the compare adds under 1 ns. The ECO is judged against
-release 1.1's setup and hold at both corners.
+*Timing.* On release 1.1's routed database the nearest existing paths have at
+least 4.6 ns of setup slack at the slow corner (``res_pad`` into the slot
+inputs 4.61 ns, read data bit 20 5.06 ns, the catheter angle from the issue
+register to egress 5.79 ns over about 1.3 mm). We planned on the compare
+adding under 1 ns. The routed ECO shows more: the compare and mask into the
+FIFO leaves 1.50 ns at the slow corner, because the compare now sits ahead of
+the slot inputs' buffer trees, which fan out to all 31 entries. Every other
+new path keeps at least 4.16 ns, and every new hold path at least 0.17 ns at
+the fast corner (``make eco-paths`` on the parasitics of the ECO's sign-off
+run). The ECO is judged against release 1.1's setup and hold at both
+corners.
 
 *How it is brought in.* Synthesis of the patched RTL restructures the whole
 netlist, so gate and net names do not match release 1.1, while register and

@@ -403,8 +403,9 @@ coherent-power squares of ``u_avg`` by hand, and the second step found the
 difference at ``u_avg.coherent[15]`` to ``[29]`` in 1.3 s.
 
 The whole CI run (``.ci/run`` from a clean checkout, with an empty home
-folder) took 536 s at commit 97bd42e and 776 s at commit ffdf46d (release
-1.1), each beside other runs on the same machine.
+folder) took 536 s at commit 97bd42e, 776 s at commit ffdf46d (release 1.1) and
+766 s at commit f01b6b4 (release 1.2, with the patched model, cases and
+bench of ``make ci-eco``), each beside other runs on the same machine.
 
 A direct proof of the placed netlist against the RTL does not end. With a
 budget of 800 s it left 143 compare points undecided (792 s), all of them bits 9

@@ -14,7 +14,7 @@ set options [list -display_option {Nets/Power false} -display_option {Nets/Groun
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set outline [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
-save_image -resolution 2.0 -area $outline {*}$options $::env(FLOW_IMAGE)
+save_image -resolution 3.0 -area $outline {*}$options $::env(FLOW_IMAGE)
 if {[info exists ::env(FLOW_IMAGE_AREA)]} {
-  save_image -resolution 0.5 -area $::env(FLOW_IMAGE_AREA) {*}$options $::env(FLOW_IMAGE_DETAIL)
+  save_image -resolution 1.0 -area $::env(FLOW_IMAGE_AREA) {*}$options $::env(FLOW_IMAGE_DETAIL)
 }
