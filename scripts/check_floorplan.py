@@ -54,8 +54,10 @@ def read_def(path):
     scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [float(v) / scale for v in re.search(
         r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    # A routed DEF lists the clock tree's non-default rules on every layer, which uses none of them.
+    shapes = re.sub(r"^NONDEFAULTRULES.*?^END NONDEFAULTRULES", "", text, flags=re.S | re.M)
     design = {"die": die, "components": {}, "pins": {}, "blockages": [], "nets": {},
-              "layers": set(re.findall(r"\b(Metal\d|TopMetal\d)\b", text))}
+              "layers": set(re.findall(r"\b(Metal\d|TopMetal\d)\b", shapes))}
 
     section = re.search(r"^COMPONENTS.*?^END COMPONENTS", text, re.S | re.M)
     for name, master, status, x, y, orient in re.findall(
