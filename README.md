@@ -13,7 +13,7 @@ retardation and axis of pixels whose uniformity is below a threshold. It is
 one flat block in IHP SG13G2 with seven 512x64 SRAMs, placed as
 a 4:1 strip between the FFT block (north) and the scan converter (south).
 
-![Routed layout](doc/images/layout.png)
+![Routed layout of release 1.2, with the ECO's gates (green) and flip-flops (yellow) highlighted](doc/images/layout.png)
 
 ## Targets and results
 
