@@ -11,6 +11,13 @@ LINE_BINS = 1024
 HALF = 512
 
 
+def pack_pixel(uniformity, axis_angle, retardation, uniformity_min):
+    """tdata of one pixel. Below the line's UNIFORMITY_MIN only the uniformity is sent."""
+    if uniformity < uniformity_min:
+        return uniformity << 24
+    return (uniformity << 24) | (axis_angle << 12) | retardation
+
+
 def split_bin(tdata):
     parts = [(tdata >> (16 * k)) & 0xFFFF for k in range(4)]
     parts = [p - 0x10000 if p & 0x8000 else p for p in parts]
@@ -53,7 +60,7 @@ class Engine:
                 terms, uniformity = self.averaging.pixel(depth, word)
                 retardation, axis = difference.pixel(depth, terms)
                 axis_angle = recursion.pixel(depth, retardation, axis)
-                tdata = (uniformity << 24) | (axis_angle << 12) | retardation
+                tdata = pack_pixel(uniformity, axis_angle, retardation, line["uniformity_min"])
             tuser = ((line["angle"] << 1) | 1) if depth == 0 else 0
             tlast = 1 if depth == HALF - 1 else 0
             self.pixels.append((tdata, tuser, tlast))
@@ -70,7 +77,7 @@ class Engine:
             self._issue_line(line)
 
     def run(self, bins, line_records, calibration_versions):
-        """bins: list of (tuser, tdata); line_records: per line start, (ctrl, version);
+        """bins: list of (tuser, tdata); line_records: per line start, (CTRL at the start, version);
         calibration_versions: version -> {angle: (row0, row1)} as cumulative tables."""
         line_index = 0
         for tuser, tdata in bins:
@@ -84,6 +91,7 @@ class Engine:
                     "angle": angle,
                     "enabled": enabled,
                     "gain_shift": (ctrl >> 8) & 0xF,
+                    "uniformity_min": (ctrl >> 16) & 0xFF,
                     "calibration": calibration_versions[version].get(angle),
                     "restart": False,
                     "bins": [tdata],

@@ -19,6 +19,7 @@ module psoct_egress #(
     input  logic [11:0] res_axis_angle,
     input  logic [7:0]  res_uniformity,
     input  logic [8:0]  line_angle,
+    input  logic [7:0]  line_uniformity_min,
 
     output logic [31:0] m_axis_tdata,
     output logic [9:0]  m_axis_tuser,
@@ -48,9 +49,16 @@ module psoct_egress #(
     logic                     move;
     logic                     take;
 
+    // Ingress loads the next line's threshold at that line's depth-0 issue, at least 512 cycles
+    // after this line's last real pixel, so the threshold stands while the line arrives here.
+    logic masked;
+
+    assign masked = res_uniformity < line_uniformity_min;
+
     assign slot_in[33] = res_depth == 9'd511;
     assign slot_in[32] = res_first;
-    assign slot_in[31:0] = res_pad ? 32'd0 : {res_uniformity, res_axis_angle, res_retardation};
+    assign slot_in[31:24] = res_pad ? 8'd0 : res_uniformity;
+    assign slot_in[23:0] = (res_pad | masked) ? 24'd0 : {res_axis_angle, res_retardation};
 
     // head select, written out so that no pointer value reads past the last slot
     always_comb begin

@@ -73,6 +73,7 @@ module psoct_engine #(
     // configuration and status
     logic        cfg_enable;
     logic [3:0]  cfg_gain_shift;
+    logic [7:0]  cfg_uniformity_min;
     logic        status_line_open;
     logic        status_busy;
     logic [15:0] count_lines;
@@ -93,6 +94,7 @@ module psoct_engine #(
     logic       line_load;
     logic [8:0] line_angle;
     logic [3:0] line_gain_shift;
+    logic [7:0] line_uniformity_min;
     logic       line_restart;
     logic       credit_return;
 
@@ -146,6 +148,7 @@ module psoct_engine #(
         .s_axis_tready(s_axis_tready),
         .cfg_enable(cfg_enable),
         .cfg_gain_shift(cfg_gain_shift),
+        .cfg_uniformity_min(cfg_uniformity_min),
         .credit_return(credit_return),
         .pix_valid(pix_valid),
         .pix_first(pix_first),
@@ -155,6 +158,7 @@ module psoct_engine #(
         .line_load(line_load),
         .line_angle(line_angle),
         .line_gain_shift(line_gain_shift),
+        .line_uniformity_min(line_uniformity_min),
         .line_restart(line_restart),
         .status_line_open(status_line_open),
         .status_busy(status_busy),
@@ -269,6 +273,7 @@ module psoct_engine #(
         .res_axis_angle(res_axis_angle),
         .res_uniformity(res_uniformity),
         .line_angle(line_angle),
+        .line_uniformity_min(line_uniformity_min),
         .m_axis_tdata(m_axis_tdata),
         .m_axis_tuser(m_axis_tuser),
         .m_axis_tlast(m_axis_tlast),
@@ -305,6 +310,7 @@ module psoct_engine #(
         .core_port_rst_n(core_port_rst_n),
         .cfg_enable(cfg_enable),
         .cfg_gain_shift(cfg_gain_shift),
+        .cfg_uniformity_min(cfg_uniformity_min),
         .status_line_open(status_line_open),
         .status_busy(status_busy),
         .count_lines(count_lines),

@@ -19,6 +19,7 @@ module psoct_ingress #(
 
     input  logic         cfg_enable,
     input  logic [3:0]   cfg_gain_shift,
+    input  logic [7:0]   cfg_uniformity_min,
     input  logic         credit_return,
 
     output logic         pix_valid,
@@ -30,6 +31,7 @@ module psoct_ingress #(
     output logic         line_load,
     output logic [8:0]   line_angle,
     output logic [3:0]   line_gain_shift,
+    output logic [7:0]   line_uniformity_min,
     output logic         line_restart,
 
     output logic         status_line_open,
@@ -77,6 +79,7 @@ module psoct_ingress #(
     logic [9:0] bin_index;
     logic [8:0] held_angle;
     logic [3:0] held_gain_shift;
+    logic [7:0] held_uniformity_min;
     logic       line_loaded;
     logic       restart_pending;
 
@@ -228,6 +231,14 @@ module psoct_ingress #(
         end
     end
 
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            held_uniformity_min <= 8'd0;
+        end else if (do_start) begin
+            held_uniformity_min <= cfg_uniformity_min;
+        end
+    end
+
     // issue register
     logic line_load_clk;
 
@@ -250,10 +261,12 @@ module psoct_ingress #(
         if (!rst_n) begin
             line_angle <= 9'd0;
             line_gain_shift <= 4'd0;
+            line_uniformity_min <= 8'd0;
             line_restart <= 1'b0;
         end else begin
             line_angle <= held_angle;
             line_gain_shift <= held_gain_shift;
+            line_uniformity_min <= held_uniformity_min;
             line_restart <= restart_pending;
         end
     end

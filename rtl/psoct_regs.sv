@@ -33,6 +33,7 @@ module psoct_regs #(
 
     output logic         cfg_enable,
     output logic [3:0]   cfg_gain_shift,
+    output logic [7:0]   cfg_uniformity_min,
 
     input  logic         status_line_open,
     input  logic         status_busy,
@@ -121,7 +122,7 @@ module psoct_regs #(
     always_comb begin
         case (register_index)
             3'd0: register_value = BLOCK_ID;
-            3'd1: register_value = {20'd0, cfg_gain_shift, 7'd0, cfg_enable};
+            3'd1: register_value = {8'd0, cfg_uniformity_min, 4'd0, cfg_gain_shift, 7'd0, cfg_enable};
             3'd2: register_value = {30'd0, status_busy, status_line_open};
             3'd3: register_value = {16'd0, count_lines};
             3'd4: register_value = {16'd0, count_early_starts};
@@ -270,12 +271,16 @@ module psoct_regs #(
         if (!rst_n) begin
             cfg_enable <= 1'b0;
             cfg_gain_shift <= 4'd6;
+            cfg_uniformity_min <= 8'd0;
         end else if (write_effect & in_registers & (register_index == 3'd1)) begin
             if (write_strobe[0]) begin
                 cfg_enable <= write_data[0];
             end
             if (write_strobe[1]) begin
                 cfg_gain_shift <= write_data[11:8];
+            end
+            if (write_strobe[2]) begin
+                cfg_uniformity_min <= write_data[23:16];
             end
         end
     end
