@@ -6,7 +6,7 @@ PYTHON ?= python3
 
 export TMPDIR := /tmp
 
-.PHONY: all ci ci-model ci-function ci-layout ci-eco model-test cases cases-check bench \
+.PHONY: all ci ci-model ci-function ci-layout model-test cases cases-check bench bench-threshold \
 	ci-equiv ci-early ci-floorplan ci-scan signoff own-checks report-power report-hold-cells drc-extra clean
 
 all: ci
@@ -25,7 +25,23 @@ cases-check:
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 bench:
-	signoff run signoff/psoct_engine.toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff/bench -j 4
+	signoff run signoff/psoct_engine_150.toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff/bench -j 4
+
+# The sign-off's bench check runs the twelve runs of the design file, the most that a design may
+# list, and an extra bench counts only for coverage and mutants. The threshold run of release 1.2
+# is therefore the only run of a second configuration, whose design file is the block's with that
+# run, written here.
+THRESHOLD_DESIGN = $(BUILD)/design_threshold.json
+THRESHOLD_CHECKS ?= design,bench
+
+$(THRESHOLD_DESIGN): design_150.json
+	mkdir -p $(@D)
+	$(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	    design["bench"]["plusargs"] = ["+test=threshold"]; json.dump(design, open(sys.argv[2], "w"), indent=2)' $< $@
+
+bench-threshold: $(THRESHOLD_DESIGN)
+	signoff run signoff/psoct_engine_150_threshold.toml --only $(THRESHOLD_CHECKS) \
+	    --out $(BUILD)/signoff/threshold -j 4
 
 include tools/tools.mk
 include tools/flow.mk
@@ -36,14 +52,11 @@ include tools/views.mk
 
 # Continuous integration: the model, the unit tests, the bench through sign-off, then synthesis and the
 # flow through global placement, which must prove equal to the RTL and pass the early sign-off run.
-ci: ci-model ci-function ci-layout ci-eco
+ci: ci-model ci-function ci-layout
 
 ci-model: model-test cases-check
 
-ci-function: unit xcheck bench formal-mutants formal-sram-hold
-
-# release 1.2: the patches must apply, and the patched model, cases and bench must pass
-ci-eco: eco-source eco-model-test eco-cases-check eco-cases-check-case eco-bench
+ci-function: unit xcheck bench bench-threshold formal-mutants formal-sram-hold
 
 CI_DIR = $(BUILD)/flow/ci
 CI_DB = $(FLOW_RESULTS)/3_place.odb
@@ -68,28 +81,28 @@ ci-floorplan: flow-place
 	$(PYTHON) scripts/check_floorplan.py --def $(CI_DEF) --config flow/config.mk --netlist $(SYNTH_NETLIST)
 
 ci-early: flow-place
-	signoff run signoff/psoct_engine.toml --early $(CI_DEF) --out $(BUILD)/signoff/ci.early
+	signoff run signoff/psoct_engine_150.toml --early $(CI_DEF) --out $(BUILD)/signoff/ci.early
 
 ci-scan: flow-place
 	$(MAKE) --no-print-directory check-scan check-scan-case CHECKS_DB=$(CI_DB) CHECKS_WORK=$(CI_DIR)/checks
 
 # Sign-off: every stage to GDS, the sign-off command, then the checks that it does not make, and the
-# same for the release 1.2 ECO on that database. Each part runs even when an earlier one fails, and
+# threshold run on the RTL and both netlists. Each part runs even when an earlier one fails, and
 # the target fails if any did.
 SIGNOFF_OUT = $(BUILD)/signoff/psoct_engine
 SIGNOFF_CORES ?= 8
 
 signoff: flow-final
 	status=0; \
-	signoff run signoff/psoct_engine.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/psoct_engine_150.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	$(MAKE) --no-print-directory report-power || status=1; \
-	$(MAKE) --no-print-directory -k eco-signoff || status=1; \
+	$(MAKE) --no-print-directory bench-threshold THRESHOLD_CHECKS=design,bench,gatesim || status=1; \
 	exit $$status
 
 own-checks:
 	$(MAKE) --no-print-directory -k xcheck check-floorplan check-floorplan-case check-scan check-scan-case \
-	    check-current-density check-current-density-case report-avg-paths equiv-release equiv-release-case \
+	    check-current-density check-current-density-case report-avg-paths \
 	    CHECKS_DB=$(FLOW_RESULTS)/6_final.odb CHECKS_SIGNOFF=$(SIGNOFF_OUT) \
 	    CHECKS_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
 
@@ -112,15 +125,12 @@ DRC_EXTRA_PATIENCE ?= 12
 drc-extra:
 	mkdir -p $(DRC_EXTRA_DIR)
 	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e 's/^patience = .*/patience = $(DRC_EXTRA_PATIENCE)/' \
-	    signoff/psoct_engine.toml > $(DRC_EXTRA_DIR)/psoct_engine.toml
-	grep -q '^extra_rules = true$$' $(DRC_EXTRA_DIR)/psoct_engine.toml
-	signoff run $(DRC_EXTRA_DIR)/psoct_engine.toml --only drc --out $(BUILD)/signoff/drc_extra -j 2
+	    signoff/psoct_engine_150.toml > $(DRC_EXTRA_DIR)/psoct_engine_150.toml
+	grep -q '^extra_rules = true$$' $(DRC_EXTRA_DIR)/psoct_engine_150.toml
+	signoff run $(DRC_EXTRA_DIR)/psoct_engine_150.toml --only drc --out $(BUILD)/signoff/drc_extra -j 2
 
 clean:
 	rm -rf $(BUILD)/*
-
-# release 1.2 ECO
-include eco/eco.mk
 
 # formal checks of the surviving mutants
 include tests/formal/formal.mk

@@ -1,8 +1,8 @@
 # psoct_engine, functional mode
 
 # clocks
-create_clock -name clk -period 8.333 [get_ports clk]
-create_clock -name s_axil_aclk -period 16.666 [get_ports s_axil_aclk]
+create_clock -name clk -period 6.666 [get_ports clk]
+create_clock -name s_axil_aclk -period 13.332 [get_ports s_axil_aclk]
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
@@ -60,12 +60,12 @@ set_output_delay {*}$axil_clock -min 0.0 $axil_outputs
 # resets
 # Both resets are asynchronous to the clocks and reach only the first stage of their own
 # synchronizer, so the path is bounded to less than one core cycle and has no hold check.
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_n s_axil_aresetn}]
+set_max_delay 6.0 -ignore_clock_latency -from [get_ports {rst_n s_axil_aresetn}]
 set_false_path -hold -from [get_ports {rst_n s_axil_aresetn}]
 
 # scan ports
-# The tester budgets these only in shift. In this mode they keep a quarter of the core period,
-# the tester's share in shift, so that the chain heads and ends stay timed. Chain 7 holds the
+# The tester budgets these only in shift. In this mode they keep 2 ns, the share that the
+# functional limits give them, so that the chain heads and ends stay timed. Chain 7 holds the
 # s_axil_aclk registers.
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]

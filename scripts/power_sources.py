@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Print the [power] sources of signoff/psoct_engine.toml from a routed DEF.
+"""Print the [power] sources of signoff/psoct_engine.common.toml from a routed DEF.
 
 The top level feeds each TopMetal1 strap of VDD and VSS at its north and south
 ends, 1 um inside the die, so each strap gives two sources.
