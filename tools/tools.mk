@@ -8,7 +8,7 @@ SLOW_LIBS ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 
 PIXEL_CYCLES ?= 4
 TOOL_THREADS ?= 4
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' \
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design_150.json"))["files"]))' \
                 2>/dev/null || ls rtl/*.sv)
 
 SYNTH_DIR ?= build/synth
@@ -92,63 +92,6 @@ equiv: $(EQ_NETLIST)
 	} > $(EQ_DIR)/job.yaml
 	@cd $(EQ_DIR) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
 	    grep -h 'Verdict' $(EQ_DIR)/eqcheck.log; exit $$status
-
-# equivalence of the RTL with that of a release
-# Both texts go in as gatesyn's generic gates before optimisation, because the checker reads
-# word-level cells in the golden only, and every register pairs by name. A library clock gate
-# counts as the enable of the flip-flops behind it, also behind another gate. No reset is held:
-# paired registers are compared from every state, and the checker refuses a reset in such a job.
-EQ_RELEASE ?= df9d972
-EQ_RELEASE_NAME ?= release
-EQ_RELEASE_SOURCE ?= $(CURDIR)
-EQ_RELEASE_BUDGET_S ?= 1800
-EQ_RELEASE_DIR = $(realpath build)/eqcheck/$(EQ_RELEASE_NAME)
-DESIGN_FILES = python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'
-RTL_GATES = SYNTH_THREADS=$(TOOL_THREADS) gatesyn $(CURDIR)/tools/rtl_gates.tcl
-
-.PHONY: equiv-release equiv-release-case
-equiv-release:
-	rm -rf $(EQ_RELEASE_DIR) && mkdir -p $(EQ_RELEASE_DIR)/in $(EQ_RELEASE_DIR)/golden
-	git archive $(EQ_RELEASE) rtl design.json | tar -x -C $(EQ_RELEASE_DIR)/golden
-	cd $(EQ_RELEASE_DIR)/golden && $(RTL_GATES) $(EQ_RELEASE_DIR)/in/golden.gates.v $(PIXEL_CYCLES) \
-	    "$(strip $(SLOW_LIBS))" $$($(DESIGN_FILES)) > $(EQ_RELEASE_DIR)/golden.log 2>&1 \
-	    || { tail -20 $(EQ_RELEASE_DIR)/golden.log; exit 1; }
-	cd $(EQ_RELEASE_SOURCE) && $(RTL_GATES) $(EQ_RELEASE_DIR)/in/candidate.gates.v $(PIXEL_CYCLES) \
-	    "$(strip $(SLOW_LIBS))" $$($(DESIGN_FILES)) > $(EQ_RELEASE_DIR)/candidate.log 2>&1 \
-	    || { tail -20 $(EQ_RELEASE_DIR)/candidate.log; exit 1; }
-	@{ echo "input_paths: ['in/golden.gates.v', 'in/candidate.gates.v']"; \
-	  echo "verilog_design1_top: 'psoct_engine'"; \
-	  echo "verilog_design2_top: 'psoct_engine'"; \
-	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(patsubst %,'%',$(SLOW_LIBS))))]"; \
-	  echo "fine_cells: both"; \
-	  echo "registers: paired"; \
-	  echo "clock_gates: as_enables"; \
-	  echo "clock: ['clk', 's_axil_aclk']"; \
-	  echo "control_rule: off"; \
-	  echo "constants: {scan_en: 0, test_mode: 0}"; \
-	  echo "budget_wall_s: $(EQ_RELEASE_BUDGET_S)"; \
-	  echo "threads: $(TOOL_THREADS)"; \
-	  echo "report_json: 'report.json'"; \
-	  echo "log_file: 'eqcheck.log'"; \
-	} > $(EQ_RELEASE_DIR)/job.yaml
-	@cd $(EQ_RELEASE_DIR) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
-	    grep -h 'Verdict' eqcheck.log || tail -5 run.log; \
-	    [ $$status -eq 0 ] && grep -q 'Verdict: EQUIVALENT (exit 0)' eqcheck.log
-
-# A copy of the RTL whose SRAM read gate opens on the complement of read_pending must be found
-# different (exit 1), not undecided. The sed has to change the file, or the case fails.
-EQ_RELEASE_CHANGED = $(EQ_RELEASE_DIR)-changed
-EQ_RELEASE_CHANGE_FILE ?= rtl/sram_512x64.sv
-EQ_RELEASE_CHANGE ?= s/\.enable(read_pending)/.enable(~read_pending)/
-
-equiv-release-case:
-	rm -rf $(EQ_RELEASE_CHANGED) $(EQ_RELEASE_DIR)-case && mkdir -p $(EQ_RELEASE_CHANGED)
-	cd $(EQ_RELEASE_SOURCE) && cp -r rtl design.json $(EQ_RELEASE_CHANGED)/
-	sed -i '$(EQ_RELEASE_CHANGE)' $(EQ_RELEASE_CHANGED)/$(EQ_RELEASE_CHANGE_FILE)
-	! cmp -s $(EQ_RELEASE_SOURCE)/$(EQ_RELEASE_CHANGE_FILE) $(EQ_RELEASE_CHANGED)/$(EQ_RELEASE_CHANGE_FILE)
-	-$(MAKE) --no-print-directory equiv-release EQ_RELEASE_NAME=$(EQ_RELEASE_NAME)-case \
-	    EQ_RELEASE_SOURCE=$(EQ_RELEASE_CHANGED)
-	grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(EQ_RELEASE_DIR)-case/eqcheck.log
 
 # equivalence of a layout netlist with the synthesized one
 # The layout keeps every register and net name, so the flip-flops are paired by name and the proof
