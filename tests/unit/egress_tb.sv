@@ -57,6 +57,7 @@ module egress_tb;
         .res_axis_angle(res_axis_angle),
         .res_uniformity(res_uniformity),
         .line_angle(line_angle),
+        .line_uniformity_min(8'd0),
         .m_axis_tdata(m_axis_tdata),
         .m_axis_tuser(m_axis_tuser),
         .m_axis_tlast(m_axis_tlast),
