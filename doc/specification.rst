@@ -717,6 +717,178 @@ outline, macro places, grid and pins stay as frozen above.
 The cell count falls by 9,358 because the gated flip-flops lose their enable
 multiplexers.
 
+150 MHz grade
+-------------
+
+Release 2.0 runs the block at 150 MHz (``clk`` 6.666 ns, ``s_axil_aclk``
+13.332 ns, still divided by two and synchronous) for a 50 kHz A-line rate.
+With ``PIXEL_CYCLES`` at 4 a line takes 2,560 cycles, 440 under the
+3,000-cycle line period at this clock. Function, registers, ports, pin
+positions and outline are those of release 1.2, so the grade drops into the
+same place at the top. The port budgets stay in nanoseconds (input stream
+3.75, output stream 3.3, AXI4-Lite 9.2), since the neighbours' delays do not
+shrink with this block's clock, and they now take a larger share of the
+period.
+
+Trial
+~~~~~
+
+The release 1.2 RTL, folded into the sources, was synthesized at 6.666 ns and
+placed on the release outline with scan flip-flops, clock gates, 5% OCV and
+0.25 ns of setup uncertainty (slow corner, ideal clocks). It gave 69,340 cells
+and 6,472 flip-flops, and 781 failing endpoints in these classes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Failing endpoints
+     - Worst slack (ns)
+     - Cause
+   * - SRAM read, all seven SRAMs
+     - 432
+     - -0.68
+     - access time of 6.42 to 6.73 ns from ``A_CLK`` to ``A_DOUT``, and the
+       read register's setup, against one period
+   * - Depth recursion
+     - 183
+     - -0.68
+     - 1.6 ns of decode and fanout of ``stage_valid`` before the arithmetic,
+       and the rotation update within one cycle
+   * - Core reset recovery
+     - 19
+     - -0.64
+     - one release register drives about 4,700 flip-flops over 4 mm, through
+       33 cells
+   * - Differential stage
+     - 78
+     - -0.50
+     - decode of the ``stage`` selects ahead of the matrix sums
+   * - Compensation
+     - 43
+     - -0.39
+     - 17 x 16 products whose operand multiplexers sit in the same cycle
+   * - ``m_axis_tready`` into egress
+     - 8
+     - -0.37
+     - the line counter is read by the register file at the west end, 4.3 mm
+       from the port
+   * - Averaging network
+     - 18
+     - -0.25
+     - decode of ``phase`` ahead of the squares and the divisor
+
+The SRAM inputs keep at least 3.36 ns of setup slack (``A_DIN``), and the
+address 3.59 ns. Placement already added repair buffers on the long nets, most
+of them on the reset net and on the selects named above.
+
+SRAM reads
+~~~~~~~~~~
+
+Each SRAM is clocked early, from a higher level of the ``clk`` tree, so that
+its ``A_CLK`` leads the registers by about 1.2 ns at the slow corner. After
+the tree is built, the flow gives each SRAM a buffer of its own beside its
+pins and connects it to the lowest tree net that gives the lead
+(``flow/sram_clock.tcl``). The read path gains the lead, which covers the
+0.68 ns shortfall with 0.5 ns to spare. The address, data and enable
+registers lose it and keep more than 2 ns. Hold at the SRAM inputs, where the
+macro asks for up to 0.85 ns at the slow corner, gains the lead. Hold into
+the read registers loses it, against a shortest access of 2.32 ns at the fast
+corner, where the lead is about half as large.
+
+The read data is still registered at once, at the SRAM's pins, and no access
+pattern changes, so no multicycle path is needed. A two-cycle read was the
+other choice. It would leave every unit's schedule as is only if no SRAM saw
+a new access in the cycle after a read, and the demux buffer is written at
+every cycle of the first state. It would also add a cycle to the calibration
+read at a line start and to each history read. The early clock costs no cycle
+and moves its cost to the SRAM input paths, which have it to spare.
+
+Reset distribution
+~~~~~~~~~~~~~~~~~~
+
+The core reset's third stage is built once for each core unit (ingress,
+compensation, averaging, differential stage, recursion, egress), each copy
+with its own test bypass. Only the second stage still reads the first, and
+it still closes the port handshakes. Each copy is placed among the flip-flops
+that it resets, so the recovery path spans one unit, and the path from the
+second stage to the copies is an ordinary one-cycle path across the strip.
+Every copy releases at the same edge as the single register did, so the
+reset sequence is unchanged cycle for cycle. The register file keeps one
+copy on ``s_axil_aclk``.
+
+Output stream
+~~~~~~~~~~~~~
+
+Egress sets a register when the last beat of a line is taken, and the line
+counter counts from that register. ``m_axis_tready`` then reaches only the
+output stage, the FIFO read pointer and the credit return, all in egress at
+the east end. ``COUNT_LINES`` moves one cycle later than before, which the
+register file cannot show, since a read takes several ``clk`` cycles.
+
+Arithmetic
+~~~~~~~~~~
+
+The differential stage, the recursion and the averaging network start their
+worst paths at a phase or stage register whose decode and fanout take up to
+1.6 ns. We compute the decoded, one-hot multiplexer selects one cycle earlier
+from the state one stage before and register them, copied where a select has
+many loads, so the arithmetic starts from a register. The compensation
+products get their operands from registered selects in the same way. This
+changes no unit's latency, schedule or pixel count, so a line start, a line
+cut short (pad pixels), a ``CTRL`` write at a line start and a full output
+FIFO behave as in release 1.2. Where a path still misses after that, work
+moves to a cycle of the four-slot schedule that has slack. A new pipeline
+stage is the last resort, and each one is listed under Measured below with
+what it changes.
+
+Floorplan and clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline, pins and SRAM places stay as frozen for release 1.0. The units
+follow the data flow from west to east: ingress behind the input stream pins
+and the demux buffer, compensation by the calibration rows, the averaging
+network between the two history columns, then the differential stage and the
+recursion, and egress by the output pins. The SRAMs stay where they are,
+because the early clock fixes their read paths in place, and moving a
+history column would lengthen the averaging network's reads. The east
+quarter stays thinly used, because the outline is fixed by the drop-in
+requirement and the logic fills about three quarters of the strip at the
+placement density.
+
+The ``clk`` tree's insertion delay was about 3.0 ns at the slow corner in
+release 1.2. Port budgets count from the mean clock arrival at the registers,
+so the insertion delay itself costs the ports nothing, but the output stream
+registers at the east end must arrive within 300 ps of that mean, as must
+the input stream registers at the west end. The group gates' enables leave
+their registers a full period before the gate, less the gate's lead over its
+leaves (about 0.3 ns).
+
+Spare cells
+~~~~~~~~~~~
+
+The block carries spare cells for later metal-only changes, in 32 groups on
+a grid of 16 columns by two rows (at a quarter and three quarters of the core
+height). Each group holds two NAND2, two NOR2, two inverters, an AND2, an
+OR2, a multiplexer, an AOI21, a buffer and a flip-flop with reset, 12 cells,
+and a tie-low cell that holds every spare input low, the flip-flop's reset
+pin aside, which a tie-high cell holds. The flip-flops are clocked by
+``clk`` and are built into the tree like any register, so a later change
+that uses one finds its clock in place. The spares are created after global
+placement, are kept by the repair steps and appear in the final netlist
+(named ``spare_*``).
+
+Power and size
+~~~~~~~~~~~~~~
+
+Release 1.2 drew 61.99 mW at 120 MHz. Almost all of it is dynamic, so the
+same netlist would draw about 77.5 mW at 150 MHz. The trial netlist has about
+9% more cells than release 1.2's, most of them in faster, larger mappings of
+the arithmetic, and the repair steps add buffers on more paths. We estimate
+80 mW, against 81.25 mW, so the margin is thin and the repair must stay on
+the paths that need it. The synthesized size is about 69,000 cells, which
+replaces the 73,000 of release 1.0 as the planned size of this grade.
+
 Release 1.2 ECO: uniformity threshold
 -------------------------------------
 
