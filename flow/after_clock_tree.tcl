@@ -7,6 +7,8 @@ set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
 estimate_parasitics -placement
 
+source [file join [file dirname [info script]] sram_clock.tcl]
+
 # s_axil_aclk root delay
 # The clk tree spans the strip, so it reaches the registers that trade data with the register
 # file about 1.9 ns (slow) after a plain s_axil_aclk tree. Delay cells at the s_axil_aclk root make

@@ -16,3 +16,7 @@ export POST_CTS_TCL = $(FLOW_DIR)/after_clock_tree.tcl
 export TIMING_SDC ?= $(SDC_FILE)
 export SHIFT_SDC ?= $(PROJECT_DIR)/constraints/shift.sdc
 export HOLD_SLACK_MARGIN = 0.1
+
+# The SRAMs' clocks lead the registers' (flow/sram_clock.tcl). The read needs about 0.7 ns at the
+# slow corner, and the lead is set with 0.5 ns of margin.
+export SRAM_CLOCK_LEAD = 1.2

@@ -45,8 +45,9 @@ $(FLOW_LIBS)/%.lib: $(FLOW_PLATFORM)/lib/%.lib
 # A change to the netlist, the constraints or a floorplan or placement script starts from the top.
 FLOW_PLACE_INPUTS = flow/config.mk flow/floorplan.mk $(addprefix flow/,floorplan.tcl make_tracks.tcl \
 	fastroute.tcl layer_parasitics.tcl scan_replace.tcl tapcell.tcl pdn.tcl sram_registers.tcl \
-	after_global_place.tcl scan_stitch.tcl)
-FLOW_CTS_INPUTS = $(FLOW_SHIFT_SDC) flow/clock_tree.mk flow/after_clock_tree.tcl flow/clock_latency.tcl
+	after_global_place.tcl scan_stitch.tcl spare_cells.tcl)
+FLOW_CTS_INPUTS = $(FLOW_SHIFT_SDC) flow/clock_tree.mk flow/after_clock_tree.tcl flow/clock_latency.tcl \
+	flow/sram_clock.tcl
 FLOW_ROUTE_INPUTS = flow/routing.mk flow/before_global_route.tcl flow/after_detailed_route.tcl
 FLOW_FINAL = $(FLOW_WORK)/final
 

@@ -51,7 +51,9 @@ foreach inst [$block getInsts] {
   if {$clock eq ""} {
     utl::error FLW 921 "no clock port found for [$inst getName]"
   }
-  if {[regexp {(^|[./])(u_core_reset|u_axil_reset)[./]} [$inst getName] -> _ group]} {
+  # The third stages are ordinary flip-flops, one for each unit, and join the chains on their own.
+  if {[regexp {(^|[./])(u_core_reset|u_axil_reset)[./]} [$inst getName] -> _ group]
+      && ![string match *g_copy* [$inst getName]]} {
     dict lappend synchronizer $group $inst
   } else {
     dict lappend domains $clock $inst

@@ -226,8 +226,8 @@ link_design views_top
 
 # constraints
 # Those of the block's own run, less the port budgets and drivers, which the stand-ins hold.
-create_clock -name clk -period 8.333 [get_ports clk]
-create_clock -name s_axil_aclk -period 16.666 [get_ports axil_clk]
+create_clock -name clk -period 6.666 [get_ports clk]
+create_clock -name s_axil_aclk -period 13.332 [get_ports axil_clk]
 set_propagated_clock [all_clocks]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {clk axil_clk}]
 set_clock_uncertainty -setup 0.25 [all_clocks]
