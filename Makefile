@@ -7,7 +7,7 @@ PYTHON ?= python3
 export TMPDIR := /tmp
 
 .PHONY: all ci ci-model ci-function ci-layout model-test cases cases-check bench bench-threshold \
-	ci-equiv ci-early ci-floorplan ci-scan signoff own-checks report-power report-hold-cells drc-extra clean
+	ci-equiv ci-early ci-floorplan ci-scan ci-pins check-pins-release check-pins-release-case signoff own-checks report-power report-hold-cells drc-extra clean
 
 all: ci
 
@@ -63,7 +63,10 @@ CI_DB = $(FLOW_RESULTS)/3_place.odb
 CI_DEF = $(FLOW_PLACED)/psoct_engine.def
 
 ci-layout: flow-ci flow-place ci-floorplan check-floorplan-case ci-early ci-equiv ci-scan \
-	check-current-density-case check-pins-case
+	check-current-density-case check-pins-case ci-pins
+
+ci-pins: flow-place
+	$(MAKE) --no-print-directory check-pins-release check-pins-release-case PINS_DEF=$(CI_DEF)
 
 # The placed netlist is proved equal to the synthesized one register by register, and that one to
 # the RTL. A direct proof of the placed netlist left the squares of the averaging network undecided.
@@ -100,9 +103,28 @@ signoff: flow-final
 	$(MAKE) --no-print-directory bench-threshold THRESHOLD_CHECKS=design,bench,gatesim || status=1; \
 	exit $$status
 
+# Outline, pins and supply pins equal release 1.2's, whose list was written from its routed DEF.
+# A copy of the DEF with m_axis_tlast moved by one track must fail on that pin alone.
+PINS_REFERENCE = tests/cases/pins_release_1.2.tsv
+PINS_DEF ?= $(FLOW_FINAL)/psoct_engine.def
+PINS_MOVED = $(BUILD)/checks/pins_moved.def
+
+check-pins-release:
+	$(PYTHON) scripts/pin_list.py check --def $(PINS_DEF) --reference $(PINS_REFERENCE)
+
+check-pins-release-case:
+	mkdir -p $(dir $(PINS_MOVED))
+	perl -pe 'if (/^    - m_axis_tlast / .. /;$$/) { s/FIXED \( (\d+) /"FIXED ( " . ($$1 + 480) . " "/e }' \
+	    $(PINS_DEF) > $(PINS_MOVED)
+	! cmp -s $(PINS_DEF) $(PINS_MOVED)
+	! $(PYTHON) scripts/pin_list.py check --def $(PINS_MOVED) --reference $(PINS_REFERENCE) \
+	    > $(BUILD)/checks/pins_moved.log
+	grep -q '^FAIL m_axis_tlast differs' $(BUILD)/checks/pins_moved.log
+	grep -q '^FAIL 1 of ' $(BUILD)/checks/pins_moved.log
+
 own-checks:
 	$(MAKE) --no-print-directory -k xcheck check-floorplan check-floorplan-case check-scan check-scan-case \
-	    check-current-density check-current-density-case report-avg-paths \
+	    check-current-density check-current-density-case report-avg-paths check-pins-release check-pins-release-case \
 	    CHECKS_DB=$(FLOW_RESULTS)/6_final.odb CHECKS_SIGNOFF=$(SIGNOFF_OUT) \
 	    CHECKS_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
 
