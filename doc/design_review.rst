@@ -5,7 +5,10 @@ The plan was reviewed against the requirements before design work, and again
 later, by reading only. Each finding was worked through with a concrete case.
 The table gives the failing case, its severity, what the design does about it
 and the test or run that covers it. Runs named ``+test=...`` are runs of the
-top-level testbench (see *Verification plan*).
+top-level testbench (see *Verification plan*). Entries 25 to 30 are the
+review of the release 1.2 plan, and entries 31 to 41 that of the 150 MHz
+grade (section 150 MHz grade of the specification), read by a reviewer who
+had no part in it before its RTL changes were merged.
 
 .. list-table::
    :header-rows: 1
@@ -303,3 +306,105 @@ answers from release 1.0, and the plan now states them.
        stated.
      - sign-off ``equiv`` and ``structure`` of ``psoct_engine_eco1``; scan
        shift on the ECO database
+   * - 31
+     - The 150 MHz plan estimated 80 mW without a derivation. Scaling release
+       1.2 gives 77.5 mW, and the larger mapping, the registered selects, the
+       spares and more repair buffers all add to it, which points above
+       81.25 mW.
+     - high
+     - Power was measured on the trial layout before the RTL changes: 81.99
+       mW, with 10,417 setup rebuffers (7.6 mW). The plan lists what adds
+       and what saves power, and the goal is judged in every sign-off run.
+     - sign-off ``power`` of the trial layout and ``goals`` (``power_mw``)
+       of ``psoct_engine_150``
+   * - 32
+     - The early SRAM clock could tap a tree net that already drives eight
+       loads, so the net breaks the kit's fanout limit of 8.
+     - medium
+     - Only a net with fewer than eight loads is tapped.
+     - sign-off ``electrical`` (fanout on clock nets)
+   * - 33
+     - The early SRAM clock measured its lead against the registers' mean
+       taken once before any tap, on nominal delays, and took the highest
+       net without a word when no net gave the lead.
+     - medium
+     - The mean is taken again for each SRAM, a lead under 0.9 ns stops the
+       flow, and the plan names the sign-off run's setup on the read paths,
+       with OCV and without the shared-path credit, as the figure that
+       counts.
+     - sign-off ``slack`` and ``clocks`` of ``psoct_engine_150``; the flow's
+       FLW-951 lines
+   * - 34
+     - The plan said that the register file cannot see the line counter
+       move one edge later. It can: a ``LINES`` read samples at one
+       ``s_axil_aclk`` edge, and with the last beat taken at edge T a read
+       at T + 1 returned N + 1 in release 1.2 and returns N now.
+     - medium
+     - The plan states the new timing, and *psoct_engine interface* gives
+       the rule under Where requests meet (a line counts at the second edge
+       after its last beat).
+     - egress unit bench, which checks the count at every edge (it fails on
+       the release 1.2 counter)
+   * - 35
+     - The spare flip-flops were plain flip-flops created after the chains
+       were stitched, so the rule that every flip-flop is a scan flip-flop on
+       a chain broke, and the floorplan check failed on 32 flip-flops.
+     - medium
+     - The spares are scan flip-flops, created before stitching, and join
+       the chains.
+     - ``make check-floorplan`` (scan targets) and the scan shift check on
+       the routed database
+   * - 36
+     - The plan gave no reason for some 500 cells that serve no function,
+       did not say how the proofs treat them, and put the rows at other
+       heights than the script.
+     - medium
+     - The plan gives the reason (a production base for metal-only changes),
+       the rows as placed (35% and 65%), the tie cells, and the proof of the
+       placed netlist with spares against the synthesized one.
+     - CI ``ci-equiv`` on the placed netlist (EQUIVALENT with the spares);
+       sign-off ``equiv``
+   * - 37
+     - The plan allowed moving work between slots or adding a stage without
+       the rules that such a change must keep, gave no fix for the
+       recursion's rotation loop, and pointed at a section that did not
+       exist.
+     - medium
+     - The plan lists the rules (``line_load`` timing, the recursion loop in
+       one pixel interval, 32 pixels in flight), the runs that must pass on
+       any such change, and leaves the rotation loop to the registered
+       selects and the flow's repair. The measured results are in the run
+       record.
+     - ``+test=workload``, ``+test=errors`` (cut lines), ``+test=config``,
+       ``+test=stalls``; unit benches at ``PIXEL_CYCLES`` 4 and 6
+   * - 38
+     - The plan gave 0.85 ns as the SRAM's largest input hold, where
+       ``A_DIN`` asks for 1.05 ns (slow), and argued against a two-cycle
+       read with the demux buffer, whose writes come in a state with no
+       reads.
+     - low
+     - Both corrected: the history write right after its read, and a
+       calibration commit after a line's read, are the reasons.
+     - sign-off ``slack`` (hold at the SRAM inputs, fast and slow)
+   * - 39
+     - The plan quoted 300 ps for the port registers' arrival, where the
+       sign-off rule with macros is 3% of the period (200 ps) or 500 ps at
+       every corner, and gave no budget for the ``m_axis_tready`` paths.
+     - low
+     - The rule is stated as written, and the ``m_axis_tready`` paths have
+       3.116 ns after the mean arrival.
+     - sign-off ``clocks`` (port skew) at every corner
+   * - 40
+     - The interface and the specification still gave 120 MHz and 60 MHz,
+       and the plan called the registers unchanged while it adds
+       ``line_taken``, five reset release registers and the selects.
+     - low
+     - Both documents give the clocks of each release, and the plan names
+       the new registers.
+     - none beyond reading
+   * - 41
+     - The plan did not say that the averaging network's report is redone
+       at 6.666 ns.
+     - low
+     - ``make signoff`` writes it from the routed 150 MHz database.
+     - ``make report-avg-paths`` in ``make signoff``

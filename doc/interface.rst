@@ -21,7 +21,7 @@ Every input is sampled by a register and every output comes from a register.
      - 1
      - in
      - 
-     - core clock, 120 MHz
+     - core clock, 150 MHz (120 MHz in releases 1.0 to 1.2)
    * - ``rst_n``
      - 1
      - in
@@ -76,7 +76,8 @@ Every input is sampled by a register and every output comes from a register.
      - 1
      - in
      - 
-     - register clock, 60 MHz, divided from ``clk`` with aligned rising edges
+     - register clock, 75 MHz (60 MHz in releases 1.0 to 1.2), divided from
+       ``clk`` with aligned rising edges
    * - ``s_axil_aresetn``
      - 1
      - in
@@ -260,6 +261,10 @@ Where requests meet
   pads included.
 * A write and a read offered together: the write is served first, so a read
   of the same register returns the new value.
+* ``LINES`` read as a line's last beat is taken: from release 2.0 a line
+  counts at the second ``clk`` edge after the edge that takes its last beat
+  (the first in releases 1.0 to 1.2). A read that samples at the edge right
+  after the beat returns the old count.
 
 Resets
 ------

@@ -5,9 +5,10 @@ psoct_engine specification
 pixels of local retardation, optic-axis angle and uniformity. It sits between
 the FFT block (north) and the scan converter (south) of the catheter PS-OCT
 processor, as one flat block in IHP SG13G2 with seven
-RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs. The core clock is 120 MHz and the
-block delivers one depth pixel every ``PIXEL_CYCLES`` = 4 cycles, which gives
-a 40 kHz A-line rate. The ports, registers and reset behaviour are in
+RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs. The core clock is 150 MHz from
+release 2.0 (120 MHz in releases 1.0 to 1.2) and the block delivers one depth
+pixel every ``PIXEL_CYCLES`` = 4 cycles, which gives a 50 kHz A-line rate
+(40 kHz at 120 MHz). The ports, registers and reset behaviour are in
 *psoct_engine interface* (interface.rst). This document gives the data flow,
 the arithmetic that the reference model (``model/``) computes bit for bit, the
 clocking, the floorplan and the size.
@@ -360,8 +361,8 @@ Throughput
 The first state enters at one bin per cycle (512 cycles) and the second at
 one bin per ``PIXEL_CYCLES`` cycles, so a line takes 512 + 512 x
 ``PIXEL_CYCLES`` cycles of input: 2,560 at 4, 3,072 at 5 and 3,584 at 6. At 4
-this fits the 3,000-cycle line period of 40 kHz at 120 MHz, with 440 cycles
-to spare. The design works at every interval from 4 to 6, and the
+this fits the 3,000-cycle line period (50 kHz at 150 MHz, 40 kHz at
+120 MHz), with 440 cycles to spare. The design works at every interval from 4 to 6, and the
 multiplier schedules below use four slots, so intervals of 5 or 6 leave the
 extra slots idle.
 
@@ -399,8 +400,8 @@ Each unit's own document under doc/units gives the slot of every product.
 Clocking and resets
 -------------------
 
-``clk`` (8.333 ns) runs every unit but the register file, which runs on
-``s_axil_aclk`` (16.666 ns). The top-level clock generator divides
+``clk`` (6.666 ns, 8.333 ns before release 2.0) runs every unit but the
+register file, which runs on ``s_axil_aclk`` (13.332 ns, 16.666 ns before). The top-level clock generator divides
 ``s_axil_aclk`` from ``clk`` with rising edges aligned at the block's pins,
 so every ``s_axil_aclk`` edge is also a ``clk`` edge, and the two are timed
 together as one synchronous pair. Transfers between them are ordinary
@@ -780,7 +781,13 @@ and 6,472 flip-flops, and 781 failing endpoints in these classes:
 
 The SRAM inputs keep at least 3.36 ns of setup slack (``A_DIN``), and the
 address 3.59 ns. Placement already added repair buffers on the long nets, most
-of them on the reset net and on the selects named above.
+of them on the reset net and on the selects named above. Taken through the
+whole flow unchanged but for the early SRAM clocks below, the trial netlist
+met setup in the flow's own report (+0.03 ns) and missed by 0.012 ns in a
+sign-off run of timing and power (7 endpoints in the recursion), and drew
+81.99 mW against 81.25 mW. Of that, 11.35 mW was repair buffers, 10,417 of
+them setup rebuffers (7.6 mW), against 6,136 (3.42 mW at 120 MHz) in release
+1.1.
 
 SRAM reads
 ~~~~~~~~~~
@@ -788,21 +795,28 @@ SRAM reads
 Each SRAM is clocked early, from a higher level of the ``clk`` tree, so that
 its ``A_CLK`` leads the registers by about 1.2 ns at the slow corner. After
 the tree is built, the flow gives each SRAM a buffer of its own beside its
-pins and connects it to the lowest tree net that gives the lead
-(``flow/sram_clock.tcl``). The read path gains the lead, which covers the
+pins and connects it to the lowest tree net that gives the lead and has room
+under the kit's fanout limit of 8 (``flow/sram_clock.tcl``). The registers'
+mean arrival is taken again before each SRAM, and a lead under 0.9 ns stops
+the flow. The lead is measured on nominal delays, so the sign-off run's setup
+on the read paths, with OCV and without the shared-path credit above the tap,
+is the figure that counts. The read path gains the lead, which covers the
 0.68 ns shortfall with 0.5 ns to spare. The address, data and enable
 registers lose it and keep more than 2 ns. Hold at the SRAM inputs, where the
-macro asks for up to 0.85 ns at the slow corner, gains the lead. Hold into
-the read registers loses it, against a shortest access of 2.32 ns at the fast
-corner, where the lead is about half as large.
+macro asks for up to 1.05 ns (``A_DIN``, slow corner) and 0.41 ns (fast),
+gains the lead. Hold into the read registers loses it, against a shortest
+access of 2.32 ns at the fast corner, where the lead is about half as large,
+which leaves about 1.4 ns.
 
 The read data is still registered at once, at the SRAM's pins, and no access
 pattern changes, so no multicycle path is needed. A two-cycle read was the
 other choice. It would leave every unit's schedule as is only if no SRAM saw
-a new access in the cycle after a read, and the demux buffer is written at
-every cycle of the first state. It would also add a cycle to the calibration
-read at a line start and to each history read. The early clock costs no cycle
-and moves its cost to the SRAM input paths, which have it to spare.
+a new access in the cycle after a read, but each history SRAM is written in
+the phase right after its read, and a calibration commit can follow a line's
+calibration read in the next cycle. It would also add a cycle to the
+calibration read at a line start and to each history read. The early clock
+costs no cycle and moves its cost to the SRAM input paths, which have it to
+spare.
 
 Reset distribution
 ~~~~~~~~~~~~~~~~~~
@@ -823,8 +837,11 @@ Output stream
 Egress sets a register when the last beat of a line is taken, and the line
 counter counts from that register. ``m_axis_tready`` then reaches only the
 output stage, the FIFO read pointer and the credit return, all in egress at
-the east end. ``COUNT_LINES`` moves one cycle later than before, which the
-register file cannot show, since a read takes several ``clk`` cycles.
+the east end. ``LINES`` now counts a line at the second ``clk`` edge after the one that
+takes its last beat, one edge later than before. A read that samples at the
+edge right after the beat sees the old count, which *psoct_engine interface*
+states under Where requests meet. The egress unit bench checks the count at
+every edge.
 
 Arithmetic
 ~~~~~~~~~~
@@ -838,9 +855,20 @@ products get their operands from registered selects in the same way. This
 changes no unit's latency, schedule or pixel count, so a line start, a line
 cut short (pad pixels), a ``CTRL`` write at a line start and a full output
 FIFO behave as in release 1.2. Where a path still misses after that, work
-moves to a cycle of the four-slot schedule that has slack. A new pipeline
-stage is the last resort, and each one is listed under Measured below with
-what it changes.
+moves to a cycle of the four-slot schedule that has slack, or an adder is
+restructured (the compensation's term sum becomes a carry-save step and a
+carry-select adder). A new pipeline stage is the last resort. Any change of
+schedule must keep these rules, and the line start, cut line, ``CTRL`` and
+full-FIFO runs of the bench must pass on it:
+
+* ``line_load`` at least four cycles before the depth-0 pixel, and no earlier
+  than ``PIXEL_CYCLES`` - 2 cycles after the previous line's last pixel
+* the recursion's loop within one pixel interval
+* at most 32 pixels in flight, the egress credits, at the full rate
+
+The recursion's rotation update, the loop in the second cause above, keeps
+its one-cycle step and is left to the registered selects and the flow's
+repair.
 
 Floorplan and clock tree
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -858,36 +886,52 @@ placement density.
 
 The ``clk`` tree's insertion delay was about 3.0 ns at the slow corner in
 release 1.2. Port budgets count from the mean clock arrival at the registers,
-so the insertion delay itself costs the ports nothing, but the output stream
-registers at the east end must arrive within 300 ps of that mean, as must
-the input stream registers at the west end. The group gates' enables leave
-their registers a full period before the gate, less the gate's lead over its
-leaves (about 0.3 ns).
+so the insertion delay itself costs the ports nothing, but the registers on
+port paths must arrive within 3% of the period (200 ps) or 500 ps of that
+mean at every corner, the sign-off rule for a block with macros: the output
+stream registers at the east end as well as the input stream registers at
+the west end. From ``m_axis_tready`` the paths into the output stage, the
+read pointer, ``used`` and ``line_taken`` have 3.116 ns after the mean
+arrival (6.666 - 3.3 - 0.25). The group gates' enables leave their registers
+a full period before the gate, less the gate's lead over its leaves (about
+0.3 ns).
 
 Spare cells
 ~~~~~~~~~~~
 
-The block carries spare cells for later metal-only changes, in 32 groups on
-a grid of 16 columns by two rows (at a quarter and three quarters of the core
-height). Each group holds two NAND2, two NOR2, two inverters, an AND2, an
-OR2, a multiplexer, an AOI21, a buffer and a flip-flop with reset, 12 cells,
-and a tie-low cell that holds every spare input low, the flip-flop's reset
-pin aside, which a tie-high cell holds. The flip-flops are clocked by
-``clk`` and are built into the tree like any register, so a later change
-that uses one finds its clock in place. The spares are created after global
-placement, are kept by the repair steps and appear in the final netlist
-(named ``spare_*``).
+Release 2.0 is a new base layout, and a production base carries spare cells
+so that a later fix can be made in the metal layers alone, as the release
+1.2 change could have been. They serve no function until such a change
+uses them. There are 32 groups on a grid of 16 columns by two rows, at 35%
+and 65% of the core height (the band between the SRAM rows). Each group
+holds two NAND2, two NOR2, two inverters, an AND2, an OR2, a multiplexer, an
+AOI21, a buffer and a scan flip-flop with reset, 12 cells, with three
+tie-low cells (eight inputs at most each, the kit's fanout limit) and a
+tie-high cell for the flip-flop's reset pin. The flip-flops are clocked by
+``clk``, built into the tree like any register and stitched into the scan
+chains, so a later change that uses one finds its clock and its test in
+place. The spares are created after global placement, before the chains are
+stitched, the gates are kept by the repair steps, and all appear in the
+final netlist (named ``spare_*``). The proofs pair registers by name, and a
+spare with no load is not observed, so the placed netlist with its spares was
+proved equal to the synthesized one (eqcheck, EQUIVALENT).
 
 Power and size
 ~~~~~~~~~~~~~~
 
 Release 1.2 drew 61.99 mW at 120 MHz. Almost all of it is dynamic, so the
-same netlist would draw about 77.5 mW at 150 MHz. The trial netlist has about
-9% more cells than release 1.2's, most of them in faster, larger mappings of
-the arithmetic, and the repair steps add buffers on more paths. We estimate
-80 mW, against 81.25 mW, so the margin is thin and the repair must stay on
-the paths that need it. The synthesized size is about 69,000 cells, which
-replaces the 73,000 of release 1.0 as the planned size of this grade.
+same netlist would draw about 77.5 mW at 150 MHz. The trial layout drew
+81.99 mW, over the 81.25 mW goal, with the setup rebuffers as the part that
+grew most. The selects registered by this plan add flip-flops (about 300,
+some 1.7 mW if their clocks ran in every cycle), and the spares add 32
+flip-flops and the SRAM clock buffers seven cells. Against this stand the
+rebuffers that the registered selects make unnecessary, and the flow's power
+recovery, which downsizes cells on paths with slack after global routing.
+The power goal is checked in every sign-off run, and what each step gained
+is in the run record. The synthesized size is about 70,000 cells, which
+replaces the 73,000 of release 1.0 as the planned size of this grade. The
+averaging network's report of its 20 worst paths is redone on the routed
+database at 6.666 ns by ``make signoff``.
 
 Release 1.2 ECO: uniformity threshold
 -------------------------------------

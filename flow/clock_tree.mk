@@ -18,5 +18,6 @@ export SHIFT_SDC ?= $(PROJECT_DIR)/constraints/shift.sdc
 export HOLD_SLACK_MARGIN = 0.1
 
 # The SRAMs' clocks lead the registers' (flow/sram_clock.tcl). The read needs about 0.7 ns at the
-# slow corner, and the lead is set with 0.5 ns of margin.
+# slow corner, and the lead is set with 0.5 ns of margin. Less than 0.9 ns stops the flow.
 export SRAM_CLOCK_LEAD = 1.2
+export SRAM_CLOCK_LEAD_MIN = 0.9

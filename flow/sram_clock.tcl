@@ -3,12 +3,13 @@
 # 6.666 ns period, and is registered at once. Each SRAM is therefore clocked from a higher level of
 # the clk tree, through a buffer of its own at its pins, so that A_CLK leads the registers by about
 # SRAM_CLOCK_LEAD. The address, data and enable registers lose the same time, which they have to
-# spare, and the SRAM's hold times become easier.
+# spare, and the SRAM's hold times become easier. A tap is taken only on a net with room under the
+# kit's fanout limit of 8, and a lead under SRAM_CLOCK_LEAD_MIN stops the flow.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set sram_lead_target $::env(SRAM_CLOCK_LEAD)
+set sram_lead_least $::env(SRAM_CLOCK_LEAD_MIN)
 set sram_buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
-set register_latency [mean [clock_latencies [register_clock_pins clk] clk slow]]
 
 # the output pin that drives a net, or "" where a port drives it
 proc net_driver {net} {
@@ -82,10 +83,15 @@ foreach inst $srams {
 
   # The highest net is taken where none gives the lead, and each step up is kept only while the
   # lead is still short of the target.
+  # The registers' mean is taken again for each SRAM, since each tap loads the tree above it.
+  set register_latency [mean [clock_latencies [register_clock_pins clk] clk slow]]
   set lead 0.0
   set input [$buffer findITerm A]
   set source ""
   foreach net $ancestors {
+    if {[llength [$net getITerms]] > 8} {
+      continue
+    }
     if {[$input getNet] ne "NULL"} {
       $input disconnect
     }
@@ -103,6 +109,9 @@ foreach inst $srams {
     if {$lead >= $sram_lead_target} {
       break
     }
+  }
+  if {$source eq "" || $lead < $sram_lead_least} {
+    utl::error FLW 952 [format "%s leads the registers by %.3f ns only" [$inst getName] $lead]
   }
   set_dont_touch [$buffer getName]
   utl::info FLW 951 [format "%s clocked from %s, %.3f ns ahead of the registers (slow)" \

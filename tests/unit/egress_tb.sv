@@ -272,6 +272,24 @@ module egress_tb;
                  name, cycle, taken, lines_taken, pads_taken, wait_cycles, max_held, full_cycles);
     endtask
 
+    // A line counts two edges after its last beat is taken: the beat sets line_taken at its
+    // own edge, and the counter follows at the next.
+    logic        last_taken_pending = 1'b0;
+    logic [15:0] count_expected = '0;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            last_taken_pending = 1'b0;
+            count_expected = '0;
+        end else begin
+            if (count_lines !== count_expected) begin
+                fail($sformatf("count_lines %0d at cycle %0d, expected %0d", count_lines, cycle, count_expected));
+            end
+            count_expected = count_expected + 16'(last_taken_pending);
+            last_taken_pending = m_axis_tvalid && m_axis_tready && m_axis_tlast;
+        end
+    end
+
     task automatic core_reset(int length);
         @(posedge clk);
         #1 port_rst_n = 1'b0;
