@@ -145,13 +145,19 @@ module psoct_egress #(
     end
 
     // credits and line count
+    // The line count is read by the register file at the west end, so it counts from a
+    // register set here rather than from m_axis_tready, which would cross the strip.
+    logic line_taken;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             credit_return <= 1'b0;
+            line_taken <= 1'b0;
             count_lines <= 16'd0;
         end else begin
             credit_return <= take;
-            if (take & m_axis_tlast & (count_lines != 16'hFFFF)) begin
+            line_taken <= take & m_axis_tlast;
+            if (line_taken & (count_lines != 16'hFFFF)) begin
                 count_lines <= count_lines + 16'd1;
             end
         end

@@ -49,12 +49,15 @@ module psoct_engine #(
     localparam int EGRESS_DEPTH = 32;
 
     // resets
-    logic core_port_rst_n;
-    logic core_rst_n;
-    logic axil_port_rst_n;
-    logic axil_rst_n;
+    logic       core_port_rst_n;
+    logic [5:0] core_rst_n;
+    logic       axil_port_rst_n;
+    logic       axil_rst_n;
 
-    reset_sync u_core_reset (
+    // one release register for each core unit: ingress, comp, avg, diff, recur, egress
+    reset_sync #(
+        .COPIES(6)
+    ) u_core_reset (
         .clk(clk),
         .reset_n_in(rst_n),
         .test_mode(test_mode),
@@ -139,7 +142,7 @@ module psoct_engine #(
         .EGRESS_DEPTH(EGRESS_DEPTH)
     ) u_ingress (
         .clk(clk),
-        .rst_n(core_rst_n),
+        .rst_n(core_rst_n[0]),
         .scan_en(scan_en),
         .port_rst_n(core_port_rst_n),
         .s_axis_tdata(s_axis_tdata),
@@ -171,7 +174,7 @@ module psoct_engine #(
         .PIXEL_CYCLES(PIXEL_CYCLES)
     ) u_comp (
         .clk(clk),
-        .rst_n(core_rst_n),
+        .rst_n(core_rst_n[1]),
         .scan_en(scan_en),
         .pix_valid(pix_valid),
         .pix_first(pix_first),
@@ -199,7 +202,7 @@ module psoct_engine #(
         .PIXEL_CYCLES(PIXEL_CYCLES)
     ) u_avg (
         .clk(clk),
-        .rst_n(core_rst_n),
+        .rst_n(core_rst_n[2]),
         .scan_en(scan_en),
         .sym_valid(sym_valid),
         .sym_first(sym_first),
@@ -219,7 +222,7 @@ module psoct_engine #(
         .PIXEL_CYCLES(PIXEL_CYCLES)
     ) u_diff (
         .clk(clk),
-        .rst_n(core_rst_n),
+        .rst_n(core_rst_n[3]),
         .scan_en(scan_en),
         .avg_valid(avg_valid),
         .avg_first(avg_first),
@@ -240,7 +243,7 @@ module psoct_engine #(
         .PIXEL_CYCLES(PIXEL_CYCLES)
     ) u_recur (
         .clk(clk),
-        .rst_n(core_rst_n),
+        .rst_n(core_rst_n[4]),
         .scan_en(scan_en),
         .loc_valid(loc_valid),
         .loc_first(loc_first),
@@ -262,7 +265,7 @@ module psoct_engine #(
         .EGRESS_DEPTH(EGRESS_DEPTH)
     ) u_egress (
         .clk(clk),
-        .rst_n(core_rst_n),
+        .rst_n(core_rst_n[5]),
         .scan_en(scan_en),
         .port_rst_n(core_port_rst_n),
         .res_valid(res_valid),
