@@ -1,4 +1,4 @@
-# After global placement: free the SRAM read registers for legalization, stitch the chains, add spares
+# After global placement: free the SRAM read registers for legalization, add spares, stitch the chains
 
 foreach inst [[ord::get_db_block] getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && [[$inst getMaster] getType] ne "BLOCK"} {
@@ -6,5 +6,5 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-source [file join [file dirname [info script]] scan_stitch.tcl]
 source [file join [file dirname [info script]] spare_cells.tcl]
+source [file join [file dirname [info script]] scan_stitch.tcl]

@@ -17,7 +17,7 @@ SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
 NORTH_ROW = ("u_demux_buf", "u_hist0", "u_hist1")
 SOUTH_ROW = ("u_cal_row0", "u_cal_row1", "u_hist2", "u_hist3")
 CHAINS = 8
-SYNCHRONIZERS = re.compile(r"(^|[./])u_(core|axil)_reset[./]")
+SYNCHRONIZERS = re.compile(r"(^|[./])u_(core|axil)_reset[./](?!g_copy)")
 PASS_THROUGH = re.compile(r"^sg13g2_(buf|inv|dlygate)")
 
 
