@@ -4,7 +4,7 @@
 PDK_ROOT ?= /opt/pdk
 TB_BUILD ?= build/tb
 TB_THREADS ?= 4
-PERIOD_NS ?= 8.333
+PERIOD_NS ?= 6.666
 
 TB_SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
                   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v

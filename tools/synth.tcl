@@ -34,7 +34,7 @@ read_sdc -read_dir /opt/signoff constraints/func.sdc
 
 # The reset synchronizers' test bypass multiplexers are kit cells in the RTL; left free, synthesis
 # merged one into a gate that let the raw reset reach the port registers with test_mode low.
-set_dont_touch [get_cells {u_core_reset.u_port_bypass u_core_reset.u_reset_bypass u_axil_reset.u_port_bypass u_axil_reset.u_reset_bypass}]
+set_dont_touch [get_cells {u_core_reset.u_port_bypass u_core_reset.g_copy*.u_reset_bypass u_axil_reset.u_port_bypass u_axil_reset.g_copy*.u_reset_bypass}]
 
 synthesize -stages $out_dir/stages
 
