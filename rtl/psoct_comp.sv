@@ -188,24 +188,59 @@ module psoct_comp #(
         sym_depth <= pixel_depth;
     end
 
+    // Each complex product c j takes three real products that share the first:
+    // c.re (j.re + j.im) - j.im (c.re + c.im) is the real part,
+    // c.re (j.re + j.im) + j.re (c.im - c.re) the imaginary part.
+    // The operand sums are formed as the operands load, so that no adder sits in front of
+    // the multipliers. c.im is only needed for them and is not kept.
+    logic [67:0]  pixel_sum;
+    logic [127:0] row_data;
+    logic [63:0]  row_real;
+    logic [67:0]  row_sum;
+    logic [67:0]  row_diff;
+
+    assign row_data = {row1_read, row0_read};
+
+    for (genvar k = 0; k < 4; k++) begin : g_operand_sum
+        logic [16:0] pixel_real;
+        logic [16:0] pixel_imag;
+        logic [16:0] cal_real;
+        logic [16:0] cal_imag;
+
+        assign pixel_real = {pix_jones[32*k+15], pix_jones[32*k +: 16]};
+        assign pixel_imag = {pix_jones[32*k+31], pix_jones[32*k+16 +: 16]};
+        assign pixel_sum[17*k +: 17] = pixel_real + pixel_imag;
+
+        assign cal_real = {row_data[32*k+15], row_data[32*k +: 16]};
+        assign cal_imag = {row_data[32*k+31], row_data[32*k+16 +: 16]};
+        assign row_real[16*k +: 16] = cal_real[15:0];
+        assign row_sum[17*k +: 17] = cal_real + cal_imag;
+        assign row_diff[17*k +: 17] = cal_imag - cal_real;
+    end
+
     // operand registers
     logic [127:0] jones;
-    logic [127:0] matrix;
+    logic [67:0]  jones_sum;
+    logic [63:0]  matrix_real;
+    logic [67:0]  matrix_sum;
+    logic [67:0]  matrix_diff;
 
     // Slot order K01, K10, K11, K00. The row and column of a slot are turned into the
     // low halves by swapping the halves of the registers, which keeps the operand
-    // multiplexers out of the multiplier paths. The Jones register swaps on every
-    // cycle that it does not load, and the matrix swaps twice a pixel, so it is back
+    // multiplexers out of the multiplier paths. The Jones registers swap on every
+    // cycle that they do not load, and the matrix swaps twice a pixel, so it is back
     // in order for the next one.
     always_ff @(posedge gated_clk) begin
         if (pix_valid) begin
             jones <= {pix_jones[63:0], pix_jones[127:64]};
+            jones_sum <= {pixel_sum[33:0], pixel_sum[67:34]};
         end else begin
             jones <= {jones[63:0], jones[127:64]};
+            jones_sum <= {jones_sum[33:0], jones_sum[67:34]};
         end
     end
 
-    // The matrix loads straight from the memories when the line read returns, three
+    // The matrix loads from the memories when the line read returns, three
     // cycles after line_load. Ingress paces line_load like a pixel issue and sends
     // depth 0 four cycles after it, so by then the previous line's last pixel has left
     // the slots and depth 0 is still to come.
@@ -224,9 +259,13 @@ module psoct_comp #(
 
     always_ff @(posedge matrix_clk) begin
         if (line_step[2]) begin
-            matrix <= {row1_read, row0_read};
+            matrix_real <= row_real;
+            matrix_sum <= row_sum;
+            matrix_diff <= row_diff;
         end else begin
-            matrix <= {matrix[63:0], matrix[127:64]};
+            matrix_real <= {matrix_real[31:0], matrix_real[63:32]};
+            matrix_sum <= {matrix_sum[33:0], matrix_sum[67:34]};
+            matrix_diff <= {matrix_diff[33:0], matrix_diff[67:34]};
         end
     end
 
@@ -235,20 +274,21 @@ module psoct_comp #(
     assert property (@(posedge clk) disable iff (!rst_n)
         $past(rst_n, 3) && pix_valid && pix_first |-> !line_load && line_step == '0);
 
-    // Each complex product c j takes three real products that share the first:
-    // c.re (j.re + j.im) - j.im (c.re + c.im) is the real part,
-    // c.re (j.re + j.im) + j.re (c.im - c.re) the imaginary part.
     // The multipliers of the two complex products of a slot add up in pairs.
-    logic signed [15:0] matrix_real [2];
-    logic signed [15:0] matrix_imag [2];
-    logic signed [15:0] jones_real [2];
-    logic signed [15:0] jones_imag [2];
+    logic signed [15:0] c_real [2];
+    logic signed [16:0] c_sum [2];
+    logic signed [16:0] c_diff [2];
+    logic signed [15:0] j_real [2];
+    logic signed [15:0] j_imag [2];
+    logic signed [16:0] j_sum [2];
 
     for (genvar k = 0; k < 2; k++) begin : g_operand
-        assign matrix_real[k] = matrix[32*k +: 16];
-        assign matrix_imag[k] = matrix[32*k+16 +: 16];
-        assign jones_real[k] = jones[32*k +: 16];
-        assign jones_imag[k] = jones[32*k+16 +: 16];
+        assign c_real[k] = matrix_real[16*k +: 16];
+        assign c_sum[k] = matrix_sum[17*k +: 17];
+        assign c_diff[k] = matrix_diff[17*k +: 17];
+        assign j_real[k] = jones[32*k +: 16];
+        assign j_imag[k] = jones[32*k+16 +: 16];
+        assign j_sum[k] = jones_sum[17*k +: 17];
     end
 
     logic signed [33:0] product_common;
@@ -256,12 +296,9 @@ module psoct_comp #(
     logic signed [32:0] product_imag;
 
     always_ff @(posedge gated_clk) begin
-        product_common <= matrix_real[0] * (17'(jones_real[0]) + 17'(jones_imag[0]))
-                          + matrix_real[1] * (17'(jones_real[1]) + 17'(jones_imag[1]));
-        product_real <= jones_imag[0] * (17'(matrix_real[0]) + 17'(matrix_imag[0]))
-                        + jones_imag[1] * (17'(matrix_real[1]) + 17'(matrix_imag[1]));
-        product_imag <= jones_real[0] * (17'(matrix_imag[0]) - 17'(matrix_real[0]))
-                        + jones_real[1] * (17'(matrix_imag[1]) - 17'(matrix_real[1]));
+        product_common <= c_real[0] * j_sum[0] + c_real[1] * j_sum[1];
+        product_real <= j_imag[0] * c_sum[0] + j_imag[1] * c_sum[1];
+        product_imag <= j_real[0] * c_diff[0] + j_real[1] * c_diff[1];
     end
 
     // term register, accumulating K01 + K10
