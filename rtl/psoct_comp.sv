@@ -312,11 +312,33 @@ module psoct_comp #(
     assign carry_real = accumulate ? term_real : 35'sd0;
     assign carry_imag = accumulate ? term_imag : 35'sd0;
 
+    // The term sum is written as a carry-save step and an adder with a carry select at
+    // bit 18. Written as one sum, synthesis builds it as a 35-bit ripple adder that only
+    // meets the clock before the scan flip-flops go in. Subtraction adds the inverted
+    // operand and a carry in.
+    function automatic logic [34:0] term_sum(input logic [34:0] carry, input logic [34:0] first,
+                                             input logic [34:0] second, input logic subtract);
+        logic [34:0] addend;
+        logic [34:0] save_sum;
+        logic [34:0] save_carry;
+        logic [18:0] low;
+        logic [16:0] high_plain;
+        logic [16:0] high_carried;
+        addend = subtract ? ~second : second;
+        save_sum = carry ^ first ^ addend;
+        save_carry = {(carry[33:0] & first[33:0]) | (carry[33:0] & addend[33:0])
+                      | (first[33:0] & addend[33:0]), subtract};
+        low = {1'b0, save_sum[17:0]} + {1'b0, save_carry[17:0]};
+        high_plain = save_sum[34:18] + save_carry[34:18];
+        high_carried = save_sum[34:18] + save_carry[34:18] + 17'd1;
+        term_sum = {low[18] ? high_carried : high_plain, low[17:0]};
+    endfunction
+
     // The product and term registers load on every gated cycle, because each value is
     // only read in the cycle after it and an enable would cost a multiplexer per bit.
     always_ff @(posedge gated_clk) begin
-        term_real <= carry_real + 35'(product_common) - 35'(product_real);
-        term_imag <= carry_imag + 35'(product_common) + 35'(product_imag);
+        term_real <= term_sum(carry_real, 35'(product_common), 35'(product_real), 1'b1);
+        term_imag <= term_sum(carry_imag, 35'(product_common), 35'(product_imag), 1'b0);
     end
 
     // narrowing, shift 14 + g, one more for the off-diagonal sum
