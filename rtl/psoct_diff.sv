@@ -53,29 +53,42 @@ module psoct_diff #(
 
     assign gate_enable = avg_valid | (|stage);
 
-    // CORDIC steps, registered so that no decode lies on the iteration paths
-    logic [1:0] first_step;
-    logic [1:0] first_late_step;
-    logic [1:0] second_step;
-    logic [1:0] second_late_step;
-    logic [1:0] third_step;
-    logic [1:0] third_late_step;
+    // CORDIC steps
+    // The steps are registered one-hot a cycle ahead, with one copy per register group of the
+    // engine, so that no decode and no wide fanout lies on the iteration paths.
+    localparam int SHADOW_COPIES = 4;
+    localparam int ANGLE_COPIES = 3;
+
+    logic [SHADOW_COPIES-1:0][3:0] first_step;
+    logic [SHADOW_COPIES-1:0][3:0] first_late_step;
+    logic [SHADOW_COPIES-1:0][3:0] second_step;
+    logic [SHADOW_COPIES-1:0][3:0] second_late_step;
+    logic [ANGLE_COPIES-1:0][3:0]  third_step;
+    logic [ANGLE_COPIES-1:0][3:0]  third_late_step;
+
+    function automatic logic [3:0] head_step(input logic [OUTPUT:1] valid, input int load);
+        head_step = 4'd1 << {valid[load + 2] | valid[load + 3], valid[load + 1] | valid[load + 3]};
+    endfunction
+
+    function automatic logic [3:0] tail_step(input logic [OUTPUT:1] valid, input int load);
+        tail_step = 4'd1 << {valid[load + 6], valid[load + 5]};
+    endfunction
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            first_step <= '0;
-            first_late_step <= '0;
-            second_step <= '0;
-            second_late_step <= '0;
-            third_step <= '0;
-            third_late_step <= '0;
+            first_step <= {SHADOW_COPIES{4'd1}};
+            first_late_step <= {SHADOW_COPIES{4'd1}};
+            second_step <= {SHADOW_COPIES{4'd1}};
+            second_late_step <= {SHADOW_COPIES{4'd1}};
+            third_step <= {ANGLE_COPIES{4'd1}};
+            third_late_step <= {ANGLE_COPIES{4'd1}};
         end else begin
-            first_step <= {stage[FIRST_LOAD + 2] | stage[FIRST_LOAD + 3], stage[FIRST_LOAD + 1] | stage[FIRST_LOAD + 3]};
-            first_late_step <= {stage[FIRST_LOAD + 6], stage[FIRST_LOAD + 5]};
-            second_step <= {stage[SECOND_LOAD + 2] | stage[SECOND_LOAD + 3], stage[SECOND_LOAD + 1] | stage[SECOND_LOAD + 3]};
-            second_late_step <= {stage[SECOND_LOAD + 6], stage[SECOND_LOAD + 5]};
-            third_step <= {stage[THIRD_LOAD + 2] | stage[THIRD_LOAD + 3], stage[THIRD_LOAD + 1] | stage[THIRD_LOAD + 3]};
-            third_late_step <= {stage[THIRD_LOAD + 6], stage[THIRD_LOAD + 5]};
+            first_step <= {SHADOW_COPIES{head_step(stage, FIRST_LOAD)}};
+            first_late_step <= {SHADOW_COPIES{tail_step(stage, FIRST_LOAD)}};
+            second_step <= {SHADOW_COPIES{head_step(stage, SECOND_LOAD)}};
+            second_late_step <= {SHADOW_COPIES{tail_step(stage, SECOND_LOAD)}};
+            third_step <= {ANGLE_COPIES{head_step(stage, THIRD_LOAD)}};
+            third_late_step <= {ANGLE_COPIES{tail_step(stage, THIRD_LOAD)}};
         end
     end
 
