@@ -54,6 +54,55 @@ module psoct_recur #(
         end
     end
 
+    // Copies of stage_valid for the shared blocks' multiplexers. Each loads from the stage
+    // before, so its selects come straight from a flip-flop, and every operand group has its
+    // own copy to keep the fanout down.
+    logic [3:0] rotate_x_phase;
+    logic [3:0] rotate_y_phase;
+    logic       vector_first;
+    logic [3:0] vector_x_phase;
+    logic [3:0] vector_y_phase;
+    logic [3:0] unit_a_a_phase;
+    logic [3:0] unit_a_b_phase;
+    logic [3:0] unit_b_a_phase;
+    logic [3:0] unit_b_b_phase;
+    logic [3:0] unit_c_a_phase;
+    logic [3:0] unit_c_b_phase;
+    logic [3:0] unit_d_a_phase;
+    logic [3:0] unit_d_b_phase;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rotate_x_phase <= '0;
+            rotate_y_phase <= '0;
+            vector_first <= 1'b0;
+            vector_x_phase <= '0;
+            vector_y_phase <= '0;
+            unit_a_a_phase <= '0;
+            unit_a_b_phase <= '0;
+            unit_b_a_phase <= '0;
+            unit_b_b_phase <= '0;
+            unit_c_a_phase <= '0;
+            unit_c_b_phase <= '0;
+            unit_d_a_phase <= '0;
+            unit_d_b_phase <= '0;
+        end else begin
+            rotate_x_phase <= {stage_valid[2:0], loc_valid};
+            rotate_y_phase <= {stage_valid[2:0], loc_valid};
+            vector_first <= stage_valid[9];
+            vector_x_phase <= stage_valid[13:10];
+            vector_y_phase <= stage_valid[13:10];
+            unit_a_a_phase <= stage_valid[9:6];
+            unit_a_b_phase <= stage_valid[9:6];
+            unit_b_a_phase <= stage_valid[9:6];
+            unit_b_b_phase <= stage_valid[9:6];
+            unit_c_a_phase <= stage_valid[9:6];
+            unit_c_b_phase <= stage_valid[9:6];
+            unit_d_a_phase <= stage_valid[9:6];
+            unit_d_b_phase <= stage_valid[9:6];
+        end
+    end
+
     // Pixels closer than PIXEL_CYCLES would collide in the shared multipliers. The check waits
     // until rst_n was high three edges before, since a random power-up state can hold the
     // synchronized reset high until the pin's reset has passed the synchronizer.
@@ -192,32 +241,22 @@ module psoct_recur #(
         logic signed [15:0] x_shifted;
         logic signed [15:0] y_shifted;
         logic [15:0]        step;
-        x = stage_valid[0] ? ROTATE_X2 : rotate_x;
-        y = stage_valid[0] ? ROTATE_Y2 : rotate_y;
+        x = rotate_x_phase[0] ? ROTATE_X2 : rotate_x;
+        y = rotate_y_phase[0] ? ROTATE_Y2 : rotate_y;
         angle = rotate_angle;
         for (int j = 0; j < 3; j++) begin
-            case (1'b1)
-                stage_valid[0]: begin
-                    x_shifted = x >>> (2 + j);
-                    y_shifted = y >>> (2 + j);
-                    step = ATAN[2 + j];
+            x_shifted = '0;
+            y_shifted = '0;
+            step = '0;
+            for (int k = 0; k < 4; k++) begin
+                if (rotate_x_phase[k]) begin
+                    x_shifted |= x >>> (2 + 3 * k + j);
                 end
-                stage_valid[1]: begin
-                    x_shifted = x >>> (5 + j);
-                    y_shifted = y >>> (5 + j);
-                    step = ATAN[5 + j];
+                if (rotate_y_phase[k]) begin
+                    y_shifted |= y >>> (2 + 3 * k + j);
+                    step |= ATAN[2 + 3 * k + j];
                 end
-                stage_valid[2]: begin
-                    x_shifted = x >>> (8 + j);
-                    y_shifted = y >>> (8 + j);
-                    step = ATAN[8 + j];
-                end
-                default: begin
-                    x_shifted = x >>> (11 + j);
-                    y_shifted = y >>> (11 + j);
-                    step = ATAN[11 + j];
-                end
-            endcase
+            end
             if (angle >= 0) begin
                 x = x - y_shifted;
                 y = y + x_shifted;
@@ -415,45 +454,51 @@ module psoct_recur #(
         unit_a_b1 = '0;
         unit_a_b2 = '0;
         unit_a_b3 = '0;
-        unit_a_addend = 30'sd512;
-        case (1'b1)
-            loop_phase[0]: begin
-                unit_a_a0 = negative_w;
-                unit_a_a1 = step_x;
-                unit_a_a2 = step_y;
-                unit_a_a3 = step_z;
-                unit_a_b0 = rotation_w;
-                unit_a_b1 = rotation_x;
-                unit_a_b2 = rotation_y;
-                unit_a_b3 = rotation_z;
-            end
-            loop_phase[1]: begin
-                unit_a_a0 = negative_w;
-                unit_a_a1 = step_x;
-                unit_a_a2 = negative_y;
-                unit_a_a3 = negative_z;
-                unit_a_b0 = rotation_y;
-                unit_a_b1 = rotation_z;
-                unit_a_b2 = rotation_w;
-                unit_a_b3 = rotation_x;
-            end
-            loop_phase[2]: begin
-                unit_a_a0 = rotation_w;
-                unit_a_a1 = rotation_y;
-                unit_a_a2 = rotation_z;
-                unit_a_b0 = cross1;
-                unit_a_b1 = cross3;
-                unit_a_b2 = cross2;
-                unit_a_addend = {{8{n1_c[11]}}, n1_c, 10'd512};
-            end
-            loop_phase[3]: begin
-                unit_a_a0 = unit_w;
-                unit_a_b0 = gain;
-            end
-            default: begin
-            end
-        endcase
+
+        if (unit_a_a_phase[0]) begin
+            unit_a_a0 |= negative_w;
+            unit_a_a1 |= step_x;
+            unit_a_a2 |= step_y;
+            unit_a_a3 |= step_z;
+        end
+        if (unit_a_a_phase[1]) begin
+            unit_a_a0 |= negative_w;
+            unit_a_a1 |= step_x;
+            unit_a_a2 |= negative_y;
+            unit_a_a3 |= negative_z;
+        end
+        if (unit_a_a_phase[2]) begin
+            unit_a_a0 |= rotation_w;
+            unit_a_a1 |= rotation_y;
+            unit_a_a2 |= rotation_z;
+        end
+        if (unit_a_a_phase[3]) begin
+            unit_a_a0 |= unit_w;
+        end
+
+        if (unit_a_b_phase[0]) begin
+            unit_a_b0 |= rotation_w;
+            unit_a_b1 |= rotation_x;
+            unit_a_b2 |= rotation_y;
+            unit_a_b3 |= rotation_z;
+        end
+        if (unit_a_b_phase[1]) begin
+            unit_a_b0 |= rotation_y;
+            unit_a_b1 |= rotation_z;
+            unit_a_b2 |= rotation_w;
+            unit_a_b3 |= rotation_x;
+        end
+        if (unit_a_b_phase[2]) begin
+            unit_a_b0 |= cross1;
+            unit_a_b1 |= cross3;
+            unit_a_b2 |= cross2;
+        end
+        if (unit_a_b_phase[3]) begin
+            unit_a_b0 |= gain;
+        end
     end
+
+    assign unit_a_addend = {unit_a_b_phase[2] ? {{8{n1_c[11]}}, n1_c} : 20'd0, 10'd512};
 
     psoct_recur_dot #(
         .A0_WIDTH(14),
@@ -474,7 +519,7 @@ module psoct_recur #(
         .b2(unit_a_b2),
         .a3(unit_a_a3),
         .b3(unit_a_b3),
-        .negate({2'b00, loop_phase[2], 1'b0}),
+        .negate({2'b00, unit_a_a_phase[2], 1'b0}),
         .addend(unit_a_addend),
         .sum(unit_a_sum)
     );
@@ -500,45 +545,51 @@ module psoct_recur #(
         unit_b_b1 = '0;
         unit_b_b2 = '0;
         unit_b_b3 = '0;
-        unit_b_addend = 30'sd512;
-        case (1'b1)
-            loop_phase[0]: begin
-                unit_b_a0 = negative_w;
-                unit_b_a1 = negative_x;
-                unit_b_a2 = negative_y;
-                unit_b_a3 = step_z;
-                unit_b_b0 = rotation_x;
-                unit_b_b1 = rotation_w;
-                unit_b_b2 = rotation_z;
-                unit_b_b3 = rotation_y;
-            end
-            loop_phase[1]: begin
-                unit_b_a0 = negative_w;
-                unit_b_a1 = negative_x;
-                unit_b_a2 = step_y;
-                unit_b_a3 = negative_z;
-                unit_b_b0 = rotation_z;
-                unit_b_b1 = rotation_y;
-                unit_b_b2 = rotation_x;
-                unit_b_b3 = rotation_w;
-            end
-            loop_phase[2]: begin
-                unit_b_a0 = rotation_w;
-                unit_b_a1 = rotation_x;
-                unit_b_a2 = rotation_y;
-                unit_b_b0 = cross3;
-                unit_b_b1 = cross2;
-                unit_b_b2 = cross1;
-                unit_b_addend = {{8{n3_c[11]}}, n3_c, 10'd512};
-            end
-            loop_phase[3]: begin
-                unit_b_a0 = unit_x;
-                unit_b_b0 = gain;
-            end
-            default: begin
-            end
-        endcase
+
+        if (unit_b_a_phase[0]) begin
+            unit_b_a0 |= negative_w;
+            unit_b_a1 |= negative_x;
+            unit_b_a2 |= negative_y;
+            unit_b_a3 |= step_z;
+        end
+        if (unit_b_a_phase[1]) begin
+            unit_b_a0 |= negative_w;
+            unit_b_a1 |= negative_x;
+            unit_b_a2 |= step_y;
+            unit_b_a3 |= negative_z;
+        end
+        if (unit_b_a_phase[2]) begin
+            unit_b_a0 |= rotation_w;
+            unit_b_a1 |= rotation_x;
+            unit_b_a2 |= rotation_y;
+        end
+        if (unit_b_a_phase[3]) begin
+            unit_b_a0 |= unit_x;
+        end
+
+        if (unit_b_b_phase[0]) begin
+            unit_b_b0 |= rotation_x;
+            unit_b_b1 |= rotation_w;
+            unit_b_b2 |= rotation_z;
+            unit_b_b3 |= rotation_y;
+        end
+        if (unit_b_b_phase[1]) begin
+            unit_b_b0 |= rotation_z;
+            unit_b_b1 |= rotation_y;
+            unit_b_b2 |= rotation_x;
+            unit_b_b3 |= rotation_w;
+        end
+        if (unit_b_b_phase[2]) begin
+            unit_b_b0 |= cross3;
+            unit_b_b1 |= cross2;
+            unit_b_b2 |= cross1;
+        end
+        if (unit_b_b_phase[3]) begin
+            unit_b_b0 |= gain;
+        end
     end
+
+    assign unit_b_addend = {unit_b_b_phase[2] ? {{8{n3_c[11]}}, n3_c} : 20'd0, 10'd512};
 
     psoct_recur_dot #(
         .A0_WIDTH(14),
@@ -559,7 +610,7 @@ module psoct_recur #(
         .b2(unit_b_b2),
         .a3(unit_b_a3),
         .b3(unit_b_b3),
-        .negate({2'b00, loop_phase[2], 1'b0}),
+        .negate({2'b00, unit_b_a_phase[2], 1'b0}),
         .addend(unit_b_addend),
         .sum(unit_b_sum)
     );
@@ -578,39 +629,46 @@ module psoct_recur #(
         unit_c_a1 = '0;
         unit_c_b0 = '0;
         unit_c_b1 = '0;
-        unit_c_negate = 2'b00;
-        unit_c_addend = 30'sd512;
-        case (1'b1)
-            loop_phase[0]: begin
-                unit_c_a0 = rotation_z;
-                unit_c_a1 = rotation_y;
-                unit_c_b0 = n2_b;
-                unit_c_b1 = n3_b;
-                unit_c_negate = 2'b10;
-                unit_c_addend = 30'sd256;
-            end
-            loop_phase[1]: begin
-                unit_c_a0 = unit_w;
-                unit_c_a1 = unit_x;
-                unit_c_b0 = unit_w;
-                unit_c_b1 = unit_x;
-                unit_c_addend = -30'sd3144704;
-            end
-            loop_phase[2]: begin
-                unit_c_a0 = unit_y;
-                unit_c_a1 = unit_z;
-                unit_c_b0 = unit_y;
-                unit_c_b1 = unit_z;
-                unit_c_addend = {{2{square_partial[27]}}, square_partial};
-            end
-            loop_phase[3]: begin
-                unit_c_a0 = unit_y;
-                unit_c_b0 = gain;
-            end
-            default: begin
-            end
-        endcase
+        unit_c_addend = '0;
+
+        if (unit_c_a_phase[0]) begin
+            unit_c_a0 |= rotation_z;
+            unit_c_a1 |= rotation_y;
+        end
+        if (unit_c_a_phase[1]) begin
+            unit_c_a0 |= unit_w;
+            unit_c_a1 |= unit_x;
+        end
+        if (unit_c_a_phase[2]) begin
+            unit_c_a0 |= unit_y;
+            unit_c_a1 |= unit_z;
+        end
+        if (unit_c_a_phase[3]) begin
+            unit_c_a0 |= unit_y;
+        end
+
+        if (unit_c_b_phase[0]) begin
+            unit_c_b0 |= n2_b;
+            unit_c_b1 |= n3_b;
+            unit_c_addend |= 30'sd256;
+        end
+        if (unit_c_b_phase[1]) begin
+            unit_c_b0 |= unit_w;
+            unit_c_b1 |= unit_x;
+            unit_c_addend |= -30'sd3144704;
+        end
+        if (unit_c_b_phase[2]) begin
+            unit_c_b0 |= unit_y;
+            unit_c_b1 |= unit_z;
+            unit_c_addend |= square_partial;
+        end
+        if (unit_c_b_phase[3]) begin
+            unit_c_b0 |= gain;
+            unit_c_addend |= 30'sd512;
+        end
     end
+
+    assign unit_c_negate = {unit_c_a_phase[0], 1'b0};
 
     psoct_recur_dot #(
         .A0_WIDTH(14),
@@ -649,29 +707,34 @@ module psoct_recur #(
         unit_d_a1 = '0;
         unit_d_b0 = '0;
         unit_d_b1 = '0;
-        unit_d_addend = 30'sd512;
-        case (1'b1)
-            loop_phase[0]: begin
-                unit_d_a0 = rotation_y;
-                unit_d_a1 = rotation_x;
-                unit_d_b0 = n1_b;
-                unit_d_b1 = n2_b;
-                unit_d_addend = 30'sd256;
-            end
-            loop_phase[1]: begin
-                unit_d_a0 = rotation_x;
-                unit_d_a1 = rotation_z;
-                unit_d_b0 = n3_c;
-                unit_d_b1 = n1_c;
-                unit_d_addend = 30'sd256;
-            end
-            loop_phase[3]: begin
-                unit_d_a0 = unit_z;
-                unit_d_b0 = gain;
-            end
-            default: begin
-            end
-        endcase
+        unit_d_addend = '0;
+
+        if (unit_d_a_phase[0]) begin
+            unit_d_a0 |= rotation_y;
+            unit_d_a1 |= rotation_x;
+        end
+        if (unit_d_a_phase[1]) begin
+            unit_d_a0 |= rotation_x;
+            unit_d_a1 |= rotation_z;
+        end
+        if (unit_d_a_phase[3]) begin
+            unit_d_a0 |= unit_z;
+        end
+
+        if (unit_d_b_phase[0]) begin
+            unit_d_b0 |= n1_b;
+            unit_d_b1 |= n2_b;
+            unit_d_addend |= 30'sd256;
+        end
+        if (unit_d_b_phase[1]) begin
+            unit_d_b0 |= n3_c;
+            unit_d_b1 |= n1_c;
+            unit_d_addend |= 30'sd256;
+        end
+        if (unit_d_b_phase[3]) begin
+            unit_d_b0 |= gain;
+            unit_d_addend |= 30'sd512;
+        end
     end
 
     psoct_recur_dot #(
@@ -821,30 +884,20 @@ module psoct_recur #(
         logic [15:0]        step;
         x = vector_x;
         y = vector_y;
-        angle = stage_valid[11] ? vector_angle_start : vector_angle;
+        angle = vector_y_phase[0] ? vector_angle_start : vector_angle;
         for (int j = 0; j < 3; j++) begin
-            case (1'b1)
-                stage_valid[11]: begin
-                    x_shifted = x >>> (2 + j);
-                    y_shifted = y >>> (2 + j);
-                    step = ATAN[2 + j];
+            x_shifted = '0;
+            y_shifted = '0;
+            step = '0;
+            for (int k = 0; k < 4; k++) begin
+                if (vector_x_phase[k]) begin
+                    x_shifted |= x >>> (2 + 3 * k + j);
                 end
-                stage_valid[12]: begin
-                    x_shifted = x >>> (5 + j);
-                    y_shifted = y >>> (5 + j);
-                    step = ATAN[5 + j];
+                if (vector_y_phase[k]) begin
+                    y_shifted |= y >>> (2 + 3 * k + j);
+                    step |= ATAN[2 + 3 * k + j];
                 end
-                stage_valid[13]: begin
-                    x_shifted = x >>> (8 + j);
-                    y_shifted = y >>> (8 + j);
-                    step = ATAN[8 + j];
-                end
-                default: begin
-                    x_shifted = x >>> (11 + j);
-                    y_shifted = y >>> (11 + j);
-                    step = ATAN[11 + j];
-                end
-            endcase
+            end
             if (y >= 0) begin
                 x = x + y_shifted;
                 y = y - x_shifted;
@@ -864,7 +917,7 @@ module psoct_recur #(
     // pixel's start at edge 15 drops only x and y of the last cycle. x never shrinks in
     // vectoring mode, so it is zero after iteration 10 exactly when the input was (0, 0).
     always_ff @(posedge datapath_clk) begin
-        if (stage_valid[10]) begin
+        if (vector_first) begin
             vector_x <= vector_x_first;
             vector_y <= vector_y_first;
         end else begin
