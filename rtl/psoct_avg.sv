@@ -42,6 +42,11 @@ module psoct_avg #(
         return word[PART_WIDTH*index +: PART_WIDTH];
     endfunction
 
+    function automatic logic [PART_WIDTH-1:0] picked_part(input logic [59:0] word, input int index,
+                                                          input logic select);
+        return part(word, index) & {PART_WIDTH{select}};
+    endfunction
+
     // pixel phases, phase[k] is high k cycles after the pixel arrived
     logic [LAST_PHASE:1] phase;
 
@@ -122,14 +127,48 @@ module psoct_avg #(
 
     // The last pixel of a line still reads under the old snapshot after the next line's
     // first pixel has replaced it, so each pixel takes its own copy before its data arrives.
+    // The pairs fold the next value of the copy into their registered selects.
     logic [3:0] read_mask;
+    logic [3:0] next_mask;
+
+    assign next_mask = phase[2] ? line_snapshot : read_mask;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_mask <= '0;
-        end else if (phase[2]) begin
-            read_mask <= line_snapshot;
+        end else begin
+            read_mask <= next_mask;
         end
+    end
+
+    // operand selects
+    // The phase bits fan out across the whole datapath, so each operand group takes a one-hot
+    // copy of its phases, registered one cycle ahead, and its multiplexer starts from a
+    // flip-flop. The copies run on datapath_clk without a reset. After the first edge of a
+    // pixel they equal the phases, and an accumulator that a stale copy disturbs before
+    // that edge is cleared in its first phase anyway.
+    logic [3:1] current_select [2];
+    logic [5:3] parts_select;
+    logic       current_hold;
+    logic       current_double;
+    logic [6:4] window_select [2];
+    logic [7:5] term_select [2];
+    logic       coherent_hold;
+    logic       coherent_double;
+    logic       divide_start;
+
+    always_ff @(posedge datapath_clk) begin
+        for (int lane = 0; lane < 2; lane++) begin
+            current_select[lane] <= {phase[2:1], sym_valid};
+            window_select[lane] <= phase[5:3];
+            term_select[lane] <= phase[6:4];
+        end
+        parts_select <= phase[4:2];
+        current_hold <= ~(sym_valid | phase[1]);
+        current_double <= phase[1];
+        coherent_hold <= ~(phase[4] | phase[5]);
+        coherent_double <= phase[5];
+        divide_start <= phase[7];
     end
 
     // history memories, read in phase 1 and written in phase 2, read data held in phases 3 to 6
@@ -199,31 +238,18 @@ module psoct_avg #(
     logic [21:0]                  current_power;
     logic [21:0]                  current_base;
 
-    always_comb begin
-        current_operand_i = part(pixel_word, 2);
-        current_operand_q = part(pixel_word, 3);
-        if (phase[2]) begin
-            current_operand_i = part(pixel_word, 0);
-            current_operand_q = part(pixel_word, 1);
-        end
-        if (phase[3]) begin
-            current_operand_i = part(pixel_word, 4);
-            current_operand_q = part(pixel_word, 5);
-        end
-    end
+    assign current_operand_i = picked_part(pixel_word, 2, current_select[0][1])
+                             | picked_part(pixel_word, 0, current_select[0][2])
+                             | picked_part(pixel_word, 4, current_select[0][3]);
+    assign current_operand_q = picked_part(pixel_word, 3, current_select[1][1])
+                             | picked_part(pixel_word, 1, current_select[1][2])
+                             | picked_part(pixel_word, 5, current_select[1][3]);
 
     assign current_square_i = current_operand_i * current_operand_i;
     assign current_square_q = current_operand_q * current_operand_q;
 
-    always_comb begin
-        current_base = current_power;
-        if (phase[1]) begin
-            current_base = '0;
-        end
-        if (phase[2]) begin
-            current_base = {current_power[20:0], 1'b0};
-        end
-    end
+    assign current_base = (current_power & {22{current_hold}})
+                        | ({current_power[20:0], 1'b0} & {22{current_double}});
 
     always_ff @(posedge datapath_clk) begin
         current_power <= current_base + current_square_i + current_square_q;
@@ -238,15 +264,9 @@ module psoct_avg #(
         current_late <= pixel_word[59:40];
     end
 
-    always_comb begin
-        current_parts = pixel_word[39:20];
-        if (phase[4]) begin
-            current_parts = pixel_word[19:0];
-        end
-        if (phase[5]) begin
-            current_parts = current_late;
-        end
-    end
+    assign current_parts = (pixel_word[39:20] & {20{parts_select[3]}})
+                         | (pixel_word[19:0] & {20{parts_select[4]}})
+                         | (current_late & {20{parts_select[5]}});
 
     // facing pairs, phases 3 to 6
     logic [2*EVEN_WIDTH-1:0] even_sums;
@@ -258,11 +278,11 @@ module psoct_avg #(
         .SUM_WIDTH(EVEN_WIDTH)
     ) u_pair_even (
         .clk(datapath_clk),
-        .slot(phase[6:3]),
+        .next_slot(phase[5:2]),
         .north_word(history_data[0][59:0]),
         .south_word(history_data[2][59:0]),
-        .north_counts(read_mask[0]),
-        .south_counts(read_mask[2]),
+        .next_north_counts(next_mask[0]),
+        .next_south_counts(next_mask[2]),
         .current_parts(current_parts),
         .current_power(current_power),
         .part_sums(even_sums),
@@ -273,11 +293,11 @@ module psoct_avg #(
         .SUM_WIDTH(ODD_WIDTH)
     ) u_pair_odd (
         .clk(datapath_clk),
-        .slot(phase[6:3]),
+        .next_slot(phase[5:2]),
         .north_word(history_data[1][59:0]),
         .south_word(history_data[3][59:0]),
-        .north_counts(read_mask[1]),
-        .south_counts(read_mask[3]),
+        .next_north_counts(next_mask[1]),
+        .next_south_counts(next_mask[3]),
         .current_parts(20'd0),
         .current_power(22'd0),
         .part_sums(odd_sums),
@@ -311,19 +331,15 @@ module psoct_avg #(
 
     always_comb begin
         for (int lane = 0; lane < 2; lane++) begin
-            lane_window1[lane] = window1[2+lane];
-            lane_window2[lane] = window2[2+lane];
-            lane_window3[lane] = window3[2+lane];
-            if (phase[5]) begin
-                lane_window1[lane] = window1[lane];
-                lane_window2[lane] = window2[lane];
-                lane_window3[lane] = window3[lane];
-            end
-            if (phase[6]) begin
-                lane_window1[lane] = window1[4+lane];
-                lane_window2[lane] = window2[4+lane];
-                lane_window3[lane] = window3[4+lane];
-            end
+            lane_window1[lane] = (window1[2+lane] & {LINE_WIDTH{window_select[lane][4]}})
+                               | (window1[lane] & {LINE_WIDTH{window_select[lane][5]}})
+                               | (window1[4+lane] & {LINE_WIDTH{window_select[lane][6]}});
+            lane_window2[lane] = (window2[2+lane] & {LINE_WIDTH{window_select[lane][4]}})
+                               | (window2[lane] & {LINE_WIDTH{window_select[lane][5]}})
+                               | (window2[4+lane] & {LINE_WIDTH{window_select[lane][6]}});
+            lane_window3[lane] = (window3[2+lane] & {LINE_WIDTH{window_select[lane][4]}})
+                               | (window3[lane] & {LINE_WIDTH{window_select[lane][5]}})
+                               | (window3[4+lane] & {LINE_WIDTH{window_select[lane][6]}});
             lane_line[lane] = signed'(even_sums[EVEN_WIDTH*lane +: EVEN_WIDTH])
                             + signed'(odd_sums[ODD_WIDTH*lane +: ODD_WIDTH]);
             lane_term[lane] = lane_line[lane]
@@ -390,31 +406,18 @@ module psoct_avg #(
     logic [COHERENT_WIDTH-1:0]    coherent;
     logic [COHERENT_WIDTH-1:0]    coherent_base;
 
-    always_comb begin
-        term_operand_i = terms[2];
-        term_operand_q = terms[3];
-        if (phase[6]) begin
-            term_operand_i = terms[0];
-            term_operand_q = terms[1];
-        end
-        if (phase[7]) begin
-            term_operand_i = terms[4];
-            term_operand_q = terms[5];
-        end
-    end
+    assign term_operand_i = (terms[2] & {TERM_WIDTH{term_select[0][5]}})
+                          | (terms[0] & {TERM_WIDTH{term_select[0][6]}})
+                          | (terms[4] & {TERM_WIDTH{term_select[0][7]}});
+    assign term_operand_q = (terms[3] & {TERM_WIDTH{term_select[1][5]}})
+                          | (terms[1] & {TERM_WIDTH{term_select[1][6]}})
+                          | (terms[5] & {TERM_WIDTH{term_select[1][7]}});
 
     assign term_square_i = term_operand_i * term_operand_i;
     assign term_square_q = term_operand_q * term_operand_q;
 
-    always_comb begin
-        coherent_base = coherent;
-        if (phase[5]) begin
-            coherent_base = '0;
-        end
-        if (phase[6]) begin
-            coherent_base = {coherent[COHERENT_WIDTH-2:0], 1'b0};
-        end
-    end
+    assign coherent_base = (coherent & {COHERENT_WIDTH{coherent_hold}})
+                         | ({coherent[COHERENT_WIDTH-2:0], 1'b0} & {COHERENT_WIDTH{coherent_double}});
 
     always_ff @(posedge datapath_clk) begin
         coherent <= coherent_base + COHERENT_WIDTH'(term_square_i) + COHERENT_WIDTH'(term_square_q);
@@ -483,7 +486,7 @@ module psoct_avg #(
     logic [DIVISOR_WIDTH+1:0] divide_result;
     logic [5:0]               quotient;
 
-    assign divide_input = phase[8] ? coherent : remainder;
+    assign divide_input = divide_start ? coherent : remainder;
     assign divide_result = divide_step(divide_input, divisor);
 
     always_ff @(posedge datapath_clk) begin

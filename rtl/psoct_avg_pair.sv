@@ -4,11 +4,11 @@ module psoct_avg_pair #(
     parameter int SUM_WIDTH = 11
 ) (
     input  logic                   clk,
-    input  logic [3:0]             slot,
+    input  logic [3:0]             next_slot,
     input  logic [59:0]            north_word,
     input  logic [59:0]            south_word,
-    input  logic                   north_counts,
-    input  logic                   south_counts,
+    input  logic                   next_north_counts,
+    input  logic                   next_south_counts,
     input  logic [19:0]            current_parts,
     input  logic [21:0]            current_power,
     output logic [2*SUM_WIDTH-1:0] part_sums,
@@ -22,6 +22,33 @@ module psoct_avg_pair #(
         return word[PART_WIDTH*index +: PART_WIDTH];
     endfunction
 
+    function automatic logic [PART_WIDTH-1:0] picked_part(input logic [59:0] word, input int index,
+                                                          input logic select);
+        return part(word, index) & {PART_WIDTH{select}};
+    endfunction
+
+    // slot selects
+    // The slot and count bits are decoded one cycle ahead into one-hot selects, one set per
+    // operand group, so that the operand multiplexers start from a flip-flop of their own.
+    // All selects are low outside the slots.
+    logic [2:0] north_sum_select;
+    logic [2:0] south_sum_select;
+    logic [3:0] north_select;
+    logic [3:0] south_select;
+    logic [3:0] off_select;
+    logic       power_clear;
+    logic       power_add_current;
+
+    always_ff @(posedge clk) begin
+        north_sum_select <= next_slot[2:0] & {3{next_north_counts}};
+        south_sum_select <= next_slot[2:0] & {3{next_south_counts}};
+        north_select <= next_slot & {4{next_north_counts}};
+        south_select <= next_slot & {4{next_south_counts}};
+        off_select <= next_slot & {{2{next_south_counts}}, {2{next_north_counts}}};
+        power_clear <= next_slot[0];
+        power_add_current <= next_slot[1];
+    end
+
     // part sums, two parts a slot: Soff in slot 0, S00 in slot 1, S11 in slot 2
     // Each sum is read in the next cycle only, so the register runs without an enable.
     logic signed [PART_WIDTH-1:0] north_part [2];
@@ -29,22 +56,12 @@ module psoct_avg_pair #(
 
     always_comb begin
         for (int lane = 0; lane < 2; lane++) begin
-            north_part[lane] = part(north_word, 2 + lane);
-            south_part[lane] = part(south_word, 2 + lane);
-            if (slot[1]) begin
-                north_part[lane] = part(north_word, lane);
-                south_part[lane] = part(south_word, lane);
-            end
-            if (slot[2]) begin
-                north_part[lane] = part(north_word, 4 + lane);
-                south_part[lane] = part(south_word, 4 + lane);
-            end
-            if (!north_counts) begin
-                north_part[lane] = '0;
-            end
-            if (!south_counts) begin
-                south_part[lane] = '0;
-            end
+            north_part[lane] = picked_part(north_word, 2 + lane, north_sum_select[0])
+                             | picked_part(north_word, lane, north_sum_select[1])
+                             | picked_part(north_word, 4 + lane, north_sum_select[2]);
+            south_part[lane] = picked_part(south_word, 2 + lane, south_sum_select[0])
+                             | picked_part(south_word, lane, south_sum_select[1])
+                             | picked_part(south_word, 4 + lane, south_sum_select[2]);
         end
     end
 
@@ -63,43 +80,18 @@ module psoct_avg_pair #(
     logic signed [PART_WIDTH-1:0] south_operand;
     logic signed [PART_WIDTH-1:0] off_operand;
 
-    always_comb begin
-        north_operand = '0;
-        south_operand = '0;
-        off_operand = '0;
-        if (slot[0]) begin
-            north_operand = part(north_word, 0);
-            south_operand = part(south_word, 0);
-            off_operand = part(north_word, 2);
-        end
-        if (slot[1]) begin
-            north_operand = part(north_word, 1);
-            south_operand = part(south_word, 1);
-            off_operand = part(north_word, 3);
-        end
-        if (slot[2]) begin
-            north_operand = part(north_word, 4);
-            south_operand = part(south_word, 4);
-            off_operand = part(south_word, 2);
-        end
-        if (slot[3]) begin
-            north_operand = part(north_word, 5);
-            south_operand = part(south_word, 5);
-            off_operand = part(south_word, 3);
-        end
-        if (!north_counts) begin
-            north_operand = '0;
-        end
-        if (!south_counts) begin
-            south_operand = '0;
-        end
-        if ((slot[0] | slot[1]) & !north_counts) begin
-            off_operand = '0;
-        end
-        if ((slot[2] | slot[3]) & !south_counts) begin
-            off_operand = '0;
-        end
-    end
+    assign north_operand = picked_part(north_word, 0, north_select[0])
+                         | picked_part(north_word, 1, north_select[1])
+                         | picked_part(north_word, 4, north_select[2])
+                         | picked_part(north_word, 5, north_select[3]);
+    assign south_operand = picked_part(south_word, 0, south_select[0])
+                         | picked_part(south_word, 1, south_select[1])
+                         | picked_part(south_word, 4, south_select[2])
+                         | picked_part(south_word, 5, south_select[3]);
+    assign off_operand = picked_part(north_word, 2, off_select[0])
+                       | picked_part(north_word, 3, off_select[1])
+                       | picked_part(south_word, 2, off_select[2])
+                       | picked_part(south_word, 3, off_select[3]);
 
     logic [SQUARE_WIDTH-1:0] north_square;
     logic [SQUARE_WIDTH-1:0] south_square;
@@ -113,8 +105,8 @@ module psoct_avg_pair #(
     logic [22:0] power_base;
     logic [22:0] power_extra;
 
-    assign power_base = slot[0] ? '0 : power;
-    assign power_extra = slot[1] ? 23'(current_power) : '0;
+    assign power_base = power_clear ? '0 : power;
+    assign power_extra = power_add_current ? 23'(current_power) : '0;
 
     // The operands are zero outside the slots, so the sum holds there without an enable.
     always_ff @(posedge clk) begin
