@@ -34,16 +34,12 @@ module psoct_avg #(
     localparam int LINE_WIDTH = 13;
     localparam int TERM_WIDTH = 15;
     localparam int POWER_WIDTH = 24;
+    localparam int WINDOW_POWER_WIDTH = 26;
     localparam int COHERENT_WIDTH = 30;
     localparam int DIVISOR_WIDTH = 30;
 
     function automatic logic signed [PART_WIDTH-1:0] part(input logic [59:0] word, input int index);
         return word[PART_WIDTH*index +: PART_WIDTH];
-    endfunction
-
-    function automatic logic [PART_WIDTH-1:0] picked_part(input logic [59:0] word, input int index,
-                                                          input logic select);
-        return part(word, index) & {PART_WIDTH{select}};
     endfunction
 
     // pixel phases, phase[k] is high k cycles after the pixel arrived
@@ -126,44 +122,14 @@ module psoct_avg #(
 
     // The last pixel of a line still reads under the old snapshot after the next line's
     // first pixel has replaced it, so each pixel takes its own copy before its data arrives.
-    // The pairs fold the next value of the copy into their registered selects.
     logic [3:0] read_mask;
-    logic [3:0] next_mask;
-
-    assign next_mask = phase[2] ? line_snapshot : read_mask;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_mask <= '0;
-        end else begin
-            read_mask <= next_mask;
+        end else if (phase[2]) begin
+            read_mask <= line_snapshot;
         end
-    end
-
-    // operand selects
-    // The phase bits fan out across the whole datapath, so each operand group takes a one-hot
-    // copy of its phases, registered one cycle ahead, and its multiplexer starts from a
-    // flip-flop. The copies run on datapath_clk without a reset. After the first edge of a
-    // pixel they equal the phases, and an accumulator that a stale copy disturbs before
-    // that edge is cleared in its first phase anyway.
-    logic [5:3] parts_select;
-    logic       current_hold;
-    logic       current_double;
-    logic [6:4] window_select [2];
-    logic       coherent_hold;
-    logic       coherent_double;
-    logic [2:0] divide_start;
-
-    always_ff @(posedge datapath_clk) begin
-        for (int lane = 0; lane < 2; lane++) begin
-            window_select[lane] <= phase[5:3];
-        end
-        parts_select <= phase[4:2];
-        current_hold <= ~(sym_valid | phase[1]);
-        current_double <= phase[1];
-        coherent_hold <= ~(phase[4] | phase[5]);
-        coherent_double <= phase[5];
-        divide_start <= {3{phase[7]}};
     end
 
     // history memories, read in phase 1 and written in phase 2, read data held in phases 3 to 6
@@ -226,10 +192,6 @@ module psoct_avg #(
     // The Soff parts go first and the sum is doubled in phase 2, which gives them their
     // weight of two without a shift behind the squarers. The sum is read in phase 4 only,
     // so it runs on without an enable.
-    // The squarers take their parts from a register of their own, loaded a cycle ahead, because
-    // the pixel register drives the four memories and sits far from the squarers. The register
-    // holds zero outside phases 1 to 3.
-    logic [19:0]                  current_operands;
     logic signed [PART_WIDTH-1:0] current_operand_i;
     logic signed [PART_WIDTH-1:0] current_operand_q;
     logic [2*PART_WIDTH-2:0]      current_square_i;
@@ -237,20 +199,31 @@ module psoct_avg #(
     logic [21:0]                  current_power;
     logic [21:0]                  current_base;
 
-    always_ff @(posedge datapath_clk) begin
-        current_operands <= (sym_word[39:20] & {20{sym_valid}})
-                          | (pixel_word[19:0] & {20{phase[1]}})
-                          | (pixel_word[59:40] & {20{phase[2]}});
+    always_comb begin
+        current_operand_i = part(pixel_word, 2);
+        current_operand_q = part(pixel_word, 3);
+        if (phase[2]) begin
+            current_operand_i = part(pixel_word, 0);
+            current_operand_q = part(pixel_word, 1);
+        end
+        if (phase[3]) begin
+            current_operand_i = part(pixel_word, 4);
+            current_operand_q = part(pixel_word, 5);
+        end
     end
-
-    assign current_operand_i = current_operands[PART_WIDTH-1:0];
-    assign current_operand_q = current_operands[2*PART_WIDTH-1:PART_WIDTH];
 
     assign current_square_i = current_operand_i * current_operand_i;
     assign current_square_q = current_operand_q * current_operand_q;
 
-    assign current_base = (current_power & {22{current_hold}})
-                        | ({current_power[20:0], 1'b0} & {22{current_double}});
+    always_comb begin
+        current_base = current_power;
+        if (phase[1]) begin
+            current_base = '0;
+        end
+        if (phase[2]) begin
+            current_base = {current_power[20:0], 1'b0};
+        end
+    end
 
     always_ff @(posedge datapath_clk) begin
         current_power <= current_base + current_square_i + current_square_q;
@@ -265,9 +238,15 @@ module psoct_avg #(
         current_late <= pixel_word[59:40];
     end
 
-    assign current_parts = (pixel_word[39:20] & {20{parts_select[3]}})
-                         | (pixel_word[19:0] & {20{parts_select[4]}})
-                         | (current_late & {20{parts_select[5]}});
+    always_comb begin
+        current_parts = pixel_word[39:20];
+        if (phase[4]) begin
+            current_parts = pixel_word[19:0];
+        end
+        if (phase[5]) begin
+            current_parts = current_late;
+        end
+    end
 
     // facing pairs, phases 3 to 6
     logic [2*EVEN_WIDTH-1:0] even_sums;
@@ -279,11 +258,11 @@ module psoct_avg #(
         .SUM_WIDTH(EVEN_WIDTH)
     ) u_pair_even (
         .clk(datapath_clk),
-        .next_slot(phase[4:2]),
+        .slot(phase[6:3]),
         .north_word(history_data[0][59:0]),
         .south_word(history_data[2][59:0]),
-        .next_north_counts(next_mask[0]),
-        .next_south_counts(next_mask[2]),
+        .north_counts(read_mask[0]),
+        .south_counts(read_mask[2]),
         .current_parts(current_parts),
         .current_power(current_power),
         .part_sums(even_sums),
@@ -294,11 +273,11 @@ module psoct_avg #(
         .SUM_WIDTH(ODD_WIDTH)
     ) u_pair_odd (
         .clk(datapath_clk),
-        .next_slot(phase[4:2]),
+        .slot(phase[6:3]),
         .north_word(history_data[1][59:0]),
         .south_word(history_data[3][59:0]),
-        .next_north_counts(next_mask[1]),
-        .next_south_counts(next_mask[3]),
+        .north_counts(read_mask[1]),
+        .south_counts(read_mask[3]),
         .current_parts(20'd0),
         .current_power(22'd0),
         .part_sums(odd_sums),
@@ -332,15 +311,19 @@ module psoct_avg #(
 
     always_comb begin
         for (int lane = 0; lane < 2; lane++) begin
-            lane_window1[lane] = (window1[2+lane] & {LINE_WIDTH{window_select[lane][4]}})
-                               | (window1[lane] & {LINE_WIDTH{window_select[lane][5]}})
-                               | (window1[4+lane] & {LINE_WIDTH{window_select[lane][6]}});
-            lane_window2[lane] = (window2[2+lane] & {LINE_WIDTH{window_select[lane][4]}})
-                               | (window2[lane] & {LINE_WIDTH{window_select[lane][5]}})
-                               | (window2[4+lane] & {LINE_WIDTH{window_select[lane][6]}});
-            lane_window3[lane] = (window3[2+lane] & {LINE_WIDTH{window_select[lane][4]}})
-                               | (window3[lane] & {LINE_WIDTH{window_select[lane][5]}})
-                               | (window3[4+lane] & {LINE_WIDTH{window_select[lane][6]}});
+            lane_window1[lane] = window1[2+lane];
+            lane_window2[lane] = window2[2+lane];
+            lane_window3[lane] = window3[2+lane];
+            if (phase[5]) begin
+                lane_window1[lane] = window1[lane];
+                lane_window2[lane] = window2[lane];
+                lane_window3[lane] = window3[lane];
+            end
+            if (phase[6]) begin
+                lane_window1[lane] = window1[4+lane];
+                lane_window2[lane] = window2[4+lane];
+                lane_window3[lane] = window3[4+lane];
+            end
             lane_line[lane] = signed'(even_sums[EVEN_WIDTH*lane +: EVEN_WIDTH])
                             + signed'(odd_sums[ODD_WIDTH*lane +: ODD_WIDTH]);
             lane_term[lane] = lane_line[lane]
@@ -399,190 +382,58 @@ module psoct_avg #(
         middle_pad <= pixel_pad;
     end
 
-    // carry-save step, prefix adder and the squares of the coherent power
-    // Synthesis builds the final adder of a wide sum or sum of squares as a ripple adder,
-    // which misses the clock once placed. These sums are therefore written out as rows of
-    // partial products, a carry-save tree and a parallel prefix adder.
-    function automatic logic [2*DIVISOR_WIDTH-1:0] carry_save(input logic [DIVISOR_WIDTH-1:0] a,
-                                                              input logic [DIVISOR_WIDTH-1:0] b,
-                                                              input logic [DIVISOR_WIDTH-1:0] c);
-        logic [DIVISOR_WIDTH-1:0] carry;
-        carry = (a & b) | (a & c) | (b & c);
-        return {carry[DIVISOR_WIDTH-2:0], 1'b0, a ^ b ^ c};
-    endfunction
-
-    function automatic logic [DIVISOR_WIDTH-1:0] prefix_sum(input logic [DIVISOR_WIDTH-1:0] a,
-                                                            input logic [DIVISOR_WIDTH-1:0] b);
-        logic [DIVISOR_WIDTH-1:0] carry_generate;
-        logic [DIVISOR_WIDTH-1:0] carry_propagate;
-        logic [DIVISOR_WIDTH-1:0] next_generate;
-        logic [DIVISOR_WIDTH-1:0] next_propagate;
-        carry_generate = a & b;
-        carry_propagate = a ^ b;
-        for (int distance = 1; distance < DIVISOR_WIDTH; distance = 2 * distance) begin
-            next_generate = carry_generate;
-            next_propagate = carry_propagate;
-            for (int index = distance; index < DIVISOR_WIDTH; index++) begin
-                next_generate[index] = carry_generate[index]
-                                     | (carry_propagate[index] & carry_generate[index-distance]);
-                next_propagate[index] = carry_propagate[index] & carry_propagate[index-distance];
-            end
-            carry_generate = next_generate;
-            carry_propagate = next_propagate;
-        end
-        return a ^ b ^ {carry_generate[DIVISOR_WIDTH-2:0], 1'b0};
-    endfunction
-
-    // A signed square x * x with x = u - s 2^n is u^2 + ~(s u) 2^(n+1) + s 2^2n plus the
-    // constant 2^(n+1) - 2^(2n+1), here taken modulo 2^30. Row k of u^2 holds u[k] 2^2k and
-    // u[k] u[j] 2^(k+j+1) for j > k, which covers columns 2k to k+14, and rows whose columns
-    // do not overlap share a line. Each squarer reads its select bits and its data bits from
-    // two copies of the operand register, which halves the load on each.
-    localparam int SQUARE_ROWS = 9;
-    localparam int COHERENT_ROWS = 2 * SQUARE_ROWS + 2;
-
-    function automatic int tree_levels(input int rows);
-        int levels;
-        levels = 0;
-        while (rows > 2) begin
-            rows = rows - rows / 3;
-            levels++;
-        end
-        return levels;
-    endfunction
-
-    localparam int COHERENT_LEVELS = tree_levels(COHERENT_ROWS);
-
-    function automatic logic [COHERENT_WIDTH-1:0] square_row(input logic [TERM_WIDTH-1:0] select,
-                                                             input logic [TERM_WIDTH-1:0] data,
-                                                             input int index);
-        logic [COHERENT_WIDTH-1:0] low;
-        low = COHERENT_WIDTH'(data[TERM_WIDTH-2:0]);
-        return select[index] ? ((low >> (index + 1)) << (2 * index + 2)) | (COHERENT_WIDTH'(1) << (2 * index)) : '0;
-    endfunction
-
-    function automatic void square_rows(input logic [TERM_WIDTH-1:0] select, input logic [TERM_WIDTH-1:0] data,
-                                        input int first, inout logic [COHERENT_WIDTH-1:0] rows [COHERENT_ROWS]);
-        logic [TERM_WIDTH-2:0] inverted;
-        inverted = ~(data[TERM_WIDTH-2:0] & {(TERM_WIDTH-1){data[TERM_WIDTH-1]}});
-        rows[first] = square_row(select, data, 0) | square_row(select, data, 8) | square_row(select, data, 12);
-        rows[first+1] = square_row(select, data, 1) | square_row(select, data, 9) | square_row(select, data, 13);
-        rows[first+2] = square_row(select, data, 2) | square_row(select, data, 10);
-        rows[first+3] = square_row(select, data, 3) | square_row(select, data, 11);
-        rows[first+4] = square_row(select, data, 4) | (COHERENT_WIDTH'(select[TERM_WIDTH-1]) << (2 * TERM_WIDTH - 2));
-        rows[first+5] = square_row(select, data, 5);
-        rows[first+6] = square_row(select, data, 6);
-        rows[first+7] = square_row(select, data, 7);
-        rows[first+8] = COHERENT_WIDTH'(inverted) << TERM_WIDTH;
-    endfunction
-
-    function automatic logic [COHERENT_WIDTH-1:0] coherent_sum(input logic [COHERENT_WIDTH-1:0] base,
-                                                               input logic [TERM_WIDTH-1:0] first_select,
-                                                               input logic [TERM_WIDTH-1:0] first_data,
-                                                               input logic [TERM_WIDTH-1:0] second_select,
-                                                               input logic [TERM_WIDTH-1:0] second_data);
-        logic [COHERENT_WIDTH-1:0] rows [COHERENT_ROWS];
-        logic [COHERENT_WIDTH-1:0] next_rows [COHERENT_ROWS];
-        int                        count;
-        int                        next_count;
-        square_rows(first_select, first_data, 0, rows);
-        square_rows(second_select, second_data, SQUARE_ROWS, rows);
-        rows[2*SQUARE_ROWS] = base;
-        rows[2*SQUARE_ROWS+1] = 2 * ((COHERENT_WIDTH'(1) << TERM_WIDTH) - (COHERENT_WIDTH'(1) << (2 * TERM_WIDTH - 1)));
-        count = COHERENT_ROWS;
-        for (int level = 0; level < COHERENT_LEVELS; level++) begin
-            next_count = 0;
-            for (int row = 0; row < COHERENT_ROWS; row++) begin
-                next_rows[row] = '0;
-            end
-            for (int row = 0; row < COHERENT_ROWS; row++) begin
-                if (row % 3 == 2 && row < count) begin
-                    {next_rows[next_count+1], next_rows[next_count]} = carry_save(rows[row-2], rows[row-1], rows[row]);
-                    next_count += 2;
-                end
-            end
-            for (int row = 0; row < COHERENT_ROWS; row++) begin
-                if (row >= count - count % 3 && row < count) begin
-                    next_rows[next_count] = rows[row];
-                    next_count++;
-                end
-            end
-            rows = next_rows;
-            count = next_count;
-        end
-        return prefix_sum(rows[0], rows[1]);
-    endfunction
-
     // coherent power, phases 5 to 7, Aoff first as for the current power
-    // The squarers take each new pair of A from a copy of its own, loaded at every edge from the
-    // lanes, instead of picking it out of the six registers of A.
-    logic [TERM_WIDTH-1:0]        term_operand_i;
-    logic [TERM_WIDTH-1:0]        term_operand_q;
-    logic [TERM_WIDTH-1:0]        term_copy_i;
-    logic [TERM_WIDTH-1:0]        term_copy_q;
+    logic signed [TERM_WIDTH-1:0] term_operand_i;
+    logic signed [TERM_WIDTH-1:0] term_operand_q;
+    logic [2*TERM_WIDTH-2:0]      term_square_i;
+    logic [2*TERM_WIDTH-2:0]      term_square_q;
     logic [COHERENT_WIDTH-1:0]    coherent;
     logic [COHERENT_WIDTH-1:0]    coherent_base;
 
-    always_ff @(posedge datapath_clk) begin
-        term_operand_i <= lane_term[0];
-        term_operand_q <= lane_term[1];
-        term_copy_i <= lane_term[0];
-        term_copy_q <= lane_term[1];
+    always_comb begin
+        term_operand_i = terms[2];
+        term_operand_q = terms[3];
+        if (phase[6]) begin
+            term_operand_i = terms[0];
+            term_operand_q = terms[1];
+        end
+        if (phase[7]) begin
+            term_operand_i = terms[4];
+            term_operand_q = terms[5];
+        end
     end
 
-    assign coherent_base = (coherent & {COHERENT_WIDTH{coherent_hold}})
-                         | ({coherent[COHERENT_WIDTH-2:0], 1'b0} & {COHERENT_WIDTH{coherent_double}});
+    assign term_square_i = term_operand_i * term_operand_i;
+    assign term_square_q = term_operand_q * term_operand_q;
 
-    always_ff @(posedge datapath_clk) begin
-        coherent <= coherent_sum(coherent_base, term_copy_i, term_operand_i, term_copy_q, term_operand_q);
+    always_comb begin
+        coherent_base = coherent;
+        if (phase[5]) begin
+            coherent_base = '0;
+        end
+        if (phase[6]) begin
+            coherent_base = {coherent[COHERENT_WIDTH-2:0], 1'b0};
+        end
     end
 
-    // sample power window and divisor 20 W, phases 5 and 7
-    // The three earlier depths enter D in phase 5 already, once the previous pixel has
-    // shifted the window in its phase 7 and this pixel has set the reach bits. The powers
-    // of the five samples stay below 2^24 and W below 2^26, so neither sum wraps and the
-    // split gives D exactly as one sum would.
+    always_ff @(posedge datapath_clk) begin
+        coherent <= coherent_base + COHERENT_WIDTH'(term_square_i) + COHERENT_WIDTH'(term_square_q);
+    end
+
+    // sample power window and divisor 20 W, phase 7
     logic [POWER_WIDTH-1:0]        sample_power;
     logic [POWER_WIDTH-1:0]        power1;
     logic [POWER_WIDTH-1:0]        power2;
     logic [POWER_WIDTH-1:0]        power3;
-    logic [DIVISOR_WIDTH-1:0]      history_divisor;
-    logic [DIVISOR_WIDTH-1:0]      window_divisor;
+    logic [WINDOW_POWER_WIDTH-1:0] window_power;
     logic [DIVISOR_WIDTH-1:0]      divisor;
 
-    logic [2*DIVISOR_WIDTH-1:0] history_level1;
-    logic [2*DIVISOR_WIDTH-1:0] history_level2;
-    logic [2*DIVISOR_WIDTH-1:0] history_level3;
-    logic [DIVISOR_WIDTH-1:0]   history_sum;
-    logic [DIVISOR_WIDTH-1:0]   history_carry;
-
-    assign history_level1 = carry_save(DIVISOR_WIDTH'(power1 & {POWER_WIDTH{reach[1]}}),
-                                       DIVISOR_WIDTH'(power2 & {POWER_WIDTH{reach[2]}}),
-                                       DIVISOR_WIDTH'(power3 & {POWER_WIDTH{reach[3]}}));
-    assign history_sum = history_level1[DIVISOR_WIDTH-1:0];
-    assign history_carry = history_level1[2*DIVISOR_WIDTH-1:DIVISOR_WIDTH];
-    assign history_level2 = carry_save(history_sum << 4, history_sum << 2, history_carry << 4);
-    assign history_level3 = carry_save(history_level2[DIVISOR_WIDTH-1:0],
-                                       history_level2[2*DIVISOR_WIDTH-1:DIVISOR_WIDTH], history_carry << 2);
-
-    always_ff @(posedge phase5_clk) begin
-        history_divisor <= prefix_sum(history_level3[DIVISOR_WIDTH-1:0],
-                                      history_level3[2*DIVISOR_WIDTH-1:DIVISOR_WIDTH]);
-    end
-
-    logic [2*DIVISOR_WIDTH-1:0] divisor_level1;
-    logic [2*DIVISOR_WIDTH-1:0] divisor_level2;
-    logic [2*DIVISOR_WIDTH-1:0] divisor_level3;
-
-    assign divisor_level1 = carry_save({even_power, 4'd0}, {even_power, 2'd0}, {odd_power, 4'd0});
-    assign divisor_level2 = carry_save(divisor_level1[DIVISOR_WIDTH-1:0], divisor_level1[2*DIVISOR_WIDTH-1:DIVISOR_WIDTH],
-                                       {odd_power, 2'd0});
-    assign divisor_level3 = carry_save(divisor_level2[DIVISOR_WIDTH-1:0], divisor_level2[2*DIVISOR_WIDTH-1:DIVISOR_WIDTH],
-                                       history_divisor);
-    assign window_divisor = prefix_sum(divisor_level3[DIVISOR_WIDTH-1:0],
-                                       divisor_level3[2*DIVISOR_WIDTH-1:DIVISOR_WIDTH]);
-
     assign sample_power = even_power + odd_power;
+    assign window_power = WINDOW_POWER_WIDTH'(even_power)
+                        + WINDOW_POWER_WIDTH'(odd_power)
+                        + (power1 & {POWER_WIDTH{reach[1]}})
+                        + (power2 & {POWER_WIDTH{reach[2]}})
+                        + (power3 & {POWER_WIDTH{reach[3]}});
 
     logic phase7_clk;
 
@@ -597,7 +448,7 @@ module psoct_avg #(
         power1 <= sample_power;
         power2 <= power1;
         power3 <= power2;
-        divisor <= window_divisor;
+        divisor <= {window_power, 4'd0} + {window_power, 2'd0};
     end
 
     // uniformity, two quotient bits in each of phases 8 to 11
@@ -632,11 +483,7 @@ module psoct_avg #(
     logic [DIVISOR_WIDTH+1:0] divide_result;
     logic [5:0]               quotient;
 
-    always_comb begin
-        for (int index = 0; index < DIVISOR_WIDTH; index++) begin
-            divide_input[index] = divide_start[index / 10] ? coherent[index] : remainder[index];
-        end
-    end
+    assign divide_input = phase[8] ? coherent : remainder;
     assign divide_result = divide_step(divide_input, divisor);
 
     always_ff @(posedge datapath_clk) begin

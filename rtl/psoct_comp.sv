@@ -188,59 +188,24 @@ module psoct_comp #(
         sym_depth <= pixel_depth;
     end
 
-    // Each complex product c j takes three real products that share the first:
-    // c.re (j.re + j.im) - j.im (c.re + c.im) is the real part,
-    // c.re (j.re + j.im) + j.re (c.im - c.re) the imaginary part.
-    // The operand sums are formed as the operands load, so that no adder sits in front of
-    // the multipliers. c.im is only needed for them and is not kept.
-    logic [67:0]  pixel_sum;
-    logic [127:0] row_data;
-    logic [63:0]  row_real;
-    logic [67:0]  row_sum;
-    logic [67:0]  row_diff;
-
-    assign row_data = {row1_read, row0_read};
-
-    for (genvar k = 0; k < 4; k++) begin : g_operand_sum
-        logic [16:0] pixel_real;
-        logic [16:0] pixel_imag;
-        logic [16:0] cal_real;
-        logic [16:0] cal_imag;
-
-        assign pixel_real = {pix_jones[32*k+15], pix_jones[32*k +: 16]};
-        assign pixel_imag = {pix_jones[32*k+31], pix_jones[32*k+16 +: 16]};
-        assign pixel_sum[17*k +: 17] = pixel_real + pixel_imag;
-
-        assign cal_real = {row_data[32*k+15], row_data[32*k +: 16]};
-        assign cal_imag = {row_data[32*k+31], row_data[32*k+16 +: 16]};
-        assign row_real[16*k +: 16] = cal_real[15:0];
-        assign row_sum[17*k +: 17] = cal_real + cal_imag;
-        assign row_diff[17*k +: 17] = cal_imag - cal_real;
-    end
-
     // operand registers
     logic [127:0] jones;
-    logic [67:0]  jones_sum;
-    logic [63:0]  matrix_real;
-    logic [67:0]  matrix_sum;
-    logic [67:0]  matrix_diff;
+    logic [127:0] matrix;
 
     // Slot order K01, K10, K11, K00. The row and column of a slot are turned into the
     // low halves by swapping the halves of the registers, which keeps the operand
-    // multiplexers out of the multiplier paths. The Jones registers swap on every
-    // cycle that they do not load, and the matrix swaps twice a pixel, so it is back
+    // multiplexers out of the multiplier paths. The Jones register swaps on every
+    // cycle that it does not load, and the matrix swaps twice a pixel, so it is back
     // in order for the next one.
     always_ff @(posedge gated_clk) begin
         if (pix_valid) begin
             jones <= {pix_jones[63:0], pix_jones[127:64]};
-            jones_sum <= {pixel_sum[33:0], pixel_sum[67:34]};
         end else begin
             jones <= {jones[63:0], jones[127:64]};
-            jones_sum <= {jones_sum[33:0], jones_sum[67:34]};
         end
     end
 
-    // The matrix loads from the memories when the line read returns, three
+    // The matrix loads straight from the memories when the line read returns, three
     // cycles after line_load. Ingress paces line_load like a pixel issue and sends
     // depth 0 four cycles after it, so by then the previous line's last pixel has left
     // the slots and depth 0 is still to come.
@@ -259,13 +224,9 @@ module psoct_comp #(
 
     always_ff @(posedge matrix_clk) begin
         if (line_step[2]) begin
-            matrix_real <= row_real;
-            matrix_sum <= row_sum;
-            matrix_diff <= row_diff;
+            matrix <= {row1_read, row0_read};
         end else begin
-            matrix_real <= {matrix_real[31:0], matrix_real[63:32]};
-            matrix_sum <= {matrix_sum[33:0], matrix_sum[67:34]};
-            matrix_diff <= {matrix_diff[33:0], matrix_diff[67:34]};
+            matrix <= {matrix[63:0], matrix[127:64]};
         end
     end
 
@@ -274,21 +235,20 @@ module psoct_comp #(
     assert property (@(posedge clk) disable iff (!rst_n)
         $past(rst_n, 3) && pix_valid && pix_first |-> !line_load && line_step == '0);
 
+    // Each complex product c j takes three real products that share the first:
+    // c.re (j.re + j.im) - j.im (c.re + c.im) is the real part,
+    // c.re (j.re + j.im) + j.re (c.im - c.re) the imaginary part.
     // The multipliers of the two complex products of a slot add up in pairs.
-    logic signed [15:0] c_real [2];
-    logic signed [16:0] c_sum [2];
-    logic signed [16:0] c_diff [2];
-    logic signed [15:0] j_real [2];
-    logic signed [15:0] j_imag [2];
-    logic signed [16:0] j_sum [2];
+    logic signed [15:0] matrix_real [2];
+    logic signed [15:0] matrix_imag [2];
+    logic signed [15:0] jones_real [2];
+    logic signed [15:0] jones_imag [2];
 
     for (genvar k = 0; k < 2; k++) begin : g_operand
-        assign c_real[k] = matrix_real[16*k +: 16];
-        assign c_sum[k] = matrix_sum[17*k +: 17];
-        assign c_diff[k] = matrix_diff[17*k +: 17];
-        assign j_real[k] = jones[32*k +: 16];
-        assign j_imag[k] = jones[32*k+16 +: 16];
-        assign j_sum[k] = jones_sum[17*k +: 17];
+        assign matrix_real[k] = matrix[32*k +: 16];
+        assign matrix_imag[k] = matrix[32*k+16 +: 16];
+        assign jones_real[k] = jones[32*k +: 16];
+        assign jones_imag[k] = jones[32*k+16 +: 16];
     end
 
     logic signed [33:0] product_common;
@@ -296,9 +256,12 @@ module psoct_comp #(
     logic signed [32:0] product_imag;
 
     always_ff @(posedge gated_clk) begin
-        product_common <= c_real[0] * j_sum[0] + c_real[1] * j_sum[1];
-        product_real <= j_imag[0] * c_sum[0] + j_imag[1] * c_sum[1];
-        product_imag <= j_real[0] * c_diff[0] + j_real[1] * c_diff[1];
+        product_common <= matrix_real[0] * (17'(jones_real[0]) + 17'(jones_imag[0]))
+                          + matrix_real[1] * (17'(jones_real[1]) + 17'(jones_imag[1]));
+        product_real <= jones_imag[0] * (17'(matrix_real[0]) + 17'(matrix_imag[0]))
+                        + jones_imag[1] * (17'(matrix_real[1]) + 17'(matrix_imag[1]));
+        product_imag <= jones_real[0] * (17'(matrix_imag[0]) - 17'(matrix_real[0]))
+                        + jones_real[1] * (17'(matrix_imag[1]) - 17'(matrix_real[1]));
     end
 
     // term register, accumulating K01 + K10
@@ -312,33 +275,11 @@ module psoct_comp #(
     assign carry_real = accumulate ? term_real : 35'sd0;
     assign carry_imag = accumulate ? term_imag : 35'sd0;
 
-    // The term sum is written as a carry-save step and an adder with a carry select at
-    // bit 18. Written as one sum, synthesis builds it as a 35-bit ripple adder that only
-    // meets the clock before the scan flip-flops go in. Subtraction adds the inverted
-    // operand and a carry in.
-    function automatic logic [34:0] term_sum(input logic [34:0] carry, input logic [34:0] first,
-                                             input logic [34:0] second, input logic subtract);
-        logic [34:0] addend;
-        logic [34:0] save_sum;
-        logic [34:0] save_carry;
-        logic [18:0] low;
-        logic [16:0] high_plain;
-        logic [16:0] high_carried;
-        addend = subtract ? ~second : second;
-        save_sum = carry ^ first ^ addend;
-        save_carry = {(carry[33:0] & first[33:0]) | (carry[33:0] & addend[33:0])
-                      | (first[33:0] & addend[33:0]), subtract};
-        low = {1'b0, save_sum[17:0]} + {1'b0, save_carry[17:0]};
-        high_plain = save_sum[34:18] + save_carry[34:18];
-        high_carried = save_sum[34:18] + save_carry[34:18] + 17'd1;
-        term_sum = {low[18] ? high_carried : high_plain, low[17:0]};
-    endfunction
-
     // The product and term registers load on every gated cycle, because each value is
     // only read in the cycle after it and an enable would cost a multiplexer per bit.
     always_ff @(posedge gated_clk) begin
-        term_real <= term_sum(carry_real, 35'(product_common), 35'(product_real), 1'b1);
-        term_imag <= term_sum(carry_imag, 35'(product_common), 35'(product_imag), 1'b0);
+        term_real <= carry_real + 35'(product_common) - 35'(product_real);
+        term_imag <= carry_imag + 35'(product_common) + 35'(product_imag);
     end
 
     // narrowing, shift 14 + g, one more for the off-diagonal sum

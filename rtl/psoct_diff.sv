@@ -53,42 +53,29 @@ module psoct_diff #(
 
     assign gate_enable = avg_valid | (|stage);
 
-    // CORDIC steps
-    // The steps are registered one-hot a cycle ahead, with one copy per register group of the
-    // engine, so that no decode and no wide fanout lies on the iteration paths.
-    localparam int SHADOW_COPIES = 4;
-    localparam int ANGLE_COPIES = 3;
-
-    logic [SHADOW_COPIES-1:0][3:0] first_step;
-    logic [SHADOW_COPIES-1:0][3:0] first_late_step;
-    logic [SHADOW_COPIES-1:0][3:0] second_step;
-    logic [SHADOW_COPIES-1:0][3:0] second_late_step;
-    logic [ANGLE_COPIES-1:0][3:0]  third_step;
-    logic [ANGLE_COPIES-1:0][3:0]  third_late_step;
-
-    function automatic logic [3:0] head_step(input logic [OUTPUT:1] valid, input int load);
-        head_step = 4'd1 << {valid[load + 2] | valid[load + 3], valid[load + 1] | valid[load + 3]};
-    endfunction
-
-    function automatic logic [3:0] tail_step(input logic [OUTPUT:1] valid, input int load);
-        tail_step = 4'd1 << {valid[load + 6], valid[load + 5]};
-    endfunction
+    // CORDIC steps, registered so that no decode lies on the iteration paths
+    logic [1:0] first_step;
+    logic [1:0] first_late_step;
+    logic [1:0] second_step;
+    logic [1:0] second_late_step;
+    logic [1:0] third_step;
+    logic [1:0] third_late_step;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            first_step <= {SHADOW_COPIES{4'd1}};
-            first_late_step <= {SHADOW_COPIES{4'd1}};
-            second_step <= {SHADOW_COPIES{4'd1}};
-            second_late_step <= {SHADOW_COPIES{4'd1}};
-            third_step <= {ANGLE_COPIES{4'd1}};
-            third_late_step <= {ANGLE_COPIES{4'd1}};
+            first_step <= '0;
+            first_late_step <= '0;
+            second_step <= '0;
+            second_late_step <= '0;
+            third_step <= '0;
+            third_late_step <= '0;
         end else begin
-            first_step <= {SHADOW_COPIES{head_step(stage, FIRST_LOAD)}};
-            first_late_step <= {SHADOW_COPIES{tail_step(stage, FIRST_LOAD)}};
-            second_step <= {SHADOW_COPIES{head_step(stage, SECOND_LOAD)}};
-            second_late_step <= {SHADOW_COPIES{tail_step(stage, SECOND_LOAD)}};
-            third_step <= {ANGLE_COPIES{head_step(stage, THIRD_LOAD)}};
-            third_late_step <= {ANGLE_COPIES{tail_step(stage, THIRD_LOAD)}};
+            first_step <= {stage[FIRST_LOAD + 2] | stage[FIRST_LOAD + 3], stage[FIRST_LOAD + 1] | stage[FIRST_LOAD + 3]};
+            first_late_step <= {stage[FIRST_LOAD + 6], stage[FIRST_LOAD + 5]};
+            second_step <= {stage[SECOND_LOAD + 2] | stage[SECOND_LOAD + 3], stage[SECOND_LOAD + 1] | stage[SECOND_LOAD + 3]};
+            second_late_step <= {stage[SECOND_LOAD + 6], stage[SECOND_LOAD + 5]};
+            third_step <= {stage[THIRD_LOAD + 2] | stage[THIRD_LOAD + 3], stage[THIRD_LOAD + 1] | stage[THIRD_LOAD + 3]};
+            third_late_step <= {stage[THIRD_LOAD + 6], stage[THIRD_LOAD + 5]};
         end
     end
 
@@ -104,10 +91,7 @@ module psoct_diff #(
     // like the valid pipeline does.
     logic        capture_clk;
     logic [89:0] current;
-    logic [89:0] history [3];
-    logic [29:0] before_a;
-    logic [29:0] before_d;
-    logic [1:0][15:0] before_b_negated;
+    logic [89:0] history [4];
 
     clock_gate u_capture_gate (
         .clk(gated_clk),
@@ -116,116 +100,92 @@ module psoct_diff #(
         .gated_clk(capture_clk)
     );
 
-    function automatic logic signed [14:0] term(input logic [89:0] word, input int index);
-        term = word[15 * index +: 15];
-    endfunction
-
     // depth history of the line
-    // All three products with b' are subtracted, so -b' is kept instead of b'. Left to itself,
-    // synthesis negated b' in front of the multipliers, an incrementer on the product paths.
     always_ff @(posedge capture_clk) begin
         current <= avg_terms;
         history[0] <= current;
         history[1] <= history[0];
         history[2] <= history[1];
-        before_a <= history[2][29:0];
-        before_d <= history[2][89:60];
-        before_b_negated[0] <= -16'(term(history[2], 2));
-        before_b_negated[1] <= -16'(term(history[2], 3));
+        history[3] <= history[2];
     end
 
+    function automatic logic signed [14:0] term(input logic [89:0] word, input int index);
+        term = word[15 * index +: 15];
+    endfunction
+
     // matrix products, slot 0 to 3: xI yI, xQ yQ, xI yQ, xQ yI
-    logic [2:0]         x_quadrature;
-    logic [2:0]         y_quadrature;
+    logic [1:0]         multiply_slot;
+    logic               x_quadrature;
+    logic               y_quadrature;
     logic signed [14:0] a_now;
     logic signed [14:0] b_now;
     logic signed [14:0] d_now;
     logic signed [14:0] a_before;
-    logic signed [15:0] b_before_negated;
+    logic signed [14:0] b_before;
     logic signed [14:0] d_before;
-    logic signed [29:0] product [4];
-    logic signed [30:0] negated_product [3];
+    logic signed [29:0] product [7];
     logic signed [30:0] sum_t0;
     logic signed [30:0] sum_t3;
     logic signed [30:0] sum_upper;
     logic signed [30:0] sum_lower;
 
-    // operand selects of the next slot, one copy per operand
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            x_quadrature <= '0;
-            y_quadrature <= '0;
-        end else begin
-            x_quadrature <= {3{stage[MULTIPLY] | stage[MULTIPLY + 2]}};
-            y_quadrature <= {3{(stage[MULTIPLY] | stage[MULTIPLY + 2]) ^ (stage[MULTIPLY + 1] | stage[MULTIPLY + 2])}};
-        end
-    end
+    assign multiply_slot[1] = stage[MULTIPLY + 2] | stage[MULTIPLY + 3];
+    assign multiply_slot[0] = stage[MULTIPLY + 1] | stage[MULTIPLY + 3];
+    assign x_quadrature = multiply_slot[0];
+    assign y_quadrature = multiply_slot[0] ^ multiply_slot[1];
 
-    assign a_now = term(current, {31'd0, x_quadrature[0]});
-    assign b_now = term(current, 2 + {31'd0, x_quadrature[1]});
-    assign d_now = term(current, 4 + {31'd0, x_quadrature[2]});
-    assign a_before = y_quadrature[0] ? before_a[29:15] : before_a[14:0];
-    assign b_before_negated = before_b_negated[y_quadrature[1]];
-    assign d_before = y_quadrature[2] ? before_d[29:15] : before_d[14:0];
+    assign a_now = term(current, {31'd0, x_quadrature});
+    assign b_now = term(current, 2 + {31'd0, x_quadrature});
+    assign d_now = term(current, 4 + {31'd0, x_quadrature});
+    assign a_before = term(history[3], {31'd0, y_quadrature});
+    assign b_before = term(history[3], 2 + {31'd0, y_quadrature});
+    assign d_before = term(history[3], 4 + {31'd0, y_quadrature});
 
     assign product[0] = a_now * d_before;
     assign product[1] = d_now * a_before;
-    assign product[2] = b_now * a_before;
-    assign product[3] = b_now * d_before;
-    assign negated_product[0] = b_now * b_before_negated;
-    assign negated_product[1] = a_now * b_before_negated;
-    assign negated_product[2] = d_now * b_before_negated;
+    assign product[2] = b_now * b_before;
+    assign product[3] = b_now * a_before;
+    assign product[4] = a_now * b_before;
+    assign product[5] = b_now * d_before;
+    assign product[6] = d_now * b_before;
 
     always_ff @(posedge gated_clk) begin
-        sum_t0 <= 31'(product[0]) + 31'(product[1]) + (negated_product[0] <<< 1);
+        sum_t0 <= 31'(product[0]) + 31'(product[1]) - (31'(product[2]) <<< 1);
         sum_t3 <= 31'(product[0]) - 31'(product[1]);
-        sum_upper <= 31'(product[2]) + negated_product[1];
-        sum_lower <= 31'(product[3]) + negated_product[2];
+        sum_upper <= 31'(product[3]) - 31'(product[4]);
+        sum_lower <= 31'(product[5]) - 31'(product[6]);
     end
 
     // accumulation: slots 0 and 1 give the I parts, slots 2 and 3 the Q parts (t2 the other way round)
-    logic [1:0]         next_accumulate_slot;
-    logic [3:0]         negate;
-    logic [3:0]         keep_in_phase;
-    logic [3:0]         keep_quadrature;
-    logic signed [31:0] total [4];
+    logic [1:0]         accumulate_slot;
+    logic               restart;
+    logic               negate;
+    logic               negate_t2;
+    logic signed [31:0] addend [4];
     logic signed [31:0] in_phase [4];
     logic signed [31:0] quadrature [4];
     logic signed [31:0] base [4];
-    logic [31:0]        invert [4];
 
-    // selects of the next slot, one copy per tree
-    assign next_accumulate_slot[1] = stage[ACCUMULATE + 1] | stage[ACCUMULATE + 2];
-    assign next_accumulate_slot[0] = stage[ACCUMULATE] | stage[ACCUMULATE + 2];
+    assign accumulate_slot[1] = stage[ACCUMULATE + 2] | stage[ACCUMULATE + 3];
+    assign accumulate_slot[0] = stage[ACCUMULATE + 1] | stage[ACCUMULATE + 3];
+    assign restart = ~accumulate_slot[0];
+    assign negate = accumulate_slot == 2'd1;
+    assign negate_t2 = accumulate_slot != 2'd0;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            negate <= '0;
-            keep_in_phase <= '0;
-            keep_quadrature <= '0;
-        end else begin
-            negate[0] <= next_accumulate_slot == 2'd1;
-            negate[1] <= next_accumulate_slot == 2'd1;
-            negate[2] <= next_accumulate_slot != 2'd0;
-            negate[3] <= next_accumulate_slot == 2'd1;
-            keep_in_phase <= {4{next_accumulate_slot == 2'd1}};
-            keep_quadrature <= {4{next_accumulate_slot == 2'd3}};
-        end
-    end
-
-    // The negation is folded into the sum as inverted operands and a carry in, because -x is
-    // ~x + 1, so each tree is one carry-save sum and one adder.
     always_comb begin
+        addend[0] = negate ? -32'(sum_t0) : 32'(sum_t0);
+        addend[1] = negate ? -(32'(sum_upper) + 32'(sum_lower)) : 32'(sum_upper) + 32'(sum_lower);
+        addend[2] = negate_t2 ? -(32'(sum_upper) - 32'(sum_lower)) : 32'(sum_upper) - 32'(sum_lower);
+        addend[3] = negate ? -32'(sum_t3) : 32'(sum_t3);
         for (int tree = 0; tree < 4; tree++) begin
-            invert[tree] = {32{negate[tree]}};
-            base[tree] = (in_phase[tree] & {32{keep_in_phase[tree]}})
-                       | (quadrature[tree] & {32{keep_quadrature[tree]}});
+            if (restart) begin
+                base[tree] = '0;
+            end else if (accumulate_slot[1]) begin
+                base[tree] = quadrature[tree];
+            end else begin
+                base[tree] = in_phase[tree];
+            end
         end
-        total[0] = base[0] + (32'(sum_t0) ^ invert[0]) + 32'(negate[0]);
-        total[1] = base[1] + (32'(sum_upper) ^ invert[1]) + (32'(sum_lower) ^ invert[1])
-                 + 32'({negate[1], 1'b0});
-        total[2] = base[2] + (32'(sum_upper) ^ invert[2]) + (32'(sum_lower) ^ ~invert[2]) + 32'd1;
-        total[3] = base[3] + (32'(sum_t3) ^ invert[3]) + 32'(negate[3]);
     end
 
     // I bank
@@ -240,7 +200,7 @@ module psoct_diff #(
 
     always_ff @(posedge in_phase_clk) begin
         for (int tree = 0; tree < 4; tree++) begin
-            in_phase[tree] <= total[tree];
+            in_phase[tree] <= base[tree] + addend[tree];
         end
     end
 
@@ -256,7 +216,7 @@ module psoct_diff #(
 
     always_ff @(posedge quadrature_clk) begin
         for (int tree = 0; tree < 4; tree++) begin
-            quadrature[tree] <= total[tree];
+            quadrature[tree] <= base[tree] + addend[tree];
         end
     end
 
@@ -334,14 +294,11 @@ module psoct_diff #(
     end
 
     // v1, r0, v2, v3 on two multipliers, one per slot
-    logic [3:0]         power_slot;
-    logic [1:0][2:0]    cross_part;
-    logic [2:0]         correction_part;
+    logic               power_slot;
     logic signed [14:0] t0_in_phase;
     logic signed [14:0] t0_quadrature;
     logic signed [14:0] other_in_phase;
     logic signed [14:0] other_quadrature;
-    logic signed [14:0] correction;
     logic signed [14:0] left_x;
     logic signed [14:0] left_y;
     logic signed [14:0] right_x;
@@ -349,46 +306,29 @@ module psoct_diff #(
     logic signed [30:0] dot;
     logic [3:0][30:0]   power_terms;
 
-    // Selects of the next slot, one-hot and one copy per operand. The correction below has
-    // selects of its own; sharing those of right_y let synthesis fold it into the multiplicand as
-    // an incrementer in front of the multiplier.
-    function automatic logic [2:0] part_select(input logic [OUTPUT:1] valid);
-        part_select[0] = valid[PRODUCT - 1];
-        part_select[1] = ~valid[PRODUCT - 1] & valid[PRODUCT + 1];
-        part_select[2] = ~valid[PRODUCT - 1] & ~valid[PRODUCT + 1];
-    endfunction
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            power_slot <= '0;
-            cross_part <= {2{3'b100}};
-            correction_part <= 3'b100;
-        end else begin
-            power_slot <= {4{stage[PRODUCT]}};
-            cross_part <= {2{part_select(stage)}};
-            correction_part <= part_select(stage) & {3{~stage[PRODUCT]}};
-        end
-    end
-
+    assign power_slot = stage[PRODUCT + 1];
     assign t0_in_phase = normalized[0];
     assign t0_quadrature = normalized[1];
 
-    assign other_in_phase = (normalized[2] & {15{cross_part[0][0]}})
-                          | (normalized[4] & {15{cross_part[0][1]}})
-                          | (normalized[6] & {15{cross_part[0][2]}});
-    assign other_quadrature = (normalized[3] & {15{cross_part[1][0]}})
-                            | (normalized[5] & {15{cross_part[1][1]}})
-                            | (normalized[7] & {15{cross_part[1][2]}});
-    assign correction = (normalized[3] & {15{correction_part[0]}})
-                      | (normalized[5] & {15{correction_part[1]}})
-                      | (normalized[7] & {15{correction_part[2]}});
+    always_comb begin
+        if (stage[PRODUCT]) begin
+            other_in_phase = normalized[2];
+            other_quadrature = normalized[3];
+        end else if (stage[PRODUCT + 2]) begin
+            other_in_phase = normalized[4];
+            other_quadrature = normalized[5];
+        end else begin
+            other_in_phase = normalized[6];
+            other_quadrature = normalized[7];
+        end
+    end
 
     // The subtracted product takes the inverted t0.I and adds t_k.Q back, since ~x y + y = -x y.
-    assign left_x = power_slot[0] ? t0_in_phase : t0_quadrature;
-    assign left_y = power_slot[1] ? t0_in_phase : other_in_phase;
-    assign right_x = power_slot[2] ? t0_quadrature : ~t0_in_phase;
-    assign right_y = power_slot[3] ? t0_quadrature : other_quadrature;
-    assign dot = 31'(left_x * left_y) + 31'(right_x * right_y) + 31'(correction);
+    assign left_x = power_slot ? t0_in_phase : t0_quadrature;
+    assign left_y = power_slot ? t0_in_phase : other_in_phase;
+    assign right_x = power_slot ? t0_quadrature : ~t0_in_phase;
+    assign right_y = power_slot ? t0_quadrature : other_quadrature;
+    assign dot = 31'(left_x * left_y) + 31'(right_x * right_y) + (power_slot ? 31'sd0 : 31'(right_y));
 
     // v1 enters at the top and has moved to the bottom when v3 comes in
     always_ff @(posedge gated_clk) begin
@@ -646,9 +586,8 @@ module psoct_diff #(
     logic signed [19:0] shared_left;
     logic signed [15:0] shared_right;
     logic signed [35:0] shared_sum;
-    logic [2:0]         gain_select;
+    logic               gain_select;
     logic               cosine_select;
-    logic               sine_select;
     logic signed [19:0] third_y;
     logic signed [15:0] axis_beta_cosine;
     logic signed [15:0] axis_beta_sine_negated;
@@ -659,27 +598,32 @@ module psoct_diff #(
     logic signed [11:0] axis_third;
     logic signed [11:0] rounded_axis;
 
-    // one-hot selects, with a copy of the gain select for each operand and the rounding
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            gain_select <= '0;
+            gain_select <= 1'b0;
             cosine_select <= 1'b0;
-            sine_select <= 1'b1;
         end else begin
-            gain_select <= {3{stage[THIRD_LOAD - 1]}};
-            cosine_select <= ~stage[THIRD_LOAD - 1] & stage[THIRD_LOAD];
-            sine_select <= ~stage[THIRD_LOAD - 1] & ~stage[THIRD_LOAD];
+            gain_select <= stage[THIRD_LOAD - 1];
+            cosine_select <= stage[THIRD_LOAD];
         end
     end
 
-    assign shared_left = gain_select[0] ? second_result : 20'(axis_beta_cosine);
-    assign shared_right = (CORDIC_GAIN_INVERSE & {16{gain_select[1]}})
-                        | (axis_alpha_cosine & {16{cosine_select}})
-                        | (axis_alpha_sine_negated & {16{sine_select}});
+    always_comb begin
+        if (gain_select) begin
+            shared_left = second_result;
+            shared_right = CORDIC_GAIN_INVERSE;
+        end else if (cosine_select) begin
+            shared_left = 20'(axis_beta_cosine);
+            shared_right = axis_alpha_cosine;
+        end else begin
+            shared_left = 20'(axis_beta_cosine);
+            shared_right = axis_alpha_sine_negated;
+        end
+    end
 
     // The half for rounding enters the product. A tie then leaves the bits below the result at
     // zero, and rounding to even clears the lowest bit of the result.
-    assign shared_sum = shared_left * shared_right + (gain_select[2] ? 36'sd16384 : 36'sd131072);
+    assign shared_sum = shared_left * shared_right + (gain_select ? 36'sd16384 : 36'sd131072);
     assign third_y = {shared_sum[34:16], shared_sum[15] & (|shared_sum[14:0])};
 
     // The axis parts cannot saturate: every shadow part stays within +-16416, so the

@@ -4,12 +4,11 @@ module psoct_diff_cordic #(
     parameter int FIRST = 0,
     parameter bit SHADOW = 1'b1,
     parameter bit ANGLE = 1'b0,
-    parameter int Y_WIDTH = 19,
-    parameter int COPIES = 2 + 2 * int'(SHADOW) + int'(ANGLE)
+    parameter int Y_WIDTH = 19
 ) (
     input  logic               clk,
     input  logic               load,
-    input  logic [COPIES-1:0][3:0] step,
+    input  logic [1:0]         step,
     input  logic signed [19:0] load_x,
     input  logic signed [Y_WIDTH-1:0] load_y,
     input  logic signed [15:0] load_shadow_x,
@@ -47,36 +46,6 @@ module psoct_diff_cordic #(
         endcase
     endfunction
 
-    // copies of the step and of the sign of y, one per register group
-    localparam int X_COPY = 0;
-    localparam int Y_COPY = 1;
-    localparam int SHADOW_X_COPY = SHADOW ? 2 : X_COPY;
-    localparam int SHADOW_Y_COPY = SHADOW ? 3 : Y_COPY;
-    localparam int ANGLE_COPY = ANGLE ? COPIES - 1 : X_COPY;
-
-    function automatic logic signed [19:0] shifted(input logic signed [19:0] value, input logic [3:0] select,
-                                                   input int amount);
-        shifted = '0;
-        for (int option = 0; option < 4; option++) begin
-            if (select[option]) begin
-                shifted = shifted | (value >>> (amount + 2 * option));
-            end
-        end
-    endfunction
-
-    function automatic logic [14:0] arctangent_step(input logic [3:0] select, input int amount);
-        arctangent_step = '0;
-        for (int option = 0; option < 4; option++) begin
-            if (select[option]) begin
-                arctangent_step = arctangent_step | arctangent(amount + 2 * option);
-            end
-        end
-    endfunction
-
-    // The sign of y steers about seventy adders in the first iteration, so each group reads its own
-    // copy of it from a register instead of the one y flip-flop.
-    logic [COPIES-1:0] negative;
-
     // two iterations from the state
     always_comb begin
         logic signed [19:0] x_now;
@@ -91,27 +60,32 @@ module psoct_diff_cordic #(
         shadow_y_now = shadow_y;
         angle_now = angle;
         for (int half = 0; half < 2; half++) begin
+            logic [4:0]         amount;
             logic signed [19:0] y_shifted;
             logic signed [Y_WIDTH-1:0] x_shifted;
             logic signed [15:0] shadow_y_shifted;
             logic signed [15:0] shadow_x_shifted;
-            logic [14:0]        angle_step;
-            logic [COPIES-1:0]  upward;
+            logic               upward;
 
-            y_shifted = shifted(20'(y_now), step[X_COPY], FIRST + half);
-            x_shifted = Y_WIDTH'(shifted(x_now, step[Y_COPY], FIRST + half));
-            shadow_y_shifted = 16'(shifted(20'(shadow_y_now), step[SHADOW_X_COPY], FIRST + half));
-            shadow_x_shifted = 16'(shifted(20'(shadow_x_now), step[SHADOW_Y_COPY], FIRST + half));
-            angle_step = arctangent_step(step[ANGLE_COPY], FIRST + half);
-            upward = half == 0 ? ~negative : {COPIES{~y_now[Y_WIDTH-1]}};
-
-            x_now = upward[X_COPY] ? x_now + y_shifted : x_now - y_shifted;
-            y_now = upward[Y_COPY] ? y_now - x_shifted : y_now + x_shifted;
-            shadow_x_now = upward[SHADOW_X_COPY] ? shadow_x_now + shadow_y_shifted
-                                                 : shadow_x_now - shadow_y_shifted;
-            shadow_y_now = upward[SHADOW_Y_COPY] ? shadow_y_now - shadow_x_shifted
-                                                 : shadow_y_now + shadow_x_shifted;
-            angle_now = upward[ANGLE_COPY] ? angle_now + angle_step : angle_now - angle_step;
+            amount = 5'(FIRST + half) + {2'b00, step, 1'b0};
+            y_shifted = 20'(y_now >>> amount);
+            x_shifted = Y_WIDTH'(x_now >>> amount);
+            shadow_y_shifted = shadow_y_now >>> amount;
+            shadow_x_shifted = shadow_x_now >>> amount;
+            upward = ~y_now[Y_WIDTH-1];
+            if (upward) begin
+                x_now = x_now + y_shifted;
+                y_now = y_now - x_shifted;
+                shadow_x_now = shadow_x_now + shadow_y_shifted;
+                shadow_y_now = shadow_y_now - shadow_x_shifted;
+                angle_now = angle_now + arctangent(int'(amount));
+            end else begin
+                x_now = x_now - y_shifted;
+                y_now = y_now + x_shifted;
+                shadow_x_now = shadow_x_now - shadow_y_shifted;
+                shadow_y_now = shadow_y_now + shadow_x_shifted;
+                angle_now = angle_now - arctangent(int'(amount));
+            end
         end
         next_x = x_now;
         next_y = y_now;
@@ -126,11 +100,9 @@ module psoct_diff_cordic #(
         if (load) begin
             x <= load_x;
             y <= load_y;
-            negative <= {COPIES{load_y[Y_WIDTH-1]}};
         end else begin
             x <= next_x;
             y <= next_y;
-            negative <= {COPIES{next_y[Y_WIDTH-1]}};
         end
     end
 

@@ -2,7 +2,7 @@
 // each measured axis back by it and gives the axis angle. A pixel spends cycles 1-4 in a
 // folded rotation CORDIC and 5-7 on one multiplier for the step quaternion, cycles 8-11 in
 // the loop q(z) = renorm(q_step (x) q(z-1)), whose 12 multipliers also do the axis
-// correction, and cycles 11-16 in a folded vectoring CORDIC. Pixels are at least four
+// correction, and cycles 11-15 in a folded vectoring CORDIC. Pixels are at least four
 // cycles apart, and every shared register or multiplier is used within four cycles of one
 // pixel.
 module psoct_recur #(
@@ -35,25 +35,11 @@ module psoct_recur #(
         16'd81, 16'd41, 16'd20, 16'd10, 16'd5, 16'd3, 16'd1
     };
 
-    // The step rotation CORDIC's first two iterations are the same for every RET, because RET
-    // never exceeds 4095. Iterations 2-5 then take one of eight paths, and RET's interval among
-    // ROTATE_BOUNDS tells which. Each path gives the x and y after iteration 5 and the offset
-    // from RET to its angle.
-    localparam logic [11:0] ROTATE_BOUNDS [7] = '{
-        12'd155, 12'd801, 12'd1447, 12'd2098, 12'd2749, 12'd3356, 12'd3963
-    };
-    localparam logic signed [15:0] ROTATE_X5 [8] = '{
-        16'sd16377, 16'sd16363, 16'sd16285, 16'sd16145,
-        16'sd15940, 16'sd15674, 16'sd15394, 16'sd15016
-    };
-    localparam logic signed [15:0] ROTATE_Y5 [8] = '{
-        -16'sd266, 16'sd756, 16'sd1759, 16'sd2771,
-        16'sd3772, 16'sd4758, 16'sd5597, 16'sd6547
-    };
-    localparam logic signed [13:0] ROTATE_OFFSET5 [8] = '{
-        14'sd171, -14'sd481, -14'sd1121, -14'sd1773,
-        -14'sd2423, -14'sd3075, -14'sd3637, -14'sd4289
-    };
+    // state of the step rotation CORDIC after its first two iterations, which are the same
+    // for every RET because RET never exceeds 4095
+    localparam logic signed [15:0] ROTATE_X2 = 16'sd14923;
+    localparam logic signed [15:0] ROTATE_Y2 = 16'sd4975;
+    localparam logic signed [13:0] ROTATE_ANGLE2 = 14'sd3356;
 
     // pixel position, one bit per cycle after the input register
     logic [STAGES-1:0] stage_valid;
@@ -65,52 +51,6 @@ module psoct_recur #(
         end else begin
             stage_valid <= {stage_valid[STAGES-2:0], loc_valid};
             res_valid <= stage_valid[STAGES-1];
-        end
-    end
-
-    // Copies of stage_valid for the shared blocks' multiplexers. Each loads from the stage
-    // before, so its selects come straight from a flip-flop, and every operand group has its
-    // own copy to keep the fanout down.
-    logic [3:0] rotate_x_phase;
-    logic [3:0] rotate_y_phase;
-    logic [3:0] vector_x_phase;
-    logic [3:0] vector_y_phase;
-    logic [3:0] unit_a_a_phase;
-    logic [3:0] unit_a_b_phase;
-    logic [3:0] unit_b_a_phase;
-    logic [3:0] unit_b_b_phase;
-    logic [3:0] unit_c_a_phase;
-    logic [3:0] unit_c_b_phase;
-    logic [3:0] unit_d_a_phase;
-    logic [3:0] unit_d_b_phase;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            rotate_x_phase <= '0;
-            rotate_y_phase <= '0;
-            vector_x_phase <= '0;
-            vector_y_phase <= '0;
-            unit_a_a_phase <= '0;
-            unit_a_b_phase <= '0;
-            unit_b_a_phase <= '0;
-            unit_b_b_phase <= '0;
-            unit_c_a_phase <= '0;
-            unit_c_b_phase <= '0;
-            unit_d_a_phase <= '0;
-            unit_d_b_phase <= '0;
-        end else begin
-            rotate_x_phase <= {stage_valid[2:0], loc_valid};
-            rotate_y_phase <= {stage_valid[2:0], loc_valid};
-            vector_x_phase <= stage_valid[13:10];
-            vector_y_phase <= stage_valid[13:10];
-            unit_a_a_phase <= stage_valid[9:6];
-            unit_a_b_phase <= stage_valid[9:6];
-            unit_b_a_phase <= stage_valid[9:6];
-            unit_b_b_phase <= stage_valid[9:6];
-            unit_c_a_phase <= stage_valid[9:6];
-            unit_c_b_phase <= stage_valid[9:6];
-            unit_d_a_phase <= stage_valid[9:6];
-            unit_d_b_phase <= stage_valid[9:6];
         end
     end
 
@@ -235,17 +175,7 @@ module psoct_recur #(
         uniformity_d <= uniformity_c;
     end
 
-    // one input of a one-hot multiplexer, sign-extended to 16 bits
-    function automatic logic signed [15:0] pick(input logic select,
-                                                input logic signed [15:0] value);
-        return value & {16{select}};
-    endfunction
-
-    // step rotation CORDIC: iterations 2-5 by table in cycle 0, then 6-7, 8-9, 10-11 and
-    // 12-13 in cycles 1-4
-    logic [2:0]         rotate_path;
-    logic [2:0]         rotate_path_next;
-    logic signed [13:0] rotate_angle5;
+    // step rotation CORDIC, iterations 2-4, 5-7, 8-10 and 11-13 in cycles 1-4
     logic signed [15:0] rotate_x;
     logic signed [15:0] rotate_y;
     logic signed [13:0] rotate_angle;
@@ -253,24 +183,8 @@ module psoct_recur #(
     logic signed [15:0] rotate_y_next;
     logic signed [13:0] rotate_angle_next;
 
-    always_comb begin
-        logic [6:0] above;
-        for (int i = 0; i < 7; i++) begin
-            above[i] = loc_retardation >= ROTATE_BOUNDS[i];
-        end
-        rotate_path_next[2] = above[3];
-        rotate_path_next[1] = above[1] && !above[3] || above[5];
-        rotate_path_next[0] = above[0] && !above[1] || above[2] && !above[3]
-                            || above[4] && !above[5] || above[6];
-        rotate_angle5 = $signed({2'b00, loc_retardation}) + ROTATE_OFFSET5[rotate_path_next];
-    end
-
-    always_ff @(posedge loc_valid_clk) begin
-        rotate_path <= rotate_path_next;
-    end
-
-    // Cycle 1 starts from the table rather than from the registers, so that a pixel writes
-    // x and y only at edges 1 to 4 and the next pixel can start at edge 4.
+    // Cycle 1 starts from the constants rather than from the registers, so that a pixel
+    // writes x and y only at edges 1 to 4 and the next pixel can start at edge 4.
     always_comb begin
         logic signed [15:0] x;
         logic signed [15:0] y;
@@ -278,24 +192,32 @@ module psoct_recur #(
         logic signed [15:0] x_shifted;
         logic signed [15:0] y_shifted;
         logic [15:0]        step;
-        x = rotate_x_phase[0] ? ROTATE_X5[rotate_path] : rotate_x;
-        y = rotate_y_phase[0] ? ROTATE_Y5[rotate_path] : rotate_y;
+        x = stage_valid[0] ? ROTATE_X2 : rotate_x;
+        y = stage_valid[0] ? ROTATE_Y2 : rotate_y;
         angle = rotate_angle;
-        for (int j = 0; j < 2; j++) begin
-            x_shifted = (pick(rotate_x_phase[0], x >>> (6 + j))
-                           | pick(rotate_x_phase[1], x >>> (8 + j)))
-                        | (pick(rotate_x_phase[2], x >>> (10 + j))
-                           | pick(rotate_x_phase[3], x >>> (12 + j)));
-            y_shifted = (pick(rotate_y_phase[0], y >>> (6 + j))
-                           | pick(rotate_y_phase[1], y >>> (8 + j)))
-                        | (pick(rotate_y_phase[2], y >>> (10 + j))
-                           | pick(rotate_y_phase[3], y >>> (12 + j)));
-            step = '0;
-            for (int k = 0; k < 4; k++) begin
-                if (rotate_y_phase[k]) begin
-                    step |= ATAN[6 + 2 * k + j];
+        for (int j = 0; j < 3; j++) begin
+            case (1'b1)
+                stage_valid[0]: begin
+                    x_shifted = x >>> (2 + j);
+                    y_shifted = y >>> (2 + j);
+                    step = ATAN[2 + j];
                 end
-            end
+                stage_valid[1]: begin
+                    x_shifted = x >>> (5 + j);
+                    y_shifted = y >>> (5 + j);
+                    step = ATAN[5 + j];
+                end
+                stage_valid[2]: begin
+                    x_shifted = x >>> (8 + j);
+                    y_shifted = y >>> (8 + j);
+                    step = ATAN[8 + j];
+                end
+                default: begin
+                    x_shifted = x >>> (11 + j);
+                    y_shifted = y >>> (11 + j);
+                    step = ATAN[11 + j];
+                end
+            endcase
             if (angle >= 0) begin
                 x = x - y_shifted;
                 y = y + x_shifted;
@@ -318,7 +240,7 @@ module psoct_recur #(
         rotate_x <= rotate_x_next;
         rotate_y <= rotate_y_next;
         if (loc_valid) begin
-            rotate_angle <= rotate_angle5;
+            rotate_angle <= $signed({2'b00, loc_retardation}) - ROTATE_ANGLE2;
         end else begin
             rotate_angle <= rotate_angle_next;
         end
@@ -406,20 +328,15 @@ module psoct_recur #(
         negative_z <= -step_z;
     end
 
-    // A value fits 12 bits when its top nine bits agree.
-    function automatic logic signed [11:0] saturate12(input logic signed [19:0] value);
-        if (&value[19:11] || !(|value[19:11])) begin
-            return value[11:0];
-        end else begin
-            return {value[19], {11{!value[19]}}};
-        end
-    endfunction
-
     // overlying rotation q(z-1), identity before depth 0 of a line
     logic signed [11:0] rotation_w;
     logic signed [11:0] rotation_x;
     logic signed [11:0] rotation_y;
     logic signed [11:0] rotation_z;
+    logic signed [11:0] rotation_w_next;
+    logic signed [11:0] rotation_x_next;
+    logic signed [11:0] rotation_y_next;
+    logic signed [11:0] rotation_z_next;
 
     // The identity is written in cycle 7 of a first pixel, which is the cycle in which the
     // pixel before it writes its own result when they are four cycles apart, so it must win.
@@ -437,6 +354,20 @@ module psoct_recur #(
         .test_enable(scan_en),
         .gated_clk(rotation_clk)
     );
+
+    always_ff @(posedge rotation_clk) begin
+        if (rotation_identity) begin
+            rotation_w <= 12'sd1024;
+            rotation_x <= '0;
+            rotation_y <= '0;
+            rotation_z <= '0;
+        end else begin
+            rotation_w <= rotation_w_next;
+            rotation_x <= rotation_x_next;
+            rotation_y <= rotation_y_next;
+            rotation_z <= rotation_z_next;
+        end
+    end
 
     // loop operands
     logic [3:0] loop_phase;
@@ -472,30 +403,57 @@ module psoct_recur #(
     logic signed [14:0] unit_a_b1;
     logic signed [14:0] unit_a_b2;
     logic signed [11:0] unit_a_b3;
-    logic signed [14:0] unit_a_correction;
     logic signed [29:0] unit_a_addend;
     logic signed [29:0] unit_a_sum;
 
     always_comb begin
-        unit_a_a0 = 14'(pick(unit_a_a_phase[0] | unit_a_a_phase[1], negative_w)
-                        | pick(unit_a_a_phase[2], rotation_w) | pick(unit_a_a_phase[3], unit_w));
-        unit_a_a1 = 12'(pick(unit_a_a_phase[0] | unit_a_a_phase[1], step_x)
-                        | pick(unit_a_a_phase[2], ~rotation_y));
-        unit_a_a2 = 12'(pick(unit_a_a_phase[0], step_y) | pick(unit_a_a_phase[1], negative_y)
-                        | pick(unit_a_a_phase[2], rotation_z));
-        unit_a_a3 = 11'(pick(unit_a_a_phase[0], step_z) | pick(unit_a_a_phase[1], negative_z));
-
-        unit_a_b0 = (pick(unit_a_b_phase[0], rotation_w) | pick(unit_a_b_phase[1], rotation_y))
-                  | (pick(unit_a_b_phase[2], cross1) | pick(unit_a_b_phase[3], gain));
-        unit_a_b1 = 15'(pick(unit_a_b_phase[0], rotation_x) | pick(unit_a_b_phase[1], rotation_z)
-                        | pick(unit_a_b_phase[2], cross3));
-        unit_a_b2 = 15'(pick(unit_a_b_phase[0], rotation_y) | pick(unit_a_b_phase[1], rotation_w)
-                        | pick(unit_a_b_phase[2], cross2));
-        unit_a_b3 = 12'(pick(unit_a_b_phase[0], rotation_z) | pick(unit_a_b_phase[1], rotation_x));
+        unit_a_a0 = '0;
+        unit_a_a1 = '0;
+        unit_a_a2 = '0;
+        unit_a_a3 = '0;
+        unit_a_b0 = '0;
+        unit_a_b1 = '0;
+        unit_a_b2 = '0;
+        unit_a_b3 = '0;
+        unit_a_addend = 30'sd512;
+        case (1'b1)
+            loop_phase[0]: begin
+                unit_a_a0 = negative_w;
+                unit_a_a1 = step_x;
+                unit_a_a2 = step_y;
+                unit_a_a3 = step_z;
+                unit_a_b0 = rotation_w;
+                unit_a_b1 = rotation_x;
+                unit_a_b2 = rotation_y;
+                unit_a_b3 = rotation_z;
+            end
+            loop_phase[1]: begin
+                unit_a_a0 = negative_w;
+                unit_a_a1 = step_x;
+                unit_a_a2 = negative_y;
+                unit_a_a3 = negative_z;
+                unit_a_b0 = rotation_y;
+                unit_a_b1 = rotation_z;
+                unit_a_b2 = rotation_w;
+                unit_a_b3 = rotation_x;
+            end
+            loop_phase[2]: begin
+                unit_a_a0 = rotation_w;
+                unit_a_a1 = rotation_y;
+                unit_a_a2 = rotation_z;
+                unit_a_b0 = cross1;
+                unit_a_b1 = cross3;
+                unit_a_b2 = cross2;
+                unit_a_addend = {{8{n1_c[11]}}, n1_c, 10'd512};
+            end
+            loop_phase[3]: begin
+                unit_a_a0 = unit_w;
+                unit_a_b0 = gain;
+            end
+            default: begin
+            end
+        endcase
     end
-
-    assign unit_a_correction = unit_a_b_phase[2] ? cross3 : '0;
-    assign unit_a_addend = {unit_a_b_phase[2] ? {{8{n1_c[11]}}, n1_c} : 20'd0, 10'd512};
 
     psoct_recur_dot #(
         .A0_WIDTH(14),
@@ -506,7 +464,6 @@ module psoct_recur #(
         .B2_WIDTH(15),
         .A3_WIDTH(11),
         .B3_WIDTH(12),
-        .CORRECTION_WIDTH(15),
         .SUM_WIDTH(30)
     ) u_unit_a (
         .a0(unit_a_a0),
@@ -517,7 +474,7 @@ module psoct_recur #(
         .b2(unit_a_b2),
         .a3(unit_a_a3),
         .b3(unit_a_b3),
-        .correction(unit_a_correction),
+        .negate({2'b00, loop_phase[2], 1'b0}),
         .addend(unit_a_addend),
         .sum(unit_a_sum)
     );
@@ -531,30 +488,57 @@ module psoct_recur #(
     logic signed [14:0] unit_b_b1;
     logic signed [14:0] unit_b_b2;
     logic signed [11:0] unit_b_b3;
-    logic signed [14:0] unit_b_correction;
     logic signed [29:0] unit_b_addend;
     logic signed [29:0] unit_b_sum;
 
     always_comb begin
-        unit_b_a0 = 14'(pick(unit_b_a_phase[0] | unit_b_a_phase[1], negative_w)
-                        | pick(unit_b_a_phase[2], rotation_w) | pick(unit_b_a_phase[3], unit_x));
-        unit_b_a1 = 12'(pick(unit_b_a_phase[0] | unit_b_a_phase[1], negative_x)
-                        | pick(unit_b_a_phase[2], ~rotation_x));
-        unit_b_a2 = 12'(pick(unit_b_a_phase[0], negative_y) | pick(unit_b_a_phase[1], step_y)
-                        | pick(unit_b_a_phase[2], rotation_y));
-        unit_b_a3 = 11'(pick(unit_b_a_phase[0], step_z) | pick(unit_b_a_phase[1], negative_z));
-
-        unit_b_b0 = (pick(unit_b_b_phase[0], rotation_x) | pick(unit_b_b_phase[1], rotation_z))
-                  | (pick(unit_b_b_phase[2], cross3) | pick(unit_b_b_phase[3], gain));
-        unit_b_b1 = 15'(pick(unit_b_b_phase[0], rotation_w) | pick(unit_b_b_phase[1], rotation_y)
-                        | pick(unit_b_b_phase[2], cross2));
-        unit_b_b2 = 15'(pick(unit_b_b_phase[0], rotation_z) | pick(unit_b_b_phase[1], rotation_x)
-                        | pick(unit_b_b_phase[2], cross1));
-        unit_b_b3 = 12'(pick(unit_b_b_phase[0], rotation_y) | pick(unit_b_b_phase[1], rotation_w));
+        unit_b_a0 = '0;
+        unit_b_a1 = '0;
+        unit_b_a2 = '0;
+        unit_b_a3 = '0;
+        unit_b_b0 = '0;
+        unit_b_b1 = '0;
+        unit_b_b2 = '0;
+        unit_b_b3 = '0;
+        unit_b_addend = 30'sd512;
+        case (1'b1)
+            loop_phase[0]: begin
+                unit_b_a0 = negative_w;
+                unit_b_a1 = negative_x;
+                unit_b_a2 = negative_y;
+                unit_b_a3 = step_z;
+                unit_b_b0 = rotation_x;
+                unit_b_b1 = rotation_w;
+                unit_b_b2 = rotation_z;
+                unit_b_b3 = rotation_y;
+            end
+            loop_phase[1]: begin
+                unit_b_a0 = negative_w;
+                unit_b_a1 = negative_x;
+                unit_b_a2 = step_y;
+                unit_b_a3 = negative_z;
+                unit_b_b0 = rotation_z;
+                unit_b_b1 = rotation_y;
+                unit_b_b2 = rotation_x;
+                unit_b_b3 = rotation_w;
+            end
+            loop_phase[2]: begin
+                unit_b_a0 = rotation_w;
+                unit_b_a1 = rotation_x;
+                unit_b_a2 = rotation_y;
+                unit_b_b0 = cross3;
+                unit_b_b1 = cross2;
+                unit_b_b2 = cross1;
+                unit_b_addend = {{8{n3_c[11]}}, n3_c, 10'd512};
+            end
+            loop_phase[3]: begin
+                unit_b_a0 = unit_x;
+                unit_b_b0 = gain;
+            end
+            default: begin
+            end
+        endcase
     end
-
-    assign unit_b_correction = unit_b_b_phase[2] ? cross2 : '0;
-    assign unit_b_addend = {unit_b_b_phase[2] ? {{8{n3_c[11]}}, n3_c} : 20'd0, 10'd512};
 
     psoct_recur_dot #(
         .A0_WIDTH(14),
@@ -565,7 +549,6 @@ module psoct_recur #(
         .B2_WIDTH(15),
         .A3_WIDTH(11),
         .B3_WIDTH(12),
-        .CORRECTION_WIDTH(15),
         .SUM_WIDTH(30)
     ) u_unit_b (
         .a0(unit_b_a0),
@@ -576,7 +559,7 @@ module psoct_recur #(
         .b2(unit_b_b2),
         .a3(unit_b_a3),
         .b3(unit_b_b3),
-        .correction(unit_b_correction),
+        .negate({2'b00, loop_phase[2], 1'b0}),
         .addend(unit_b_addend),
         .sum(unit_b_sum)
     );
@@ -586,37 +569,48 @@ module psoct_recur #(
     logic signed [13:0] unit_c_a1;
     logic signed [15:0] unit_c_b0;
     logic signed [13:0] unit_c_b1;
-    logic signed [11:0] unit_c_correction;
+    logic [1:0]         unit_c_negate;
     logic signed [29:0] unit_c_addend;
     logic signed [29:0] unit_c_sum;
 
     always_comb begin
-        unit_c_a0 = 14'(pick(unit_c_a_phase[0], rotation_z) | pick(unit_c_a_phase[1], unit_w)
-                        | pick(unit_c_a_phase[2] | unit_c_a_phase[3], unit_y));
-        unit_c_a1 = 14'(pick(unit_c_a_phase[0], ~rotation_y) | pick(unit_c_a_phase[1], unit_x)
-                        | pick(unit_c_a_phase[2], unit_z));
-
-        unit_c_b0 = (pick(unit_c_b_phase[0], n2_b) | pick(unit_c_b_phase[1], unit_w))
-                  | (pick(unit_c_b_phase[2], unit_y) | pick(unit_c_b_phase[3], gain));
-        unit_c_b1 = 14'(pick(unit_c_b_phase[0], n3_b) | pick(unit_c_b_phase[1], unit_x)
-                        | pick(unit_c_b_phase[2], unit_z));
-
-        unit_c_addend = '0;
-        if (unit_c_b_phase[0]) begin
-            unit_c_addend |= 30'sd256;
-        end
-        if (unit_c_b_phase[1]) begin
-            unit_c_addend |= -30'sd3144704;
-        end
-        if (unit_c_b_phase[2]) begin
-            unit_c_addend |= square_partial;
-        end
-        if (unit_c_b_phase[3]) begin
-            unit_c_addend |= 30'sd512;
-        end
+        unit_c_a0 = '0;
+        unit_c_a1 = '0;
+        unit_c_b0 = '0;
+        unit_c_b1 = '0;
+        unit_c_negate = 2'b00;
+        unit_c_addend = 30'sd512;
+        case (1'b1)
+            loop_phase[0]: begin
+                unit_c_a0 = rotation_z;
+                unit_c_a1 = rotation_y;
+                unit_c_b0 = n2_b;
+                unit_c_b1 = n3_b;
+                unit_c_negate = 2'b10;
+                unit_c_addend = 30'sd256;
+            end
+            loop_phase[1]: begin
+                unit_c_a0 = unit_w;
+                unit_c_a1 = unit_x;
+                unit_c_b0 = unit_w;
+                unit_c_b1 = unit_x;
+                unit_c_addend = -30'sd3144704;
+            end
+            loop_phase[2]: begin
+                unit_c_a0 = unit_y;
+                unit_c_a1 = unit_z;
+                unit_c_b0 = unit_y;
+                unit_c_b1 = unit_z;
+                unit_c_addend = {{2{square_partial[27]}}, square_partial};
+            end
+            loop_phase[3]: begin
+                unit_c_a0 = unit_y;
+                unit_c_b0 = gain;
+            end
+            default: begin
+            end
+        endcase
     end
-
-    assign unit_c_correction = unit_c_b_phase[0] ? n3_b : '0;
 
     psoct_recur_dot #(
         .A0_WIDTH(14),
@@ -627,7 +621,6 @@ module psoct_recur #(
         .B2_WIDTH(1),
         .A3_WIDTH(1),
         .B3_WIDTH(1),
-        .CORRECTION_WIDTH(12),
         .SUM_WIDTH(30)
     ) u_unit_c (
         .a0(unit_c_a0),
@@ -638,7 +631,7 @@ module psoct_recur #(
         .b2(1'b0),
         .a3(1'b0),
         .b3(1'b0),
-        .correction(unit_c_correction),
+        .negate({2'b00, unit_c_negate}),
         .addend(unit_c_addend),
         .sum(unit_c_sum)
     );
@@ -648,21 +641,37 @@ module psoct_recur #(
     logic signed [11:0] unit_d_a1;
     logic signed [15:0] unit_d_b0;
     logic signed [11:0] unit_d_b1;
-    logic signed [11:0] unit_d_correction;
     logic signed [29:0] unit_d_addend;
     logic signed [29:0] unit_d_sum;
 
     always_comb begin
-        unit_d_a0 = 14'(pick(unit_d_a_phase[0], rotation_y) | pick(unit_d_a_phase[1], rotation_x)
-                        | pick(unit_d_a_phase[3], unit_z));
-        unit_d_a1 = 12'(pick(unit_d_a_phase[0], ~rotation_x)
-                        | pick(unit_d_a_phase[1], ~rotation_z));
-
-        unit_d_b0 = pick(unit_d_b_phase[0], n1_b) | pick(unit_d_b_phase[1], n3_c)
-                  | pick(unit_d_b_phase[3], gain);
-        unit_d_b1 = 12'(pick(unit_d_b_phase[0], n2_b) | pick(unit_d_b_phase[1], n1_c));
-        unit_d_correction = unit_d_b1;
-        unit_d_addend = {unit_d_b_phase[3], unit_d_b_phase[0] | unit_d_b_phase[1], 8'd0};
+        unit_d_a0 = '0;
+        unit_d_a1 = '0;
+        unit_d_b0 = '0;
+        unit_d_b1 = '0;
+        unit_d_addend = 30'sd512;
+        case (1'b1)
+            loop_phase[0]: begin
+                unit_d_a0 = rotation_y;
+                unit_d_a1 = rotation_x;
+                unit_d_b0 = n1_b;
+                unit_d_b1 = n2_b;
+                unit_d_addend = 30'sd256;
+            end
+            loop_phase[1]: begin
+                unit_d_a0 = rotation_x;
+                unit_d_a1 = rotation_z;
+                unit_d_b0 = n3_c;
+                unit_d_b1 = n1_c;
+                unit_d_addend = 30'sd256;
+            end
+            loop_phase[3]: begin
+                unit_d_a0 = unit_z;
+                unit_d_b0 = gain;
+            end
+            default: begin
+            end
+        endcase
     end
 
     psoct_recur_dot #(
@@ -674,7 +683,6 @@ module psoct_recur #(
         .B2_WIDTH(1),
         .A3_WIDTH(1),
         .B3_WIDTH(1),
-        .CORRECTION_WIDTH(12),
         .SUM_WIDTH(30)
     ) u_unit_d (
         .a0(unit_d_a0),
@@ -685,7 +693,7 @@ module psoct_recur #(
         .b2(1'b0),
         .a3(1'b0),
         .b3(1'b0),
-        .correction(unit_d_correction),
+        .negate(4'b0010),
         .addend(unit_d_addend),
         .sum(unit_d_sum)
     );
@@ -708,24 +716,24 @@ module psoct_recur #(
     assign unit_d_round9 = {unit_d_sum[23:10], unit_d_sum[9] & (unit_d_sum[8:0] != '0)};
     assign unit_c_round11 = {unit_c_sum[26:12], unit_c_sum[11] & (unit_c_sum[10:0] != '0)};
 
-    // L3 results, or the identity
-    always_ff @(posedge rotation_clk) begin
-        if (rotation_identity) begin
-            rotation_w <= 12'sd1024;
-            rotation_x <= '0;
-            rotation_y <= '0;
-            rotation_z <= '0;
+    function automatic logic signed [11:0] saturate12(input logic signed [19:0] value);
+        if (value > 20'sd2047) begin
+            return 12'sd2047;
+        end else if (value < -20'sd2048) begin
+            return -12'sd2048;
         end else begin
-            rotation_w <= saturate12(unit_a_round10);
-            rotation_x <= saturate12(unit_b_round10);
-            rotation_y <= saturate12(unit_c_round10);
-            rotation_z <= saturate12(unit_d_round10);
+            return value[11:0];
         end
-    end
+    endfunction
 
-    // loop and axis-correction registers; e1 and e3 are saturated in cycle 11
-    logic signed [19:0] corrected1;
-    logic signed [19:0] corrected3;
+    assign rotation_w_next = saturate12(unit_a_round10);
+    assign rotation_x_next = saturate12(unit_b_round10);
+    assign rotation_y_next = saturate12(unit_c_round10);
+    assign rotation_z_next = saturate12(unit_d_round10);
+
+    // loop and axis-correction registers
+    logic signed [11:0] corrected1;
+    logic signed [11:0] corrected3;
 
     logic loop_phase1_clk;
 
@@ -755,111 +763,53 @@ module psoct_recur #(
         cross2 <= unit_d_round9;
         square_partial <= unit_c_sum[27:0];
         gain <= unit_c_round11;
-        corrected1 <= unit_a_round10;
-        corrected3 <= unit_b_round10;
+        corrected1 <= saturate12(unit_a_round10);
+        corrected3 <= saturate12(unit_b_round10);
     end
 
-    // axis vectoring CORDIC: sign fold and iterations 0-2 in cycle 11, 3-10 in 12-15 and
-    // 11-13 with the rounding in cycle 16
-    logic signed [15:0] vector_fold_x;
-    logic signed [15:0] vector_fold_y;
-    logic [3:0]         vector_turns;
+    // axis vectoring CORDIC: sign fold and iterations 0-1 in cycle 11, then 2-13 in 12-15
     logic signed [15:0] vector_x;
     logic signed [15:0] vector_y;
     logic [15:0]        vector_angle;
+    logic [2:0]         vector_turns;
+    logic               vector_zero;
     logic signed [15:0] vector_x_first;
     logic signed [15:0] vector_y_first;
     logic [2:0]         vector_turns_first;
-    logic signed [15:0] vector_fold_x_next;
-    logic signed [15:0] vector_fold_y_next;
-    logic               vector_turn2;
     logic [15:0]        vector_angle_start;
     logic signed [15:0] vector_x_next;
     logic signed [15:0] vector_y_next;
     logic [15:0]        vector_angle_next;
 
-    // The fold and iterations 0-1 act on multiples of four, so they are exact and linear.
-    // With s = -1 when x < 0, and the signs d1 and d0 of the two iterations, the result is
-    // x2 = s (k1 a + k2 b) and y2 = s (k1 b - k2 a) for a = x/4 and b = y/4, where
-    // (k1, k2) is (2, 6 d1) if d0 = d1 and (6, 2 d1) otherwise. Both candidates are summed
-    // while d0 is still being found, and the negations become complements plus constants.
     always_comb begin
-        logic signed [15:0] a;
-        logic signed [15:0] b;
-        logic               fold;
-        logic               turn1;
-        logic               turn0;
-        logic               b_zero;
-        logic               b_negated;
-        logic signed [15:0] a_folded;
-        logic signed [15:0] b_folded;
-        logic signed [15:0] a_turned;
-        logic signed [15:0] b_turned;
-        logic signed [15:0] difference;
-        logic signed [15:0] difference_negated;
-        logic signed [15:0] x_same;
-        logic signed [15:0] x_opposite;
-        logic signed [15:0] y_same;
-        logic signed [15:0] y_opposite;
-        a = 16'(saturate12(corrected3));
-        b = 16'(saturate12(corrected1));
-        b_zero = corrected1 == '0;
-
-        // d1 = +1 when s b >= 0
-        fold = corrected3[19];
-        turn1 = fold ? corrected1[19] || b_zero : !corrected1[19];
-
-        // d0 = +1 when s (b - d1 a) >= 0
-        difference = turn1 ? b - a : b + a;
-        difference_negated = turn1 ? a - b : -a - b;
-        turn0 = fold ? difference_negated >= 0 : difference >= 0;
-
-        // s a, s d1 b and -s d1 a as complements; the missing ones go into the constants
-        b_negated = fold ^ !turn1;
-        a_folded = a ^ {16{fold}};
-        b_folded = b ^ {16{fold}};
-        a_turned = a ^ {16{!b_negated}};
-        b_turned = b ^ {16{b_negated}};
-        x_same = (a_folded <<< 1) + (b_turned <<< 2) + (b_turned <<< 1)
-               + 16'(2 * fold + 6 * b_negated);
-        x_opposite = (a_folded <<< 2) + (a_folded <<< 1) + (b_turned <<< 1)
-                   + 16'(6 * fold + 2 * b_negated);
-        y_same = (b_folded <<< 1) + (a_turned <<< 2) + (a_turned <<< 1)
-               + 16'(2 * fold + 6 * !b_negated);
-        y_opposite = (b_folded <<< 2) + (b_folded <<< 1) + (a_turned <<< 1)
-                   + 16'(6 * fold + 2 * !b_negated);
-
-        vector_turns_first = {fold, turn1, turn0};
-        vector_x_first = turn0 == turn1 ? x_same : x_opposite;
-        vector_y_first = turn0 == turn1 ? y_same : y_opposite;
-    end
-
-    // iteration 2
-    always_comb begin
-        vector_turn2 = vector_y_first >= 0;
-        if (vector_turn2) begin
-            vector_fold_x_next = vector_x_first + (vector_y_first >>> 2);
-            vector_fold_y_next = vector_y_first - (vector_x_first >>> 2);
-        end else begin
-            vector_fold_x_next = vector_x_first - (vector_y_first >>> 2);
-            vector_fold_y_next = vector_y_first + (vector_x_first >>> 2);
+        logic signed [15:0] x;
+        logic signed [15:0] y;
+        x = {{2{corrected3[11]}}, corrected3, 2'b00};
+        y = {{2{corrected1[11]}}, corrected1, 2'b00};
+        vector_turns_first[2] = x < 0;
+        if (x < 0) begin
+            x = -x;
+            y = -y;
         end
-    end
-
-    // The fold registers are read only in the next cycle, so they can load at every edge.
-    always_ff @(posedge datapath_clk) begin
-        vector_fold_x <= vector_fold_x_next;
-        vector_fold_y <= vector_fold_y_next;
-        vector_turns <= {vector_turns_first, vector_turn2};
-    end
-
-    // angle after the fold and iterations 0-2, from their four decisions
-    always_comb begin
-        vector_angle_start = vector_turns[3] ? 16'd32768 : 16'd0;
-        for (int i = 0; i < 3; i++) begin
-            vector_angle_start = vector_turns[2 - i] ? vector_angle_start + ATAN[i]
-                                                     : vector_angle_start - ATAN[i];
+        for (int i = 0; i < 2; i++) begin
+            vector_turns_first[1 - i] = y >= 0;
+            if (y >= 0) begin
+                {x, y} = {x + (y >>> i), y - (x >>> i)};
+            end else begin
+                {x, y} = {x - (y >>> i), y + (x >>> i)};
+            end
         end
+        vector_x_first = x;
+        vector_y_first = y;
+    end
+
+    // angle after the fold and iterations 0-1, from their three decisions
+    always_comb begin
+        vector_angle_start = vector_turns[2] ? 16'd32768 : 16'd0;
+        vector_angle_start = vector_turns[1] ? vector_angle_start + ATAN[0]
+                                             : vector_angle_start - ATAN[0];
+        vector_angle_start = vector_turns[0] ? vector_angle_start + ATAN[1]
+                                             : vector_angle_start - ATAN[1];
     end
 
     always_comb begin
@@ -869,24 +819,32 @@ module psoct_recur #(
         logic signed [15:0] x_shifted;
         logic signed [15:0] y_shifted;
         logic [15:0]        step;
-        x = vector_x_phase[0] ? vector_fold_x : vector_x;
-        y = vector_y_phase[0] ? vector_fold_y : vector_y;
-        angle = vector_y_phase[0] ? vector_angle_start : vector_angle;
-        for (int j = 0; j < 2; j++) begin
-            x_shifted = (pick(vector_x_phase[0], x >>> (3 + j))
-                           | pick(vector_x_phase[1], x >>> (5 + j)))
-                        | (pick(vector_x_phase[2], x >>> (7 + j))
-                           | pick(vector_x_phase[3], x >>> (9 + j)));
-            y_shifted = (pick(vector_y_phase[0], y >>> (3 + j))
-                           | pick(vector_y_phase[1], y >>> (5 + j)))
-                        | (pick(vector_y_phase[2], y >>> (7 + j))
-                           | pick(vector_y_phase[3], y >>> (9 + j)));
-            step = '0;
-            for (int k = 0; k < 4; k++) begin
-                if (vector_y_phase[k]) begin
-                    step |= ATAN[3 + 2 * k + j];
+        x = vector_x;
+        y = vector_y;
+        angle = stage_valid[11] ? vector_angle_start : vector_angle;
+        for (int j = 0; j < 3; j++) begin
+            case (1'b1)
+                stage_valid[11]: begin
+                    x_shifted = x >>> (2 + j);
+                    y_shifted = y >>> (2 + j);
+                    step = ATAN[2 + j];
                 end
-            end
+                stage_valid[12]: begin
+                    x_shifted = x >>> (5 + j);
+                    y_shifted = y >>> (5 + j);
+                    step = ATAN[5 + j];
+                end
+                stage_valid[13]: begin
+                    x_shifted = x >>> (8 + j);
+                    y_shifted = y >>> (8 + j);
+                    step = ATAN[8 + j];
+                end
+                default: begin
+                    x_shifted = x >>> (11 + j);
+                    y_shifted = y >>> (11 + j);
+                    step = ATAN[11 + j];
+                end
+            endcase
             if (y >= 0) begin
                 x = x + y_shifted;
                 y = y - x_shifted;
@@ -902,42 +860,28 @@ module psoct_recur #(
         vector_angle_next = angle;
     end
 
-    // A pixel writes x, y and the angle at edges 12 to 15, and the next pixel's first write
-    // is at edge 16, after cycle 16 has read them.
+    // A pixel writes x and y at edges 11 to 14 and its angle at edges 12 to 15, so the next
+    // pixel's start at edge 15 drops only x and y of the last cycle. x never shrinks in
+    // vectoring mode, so it is zero after iteration 10 exactly when the input was (0, 0).
     always_ff @(posedge datapath_clk) begin
-        vector_x <= vector_x_next;
-        vector_y <= vector_y_next;
-        vector_angle <= vector_angle_next;
-    end
-
-    // Iterations 11-13 need only their decisions. Their angle steps and the half LSB of the
-    // rounding go into one sum, and rne is that sum with its LSB cleared on an exact tie. x
-    // never shrinks in vectoring mode, so it is zero after iteration 10 exactly when the
-    // input was (0, 0).
-    logic [11:0] angle_rounded;
-    logic        vector_zero;
-
-    always_comb begin
-        logic signed [15:0] x;
-        logic signed [15:0] y;
-        logic [15:0]        angle;
-        x = vector_x;
-        y = vector_y;
-        angle = vector_angle + 16'd8;
-        for (int i = 11; i < 14; i++) begin
-            if (y >= 0) begin
-                {x, y} = {x + (y >>> i), y - (x >>> i)};
-                angle = angle + ATAN[i];
-            end else begin
-                {x, y} = {x - (y >>> i), y + (x >>> i)};
-                angle = angle - ATAN[i];
-            end
+        if (stage_valid[10]) begin
+            vector_x <= vector_x_first;
+            vector_y <= vector_y_first;
+        end else begin
+            vector_x <= vector_x_next;
+            vector_y <= vector_y_next;
         end
-        angle_rounded = {angle[15:5], angle[4] && angle[3:0] != '0};
-        vector_zero = vector_x == '0;
+        vector_turns <= vector_turns_first;
+        vector_angle <= vector_angle_next;
+        vector_zero <= vector_x == '0;
     end
 
     // outputs
+    logic [11:0] angle_rounded;
+
+    assign angle_rounded = (vector_angle[15:4] + 12'(vector_angle[3]))
+                         & ~12'(vector_angle[3:0] == 4'b1000);
+
     logic stage15_clk;
 
     clock_gate u_stage15_gate (

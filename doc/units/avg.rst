@@ -19,31 +19,12 @@ at 4 cycles never collide. Registers that are read only in the cycle after they
 are loaded (the pair sums, the power accumulators, the divider) run without an
 enable, which saves a multiplexer per bit.
 
-No multiplexer of the datapath decodes the phase register itself. Each operand
-group has its own one-hot select flip-flops, loaded one cycle ahead from the
-phase before, so that its multiplexer starts from a register with a small load.
-In the pairs the select flip-flops also take the count bit of their memory,
-which comes from the next value of the read mask. The select flip-flops run on
-``datapath_clk`` without a reset. They equal the phases from the first edge of a
-pixel on, and every accumulator that a stale select could disturb before that
-edge is cleared in its first phase.
-
 Two ``psoct_avg_pair`` instances sit between the facing memories of the
 floorplan, ``u_pair_even`` between ``u_hist0`` and ``u_hist2`` and ``u_pair_odd``
 between ``u_hist1`` and ``u_hist3``. Each one adds the parts of its two read
 words and squares them, so that only its two part sums and its power share
 run to the center, beside the 60-bit write bus. The even pair also adds the
 current word, which it takes from the write bus.
-
-The squarers never take the read data or the pixel register directly, because
-those wires cross much of the block. The part sums are the one exception,
-since their adder is short. Each squarer instead reads an operand register of
-its own that is loaded one cycle earlier: the four squarers of a pair take the
-magnitudes of the parts, the current power takes its two parts from
-``sym_word`` and the pixel register, and the coherent power takes each new pair
-of A from the lanes as it is written. The pair and coherent squarers keep two
-copies of the operand register, one for the select bits of the partial
-products and one for the data bits, to halve the load on each.
 
 Schedule
 --------
@@ -73,21 +54,19 @@ register from the next cycle.
      -
    * - 3
      - read data in the wrapper registers until phase 6
-     - plus current S11 squared; pair operands Soff loaded
+     - plus current S11 squared; pair slot 0 (6 squarers 10x10)
      - pair sums of Soff
    * - 4
      -
-     - pair Soff squared (8 squarers 10x10); pair operands S00 loaded
+     - pair slot 1, current power added into the even pair
      - pair sums of S00; L and A of Soff
    * - 5
      -
-     - pair doubled, plus S00 squared and the current power in the even
-       pair; pair operands S11 loaded; Aoff squared (2 squarers 15x15); the
-       three earlier depths of D
+     - pair slot 2; Aoff squared (2 squarers 15x15)
      - pair sums of S11; L and A of S00
    * - 6
      -
-     - pair S11 squared; doubled, plus A00 squared
+     - pair slot 3; doubled, plus A00 squared
      - L and A of S11
    * - 7
      -
@@ -103,19 +82,13 @@ register from the next cycle.
      -
      - ``avg_valid``
 
-Each pair squarer takes three squares a pixel, the I or Q part of one word in
-Soff, S00 and S11 order. The pairs, the current word and the coherent power
-all put their Soff parts first and double the partial sum in the next cycle,
-so the weight of two costs no shift behind a squarer. At ``PIXEL_CYCLES`` = 4
-this uses 30 of the 40 slots of the ten 10x10 squarers and 6 of the 8 slots of
-the two 15x15 squarers.
-
-The window part of D, 20 times the masked powers of the three earlier depths,
-is summed in phase 5 into ``history_divisor``. By then the previous pixel has
-shifted the window in its phase 7 and this pixel has set its reach bits, so
-phase 7 adds only the two new shares. The five sample powers stay below 2^24
-and W below 2^26, so the split sum wraps nowhere and D is exactly the value of
-a single sum.
+Each pair squarer takes four squares a pixel. The two diagonal squarers of a
+pair take S00.I, S00.Q, S11.I and S11.Q of their own word, and the third takes
+the four Soff parts of both words with a fixed weight of two. The current word
+and the coherent power put their Soff parts first and double the partial sum
+in the next slot, so the weight of two costs no shift behind a squarer. This
+uses 30 of the 32 slots of the eight 10x10 squarers and 6 of the 8 slots of
+the two 15x15 squarers at ``PIXEL_CYCLES`` = 4.
 
 The sums L and A of the six parts are folded onto two lanes, one for the I and
 one for the Q part, which handle Soff, S00 and S11 in phases 4 to 6. The last
@@ -179,8 +152,8 @@ The read registers of the memory wrappers have their own gates on ``clk``.
      - 119
    * - ``u_phase5_gate``
      - ``phase[5]``
-     - window and A of S00, window part of D
-     - 138
+     - window and A of S00
+     - 108
    * - ``u_phase6_gate``
      - ``phase[6]``
      - window and A of S11
@@ -204,10 +177,9 @@ The read registers of the memory wrappers have their own gates on ``clk``.
 
 The phases, ``avg_valid``, the write slot, the valid bits, the snapshot and
 the read mask stay on ``clk``, and so do the memory enables and the write
-strobe, which drive the macro pins. The select flip-flops, the squarer
-operands, the pair sums, the power accumulators, the late S11 parts and the
-divider load at every edge of ``datapath_clk``, and the three depth-reach bits
-keep their enable.
+strobe, which drive the macro pins. The pair sums, the power accumulators,
+the late S11 parts and the divider load at every edge of ``datapath_clk``,
+and the three depth-reach bits keep their enable.
 
 Registers and size
 ------------------
@@ -220,23 +192,18 @@ Registers and size
    * - control: phases, output valid, write slot, valid bits, snapshot, read
        mask, memory enables
      - 31
-   * - select flip-flops of the operand groups
-     - 62
    * - pixel register and flags to the output
      - 93
    * - pair sums and power shares
      - 92
-   * - squarer operands and their copies
-     - 240
    * - window of L and A
      - 324
-   * - powers, window of P, divisor, window part of D, divider, depth reach,
-       late S11 parts
-     - 243
+   * - powers, window of P, divisor, divider, depth reach, late S11 parts
+     - 213
    * - output terms and uniformity
      - 98
    * - total
-     - 1,183
+     - 851
 
 Synthesis of the unit alone at the slow corner (1.08 V, 125 C) with the
 technology LEF gives the figures below. The memory wrappers' read registers
@@ -267,19 +234,6 @@ These figures are estimates from synthesis alone. The synthesis timing report,
 which loads wires more heavily than the estimate, shows the divider cycle and
 the phase-7 divisor sum up to 0.76 ns short, so they are the paths to watch
 after placement.
-
-Timing at 6.666 ns
-------------------
-
-Synthesis builds wide sums, and the final adder of a sum of squares, as small
-ripple adders, and once placed these missed 6.666 ns. The sums of D, the part
-sums, the pair powers and the coherent power are therefore written out in the
-RTL as rows of partial products, a carry-save tree and a parallel prefix
-adder. Together with the select flip-flops and the operand registers this
-leaves every path inside the unit at least 0.29 ns to spare after placement
-(slow corner, ideal clocks), where the phase decode and the ripple adders had
-left the worst path 0.25 ns short. The block grew by about 2,100 cells and
-320 flip-flops.
 
 Verification
 ------------

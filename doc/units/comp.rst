@@ -14,8 +14,8 @@ Line state
 ----------
 
 At ``line_load`` both memories are read at ``line_angle``, and three cycles
-later the two rows and their operand sums go into the matrix registers that
-the multipliers use. There is no separate pending copy, because the unit relies on two
+later the two rows go straight into the matrix register that the multipliers
+use. There is no separate pending copy, because the unit relies on two
 properties of the way ingress issues a line:
 
 * Depth 0 comes at least four cycles after ``line_load``, so the matrix is in
@@ -43,22 +43,13 @@ first one:
 For example, c = 3 + 2i and j = 5 + 7i give the products 3 x 12 = 36,
 7 x 5 = 35 and 5 x (-1) = -5, so c j = (36 - 35) + (36 - 5)i = 1 + 31i, the
 same as (15 - 14) + (21 + 10)i. The operand sums are 17 bits wide, so the
-multipliers are 17 x 16. They are formed as the operands load (j.re + j.im
-from ``pix_jones``, c.re + c.im and c.im - c.re from the memory read data) and
-kept in their own registers, so the multipliers start straight from
-registers. c.im is not kept, because only its sums are used. A K term
-C(r,0) J(0,c) + C(r,1) J(1,c) takes six real products, which are added up in
-pairs inside the multiplier trees into three product registers (34, 34 and 33
-bits). The next cycle forms the term from them, so no stage holds a
-multiplier and a wide sum.
-
-The term sum is written as a carry-save step followed by an adder whose
-upper 17 bits are formed twice and picked by the carry out of bit 17. Written
-as one three-input sum, synthesis built a 35-bit ripple adder that missed
-6.666 ns once the scan flip-flops were in.
+multipliers are 17 x 16. A K term C(r,0) J(0,c) + C(r,1) J(1,c) takes six
+real products, which are added up in pairs inside the multiplier trees into
+three product registers (34, 34 and 33 bits). The next cycle forms the term
+from them, so no stage holds a multiplier and a wide sum.
 
 The phase register has one bit per cycle after ``pix_valid``. The pixel is
-loaded into the Jones registers in the ``pix_valid`` cycle and goes to the
+loaded into the Jones register in the ``pix_valid`` cycle and goes to the
 multipliers at once.
 
 .. list-table::
@@ -94,12 +85,11 @@ multipliers at once.
      - S00, shift 14 + g, then ``sym_word`` and ``sym_valid``
 
 The row and column of each slot are always taken from the low halves of the
-matrix registers (``matrix_real``, ``matrix_sum``, ``matrix_diff``) and the
-Jones registers (``jones``, ``jones_sum``). The Jones registers are loaded
-with their halves swapped, so that column 1 comes first, and swap their halves
-on every cycle that they do not load. The matrix registers swap after phases 0
-and 2 and are back in order for the next pixel. No operand multiplexer sits in
-front of the multipliers, and the Jones registers need no hold multiplexer.
+matrix and Jones registers. The Jones register is loaded with its halves
+swapped, so that column 1 comes first, and swaps its halves on every cycle
+that it does not load. The matrix swaps after phases 0 and 2 and is back in
+order for the next pixel. No operand multiplexer sits in front of the
+multipliers, and the Jones register needs no hold multiplexer.
 
 The product, term and part registers load on every gated cycle, because each
 value is read in the next cycles only. The narrowed parts shift along three
@@ -179,8 +169,8 @@ which its registers load, so they need no hold multiplexer. Every gate takes
    * - ``u_matrix_gate``
      - ``clk``
      - ``line_step[2]``, ``phase[0]`` or ``phase[2]``
-     - matrix registers
-     - 200
+     - matrix register
+     - 128
    * - ``u_read_gate`` in ``u_cal_row0`` and ``u_cal_row1``
      - ``clk``
      - a read one cycle earlier
@@ -237,9 +227,6 @@ are the paths to watch after placement. Both versions reach the same
 shortest period in synthesis (6.5 ns with the same margin is missed by
 0.22 ns in both), so the new stages do not lengthen the critical path, and
 at 8.33 ns synthesis spends the time that they leave on smaller cells.
-
-The figures above predate the operand sum registers, which add 140
-flip-flops.
 
 The unit test is ``tests/unit/comp_tb.sv`` with vectors from
 ``tests/unit/comp_vectors.py``. Its run commands are in ``tools/``.

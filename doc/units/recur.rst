@@ -19,21 +19,17 @@ gap between pixels. A one-hot shift register of valid bits (on ``clk``, with
 reset) tells each block which cycle of its pixel it is in. Cycle n is the
 cycle that ends with the nth edge after the input register.
 
-The multiplexers of the two CORDICs and the four loop units do not decode
-``stage_valid`` themselves. Each operand group has its own copy of the bits
-it needs, loaded from the stage before, so its selects come straight from a
-flip-flop with a small fanout. There are 12 such copies of four bits, also on
-``clk`` with reset, and the multiplexers are plain AND-OR trees.
-
 .. list-table::
    :header-rows: 1
 
    * - Cycles
      - Work
    * - 0
-     - input register; iterations 2-5 of the rotation CORDIC by table
+     - input register; the rotation CORDIC's angle register starts at
+       RET - 3356, because the state after iterations 0 and 1 is
+       (14923, 4975, RET - 3356) for every RET from 0 to 4095
    * - 1 to 4
-     - rotation CORDIC, two iterations per cycle (6-7, 8-9, 10-11, 12-13)
+     - rotation CORDIC, three iterations per cycle (2-4, 5-7, 8-10, 11-13)
    * - 5 to 7
      - one 14 x 12 multiplier forms s n1, s n2 and s n3, one per cycle, and
        -pw is rounded from c in cycle 5
@@ -43,43 +39,23 @@ flip-flop with a small fanout. There are 12 such copies of four bits, also on
    * - 8 to 11
      - the loop (L0 to L3 below) and the axis correction
    * - 11
-     - saturation of e1 and e3, sign fold and iterations 0-2 of the
-       vectoring CORDIC
+     - sign fold and iterations 0-1 of the vectoring CORDIC
    * - 12 to 15
-     - vectoring CORDIC, two iterations per cycle (3-4, 5-6, 7-8, 9-10)
+     - vectoring CORDIC, three iterations per cycle
    * - 16
-     - decisions of iterations 11-13, AXIS rounding and the output register
+     - AXIS rounding and the output register
 
-The rotation CORDIC's first two iterations give (14923, 4975, RET - 3356)
-for every RET from 0 to 4095. Its decisions depend on the angle alone, and
-iterations 2-5 take one of only eight paths, chosen by the interval that RET
-falls in (bounds 155, 801, 1447, 2098, 2749, 3356 and 3963). Cycle 0 compares
-RET with the bounds, keeps the path number and loads the angle after
-iteration 5 (RET plus an offset from the path). Cycle 1 takes x and y after
-iteration 5 from an eight-entry table instead of the registers. A pixel then
-writes x and y at edges 1 to 4 only, and the next pixel can start at edge 4.
-The table holds exactly the state that the plain iterations reach, for every
-12-bit RET.
-
-The vectoring CORDIC's fold and iterations 0-1 work on multiples of four, so
-they are exact and linear. With s = -1 when e3 < 0 and the decisions d1 and
-d0 of iterations 0 and 1, the result is x = s (k1 e3 + k2 e1) and
-y = s (k1 e1 - k2 e3), where (k1, k2) is (2, 6 d1) when d0 = d1 and
-(6, 2 d1) otherwise. Cycle 11 sums both candidates while it finds
-d0 and takes the negations as complements plus constants. That leaves time
-for the saturation of e1 and e3 and for iteration 2. The fold registers are
-read only in cycle 12.
-
-The shared vectoring registers are written at edges 12 to 15, and the next
-pixel's first write is at edge 16, after cycle 16 has read them. Iterations
-11-13 only decide the last three angle steps, so cycle 16 finds them from the
-registers and adds the steps and the half LSB of the AXIS rounding in one
-sum. The angle after the fold and iterations 0-2 is one of 16 constants, so
-four decision bits carry it from cycle 11 to cycle 12.
+Cycle 1 takes the rotation CORDIC's x and y from the constants instead of
+its registers. A pixel then writes x and y at edges 1 to 4 only, and the next
+pixel can start at edge 4. The vectoring CORDIC writes x and y at edges 11 to
+14 and its angle at edges 12 to 15, so the next pixel's start at edge 15
+drops only the x and y of the last cycle, which nothing reads. The angle
+after the fold and iterations 0-1 is one of eight constants, so three
+decision bits carry it from cycle 11 to cycle 12.
 
 The vectoring CORDIC's x never decreases, so it is zero after iteration 10
-exactly when the input was (0, 0). A test of it in cycle 16 gives the zero
-case of the specification at the output.
+exactly when the input was (0, 0). A flag taken from it in cycle 15 gives the
+zero case of the specification at the output.
 
 The pixel fields that must outlive the next pixel's arrival are copied every
 four cycles (edges 0, 4, 8 and 12), and the output register at edge 16 is
@@ -89,13 +65,11 @@ The loop
 --------
 
 Four dot-product units (``psoct_recur_dot``) with 4, 4, 2 and 2 multipliers
-form the loop. Each sums its products, a correction row and an addend in
-one compressor tree. The operands are chosen by the cycle. A product that
-must be subtracted takes the one's complement of its first operand, which
-the multiplexer selects directly from the register, and its second operand
-as the correction row, because -a b = (~a) b + b. Each unit subtracts at
-most one product per cycle. The loop writes q(z) at the end of L3, and the
-next pixel reads it in its own L0 four or more cycles later.
+form the loop. Each sums its products and an addend in one compressor tree.
+The operands are chosen by the cycle. A product that must be subtracted
+takes the one's complement of its first operand plus one extra row of its
+second, because -a b = (~a) b + b. The loop writes q(z) at the end of L3,
+and the next pixel reads it in its own L0 four or more cycles later.
 
 .. list-table:: Products per unit and loop cycle
    :header-rows: 1
@@ -139,9 +113,7 @@ and e3 are subtracted in their trees.
 
 The cross products use q(z-1) as it stands in the loop register. t'_1 is
 formed as rne(q_z n2 - q_y n3, 9), and likewise t'_2 and t'_3, which equals
-rne(2 (u x n), 10) because rounding to nearest even is symmetric. e1 and e3
-are stored as their 20-bit rounding and saturated to 12 bits in cycle 11, so
-that L2 ends at the rounding.
+rne(2 (u x n), 10) because rounding to nearest even is symmetric.
 
 Every rounding adds half an LSB as the addend of its tree. rne is then the
 shifted sum with its LSB cleared when the bits shifted out are all zero,
@@ -170,8 +142,8 @@ registers at edge k + 1.
    * - ``u_loc_valid_gate``
      - ``loc_valid``
      - 0
-     - first copy of the pixel fields, rotation CORDIC path
-     - 70
+     - first copy of the pixel fields
+     - 67
    * - ``u_stage3_gate``
      - ``stage_valid[3]``
      - 4
@@ -220,10 +192,9 @@ registers at edge k + 1.
 
 The identity and the loop result share ``u_rotation_gate``, because a
 register can hang from one gated clock only, and the identity still takes
-priority inside it. The stage-valid register, its copies for the
-multiplexers and ``res_valid`` stay on ``clk``. Both CORDICs, the vectoring
-fold registers, the negated step parts, (q x n)_2, the partial square, -g
-and the corrected axis load at every edge of ``datapath_clk`` and have no
+priority inside it. The stage-valid register and ``res_valid`` stay on
+``clk``. Both CORDICs, the negated step parts, (q x n)_2, the partial square,
+-g and the corrected axis load at every edge of ``datapath_clk`` and have no
 group gate.
 
 Widths
