@@ -125,7 +125,7 @@ check-pins-release-case:
 own-checks:
 	$(MAKE) --no-print-directory -k xcheck check-floorplan check-floorplan-case check-scan check-scan-case \
 	    check-current-density check-current-density-case report-avg-paths check-pins-release check-pins-release-case \
-	    CHECKS_DB=$(FLOW_RESULTS)/6_final.odb CHECKS_SIGNOFF=$(SIGNOFF_OUT) \
+	    CHECKS_DB=$(ECO_RESULTS)/6_final.odb CHECKS_SIGNOFF=$(SIGNOFF_OUT) \
 	    CHECKS_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
 
 # power of the sign-off run by part and unit, and how long each clock gate is open

@@ -1,5 +1,7 @@
 # After the clock tree: s_axil_aclk delayed to the clk tree, then timing repair
 
+source [file join [file dirname [info script]] optimization.tcl]
+
 source [file join [file dirname [info script]] clock_latency.tcl]
 
 # Constraints with propagated clocks and port budgets from the mean arrival

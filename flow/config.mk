@@ -52,3 +52,7 @@ export IO_PLACER_V = Metal4
 # clock tree, routing and finishing
 include $(FLOW_DIR)/clock_tree.mk
 include $(FLOW_DIR)/routing.mk
+
+# optimization aims (flow/optimization.tcl)
+export AREA_PER_POWER ?= 1
+export SPEND_SLACK ?= 0

@@ -29,7 +29,7 @@ FLOW_ENV = FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_RESULTS=$(FLOW_RESULTS) FLOW_LIBS
 	FLOW_SDC=$(abspath $(FLOW_SDC)) FLOW_PLACED=$(FLOW_PLACED)
 
 .PHONY: flow-outline flow-floorplan flow-global-place flow-ci flow-place flow-cts flow-grt \
-	flow-route flow-final flow-clock-report flow-timing flow-image flow-final-image flow-early \
+	flow-route flow-routed flow-final flow-clock-report flow-timing flow-image flow-final-image flow-early \
 	flow-clean check-floorplan check-floorplan-case
 
 # outline from the synthesized area
@@ -43,12 +43,13 @@ $(FLOW_LIBS)/%.lib: $(FLOW_PLATFORM)/lib/%.lib
 
 # Each stage starts again when its own scripts or settings change, and every later stage follows.
 # A change to the netlist, the constraints or a floorplan or placement script starts from the top.
-FLOW_PLACE_INPUTS = flow/config.mk flow/floorplan.mk $(addprefix flow/,floorplan.tcl make_tracks.tcl \
+FLOW_PLACE_INPUTS = flow/config.mk flow/floorplan.mk $(addprefix flow/,floorplan.tcl make_tracks.tcl optimization.tcl \
 	fastroute.tcl layer_parasitics.tcl scan_replace.tcl tapcell.tcl pdn.tcl sram_registers.tcl \
 	after_global_place.tcl scan_stitch.tcl spare_cells.tcl)
 FLOW_CTS_INPUTS = $(FLOW_SHIFT_SDC) flow/clock_tree.mk flow/after_clock_tree.tcl flow/clock_latency.tcl \
 	flow/sram_clock.tcl
 FLOW_ROUTE_INPUTS = flow/routing.mk flow/before_global_route.tcl flow/after_detailed_route.tcl
+FLOW_ROUTED = $(FLOW_WORK)/routed
 FLOW_FINAL = $(FLOW_WORK)/final
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_SRAM_VIEWS) $(FLOW_PLACE_INPUTS)
@@ -94,11 +95,16 @@ $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 
-$(FLOW_FINAL)/psoct_engine.def: $(FLOW_RESULTS)/6_final.odb
-	mkdir -p $(FLOW_FINAL)
+$(FLOW_ROUTED)/psoct_engine.def: $(FLOW_RESULTS)/6_final.odb
+	mkdir -p $(FLOW_ROUTED)
 	$(FLOW_ENV) FLOW_DB=$< FLOW_DEF=$@ $(FLOW_OPENROAD) -exit flow/write_def.tcl
-	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_FINAL)/psoct_engine.gds
-	cp $(FLOW_RESULTS)/6_final.v $(FLOW_FINAL)/psoct_engine.v
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_ROUTED)/psoct_engine.gds
+	cp $(FLOW_RESULTS)/6_final.v $(FLOW_ROUTED)/psoct_engine.v
+
+flow-routed: $(FLOW_ROUTED)/psoct_engine.def
+
+# The timing ECO on the routed database gives the final layout (flow/eco.mk).
+include flow/eco.mk
 
 flow-final: $(FLOW_FINAL)/psoct_engine.def
 

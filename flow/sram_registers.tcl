@@ -1,5 +1,7 @@
 # SRAM read registers beside their pins
 
+source [file join [file dirname [info script]] optimization.tcl]
+
 # The read data leaves the SRAM about 6.5 ns after the clock at the slow corner and is registered
 # at once, so each read register is put in the first rows outside its SRAM's halo, under its
 # A_DOUT pin, and held there through global placement.

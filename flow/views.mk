@@ -27,9 +27,9 @@ views: $(VIEWS)
 
 # The flow's final database and GDS are copied together, so every view comes from one layout
 # while the flow goes on.
-$(VIEWS_WORK)/final.odb: $(FLOW_RESULTS)/6_final.odb
+$(VIEWS_WORK)/final.odb: $(ECO_RESULTS)/6_final.odb
 	mkdir -p $(VIEWS_WORK)
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_WORK)/final.gds
+	cp $(ECO_RESULTS)/6_final.gds $(VIEWS_WORK)/final.gds
 	cp $< $@
 
 $(VIEWS_DIR)/psoct_engine.gds: $(VIEWS_WORK)/final.odb
