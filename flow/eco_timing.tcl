@@ -50,10 +50,12 @@ foreach inst [$block getInsts] {
 }
 
 # repair
-# The failing paths are the last few of the flow. Setup gets a small margin against the
-# difference between this session's timing and sign-off's, hold the flow's own.
+# The failing paths are the last few of the flow, and these parasitics are sign-off's own, so
+# setup and hold get small margins. Area counts for little in this core, and the repair would
+# else stop short of a near miss.
+set_opt_config -area_per_period $::env(ECO_AREA_PER_PERIOD)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 detailed_placement
 check_placement
 utl::info FLW 985 "repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"

@@ -7,7 +7,8 @@ FLOW_NETLIST ?= build/synth/psoct_engine.v
 FLOW_SDC ?= constraints/func.sdc
 FLOW_SHIFT_SDC ?= constraints/shift.sdc
 FLOW_WORK ?= $(abspath build/flow)
-FLOW_CORES ?= 8
+# Results repeat exactly only at one thread count, so the count is fixed.
+FLOW_CORES ?= 6
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/psoct_engine/base
 FLOW_PLACED = $(FLOW_WORK)/place
 FLOW_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
