@@ -7,7 +7,8 @@ SLOW_LIBS ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
              $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
 
 PIXEL_CYCLES ?= 4
-TOOL_THREADS ?= 4
+# Results repeat exactly only at one thread count, so the count is fixed.
+TOOL_THREADS ?= 6
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design_150.json"))["files"]))' \
                 2>/dev/null || ls rtl/*.sv)
 
