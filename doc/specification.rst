@@ -928,10 +928,58 @@ flip-flops and the SRAM clock buffers seven cells. Against this stand the
 rebuffers that the registered selects make unnecessary, and the flow's power
 recovery, which downsizes cells on paths with slack after global routing.
 The power goal is checked in every sign-off run, and what each step gained
-is in the run record. The synthesized size is about 70,000 cells, which
-replaces the 73,000 of release 1.0 as the planned size of this grade. The
+is in the run record. Synthesized at 6.666 ns the block has 68,368 cells
+(buffers and ties aside) and 6,478 flip-flops, so about 68,000 cells replaces
+the 73,000 of release 1.0 as the planned size of this grade. The
 averaging network's report of its 20 worst paths is redone on the routed
 database at 6.666 ns by ``make signoff``.
+
+Measured
+~~~~~~~~
+
+The fixes were judged on the routed block by the sign-off command's timing
+and power, since placement alone showed neither the flow's repair nor the
+clock tree's share. Each row is a whole flow from the same synthesis script.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Setup (ns)
+     - Power (mW)
+     - Flip-flops
+   * - Trial RTL with the early SRAM clocks
+     - -0.012
+     - 81.99
+     - 6,472
+   * - With the reset copies, the line counter and the spares
+     - -0.117
+     - 83.15
+     - 6,510
+   * - Registered selects in all four arithmetic units as well
+     - -0.092
+     - 90.8
+     - 7,204
+   * - Reset copies, line counter, spares, and the clock tree below
+     - +0.041
+     - 81.01
+     - 6,510
+
+The registered selects did what they were meant to at placement (the
+averaging network went from -0.25 to +0.29 ns, the recursion from -0.68 to
+-0.62 ns), but the flow's repair had already closed those paths at sign-off,
+except for the recursion's loop, and the 694 new flip-flops and their clock
+branches cost 7.6 mW. They were taken out again, and the units are those of
+release 1.2. The recursion's loop missed by 0.1 ns because of the clock tree:
+with a buffer every 200 um the trunk ran through 35 levels along the strip,
+3.1 ns of insertion delay at the slow corner, and the 5% OCV on the clock
+branches that a path's two registers do not share cost about as much as the
+miss. Left to place its own levels, the tree builder gave 2.3 ns and 9.2 mW
+instead of 10.9 mW, and the block met setup with the power goal. Pricing
+power in the optimization (``AREA_PER_POWER``) left the total unchanged
+(83.27 against 83.15 mW) and is kept for the clock-aware placement. The
+timing ECO stage on the routed database then starts from sign-off's own
+parasitics and repairs what is left.
 
 Release 1.2 ECO: uniformity threshold
 -------------------------------------
