@@ -30,7 +30,7 @@ FLOW_ENV = FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_RESULTS=$(FLOW_RESULTS) FLOW_LIBS
 	FLOW_SDC=$(abspath $(FLOW_SDC)) FLOW_PLACED=$(FLOW_PLACED)
 
 .PHONY: flow-outline flow-floorplan flow-global-place flow-ci flow-place flow-cts flow-grt \
-	flow-route flow-routed flow-final flow-clock-report flow-timing flow-image flow-final-image flow-early \
+	flow-route flow-routed flow-final flow-clock-report flow-timing flow-image flow-final-image flow-units-image flow-early \
 	flow-clean check-floorplan check-floorplan-case
 
 # outline from the synthesized area
@@ -137,6 +137,12 @@ flow-clock-report: $(FLOW_RESULTS)/$(FLOW_CLOCK_STAGE).odb
 flow-image: $(FLOW_PLACED)/psoct_engine.def
 	$(FLOW_ENV) FLOW_DEF=$< FLOW_IMAGE=$(FLOW_PLACED)/psoct_engine.png QT_QPA_PLATFORM=offscreen \
 	    $(FLOW_VIEWER) -exit flow/save_image.tcl
+
+# Each unit's registers and SRAMs in its own highlight colour, in the order ingress, compensation,
+# averaging, differential stage, recursion, egress, register file, spares.
+flow-units-image: $(FLOW_FINAL)/psoct_engine.def
+	$(FLOW_ENV) FLOW_DEF=$< FLOW_IMAGE=$(FLOW_FINAL)/psoct_engine_units.png QT_QPA_PLATFORM=offscreen \
+	    $(FLOW_VIEWER) -gui -exit flow/save_image_units.tcl
 
 flow-final-image: $(FLOW_FINAL)/psoct_engine.def
 	$(FLOW_ENV) FLOW_DEF=$< FLOW_IMAGE=$(FLOW_FINAL)/psoct_engine.png QT_QPA_PLATFORM=offscreen \
