@@ -96,7 +96,8 @@ equiv: $(EQ_NETLIST)
 
 # equivalence of a layout netlist with the synthesized one
 # The layout keeps every register and net name, so the flip-flops are paired by name and the proof
-# is combinational. make equiv on the synthesized netlist carries it on to the RTL, because a direct
+# is combinational. The spare cells have no partner and no function, and are taken out of the
+# layout's copy first; the checker refuses registers without a partner in a paired job. make equiv on the synthesized netlist carries it on to the RTL, because a direct
 # proof of the placed netlist left the squares of the averaging network undecided.
 EQ_GOLDEN ?= $(SYNTH_NETLIST)
 EQ_LAYOUT_BUDGET_S ?= 600
@@ -105,7 +106,8 @@ EQ_LAYOUT_BUDGET_S ?= 600
 equiv-layout: $(EQ_GOLDEN) $(EQ_NETLIST)
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	python3 tools/remove_output.py scan_out $(EQ_GOLDEN) > $(EQ_DIR)/in/golden.v
-	python3 tools/remove_output.py scan_out $(EQ_NETLIST) > $(EQ_DIR)/in/netlist.v
+	python3 tools/remove_output.py scan_out $(EQ_NETLIST) > $(EQ_DIR)/netlist_ports.v
+	python3 tools/remove_spares.py $(EQ_DIR)/netlist_ports.v > $(EQ_DIR)/in/netlist.v
 	@{ echo "input_paths: ['in/golden.v', 'in/netlist.v']"; \
 	  echo "verilog_design1_top: 'psoct_engine'"; \
 	  echo "verilog_design2_top: 'psoct_engine'"; \
