@@ -50,9 +50,10 @@ foreach inst [$block getInsts] {
 }
 
 # repair
-# The failing paths are the last few of the flow, and these parasitics are sign-off's own, so
-# setup and hold get small margins. Area counts for little in this core, and the repair would
-# else stop short of a near miss.
+# These parasitics are sign-off's own, so setup and hold get small margins. The repair's stock
+# price of period against area took back every setup step on a layout 0.098 ns short, and so did
+# the higher price set here, so the stage is not relied on for setup: the routed layout must meet
+# it, and the stage pads the hold ends that sign-off's extraction shows too narrow.
 set_opt_config -area_per_period $::env(ECO_AREA_PER_PERIOD)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
