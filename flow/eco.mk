@@ -1,7 +1,7 @@
 # Timing ECO on the routed database
-# The routed layout is timed by the sign-off command alone, and its last violations are repaired
-# on its own database with the parasitics that sign-off extracted. The stage runs under a variant
-# of its own, and the stock flow then writes its final report and GDS.
+# The routed layout is timed by the sign-off command alone, and what that timing still shows is
+# repaired on its own database with the parasitics that sign-off extracted. The stage runs under
+# a variant of its own, and the stock flow then writes its final report and GDS.
 ECO_VARIANT = eco
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/psoct_engine/$(ECO_VARIANT)
 ECO_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/psoct_engine/$(ECO_VARIANT)
