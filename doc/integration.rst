@@ -11,13 +11,43 @@ described in *psoct_engine interface*, and the clocking and floorplan in
 *psoct_engine specification*. These notes cover what the top needs to place
 the block, feed it, fill it and time against its views.
 
-The figures below come from the views of release 1.2
-(runs/10-release-1.2-eco.rst, commit f01b6b4), written by ``make eco-views``
-from the ECO's routed layout on a clean checkout, unless another release is
-named. The density table comes from the views of runs/06-signoff-pass.rst
-(commit fed94d9). Those of releases 1.1 and 1.2 differ by at most 0.5 point
-(Metal1 24.55% and 24.58% against 25.00%, Metal5 6.38% and 6.46% against
-6.40%), and no rule changes side.
+The figures below come from the views of release 2.0, the 150 MHz grade
+(runs/11-release-2.0.rst), written by ``make views`` on a clean checkout of
+cc5a554 after its ``make signoff``, unless another release is named. The
+density table comes from the views of runs/06-signoff-pass.rst (commit
+fed94d9). Those of releases 1.1 to 2.0 differ by at most 0.5 point (Metal1
+25.27% in release 2.0 against 25.00%, Metal5 6.34% against 6.40%), and no
+rule changes side.
+
+Release 2.0
+-----------
+
+Release 2.0 is the same block at 150 MHz, with the function and register map
+of release 1.2. For the top it changes the following.
+
+* ``clk`` runs at 150 MHz (6.666 ns) and ``s_axil_aclk`` at 75 MHz
+  (13.332 ns), still divided from ``clk`` with aligned rising edges.
+* The clock insertion delay falls from about 3.1 ns to 2.31 ns at the slow
+  corner (1.03 ns fast), because the ``clk`` tree now has fewer levels. The
+  SRAMs' clock pins are fed from higher in the tree and lead the registers by
+  1.22 to 1.42 ns at the slow corner, so the models' earliest clock arrival
+  (``min_clock_tree_path`` of ``clk``) is an SRAM's, 0.76 ns slow and 0.38 ns
+  fast. The registers on the port paths lie within 85 ps of the mean arrival.
+* The port budgets stay in nanoseconds, so the port slacks shrink with the
+  period: through the new models the worst are +0.733 ns on ``m_axis_tready``,
+  +0.774 ns on the output stream and +1.017 ns on the input stream (slow
+  corner, setup).
+* The block draws 81.0 mW on the sustained workload (typical corner), 67.5 mA
+  from the supply. The busiest straps, near x = 2,840 to 3,070 um, carry about
+  3.4 mA each, at most 1.8 mA at one end, and the east end's straps under
+  0.5 mA. The static drop is 0.48% (5.8 mV) with every strap fed at both ends.
+* The outline, the pins, their shapes and the supply straps are those of
+  release 1.2, which ``make check-pins-release`` shows against a list written
+  from release 1.2's routed DEF (``tests/cases/pins_release_1.2.tsv``). The
+  pin order files are unchanged.
+
+A top built on the release 1.2 views must be timed again with these, and its
+clock tree built for the new insertion delay.
 
 Release 1.2
 -----------
@@ -32,17 +62,17 @@ ECO's sign-off run checks against release 1.1's routed DEF (0 changes). The
 views are delivered again from the ECO database because the netlist, the
 parasitics and the timing models change. Against release 1.1 the port
 slacks through the models move by up to 44 ps (the AXI4-Lite outputs at the
-slow corner, now +6.209 ns), and the clock insertion range of
-``s_axil_aclk`` widens by about 45 ps at the slow corner, so a top built on
-the release 1.1 views must be timed again with the new ones.
+slow corner, +6.209 ns then), and the clock insertion range of
+``s_axil_aclk`` widened by about 45 ps at the slow corner, so a top built on
+the release 1.1 views had to be timed again with those of release 1.2.
 
 Views
 -----
 
 ``make views`` writes every view into ``build/views/`` from the flow's final
-database, which it copies first, so that all views come from one layout.
-``make eco-views`` writes those of release 1.2 into ``build/eco/views/`` from
-the ECO's final database in the same way.
+database (after the timing ECO stage), which it copies first, so that all
+views come from one layout. The views of release 1.2 are rebuilt from its
+commit, b484568, with ``make eco-views``.
 
 .. list-table::
    :header-rows: 1
@@ -178,19 +208,19 @@ straps and 522 on the VSS straps.
 
 The block was closed against a static drop of 3% of the supply on each rail,
 counted from the strap ends (``ir_drop_pct`` in the sign-off limits). The
-sign-off run of release 1.2 fed every strap at its north and south ends and
-measured 0.39% (4.7 mV) on the worse rail, at 62.0 mW on the sustained
-workload (typical corner). The top must feed every strap at least at both
+sign-off run of release 2.0 fed every strap at its north and south ends and
+measured 0.48% (5.8 mV) on the worse rail, at 81.0 mW on the sustained
+workload (typical corner). Release 1.2 measured 0.39% at 62.0 mW. The top must feed every strap at least at both
 ends, or more often along it, and its own drop from the bumps to the straps
 comes on top of the block's. The chip's budget must therefore hold the
-block's 3% plus the top's share. Only the 3% is promised, not the 0.39%.
+block's 3% plus the top's share. Only the 3% is promised, not the 0.48%.
 
 Clocks
 ------
 
-``clk`` runs at 120 MHz (8.333 ns) and ``s_axil_aclk`` at 60 MHz
-(16.666 ns). The top's clock generator divides ``s_axil_aclk`` from ``clk``,
-and both must reach the block's pins with their rising edges aligned, because
+``clk`` runs at 150 MHz (6.666 ns) and ``s_axil_aclk`` at 75 MHz
+(13.332 ns), 120 and 60 MHz in releases 1.0 to 1.2. The top's clock
+generator divides ``s_axil_aclk`` from ``clk``, and both must reach the block's pins with their rising edges aligned, because
 the two clocks are timed as one synchronous pair with no clock groups and the
 register file's transfers are single-cycle paths. Inside the block, the
 ``s_axil_aclk`` tree is delayed at its root to match the ``clk`` tree at the
@@ -206,19 +236,25 @@ give the earliest and latest register, at the smallest input transition:
 ==================  ================  ================
 Clock pin           Slow (ns)         Fast (ns)
 ==================  ================  ================
-``clk``             2.907 to 3.176    1.189 to 1.300
-``s_axil_aclk``     3.047 to 3.131    1.328 to 1.349
+``clk``             0.756 to 2.389    0.377 to 1.053
+``s_axil_aclk``     2.278 to 2.314    0.932 to 0.965
 ==================  ================  ================
+
+The earliest ``clk`` sink is an SRAM's clock pin, which leads the registers
+on purpose (see *psoct_engine specification*, section 150 MHz grade). The
+registers themselves lie within the tree's skew of 0.24 ns below the latest
+arrival.
 
 The top's clock tree must treat the block's clock pins as sinks with this
 insertion delay, and reach them that much earlier than the neighbours'
 registers. A top that feeds the block's clock pins together with the
 neighbours' registers launches into the block an insertion delay early. Hold
 at the inputs would then miss by about that delay less the hold slack in the
-table of the views check, about 2.3 ns at the slow corner and 1.0 ns at the
+table of the views check, about 1.8 ns at the slow corner and 0.8 ns at the
 fast corner. The clock gates of release 1.1 put every gated register one gate
-and a subtree further from the pin, which raised this insertion delay by
-about 0.4 ns at the slow corner against release 1.0.
+and a subtree further from the pin (about 0.4 ns more at the slow corner than
+release 1.0), and release 2.0's tree with fewer levels took about 0.8 ns off
+again.
 
 The models are written one corner at a time, from the functional constraints
 without their ``set_driving_cell`` lines, so that the fast model has its own
@@ -235,8 +271,8 @@ Port budgets
 The block was closed against these budgets. Each counts from the clock edge
 at the block's register nearest the mean clock arrival, which
 ``psoct_engine.sdc`` names as the ``-reference_pin`` of every port delay
-(``u_egress.m_axis_tdata[19]`` for ``clk``, ``u_regs.read_address[13]`` for
-``s_axil_aclk``). Every minimum delay is 0.
+(``u_avg.current_power[12]`` for ``clk``, ``u_regs.write_data[14]`` for
+``s_axil_aclk`` in release 2.0). Every minimum delay is 0.
 
 .. list-table::
    :header-rows: 1
@@ -275,8 +311,8 @@ checks, with the 5% derates, from the block's own timing in ``sta``):
 ==================  ================  ================
 Reference           Slow (ns)         Fast (ns)
 ==================  ================  ================
-``clk``             2.928 to 3.236    1.220 to 1.348
-``s_axil_aclk``     2.956 to 3.267    1.284 to 1.419
+``clk``             2.171 to 2.399    0.972 to 1.074
+``s_axil_aclk``     2.202 to 2.434    0.908 to 1.002
 ==================  ================  ================
 
 For example, a bin of the input stream may arrive at the north pins up to
@@ -284,7 +320,7 @@ For example, a bin of the input stream may arrive at the north pins up to
 its tree so that the FFT block's launching register sees the same edge as
 ours, its clock-to-pin delay may be 3.75 ns. Measured from a clock pin that
 the top feeds at the same time as the block's, the FFT block may take
-3.233 + 3.75 = 6.983 ns at the slow corner, which is how the stand-ins of the
+2.399 + 3.75 = 6.149 ns at the slow corner, which is how the stand-ins of the
 views check are drawn. Every input was driven by an ``sg13g2_buf_4``, and
 every output loaded with 10 fF, except the AXI4-Lite outputs, which were
 loaded with 20 fF for the longer route to the interconnect.
@@ -429,8 +465,8 @@ Checks of the views
 2 um inside the edge, TopMetal1 open over every strap, each strap must run
 the full height, and nothing above TopMetal1 may be obstructed. A copy whose
 Metal1 obstruction was removed is rejected. ``make views-check`` then runs
-four checks on the views in ``build/views/``. On the views of release 1.2
-(``build/eco/views/``), as on those of release 1.1, all of them passed.
+four checks on the views in ``build/views/``. On the views of release 2.0,
+as on those of releases 1.1 and 1.2, all of them passed.
 
 * The abstract is placed in a small top between stand-ins of the FFT block
   (north) and the scan converter (south), each 10.08 um away with a pin facing
@@ -459,26 +495,26 @@ timing (ns):
 Port paths                        Slow,    Slow,    Fast,    Fast,
                                   models   block    models   block
 ================================  =======  =======  =======  =======
-Input stream in, setup            2.448    2.440    3.612    3.607
-Input stream in, hold             0.572    0.574    0.194    0.193
-``s_axis_tready`` out, setup      3.467    3.475    4.007    4.011
-``s_axis_tready`` out, hold       0.700    0.697    0.233    0.232
-Output stream out, setup          2.416    2.425    3.933    3.938
-Output stream out, hold           0.749    0.746    0.287    0.285
-``m_axis_tready`` in, setup       1.308    1.298    3.337    3.332
-``m_axis_tready`` in, hold        0.895    0.897    0.351    0.352
-AXI4-Lite in, setup               4.654    4.653    6.174    6.174
-AXI4-Lite in, hold                0.384    0.385    0.112    0.111
-AXI4-Lite out, setup              6.209    6.209    6.849    6.849
-AXI4-Lite out, hold               0.514    0.515    0.177    0.179
+Input stream in, setup            1.017    1.010    1.990    1.985
+Input stream in, hold             0.363    0.364    0.118    0.119
+``s_axis_tready`` out, setup      1.683    1.688    2.318    2.322
+``s_axis_tready`` out, hold       0.797    0.794    0.249    0.248
+Output stream out, setup          0.774    0.776    2.295    2.298
+Output stream out, hold           0.756    0.754    0.292    0.290
+``m_axis_tready`` in, setup       0.733    0.726    2.119    2.115
+``m_axis_tready`` in, hold        0.784    0.786    0.300    0.301
+AXI4-Lite in, setup               1.967    1.966    3.112    3.111
+AXI4-Lite in, hold                0.330    0.339    0.104    0.104
+AXI4-Lite out, setup              2.976    2.976    3.537    3.538
+AXI4-Lite out, hold               0.502    0.502    0.176    0.176
 ================================  =======  =======  =======  =======
 
-The largest difference is 10 ps, so the models stand for the block at its
-ports within the 50 ps that the check allows. On the views of release 1.1
-it was 9 ps, on those of release 1.0 10 ps, and on the layout of run 06 it was 24 ps, on the hold
-path of ``m_axis_tready`` at the slow corner. The block alone has a worst
-slack of +0.254 ns setup and +0.271 ns hold at the slow corner and +3.332 ns
-and +0.092 ns at the fast corner in ``sta``.
+The largest difference is 9 ps, so the models stand for the block at its
+ports within the 50 ps that the check allows. On the views of releases 1.0
+and 1.2 it was 10 ps, on those of release 1.1 9 ps, and on the layout of run
+06 it was 24 ps, on the hold path of ``m_axis_tready`` at the slow corner.
+At 120 MHz (release 1.2) the worst port slacks were +1.298 ns on
+``m_axis_tready`` and +2.425 ns on the output stream, at the slow corner.
 
 Rebuilding the views
 --------------------
