@@ -7,45 +7,93 @@ calibration matrix, averages it over five A-lines and four depths, takes the
 matrix logarithm of the local round-trip matrix with CORDICs and removes the
 overlying rotation with a quaternion recursion. For every depth it sends
 12-bit local retardation, 12-bit optic-axis angle and 8-bit uniformity to the
-scan converter, one pixel every four cycles at 120 MHz (a 40 kHz A-line
-rate). From release 1.2 a register field (`CTRL.UNIFORMITY_MIN`) blanks the
-retardation and axis of pixels whose uniformity is below a threshold. It is
-one flat block in IHP SG13G2 with seven 512x64 SRAMs, placed as
-a 4:1 strip between the FFT block (north) and the scan converter (south).
+scan converter, one pixel every four cycles. Release 2.0 runs at 150 MHz, a
+50 kHz A-line rate; releases 1.0 to 1.2 ran at 120 MHz (40 kHz). A register
+field (`CTRL.UNIFORMITY_MIN`, from release 1.2) blanks the retardation and
+axis of pixels whose uniformity is below a threshold. It is one flat block in
+IHP SG13G2 with seven 512x64 SRAMs, placed as a 4:1 strip between the FFT
+block (north) and the scan converter (south).
 
-![Routed layout of release 1.2, with the ECO's gates (green) and flip-flops (yellow) highlighted](doc/images/layout.png)
+![Routed layout of release 2.0: registers and SRAMs of ingress (green), compensation (yellow), averaging network (teal), differential stage (orange), recursion (pink), egress (olive), register file (brown), and the spare cells (blue)](doc/images/layout.png)
 
 ## Targets and results
 
-Release 1.2 is commit b484568, a functional ECO on the release 1.1 layout
-(runs/10-release-1.2-eco.rst). Release 1.1 is commit 5747df5
-(runs/09-release-1.1.rst), and its database is rebuilt unchanged by the same
-`make signoff`. The release 1.2 figures come from `make signoff` on a clean
-checkout of b484568, which signed off both the rebuilt release 1.1 layout
-(`psoct_engine`) and the ECO layout (`psoct_engine_eco1`); the release 1.1
-figures come from run 09 unless another run is named. Release 1.0 (df9d972,
-runs/08-release-1.0.rst) still builds from its commit.
+Release 2.0 is the 150 MHz grade (runs/11-release-2.0.rst). Its figures
+come from `make signoff` on a clean checkout of cc5a554 with an empty build
+folder; the release commit and its verdicts are in the Release 2.0 section
+below. Release 1.2 is commit b484568 (runs/10-release-1.2-eco.rst), and its
+figures come from `make signoff` on a clean checkout of that commit.
 
-| Target | Specification | Release 1.2 | Release 1.1 | Run |
+| Target | Specification | Release 2.0, 150 MHz | Release 1.2, 120 MHz | Run |
 | --- | --- | --- | --- | --- |
-| Core clock, setup at slow 1.08 V 125 C | 120 MHz (8.333 ns), 250 ps uncertainty, 5% OCV | +0.353 ns | +0.356 ns | 10, 09 |
-| Hold at fast and slow | 50 ps uncertainty | +0.090 ns (fast), +0.255 ns (slow) | +0.089, +0.255 ns | 10, 09 |
-| AXI4-Lite clock | 60 MHz, synchronous with the core clock | met in the same run | met | 10, 09 |
-| Scan shift mode | 25 MHz | setup +13.53 ns, hold +0.090 ns | +13.53, +0.089 ns | 10, 09 |
-| Port budgets | 3.75 ns input stream, 3.3 ns output stream, 9.2 ns AXI4-Lite | met | met; views within 9 ps of the block | 10, 09 |
-| Power, sustained workload, typical | at most 65 mW | 62.0 mW | 61.9 mW | 10, 09 |
+| Core clock, setup at slow 1.08 V 125 C | 150 MHz (6.666 ns) for 2.0, 120 MHz (8.333 ns) before; 250 ps uncertainty, 5% OCV | +0.038 ns | +0.353 ns | 11, 10 |
+| Hold at fast and slow | 50 ps uncertainty | +0.104 ns (fast), +0.312 ns (slow) | +0.090, +0.255 ns | 11, 10 |
+| AXI4-Lite clock | half the core clock, synchronous | met in the same run | met | 11, 10 |
+| Scan shift mode | 25 MHz | setup +14.90 ns, hold +0.104 ns | +13.53, +0.090 ns | 11, 10 |
+| Port budgets | 3.75 ns input stream, 3.3 ns output stream, 9.2 ns AXI4-Lite | met; views within 9 ps of the block; worst +0.733 ns (`m_axis_tready`) | met; views within 10 ps | 11, 10 |
+| Power, sustained workload, typical | at most 81.25 mW for 2.0, 65 mW before | 81.01 mW | 62.0 mW | 11, 10 |
 | Pixel interval | 4 cycles | 4.0 (`bench_pixel_cycles`) | 4.0 | bench workload |
 | A-line period | at most 3,000 cycles | 2,560.4 (`bench_line_cycles`) | 2,560.4 | bench workload |
-| Bit-exact against the model | RTL and netlist | every bench run and the threshold run on the RTL, the synthesized and the final netlist | every bench run | 10, 09 |
-| Static IR drop | at most 3% per rail | 0.39% (4.7 mV) | 0.39% (4.7 mV) | 10, 09 |
-| Current density | technology LEF limits | worst 32.2% (Metal1) | worst 32.3% (Metal1) | own check on 10, 09 |
-| Outline | die at most 4,286.4 x 1,077.3 um | 4,286.40 x 1,077.30 um, pins and outline frozen | same | 10, 09 |
-| Global-route overflow | none | 0 | 0 | 10, 09 |
-| DRC, LVS | clean | 0 markers (main rules), LVS clean | same | 10, 09 |
-| ECO frozen layout and targets | pins, pin order, outline, placement, clock tree unchanged | 0 changes; 230 cells added (at most 282), 58 removed (at most 135), 0 moved or resized, 503 nets rerouted (at most 545) | not applicable | 10 |
-| Size | about 31,000 cells planned | 63,563 cells, 6,472 flip-flops, 86 clock gates (planned size corrected) | 63,414 cells, 6,448 flip-flops | 10, 09 |
+| Bit-exact against the model | RTL and netlist | every bench run and the threshold run on the RTL, the synthesized and the final netlist | same | 11, 10 |
+| Static IR drop | at most 3% per rail | 0.48% (5.8 mV) | 0.39% (4.7 mV) | 11, 10 |
+| Current density | technology LEF limits | worst 40.1% (Metal1) | worst 32.2% (Metal1) | own check on 11, 10 |
+| Outline and pins | die at most 4,286.4 x 1,077.3 um; 2.0 drops into release 1.2's place | 4,286.40 x 1,077.30 um, die and all 255 pins equal to release 1.2's | 4,286.40 x 1,077.30 um | own check on 11 |
+| Global-route overflow | none | 0 | 0 | 11, 10 |
+| DRC, LVS | clean | 0 markers (main rules), LVS clean | same | 11, 10 |
+| Size | about 31,000 cells planned | 68,368 cells, 6,478 flip-flops, 86 clock gates, 384 spare cells (planned size corrected to about 68,000) | 63,563 cells, 6,472 flip-flops | 11, 10 |
+| Coverage, mutants | limits of the specification | 100% lines, 99.0% branches; 93.3% and 95% | same | 11, 10 |
 
-## Release 1.2
+## Release 2.0
+
+Release 2.0 is the block at 150 MHz with release 1.2's function, in the same
+outline and pins. The release 1.2 patches were folded into the sources
+first, so the RTL, model and bench hold `CTRL.UNIFORMITY_MIN` and the bench
+equals the locked one. The plan is section 150 MHz grade of
+doc/specification.rst, its review entries 31 to 41 of doc/design_review.rst.
+The trial at 6.666 ns failed in seven path classes. The SRAM reads, whose
+access time exceeds the period, are fixed by clocking each SRAM from a
+higher level of the tree (`flow/sram_clock.tcl`). The core reset's recovery
+across the strip is fixed by a release register for each unit, and the
+`m_axis_tready` path to the line counter by a registered last-beat event.
+The arithmetic was closed by the flow once the clock tree had fewer levels.
+Registered selects in the four arithmetic units were built and measured, and
+taken out again because they cost 7.6 mW for no gain at sign-off. The
+routed layout goes through a scripted timing ECO stage on its own database
+with sign-off's parasitics (`flow/eco.mk`). 32 groups of spare cells are in
+the final netlist.
+
+From a clean checkout of cc5a554 on an empty build folder, `make signoff`
+passed every sign-off check but `record` (28 passed), because
+`runs/signoff.csv` had no rows of this configuration yet, and every own check
+passed; the threshold run passed on the RTL and both netlists. From the same
+build, `make views views-check` passed at both corners (models within 9 ps of
+the block). `signoff run signoff/psoct_engine_150.toml --record` then wrote
+the rows of `runs/signoff.csv`.
+
+Closed: the 150 MHz timing at every corner and mode, the power goal (81.01
+mW against 81.25, a margin of 0.3%), the outline and pins of release 1.2, the
+plan and its review, the locked bench and cases of release 1.2, the views.
+
+Not as asked: the power goal is met with 0.24 mW to spare, so a later change
+that adds switching will likely need power work first. The ECO stage's setup
+repair changed nothing on a layout 0.098 ns short, so the routed layout must
+meet setup before it; on the release layout it only padded hold ends.
+
+## Earlier releases
+
+Each earlier release builds from its own commit: check it out, link `build/`
+to an empty folder and run `make signoff`.
+
+| Release | Commit | Clock | Run record | Rebuild |
+| --- | --- | --- | --- | --- |
+| 1.2 | b484568 | 120 MHz | runs/10-release-1.2-eco.rst | `make signoff` builds release 1.1's layout, then the ECO layout (`psoct_engine_eco1`); `make eco-views` writes its views |
+| 1.1 | 5747df5 | 120 MHz | runs/09-release-1.1.rst | `make signoff`, `make views views-check` |
+| 1.0 | df9d972 | 120 MHz | runs/08-release-1.0.rst | `make signoff`, `make views views-check` |
+
+The sections below describe each release at its own commit, and the make
+targets and configurations that they name exist there, not on main.
+
+### Release 1.2
 
 Release 1.2 adds `CTRL.UNIFORMITY_MIN` (bits 23:16, reset 0): every pixel of
 a line whose uniformity is below the value that `CTRL` held at the line's
@@ -89,7 +137,7 @@ synthesis (`make eco-checks`). The threshold run is the only run of a third
 configuration (`psoct_engine_eco1_threshold`, design, bench and gatesim),
 because the locked bench already has the twelve runs that a design may list.
 
-## Release 1.1
+### Release 1.1
 
 Release 1.1 cuts the power on the sustained workload from 78.6 mW to 61.9 mW
 with 82 clock gates at the register groups, below the four unit gates of
@@ -111,7 +159,7 @@ with the locked bench and cases unchanged, the project's own checks, the
 proof against release 1.0, coverage (100% lines, 99.0% branches) and mutants
 (93.3% and 95%, the same three survivors as in release 1.0).
 
-## Release 1.0
+### Release 1.0
 
 Commit df9d972 is release 1.0 (runs/08-release-1.0.rst). From a clean
 checkout on an empty build folder, `make signoff` ended `SIGNOFF PASS` with
@@ -129,26 +177,35 @@ them:
   release 1.0 layout passed the main rule sets again (0 markers), but its
   extra rule deck had not finished after 5 hours on one core and was stopped,
   so its result is unknown (runs/08-release-1.0.rst). They were not run on
-  the release 1.1 and 1.2 layouts.
+  the release 1.1, 1.2 and 2.0 layouts.
 - The block carries no metal fill, and its layers lie under the kit's minimum
   density (Metal5 6.4%). The top's fill must bring them up
   (doc/integration.rst). `block-metal-density` in `signoff/pending`.
-- Three mutants survive the bench. Two are proved equal to the design
+- Three mutants survive the bench, the same in release 2.0 as before. Two
+  are proved equal to the design
   (`make formal-mutants` for `loop_phase[2]` of `u_recur`, `make
   formal-sram-hold` for `read_pending` of `u_avg.u_hist3`, both in CI). Bit 8
   of the `d_now` select index makes the select undefined, which the two-state
   bench reads as the original (`mutant-d-now-index`).
-- The locked `cells` of 62,000 is below the synthesized 63,414 (63,563 for
-  the patched RTL of release 1.2). The size check's ceiling of 93,000 holds, and the specification derives the
-  corrected planned size (section Size).
+- The locked `cells` of 62,000, the same in the 150 MHz limits, is below the
+  synthesized 68,368 of release 2.0 (63,563 in release 1.2). The size check's
+  ceiling of 93,000 holds, and the specification derives the corrected
+  planned size (sections Size and 150 MHz grade).
 - The final netlist reaches the RTL through a chain of proofs. The sign-off
   run's `equiv` check proves it equal to the synthesized netlist, with no
   point left open (an undecided point fails there), and `make equiv` proves
   the synthesized netlist equal to the RTL (in CI). Both run on every
   `make signoff` and CI run respectively. Only the sign-off run's direct
   `rtl` check of the final netlist against the RTL leaves points to random
-  cycles: 603 of 21,418 (the squares of `u_avg.coherent`) in the rebuild of
-  release 1.1 in the release 1.2 session, 603 to 765 in run 09.
+  cycles: 606 of 6,478 registers' next states in release 2.0 (64 random runs
+  of 20,000 cycles, no difference), 603 of 21,418 points in the rebuild of
+  release 1.1 in the release 1.2 session. The CI proof of the placed netlist
+  takes the spare cells out of its copy first (`tools/remove_spares.py`),
+  because the checker refuses registers without a partner.
+- The power goal of release 2.0 is met with 0.24 mW to spare (81.01 mW
+  against 81.25 mW).
+- The timing ECO stage's setup repair changed nothing on a layout 0.098 ns
+  short (runs/11-release-2.0.rst), so the stage is not relied on for setup.
 
 The block is one level, so no flat timing across a hierarchy is needed.
 
@@ -162,22 +219,17 @@ rebuilt from the committed files by make:
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: model tests, bench cases, unit tests, the four-state check, reset runs from random start states, the formal check of the surviving mutants, bench, coverage and mutants through sign-off, synthesis and the placed netlist's equivalence with the RTL, the flow through placement with its checks, the early sign-off run and the scan shift |
+| `make ci` | the test command: model tests, bench cases, unit tests, the four-state check, reset runs from random start states, the formal check of the surviving mutants, bench, coverage and mutants through sign-off, the threshold run, synthesis and the placed netlist's equivalence with the RTL, the flow through placement with its checks, the early sign-off run, the scan shift and the pin check against release 1.2 |
 | `make synth` | synthesis into `build/synth/` |
-| `make flow-place`, `make flow-final` | layout to placement, or to GDS |
-| `make signoff` | every stage to GDS, the whole sign-off run and the project's own checks, then the release 1.2 ECO on that database with its own sign-off run and checks |
+| `make flow-place`, `make flow-routed`, `make flow-final` | layout to placement, to the routed database, or through the timing ECO stage to the final DEF, GDS and netlist |
+| `make signoff` | every stage to the final layout, the whole sign-off run of `psoct_engine_150`, the project's own checks, the power report and the threshold run on the RTL and both netlists |
 | `make views`, `make views-check` | the hand-off views in `build/views/` (GDS, LEF, slow and fast Liberty, netlist, SPEF, SDC, a pin order file for each neighbour) and their check in a small top |
+| `make bench`, `make bench-threshold` | the bench, coverage and mutants through sign-off; the threshold run of release 1.2 as the only run of `psoct_engine_150_threshold` |
 | `make formal-mutants` | the formal check of the surviving mutants |
-| `make equiv-release` | the proof of the RTL against release 1.0, with the clock gates read as enables (also run by `make signoff`) |
-| `make report-power` | the sign-off run's power by part and unit, and how long each clock gate is open (also run by `make signoff`) |
+| `make check-pins-release` | the die and pins of the final DEF against release 1.2's (also run by `make signoff`, with a moved-pin case) |
+| `make report-power`, `make report-hold-cells` | the sign-off run's power by part and unit, and how long each clock gate is open; hold cells by path class with their power |
+| `make flow-units-image` | the picture of the final layout with each unit's registers and SRAMs highlighted |
 | `make drc-extra` | the kit's extra DRC rule sets through the sign-off command, in a run of its own |
-| `make ci-eco` | the release 1.2 patches applied to `build/eco/src`, the patched model tests, cases and bench (part of `make ci`) |
-| `make eco-signoff` | the ECO layout, sign-off of `psoct_engine_eco1`, the threshold run on RTL and netlists, and the own checks on the ECO database (run by `make signoff`) |
-| `make eco-views` | the hand-off views of release 1.2 from the ECO database in `build/eco/views/`, with their check |
-| `make equiv-eco-tie` | the proof that the patched RTL with the field held at 0 equals release 1.1 (also run by `make signoff`) |
-| `make report-hold-cells`, `make eco-image` | hold cells by path class with their power; pictures of the ECO layout with the patch highlighted |
-| `make eco-layout` | the release 1.2 ECO on the release 1.1 layout, from its final database and the parasitics of its sign-off run, to `build/eco/final/` (DEF, GDS, netlist) |
-| `make eco-checks`, `make eco-paths` | the ECO netlist's equivalence with the patched synthesis and scan shift on the ECO layout, each with its broken case, and the worst paths of the ECO's own logic |
 
 `make ci` also needs the Python package pytest, which `.ci/run` installs;
 `make signoff` needs nothing beyond the tools above. `build/` may be a link
