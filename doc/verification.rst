@@ -885,6 +885,76 @@ line's threshold reaches the issue register at its depth-0 issue, at least
 512 cycles after the last real pixel of the line before, which has reached
 egress long before. The copy was removed (review entry 28).
 
+150 MHz grade
+-------------
+
+Release 2.0 folds release 1.2's patches into the sources, so the RTL, model,
+case generator and bench hold ``CTRL.UNIFORMITY_MIN``, the bench equals the
+locked release 1.2 bench and ``tests/cases`` holds the threshold case beside
+the others. ``make cases-check`` regenerates every case from the model, the
+threshold case included, and compares byte for byte. The release 1.2 targets
+that patched a copy (``make ci-eco``, ``eco-bench`` and the rest) stay in
+commit b484568.
+
+The bench runs at the grade's periods (``design_150.json``, 6.666 and 13.332
+ns). Its twelve runs go through the sign-off command's ``bench`` and
+``gatesim`` checks, and the threshold run is the only run of
+``signoff/psoct_engine_150_threshold.toml`` (``make bench-threshold``), since
+a design lists twelve runs at most. On a clean checkout of cc5a554 (run R1 of
+runs/11-release-2.0.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``bench``, twelve runs
+     - 16 of 16 items, every run ``BENCH PASS``
+   * - ``gatesim``, synthesized and final netlists
+     - 24 of 24 items, from three random start states and all ones
+   * - threshold run, design, bench and gatesim
+     - 3 checks passed
+   * - ``coverage``
+     - lines 1,225 of 1,225, branches 412 of 416 (99.0%), the four of
+       release 1.1
+   * - ``mutants``
+     - 28 of 30 (93.3%) and 19 of 20 (95%), the same three survivors as in
+       release 1.0
+
+The new lines (the reset release copies and ``line_taken``) are covered by
+the locked runs. None of the 50 mutants drawn lies in them.
+
+Two unit benches failed on the folded sources and were brought up to the
+field. The egress bench left ``line_uniformity_min`` unconnected, so every
+beat carried X in bits 23:0. It now ties the field to 0, since the bench of
+the block covers the mask. The register file's bench expected bits 23:16 of
+``CTRL`` to read 0, and now expects the written byte and checks
+``cfg_uniformity_min``. The egress bench also checks ``count_lines`` at
+every edge against the rule of release 2.0 (a line counts at the second edge
+after its last beat). With the counter of release 1.2 put back it fails at
+the first line (``count_lines 1 at cycle 2093, expected 0``).
+
+The pin check (``make check-pins-release``) compares the die and every pin
+shape of a DEF with ``tests/cases/pins_release_1.2.tsv``, written by
+``scripts/pin_list.py`` from release 1.2's routed DEF. It runs in CI on the
+placed DEF and in ``make signoff`` on the final one, and a copy with
+``m_axis_tlast`` moved by 0.48 um fails on that pin alone.
+
+In CI the placed netlist is proved against the synthesized one as before,
+with the spare cells taken out of its copy first (``tools/remove_spares.py``)
+and their loads on the next scan inputs tied low. The spares have no partner
+in the synthesized netlist, and the checker refuses such registers in a
+paired job. The NAND-to-NOR case still ends NOT-EQUIVALENT. The sign-off
+run's ``equiv`` check compares the final netlist, spares included, with the
+synthesized one and passes (6,478 of 6,478 registers).
+
+The registered selects that were tried in the arithmetic units (section 150
+MHz grade of *psoct_engine specification*) passed their unit benches at
+``PIXEL_CYCLES`` 4 and 6 (4 to 6 for two units), the twelve runs and the
+threshold run before they were taken out for power. The recursion's rework
+broke two cases of ``make formal-mutants``, which name structure of the
+release 1.2 text, and these pass again with that text.
+
 Known limits
 ------------
 
