@@ -151,7 +151,18 @@ Run R1, ``make signoff`` on a clean checkout of cc5a554 (29 min 14 s)::
    SIGNOFF PARTIAL psoct_engine_150_threshold (not signed off): 3 passed (design, bench, gatesim)
 
 The record check failed because ``runs/signoff.csv`` had no rows for
-``psoct_engine_150`` yet. The own checks passed: the four-state check, the
+``psoct_engine_150`` yet. ``signoff run signoff/psoct_engine_150.toml
+--record`` on the same build then wrote its 15 figures::
+
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS psoct_engine_150: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+``make views views-check`` on that build passed at both corners, the models
+within 9 ps of the block at every port path (2 min 50 s). In the working
+checkout, beside the lock, ``signoff lock`` gave ``LOCK PASS`` (0 of 41 locked
+files missing or changed) and ``--only lock`` passed, so the bench and cases
+are the locked release 1.2 ones. CI (``.ci/run`` with an empty HOME on a
+clean clone of 0419e10) passed in 12 min 4 s. The own checks passed: the four-state check, the
 floorplan and scan targets, scan shift through every chain with the broken
 chains failing, current density (worst 40.1% of its limit, Metal1 of VDD) with the over-limit
 sample failing, the averaging network's report, and the pin check against
