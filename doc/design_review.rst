@@ -360,10 +360,10 @@ answers from release 1.0, and the plan now states them.
        heights than the script.
      - medium
      - The plan gives the reason (a production base for metal-only changes),
-       the rows as placed (35% and 65%), the tie cells, and the proof of the
-       placed netlist with spares against the synthesized one.
-     - CI ``ci-equiv`` on the placed netlist (EQUIVALENT with the spares);
-       sign-off ``equiv``
+       the rows as placed (35% and 65%), the tie cells, and how each proof
+       treats the spares.
+     - CI ``ci-equiv`` on the placed netlist (EQUIVALENT, the spares taken
+       out of its copy); sign-off ``equiv`` with the spares in
    * - 37
      - The plan allowed moving work between slots or adding a stage without
        the rules that such a change must keep, gave no fix for the

@@ -912,9 +912,12 @@ tie-high cell for the flip-flop's reset pin. The flip-flops are clocked by
 chains, so a later change that uses one finds its clock and its test in
 place. The spares are created after global placement, before the chains are
 stitched, the gates are kept by the repair steps, and all appear in the
-final netlist (named ``spare_*``). The proofs pair registers by name, and a
-spare with no load is not observed, so the placed netlist with its spares was
-proved equal to the synthesized one (eqcheck, EQUIVALENT).
+final netlist (named ``spare_*``). The sign-off run's proof of the final
+netlist passes with the spares in. The equivalence checker of CI pairs
+registers by name and refuses a register without a partner, so the placed
+netlist's copy for that proof has the spares taken out and their loads on the
+next scan inputs tied low, which cannot hide a spare wired into the
+function.
 
 Power and size
 ~~~~~~~~~~~~~~
