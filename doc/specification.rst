@@ -916,8 +916,7 @@ final netlist (named ``spare_*``). The sign-off run's proof of the final
 netlist passes with the spares in. The equivalence checker of CI pairs
 registers by name and refuses a register without a partner, so the placed
 netlist's copy for that proof has the spares taken out and their loads on the
-next scan inputs tied low, which cannot hide a spare wired into the
-function.
+next scan inputs tied low.
 
 Power and size
 ~~~~~~~~~~~~~~
