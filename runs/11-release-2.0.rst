@@ -9,10 +9,14 @@ equals the locked release 1.2 bench. The plan is section 150 MHz grade of
 *psoct_engine specification*, reviewed before its RTL changes were merged
 (entries 31 to 41 of *Design review*).
 
-The figures below come from ``make signoff`` on a clean checkout of cc5a554
-with an empty build folder (run R1), unless another run is named. Later
-commits change documents, records, a picture target and the CI proof's
-preparation, not the design, the constraints or the flow's results.
+Release 2.0 is commit 67ae26c. The figures below come from ``make signoff``
+on a clean checkout of cc5a554 with an empty build folder (run R1), unless
+another run is named. The commits between cc5a554 and 67ae26c change
+documents, the sign-off record, a picture target, comments of the ECO stage
+and the CI proof's preparation, not the design, the constraints or the
+flow's results, and ``make signoff`` on a clean checkout of 67ae26c (run R2)
+built the same layout with the same figures. Later commits change only
+documents and records.
 
 Trial
 -----
@@ -158,7 +162,22 @@ The record check failed because ``runs/signoff.csv`` had no rows for
    SIGNOFF PASS psoct_engine_150: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
 ``make views views-check`` on that build passed at both corners, the models
-within 9 ps of the block at every port path (2 min 50 s). In the working
+within 9 ps of the block at every port path (2 min 50 s).
+
+Run R2, ``make signoff`` on a clean checkout of 67ae26c (36 min 18 s, exit
+0)::
+
+   PASS  goals        6 of 6 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS psoct_engine_150: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PARTIAL psoct_engine_150_threshold (not signed off): 3 passed (design, bench, gatesim)
+
+Every own check passed again, and ``make views views-check`` on that build
+gave the same port slacks as on R1's, line for line (3 min 25 s). Then, on
+the same build::
+
+   signoff run signoff/psoct_engine_150.toml --release
+   SIGNOFF PASS psoct_engine_150: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults In the working
 checkout, beside the lock, ``signoff lock`` gave ``LOCK PASS`` (0 of 41 locked
 files missing or changed) and ``--only lock`` passed, so the bench and cases
 are the locked release 1.2 ones. CI (``.ci/run`` with an empty HOME on a

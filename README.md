@@ -18,10 +18,10 @@ block (north) and the scan converter (south).
 
 ## Targets and results
 
-Release 2.0 is the 150 MHz grade (runs/11-release-2.0.rst). Its figures
-come from `make signoff` on a clean checkout of cc5a554 with an empty build
-folder; the release commit and its verdicts are in the Release 2.0 section
-below. Release 1.2 is commit b484568 (runs/10-release-1.2-eco.rst), and its
+Release 2.0 is the 150 MHz grade, commit 67ae26c (runs/11-release-2.0.rst).
+Its figures come from `make signoff` on clean checkouts of cc5a554 and of
+67ae26c with empty build folders, which built the same layout and gave the
+same figures; later commits change only documents and records. Release 1.2 is commit b484568 (runs/10-release-1.2-eco.rst), and its
 figures come from `make signoff` on a clean checkout of that commit.
 
 | Target | Specification | Release 2.0, 150 MHz | Release 1.2, 120 MHz | Run |
@@ -62,13 +62,17 @@ routed layout goes through a scripted timing ECO stage on its own database
 with sign-off's parasitics (`flow/eco.mk`). 32 groups of spare cells are in
 the final netlist.
 
-From a clean checkout of cc5a554 on an empty build folder, `make signoff`
-passed every sign-off check but `record` (28 passed), because
-`runs/signoff.csv` had no rows of this configuration yet, and every own check
-passed; the threshold run passed on the RTL and both netlists. From the same
-build, `make views views-check` passed at both corners (models within 9 ps of
-the block). `signoff run signoff/psoct_engine_150.toml --record` then wrote
-the rows of `runs/signoff.csv`.
+Commit 67ae26c is release 2.0. From a clean checkout of it on an empty
+build folder, `make signoff` ended `SIGNOFF PASS` for `psoct_engine_150` (29
+passed, the power goal and the record among them) with every own check
+passing and the threshold run passing on the RTL and both netlists (36 min).
+The rows of `runs/signoff.csv` were written by `signoff run
+signoff/psoct_engine_150.toml --record` on the build of an earlier clean
+checkout, cc5a554, whose design and flow are the same. On the build of 67ae26c, `make views
+views-check` passed at both corners (models within 9 ps of the block) and
+`signoff run signoff/psoct_engine_150.toml --release` ended `SIGNOFF PASS`
+(29 passed). `signoff lock` passes in the working checkout beside the lock,
+and CI passed on a clean clone with an empty HOME in about 12 minutes.
 
 Closed: the 150 MHz timing at every corner and mode, the power goal (81.01
 mW against 81.25, a margin of 0.3%), the outline and pins of release 1.2, the
