@@ -156,3 +156,4 @@ clean:
 
 # formal checks of the surviving mutants
 include tests/formal/formal.mk
+include eco/eco.mk

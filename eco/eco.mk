@@ -1,0 +1,28 @@
+# Release 2.1: CTRL.AXIS_NEGATE as a metal-only ECO on the release 2.0 layout. The release 2.0
+# sources stay as they are; the patches here are applied to a copy under build/eco/src.
+
+ECO_DIR = $(BUILD)/eco1
+ECO_SOURCE = $(ECO_DIR)/src
+ECO_PATCHES = $(wildcard eco/rtl.patch eco/model.patch eco/bench.patch)
+ECO_COPIED = rtl tb model tests/gen_cases.py tests/model design_150.json
+
+.PHONY: eco-source
+
+# The copy is made in a scratch folder and updated file by file, so that files which the patches
+# leave alone keep their dates, nothing downstream is rebuilt for them, and a run that reads the
+# copy meanwhile never finds it missing. A patch that does not apply exactly stops the build.
+eco-source:
+	rm -rf $(ECO_DIR)/scratch && mkdir -p $(ECO_DIR)/scratch/tests $(ECO_SOURCE)
+	for path in $(ECO_COPIED); do cp -r $$path $(ECO_DIR)/scratch/$$path; done
+	for patch in $(ECO_PATCHES); do \
+	    patch -p1 -d $(ECO_DIR)/scratch --batch --forward --fuzz=0 --no-backup-if-mismatch < $$patch \
+	        || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	cd $(ECO_DIR)/scratch && find . -type f | while read -r file; do \
+	    mkdir -p ../src/$$(dirname $$file); \
+	    cmp -s $$file ../src/$$file || cp $$file ../src/$$file; \
+	done
+	cd $(ECO_SOURCE) && find . -type f | while read -r file; do \
+	    [ -f ../scratch/$$file ] || rm $$file; \
+	done
+	rm -rf $(ECO_DIR)/scratch

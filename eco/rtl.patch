@@ -1,0 +1,204 @@
+diff -ruN a/rtl/psoct_egress.sv b/rtl/psoct_egress.sv
+--- a/rtl/psoct_egress.sv	2026-12-24 08:03:46.769212959 +0000
++++ b/rtl/psoct_egress.sv	2026-12-24 08:03:55.654181570 +0000
+@@ -20,6 +20,7 @@
+     input  logic [7:0]  res_uniformity,
+     input  logic [8:0]  line_angle,
+     input  logic [7:0]  line_uniformity_min,
++    input  logic        line_axis_negate,
+ 
+     output logic [31:0] m_axis_tdata,
+     output logic [9:0]  m_axis_tuser,
+@@ -55,10 +56,17 @@
+ 
+     assign masked = res_uniformity < line_uniformity_min;
+ 
++    // AXIS_NEGATE (release 2.1): the angle of every pixel of a line whose copy is set leaves as
++    // (4096 - a) mod 4096, ahead of the mask, so that masked pixels and pads stay 0. The copy
++    // stands while the line arrives here, as the threshold does.
++    logic [11:0] axis_angle;
++
++    assign axis_angle = line_axis_negate ? 12'd0 - res_axis_angle : res_axis_angle;
++
+     assign slot_in[33] = res_depth == 9'd511;
+     assign slot_in[32] = res_first;
+     assign slot_in[31:24] = res_pad ? 8'd0 : res_uniformity;
+-    assign slot_in[23:0] = (res_pad | masked) ? 24'd0 : {res_axis_angle, res_retardation};
++    assign slot_in[23:0] = (res_pad | masked) ? 24'd0 : {axis_angle, res_retardation};
+ 
+     // head select, written out so that no pointer value reads past the last slot
+     always_comb begin
+diff -ruN a/rtl/psoct_engine.sv b/rtl/psoct_engine.sv
+--- a/rtl/psoct_engine.sv	2026-12-24 08:03:46.769367569 +0000
++++ b/rtl/psoct_engine.sv	2026-12-24 08:03:55.651957279 +0000
+@@ -77,6 +77,7 @@
+     logic        cfg_enable;
+     logic [3:0]  cfg_gain_shift;
+     logic [7:0]  cfg_uniformity_min;
++    logic        cfg_axis_negate;
+     logic        status_line_open;
+     logic        status_busy;
+     logic [15:0] count_lines;
+@@ -98,6 +99,7 @@
+     logic [8:0] line_angle;
+     logic [3:0] line_gain_shift;
+     logic [7:0] line_uniformity_min;
++    logic       line_axis_negate;
+     logic       line_restart;
+     logic       credit_return;
+ 
+@@ -152,6 +154,7 @@
+         .cfg_enable(cfg_enable),
+         .cfg_gain_shift(cfg_gain_shift),
+         .cfg_uniformity_min(cfg_uniformity_min),
++        .cfg_axis_negate(cfg_axis_negate),
+         .credit_return(credit_return),
+         .pix_valid(pix_valid),
+         .pix_first(pix_first),
+@@ -162,6 +165,7 @@
+         .line_angle(line_angle),
+         .line_gain_shift(line_gain_shift),
+         .line_uniformity_min(line_uniformity_min),
++        .line_axis_negate(line_axis_negate),
+         .line_restart(line_restart),
+         .status_line_open(status_line_open),
+         .status_busy(status_busy),
+@@ -277,6 +281,7 @@
+         .res_uniformity(res_uniformity),
+         .line_angle(line_angle),
+         .line_uniformity_min(line_uniformity_min),
++        .line_axis_negate(line_axis_negate),
+         .m_axis_tdata(m_axis_tdata),
+         .m_axis_tuser(m_axis_tuser),
+         .m_axis_tlast(m_axis_tlast),
+@@ -289,6 +294,7 @@
+     psoct_regs #(
+         .PIXEL_CYCLES(PIXEL_CYCLES)
+     ) u_regs (
++        .clk(clk),
+         .s_axil_aclk(s_axil_aclk),
+         .rst_n(axil_rst_n),
+         .scan_en(scan_en),
+@@ -314,6 +320,7 @@
+         .cfg_enable(cfg_enable),
+         .cfg_gain_shift(cfg_gain_shift),
+         .cfg_uniformity_min(cfg_uniformity_min),
++        .cfg_axis_negate(cfg_axis_negate),
+         .status_line_open(status_line_open),
+         .status_busy(status_busy),
+         .count_lines(count_lines),
+diff -ruN a/rtl/psoct_ingress.sv b/rtl/psoct_ingress.sv
+--- a/rtl/psoct_ingress.sv	2026-12-24 08:03:46.769431419 +0000
++++ b/rtl/psoct_ingress.sv	2026-12-24 08:03:55.653297713 +0000
+@@ -20,6 +20,7 @@
+     input  logic         cfg_enable,
+     input  logic [3:0]   cfg_gain_shift,
+     input  logic [7:0]   cfg_uniformity_min,
++    input  logic         cfg_axis_negate,
+     input  logic         credit_return,
+ 
+     output logic         pix_valid,
+@@ -32,6 +33,7 @@
+     output logic [8:0]   line_angle,
+     output logic [3:0]   line_gain_shift,
+     output logic [7:0]   line_uniformity_min,
++    output logic         line_axis_negate,
+     output logic         line_restart,
+ 
+     output logic         status_line_open,
+@@ -80,6 +82,7 @@
+     logic [8:0] held_angle;
+     logic [3:0] held_gain_shift;
+     logic [7:0] held_uniformity_min;
++    logic       held_axis_negate;
+     logic       line_loaded;
+     logic       restart_pending;
+ 
+@@ -239,6 +242,25 @@
+         end
+     end
+ 
++    // AXIS_NEGATE (release 2.1) is held like UNIFORMITY_MIN, and its line copy is loaded at the
++    // same depth-0 issue from the plain clock with an enable, since it was added in the metal
++    // layers on a spare flip-flop of the clk tree.
++    always_ff @(posedge clk or negedge rst_n) begin
++        if (!rst_n) begin
++            held_axis_negate <= 1'b0;
++        end else if (do_start) begin
++            held_axis_negate <= cfg_axis_negate;
++        end
++    end
++
++    always_ff @(posedge clk or negedge rst_n) begin
++        if (!rst_n) begin
++            line_axis_negate <= 1'b0;
++        end else if (do_load) begin
++            line_axis_negate <= held_axis_negate;
++        end
++    end
++
+     // issue register
+     logic line_load_clk;
+ 
+diff -ruN a/rtl/psoct_regs.sv b/rtl/psoct_regs.sv
+--- a/rtl/psoct_regs.sv	2026-12-24 08:03:46.769769483 +0000
++++ b/rtl/psoct_regs.sv	2026-12-24 08:03:55.655390858 +0000
+@@ -6,6 +6,7 @@
+ module psoct_regs #(
+     parameter int PIXEL_CYCLES = 4
+ ) (
++    input  logic         clk,
+     input  logic         s_axil_aclk,
+     input  logic         rst_n,
+     input  logic         scan_en,
+@@ -34,6 +35,7 @@
+     output logic         cfg_enable,
+     output logic [3:0]   cfg_gain_shift,
+     output logic [7:0]   cfg_uniformity_min,
++    output logic         cfg_axis_negate,
+ 
+     input  logic         status_line_open,
+     input  logic         status_busy,
+@@ -122,7 +124,7 @@
+     always_comb begin
+         case (register_index)
+             3'd0: register_value = BLOCK_ID;
+-            3'd1: register_value = {8'd0, cfg_uniformity_min, 4'd0, cfg_gain_shift, 7'd0, cfg_enable};
++            3'd1: register_value = {7'd0, cfg_axis_negate, cfg_uniformity_min, 4'd0, cfg_gain_shift, 7'd0, cfg_enable};
+             3'd2: register_value = {30'd0, status_busy, status_line_open};
+             3'd3: register_value = {16'd0, count_lines};
+             3'd4: register_value = {16'd0, count_early_starts};
+@@ -285,6 +287,33 @@
+         end
+     end
+ 
++    // AXIS_NEGATE (release 2.1) was added in the metal layers on spare flip-flops, which all hang
++    // on clk, the synchronous clock of twice the rate whose rising edges include every
++    // s_axil_aclk rising edge. A write's execute cycle spans two clk edges, the second of which
++    // is the s_axil_aclk edge on which the rest of CTRL loads; no execute cycle follows another.
++    // The phase register is set at the first edge, so the field loads at the second one alone,
++    // together with the rest of CTRL. Both are cleared by the register file's reset.
++    logic ctrl_write_high;
++    logic axis_negate_phase;
++
++    assign ctrl_write_high = write_effect & in_registers & (register_index == 3'd1) & write_strobe[3];
++
++    always_ff @(posedge clk or negedge rst_n) begin
++        if (!rst_n) begin
++            axis_negate_phase <= 1'b0;
++        end else begin
++            axis_negate_phase <= ctrl_write_high;
++        end
++    end
++
++    always_ff @(posedge clk or negedge rst_n) begin
++        if (!rst_n) begin
++            cfg_axis_negate <= 1'b0;
++        end else if (ctrl_write_high & axis_negate_phase) begin
++            cfg_axis_negate <= write_data[24];
++        end
++    end
++
+     always_ff @(posedge s_axil_aclk or negedge rst_n) begin
+         if (!rst_n) begin
+             staging <= '0;
