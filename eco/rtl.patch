@@ -1,36 +1,6 @@
-diff -ruN a/rtl/psoct_egress.sv b/rtl/psoct_egress.sv
---- a/rtl/psoct_egress.sv	2026-12-24 08:03:46.769212959 +0000
-+++ b/rtl/psoct_egress.sv	2026-12-24 08:03:55.654181570 +0000
-@@ -20,6 +20,7 @@
-     input  logic [7:0]  res_uniformity,
-     input  logic [8:0]  line_angle,
-     input  logic [7:0]  line_uniformity_min,
-+    input  logic        line_axis_negate,
- 
-     output logic [31:0] m_axis_tdata,
-     output logic [9:0]  m_axis_tuser,
-@@ -55,10 +56,17 @@
- 
-     assign masked = res_uniformity < line_uniformity_min;
- 
-+    // AXIS_NEGATE (release 2.1): the angle of every pixel of a line whose copy is set leaves as
-+    // (4096 - a) mod 4096, ahead of the mask, so that masked pixels and pads stay 0. The copy
-+    // stands while the line arrives here, as the threshold does.
-+    logic [11:0] axis_angle;
-+
-+    assign axis_angle = line_axis_negate ? 12'd0 - res_axis_angle : res_axis_angle;
-+
-     assign slot_in[33] = res_depth == 9'd511;
-     assign slot_in[32] = res_first;
-     assign slot_in[31:24] = res_pad ? 8'd0 : res_uniformity;
--    assign slot_in[23:0] = (res_pad | masked) ? 24'd0 : {res_axis_angle, res_retardation};
-+    assign slot_in[23:0] = (res_pad | masked) ? 24'd0 : {axis_angle, res_retardation};
- 
-     // head select, written out so that no pointer value reads past the last slot
-     always_comb begin
 diff -ruN a/rtl/psoct_engine.sv b/rtl/psoct_engine.sv
 --- a/rtl/psoct_engine.sv	2026-12-24 08:03:46.769367569 +0000
-+++ b/rtl/psoct_engine.sv	2026-12-24 08:03:55.651957279 +0000
++++ b/rtl/psoct_engine.sv	2026-12-24 08:10:19.273365036 +0000
 @@ -77,6 +77,7 @@
      logic        cfg_enable;
      logic [3:0]  cfg_gain_shift;
@@ -63,14 +33,16 @@ diff -ruN a/rtl/psoct_engine.sv b/rtl/psoct_engine.sv
          .line_restart(line_restart),
          .status_line_open(status_line_open),
          .status_busy(status_busy),
-@@ -277,6 +281,7 @@
-         .res_uniformity(res_uniformity),
-         .line_angle(line_angle),
-         .line_uniformity_min(line_uniformity_min),
-+        .line_axis_negate(line_axis_negate),
-         .m_axis_tdata(m_axis_tdata),
-         .m_axis_tuser(m_axis_tuser),
-         .m_axis_tlast(m_axis_tlast),
+@@ -258,7 +262,8 @@
+         .res_depth(res_depth),
+         .res_retardation(res_retardation),
+         .res_axis_angle(res_axis_angle),
+-        .res_uniformity(res_uniformity)
++        .res_uniformity(res_uniformity),
++        .line_axis_negate(line_axis_negate)
+     );
+ 
+     psoct_egress #(
 @@ -289,6 +294,7 @@
      psoct_regs #(
          .PIXEL_CYCLES(PIXEL_CYCLES)
@@ -140,9 +112,47 @@ diff -ruN a/rtl/psoct_ingress.sv b/rtl/psoct_ingress.sv
      // issue register
      logic line_load_clk;
  
+diff -ruN a/rtl/psoct_recur.sv b/rtl/psoct_recur.sv
+--- a/rtl/psoct_recur.sv	2026-12-24 08:03:46.769531436 +0000
++++ b/rtl/psoct_recur.sv	2026-12-24 08:10:19.274838358 +0000
+@@ -24,7 +24,8 @@
+     output logic [8:0]  res_depth,
+     output logic [11:0] res_retardation,
+     output logic [11:0] res_axis_angle,
+-    output logic [7:0]  res_uniformity
++    output logic [7:0]  res_uniformity,
++    input  logic        line_axis_negate
+ );
+ 
+     localparam int STAGES = 16;
+@@ -878,10 +879,15 @@
+ 
+     // outputs
+     logic [11:0] angle_rounded;
++    logic [11:0] angle_result;
+ 
+     assign angle_rounded = (vector_angle[15:4] + 12'(vector_angle[3]))
+                          & ~12'(vector_angle[3:0] == 4'b1000);
+ 
++    // AXIS_NEGATE (release 2.1): a line whose copy is set leaves with (4096 - a) mod 4096. The
++    // copy is loaded at the line's depth-0 issue and stands while the line's results pass here.
++    assign angle_result = vector_zero ? '0 : angle_rounded;
++
+     logic stage15_clk;
+ 
+     clock_gate u_stage15_gate (
+@@ -897,7 +903,7 @@
+         res_depth <= depth_d;
+         res_retardation <= retardation_d;
+         res_uniformity <= uniformity_d;
+-        res_axis_angle <= vector_zero ? '0 : angle_rounded;
++        res_axis_angle <= line_axis_negate ? 12'd0 - angle_result : angle_result;
+     end
+ 
+ endmodule
 diff -ruN a/rtl/psoct_regs.sv b/rtl/psoct_regs.sv
 --- a/rtl/psoct_regs.sv	2026-12-24 08:03:46.769769483 +0000
-+++ b/rtl/psoct_regs.sv	2026-12-24 08:03:55.655390858 +0000
++++ b/rtl/psoct_regs.sv	2026-12-24 09:24:46.891792843 +0000
 @@ -6,6 +6,7 @@
  module psoct_regs #(
      parameter int PIXEL_CYCLES = 4
@@ -168,16 +178,16 @@ diff -ruN a/rtl/psoct_regs.sv b/rtl/psoct_regs.sv
              3'd2: register_value = {30'd0, status_busy, status_line_open};
              3'd3: register_value = {16'd0, count_lines};
              3'd4: register_value = {16'd0, count_early_starts};
-@@ -285,6 +287,33 @@
+@@ -285,6 +287,37 @@
          end
      end
  
 +    // AXIS_NEGATE (release 2.1) was added in the metal layers on spare flip-flops, which all hang
-+    // on clk, the synchronous clock of twice the rate whose rising edges include every
-+    // s_axil_aclk rising edge. A write's execute cycle spans two clk edges, the second of which
-+    // is the s_axil_aclk edge on which the rest of CTRL loads; no execute cycle follows another.
-+    // The phase register is set at the first edge, so the field loads at the second one alone,
-+    // together with the rest of CTRL. Both are cleared by the register file's reset.
++    // on clk, twice the rate of s_axil_aclk with every s_axil_aclk rising edge on a clk rising
++    // edge. The execute cycle spans two clk cycles. The phase register is low in the second one
++    // alone, so the field loads on the s_axil_aclk edge, together with the rest of CTRL. At the
++    // clk edge in the middle of the execute cycle the load is held off by the phase register,
++    // which the constraints of the release 2.1 layout count on (two clk cycles from s_axil_aclk).
 +    logic ctrl_write_high;
 +    logic axis_negate_phase;
 +
@@ -187,17 +197,21 @@ diff -ruN a/rtl/psoct_regs.sv b/rtl/psoct_regs.sv
 +        if (!rst_n) begin
 +            axis_negate_phase <= 1'b0;
 +        end else begin
-+            axis_negate_phase <= ctrl_write_high;
++            axis_negate_phase <= state != EXECUTE;
 +        end
 +    end
 +
 +    always_ff @(posedge clk or negedge rst_n) begin
 +        if (!rst_n) begin
 +            cfg_axis_negate <= 1'b0;
-+        end else if (ctrl_write_high & axis_negate_phase) begin
++        end else if (ctrl_write_high & ~axis_negate_phase) begin
 +            cfg_axis_negate <= write_data[24];
 +        end
 +    end
++
++    // The load must fall on an s_axil_aclk rising edge, where s_axil_aclk is still sampled low.
++    axis_negate_on_axil_edge : assert property (@(posedge clk) disable iff (!rst_n)
++        ctrl_write_high & ~axis_negate_phase |-> !s_axil_aclk);
 +
      always_ff @(posedge s_axil_aclk or negedge rst_n) begin
          if (!rst_n) begin

@@ -1,4 +1,5 @@
-# Modes, ports, scan, crossings, power and decks of psoct_engine, shared by the release and its ECO
+# Ports, scan, crossings, power and decks of psoct_engine, shared by the releases; the modes stand
+# in a file of each layout's own
 
 # The clock generator divides s_axil_aclk from clk with rising edges aligned at the pins, so the
 # two clocks have a fixed phase and are timed together as one synchronous pair.
@@ -6,15 +7,6 @@ related_clocks = [["clk", "s_axil_aclk"]]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-# modes
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
 
 # The functional constraints give the scan ports a quarter of the core period, the tester's share
 # in shift, so that the chain heads and ends stay timed; no other entry covers them in func.
