@@ -102,17 +102,32 @@ equiv: $(EQ_NETLIST)
 EQ_GOLDEN ?= $(SYNTH_NETLIST)
 EQ_LAYOUT_BUDGET_S ?= 600
 
+# A netlist with a metal patch keeps the spares that the patch uses (EQ_SPARES_USED, a list of
+# cells). Its used spare flip-flops then have no partner by name, unless EQ_SPARE_REGISTERS names
+# the golden register that each holds; with EQ_LAYOUT_REGISTERS = free the checker pairs them by
+# behaviour and proves the ports equal from the reset instead.
+EQ_SPARES_USED ?=
+EQ_SPARE_REGISTERS ?=
+EQ_LAYOUT_REGISTERS ?= paired
+
 .PHONY: equiv-layout equiv-layout-case
 equiv-layout: $(EQ_GOLDEN) $(EQ_NETLIST)
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	python3 tools/remove_output.py scan_out $(EQ_GOLDEN) > $(EQ_DIR)/in/golden.v
 	python3 tools/remove_output.py scan_out $(EQ_NETLIST) > $(EQ_DIR)/netlist_ports.v
-	python3 tools/remove_spares.py $(EQ_DIR)/netlist_ports.v > $(EQ_DIR)/in/netlist.v
+	python3 tools/remove_spares.py $(if $(EQ_SPARES_USED),--keep $(EQ_SPARES_USED)) $(EQ_DIR)/netlist_ports.v \
+	    > $(EQ_DIR)/netlist_spares.v
+	$(if $(EQ_SPARE_REGISTERS), \
+	    python3 tools/name_spares.py $(EQ_DIR)/netlist_spares.v --map $(EQ_SPARE_REGISTERS) --golden $(EQ_DIR)/in/golden.v \
+	        > $(EQ_DIR)/in/netlist.v, \
+	    mv $(EQ_DIR)/netlist_spares.v $(EQ_DIR)/in/netlist.v)
 	@{ echo "input_paths: ['in/golden.v', 'in/netlist.v']"; \
 	  echo "verilog_design1_top: 'psoct_engine'"; \
 	  echo "verilog_design2_top: 'psoct_engine'"; \
 	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(patsubst %,'%',$(SLOW_LIBS))))]"; \
-	  echo "registers: paired"; \
+	  echo "registers: $(EQ_LAYOUT_REGISTERS)"; \
+	  $(if $(filter free,$(EQ_LAYOUT_REGISTERS)),echo "mode: replace"; \
+	  echo "reset: {rst_n: 0$(comma) s_axil_aresetn: 0}"; echo "reset_cycles: $(EQ_RESET_CYCLES)";) \
 	  echo "clock: ['clk', 's_axil_aclk']"; \
 	  echo "control_rule: off"; \
 	  echo "constants: {scan_en: 0, test_mode: 0}"; \
@@ -122,7 +137,7 @@ equiv-layout: $(EQ_GOLDEN) $(EQ_NETLIST)
 	  echo "log_file: 'eqcheck.log'"; \
 	} > $(EQ_DIR)/job.yaml
 	@cd $(EQ_DIR) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
-	    grep -h 'Verdict' $(EQ_DIR)/eqcheck.log; exit $$status
+	    grep -h 'Verdict' $(EQ_DIR)/eqcheck.log || tail -5 $(EQ_DIR)/run.log; exit $$status
 
 # A layout netlist with one NAND turned into a NOR must be found different (exit 1), not undecided.
 EQ_CHANGED = $(EQ_DIR)-changed.v
