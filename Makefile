@@ -75,10 +75,13 @@ CI_EQ = ci
 
 ci-equiv: synth flow-place
 	$(MAKE) --no-print-directory equiv EQ_NAME=$(CI_EQ)
+	$(MAKE) --no-print-directory $(CI_NETLIST)
+	$(MAKE) --no-print-directory equiv-layout equiv-layout-case EQ_NAME=$(CI_EQ)_place EQ_NETLIST=$(CI_NETLIST)
+
+$(CI_NETLIST): $(CI_DB)
 	mkdir -p $(CI_DIR)
 	FLOW_DB=$(CI_DB) FLOW_NETLIST_OUT=$(CI_NETLIST) $(FLOW_OPENROAD) -exit flow/write_netlist.tcl \
 	    > $(CI_DIR)/write_netlist.log 2>&1 || { tail -5 $(CI_DIR)/write_netlist.log; exit 1; }
-	$(MAKE) --no-print-directory equiv-layout equiv-layout-case EQ_NAME=$(CI_EQ)_place EQ_NETLIST=$(CI_NETLIST)
 
 ci-floorplan: flow-place
 	$(PYTHON) scripts/check_floorplan.py --def $(CI_DEF) --config flow/config.mk --netlist $(SYNTH_NETLIST)

@@ -1,5 +1,5 @@
 # Release 2.1: CTRL.AXIS_NEGATE as a metal-only ECO on the release 2.0 layout. The release 2.0
-# sources stay as they are; the patches here are applied to a copy under build/eco/src.
+# sources stay as they are; the patches here are applied to a copy under build/eco1/src.
 
 ECO_DIR = $(BUILD)/eco1
 ECO_SOURCE = $(ECO_DIR)/src
@@ -26,3 +26,53 @@ eco-source:
 	    [ -f ../scratch/$$file ] || rm $$file; \
 	done
 	rm -rf $(ECO_DIR)/scratch
+
+# synthesis of the patched copy, with the release's script and settings
+ECO_SYNTH_DIR = $(ECO_DIR)/synth
+ECO_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/psoct_engine.v
+ECO_RTL_FILES = $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
+
+.PHONY: eco-synth
+
+eco-synth: eco-source
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)"
+
+# Layout patch on a netlist of release 2.0: the final one, and CI's placed one. Each patched
+# netlist and its list of used cells are replaced only when their text changes.
+ECO_LAYOUT_PATCH = eco/layout_patch.tsv
+ECO_LIBERTY = $(FLOW_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(FLOW_PLATFORM)/lib/$(FLOW_SRAM)_slow_1p08V_125C.lib
+ECO_PATCHED_DIR = $(ECO_DIR)/patched
+ECO_PATCHED = $(ECO_PATCHED_DIR)/psoct_engine.v
+ECO_CI_DIR = $(ECO_DIR)/ci
+ECO_CI_PATCHED = $(ECO_CI_DIR)/psoct_engine.v
+
+# $(1) table, $(2) netlist, $(3) folder of the patched netlist
+define eco_apply
+	mkdir -p $(3)
+	$(PYTHON) scripts/apply_layout_patch.py $(1) $(2) --liberty $(ECO_LIBERTY) \
+	    -o $(3)/psoct_engine.v.new --used $(3)/used_cells.txt.new
+	for file in psoct_engine.v used_cells.txt; do \
+	    if cmp -s $(3)/$$file.new $(3)/$$file; then rm $(3)/$$file.new; else mv $(3)/$$file.new $(3)/$$file; fi; \
+	done
+endef
+
+.PHONY: eco-patched eco-patched-ci eco-patched-ci-case
+
+eco-patched: $(FLOW_FINAL)/psoct_engine.def $(ECO_LAYOUT_PATCH)
+	$(call eco_apply,$(ECO_LAYOUT_PATCH),$(FLOW_FINAL)/psoct_engine.v,$(ECO_PATCHED_DIR))
+
+eco-patched-ci: $(CI_NETLIST) $(ECO_LAYOUT_PATCH)
+	$(call eco_apply,$(ECO_LAYOUT_PATCH),$(CI_NETLIST),$(ECO_CI_DIR))
+
+# A copy of the table with one pin on the wrong net: the FIFO's angle bit 4 takes bit 5.
+ECO_CASE_DIR = $(ECO_DIR)/ci_case
+ECO_CASE_TABLE = $(ECO_CASE_DIR)/layout_patch.tsv
+ECO_CASE_CHANGE = s/^_075755_\tB_N\tmirror_angle_4$$/_075755_\tB_N\tmirror_angle_5/
+
+eco-patched-ci-case: $(CI_NETLIST) $(ECO_LAYOUT_PATCH)
+	mkdir -p $(ECO_CASE_DIR)
+	sed '$(ECO_CASE_CHANGE)' $(ECO_LAYOUT_PATCH) > $(ECO_CASE_TABLE)
+	test "$$(diff $(ECO_LAYOUT_PATCH) $(ECO_CASE_TABLE) | grep -c '^>')" = 1
+	$(call eco_apply,$(ECO_CASE_TABLE),$(CI_NETLIST),$(ECO_CASE_DIR))
+
+include tools/eco.mk
