@@ -6,7 +6,7 @@ PYTHON ?= python3
 
 export TMPDIR := /tmp
 
-.PHONY: all ci ci-model ci-function ci-layout model-test cases cases-check bench bench-threshold \
+.PHONY: all ci ci-model ci-function ci-layout ci-eco model-test cases cases-check bench bench-threshold \
 	ci-equiv ci-early ci-floorplan ci-scan ci-pins check-pins-release check-pins-release-case signoff own-checks report-power report-hold-cells drc-extra clean
 
 all: ci
@@ -51,8 +51,9 @@ include tools/checks.mk
 include tools/views.mk
 
 # Continuous integration: the model, the unit tests, the bench through sign-off, then synthesis and the
-# flow through global placement, which must prove equal to the RTL and pass the early sign-off run.
-ci: ci-model ci-function ci-layout
+# flow through global placement, which must prove equal to the RTL and pass the early sign-off run,
+# and release 2.1's layout patch on that placement with the proofs of its RTL patch.
+ci: ci-model ci-function ci-layout ci-eco
 
 ci-model: model-test cases-check
 
@@ -64,6 +65,9 @@ CI_DEF = $(FLOW_PLACED)/psoct_engine.def
 
 ci-layout: flow-ci flow-place ci-floorplan check-floorplan-case ci-early ci-equiv ci-scan \
 	check-current-density-case check-pins-case ci-pins
+
+ci-eco: flow-place
+	$(MAKE) --no-print-directory ci-eco-patch ci-eco-patch-case equiv-eco-tie equiv-eco-tie-case
 
 ci-pins: flow-place
 	$(MAKE) --no-print-directory check-pins-release check-pins-release-case PINS_DEF=$(CI_DEF)

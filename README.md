@@ -223,7 +223,7 @@ rebuilt from the committed files by make:
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: model tests, bench cases, unit tests, the four-state check, reset runs from random start states, the formal check of the surviving mutants, bench, coverage and mutants through sign-off, the threshold run, synthesis and the placed netlist's equivalence with the RTL, the flow through placement with its checks, the early sign-off run, the scan shift and the pin check against release 1.2 |
+| `make ci` | the test command: model tests, bench cases, unit tests, the four-state check, reset runs from random start states, the formal check of the surviving mutants, bench, coverage and mutants through sign-off, the threshold run, synthesis and the placed netlist's equivalence with the RTL, the flow through placement with its checks, the early sign-off run, the scan shift, the pin check against release 1.2, and release 2.1's layout patch on the placed netlist with its proofs and failing cases |
 | `make synth` | synthesis into `build/synth/` |
 | `make flow-place`, `make flow-routed`, `make flow-final` | layout to placement, to the routed database, or through the timing ECO stage to the final DEF, GDS and netlist |
 | `make signoff` | every stage to the final layout, the whole sign-off run of `psoct_engine_150`, the project's own checks, the power report and the threshold run on the RTL and both netlists |
@@ -234,6 +234,8 @@ rebuilt from the committed files by make:
 | `make report-power`, `make report-hold-cells` | the sign-off run's power by part and unit, and how long each clock gate is open; hold cells by path class with their power |
 | `make flow-units-image` | the picture of the final layout with each unit's registers and SRAMs highlighted |
 | `make drc-extra` | the kit's extra DRC rule sets through the sign-off command, in a run of its own |
+| `make eco-patched`, `make equiv-eco-patch` | release 2.1's layout patch (`eco/layout_patch.tsv`) on the final netlist, into `build/eco1/patched/`, and its proof against the synthesis of the patched RTL |
+| `make equiv-eco-tie`, `make equiv-eco-tie-case` | the patched RTL with AXIS_NEGATE held at 0 against release 2.0 at every output, and held at 1, which must differ |
 
 `make ci` also needs the Python package pytest, which `.ci/run` installs;
 `make signoff` needs nothing beyond the tools above. `build/` may be a link
