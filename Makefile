@@ -6,7 +6,7 @@ PYTHON ?= python3
 
 export TMPDIR := /tmp
 
-.PHONY: all ci ci-model ci-function ci-layout model-test cases cases-check bench bench-threshold \
+.PHONY: all ci ci-model ci-function ci-layout ci-eco model-test cases cases-check bench bench-threshold \
 	ci-equiv ci-early ci-floorplan ci-scan ci-pins check-pins-release check-pins-release-case signoff own-checks report-power report-hold-cells drc-extra clean
 
 all: ci
@@ -51,8 +51,9 @@ include tools/checks.mk
 include tools/views.mk
 
 # Continuous integration: the model, the unit tests, the bench through sign-off, then synthesis and the
-# flow through global placement, which must prove equal to the RTL and pass the early sign-off run.
-ci: ci-model ci-function ci-layout
+# flow through global placement, which must prove equal to the RTL and pass the early sign-off run,
+# and release 2.1's layout patch on that placement with the proofs of its RTL patch.
+ci: ci-model ci-function ci-layout ci-eco
 
 ci-model: model-test cases-check
 
@@ -65,6 +66,9 @@ CI_DEF = $(FLOW_PLACED)/psoct_engine.def
 ci-layout: flow-ci flow-place ci-floorplan check-floorplan-case ci-early ci-equiv ci-scan \
 	check-current-density-case check-pins-case ci-pins
 
+ci-eco: flow-place
+	$(MAKE) --no-print-directory ci-eco-patch ci-eco-patch-case equiv-eco-tie equiv-eco-tie-case
+
 ci-pins: flow-place
 	$(MAKE) --no-print-directory check-pins-release check-pins-release-case PINS_DEF=$(CI_DEF)
 
@@ -75,10 +79,13 @@ CI_EQ = ci
 
 ci-equiv: synth flow-place
 	$(MAKE) --no-print-directory equiv EQ_NAME=$(CI_EQ)
+	$(MAKE) --no-print-directory $(CI_NETLIST)
+	$(MAKE) --no-print-directory equiv-layout equiv-layout-case EQ_NAME=$(CI_EQ)_place EQ_NETLIST=$(CI_NETLIST)
+
+$(CI_NETLIST): $(CI_DB)
 	mkdir -p $(CI_DIR)
 	FLOW_DB=$(CI_DB) FLOW_NETLIST_OUT=$(CI_NETLIST) $(FLOW_OPENROAD) -exit flow/write_netlist.tcl \
 	    > $(CI_DIR)/write_netlist.log 2>&1 || { tail -5 $(CI_DIR)/write_netlist.log; exit 1; }
-	$(MAKE) --no-print-directory equiv-layout equiv-layout-case EQ_NAME=$(CI_EQ)_place EQ_NETLIST=$(CI_NETLIST)
 
 ci-floorplan: flow-place
 	$(PYTHON) scripts/check_floorplan.py --def $(CI_DEF) --config flow/config.mk --netlist $(SYNTH_NETLIST)
