@@ -64,10 +64,10 @@ eco-patched: $(FLOW_FINAL)/psoct_engine.def $(ECO_LAYOUT_PATCH)
 eco-patched-ci: $(CI_NETLIST) $(ECO_LAYOUT_PATCH)
 	$(call eco_apply,$(ECO_LAYOUT_PATCH),$(CI_NETLIST),$(ECO_CI_DIR))
 
-# A copy of the table with one pin on the wrong net: the FIFO's angle bit 4 takes bit 5.
+# A copy of the table with one pin on the wrong net: the result register's angle bit 4 takes bit 5.
 ECO_CASE_DIR = $(ECO_DIR)/ci_case
 ECO_CASE_TABLE = $(ECO_CASE_DIR)/layout_patch.tsv
-ECO_CASE_CHANGE = s/^_075755_\tB_N\tmirror_angle_4$$/_075755_\tB_N\tmirror_angle_5/
+ECO_CASE_CHANGE = s/^\(u_recur\.res_axis_angle\[4\]\$$_DFF_P_\tD\t\)mirror_angle_4$$/\1mirror_angle_5/
 
 eco-patched-ci-case: $(CI_NETLIST) $(ECO_LAYOUT_PATCH)
 	mkdir -p $(ECO_CASE_DIR)

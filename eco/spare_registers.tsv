@@ -4,4 +4,4 @@
 spare_0_south_flop	u_regs.axis_negate_phase
 spare_1_south_flop	u_regs.cfg_axis_negate
 spare_1_north_flop	u_ingress.held_axis_negate
-spare_2_south_flop	u_ingress.line_axis_negate
+spare_2_north_flop	u_ingress.line_axis_negate
