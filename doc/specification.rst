@@ -1166,3 +1166,173 @@ not among the specification's limits:
      - 545
      - the 380 nets whose pins the patch changes, 56 that repair may add, and
        a quarter again for neighbours that the router moves aside
+
+Release 2.1 metal ECO: axis mirror
+----------------------------------
+
+Release 2.1 adds ``CTRL.AXIS_NEGATE`` (bit 24, reset 0). A catheter whose
+motor turns the other way, or an optical path with one more mirror, sees the
+optic axis with the opposite handedness, and its scan converter expects the
+angle mirrored. When the bit is set, every pixel of a line leaves with its
+axis angle (``m_axis_tdata`` 23:12) replaced by (4096 - a) mod 4096, so 0 and
+0x800 stay as they are. Retardation and uniformity are unchanged, and a pixel
+masked by ``UNIFORMITY_MIN`` still has axis 0. The bit is taken per line, like
+``GAIN_SHIFT`` and ``UNIFORMITY_MIN``. At 0 the block behaves as release 2.0.
+
+The change is a metal-only ECO on release 2.0's final layout. Every cell
+keeps its master and place, fill and taps included, and the logic is built by
+rewiring the spare cells that release 2.0 placed for this. The release 2.0
+RTL, model and bench stay as they are, the change is the set of patches in
+``eco/`` and the listed layout patch ``eco/layout_patch.tsv``, and the ECO is
+a scripted stage on release 2.0's final database.
+
+Logic
+~~~~~
+
+The field lives on a spare flip-flop, and every spare flip-flop hangs on
+``clk`` with ``RESET_B`` tied high, while ``CTRL`` lives on ``s_axil_aclk``.
+The two clocks are synchronous, with every ``s_axil_aclk`` rising edge on a
+``clk`` rising edge, and the register file's execute cycle spans two ``clk``
+cycles. No execute cycle follows another. A second spare flip-flop, the phase
+register, samples "not in the execute cycle" on ``clk``, so it is low in the
+second ``clk`` cycle of the execute cycle alone. The field loads when the
+write of ``CTRL`` with byte strobe 3 meets a low phase register, which is the
+``s_axil_aclk`` edge where the rest of ``CTRL`` loads. A write of ``CTRL`` in
+the cycle of a line start therefore gives that line the old value, as for the
+other fields. Both flip-flops take ``RESET_B`` from a leaf of the register
+file's synchronized reset, so ``s_axil_aresetn`` clears the field with the
+rest of ``CTRL``.
+
+The read-back ORs the field, gated by the register file's read select of
+``CTRL`` in the execute cycle, into the next state of read data bit 24, which
+is 0 in the execute cycle in release 2.0. Ingress holds a copy at the line
+start and loads the line copy at the line's depth-0 issue, on the plain clock
+with enables, exactly where ``held_uniformity_min`` and
+``line_uniformity_min`` are loaded, and both copies take ``RESET_B`` from the
+ingress copy of the core reset.
+
+The line copy negates the recursion's next axis angle at its result register.
+At the result register the angle nets are short and lie on Metal1 to Metal3,
+while the FIFO's angle inputs run on Metal5, which the ECO must not touch.
+The line copy stands while the line's results pass, as the threshold does at
+egress. Bit i of the negated angle is d[i] xor c[i], with
+c[i] = negate & (d[0] | ... | d[i-1]), the carry of ~d + 1. The carry ripples
+through one AOI21 and one NAND2 pair in each group, in alternating polarity.
+An odd bit takes its exclusive OR as an AND2 and two NOR2s, an even bit as an
+inverter and a MUX2 steered by the complemented carry.
+
+Spare cells and groups
+~~~~~~~~~~~~~~~~~~~~~~
+
+The patch takes 58 of the 384 spare cells in 11 of the 32 groups, chosen by
+their distance to the nets that they join in release 2.0's DEF (the register
+file and ingress at the west end between x = 30 and 500 um, the recursion's
+result register at x = 1850 to 1940 um, y = 320 to 355 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (x, y in um)
+     - Cells
+     - Function
+   * - ``spare_0_south`` (140, 382)
+     - flip-flop, NAND2, NOR2
+     - phase register and load of the field
+   * - ``spare_1_south`` (400, 378)
+     - flip-flop, MUX2, AND2, OR2
+     - the field and its read-back
+   * - ``spare_1_north`` (405, 700)
+     - flip-flop, MUX2
+     - copy held at the line start
+   * - ``spare_2_north`` (670, 700)
+     - flip-flop, MUX2, buffer
+     - line copy
+   * - ``spare_4_north`` (1220, 700)
+     - buffer
+     - line copy along the strip
+   * - ``spare_5_south``, ``spare_6_north``, ``spare_7_north``,
+       ``spare_8_south``, ``spare_7_south``, ``spare_6_south``
+     - 49 gates and 2 buffers
+     - negation, two angle bits a group in that order
+
+By type the patch uses 4 of 32 flip-flops, 11 of 64 NAND2, 11 of 64 NOR2, 6
+of 64 inverters, 7 of 32 AND2, 1 of 32 OR2, 9 of 32 MUX2, 5 of 32 AOI21 and
+4 of 32 buffers. The cells whose outputs the patch leaves unused, such as the
+tie-high cells of the four flip-flops, stay in place.
+
+Paths and timing
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Length and stages
+     - Budget at 6.666 ns
+   * - write of ``CTRL`` (``s_axil_aclk``) to the field
+     - about 300 um, NAND2, NOR2, MUX2
+     - two ``clk`` cycles, by the exception below
+   * - execute state to the phase register
+     - about 200 um, none
+     - one ``clk`` cycle from ``s_axil_aclk``
+   * - field to read data bit 24 (``s_axil_aclk``)
+     - about 90 um, AND2, OR2
+     - one ``clk`` cycle
+   * - field to the held copy, held copy to the line copy
+     - about 330 um and 280 um, one MUX2 each
+     - one cycle each
+   * - line copy to the negation
+     - 2.6 mm in four buffered segments (group buffers at x = 670, 1220, 1510
+       and 1750 um)
+     - one cycle, with the carry chain behind it
+   * - next angle through the carry chain to the result register
+     - about 2.0 mm of carry wire through six groups, 12 gates
+     - release 2.0 leaves 2.91 ns on bit 11 and 4.76 ns on bit 0
+
+The write path leaves the register file's decode about 5.7 ns after the
+``s_axil_aclk`` edge, too late for the ``clk`` edge in the middle of the
+execute cycle. At that edge the phase register is high and holds the load
+off, so the only capture that counts is the next one, and
+``constraints/axis_negate.sdc`` gives the paths from ``s_axil_aclk`` into the
+field two ``clk`` cycles for setup, with hold at the launching edge. The
+assertion ``axis_negate_on_axil_edge`` in the register file checks in every
+bench run that a load never falls where ``s_axil_aclk`` is high. The other new
+paths are timed as they stand. Slew and capacitance on the long nets are held
+by the group buffers, and the drivers of the angle nets are the release's
+own gates, which each take one more group of loads over at most 500 um.
+
+Masks
+~~~~~
+
+The patch's nets are routed on Metal1 to Metal4. Via4, Metal5, TopVia1,
+TopMetal1, TopVia2 and TopMetal2 are held, which keeps the power grid and
+every Metal5 wire of release 2.0, so the masks from Via4 up and all base
+layers are reused. Metal1, Via1, Metal2, Via2, Metal3, Via3 and Metal4 are
+remade. A net that loses a pin is routed again, so the patch only takes pins
+off nets with no wire from Via4 up, and the ECO stage stops if one has. Three
+nets that gain pins have wire on Metal5 (the next angle bit 0, the read select
+of ``CTRL`` and ``write_data[24]``). They keep their wire, and the new pins
+join them through an extension from their driver pins.
+
+Nets and power
+~~~~~~~~~~~~~~
+
+The patch creates 54 nets and changes the pins of 58 existing ones. The
+router may have to move a few neighbours that cover a spare cell's pins,
+which it may only do for nets without wire on a held layer. We allow a
+quarter of the changed existing nets for them, so at most
+54 + 58 + 15 = 127 nets are rerouted.
+
+The new logic switches only with the angle bits and on ``CTRL`` writes. Its
+cells are drive-2 spares, and the new wire is about 9 mm against 3.46 m in the
+block. We expect well under 0.1 mW, against the 0.24 mW that release 2.0
+leaves under the 81.25 mW goal.
+
+Frozen layout and goals
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO's sign-off configuration compares the final layout with release
+2.0's final DEF. It keeps ``base_layers``, ``pins``, ``pin_order``,
+``outline`` and ``clock_tree`` with no exception, and holds the layers above.
+Its goals are ``cells_added``, ``cells_removed``, ``cells_moved`` and
+``cells_resized`` at 0 and ``nets_rerouted`` at most 127.

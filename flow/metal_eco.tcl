@@ -133,8 +133,8 @@ foreach row $rows {
 utl::info FLW 996 "[llength $rows] pins patched, $created nets created, [dict size $extensions] nets extended, [dict size $routed] nets to route"
 
 # Every other net is held: its wire becomes special wire, which the router neither moves nor
-# reroutes, and the result keeps the release's own wiring for it. Where an extended net's wire
-# meets its driver, the extension takes over, since both are one net in the result.
+# reroutes, and the result keeps the release's own wiring for it. On an extended net's driver
+# pin, its vias and patches are left out, so that the extension can reach the pin beside them.
 set driver_boxes [dict create]
 dict for {name extension} $extensions {
   foreach iterm [[$block findNet $extension] getITerms] {
@@ -167,9 +167,15 @@ foreach net [$block getNets] {
   set special [odb::dbSWire_create $net ROUTED]
   $shapes begin $wire
   while {[$shapes next $shape]} {
-    if {$keep_out ne {} && [$shape xMax] >= [lindex $keep_out 0] && [$shape xMin] <= [lindex $keep_out 2]
-        && [$shape yMax] >= [lindex $keep_out 1] && [$shape yMin] <= [lindex $keep_out 3]} {
-      continue
+    if {$keep_out ne {}} {
+      lassign $keep_out left bottom right top
+      set touches [expr {[$shape xMax] >= $left && [$shape xMin] <= $right && [$shape yMax] >= $bottom
+        && [$shape yMin] <= $top}]
+      set inside [expr {[$shape xMin] >= $left && [$shape xMax] <= $right && [$shape yMin] >= $bottom
+        && [$shape yMax] <= $top}]
+      if {($touches && [$shape isVia]) || $inside} {
+        continue
+      }
     }
     if {[$shape isVia]} {
       odb::dbSBox_create $special [$shape getTechVia] {*}[$shape getViaXY] NONE
@@ -197,9 +203,10 @@ proc release {net} {
 source $::env(FASTROUTE_TCL)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(METAL_ECO_TOP_LAYER)
 set report $::env(REPORTS_DIR)/6_0_metal_eco_drc.rpt
+# The first round only finds the nets in the way, so it stops early.
 for {set round 1} {$round <= 3} {incr round} {
   global_route -verbose
-  detailed_route -output_drc $report -droute_end_iter 64 -verbose 1 -no_timing
+  detailed_route -output_drc $report -droute_end_iter [expr {$round == 1 ? 8 : 64}] -verbose 1 -no_timing
   set blocking {}
   if {[file exists $report]} {
     set stream [open $report]
