@@ -97,8 +97,8 @@ ci-scan: flow-place
 	$(MAKE) --no-print-directory check-scan check-scan-case CHECKS_DB=$(CI_DB) CHECKS_WORK=$(CI_DIR)/checks
 
 # Sign-off: every stage to GDS, the sign-off command, then the checks that it does not make, and the
-# threshold run on the RTL and both netlists. Each part runs even when an earlier one fails, and
-# the target fails if any did.
+# threshold run on the RTL and both netlists, then the same for release 2.1's metal ECO
+# (eco/eco.mk). Each part runs even when an earlier one fails, and the target fails if any did.
 SIGNOFF_OUT = $(BUILD)/signoff/psoct_engine
 SIGNOFF_CORES ?= 8
 
@@ -108,6 +108,7 @@ signoff: flow-final
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	$(MAKE) --no-print-directory report-power || status=1; \
 	$(MAKE) --no-print-directory bench-threshold THRESHOLD_CHECKS=design,bench,gatesim || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 # Outline, pins and supply pins equal release 1.2's, whose list was written from its routed DEF.

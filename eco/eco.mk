@@ -76,3 +76,30 @@ eco-patched-ci-case: $(CI_NETLIST) $(ECO_LAYOUT_PATCH)
 	$(call eco_apply,$(ECO_CASE_TABLE),$(CI_NETLIST),$(ECO_CASE_DIR))
 
 include tools/eco.mk
+
+# Sign-off of release 2.1: the ECO's layout through the sign-off command, then the checks that it
+# does not make on the ECO's database, the mirror and threshold runs on the patched RTL and both
+# netlists, and the proofs of the patch. Each part runs even when an earlier one fails.
+ECO_SIGNOFF_OUT = $(BUILD)/signoff/psoct_engine_150_eco1
+ECO_CHECKS_WORK = $(ECO_DIR)/checks
+
+.PHONY: eco-signoff eco-own-checks
+
+eco-signoff: metal-eco eco-source eco-patched
+	status=0; \
+	signoff run signoff/psoct_engine_150_eco1.toml --out $(ECO_SIGNOFF_OUT) -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) --no-print-directory -k eco-own-checks || status=1; \
+	$(MAKE) --no-print-directory report-power SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory eco-runs ECO_RUN_CHECKS=design,bench,gatesim || status=1; \
+	$(MAKE) --no-print-directory -k equiv-eco-patch equiv-eco-tie equiv-eco-tie-case || status=1; \
+	exit $$status
+
+eco-own-checks: eco-source
+	$(MAKE) --no-print-directory xcheck TB_RTL="$(wildcard $(ECO_SOURCE)/rtl/*.sv)" TB_BUILD=$(ECO_DIR)/tb
+	$(PYTHON) scripts/check_floorplan.py --def $(METAL_ECO_FINAL)/psoct_engine.def --config flow/config.mk \
+	    --netlist $(FLOW_NETLIST)
+	$(MAKE) --no-print-directory -k check-floorplan-case check-scan check-scan-case check-current-density \
+	    report-avg-paths check-pins-release check-pins-release-case \
+	    CHECKS_DB=$(METAL_ECO_RESULTS)/6_final.odb CHECKS_WORK=$(ECO_CHECKS_WORK) CHECKS_SIGNOFF=$(ECO_SIGNOFF_OUT) \
+	    CHECKS_SPEF=$(ECO_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef PINS_DEF=$(METAL_ECO_FINAL)/psoct_engine.def \
+	    PINS_MOVED=$(ECO_CHECKS_WORK)/pins_moved.def

@@ -177,8 +177,9 @@ gave the same port slacks as on R1's, line for line (3 min 25 s). Then, on
 the same build::
 
    signoff run signoff/psoct_engine_150.toml --release
-   SIGNOFF PASS psoct_engine_150: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults In the working
-checkout, beside the lock, ``signoff lock`` gave ``LOCK PASS`` (0 of 41 locked
+   SIGNOFF PASS psoct_engine_150: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+In the working checkout, beside the lock, ``signoff lock`` gave ``LOCK PASS`` (0 of 41 locked
 files missing or changed) and ``--only lock`` passed, so the bench and cases
 are the locked release 1.2 ones. CI (``.ci/run`` with an empty HOME on a
 clean clone of 0419e10) passed in 12 min 4 s. The own checks passed: the four-state check, the
