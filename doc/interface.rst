@@ -156,6 +156,16 @@ At 0, the reset value, no pixel is masked. The field was added in release
 1.2. In releases 1.0 and 1.1 bits 23:16 of ``CTRL`` read 0 and nothing is
 masked.
 
+When ``CTRL.AXIS_NEGATE`` is set, every pixel of a line is sent with its axis
+angle (bits 23:12) replaced by (4096 - a) mod 4096, for a catheter or optical
+path that sees the axis with the opposite handedness. An angle of 0 stays 0
+and 0x800 stays 0x800, so 0x001 leaves as 0xFFF and 0x7FF as 0x801. The
+retardation and uniformity are unchanged, and a pixel masked by
+``UNIFORMITY_MIN`` still has axis 0. The field applies per line like the
+threshold, with the value that ``CTRL`` held at the line's start, the zeros
+that complete a cut line included. The field was added in release 2.1. In
+releases 1.0 to 2.0 bit 24 of ``CTRL`` reads 0 and no angle is negated.
+
 Registers
 ---------
 
@@ -183,7 +193,7 @@ DECERR, and a write to a read-only register is ignored with OKAY.
      - RW
      - 0x00000600
      - ENABLE (0), GAIN_SHIFT (11:8), UNIFORMITY_MIN (23:16, release
-       1.2); other bits read 0
+       1.2), AXIS_NEGATE (24, release 2.1); other bits read 0
    * - 0x0008
      - ``STATUS``
      - RO, core
@@ -254,11 +264,14 @@ Where requests meet
   at its line start. The next line start takes the new values.
 * ``CTRL`` written in the cycle of a line start: the register changes at an
   ``s_axil_aclk`` edge, which is also a ``clk`` edge, and a line start taken
-  at that edge samples the old values (``ENABLE``, ``GAIN_SHIFT`` and
-  ``UNIFORMITY_MIN`` alike).
+  at that edge samples the old values (``ENABLE``, ``GAIN_SHIFT``,
+  ``UNIFORMITY_MIN`` and ``AXIS_NEGATE`` alike). A write with byte strobe 3
+  low leaves ``AXIS_NEGATE`` as it was.
 * A line start before the previous line's depth 0 has left the block (a line
-  cut at bin 513): each line is masked with its own threshold, the cut line's
-  pads included.
+  cut at bin 513): each line is masked with its own threshold and its angles
+  negated by its own ``AXIS_NEGATE``, the cut line's pads included.
+* Output held off with pixels of two lines in the FIFO: each pixel keeps the
+  angle that its own line's setting gave it, also when the two lines differ.
 * A write and a read offered together: the write is served first, so a read
   of the same register returns the new value.
 * ``LINES`` read as a line's last beat is taken: from release 2.0 a line
@@ -289,8 +302,8 @@ register file see a core reset at one of its own edges.
        before the rest is cleared
      - ``CTRL``, the calibration memories' contents, the AXI4-Lite port
    * - ``s_axil_aresetn`` alone
-     - ``CTRL`` (so ``ENABLE`` and ``UNIFORMITY_MIN`` are 0 from the next line
-       start on), the staging
+     - ``CTRL`` (so ``ENABLE``, ``UNIFORMITY_MIN`` and ``AXIS_NEGATE`` are 0
+       from the next line start on), the staging
        register, a calibration request in progress; the AXI4-Lite readies
        and valids fall one cycle before the rest is cleared
      - the core, the line in progress (it completes with the values it

@@ -1221,6 +1221,27 @@ through one AOI21 and one NAND2 pair in each group, in alternating polarity.
 An odd bit takes its exclusive OR as an AND2 and two NOR2s, an even bit as an
 inverter and a MUX2 steered by the complemented carry.
 
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+* ``AXIS_NEGATE`` written in mid-line: the line keeps the value that it took
+  at its start, and the next line start takes the new one.
+* Written in the cycle of a line start: the field loads at the
+  ``s_axil_aclk`` edge, so a line start at that edge takes the old value, as
+  for the other fields. A write with byte strobe 3 low leaves it as it was.
+* A line cut at bin 513 whose next line has the other setting: each line's
+  results, the cut line's pads included, pass the result register under
+  their own line copy, since the next line's copy is loaded at its depth-0
+  issue.
+* The output held off with pixels of two lines in the FIFO: the angles were
+  negated before they entered the FIFO, so each pixel keeps its line's
+  setting while it waits and drains.
+* ``s_axil_aresetn`` alone in mid-line: the field clears at once with the
+  rest of ``CTRL``. The open line keeps its copies and completes as it
+  started, and the next line start takes 0.
+* ``rst_n`` alone: both copies clear with the core, and ``CTRL`` keeps the
+  field, so the first line after the reset takes it again at its start.
+
 Spare cells and groups
 ~~~~~~~~~~~~~~~~~~~~~~
 
