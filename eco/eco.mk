@@ -91,7 +91,7 @@ eco-signoff: metal-eco eco-source eco-patched
 	$(MAKE) --no-print-directory -k eco-own-checks || status=1; \
 	$(MAKE) --no-print-directory report-power SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory eco-runs ECO_RUN_CHECKS=design,bench,gatesim || status=1; \
-	$(MAKE) --no-print-directory -k equiv-eco-patch equiv-eco-tie equiv-eco-tie-case || status=1; \
+	$(MAKE) --no-print-directory -k equiv-eco-patch equiv-eco-tie equiv-eco-tie-case eco-masks eco-masks-case || status=1; \
 	exit $$status
 
 eco-own-checks: eco-source
@@ -103,3 +103,18 @@ eco-own-checks: eco-source
 	    CHECKS_DB=$(METAL_ECO_RESULTS)/6_final.odb CHECKS_WORK=$(ECO_CHECKS_WORK) CHECKS_SIGNOFF=$(ECO_SIGNOFF_OUT) \
 	    CHECKS_SPEF=$(ECO_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef PINS_DEF=$(METAL_ECO_FINAL)/psoct_engine.def \
 	    PINS_MOVED=$(ECO_CHECKS_WORK)/pins_moved.def
+
+# Masks: the layers whose GDS differs from release 2.0's, by XOR, and the held ones unchanged. A
+# comparison that holds Metal4 as well must fail, since the patch routes on it.
+ECO_HELD_LAYERS = Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2
+
+.PHONY: eco-masks eco-masks-case
+
+eco-masks:
+	$(PYTHON) scripts/gds_layer_diff.py $(FLOW_FINAL)/psoct_engine.gds $(METAL_ECO_FINAL)/psoct_engine.gds \
+	    --held $(ECO_HELD_LAYERS) | tee $(ECO_DIR)/masks.txt
+
+eco-masks-case:
+	! $(PYTHON) scripts/gds_layer_diff.py $(FLOW_FINAL)/psoct_engine.gds $(METAL_ECO_FINAL)/psoct_engine.gds \
+	    --held Metal4 > $(ECO_DIR)/masks_case.txt
+	grep -q '^FAIL held layer Metal4 differs' $(ECO_DIR)/masks_case.txt
