@@ -26,3 +26,32 @@ eco-source:
 	    [ -f ../scratch/$$file ] || rm $$file; \
 	done
 	rm -rf $(ECO_DIR)/scratch
+
+# model tests and cases of the patched copy, written into and checked against tests/cases
+ECO_CASES = mirror
+
+.PHONY: eco-model-test eco-cases eco-cases-check eco-cases-check-case
+
+eco-model-test: eco-source
+	$(PYTHON) -m pytest -q $(ECO_SOURCE)/tests/model
+
+eco-cases: eco-source
+	$(PYTHON) $(ECO_SOURCE)/tests/gen_cases.py --cases tests/cases
+
+eco-cases-check: eco-source
+	$(PYTHON) $(ECO_SOURCE)/tests/gen_cases.py --check --cases tests/cases
+
+# The check must fail on a copy of the cases in which one pixel of a negated line leaves with its
+# axis as it was before the negation.
+ECO_CASES_BAD = $(ECO_DIR)/cases_bad
+ECO_CASES_BAD_LINE = 300
+ECO_CASES_UNDO = my $$word = hex($$_); my $$axis = ($$word >> 12) & 0xfff; \
+	$$word = ($$word & ~(0xfff << 12)) | (((4096 - $$axis) % 4096) << 12); $$_ = sprintf("%011x\n", $$word);
+
+eco-cases-check-case: eco-source
+	rm -rf $(ECO_CASES_BAD) && mkdir -p $(ECO_CASES_BAD)
+	cp tests/cases/*.hex $(ECO_CASES_BAD)/
+	perl -pi -e 'if ($$. == $(ECO_CASES_BAD_LINE)) { $(ECO_CASES_UNDO) }' $(ECO_CASES_BAD)/mirror.pixels.hex
+	! cmp -s tests/cases/mirror.pixels.hex $(ECO_CASES_BAD)/mirror.pixels.hex
+	! $(PYTHON) $(ECO_SOURCE)/tests/gen_cases.py --check --cases $(ECO_CASES_BAD) > $(ECO_DIR)/cases_bad.log
+	grep -q 'differ from the model: mirror.pixels.hex$$' $(ECO_DIR)/cases_bad.log
