@@ -18,8 +18,16 @@ model-test:
 cases:
 	$(PYTHON) tests/gen_cases.py
 
+# The release's generator checks a copy of the cases without those that only the ECO's patched
+# generator writes (ECO_CASES in eco/eco.mk), since it counts a case file that it does not write as
+# a difference.
+CASES_RELEASE = $(BUILD)/cases_release
+
 cases-check:
-	$(PYTHON) tests/gen_cases.py --check
+	rm -rf $(CASES_RELEASE) && mkdir -p $(CASES_RELEASE)
+	cp tests/cases/*.hex $(CASES_RELEASE)/
+	rm -f $(foreach case,$(ECO_CASES),$(CASES_RELEASE)/$(case).*.hex)
+	$(PYTHON) tests/gen_cases.py --check --cases $(CASES_RELEASE)
 
 # bench, coverage and mutants through the sign-off command
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
