@@ -55,3 +55,27 @@ eco-cases-check-case: eco-source
 	! cmp -s tests/cases/mirror.pixels.hex $(ECO_CASES_BAD)/mirror.pixels.hex
 	! $(PYTHON) $(ECO_SOURCE)/tests/gen_cases.py --check --cases $(ECO_CASES_BAD) > $(ECO_DIR)/cases_bad.log
 	grep -q 'differ from the model: mirror.pixels.hex$$' $(ECO_DIR)/cases_bad.log
+
+# The sign-off's bench check runs only the twelve runs of the design file, and an extra bench
+# counts only for coverage and mutants. The mirror and threshold runs are therefore each the only
+# run of a configuration of their own, whose design file is eco/design.json with that run.
+ECO_RUN_DESIGNS = $(ECO_DIR)/design_mirror.json $(ECO_DIR)/design_threshold.json
+ECO_BENCH_OUT = $(BUILD)/signoff/eco1
+
+.PHONY: eco-bench
+
+$(ECO_RUN_DESIGNS): $(ECO_DIR)/design_%.json: eco/design.json
+	mkdir -p $(@D)
+	$(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	    design["bench"]["plusargs"] = ["+test=" + sys.argv[3]]; json.dump(design, open(sys.argv[2], "w"), indent=2)' \
+	    $< $@ $*
+
+eco-bench: eco-source $(ECO_RUN_DESIGNS)
+	status=0; \
+	signoff run signoff/psoct_engine_150_eco1.toml --only lock,design,bench,coverage,mutants \
+	    --out $(ECO_BENCH_OUT).bench -j 4 || status=1; \
+	for run in mirror threshold; do \
+	    signoff run signoff/psoct_engine_150_eco1_$$run.toml --only design,bench --out $(ECO_BENCH_OUT).$$run -j 4 \
+	        || status=1; \
+	done; \
+	exit $$status
