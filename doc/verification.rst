@@ -955,6 +955,245 @@ threshold run before they were taken out for power. The recursion's rework
 broke two cases of ``make formal-mutants``, which name structure of the
 release 1.2 text, and these pass again with that text.
 
+Release 2.1 ECO
+---------------
+
+Release 2.1 adds ``CTRL.AXIS_NEGATE`` (bit 24, reset 0). When it is set,
+every pixel of a line leaves with its axis angle a replaced by (4096 - a) mod
+4096, so 0 and 0x800 stay as they are. A masked pixel keeps axis 0, and each
+line uses the value that ``CTRL`` held at its line start. As in release 1.2,
+the release 2.0 sources stay as they are and ``make eco-source`` applies the
+patches in ``eco/`` to a copy in ``build/eco1/src``. The field is a register
+on ``clk`` that loads on the ``clk`` edge which is also the ``s_axil_aclk``
+edge where the rest of ``CTRL`` loads, so the bench can time it against a
+line start exactly as it times ``UNIFORMITY_MIN``.
+
+The patched model negates the angle ahead of the mask. In the lines file,
+bit 12 of a line's word carries the field, and every locked case has 0
+there, so the patched generator writes the locked cases byte for byte as
+before. ``tests/model/test_mirror.py`` checks the codes 0, 1, 0x7FF, 0x800
+and 0xFFF, a masked pixel, that the negation changes bits 23:12 alone, that
+each line keeps its own setting and that pads stay zero. The locked test of
+the free ``CTRL`` bits set bits 31:24 and failed on the patched model, so the
+patch narrows it to bits 31:25. The release's ``make cases-check`` runs on a
+copy of ``tests/cases`` without the mirror case, because its generator counts
+a case file that it does not write as a difference.
+
+The patched bench keeps every check of the locked one. Only the expected
+``CTRL`` bit 24 changes: the register run expects 0x01FF0F01 after a write of
+all ones, and the threshold run expects bit 24 after its write of byte 3.
+
+Mirror case
+~~~~~~~~~~~
+
+The phantom has layers whose axes lie half a degree off 0 and 90 degrees, so
+noise spreads the angle over the codes on both sides of 0 and of 0x800. The
+setting changes at every line start. Line 2 has the vessel of the threshold
+case and a threshold of 128.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - ``AXIS_NEGATE``
+     - ``UNIFORMITY_MIN``
+     - Real depths
+     - Pixels the negation changes
+     - Codes of interest sent
+   * - 0
+     - 1
+     - 0
+     - 512
+     - 507
+     - 0x000 0x7FF
+   * - 1
+     - 0
+     - 0
+     - 512
+     - 508
+     - 0x7FF 0x801
+   * - 2
+     - 1
+     - 128
+     - 512
+     - 403 (104 masked, each with an axis)
+     - 0x000 0x001 0x7FF 0x801
+   * - 3 (cut at bin 513)
+     - 0
+     - 0
+     - 1
+     - 0
+     - none
+   * - 4
+     - 1
+     - 0
+     - 512
+     - 506
+     - 0x7FF 0x800
+   * - 5
+     - 0
+     - 0
+     - 512
+     - 508
+     - 0xFFF
+   * - 6 (cut at bin 520)
+     - 1
+     - 0
+     - 8
+     - 4
+     - none
+   * - 7, 9, 11
+     - 0
+     - 0
+     - 512
+     - 505 to 508
+     - 0x000 0x001 0x7FF 0x800 0xFFF
+   * - 8, 10
+     - 1
+     - 0
+     - 512
+     - 507
+     - 0x000 0x001 0x7FF 0x801 0xFFF
+
+Counts start at depth 4, because depths 0 to 3 never carry an axis. The
+generator fails unless the negated lines send every code of 0, 1, 0x7FF,
+0x800, 0x801 and 0xFFF, a negated line masks pixels that would carry an
+axis, depths 4 to 7 of the line cut at bin 520 show the negation, and the
+setting changes at every line.
+
+Mirror run
+~~~~~~~~~~
+
+``+test=mirror`` first checks the field alone, then runs the case four
+times, each pass after the first from a core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Pass
+     - Drives
+     - Checks
+   * - 0
+     - Byte strobe 3 alone, strobes 0 to 2 with bit 24 set and clear, a
+       write of all ones, ``s_axil_aresetn``, a write and a read of
+       ``CTRL`` offered together, and two writes in a row that set and
+       clear the field, at gaps 0 to 5 with and without held responses.
+     - ``CTRL`` reads 0x01000600, 0x01000000, 0x00000000, 0x01FF0F01 and
+       0x00000600 in turn, so bits 31:25 read 0. The read offered with a
+       write returns the new bit 24, and the second of two writes wins.
+   * - 1
+     - The writing rule, which writes the next line's ``CTRL`` at bin 64,
+       with read-back. ``m_axis_tready`` is held low for 2,000 cycles from
+       depth 496 of line 4.
+     - No bin is taken in the second half of the stall and 32 pixels leave
+       within 34 cycles after it, so the FIFO held depths 496 to 511 of line
+       4 (set) and 0 to 15 of line 5 (clear). Line 4 starts 80 cycles before
+       depth 0 of the cut line 3 leaves, and line 7 starts 69 cycles before
+       depth 4 of the cut line 6 leaves.
+   * - 2
+     - Every line start but the first is timed against a ``CTRL`` write
+       that flips the field. At lines 1, 5 and 9 the flip lands on the edge
+       at which ingress samples the start, after the line's own value was
+       written in mid-line. At lines 7 and 11 it is written with byte strobe
+       3 low on the edge before. Even lines get their own value on the edge
+       before. Line 3 carries no axis and only gets its own value.
+     - Lines 1, 5, 9, 7 and 11 keep their own setting, even lines take the
+       new one, and ``CTRL`` reads unchanged after the write with strobe 3
+       low.
+   * - 3
+     - ``s_axil_aresetn`` at its minimum length at bin 300 of line 8 (set),
+       between its start and its depth 0, with the writing rule off. Then
+       ``ENABLE`` and ``GAIN_SHIFT`` are written with strobes 0 and 1.
+     - ``CTRL`` reads 0x600, line 8 keeps the negation and line 9 starts with
+       the field clear.
+   * - 4
+     - ``rst_n`` at its minimum length at bin 700 of line 0, then the case
+       from its start with no ``CTRL`` write.
+     - ``CTRL`` keeps bit 24 and line 0 is negated.
+
+Every pass must match the case bit for bit and end with the counters that
+the case implies. Before a pass the bench also fails if the case cannot show
+what it drives: the two settings must differ and some pixel of the line must
+carry an axis other than 0 and 0x800. On the release 2.0 RTL the run fails
+in pass 0 (21 errors, ``CTRL byte 3 reads 0x00000600``).
+
+Results
+~~~~~~~
+
+From ``make eco-bench``, ``make eco-model-test``, ``make eco-cases-check``
+and ``make eco-cases-check-case`` on the patched copy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``psoct_engine_150_eco1``, lock, design, bench, coverage, mutants
+     - lock N/A outside the project's checkout, design 14 of 14, bench 16 of
+       16 (the twelve locked runs), lines 1,246 of 1,246, branches 425 of 429
+       (99.1%, the four of release 1.1), mutants 28 of 30 (93.3%) and 19 of
+       20 (95%) with the three survivors of release 1.0
+   * - ``psoct_engine_150_eco1_mirror``, design, bench
+     - 14 of 14 and 5 of 5 (the mirror run, 1.4 s)
+   * - ``psoct_engine_150_eco1_threshold``, design, bench
+     - 14 of 14 and 5 of 5 (the threshold run)
+   * - model tests, cases
+     - 20 passed, the cases match, the copy with one mirror pixel turned back
+       to its un-negated axis fails on ``mirror.pixels.hex``
+
+Every new line is reached. The negated arm of the egress select is reached by
+the mirror run alone (branches 98.8% without it). None of the 50 mutants
+drawn lies in the new logic, so we planted faults in a copy of the patched
+RTL, each switched on by a plusarg, and ran the mirror run on each in
+Verilator. The copy was made for this run only and is not kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Mirror run
+   * - the field loads at the first ``clk`` edge of the write (no phase
+       register)
+     - fails at line 1, depth 4 (pass 2, the flip is taken)
+   * - the field loads one ``clk`` edge after the rest of ``CTRL``
+     - fails at line 2, depth 4 (pass 2, the new value is missed)
+   * - byte strobe 3 ignored
+     - fails (``CTRL bytes 0 to 2`` reads 0x00000000)
+   * - the field not cleared by ``s_axil_aresetn``
+     - fails (``CTRL`` reads 0x01000600 after the register reset)
+   * - bit 24 not read back
+     - fails (``CTRL byte 3`` reads 0x00000600)
+   * - the held copy loads one edge after the line start
+     - fails at line 1, depth 4 (pass 2)
+   * - the held copy samples the field as it was one edge earlier
+     - fails at line 2, depth 4 (pass 2)
+   * - the line copy loads the field itself at depth 0
+     - fails at line 0, depth 4 (pass 1, the rule's mid-line write is taken)
+   * - egress uses a copy loaded at the line start
+     - fails at line 0, depth 493 (pass 1, the next line's start)
+   * - a masked pixel of a negated line keeps its data
+     - fails at line 2, depth 250
+   * - the angle inverted instead of negated
+     - fails at line 0, depth 0 (0 leaves as 0xFFF)
+   * - the core reset clears the field
+     - fails (``CTRL after core reset`` reads 0x00000301)
+   * - the negation applied as a pixel leaves the FIFO, with the flag of
+       the line then loaded
+     - fails at line 4, depth 497 (pass 1, the full FIFO)
+
+The case checks of the bench fail on copies of the case in which line 5 takes
+line 4's setting, no negated pixel leaves with 0x800, or line 2 has no
+threshold. With the stall shortened to 300 cycles the two FIFO checks fail,
+and with line 7 held back by 3,000 cycles the cut line check fails (-2,388
+cycles).
+
+The reset values of the held and line copies never reach a pixel, since each
+is loaded before it is used after a reset, and neither does that of the
+phase register, since no write to ``CTRL`` can execute at the release of the
+register reset. A mutant that a later draw puts there will survive any bench
+and needs an argument like this one.
+
 Known limits
 ------------
 
