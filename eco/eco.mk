@@ -1,5 +1,5 @@
 # Release 2.1: CTRL.AXIS_NEGATE as a metal-only ECO on the release 2.0 layout. The release 2.0
-# sources stay as they are; the patches here are applied to a copy under build/eco/src.
+# sources stay as they are; the patches here are applied to a copy under build/eco1/src.
 
 ECO_DIR = $(BUILD)/eco1
 ECO_SOURCE = $(ECO_DIR)/src
