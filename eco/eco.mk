@@ -27,6 +27,69 @@ eco-source:
 	done
 	rm -rf $(ECO_DIR)/scratch
 
+# model tests and cases of the patched copy, written into and checked against tests/cases
+ECO_CASES = mirror
+
+.PHONY: eco-model-test eco-cases eco-cases-check eco-cases-check-case
+
+eco-model-test: eco-source
+	$(PYTHON) -m pytest -q $(ECO_SOURCE)/tests/model
+
+eco-cases: eco-source
+	$(PYTHON) $(ECO_SOURCE)/tests/gen_cases.py --cases tests/cases
+
+eco-cases-check: eco-source
+	$(PYTHON) $(ECO_SOURCE)/tests/gen_cases.py --check --cases tests/cases
+
+# The check must fail on a copy of the cases in which one pixel of a negated line leaves with its
+# axis as it was before the negation.
+ECO_CASES_BAD = $(ECO_DIR)/cases_bad
+ECO_CASES_BAD_LINE = 300
+ECO_CASES_UNDO = my $$word = hex($$_); my $$axis = ($$word >> 12) & 0xfff; \
+	$$word = ($$word & ~(0xfff << 12)) | (((4096 - $$axis) % 4096) << 12); $$_ = sprintf("%011x\n", $$word);
+
+eco-cases-check-case: eco-source
+	rm -rf $(ECO_CASES_BAD) && mkdir -p $(ECO_CASES_BAD)
+	cp tests/cases/*.hex $(ECO_CASES_BAD)/
+	perl -pi -e 'if ($$. == $(ECO_CASES_BAD_LINE)) { $(ECO_CASES_UNDO) }' $(ECO_CASES_BAD)/mirror.pixels.hex
+	! cmp -s tests/cases/mirror.pixels.hex $(ECO_CASES_BAD)/mirror.pixels.hex
+	! $(PYTHON) $(ECO_SOURCE)/tests/gen_cases.py --check --cases $(ECO_CASES_BAD) > $(ECO_DIR)/cases_bad.log
+	grep -q 'differ from the model: mirror.pixels.hex$$' $(ECO_DIR)/cases_bad.log
+
+# The sign-off's bench check runs only the twelve runs of the design file, and an extra bench
+# counts only for coverage and mutants. The mirror and threshold runs are therefore each the only
+# run of a configuration of their own, whose design file is eco/design.json with that run.
+ECO_RUN_DESIGNS = $(ECO_DIR)/design_mirror.json $(ECO_DIR)/design_threshold.json
+ECO_BENCH_OUT = $(BUILD)/signoff/eco1
+
+.PHONY: eco-bench
+
+$(ECO_RUN_DESIGNS): $(ECO_DIR)/design_%.json: eco/design.json
+	mkdir -p $(@D)
+	$(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	    design["bench"]["plusargs"] = ["+test=" + sys.argv[3]]; json.dump(design, open(sys.argv[2], "w"), indent=2)' \
+	    $< $@ $*
+
+eco-bench: eco-source $(ECO_RUN_DESIGNS)
+	status=0; \
+	signoff run signoff/psoct_engine_150_eco1.toml --only lock,design,bench,coverage,mutants \
+	    --out $(ECO_BENCH_OUT).bench -j 4 || status=1; \
+	$(MAKE) --no-print-directory eco-runs || status=1; \
+	exit $$status
+
+# the mirror and threshold runs, on the patched RTL alone or with gatesim on both netlists
+ECO_RUN_CHECKS ?= design,bench
+
+.PHONY: eco-runs
+
+eco-runs: eco-source $(ECO_RUN_DESIGNS)
+	status=0; \
+	for run in mirror threshold; do \
+	    signoff run signoff/psoct_engine_150_eco1_$$run.toml --only $(ECO_RUN_CHECKS) --out $(ECO_BENCH_OUT).$$run \
+	        -j 4 || status=1; \
+	done; \
+	exit $$status
+
 # synthesis of the patched copy, with the release's script and settings
 ECO_SYNTH_DIR = $(ECO_DIR)/synth
 ECO_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/psoct_engine.v
