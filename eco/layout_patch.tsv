@@ -20,8 +20,13 @@
 #   res_axis_angle D pins  next axis angle of the recursion's result register
 
 # west, group spare_0_south: the write of CTRL byte 3 and the phase register, which is low in
-# the second clk cycle of the execute cycle alone
-spare_0_south_flop	D	=_063745_/Y
+# the second clk cycle of the execute cycle alone (it takes the complement of execute and phase)
+spare_0_south_inv_a	A	=_063745_/Y
+spare_0_south_inv_a	Y	mirror_execute
+spare_0_south_nand2_b	A	mirror_execute
+spare_0_south_nand2_b	B	=spare_0_south_flop/Q
+spare_0_south_nand2_b	Y	mirror_phase_next
+spare_0_south_flop	D	mirror_phase_next
 spare_0_south_flop	RESET_B	=u_regs.state[0]$_DFF_PN0_/RESET_B
 spare_0_south_nand2_a	A	=_064068_/Y
 spare_0_south_nand2_a	B	=u_regs.write_strobe[3]$_DFFE_PP_/Q

@@ -152,7 +152,7 @@ diff -ruN a/rtl/psoct_recur.sv b/rtl/psoct_recur.sv
  endmodule
 diff -ruN a/rtl/psoct_regs.sv b/rtl/psoct_regs.sv
 --- a/rtl/psoct_regs.sv	2026-12-24 08:03:46.769769483 +0000
-+++ b/rtl/psoct_regs.sv	2026-12-24 09:24:46.891792843 +0000
++++ b/rtl/psoct_regs.sv	2026-12-24 11:07:30.975173480 +0000
 @@ -6,6 +6,7 @@
  module psoct_regs #(
      parameter int PIXEL_CYCLES = 4
@@ -178,16 +178,17 @@ diff -ruN a/rtl/psoct_regs.sv b/rtl/psoct_regs.sv
              3'd2: register_value = {30'd0, status_busy, status_line_open};
              3'd3: register_value = {16'd0, count_lines};
              3'd4: register_value = {16'd0, count_early_starts};
-@@ -285,6 +287,37 @@
+@@ -285,6 +287,40 @@
          end
      end
  
 +    // AXIS_NEGATE (release 2.1) was added in the metal layers on spare flip-flops, which all hang
 +    // on clk, twice the rate of s_axil_aclk with every s_axil_aclk rising edge on a clk rising
-+    // edge. The execute cycle spans two clk cycles. The phase register is low in the second one
-+    // alone, so the field loads on the s_axil_aclk edge, together with the rest of CTRL. At the
-+    // clk edge in the middle of the execute cycle the load is held off by the phase register,
-+    // which the constraints of the release 2.1 layout count on (two clk cycles from s_axil_aclk).
++    // edge. The execute cycle spans two clk cycles, and no execute cycle follows another. The
++    // phase register is low in the second clk cycle of the execute cycle alone, so the field loads
++    // on the s_axil_aclk edge, together with the rest of CTRL. At every clk edge between two
++    // s_axil_aclk edges the phase register holds the load off, which the constraints of the
++    // release 2.1 layout count on (two clk cycles from s_axil_aclk into the field).
 +    logic ctrl_write_high;
 +    logic axis_negate_phase;
 +
@@ -197,7 +198,7 @@ diff -ruN a/rtl/psoct_regs.sv b/rtl/psoct_regs.sv
 +        if (!rst_n) begin
 +            axis_negate_phase <= 1'b0;
 +        end else begin
-+            axis_negate_phase <= state != EXECUTE;
++            axis_negate_phase <= ~((state == EXECUTE) & axis_negate_phase);
 +        end
 +    end
 +
@@ -212,6 +213,8 @@ diff -ruN a/rtl/psoct_regs.sv b/rtl/psoct_regs.sv
 +    // The load must fall on an s_axil_aclk rising edge, where s_axil_aclk is still sampled low.
 +    axis_negate_on_axil_edge : assert property (@(posedge clk) disable iff (!rst_n)
 +        ctrl_write_high & ~axis_negate_phase |-> !s_axil_aclk);
++    axis_negate_held_between : assert property (@(posedge clk) disable iff (!rst_n)
++        s_axil_aclk & (state != COLLECT) |-> axis_negate_phase);
 +
      always_ff @(posedge s_axil_aclk or negedge rst_n) begin
          if (!rst_n) begin
