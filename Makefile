@@ -75,6 +75,7 @@ ci-layout: flow-ci flow-place ci-floorplan check-floorplan-case ci-early ci-equi
 	check-current-density-case check-pins-case ci-pins
 
 ci-eco: flow-place
+	$(MAKE) --no-print-directory eco-model-test eco-cases-check eco-cases-check-case eco-bench
 	$(MAKE) --no-print-directory ci-eco-patch ci-eco-patch-case equiv-eco-tie equiv-eco-tie-case
 
 ci-pins: flow-place

@@ -8,7 +8,10 @@ and the test or run that covers it. Runs named ``+test=...`` are runs of the
 top-level testbench (see *Verification plan*). Entries 25 to 30 are the
 review of the release 1.2 plan, and entries 31 to 41 that of the 150 MHz
 grade (section 150 MHz grade of the specification), read by a reviewer who
-had no part in it before its RTL changes were merged.
+had no part in it before its RTL changes were merged. Entries 42 to 47 are the
+review of the release 2.1 metal ECO plan (section Release 2.1 metal ECO of
+the specification), read by a reviewer who had no part in it, before the
+layout patch was signed off.
 
 .. list-table::
    :header-rows: 1
@@ -150,6 +153,64 @@ had no part in it before its RTL changes were merged.
        depth-0 issue. Two such issues are at least 512 cycles apart, longer
        than any unit holds a pixel.
      - ``+test=errors`` (a line cut at bin 513)
+   * - 42
+     - The phase register took "not in the execute cycle", so it was low for
+       two ``clk`` cycles: the second of the execute cycle and the first one
+       after it. At the ``clk`` edge in the middle of the next
+       ``s_axil_aclk`` cycle the load was enabled from the falling write
+       decode, a path that the two-cycle exception left untimed. It was safe
+       only because the field already held ``write_data[24]``.
+     - medium
+     - The phase register now takes the complement of execute and itself,
+       so it is low in the second ``clk`` cycle of the execute cycle alone
+       and holds the load off at every edge between ``s_axil_aclk`` edges.
+       One more inverter and NAND2 of ``spare_0_south``.
+     - assertions ``axis_negate_on_axil_edge`` and
+       ``axis_negate_held_between`` in every bench run; ``make
+       equiv-eco-patch``
+   * - 43
+     - The plan gave budgets for the carry chain but no arrival, slew or
+       capacitance, while the release's weak gates (``nor2_1`` to
+       ``nor4_1``) drive the angle nets 400 to 600 um further.
+     - medium
+     - Measured on the ECO's sign-off parasitics: result register bit 11
+       keeps +0.152 ns at the slow corner, and ``electrical`` passes every
+       slew, capacitance and fanout limit. The run record gives the paths.
+     - sign-off ``slack`` and ``electrical`` of ``psoct_engine_150_eco1``
+   * - 44
+     - Hold on the short paths between the clocks (execute state to the
+       phase register, the field to read data bit 24) was not shown.
+     - medium
+     - Measured at the fast corner: 0.270 ns into the phase register and
+       0.83 ns (slow) into read data bit 24, above the block's worst
+       0.104 ns.
+     - sign-off ``slack`` (hold, fast and slow)
+   * - 45
+     - Scan capture through the used spare flip-flops is not covered. The
+       field's two-cycle path is violated by an at-speed capture that pulses
+       ``clk`` and ``s_axil_aclk`` out of their functional ratio.
+     - medium
+     - Shift is unchanged and checked through every chain. At-speed
+       capture patterns are not part of this block's sign-off, and the
+       integration notes say that ``spare_1_south_flop`` must be masked in
+       at-speed capture or the clocks pulsed in their functional ratio.
+     - ``make check-scan`` on the ECO's database; open for the test program
+   * - 46
+     - The group table counted 49 gates where there are 43, called the
+       flip-flops drive-2 cells (repair had made them ``sdfrbpq_1``), and
+       said the angle nets lie on Metal1 to Metal3 while bit 0 has Metal5
+       wire.
+     - low
+     - Corrected in the plan.
+     - none beyond reading
+   * - 47
+     - A trial configuration compared the ECO's layout with release 2.0's
+       synthesized netlist.
+     - low
+     - The ECO's configuration compares it with the release netlist carrying
+       the layout patch, and ``rtl`` with the patched RTL.
+     - sign-off ``equiv`` and ``rtl`` of ``psoct_engine_150_eco1``
+
 
 Clock gating for release 1.1
 ----------------------------

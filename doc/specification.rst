@@ -1194,8 +1194,9 @@ The field lives on a spare flip-flop, and every spare flip-flop hangs on
 The two clocks are synchronous, with every ``s_axil_aclk`` rising edge on a
 ``clk`` rising edge, and the register file's execute cycle spans two ``clk``
 cycles. No execute cycle follows another. A second spare flip-flop, the phase
-register, samples "not in the execute cycle" on ``clk``, so it is low in the
-second ``clk`` cycle of the execute cycle alone. The field loads when the
+register, takes the complement of "in the execute cycle and phase high" on
+``clk``, so it is low in the second ``clk`` cycle of the execute cycle alone
+and high at every ``clk`` edge between two ``s_axil_aclk`` edges. The field loads when the
 write of ``CTRL`` with byte strobe 3 meets a low phase register, which is the
 ``s_axil_aclk`` edge where the rest of ``CTRL`` loads. A write of ``CTRL`` in
 the cycle of a line start therefore gives that line the old value, as for the
@@ -1212,8 +1213,9 @@ with enables, exactly where ``held_uniformity_min`` and
 ingress copy of the core reset.
 
 The line copy negates the recursion's next axis angle at its result register.
-At the result register the angle nets are short and lie on Metal1 to Metal3,
-while the FIFO's angle inputs run on Metal5, which the ECO must not touch.
+At the result register the angle nets are short and, but for bit 0, lie on
+Metal1 to Metal3, while the FIFO's angle inputs run on Metal5, which the ECO
+must not touch.
 The line copy stands while the line's results pass, as the threshold does at
 egress. Bit i of the negated angle is d[i] xor c[i], with
 c[i] = negate & (d[0] | ... | d[i-1]), the carry of ~d + 1. The carry ripples
@@ -1245,7 +1247,7 @@ Where requests meet
 Spare cells and groups
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The patch takes 58 of the 384 spare cells in 11 of the 32 groups, chosen by
+The patch takes 60 of the 384 spare cells in 11 of the 32 groups, chosen by
 their distance to the nets that they join in release 2.0's DEF (the register
 file and ingress at the west end between x = 30 and 500 um, the recursion's
 result register at x = 1850 to 1940 um, y = 320 to 355 um).
@@ -1257,7 +1259,7 @@ result register at x = 1850 to 1940 um, y = 320 to 355 um).
      - Cells
      - Function
    * - ``spare_0_south`` (140, 382)
-     - flip-flop, NAND2, NOR2
+     - flip-flop, inverter, two NAND2, NOR2
      - phase register and load of the field
    * - ``spare_1_south`` (400, 378)
      - flip-flop, MUX2, AND2, OR2
@@ -1273,10 +1275,10 @@ result register at x = 1850 to 1940 um, y = 320 to 355 um).
      - line copy along the strip
    * - ``spare_5_south``, ``spare_6_north``, ``spare_7_north``,
        ``spare_8_south``, ``spare_7_south``, ``spare_6_south``
-     - 49 gates and 2 buffers
+     - 43 gates and 2 buffers
      - negation, two angle bits a group in that order
 
-By type the patch uses 4 of 32 flip-flops, 11 of 64 NAND2, 11 of 64 NOR2, 6
+By type the patch uses 4 of 32 flip-flops, 12 of 64 NAND2, 11 of 64 NOR2, 7
 of 64 inverters, 7 of 32 AND2, 1 of 32 OR2, 9 of 32 MUX2, 5 of 32 AOI21 and
 4 of 32 buffers. The cells whose outputs the patch leaves unused, such as the
 tie-high cells of the four flip-flops, stay in place.
@@ -1294,7 +1296,7 @@ Paths and timing
      - about 300 um, NAND2, NOR2, MUX2
      - two ``clk`` cycles, by the exception below
    * - execute state to the phase register
-     - about 200 um, none
+     - about 200 um, inverter, NAND2
      - one ``clk`` cycle from ``s_axil_aclk``
    * - field to read data bit 24 (``s_axil_aclk``)
      - about 90 um, AND2, OR2
@@ -1338,14 +1340,14 @@ join them through an extension from their driver pins.
 Nets and power
 ~~~~~~~~~~~~~~
 
-The patch creates 54 nets and changes the pins of 58 existing ones. The
+The patch creates 56 nets and changes the pins of 59 existing ones. The
 router may have to move a few neighbours that cover a spare cell's pins,
 which it may only do for nets without wire on a held layer. We allow a
 quarter of the changed existing nets for them, so at most
-54 + 58 + 15 = 127 nets are rerouted.
+56 + 59 + 15 = 130 nets are rerouted.
 
 The new logic switches only with the angle bits and on ``CTRL`` writes. Its
-cells are drive-2 spares, and the new wire is about 9 mm against 3.46 m in the
+gates are drive-2 spares and its flip-flops drive-1, and the new wire is about 9 mm against 3.46 m in the
 block. We expect well under 0.1 mW, against the 0.24 mW that release 2.0
 leaves under the 81.25 mW goal.
 
@@ -1356,4 +1358,4 @@ The ECO's sign-off configuration compares the final layout with release
 2.0's final DEF. It keeps ``base_layers``, ``pins``, ``pin_order``,
 ``outline`` and ``clock_tree`` with no exception, and holds the layers above.
 Its goals are ``cells_added``, ``cells_removed``, ``cells_moved`` and
-``cells_resized`` at 0 and ``nets_rerouted`` at most 127.
+``cells_resized`` at 0 and ``nets_rerouted`` at most 130.

@@ -35,8 +35,8 @@ layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "release 2.1 rewires spare cells and existing pins on Metal1 to Metal4 alone"
 
 # Bounds from the patch (specification, "Release 2.1 metal ECO"). No cell is added, removed,
-# moved or resized. The patch creates 54 nets and changes the pins of 58, and a quarter of the
-# 58 again is allowed for held neighbours that the router must move off a spare cell's pins.
+# moved or resized. The patch creates 56 nets and changes the pins of 59, and a quarter of the
+# 59 again is allowed for held neighbours that the router must move off a spare cell's pins.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -55,4 +55,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 127
+max = 130
