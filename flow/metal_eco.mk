@@ -56,3 +56,10 @@ $(METAL_ECO_FINAL)/psoct_engine.def: $(METAL_ECO_RESULTS)/6_1_fill.odb
 
 metal-eco: $(METAL_ECO_STAMP)
 	$(MAKE) --no-print-directory $(METAL_ECO_FINAL)/psoct_engine.def
+
+# picture with the patch's spare cells and nets marked
+.PHONY: metal-eco-image
+
+metal-eco-image: $(METAL_ECO_FINAL)/psoct_engine.def
+	$(FLOW_ENV) FLOW_DEF=$< FLOW_IMAGE=$(METAL_ECO_FINAL)/psoct_engine_eco.png METAL_ECO_PATCH=$(METAL_ECO_PATCH) \
+	    QT_QPA_PLATFORM=offscreen $(FLOW_VIEWER) -gui -exit flow/save_image_eco.tcl

@@ -1,6 +1,15 @@
 # Hand-off views of the routed block for chip integration
 
 VIEWS_DIR = build/views
+
+# The views are release 2.1's, from the metal ECO's database, with its constraints: release 2.0's
+# and the exception of the AXIS_NEGATE load, joined into one file.
+VIEWS_SOURCE = $(METAL_ECO_RESULTS)
+VIEWS_SDC_SOURCE = $(METAL_ECO_WORK)/func.sdc
+
+$(VIEWS_SDC_SOURCE): $(FLOW_SDC) constraints/axis_negate.sdc
+	mkdir -p $(@D)
+	cat $^ > $@
 VIEWS_WORK = $(VIEWS_DIR)/work
 VIEWS_TECH_LEF = $(FLOW_PLATFORM)/lef/sg13g2_tech.lef
 VIEWS_RULES = $(FLOW_PLATFORM)/rcx_patterns.rules
@@ -27,9 +36,9 @@ views: $(VIEWS)
 
 # The flow's final database and GDS are copied together, so every view comes from one layout
 # while the flow goes on.
-$(VIEWS_WORK)/final.odb: $(ECO_RESULTS)/6_final.odb
+$(VIEWS_WORK)/final.odb: $(VIEWS_SOURCE)/6_final.odb
 	mkdir -p $(VIEWS_WORK)
-	cp $(ECO_RESULTS)/6_final.gds $(VIEWS_WORK)/final.gds
+	cp $(VIEWS_SOURCE)/6_final.gds $(VIEWS_WORK)/final.gds
 	cp $< $@
 
 $(VIEWS_DIR)/psoct_engine.gds: $(VIEWS_WORK)/final.odb
@@ -60,7 +69,7 @@ $(VIEWS_DIR)/psoct_engine_%.spef: $(VIEWS_WORK)/nominal.spef
 	mv $@.part $@
 
 # timing models, one session a corner
-$(VIEWS_WORK)/func.sdc: $(FLOW_SDC)
+$(VIEWS_WORK)/func.sdc: $(VIEWS_SDC_SOURCE)
 	mkdir -p $(VIEWS_WORK)
 	grep -v '^set_driving_cell' $< > $@
 
@@ -74,12 +83,12 @@ $(VIEWS_DIR)/psoct_engine_%.lib: $(VIEWS_DIR)/psoct_engine_%.spef $(VIEWS_WORK)/
 	    > $(VIEWS_WORK)/model_$*.log 2>&1 || { rm -f $@; tail -20 $(VIEWS_WORK)/model_$*.log; exit 1; }
 
 # constraints for the integrator
-$(VIEWS_DIR)/psoct_engine.sdc: $(FLOW_SDC) $(VIEWS_DIR)/psoct_engine_slow.spef \
+$(VIEWS_DIR)/psoct_engine.sdc: $(VIEWS_SDC_SOURCE) $(VIEWS_DIR)/psoct_engine_slow.spef \
 		$(VIEWS_DIR)/psoct_engine_fast.spef $(VIEWS_WORK)/final.odb $(FLOW_SRAM_VIEWS) \
 		flow/views_sdc.tcl
 	VIEWS_LIBS_SLOW="$(VIEWS_LIBS_SLOW)" VIEWS_LIBS_FAST="$(VIEWS_LIBS_FAST)" \
 	    VIEWS_DB=$(VIEWS_WORK)/final.odb VIEWS_SPEF_SLOW=$(VIEWS_DIR)/psoct_engine_slow.spef \
-	    VIEWS_SPEF_FAST=$(VIEWS_DIR)/psoct_engine_fast.spef VIEWS_SDC=$(FLOW_SDC) VIEWS_OUTPUT=$@ \
+	    VIEWS_SPEF_FAST=$(VIEWS_DIR)/psoct_engine_fast.spef VIEWS_SDC=$(VIEWS_SDC_SOURCE) VIEWS_OUTPUT=$@ \
 	    $(FLOW_OPENROAD) -threads $(VIEWS_THREADS) -exit flow/views_sdc.tcl \
 	    > $(VIEWS_WORK)/sdc.log 2>&1 || { rm -f $@; tail -20 $(VIEWS_WORK)/sdc.log; exit 1; }
 	grep 'budgets count from' $(VIEWS_WORK)/sdc.log
