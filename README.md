@@ -10,7 +10,8 @@ overlying rotation with a quaternion recursion. For every depth it sends
 scan converter, one pixel every four cycles. Release 2.0 runs at 150 MHz, a
 50 kHz A-line rate; releases 1.0 to 1.2 ran at 120 MHz (40 kHz). A register
 field (`CTRL.UNIFORMITY_MIN`, from release 1.2) blanks the retardation and
-axis of pixels whose uniformity is below a threshold. It is one flat block in
+axis of pixels whose uniformity is below a threshold, and another
+(`CTRL.AXIS_NEGATE`, from release 2.1) mirrors the axis angle of a line. It is one flat block in
 IHP SG13G2 with seven 512x64 SRAMs, placed as a 4:1 strip between the FFT
 block (north) and the scan converter (south).
 
@@ -18,30 +19,66 @@ block (north) and the scan converter (south).
 
 ## Targets and results
 
+Release 2.1 is release 2.0 with `CTRL.AXIS_NEGATE` added as a metal-only ECO
+(runs/12-release-2.1-metal-eco.rst). Its figures come from `make signoff` on
+a clean checkout of 5afe8ff with empty build folders (run R1 of that record),
+which rebuilt release 2.0 and signed it off, then ran the ECO; later commits
+add the views' constraints, the picture and documents. The ECO's sign-off
+run passed every check but `record`, since `runs/signoff.csv` held no rows
+for it yet; the state of the record is given under Open items.
+
 Release 2.0 is the 150 MHz grade, commit 67ae26c (runs/11-release-2.0.rst).
 Its figures come from `make signoff` on clean checkouts of cc5a554 and of
 67ae26c with empty build folders, which built the same layout and gave the
 same figures; later commits change only documents and records. Release 1.2 is commit b484568 (runs/10-release-1.2-eco.rst), and its
 figures come from `make signoff` on a clean checkout of that commit.
 
-| Target | Specification | Release 2.0, 150 MHz | Release 1.2, 120 MHz | Run |
-| --- | --- | --- | --- | --- |
-| Core clock, setup at slow 1.08 V 125 C | 150 MHz (6.666 ns) for 2.0, 120 MHz (8.333 ns) before; 250 ps uncertainty, 5% OCV | +0.038 ns | +0.353 ns | 11, 10 |
-| Hold at fast and slow | 50 ps uncertainty | +0.104 ns (fast), +0.312 ns (slow) | +0.090, +0.255 ns | 11, 10 |
-| AXI4-Lite clock | half the core clock, synchronous | met in the same run | met | 11, 10 |
-| Scan shift mode | 25 MHz | setup +14.90 ns, hold +0.104 ns | +13.53, +0.090 ns | 11, 10 |
-| Port budgets | 3.75 ns input stream, 3.3 ns output stream, 9.2 ns AXI4-Lite | met; views within 9 ps of the block; worst +0.733 ns (`m_axis_tready`) | met; views within 10 ps | 11, 10 |
-| Power, sustained workload, typical | at most 81.25 mW for 2.0, 65 mW before | 81.01 mW | 62.0 mW | 11, 10 |
-| Pixel interval | 4 cycles | 4.0 (`bench_pixel_cycles`) | 4.0 | bench workload |
-| A-line period | at most 3,000 cycles | 2,560.4 (`bench_line_cycles`) | 2,560.4 | bench workload |
-| Bit-exact against the model | RTL and netlist | every bench run and the threshold run on the RTL, the synthesized and the final netlist | same | 11, 10 |
-| Static IR drop | at most 3% per rail | 0.48% (5.8 mV) | 0.39% (4.7 mV) | 11, 10 |
-| Current density | technology LEF limits | worst 40.1% (Metal1) | worst 32.2% (Metal1) | own check on 11, 10 |
-| Outline and pins | die at most 4,286.4 x 1,077.3 um; 2.0 drops into release 1.2's place | 4,286.40 x 1,077.30 um, die and all 255 pins equal to release 1.2's | 4,286.40 x 1,077.30 um | own check on 11 |
-| Global-route overflow | none | 0 | 0 | 11, 10 |
-| DRC, LVS | clean | 0 markers (main rules), LVS clean | same | 11, 10 |
-| Size | about 31,000 cells planned | 68,368 cells, 6,478 flip-flops, 86 clock gates, 384 spare cells (planned size corrected to about 68,000) | 63,563 cells, 6,472 flip-flops | 11, 10 |
-| Coverage, mutants | limits of the specification | 100% lines, 99.0% branches; 93.3% and 95% | same | 11, 10 |
+| Target | Specification | Release 2.1 (metal ECO) | Release 2.0, 150 MHz | Release 1.2, 120 MHz | Run |
+| --- | --- | --- | --- | --- | --- |
+| Core clock, setup at slow 1.08 V 125 C | 150 MHz (6.666 ns) for 2.0, 120 MHz (8.333 ns) before; 250 ps uncertainty, 5% OCV | +0.037 ns | +0.038 ns | +0.353 ns | 12, 11, 10 |
+| Hold at fast and slow | 50 ps uncertainty | +0.104 ns (fast), +0.311 ns (slow) | +0.104 ns (fast), +0.312 ns (slow) | +0.090, +0.255 ns | 12, 11, 10 |
+| AXI4-Lite clock | half the core clock, synchronous | met, with a two-cycle path into AXIS_NEGATE (exception with assertions) | met in the same run | met | 12, 11, 10 |
+| Scan shift mode | 25 MHz | setup +14.89 ns, hold +0.104 ns | setup +14.90 ns, hold +0.104 ns | +13.53, +0.090 ns | 12, 11, 10 |
+| Port budgets | 3.75 ns input stream, 3.3 ns output stream, 9.2 ns AXI4-Lite | met; views within 9 ps of the block; worst +0.735 ns (`m_axis_tready`) | met; views within 9 ps of the block; worst +0.733 ns (`m_axis_tready`) | met; views within 10 ps | 12, 11, 10 |
+| Power, sustained workload, typical | at most 81.25 mW for 2.0, 65 mW before | 81.06 mW | 81.01 mW | 62.0 mW | 12, 11, 10 |
+| Pixel interval | 4 cycles | 4.0 | 4.0 (`bench_pixel_cycles`) | 4.0 | bench workload |
+| A-line period | at most 3,000 cycles | 2,560.4 | 2,560.4 (`bench_line_cycles`) | 2,560.4 | bench workload |
+| Bit-exact against the model | RTL and netlist | every bench run, the mirror and threshold runs on the patched RTL, the patched release netlist and the ECO's final netlist | every bench run and the threshold run on the RTL, the synthesized and the final netlist | same | 12, 11, 10 |
+| Static IR drop | at most 3% per rail | 0.48% | 0.48% (5.8 mV) | 0.39% (4.7 mV) | 12, 11, 10 |
+| Current density | technology LEF limits | passed (own check) | worst 40.1% (Metal1) | worst 32.2% (Metal1) | own check on 12, 11, 10 |
+| Outline and pins | die at most 4,286.4 x 1,077.3 um; 2.0 drops into release 1.2's place | unchanged: base layers, pins, order, outline and tree frozen (sign-off `frozen`), pins equal to release 1.2's | 4,286.40 x 1,077.30 um, die and all 255 pins equal to release 1.2's | 4,286.40 x 1,077.30 um | own check on 12, 11 |
+| Global-route overflow | none | 0 | 0 | 0 | 12, 11, 10 |
+| DRC, LVS | clean | 0 markers (main rules), LVS clean | 0 markers (main rules), LVS clean | same | 12, 11, 10 |
+| Size | about 31,000 cells planned | no cell added, removed, moved or resized; 60 of 384 spare cells used; 120 nets rerouted (at most 130) | 68,368 cells, 6,478 flip-flops, 86 clock gates, 384 spare cells (planned size corrected to about 68,000) | 63,563 cells, 6,472 flip-flops | 12, 11, 10 |
+| Coverage, mutants | limits of the specification | all new lines and branches covered; mutants passed | 100% lines, 99.0% branches; 93.3% and 95% | same | 12, 11, 10 |
+
+## Release 2.1
+
+Release 2.1 adds `CTRL.AXIS_NEGATE` (bit 24): a line whose bit is set leaves
+with every axis angle replaced by (4096 - a) mod 4096, for a catheter or
+optical path that sees the axis with the opposite handedness. It is a
+metal-only ECO on release 2.0's final layout, made by rewiring 60 of its 384
+spare cells and 12 existing pins. The release 2.0 sources stay as they are,
+the RTL, model and bench changes are patches in `eco/`, and the layout patch
+is the table `eco/layout_patch.tsv`. The plan is section Release 2.1 metal
+ECO of doc/specification.rst, its review entries 42 to 47 of
+doc/design_review.rst. The stage (`flow/metal_eco.tcl`) applies the table by
+name, routes only its nets on Metal1 to Metal4 while every other net is held
+as special wire, and joins the result into the release DEF. The masks from
+Via4 up and every base layer are release 2.0's (`make eco-masks`, a
+layer-by-layer XOR of the two GDS files). The field sits on a `clk` spare
+flip-flop and loads only on the `s_axil_aclk` edge, through a phase register;
+`constraints/axis_negate.sdc` gives the write two `clk` cycles, covered by two
+assertions in the register file.
+
+Verdicts of run R1 (clean checkout of 5afe8ff, `make signoff`, 72 min):
+`SIGNOFF PASS psoct_engine_150` (29 passed), and for `psoct_engine_150_eco1`
+every check passed (frozen, goals 11 of 11, equiv, rtl, drc, lvs, slack,
+power among them) but `record`, which had no rows to compare with. The own
+checks on the ECO's database passed, the mirror and threshold runs passed on
+the patched RTL and both netlists, and the patch proofs passed with their
+failing cases. `make views views-check` on a build of the same layout passed
+at both corners. `--release` on the ECO's configuration was not run.
 
 ## Release 2.0
 
@@ -89,7 +126,7 @@ Each earlier release builds from its own commit: check it out, link `build/`
 to an empty folder and run `make signoff`.
 
 | Release | Commit | Clock | Run record | Rebuild |
-| --- | --- | --- | --- | --- |
+| --- | --- | --- | --- | --- | --- |
 | 1.2 | b484568 | 120 MHz | runs/10-release-1.2-eco.rst | `make signoff` builds release 1.1's layout, then the ECO layout (`psoct_engine_eco1`); `make eco-views` writes its views |
 | 1.1 | 5747df5 | 120 MHz | runs/09-release-1.1.rst | `make signoff`, `make views views-check` |
 | 1.0 | df9d972 | 120 MHz | runs/08-release-1.0.rst | `make signoff`, `make views views-check` |
@@ -175,6 +212,18 @@ signoff/psoct_engine.toml --release` ended `SIGNOFF PASS` (29 passed).
 
 Open, and listed in `signoff/pending` where the project's own checks measure
 them:
+
+- Release 2.1's record: `runs/signoff.csv` has no rows for
+  `psoct_engine_150_eco1` unless a later commit adds them from the `--record`
+  run of the same layout, so a `make signoff` on a checkout without them
+  fails that configuration's `record` check alone. `signoff run
+  signoff/psoct_engine_150_eco1.toml --release` was not run, so release 2.1 is
+  not signed off at the release bars.
+- Release 2.1's two-cycle path into the field is violated by an at-speed scan
+  capture that pulses `clk` and `s_axil_aclk` out of their functional ratio
+  (review entry 45). No capture patterns are part of this block's sign-off.
+- The result register's angle bit 11 keeps +0.152 ns at the slow corner
+  after the negation (2.91 ns before it); the block's worst stays +0.037 ns.
 
 - The kit's extra DRC rule sets are left out of a release of this size, as
   the sign-off command does above 10,000 cells. `make drc-extra` on the
