@@ -19,6 +19,32 @@ fed94d9). Those of releases 1.1 to 2.0 differ by at most 0.5 point (Metal1
 25.27% in release 2.0 against 25.00%, Metal5 6.34% against 6.40%), and no
 rule changes side.
 
+Release 2.1
+-----------
+
+Release 2.1 is a metal-only ECO on the release 2.0 layout that adds
+``CTRL.AXIS_NEGATE`` (bit 24, see *psoct_engine interface*). For the top it
+changes the following.
+
+* Software gets the new field. At 0, its reset value, the block behaves as
+  release 2.0, and in releases up to 2.0 the bit reads 0.
+* Metal1 to Metal4 and Via1 to Via3 are new masks. Every base layer, Via4,
+  Metal5, TopVia1 and TopMetal1 are release 2.0's, from a layer-by-layer XOR
+  of the two GDS files (``make eco-masks``). The block draws nothing on
+  TopVia2 or TopMetal2.
+* The outline, the pins and their shapes, the pin order and the supply
+  straps are unchanged (sign-off ``frozen`` and ``make check-pins-release``).
+* The views are re-delivered from the ECO's database. Their port slacks
+  match release 2.0's within a few picoseconds (worst +0.735 ns on
+  ``m_axis_tready``, slow, setup), and the clock insertion delays are
+  unchanged. The block's constraints gain ``constraints/axis_negate.sdc``: a
+  two-cycle path from ``s_axil_aclk`` into ``spare_1_south_flop``, which holds
+  the field. It holds only while ``s_axil_aclk`` runs at half of ``clk`` with
+  aligned rising edges.
+* The power on the sustained workload is 81.06 mW (81.01 mW before).
+* In at-speed scan capture, ``spare_1_south_flop`` must be masked, or the two
+  clocks pulsed in their functional ratio.
+
 Release 2.0
 -----------
 
