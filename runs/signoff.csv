@@ -29,6 +29,22 @@ psoct_engine_150,setup_slack_ns,0.038468
 psoct_engine_150,synth_cells,69086
 psoct_engine_150,timed_endpoints,28325
 psoct_engine_150,wire_length_um,3.44872e+06
+psoct_engine_150_eco1,bench_line_cycles,2560.4
+psoct_engine_150_eco1,bench_pixel_cycles,4
+psoct_engine_150_eco1,cell_area_um2,1.16479e+06
+psoct_engine_150_eco1,core_area_um2,4.57712e+06
+psoct_engine_150_eco1,die_area_um2,4.61774e+06
+psoct_engine_150_eco1,excepted_endpoints,1374
+psoct_engine_150_eco1,exceptions,10
+psoct_engine_150_eco1,hold_slack_ns,0.103804
+psoct_engine_150_eco1,max_delays_ns,26
+psoct_engine_150_eco1,multicycles,3
+psoct_engine_150_eco1,period_ns,6.666
+psoct_engine_150_eco1,power_mw,81.0638
+psoct_engine_150_eco1,setup_slack_ns,0.037097
+psoct_engine_150_eco1,synth_cells,85432
+psoct_engine_150_eco1,timed_endpoints,28341
+psoct_engine_150_eco1,wire_length_um,3.46407e+06
 psoct_engine_eco1,bench_line_cycles,2560.4
 psoct_engine_eco1,bench_pixel_cycles,4
 psoct_engine_eco1,cell_area_um2,1.06714e+06
