@@ -25,7 +25,9 @@ a clean checkout of 5afe8ff with empty build folders (run R1 of that record),
 which rebuilt release 2.0 and signed it off, then ran the ECO; later commits
 add the views' constraints, the picture and documents. The ECO's sign-off
 run passed every check but `record`, since `runs/signoff.csv` held no rows
-for it yet; the state of the record is given under Open items.
+for it yet. The rows were then written by a `--record` run on a build of the
+same layout (SIGNOFF PASS, 30 passed) and committed in b515480. CI from a
+clean clone with an empty HOME passed at 0ab6971 (33 min).
 
 Release 2.0 is the 150 MHz grade, commit 67ae26c (runs/11-release-2.0.rst).
 Its figures come from `make signoff` on clean checkouts of cc5a554 and of
@@ -213,12 +215,12 @@ signoff/psoct_engine.toml --release` ended `SIGNOFF PASS` (29 passed).
 Open, and listed in `signoff/pending` where the project's own checks measure
 them:
 
-- Release 2.1's record: `runs/signoff.csv` has no rows for
-  `psoct_engine_150_eco1` unless a later commit adds them from the `--record`
-  run of the same layout, so a `make signoff` on a checkout without them
-  fails that configuration's `record` check alone. `signoff run
-  signoff/psoct_engine_150_eco1.toml --release` was not run, so release 2.1 is
-  not signed off at the release bars.
+- Release 2.1 at the release bars: `signoff run
+  signoff/psoct_engine_150_eco1.toml --release` was not run, and no clean
+  `make signoff` was run on a checkout that carries the ECO's record rows.
+  Those rows (b515480) come from a `--record` run on a build of the same
+  layout in the working tree, which ended `SIGNOFF PASS
+  psoct_engine_150_eco1: 30 passed`.
 - Release 2.1's two-cycle path into the field is violated by an at-speed scan
   capture that pulses `clk` and `s_axil_aclk` out of their functional ratio
   (review entry 45). No capture patterns are part of this block's sign-off.
