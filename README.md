@@ -27,7 +27,7 @@ add the views' constraints, the picture and documents. The ECO's sign-off
 run passed every check but `record`, since `runs/signoff.csv` held no rows
 for it yet. The rows were then written by a `--record` run on a build of the
 same layout (SIGNOFF PASS, 30 passed) and committed in b515480. CI from a
-clean clone with an empty HOME passed at 0ab6971 (33 min).
+clean clone with an empty HOME passed at 0ab6971 (29 min 28 s).
 
 Release 2.0 is the 150 MHz grade, commit 67ae26c (runs/11-release-2.0.rst).
 Its figures come from `make signoff` on clean checkouts of cc5a554 and of
