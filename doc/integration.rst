@@ -35,9 +35,15 @@ changes the following.
 * The outline, the pins and their shapes, the pin order and the supply
   straps are unchanged (sign-off ``frozen`` and ``make check-pins-release``).
 * The views are re-delivered from the ECO's database. Their port slacks
-  match release 2.0's within a few picoseconds (worst +0.735 ns on
+  match release 2.0's within a few picoseconds (worst +0.737 ns on
   ``m_axis_tready``, slow, setup), and the clock insertion delays are
-  unchanged. The block's constraints gain ``constraints/axis_negate.sdc``: a
+  unchanged. Their SPEF files are now sign-off's own parasitics (see Views):
+  the SPEF of release 2.0's views and of the first release 2.1 views carried
+  about 8% more capacitance a net, and a flat timing run with them gave the
+  block -0.023 ns (release 2.0) and -0.024 ns (release 2.1) of setup slack at
+  the slow corner inside, on ``u_recur.corrected1[7]``, where sign-off gives
+  +0.038 and +0.037 ns. Take the views of release 2.1 from this release's
+  commit. The block's constraints gain ``constraints/axis_negate.sdc``: a
   two-cycle path from ``s_axil_aclk`` into ``spare_1_south_flop``, which holds
   the field. It holds only while ``s_axil_aclk`` runs at half of ``clk`` with
   aligned rising edges.
@@ -95,9 +101,10 @@ the release 1.1 views had to be timed again with those of release 1.2.
 Views
 -----
 
-``make views`` writes every view into ``build/views/`` from the flow's final
-database (after the timing ECO stage), which it copies first, so that all
-views come from one layout. The views of release 1.2 are rebuilt from its
+``make views`` writes every view into ``build/views/`` from the final
+database of release 2.1's metal ECO stage (release 2.0's final database with
+the layout patch), which it copies first, so that all views come from one
+layout. The views of release 1.2 are rebuilt from its
 commit, b484568, with ``make eco-views``.
 
 .. list-table::
@@ -125,9 +132,16 @@ commit, b484568, with ``make eco-views``.
 
 The kit has one set of extraction rules. The slow SPEF states its
 capacitance 12% high and the fast one 12% low, through its ``*C_UNIT`` line,
-which is the spread that our sign-off timing takes for the two corners. Before
-extraction the via resistances are set back to the technology LEF's values,
-because the flow's wire settings leave a tenth of them in the database.
+which is the spread that our sign-off timing takes for the two corners. The
+parasitics are extracted by OpenROAD from the views' DEF in a fresh database
+with the technology LEF's via resistances, as sign-off extracts them
+(``flow/views_extract.tcl``). On the views of run R2 of release 2.1 both SPEF
+files equal the sign-off run's, line for line but the date and program lines,
+and the netlist timed with them gives sign-off's worst slacks: +0.037 ns
+setup at the slow corner and +0.104 ns hold at the fast corner. Until then
+the SPEF was extracted in the flow's own database, with the same rules, and
+came out with about 8% more capacitance a net (median), 0.06 ns worse on the
+block's worst path.
 
 Outline and pins
 ----------------
@@ -491,8 +505,8 @@ Checks of the views
 2 um inside the edge, TopMetal1 open over every strap, each strap must run
 the full height, and nothing above TopMetal1 may be obstructed. A copy whose
 Metal1 obstruction was removed is rejected. ``make views-check`` then runs
-four checks on the views in ``build/views/``. On the views of release 2.0,
-as on those of releases 1.1 and 1.2, all of them passed.
+four checks on the views in ``build/views/``. On the views of release 2.1
+(run R2), as on those of releases 1.1, 1.2 and 2.0, all of them passed.
 
 * The abstract is placed in a small top between stand-ins of the FFT block
   (north) and the scan converter (south), each 10.08 um away with a pin facing
@@ -515,30 +529,34 @@ as on those of releases 1.1 and 1.2, all of them passed.
 * The GDS's density is measured as above.
 
 Worst slack of the port paths, through the models and in the block's own
-timing (ns):
+timing, on the views of release 2.1 (run R2, ns):
 
 ================================  =======  =======  =======  =======
 Port paths                        Slow,    Slow,    Fast,    Fast,
                                   models   block    models   block
 ================================  =======  =======  =======  =======
-Input stream in, setup            1.017    1.010    1.990    1.985
-Input stream in, hold             0.363    0.364    0.118    0.119
-``s_axis_tready`` out, setup      1.683    1.688    2.318    2.322
-``s_axis_tready`` out, hold       0.797    0.794    0.249    0.248
-Output stream out, setup          0.774    0.776    2.295    2.298
-Output stream out, hold           0.756    0.754    0.292    0.290
-``m_axis_tready`` in, setup       0.733    0.726    2.119    2.115
-``m_axis_tready`` in, hold        0.784    0.786    0.300    0.301
-AXI4-Lite in, setup               1.967    1.966    3.112    3.111
-AXI4-Lite in, hold                0.330    0.339    0.104    0.104
-AXI4-Lite out, setup              2.976    2.976    3.537    3.538
-AXI4-Lite out, hold               0.502    0.502    0.176    0.176
+Input stream in, setup            1.023    1.015    1.992    1.988
+Input stream in, hold             0.360    0.363    0.113    0.115
+``s_axis_tready`` out, setup      1.691    1.696    2.320    2.323
+``s_axis_tready`` out, hold       0.792    0.788    0.248    0.247
+Output stream out, setup          0.781    0.785    2.297    2.300
+Output stream out, hold           0.750    0.747    0.292    0.290
+``m_axis_tready`` in, setup       0.745    0.737    2.124    2.120
+``m_axis_tready`` in, hold        0.781    0.783    0.297    0.298
+AXI4-Lite in, setup               1.990    1.988    3.117    3.116
+AXI4-Lite in, hold                0.329    0.337    0.105    0.105
+AXI4-Lite out, setup              2.962    2.962    3.535    3.536
+AXI4-Lite out, hold               0.501    0.501    0.173    0.174
 ================================  =======  =======  =======  =======
 
-The largest difference is 9 ps, so the models stand for the block at its
+The largest difference is 8 ps, so the models stand for the block at its
 ports within the 50 ps that the check allows. On the views of releases 1.0
-and 1.2 it was 10 ps, on those of release 1.1 9 ps, and on the layout of run
-06 it was 24 ps, on the hold path of ``m_axis_tready`` at the slow corner.
+and 1.2 it was 10 ps, on those of releases 1.1 and 2.0 9 ps, and on the
+layout of run 06 it was 24 ps, on the hold path of ``m_axis_tready`` at the
+slow corner. The block's own worst slack inside, timed with the views alone,
+is +0.037 ns setup (slow) and +0.104 ns hold (fast), sign-off's figures. The
+views check compares the models with the block, not the block with sign-off:
+that the two agree is read from the logs, not checked by make.
 At 120 MHz (release 1.2) the worst port slacks were +1.298 ns on
 ``m_axis_tready`` and +2.425 ns on the output stream, at the slow corner.
 
@@ -546,7 +564,7 @@ Rebuilding the views
 --------------------
 
 ``make views`` rebuilds every file above from the committed scripts, once
-``make flow-final`` has written the flow's final database, and
+``make metal-eco`` has written the ECO's final database, and
 ``make views-check`` runs the checks. The targets are in
 ``flow/views.mk``, and the router's own abstract options in
 ``tools/views.mk``. Together they take about 2.5 minutes on 4 threads

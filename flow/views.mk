@@ -44,17 +44,29 @@ $(VIEWS_WORK)/final.odb: $(VIEWS_SOURCE)/6_final.odb
 $(VIEWS_DIR)/psoct_engine.gds: $(VIEWS_WORK)/final.odb
 	cp $(VIEWS_WORK)/final.gds $@
 
-# abstract, DEF, netlist and parasitics
-VIEWS_LAYOUT = $(VIEWS_WORK)/abstract.lef $(VIEWS_WORK)/psoct_engine.def $(VIEWS_DIR)/psoct_engine.v \
-	$(VIEWS_WORK)/nominal.spef
+# abstract, DEF and netlist
+VIEWS_LAYOUT = $(VIEWS_WORK)/abstract.lef $(VIEWS_WORK)/psoct_engine.def $(VIEWS_DIR)/psoct_engine.v
 
 $(VIEWS_LAYOUT) &: $(VIEWS_WORK)/final.odb flow/views_layout.tcl
-	VIEWS_DB=$< VIEWS_TECH_LEF=$(VIEWS_TECH_LEF) VIEWS_RULES=$(VIEWS_RULES) \
-	    VIEWS_ABSTRACT_ARGS="$(VIEWS_ABSTRACT_ARGS)" VIEWS_ABSTRACT=$(VIEWS_WORK)/abstract.lef \
+	VIEWS_DB=$< VIEWS_ABSTRACT_ARGS="$(VIEWS_ABSTRACT_ARGS)" VIEWS_ABSTRACT=$(VIEWS_WORK)/abstract.lef \
 	    VIEWS_DEF=$(VIEWS_WORK)/psoct_engine.def VIEWS_NETLIST=$(VIEWS_DIR)/psoct_engine.v \
-	    VIEWS_SPEF=$(VIEWS_WORK)/nominal.spef $(FLOW_OPENROAD) -threads $(VIEWS_THREADS) \
+	    $(FLOW_OPENROAD) -threads $(VIEWS_THREADS) \
 	    -exit flow/views_layout.tcl > $(VIEWS_WORK)/layout.log 2>&1 \
 	    || { rm -f $(VIEWS_LAYOUT); tail -20 $(VIEWS_WORK)/layout.log; exit 1; }
+
+# Parasitics by OpenROAD's extractor from the DEF in a fresh database, the way sign-off extracts
+# them, so that the block timed with the views' SPEF gives sign-off's slack. The flow's own tool
+# gave about 8% more capacitance a net with the same rules, and -0.024 ns where sign-off gives
+# +0.037 ns at the slow corner (tools/README.rst).
+VIEWS_EXTRACT_OPENROAD ?= openroad
+VIEWS_LEFS = $(VIEWS_TECH_LEF) $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef $(FLOW_PLATFORM)/lef/$(FLOW_SRAM).lef
+
+$(VIEWS_WORK)/nominal.spef: $(VIEWS_WORK)/psoct_engine.def flow/views_extract.tcl
+	VIEWS_LEFS="$(VIEWS_LEFS)" VIEWS_DEF=$< VIEWS_RULES=$(VIEWS_RULES) VIEWS_SPEF=$@.part \
+	    $(VIEWS_EXTRACT_OPENROAD) -no_splash -threads $(VIEWS_THREADS) -exit flow/views_extract.tcl \
+	    > $(VIEWS_WORK)/extract.log 2>&1 || { tail -20 $(VIEWS_WORK)/extract.log; exit 1; }
+	grep -q '^\*D_NET' $@.part
+	mv $@.part $@
 
 $(VIEWS_DIR)/psoct_engine.lef: $(VIEWS_WORK)/abstract.lef scripts/abstract_lef.py
 	$(PYTHON) scripts/abstract_lef.py --lef $< --tech $(VIEWS_TECH_LEF) --output $@
