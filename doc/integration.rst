@@ -505,8 +505,10 @@ Checks of the views
 2 um inside the edge, TopMetal1 open over every strap, each strap must run
 the full height, and nothing above TopMetal1 may be obstructed. A copy whose
 Metal1 obstruction was removed is rejected. ``make views-check`` then runs
-four checks on the views in ``build/views/``. On the views of release 2.1
-(run R2), as on those of releases 1.1, 1.2 and 2.0, all of them passed.
+five checks on the views in ``build/views/``. On the views of release 2.1
+(run R2) all of them passed; the first four passed on those of releases 1.1,
+1.2 and 2.0 as well, and the fifth, added in release 2.1, fails on the slow
+corner of release 2.0's views.
 
 * The abstract is placed in a small top between stand-ins of the FFT block
   (north) and the scan converter (south), each 10.08 um away with a pin facing
@@ -527,6 +529,10 @@ four checks on the views in ``build/views/``. On the views of release 2.1
   models differs from the block's own by more than 50 ps. A fast model timed
   against the slow corner's figures fails it.
 * The GDS's density is measured as above.
+* The block's worst setup and hold slack of the functional mode, timed alone
+  with the views at each corner, must equal the sign-off run's within 2 ps
+  (``scripts/views_signoff_match.py``, after ``make signoff``). Its case, the
+  slow log of the earlier views (-0.024 ns against +0.037 ns), fails.
 
 Worst slack of the port paths, through the models and in the block's own
 timing, on the views of release 2.1 (run R2, ns):
@@ -554,9 +560,7 @@ ports within the 50 ps that the check allows. On the views of releases 1.0
 and 1.2 it was 10 ps, on those of releases 1.1 and 2.0 9 ps, and on the
 layout of run 06 it was 24 ps, on the hold path of ``m_axis_tready`` at the
 slow corner. The block's own worst slack inside, timed with the views alone,
-is +0.037 ns setup (slow) and +0.104 ns hold (fast), sign-off's figures. The
-views check compares the models with the block, not the block with sign-off:
-that the two agree is read from the logs, not checked by make.
+is +0.037 ns setup (slow) and +0.104 ns hold (fast), sign-off's figures.
 At 120 MHz (release 1.2) the worst port slacks were +1.298 ns on
 ``m_axis_tready`` and +2.425 ns on the output stream, at the slow corner.
 

@@ -120,7 +120,27 @@ VIEWS_CHECK_OPENROAD ?= openroad
 VIEWS_CHECK_STA ?= sta
 
 views-check: $(addprefix $(VIEWS_CHECK_DIR)/,route.log density.log block_slow.log block_fast.log \
-	top_slow.log top_fast.log)
+	top_slow.log top_fast.log signoff_match.log) views-signoff-case
+
+# The block timed alone with the views must give the sign-off run's worst slacks of the functional
+# mode at both corners. It reads that run's report, so it runs after make signoff.
+VIEWS_SIGNOFF_REPORT ?= $(BUILD)/signoff/psoct_engine_150_eco1/report.json
+
+$(VIEWS_CHECK_DIR)/signoff_match.log: $(VIEWS_CHECK_DIR)/block_slow.log $(VIEWS_CHECK_DIR)/block_fast.log \
+		$(VIEWS_SIGNOFF_REPORT) scripts/views_signoff_match.py
+	$(PYTHON) scripts/views_signoff_match.py --report $(VIEWS_SIGNOFF_REPORT) \
+	    --slow $(VIEWS_CHECK_DIR)/block_slow.log --fast $(VIEWS_CHECK_DIR)/block_fast.log > $@.part \
+	    || { cat $@.part; exit 1; }
+	mv $@.part $@
+	cat $@
+
+# its case: the slow log of views whose SPEF gave the block 61 ps less setup slack than sign-off
+.PHONY: views-signoff-case
+views-signoff-case: $(VIEWS_CHECK_DIR)/block_fast.log $(VIEWS_SIGNOFF_REPORT) scripts/views_signoff_match.py
+	$(PYTHON) scripts/views_signoff_match.py --report $(VIEWS_SIGNOFF_REPORT) \
+	    --slow tests/cases/views_block_slow_bad.txt --fast $(VIEWS_CHECK_DIR)/block_fast.log \
+	    > $(VIEWS_CHECK_DIR)/signoff_match_case.log; test $$? -eq 1
+	grep '^FAIL slow setup' $(VIEWS_CHECK_DIR)/signoff_match_case.log
 
 # the models between stand-ins of the neighbours, against the block's own port paths
 $(VIEWS_CHECK_DIR)/top_slow.log: VIEWS_CHECK_CELLS = $(firstword $(VIEWS_LIBS_SLOW))
