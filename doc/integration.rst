@@ -507,8 +507,9 @@ the full height, and nothing above TopMetal1 may be obstructed. A copy whose
 Metal1 obstruction was removed is rejected. ``make views-check`` then runs
 five checks on the views in ``build/views/``. On the views of release 2.1
 (run R2) all of them passed; the first four passed on those of releases 1.1,
-1.2 and 2.0 as well, and the fifth, added in release 2.1, fails on the slow
-corner of release 2.0's views.
+1.2 and 2.0 as well. The fifth is new in release 2.1 and was not run on
+release 2.0's views, whose logs give -0.023 ns at the slow corner against
+sign-off's +0.038 ns, more than it allows.
 
 * The abstract is placed in a small top between stand-ins of the FFT block
   (north) and the scan converter (south), each 10.08 um away with a pin facing
