@@ -98,9 +98,10 @@ passed, and their failing cases ended NOT-EQUIVALENT.
    * - Nets rerouted
      - none
      - 120 (56 new, 59 changed, 5 moved aside; at most 130)
-   * - Wire length
-     - 3.4645 m
-     - 3.4641 m (9.2 mm of new nets)
+   * - Wire length (sign-off ``routing``)
+     - 3.4487 m
+     - 3.4641 m (+15.3 mm: 9.2 mm on the new nets, the rest on the changed
+       and moved nets, mostly Metal3 and Metal4)
    * - Cells added, removed, moved, resized
      - none
      - 0, 0, 0, 0
@@ -108,19 +109,54 @@ passed, and their failing cases ended NOT-EQUIVALENT.
      - 8 chains
      - unchanged in length and order
 
+Run R2: ``make signoff`` on a clean checkout of d9e16c3, which carries the
+configuration's record rows (78 min 3 s), then ``signoff run
+signoff/psoct_engine_150_eco1.toml --release`` on its build (29 min 28 s)::
+
+   SIGNOFF PASS psoct_engine_150: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   join_eco_def: 120 nets routed, 3 extended, 56 new, 85743 in all
+   SIGNOFF PASS psoct_engine_150_eco1: 30 passed; not applicable: lock, rebuilt, levels, faults
+   changed: Metal1 Metal2 Via1 Via2 Metal3 Via3 Metal4
+   held layers unchanged: Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2
+   --release:
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS psoct_engine_150_eco1: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+``make signoff`` exited 0 with every own check, the mirror and threshold runs
+(design, bench, gatesim on the patched RTL and both netlists), the patch and
+tie proofs and their failing cases passing. R2 built the same layout as R1
+and gave the same figures (setup +0.037097 ns, hold +0.1038 ns, 81.064 mW,
+wire 3.4641 m, 120 nets rerouted). Its drc passed the main rule sets; the
+kit's extra rule sets were left out, as the sign-off command does at a
+release over 10,000 cells. A ``--release`` run on R1's build with the
+checkout moved to d9e16c3 also ended ``SIGNOFF PASS`` (30 passed, 27 min 51
+s).
+
+The views of R2's build first gave the block, timed alone with their slow
+SPEF, -0.024 ns of setup slack on ``u_recur.corrected1[7]`` where sign-off
+gives +0.037 ns; release 2.0's views had given -0.023 ns against +0.038 ns.
+Their SPEF carried about 8% more capacitance a net (median) than sign-off's
+extraction of the same layout with the same rules. The views' parasitics are
+now extracted by OpenROAD from the views' DEF, as sign-off extracts them
+(``flow/views_extract.tcl``): both SPEF files then equal sign-off's but for
+the date and program lines, the block alone gives +0.037 ns (slow setup) and
++0.104 ns (fast hold), and ``views-check`` holds those figures to sign-off's
+report (``scripts/views_signoff_match.py``, with a failing case). ``make
+views views-check`` on R2's build with those scripts (as committed in
+812c2d9) passed at both corners, models within 8 ps of the block, worst
+port slack +0.737 ns on ``m_axis_tready``.
+
 New paths (sign-off parasitics of a build of the same layout): result
 register bit 11 +0.152 ns at the slow corner (2.91 ns before the negation),
 the phase register's hold +0.270 ns and read data bit 24's hold +0.83 ns at
 the slow corner, every slew, capacitance and fanout within its limit. ``make
 views views-check`` from the ECO's database passed at both corners, with the
 models within 9 ps of the block (worst port slack +0.735 ns on
-``m_axis_tready``).
+``m_axis_tready``), on the views whose SPEF came from the flow's own
+extraction; see run R2 above for the views as delivered.
 
 Not run
 -------
 
-* ``signoff run signoff/psoct_engine_150_eco1.toml --release``, and a
-  ``make signoff`` on a checkout that carries the configuration's record
-  rows.
 * The kit's extra DRC rule sets, as at the earlier releases.
 * At-speed scan capture through the used spare flip-flops (review entry 45).

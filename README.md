@@ -21,13 +21,13 @@ block (north) and the scan converter (south).
 
 Release 2.1 is release 2.0 with `CTRL.AXIS_NEGATE` added as a metal-only ECO
 (runs/12-release-2.1-metal-eco.rst). Its figures come from `make signoff` on
-a clean checkout of 5afe8ff with empty build folders (run R1 of that record),
-which rebuilt release 2.0 and signed it off, then ran the ECO; later commits
-add the views' constraints, the picture and documents. The ECO's sign-off
-run passed every check but `record`, since `runs/signoff.csv` held no rows
-for it yet. The rows were then written by a `--record` run on a build of the
-same layout (SIGNOFF PASS, 30 passed) and committed in b515480. CI from a
-clean clone with an empty HOME passed at 0ab6971 (29 min 28 s).
+a clean checkout of d9e16c3 with empty build folders (run R2 of that record),
+which rebuilt release 2.0 and signed it off, then ran the ECO and signed it
+off, record rows included; `signoff run signoff/psoct_engine_150_eco1.toml
+--release` on that build ended `SIGNOFF PASS`. The views are those of R2's
+build with the view scripts of 812c2d9, whose SPEF files are sign-off's own
+parasitics. Run R1 (5afe8ff) gave the same figures. CI from a clean clone
+with an empty HOME passed at 0ab6971 (29 min 28 s).
 
 Release 2.0 is the 150 MHz grade, commit 67ae26c (runs/11-release-2.0.rst).
 Its figures come from `make signoff` on clean checkouts of cc5a554 and of
@@ -41,7 +41,7 @@ figures come from `make signoff` on a clean checkout of that commit.
 | Hold at fast and slow | 50 ps uncertainty | +0.104 ns (fast), +0.311 ns (slow) | +0.104 ns (fast), +0.312 ns (slow) | +0.090, +0.255 ns | 12, 11, 10 |
 | AXI4-Lite clock | half the core clock, synchronous | met, with a two-cycle path into AXIS_NEGATE (exception with assertions) | met in the same run | met | 12, 11, 10 |
 | Scan shift mode | 25 MHz | setup +14.89 ns, hold +0.104 ns | setup +14.90 ns, hold +0.104 ns | +13.53, +0.090 ns | 12, 11, 10 |
-| Port budgets | 3.75 ns input stream, 3.3 ns output stream, 9.2 ns AXI4-Lite | met; views within 9 ps of the block; worst +0.735 ns (`m_axis_tready`) | met; views within 9 ps of the block; worst +0.733 ns (`m_axis_tready`) | met; views within 10 ps | 12, 11, 10 |
+| Port budgets | 3.75 ns input stream, 3.3 ns output stream, 9.2 ns AXI4-Lite | met; views within 8 ps of the block, and the block timed with the views gives sign-off's slacks; worst +0.737 ns (`m_axis_tready`) | met; views within 9 ps of the block; worst +0.733 ns (`m_axis_tready`) | met; views within 10 ps | 12, 11, 10 |
 | Power, sustained workload, typical | at most 81.25 mW for 2.0, 65 mW before | 81.06 mW | 81.01 mW | 62.0 mW | 12, 11, 10 |
 | Pixel interval | 4 cycles | 4.0 | 4.0 (`bench_pixel_cycles`) | 4.0 | bench workload |
 | A-line period | at most 3,000 cycles | 2,560.4 | 2,560.4 (`bench_line_cycles`) | 2,560.4 | bench workload |
@@ -73,14 +73,32 @@ flip-flop and loads only on the `s_axil_aclk` edge, through a phase register;
 `constraints/axis_negate.sdc` gives the write two `clk` cycles, covered by two
 assertions in the register file.
 
-Verdicts of run R1 (clean checkout of 5afe8ff, `make signoff`, 72 min):
-`SIGNOFF PASS psoct_engine_150` (29 passed), and for `psoct_engine_150_eco1`
-every check passed (frozen, goals 11 of 11, equiv, rtl, drc, lvs, slack,
-power among them) but `record`, which had no rows to compare with. The own
-checks on the ECO's database passed, the mirror and threshold runs passed on
-the patched RTL and both netlists, and the patch proofs passed with their
-failing cases. `make views views-check` on a build of the same layout passed
-at both corners. `--release` on the ECO's configuration was not run.
+Verdicts of run R2 (clean checkout of d9e16c3, `make signoff`, 78 min):
+`SIGNOFF PASS psoct_engine_150` (29 passed) and `SIGNOFF PASS
+psoct_engine_150_eco1` (30 passed: frozen, goals 11 of 11, record, equiv, rtl,
+drc, lvs, slack, power among them). The own checks on the ECO's database
+passed, the mirror and threshold runs passed on the patched RTL and both
+netlists, and the patch and tie proofs passed with their failing cases. On
+that build, `signoff run signoff/psoct_engine_150_eco1.toml --release` ended
+`SIGNOFF PASS` (30 passed) and `make views views-check` passed at both
+corners. Run R1 (5afe8ff, 72 min) had passed every check of the ECO's
+configuration but `record`, whose rows were not yet committed.
+
+The views' SPEF files are now extracted by OpenROAD from the views' DEF, as
+sign-off extracts them, and equal sign-off's. Those of release 2.0 and of
+the first release 2.1 views came from the flow's own extraction, with about
+8% more capacitance a net, and timed the block at -0.023 ns (2.0) and -0.024
+ns (2.1) of setup slack at the slow corner where sign-off gives +0.038 and
++0.037 ns. `make views-check` now holds the block's slack through the views
+to the sign-off report's (`scripts/views_signoff_match.py`, with a failing
+case). A top that times the block with release 2.0's views should allow
+for the 61 ps, or take release 2.1's views.
+
+Closed: the register field with its model, patched bench, mirror run and
+cases; the ECO plan and its review (entries 42 to 47); the layout patch and
+its proofs; the metal ECO stage with the masks from Via4 up and every base
+layer held; sign-off of both layouts at the release bars; the views from the
+ECO's database; the locked bench and cases unchanged.
 
 ## Release 2.0
 
@@ -215,12 +233,6 @@ signoff/psoct_engine.toml --release` ended `SIGNOFF PASS` (29 passed).
 Open, and listed in `signoff/pending` where the project's own checks measure
 them:
 
-- Release 2.1 at the release bars: `signoff run
-  signoff/psoct_engine_150_eco1.toml --release` was not run, and no clean
-  `make signoff` was run on a checkout that carries the ECO's record rows.
-  Those rows (b515480) come from a `--record` run on a build of the same
-  layout in the working tree, which ended `SIGNOFF PASS
-  psoct_engine_150_eco1: 30 passed`.
 - Release 2.1's two-cycle path into the field is violated by an at-speed scan
   capture that pulses `clk` and `s_axil_aclk` out of their functional ratio
   (review entry 45). No capture patterns are part of this block's sign-off.
@@ -258,7 +270,11 @@ them:
   takes the spare cells out of its copy first (`tools/remove_spares.py`),
   because the checker refuses registers without a partner.
 - The power goal of release 2.0 is met with 0.24 mW to spare (81.01 mW
-  against 81.25 mW).
+  against 81.25 mW); release 2.1 draws 81.06 mW, 0.19 mW under it.
+- Release 2.0's views, as delivered at 67ae26c, carry a SPEF with about 8%
+  more capacitance than sign-off's; timed with it, the block reads -0.023 ns
+  of setup slack at the slow corner. Release 2.1's views replace them; the
+  release 2.0 commit is left as it was.
 - The timing ECO stage's setup repair changed nothing on a layout 0.098 ns
   short (runs/11-release-2.0.rst), so the stage is not relied on for setup.
 
@@ -277,8 +293,9 @@ rebuilt from the committed files by make:
 | `make ci` | the test command: model tests, bench cases, unit tests, the four-state check, reset runs from random start states, the formal check of the surviving mutants, bench, coverage and mutants through sign-off, the threshold run, synthesis and the placed netlist's equivalence with the RTL, the flow through placement with its checks, the early sign-off run, the scan shift, the pin check against release 1.2, and release 2.1's layout patch on the placed netlist with its proofs and failing cases |
 | `make synth` | synthesis into `build/synth/` |
 | `make flow-place`, `make flow-routed`, `make flow-final` | layout to placement, to the routed database, or through the timing ECO stage to the final DEF, GDS and netlist |
-| `make signoff` | every stage to the final layout, the whole sign-off run of `psoct_engine_150`, the project's own checks, the power report and the threshold run on the RTL and both netlists |
-| `make views`, `make views-check` | the hand-off views in `build/views/` (GDS, LEF, slow and fast Liberty, netlist, SPEF, SDC, a pin order file for each neighbour) and their check in a small top |
+| `make signoff` | every stage to release 2.0's final layout, the whole sign-off run of `psoct_engine_150`, the project's own checks, the power report and the threshold run on the RTL and both netlists; then release 2.1's metal ECO and the whole sign-off run of `psoct_engine_150_eco1`, the own checks on its database, the mirror and threshold runs, the patch and tie proofs and the mask comparison |
+| `make metal-eco`, `make eco-masks` | release 2.1's metal ECO stage into `build/eco1/final/`; the layer-by-layer XOR of its GDS against release 2.0's |
+| `make views`, `make views-check` | the hand-off views of release 2.1 in `build/views/` (GDS, LEF, slow and fast Liberty, netlist, SPEF, SDC, a pin order file for each neighbour) and their check in a small top, with the block's slack through the views held to the sign-off report's (after `make signoff`) |
 | `make bench`, `make bench-threshold` | the bench, coverage and mutants through sign-off; the threshold run of release 1.2 as the only run of `psoct_engine_150_threshold` |
 | `make formal-mutants` | the formal check of the surviving mutants |
 | `make check-pins-release` | the die and pins of the final DEF against release 1.2's (also run by `make signoff`, with a moved-pin case) |
