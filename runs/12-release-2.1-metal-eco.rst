@@ -89,9 +89,9 @@ passed, and their failing cases ended NOT-EQUIVALENT.
    * - Hold, fast and slow
      - +0.104, +0.312 ns
      - +0.104, +0.311 ns
-   * - Power (flip-flops, logic, SRAMs, buffers, tree)
-     - 81.01 mW
-     - 81.06 mW (24.54, 20.86, 13.73, 12.36, 9.24)
+   * - Power (flip-flops, other logic, SRAMs, buffers, tree, clock gates)
+     - 81.01 mW (24.54, 20.83, 13.73, 12.36, 9.23, 0.34)
+     - 81.06 mW (24.54, 20.86, 13.73, 12.36, 9.24, 0.34)
    * - Static drop
      - 0.48%
      - 0.48%
