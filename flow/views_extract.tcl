@@ -1,5 +1,4 @@
-# Parasitics of the routed block for the views, extracted from its DEF in a fresh database, as
-# sign-off extracts them: the cut layers keep the technology LEF's via resistances.
+# Parasitics of the routed block from its DEF, with the technology LEF's via resistances
 
 foreach lef $::env(VIEWS_LEFS) {
   read_lef $lef

@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Hold the block's own timing through the views to the sign-off run's slacks.
-
-The views check times the hand-off netlist, SPEF and SDC alone, one corner a session, and prints
-"CORNER block alone: setup slack S ns, hold slack H ns". The sign-off run's report.json gives the
-worst setup and hold slack of the functional mode at each corner. The views stand for the signed-off
-layout only if each pair agrees within the tolerance, which covers the log's rounding to 1 ps.
-"""
+"""Compare the block's own timing through the views with the sign-off run's worst slacks."""
 
 import argparse
 import json
@@ -33,6 +27,7 @@ def main():
     parser.add_argument("--report", required=True, help="the sign-off run's report.json")
     parser.add_argument("--slow", required=True, help="the views check's block log, slow corner")
     parser.add_argument("--fast", required=True, help="the views check's block log, fast corner")
+    # the views check's log rounds to 1 ps
     parser.add_argument("--tolerance", type=float, default=0.002, help="ns")
     args = parser.parse_args()
 
