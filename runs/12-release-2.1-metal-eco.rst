@@ -146,6 +146,21 @@ views views-check`` on R2's build with those scripts (as committed in
 812c2d9) passed at both corners, models within 8 ps of the block, worst
 port slack +0.737 ns on ``m_axis_tready``.
 
+Run R3: ``make signoff`` on a clean checkout of c0d6e54, which carries the
+new view scripts (75 min 37 s), then ``make views views-check`` (3 min 10 s)
+and ``--release`` (24 min 19 s) on its build::
+
+   SIGNOFF PASS psoct_engine_150: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS psoct_engine_150_eco1: 30 passed; not applicable: lock, rebuilt, levels, faults
+   PASS slow setup: views 0.037 ns, sign-off 0.037 ns, difference -0.000 ns
+   PASS fast hold: views 0.104 ns, sign-off 0.104 ns, difference +0.000 ns
+   FAIL slow setup: views -0.024 ns, sign-off 0.037 ns, difference -0.061 ns   (the case)
+   --release:
+   SIGNOFF PASS psoct_engine_150_eco1: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+Every step exited 0, and the figures equal R1's and R2's. This is the run
+that release 2.1 stands on.
+
 New paths (sign-off parasitics of a build of the same layout): result
 register bit 11 +0.152 ns at the slow corner (2.91 ns before the negation),
 the phase register's hold +0.270 ns and read data bit 24's hold +0.83 ns at

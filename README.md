@@ -19,15 +19,16 @@ block (north) and the scan converter (south).
 
 ## Targets and results
 
-Release 2.1 is release 2.0 with `CTRL.AXIS_NEGATE` added as a metal-only ECO
-(runs/12-release-2.1-metal-eco.rst). Its figures come from `make signoff` on
-a clean checkout of d9e16c3 with empty build folders (run R2 of that record),
-which rebuilt release 2.0 and signed it off, then ran the ECO and signed it
-off, record rows included; `signoff run signoff/psoct_engine_150_eco1.toml
---release` on that build ended `SIGNOFF PASS`. The views are those of R2's
-build with the view scripts of 812c2d9, whose SPEF files are sign-off's own
-parasitics. Run R1 (5afe8ff) gave the same figures. CI from a clean clone
-with an empty HOME passed at 0ab6971 (29 min 28 s).
+Release 2.1 is release 2.0 with `CTRL.AXIS_NEGATE` added as a metal-only ECO,
+commit c0d6e54 (runs/12-release-2.1-metal-eco.rst); later commits change
+documents and comments only. Its figures come from `make signoff` on a clean
+checkout of c0d6e54 with empty build folders (run R3 of that record), which
+rebuilt release 2.0 and signed it off, then ran the ECO and signed it off,
+record rows included, and from `make views views-check` and `signoff run
+signoff/psoct_engine_150_eco1.toml --release` on that build, which passed.
+Runs R1 (5afe8ff) and R2 (d9e16c3) built the same layout and gave the same
+figures. CI from a clean clone with an empty HOME passed at 8491cc0 (25 min
+9 s).
 
 Release 2.0 is the 150 MHz grade, commit 67ae26c (runs/11-release-2.0.rst).
 Its figures come from `make signoff` on clean checkouts of cc5a554 and of
@@ -73,16 +74,18 @@ flip-flop and loads only on the `s_axil_aclk` edge, through a phase register;
 `constraints/axis_negate.sdc` gives the write two `clk` cycles, covered by two
 assertions in the register file.
 
-Verdicts of run R2 (clean checkout of d9e16c3, `make signoff`, 78 min):
+Verdicts of run R3 (clean checkout of c0d6e54, `make signoff`, 76 min):
 `SIGNOFF PASS psoct_engine_150` (29 passed) and `SIGNOFF PASS
 psoct_engine_150_eco1` (30 passed: frozen, goals 11 of 11, record, equiv, rtl,
 drc, lvs, slack, power among them). The own checks on the ECO's database
 passed, the mirror and threshold runs passed on the patched RTL and both
 netlists, and the patch and tie proofs passed with their failing cases. On
-that build, `signoff run signoff/psoct_engine_150_eco1.toml --release` ended
-`SIGNOFF PASS` (30 passed) and `make views views-check` passed at both
-corners. Run R1 (5afe8ff, 72 min) had passed every check of the ECO's
-configuration but `record`, whose rows were not yet committed.
+that build, `make views views-check` passed at both corners (models within 8
+ps of the block, the block's slack through the views equal to sign-off's)
+and `signoff run signoff/psoct_engine_150_eco1.toml --release` ended
+`SIGNOFF PASS` (30 passed). R2 (d9e16c3) gave the same verdicts. Run R1
+(5afe8ff) had passed every check of the ECO's configuration but `record`,
+whose rows were not yet committed.
 
 The views' SPEF files are now extracted by OpenROAD from the views' DEF, as
 sign-off extracts them, and equal sign-off's. Those of release 2.0 and of
