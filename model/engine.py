@@ -11,10 +11,13 @@ LINE_BINS = 1024
 HALF = 512
 
 
-def pack_pixel(uniformity, axis_angle, retardation, uniformity_min):
-    """tdata of one pixel. Below the line's UNIFORMITY_MIN only the uniformity is sent."""
+def pack_pixel(uniformity, axis_angle, retardation, uniformity_min, axis_negate=False):
+    """tdata of one pixel. Below the line's UNIFORMITY_MIN only the uniformity is sent. With
+    AXIS_NEGATE the angle leaves as (4096 - a) mod 4096."""
     if uniformity < uniformity_min:
         return uniformity << 24
+    if axis_negate:
+        axis_angle = -axis_angle % 4096
     return (uniformity << 24) | (axis_angle << 12) | retardation
 
 
@@ -60,7 +63,8 @@ class Engine:
                 terms, uniformity = self.averaging.pixel(depth, word)
                 retardation, axis = difference.pixel(depth, terms)
                 axis_angle = recursion.pixel(depth, retardation, axis)
-                tdata = pack_pixel(uniformity, axis_angle, retardation, line["uniformity_min"])
+                tdata = pack_pixel(uniformity, axis_angle, retardation, line["uniformity_min"],
+                                   line["axis_negate"])
             tuser = ((line["angle"] << 1) | 1) if depth == 0 else 0
             tlast = 1 if depth == HALF - 1 else 0
             self.pixels.append((tdata, tuser, tlast))
@@ -92,6 +96,7 @@ class Engine:
                     "enabled": enabled,
                     "gain_shift": (ctrl >> 8) & 0xF,
                     "uniformity_min": (ctrl >> 16) & 0xFF,
+                    "axis_negate": bool(ctrl & (1 << 24)),
                     "calibration": calibration_versions[version].get(angle),
                     "restart": False,
                     "bins": [tdata],

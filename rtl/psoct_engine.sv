@@ -77,6 +77,7 @@ module psoct_engine #(
     logic        cfg_enable;
     logic [3:0]  cfg_gain_shift;
     logic [7:0]  cfg_uniformity_min;
+    logic        cfg_axis_negate;
     logic        status_line_open;
     logic        status_busy;
     logic [15:0] count_lines;
@@ -98,6 +99,7 @@ module psoct_engine #(
     logic [8:0] line_angle;
     logic [3:0] line_gain_shift;
     logic [7:0] line_uniformity_min;
+    logic       line_axis_negate;
     logic       line_restart;
     logic       credit_return;
 
@@ -152,6 +154,7 @@ module psoct_engine #(
         .cfg_enable(cfg_enable),
         .cfg_gain_shift(cfg_gain_shift),
         .cfg_uniformity_min(cfg_uniformity_min),
+        .cfg_axis_negate(cfg_axis_negate),
         .credit_return(credit_return),
         .pix_valid(pix_valid),
         .pix_first(pix_first),
@@ -162,6 +165,7 @@ module psoct_engine #(
         .line_angle(line_angle),
         .line_gain_shift(line_gain_shift),
         .line_uniformity_min(line_uniformity_min),
+        .line_axis_negate(line_axis_negate),
         .line_restart(line_restart),
         .status_line_open(status_line_open),
         .status_busy(status_busy),
@@ -258,7 +262,8 @@ module psoct_engine #(
         .res_depth(res_depth),
         .res_retardation(res_retardation),
         .res_axis_angle(res_axis_angle),
-        .res_uniformity(res_uniformity)
+        .res_uniformity(res_uniformity),
+        .line_axis_negate(line_axis_negate)
     );
 
     psoct_egress #(
@@ -314,6 +319,7 @@ module psoct_engine #(
         .cfg_enable(cfg_enable),
         .cfg_gain_shift(cfg_gain_shift),
         .cfg_uniformity_min(cfg_uniformity_min),
+        .cfg_axis_negate(cfg_axis_negate),
         .status_line_open(status_line_open),
         .status_busy(status_busy),
         .count_lines(count_lines),

@@ -20,6 +20,7 @@ module psoct_ingress #(
     input  logic         cfg_enable,
     input  logic [3:0]   cfg_gain_shift,
     input  logic [7:0]   cfg_uniformity_min,
+    input  logic         cfg_axis_negate,
     input  logic         credit_return,
 
     output logic         pix_valid,
@@ -32,6 +33,7 @@ module psoct_ingress #(
     output logic [8:0]   line_angle,
     output logic [3:0]   line_gain_shift,
     output logic [7:0]   line_uniformity_min,
+    output logic         line_axis_negate,
     output logic         line_restart,
 
     output logic         status_line_open,
@@ -80,6 +82,7 @@ module psoct_ingress #(
     logic [8:0] held_angle;
     logic [3:0] held_gain_shift;
     logic [7:0] held_uniformity_min;
+    logic       held_axis_negate;
     logic       line_loaded;
     logic       restart_pending;
 
@@ -239,6 +242,14 @@ module psoct_ingress #(
         end
     end
 
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            held_axis_negate <= 1'b0;
+        end else if (do_start) begin
+            held_axis_negate <= cfg_axis_negate;
+        end
+    end
+
     // issue register
     logic line_load_clk;
 
@@ -262,11 +273,13 @@ module psoct_ingress #(
             line_angle <= 9'd0;
             line_gain_shift <= 4'd0;
             line_uniformity_min <= 8'd0;
+            line_axis_negate <= 1'b0;
             line_restart <= 1'b0;
         end else begin
             line_angle <= held_angle;
             line_gain_shift <= held_gain_shift;
             line_uniformity_min <= held_uniformity_min;
+            line_axis_negate <= held_axis_negate;
             line_restart <= restart_pending;
         end
     end

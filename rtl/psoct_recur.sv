@@ -24,7 +24,8 @@ module psoct_recur #(
     output logic [8:0]  res_depth,
     output logic [11:0] res_retardation,
     output logic [11:0] res_axis_angle,
-    output logic [7:0]  res_uniformity
+    output logic [7:0]  res_uniformity,
+    input  logic        line_axis_negate
 );
 
     localparam int STAGES = 16;
@@ -878,9 +879,14 @@ module psoct_recur #(
 
     // outputs
     logic [11:0] angle_rounded;
+    logic [11:0] angle_result;
 
     assign angle_rounded = (vector_angle[15:4] + 12'(vector_angle[3]))
                          & ~12'(vector_angle[3:0] == 4'b1000);
+
+    // AXIS_NEGATE (release 2.1): a line whose copy is set leaves with (4096 - a) mod 4096. The
+    // copy is loaded at the line's depth-0 issue and stands while the line's results pass here.
+    assign angle_result = vector_zero ? '0 : angle_rounded;
 
     logic stage15_clk;
 
@@ -897,7 +903,7 @@ module psoct_recur #(
         res_depth <= depth_d;
         res_retardation <= retardation_d;
         res_uniformity <= uniformity_d;
-        res_axis_angle <= vector_zero ? '0 : angle_rounded;
+        res_axis_angle <= line_axis_negate ? 12'd0 - angle_result : angle_result;
     end
 
 endmodule

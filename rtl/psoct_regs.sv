@@ -34,6 +34,7 @@ module psoct_regs #(
     output logic         cfg_enable,
     output logic [3:0]   cfg_gain_shift,
     output logic [7:0]   cfg_uniformity_min,
+    output logic         cfg_axis_negate,
 
     input  logic         status_line_open,
     input  logic         status_busy,
@@ -122,7 +123,7 @@ module psoct_regs #(
     always_comb begin
         case (register_index)
             3'd0: register_value = BLOCK_ID;
-            3'd1: register_value = {8'd0, cfg_uniformity_min, 4'd0, cfg_gain_shift, 7'd0, cfg_enable};
+            3'd1: register_value = {7'd0, cfg_axis_negate, cfg_uniformity_min, 4'd0, cfg_gain_shift, 7'd0, cfg_enable};
             3'd2: register_value = {30'd0, status_busy, status_line_open};
             3'd3: register_value = {16'd0, count_lines};
             3'd4: register_value = {16'd0, count_early_starts};
@@ -272,6 +273,7 @@ module psoct_regs #(
             cfg_enable <= 1'b0;
             cfg_gain_shift <= 4'd6;
             cfg_uniformity_min <= 8'd0;
+            cfg_axis_negate <= 1'b0;
         end else if (write_effect & in_registers & (register_index == 3'd1)) begin
             if (write_strobe[0]) begin
                 cfg_enable <= write_data[0];
@@ -281,6 +283,9 @@ module psoct_regs #(
             end
             if (write_strobe[2]) begin
                 cfg_uniformity_min <= write_data[23:16];
+            end
+            if (write_strobe[3]) begin
+                cfg_axis_negate <= write_data[24];
             end
         end
     end

@@ -63,7 +63,7 @@ def test_mask_keeps_uniformity_and_clears_the_rest():
 
 def test_other_ctrl_bits_leave_pixels_alone():
     bins = stream([1024] * 2)
-    assert run(bins, [ENABLED | 0xFF00F000] * 2) == run(bins, [ENABLED] * 2)
+    assert run(bins, [ENABLED | 0xFE00F000] * 2) == run(bins, [ENABLED] * 2)
 
 
 def test_each_line_uses_its_own_threshold():

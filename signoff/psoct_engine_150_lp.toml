@@ -1,0 +1,12 @@
+# psoct_engine, 150 MHz grade, release 2.2: the block at 6.666 ns with release 2.1's function and its power recovered
+include = ["signoff/psoct_engine_150_lp.limits.toml", "signoff/psoct_engine.common.toml",
+  "signoff/psoct_engine.modes.toml"]
+name = "psoct_engine_150_lp"
+design = "design_150.json"
+# A whole run of the routed block takes about 40 minutes, and equivalence and DRC take the longest.
+patience = 4
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/psoct_engine/base/1_2_yosys.v"
+def = "build/flow/final/psoct_engine.def"
+gds = "build/flow/final/psoct_engine.gds"
