@@ -6,7 +6,7 @@ PYTHON ?= python3
 
 export TMPDIR := /tmp
 
-.PHONY: all ci ci-model ci-function ci-layout ci-eco model-test cases cases-check bench bench-threshold \
+.PHONY: all ci ci-model ci-function ci-layout model-test cases cases-check cases-check-case bench bench-threshold \
 	ci-equiv ci-early ci-floorplan ci-scan ci-pins check-pins-release check-pins-release-case signoff own-checks report-power report-hold-cells drc-extra clean
 
 all: ci
@@ -18,16 +18,25 @@ model-test:
 cases:
 	$(PYTHON) tests/gen_cases.py
 
-# The release's generator checks a copy of the cases without those that only the ECO's patched
-# generator writes (ECO_CASES in eco/eco.mk), since it counts a case file that it does not write as
-# a difference.
-CASES_RELEASE = $(BUILD)/cases_release
-
+# Every committed case, the mirror case of AXIS_NEGATE included, against the generator. The
+# generator counts a case file that it does not write as a difference too.
 cases-check:
-	rm -rf $(CASES_RELEASE) && mkdir -p $(CASES_RELEASE)
-	cp tests/cases/*.hex $(CASES_RELEASE)/
-	rm -f $(foreach case,$(ECO_CASES),$(CASES_RELEASE)/$(case).*.hex)
-	$(PYTHON) tests/gen_cases.py --check --cases $(CASES_RELEASE)
+	$(PYTHON) tests/gen_cases.py --check
+
+# The check must fail on a copy of the cases in which one pixel of a negated line of the mirror case
+# leaves with its axis as it was before the negation.
+CASES_BAD = $(BUILD)/cases_bad
+CASES_BAD_LINE = 300
+CASES_UNDO = my $$word = hex($$_); my $$axis = ($$word >> 12) & 0xfff; \
+	$$word = ($$word & ~(0xfff << 12)) | (((4096 - $$axis) % 4096) << 12); $$_ = sprintf("%011x\n", $$word);
+
+cases-check-case:
+	rm -rf $(CASES_BAD) && mkdir -p $(CASES_BAD)
+	cp tests/cases/*.hex $(CASES_BAD)/
+	perl -pi -e 'if ($$. == $(CASES_BAD_LINE)) { $(CASES_UNDO) }' $(CASES_BAD)/mirror.pixels.hex
+	! cmp -s tests/cases/mirror.pixels.hex $(CASES_BAD)/mirror.pixels.hex
+	! $(PYTHON) tests/gen_cases.py --check --cases $(CASES_BAD) > $(BUILD)/cases_bad.log
+	grep -q 'differ from the model: mirror.pixels.hex$$' $(BUILD)/cases_bad.log
 
 # bench, coverage and mutants through the sign-off command
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
@@ -59,11 +68,10 @@ include tools/checks.mk
 include tools/views.mk
 
 # Continuous integration: the model, the unit tests, the bench through sign-off, then synthesis and the
-# flow through global placement, which must prove equal to the RTL and pass the early sign-off run,
-# and release 2.1's layout patch on that placement with the proofs of its RTL patch.
-ci: ci-model ci-function ci-layout ci-eco
+# flow through global placement, which must prove equal to the RTL and pass the early sign-off run.
+ci: ci-model ci-function ci-layout
 
-ci-model: model-test cases-check
+ci-model: model-test cases-check cases-check-case
 
 ci-function: unit xcheck bench bench-threshold formal-mutants formal-sram-hold
 
@@ -73,10 +81,6 @@ CI_DEF = $(FLOW_PLACED)/psoct_engine.def
 
 ci-layout: flow-ci flow-place ci-floorplan check-floorplan-case ci-early ci-equiv ci-scan \
 	check-current-density-case check-pins-case ci-pins
-
-ci-eco: flow-place
-	$(MAKE) --no-print-directory eco-model-test eco-cases-check eco-cases-check-case eco-bench
-	$(MAKE) --no-print-directory ci-eco-patch ci-eco-patch-case equiv-eco-tie equiv-eco-tie-case
 
 ci-pins: flow-place
 	$(MAKE) --no-print-directory check-pins-release check-pins-release-case PINS_DEF=$(CI_DEF)
@@ -106,8 +110,8 @@ ci-scan: flow-place
 	$(MAKE) --no-print-directory check-scan check-scan-case CHECKS_DB=$(CI_DB) CHECKS_WORK=$(CI_DIR)/checks
 
 # Sign-off: every stage to GDS, the sign-off command, then the checks that it does not make, and the
-# threshold run on the RTL and both netlists, then the same for release 2.1's metal ECO
-# (eco/eco.mk). Each part runs even when an earlier one fails, and the target fails if any did.
+# threshold run on the RTL and both netlists. Each part runs even when an earlier one fails, and the
+# target fails if any did.
 SIGNOFF_OUT = $(BUILD)/signoff/psoct_engine
 SIGNOFF_CORES ?= 8
 
@@ -117,7 +121,6 @@ signoff: flow-final
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	$(MAKE) --no-print-directory report-power || status=1; \
 	$(MAKE) --no-print-directory bench-threshold THRESHOLD_CHECKS=design,bench,gatesim || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 # Outline, pins and supply pins equal release 1.2's, whose list was written from its routed DEF.
@@ -173,4 +176,3 @@ clean:
 
 # formal checks of the surviving mutants
 include tests/formal/formal.mk
-include eco/eco.mk

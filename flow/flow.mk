@@ -161,4 +161,3 @@ check-floorplan: $(FLOW_PLACED)/psoct_engine.def
 # A bad floorplan must be rejected.
 check-floorplan-case:
 	! python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --config flow/config.mk
-include flow/metal_eco.mk

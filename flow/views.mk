@@ -2,14 +2,11 @@
 
 VIEWS_DIR = build/views
 
-# The views are release 2.1's, from the metal ECO's database, with its constraints: release 2.0's
-# and the exception of the AXIS_NEGATE load, joined into one file.
-VIEWS_SOURCE = $(METAL_ECO_RESULTS)
-VIEWS_SDC_SOURCE = $(METAL_ECO_WORK)/func.sdc
+# The views are the flow's final layout, from the database that the timing ECO stage wrote (make
+# flow-final), with the block's functional constraints.
+VIEWS_SOURCE = $(ECO_RESULTS)
+VIEWS_SDC_SOURCE = $(FLOW_SDC)
 
-$(VIEWS_SDC_SOURCE): $(FLOW_SDC) constraints/axis_negate.sdc
-	mkdir -p $(@D)
-	cat $^ > $@
 VIEWS_WORK = $(VIEWS_DIR)/work
 VIEWS_TECH_LEF = $(FLOW_PLATFORM)/lef/sg13g2_tech.lef
 VIEWS_RULES = $(FLOW_PLATFORM)/rcx_patterns.rules
@@ -124,7 +121,7 @@ views-check: $(addprefix $(VIEWS_CHECK_DIR)/,route.log density.log block_slow.lo
 
 # The block timed alone with the views must give the sign-off run's worst slacks of the functional
 # mode at both corners. It reads that run's report, so it runs after make signoff.
-VIEWS_SIGNOFF_REPORT ?= $(BUILD)/signoff/psoct_engine_150_eco1/report.json
+VIEWS_SIGNOFF_REPORT ?= $(BUILD)/signoff/psoct_engine/report.json
 
 $(VIEWS_CHECK_DIR)/signoff_match.log: $(VIEWS_CHECK_DIR)/block_slow.log $(VIEWS_CHECK_DIR)/block_fast.log \
 		$(VIEWS_SIGNOFF_REPORT) scripts/views_signoff_match.py

@@ -19,6 +19,12 @@ block (north) and the scan converter (south).
 
 ## Targets and results
 
+Main carries release 2.1's function in its sources (534324e): `CTRL.AXIS_NEGATE`
+is an ordinary CTRL bit. The release 2.1 metal ECO (its patches in `eco/`, the
+metal ECO stage, its constraints and its sign-off configurations) is retired
+from main; releases 2.0 and 2.1 are rebuilt from their commit c0d6e54, where
+the records below were made.
+
 Release 2.1 is release 2.0 with `CTRL.AXIS_NEGATE` added as a metal-only ECO,
 commit c0d6e54 (runs/12-release-2.1-metal-eco.rst); later commits change
 documents and comments only. Its figures come from `make signoff` on a clean
@@ -293,20 +299,17 @@ rebuilt from the committed files by make:
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: model tests, bench cases, unit tests, the four-state check, reset runs from random start states, the formal check of the surviving mutants, bench, coverage and mutants through sign-off, the threshold run, synthesis and the placed netlist's equivalence with the RTL, the flow through placement with its checks, the early sign-off run, the scan shift, the pin check against release 1.2, and release 2.1's layout patch on the placed netlist with its proofs and failing cases |
+| `make ci` | the test command: model tests, bench cases, unit tests, the four-state check, reset runs from random start states, the formal check of the surviving mutants, bench, coverage and mutants through sign-off, the threshold run, synthesis and the placed netlist's equivalence with the RTL, the flow through placement with its checks, the early sign-off run, the scan shift, and the pin check against release 1.2 |
 | `make synth` | synthesis into `build/synth/` |
 | `make flow-place`, `make flow-routed`, `make flow-final` | layout to placement, to the routed database, or through the timing ECO stage to the final DEF, GDS and netlist |
-| `make signoff` | every stage to release 2.0's final layout, the whole sign-off run of `psoct_engine_150`, the project's own checks, the power report and the threshold run on the RTL and both netlists; then release 2.1's metal ECO and the whole sign-off run of `psoct_engine_150_eco1`, the own checks on its database, the mirror and threshold runs, the patch and tie proofs and the mask comparison |
-| `make metal-eco`, `make eco-masks` | release 2.1's metal ECO stage into `build/eco1/final/`; the layer-by-layer XOR of its GDS against release 2.0's |
-| `make views`, `make views-check` | the hand-off views of release 2.1 in `build/views/` (GDS, LEF, slow and fast Liberty, netlist, SPEF, SDC, a pin order file for each neighbour) and their check in a small top, with the block's slack through the views held to the sign-off report's (after `make signoff`) |
+| `make signoff` | every stage to release 2.0's final layout, the whole sign-off run of `psoct_engine_150`, the project's own checks, the power report and the threshold run on the RTL and both netlists |
+| `make views`, `make views-check` | the hand-off views of the final layout in `build/views/` (GDS, LEF, slow and fast Liberty, netlist, SPEF, SDC, a pin order file for each neighbour) and their check in a small top, with the block's slack through the views held to the sign-off report's (after `make signoff`) |
 | `make bench`, `make bench-threshold` | the bench, coverage and mutants through sign-off; the threshold run of release 1.2 as the only run of `psoct_engine_150_threshold` |
 | `make formal-mutants` | the formal check of the surviving mutants |
 | `make check-pins-release` | the die and pins of the final DEF against release 1.2's (also run by `make signoff`, with a moved-pin case) |
 | `make report-power`, `make report-hold-cells` | the sign-off run's power by part and unit, and how long each clock gate is open; hold cells by path class with their power |
 | `make flow-units-image` | the picture of the final layout with each unit's registers and SRAMs highlighted |
 | `make drc-extra` | the kit's extra DRC rule sets through the sign-off command, in a run of its own |
-| `make eco-patched`, `make equiv-eco-patch` | release 2.1's layout patch (`eco/layout_patch.tsv`) on the final netlist, into `build/eco1/patched/`, and its proof against the synthesis of the patched RTL |
-| `make equiv-eco-tie`, `make equiv-eco-tie-case` | the patched RTL with AXIS_NEGATE held at 0 against release 2.0 at every output, and held at 1, which must differ |
 
 `make ci` also needs the Python package pytest, which `.ci/run` installs;
 `make signoff` needs nothing beyond the tools above. `build/` may be a link
