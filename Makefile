@@ -6,7 +6,7 @@ PYTHON ?= python3
 
 export TMPDIR := /tmp
 
-.PHONY: all ci ci-model ci-function ci-layout model-test cases cases-check cases-check-case bench bench-threshold \
+.PHONY: all ci ci-model ci-function ci-layout model-test cases cases-check cases-check-case bench bench-runs \
 	ci-equiv ci-early ci-floorplan ci-scan ci-pins check-pins-release check-pins-release-case signoff own-checks report-power report-hold-cells drc-extra clean
 
 all: ci
@@ -42,23 +42,32 @@ cases-check-case:
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 bench:
-	signoff run signoff/psoct_engine_150.toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff/bench -j 4
+	signoff run signoff/psoct_engine_150_lp.toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff/bench -j 4
 
 # The sign-off's bench check runs the twelve runs of the design file, the most that a design may
-# list, and an extra bench counts only for coverage and mutants. The threshold run of release 1.2
-# is therefore the only run of a second configuration, whose design file is the block's with that
-# run, written here.
-THRESHOLD_DESIGN = $(BUILD)/design_threshold.json
-THRESHOLD_CHECKS ?= design,bench
+# list, and an extra bench counts only for coverage and mutants. The mirror run of AXIS_NEGATE and
+# the threshold run of UNIFORMITY_MIN are therefore each the only run of a configuration of their
+# own, whose design file is the block's with that run, written here; both are also the extra bench
+# of psoct_engine_150_lp for coverage and mutants.
+BENCH_RUNS = mirror threshold
+BENCH_RUN_DESIGNS = $(foreach run,$(BENCH_RUNS),$(BUILD)/design_$(run).json)
+BENCH_RUN_CHECKS ?= design,bench
 
-$(THRESHOLD_DESIGN): design_150.json
+$(BENCH_RUN_DESIGNS): $(BUILD)/design_%.json: design_150.json
 	mkdir -p $(@D)
 	$(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); \
-	    design["bench"]["plusargs"] = ["+test=threshold"]; json.dump(design, open(sys.argv[2], "w"), indent=2)' $< $@
+	    design["bench"]["plusargs"] = ["+test=" + sys.argv[3]]; json.dump(design, open(sys.argv[2], "w"), indent=2)' \
+	    $< $@ $*
 
-bench-threshold: $(THRESHOLD_DESIGN)
-	signoff run signoff/psoct_engine_150_threshold.toml --only $(THRESHOLD_CHECKS) \
-	    --out $(BUILD)/signoff/threshold -j 4
+# the mirror and threshold runs, on the RTL alone or with gatesim on both netlists; each runs even
+# when the other fails
+bench-runs: $(BENCH_RUN_DESIGNS)
+	status=0; \
+	for run in $(BENCH_RUNS); do \
+	    signoff run signoff/psoct_engine_150_lp_$$run.toml --only $(BENCH_RUN_CHECKS) \
+	        --out $(BUILD)/signoff/$$run -j 4 || status=1; \
+	done; \
+	exit $$status
 
 include tools/tools.mk
 include tools/flow.mk
@@ -73,7 +82,7 @@ ci: ci-model ci-function ci-layout
 
 ci-model: model-test cases-check cases-check-case
 
-ci-function: unit xcheck bench bench-threshold formal-mutants formal-sram-hold
+ci-function: unit xcheck bench bench-runs formal-mutants formal-sram-hold
 
 CI_DIR = $(BUILD)/flow/ci
 CI_DB = $(FLOW_RESULTS)/3_place.odb
@@ -104,23 +113,23 @@ ci-floorplan: flow-place
 	$(PYTHON) scripts/check_floorplan.py --def $(CI_DEF) --config flow/config.mk --netlist $(SYNTH_NETLIST)
 
 ci-early: flow-place
-	signoff run signoff/psoct_engine_150.toml --early $(CI_DEF) --out $(BUILD)/signoff/ci.early
+	signoff run signoff/psoct_engine_150_lp.toml --early $(CI_DEF) --out $(BUILD)/signoff/ci.early
 
 ci-scan: flow-place
 	$(MAKE) --no-print-directory check-scan check-scan-case CHECKS_DB=$(CI_DB) CHECKS_WORK=$(CI_DIR)/checks
 
 # Sign-off: every stage to GDS, the sign-off command, then the checks that it does not make, and the
-# threshold run on the RTL and both netlists. Each part runs even when an earlier one fails, and the
+# mirror and threshold runs on the RTL and both netlists. Each part runs even when an earlier one fails, and the
 # target fails if any did.
-SIGNOFF_OUT = $(BUILD)/signoff/psoct_engine
+SIGNOFF_OUT = $(BUILD)/signoff/psoct_engine_150_lp
 SIGNOFF_CORES ?= 8
 
 signoff: flow-final
 	status=0; \
-	signoff run signoff/psoct_engine_150.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/psoct_engine_150_lp.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	$(MAKE) --no-print-directory report-power || status=1; \
-	$(MAKE) --no-print-directory bench-threshold THRESHOLD_CHECKS=design,bench,gatesim || status=1; \
+	$(MAKE) --no-print-directory bench-runs BENCH_RUN_CHECKS=design,bench,gatesim || status=1; \
 	exit $$status
 
 # Outline, pins and supply pins equal release 1.2's, whose list was written from its routed DEF.
@@ -167,9 +176,9 @@ DRC_EXTRA_PATIENCE ?= 12
 drc-extra:
 	mkdir -p $(DRC_EXTRA_DIR)
 	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e 's/^patience = .*/patience = $(DRC_EXTRA_PATIENCE)/' \
-	    signoff/psoct_engine_150.toml > $(DRC_EXTRA_DIR)/psoct_engine_150.toml
-	grep -q '^extra_rules = true$$' $(DRC_EXTRA_DIR)/psoct_engine_150.toml
-	signoff run $(DRC_EXTRA_DIR)/psoct_engine_150.toml --only drc --out $(BUILD)/signoff/drc_extra -j 2
+	    signoff/psoct_engine_150_lp.toml > $(DRC_EXTRA_DIR)/psoct_engine_150_lp.toml
+	grep -q '^extra_rules = true$$' $(DRC_EXTRA_DIR)/psoct_engine_150_lp.toml
+	signoff run $(DRC_EXTRA_DIR)/psoct_engine_150_lp.toml --only drc --out $(BUILD)/signoff/drc_extra -j 2
 
 clean:
 	rm -rf $(BUILD)/*

@@ -16,7 +16,7 @@ ECO_AREA_PER_PERIOD ?= 20
 .PHONY: eco-timing
 
 # sign-off timing of the routed layout, from a copy of the configuration that reads it
-$(ECO_WORK)/routed.toml: signoff/psoct_engine_150.toml
+$(ECO_WORK)/routed.toml: signoff/psoct_engine_150_lp.toml
 	mkdir -p $(@D)
 	sed 's#build/flow/final/#build/flow/routed/#' $< > $@
 	grep -q 'build/flow/routed/psoct_engine.def' $@

@@ -149,7 +149,7 @@ flow-final-image: $(FLOW_FINAL)/psoct_engine.def
 	    $(FLOW_VIEWER) -exit flow/save_image.tcl
 
 flow-early: $(FLOW_PLACED)/psoct_engine.def
-	signoff run signoff/psoct_engine_150.toml --early $<
+	signoff run signoff/psoct_engine_150_lp.toml --early $<
 
 flow-clean:
 	rm -rf $(FLOW_WORK)

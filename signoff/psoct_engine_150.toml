@@ -1,12 +1,0 @@
-# psoct_engine, 150 MHz grade (release 2.0): the block at 6.666 ns with the release 1.2 function
-include = ["signoff/psoct_engine_150.limits.toml", "signoff/psoct_engine.common.toml",
-  "signoff/psoct_engine.modes.toml"]
-name = "psoct_engine_150"
-design = "design_150.json"
-# A whole run of the routed block takes about 40 minutes, and equivalence and DRC take the longest.
-patience = 4
-
-[files]
-synth = "build/flow/results/ihp-sg13g2/psoct_engine/base/1_2_yosys.v"
-def = "build/flow/final/psoct_engine.def"
-gds = "build/flow/final/psoct_engine.gds"

@@ -23,7 +23,9 @@ Main carries release 2.1's function in its sources (534324e): `CTRL.AXIS_NEGATE`
 is an ordinary CTRL bit. The release 2.1 metal ECO (its patches in `eco/`, the
 metal ECO stage, its constraints and its sign-off configurations) is retired
 from main; releases 2.0 and 2.1 are rebuilt from their commit c0d6e54, where
-the records below were made.
+the records below were made. Main's sign-off configuration is
+`signoff/psoct_engine_150_lp.toml` (release 2.2, the power-recovered revision);
+`psoct_engine_150.toml` and its threshold configuration stay in c0d6e54.
 
 Release 2.1 is release 2.0 with `CTRL.AXIS_NEGATE` added as a metal-only ECO,
 commit c0d6e54 (runs/12-release-2.1-metal-eco.rst); later commits change
@@ -299,12 +301,12 @@ rebuilt from the committed files by make:
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: model tests, bench cases, unit tests, the four-state check, reset runs from random start states, the formal check of the surviving mutants, bench, coverage and mutants through sign-off, the threshold run, synthesis and the placed netlist's equivalence with the RTL, the flow through placement with its checks, the early sign-off run, the scan shift, and the pin check against release 1.2 |
+| `make ci` | the test command: model tests, bench cases with a failing copy of the mirror case, unit tests, the four-state check, reset runs from random start states, the formal check of the surviving mutants, bench, coverage and mutants through sign-off, the mirror and threshold runs, synthesis and the placed netlist's equivalence with the RTL, the flow through placement with its checks, the early sign-off run, the scan shift, and the pin check against release 1.2 |
 | `make synth` | synthesis into `build/synth/` |
 | `make flow-place`, `make flow-routed`, `make flow-final` | layout to placement, to the routed database, or through the timing ECO stage to the final DEF, GDS and netlist |
-| `make signoff` | every stage to release 2.0's final layout, the whole sign-off run of `psoct_engine_150`, the project's own checks, the power report and the threshold run on the RTL and both netlists |
+| `make signoff` | every stage to the final layout, the whole sign-off run of `psoct_engine_150_lp`, the project's own checks, the power report and the mirror and threshold runs on the RTL and both netlists |
 | `make views`, `make views-check` | the hand-off views of the final layout in `build/views/` (GDS, LEF, slow and fast Liberty, netlist, SPEF, SDC, a pin order file for each neighbour) and their check in a small top, with the block's slack through the views held to the sign-off report's (after `make signoff`) |
-| `make bench`, `make bench-threshold` | the bench, coverage and mutants through sign-off; the threshold run of release 1.2 as the only run of `psoct_engine_150_threshold` |
+| `make bench`, `make bench-runs` | the bench, coverage and mutants of `psoct_engine_150_lp` through sign-off, with the mirror and threshold runs as its extra bench; those two runs each as the only run of `psoct_engine_150_lp_mirror` and `psoct_engine_150_lp_threshold` |
 | `make formal-mutants` | the formal check of the surviving mutants |
 | `make check-pins-release` | the die and pins of the final DEF against release 1.2's (also run by `make signoff`, with a moved-pin case) |
 | `make report-power`, `make report-hold-cells` | the sign-off run's power by part and unit, and how long each clock gate is open; hold cells by path class with their power |
