@@ -173,11 +173,18 @@ report-hold-cells:
 DRC_EXTRA_DIR = $(BUILD)/drc_extra
 DRC_EXTRA_PATIENCE ?= 12
 
+# The decks' setting stands in the shared file, so the copy of the configuration includes a copy of
+# that file with the extra rules on.
 drc-extra:
 	mkdir -p $(DRC_EXTRA_DIR)
-	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e 's/^patience = .*/patience = $(DRC_EXTRA_PATIENCE)/' \
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/psoct_engine.common.toml \
+	    > $(DRC_EXTRA_DIR)/psoct_engine.common.toml
+	grep -q '^extra_rules = true$$' $(DRC_EXTRA_DIR)/psoct_engine.common.toml
+	sed -e 's#"signoff/psoct_engine.common.toml"#"$(DRC_EXTRA_DIR)/psoct_engine.common.toml"#' \
+	    -e 's/^patience = .*/patience = $(DRC_EXTRA_PATIENCE)/' \
 	    signoff/psoct_engine_150_lp.toml > $(DRC_EXTRA_DIR)/psoct_engine_150_lp.toml
-	grep -q '^extra_rules = true$$' $(DRC_EXTRA_DIR)/psoct_engine_150_lp.toml
+	grep -q '"$(DRC_EXTRA_DIR)/psoct_engine.common.toml"' $(DRC_EXTRA_DIR)/psoct_engine_150_lp.toml
+	grep -q '^patience = $(DRC_EXTRA_PATIENCE)$$' $(DRC_EXTRA_DIR)/psoct_engine_150_lp.toml
 	signoff run $(DRC_EXTRA_DIR)/psoct_engine_150_lp.toml --only drc --out $(BUILD)/signoff/drc_extra -j 2
 
 clean:
