@@ -46,7 +46,9 @@ module recur_tb #(
         .res_depth(res_depth),
         .res_retardation(res_retardation),
         .res_axis_angle(res_axis_angle),
-        .res_uniformity(res_uniformity)
+        .res_uniformity(res_uniformity),
+        // the vectors are of lines without AXIS_NEGATE
+        .line_axis_negate(1'b0)
     );
 
     localparam realtime HALF_PERIOD = 4.1665;

@@ -72,6 +72,7 @@ module regs_tb #(
     logic        cfg_enable;
     logic [3:0]  cfg_gain_shift;
     logic [7:0]  cfg_uniformity_min;
+    logic        cfg_axis_negate;
     logic        status_line_open = 1'b0;
     logic        status_busy = 1'b0;
     logic [15:0] count_lines = '0;
@@ -121,6 +122,7 @@ module regs_tb #(
         .cfg_enable(cfg_enable),
         .cfg_gain_shift(cfg_gain_shift),
         .cfg_uniformity_min(cfg_uniformity_min),
+        .cfg_axis_negate(cfg_axis_negate),
         .status_line_open(status_line_open),
         .status_busy(status_busy),
         .count_lines(count_lines),
@@ -459,24 +461,24 @@ module regs_tb #(
         logic [31:0] ctrl;
         ctrl = 32'h600;
         check_write(14'h0004, 32'hFFFF_FFFF, 4'hF, OKAY);
-        ctrl = 32'h00FF_0F01;
+        ctrl = 32'h01FF_0F01;
         check_read(14'h0004, ctrl, OKAY);
-        if (cfg_uniformity_min !== 8'hFF) begin
-            fail("UNIFORMITY_MIN does not follow CTRL");
+        if (cfg_uniformity_min !== 8'hFF || cfg_axis_negate !== 1'b1) begin
+            fail("UNIFORMITY_MIN or AXIS_NEGATE does not follow CTRL");
         end
         check_write(14'h0004, 32'h0000_0300, 4'b0001, OKAY);
-        ctrl = 32'h00FF_0F00;
+        ctrl = 32'h01FF_0F00;
         check_read(14'h0004, ctrl, OKAY);
         check_write(14'h0004, 32'h0000_0A01, 4'b0010, OKAY);
-        ctrl = 32'h00FF_0A00;
+        ctrl = 32'h01FF_0A00;
         check_read(14'h0004, ctrl, OKAY);
         check_write(14'h0004, 32'h0000_0F01, 4'b0000, OKAY);
         check_read(14'h0004, ctrl, OKAY);
         check_write(14'h0004, 32'h0000_0F01, 4'b1100, OKAY);
         ctrl = 32'h0000_0A00;
         check_read(14'h0004, ctrl, OKAY);
-        if (cfg_uniformity_min !== 8'h00) begin
-            fail("UNIFORMITY_MIN does not follow CTRL");
+        if (cfg_uniformity_min !== 8'h00 || cfg_axis_negate !== 1'b0) begin
+            fail("UNIFORMITY_MIN or AXIS_NEGATE does not follow CTRL");
         end
         check_write(14'h0004, 32'h0000_0501, 4'b0011, OKAY);
         ctrl = 32'h0501;
