@@ -1359,3 +1359,160 @@ The ECO's sign-off configuration compares the final layout with release
 ``outline`` and ``clock_tree`` with no exception, and holds the layers above.
 Its goals are ``cells_added``, ``cells_removed``, ``cells_moved`` and
 ``cells_resized`` at 0 and ``nets_rerouted`` at most 130.
+
+Release 2.2 power plan
+----------------------
+
+Release 2.2 is the 150 MHz grade with release 2.1's function in the sources
+(``CTRL.AXIS_NEGATE`` is an ordinary ``CTRL`` bit on ``s_axil_aclk``, held and
+issued with ``UNIFORMITY_MIN``) and its power on the sustained workload cut
+from 81.06 mW to at most 74.0 mW. Clocks, ports, outline, macro places, grid
+and pins stay as in release 1.2, and setup and hold keep at least release
+2.1's margins (+0.037 ns setup at the slow corner, +0.104 ns hold at the fast
+one), so the power is not bought with slack. The figures below come from
+release 2.1's sign-off power table (run R3, typical corner).
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+==========================  =====  =========  ==========================================
+Part                        mW     Cells      Notes
+==========================  =====  =========  ==========================================
+Flip-flops                  24.54  6,510      5,783 behind gates, 475 on free ``clk``
+                                              leaves (3.41 mW), 252 on ``s_axil_aclk``
+Other logic                 20.83  53,305     synthesized gates
+SRAMs                       13.73  7          see below
+Hold and repair cells       12.36  24,106     see below
+Clock tree                  9.23   1,425      leaves 5.66 mW, roots and trunks 3.22 mW
+Clock gates                 0.34   86
+==========================  =====  =========  ==========================================
+
+The 12.36 mW of hold and repair cells are almost all the router's setup
+repair. Hold cells are a small part.
+
+===============================================  ======  =====
+Kind                                             Cells   mW
+===============================================  ======  =====
+Setup rebuffers (6,930 inverters, 4,182 buffers)  11,112  7.55
+Logic rebuilt by setup repair                    11,469  4.32
+Fanout, slew and capacitance repair              530     0.36
+Hold cells                                       777     0.09
+Port buffers                                     218     0.04
+===============================================  ======  =====
+
+We count each repair cell against the unit of the registers that its output
+cone reaches first (shared by bits where it reaches several).
+
+=================  ==========  =======  ============  =========  ==========
+Unit               Rebuffers   Rebuilt  Repair total  Own logic  Flip-flops
+=================  ==========  =======  ============  =========  ==========
+Depth recursion    2.71        3.01     5.77          4.48       2.88
+Differential       2.81        0.96     3.96          9.11       9.65
+Compensation       0.99        0.24     1.32          4.08       4.67
+Averaging network  0.81        0.12     0.98          2.93       3.81
+Rest               0.23        0.01     0.33          0.14       3.54
+=================  ==========  =======  ============  =========  ==========
+
+The rebuffers sit on the arithmetic stages that load every working cycle.
+The fifteen endpoint groups that carry the most (4,646 rebuffers, 3.68 mW)
+are the differential stage's product sums (``sum_lower``, ``sum_upper``,
+``sum_t0``, ``sum_t3``, ``power_terms``: two or three 15 x 15 products and
+an adder), the compensation products (``product_common``, ``product_real``,
+``product_imag``: 16-bit pre-adds, two 16 x 17 products and an adder) and
+the recursion's dot-product stages (``unit_*``, ``rotation_*``,
+``corrected1``, ``corrected3``: four products of 11 to 16 bits, an addend,
+rounding and 12-bit saturation). In the synthesized netlist, with ideal
+clocks and no wires, each of these stages takes 4.5 to 5.1 ns through 35 to
+46 cells. After placement and the clock tree they missed 6.666 ns by up to
+0.93 ns (589 ends), because wires, the 0.25 ns uncertainty and the 5% late
+derate add about 2.5 ns. The worst path into each group starts at an operand
+select, a decode of the unit's stage register (``u_diff.stage``,
+``u_recur.stage_valid``) that drives the multiplexers of every operand bit,
+and 37 to 44% of each repaired cone in these two units starts there.
+
+The seven SRAMs draw 13.73 mW in sign-off's table. Each pixel (0.193 a cycle
+on the workload) writes and reads the demux buffer once and reads each of
+the four history memories once, and one history memory is written per pixel
+of a line that is not a pad. The calibration rows are read once a line. All
+these accesses are used by the data flow, so none can be taken out. Counted
+by access at the kit's typical energies (68.9 pJ a read, 80.0 pJ a write),
+the memories draw about 15.7 mW. Sign-off's figure is lower because its
+power tool reads the macro's read and write conditions as independent,
+although the wrapper drives ``A_REN`` as the inverse of ``A_WEN``. The goal
+is judged on sign-off's figure, so we note the difference and leave it.
+
+Measures
+~~~~~~~~
+
+Each measure is judged on a layout through sign-off's power and timing on
+the routed block, since placement alone shows neither the repair nor the
+clock tree's share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Expected gain
+     - Setup and hold
+   * - Clock gates on idle registers: registers that load on an enable from
+       the free ``clk`` or ``s_axil_aclk`` (calibration row data, staging,
+       output data, counters, held line fields, address and data registers of
+       the register file) go behind a gate whose enable is exactly their load
+       condition, and registers behind a unit's busy gate that load once a
+       pixel go behind the unit's pixel-phase gate.
+     - 2.5 to 3 mW (flip-flop clock pins at about 6.5 uW each at 150 MHz, and
+       the free leaves that move behind the gates)
+     - Enables come from registers or short logic. The gated registers' clock
+       latency grows by a gate delay, which the tree balances. Hold on paths
+       into and out of them is repaired at the fast corner as elsewhere.
+   * - Differential stage: operand selects decoded one cycle ahead into six
+       flip-flops, and the CORDIC steps turned into fixed shifts with both
+       turn directions of the second iteration computed at once
+     - 0.5 to 1 mW of its 3.96 mW repair, against about 1,100 more cells
+     - Shorter paths into the product sums and CORDIC registers. The six
+       select flip-flops load every cycle (about 40 uW).
+   * - Depth recursion: shallower operand selects and the loop's arithmetic
+       spread over its four cycles without adding a cycle
+     - up to 2.5 mW of its 5.77 mW repair
+     - Shorter paths into ``unit_*``, ``rotation_*`` and ``corrected*``. The
+       loop still closes in one pixel interval.
+   * - Synthesis at high effort
+     - fewer and faster cells (about 1,300 fewer), so less repair: 1 to 2 mW
+     - Synthesis estimate of the miss 0.39 ns instead of 0.66 ns
+   * - The flow's power recovery after global routing (``RECOVER_POWER``) and
+       the workload's activity priced in the repairs
+     - 1 to 2 mW of sizing on paths with slack
+     - Spends slack only on paths that keep it. Repair on extracted wires
+       follows and restores the margins.
+   * - Tighter global placement of each unit's arithmetic (placement density)
+     - shorter wires on the arithmetic stages, fewer rebuffers
+     - Judged at global route by congestion and repair counts before it is
+       kept
+   * - SRAM accesses
+     - none: every access is used
+     - none
+   * - Clock tree
+     - follows from the clock gates above (leaves behind gates)
+     - the tree's skew and latency stay within release 2.1's
+
+Added up, the measures are expected to give 7 to 11 mW, against the 7.06 mW
+needed. The registered one-hot selects of release 2.0 (694 flip-flops, 7.6
+mW) are not tried again: every new register here either loads at the pixel
+rate behind a gate or replaces a decode on a path with many loads.
+
+Rules for the RTL changes:
+
+* Every gated register holds the same value in every cycle as before (its
+  gate's enable is its old load condition), so these changes keep the
+  registers' next-state functions.
+* Moved arithmetic keeps each unit's outputs cycle for cycle, so the unit
+  testbenches and the locked bench compare them unchanged.
+* The recursion's product and renormalization stay inside one pixel
+  interval (see Depth recursion).
+* Spare cells stay at release 2.0's groups and types. The flip-flops of the
+  two groups nearest the register file hang on ``s_axil_aclk``, so that a
+  later metal change of a ``CTRL`` field needs no phase register.
+
+If 74 mW is missed, up to three further attempts follow, each aimed at the
+largest part that remains in the power report. After that the goal stays as
+an open item with the best figure, and the release goes on.
