@@ -134,3 +134,6 @@ foreach inst $srams {
 }
 detailed_placement
 estimate_parasitics -placement
+
+# the kit's own fanout limit again, now that the taps are taken
+set_max_fanout 8 [current_design]
