@@ -145,6 +145,10 @@ module recur_tb #(
         end
 
         repeat (LATENCY + 10) @(negedge clk);
+        if (pixel_count == 0) begin
+            $error("no vectors read");
+            errors++;
+        end
         if (received != pixel_count) begin
             $error("received %0d of %0d pixels", received, pixel_count);
             errors++;
