@@ -12,7 +12,6 @@ export CTS_ARGS = -sink_clustering_enable -sink_clustering_size $(CTS_CLUSTER_SI
 # Timing repair runs in the hook, after the constraints are read again with propagated clocks.
 # The stage unsets SDC_FILE, so the hook reads the path from TIMING_SDC, and scan shift hold is
 # repaired under SHIFT_SDC.
-export PRE_CTS_TCL = $(FLOW_DIR)/before_clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/after_clock_tree.tcl
 export TIMING_SDC ?= $(SDC_FILE)

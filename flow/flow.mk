@@ -47,7 +47,7 @@ $(FLOW_LIBS)/%.lib: $(FLOW_PLATFORM)/lib/%.lib
 FLOW_PLACE_INPUTS = flow/config.mk flow/floorplan.mk $(addprefix flow/,floorplan.tcl make_tracks.tcl optimization.tcl \
 	fastroute.tcl layer_parasitics.tcl scan_replace.tcl tapcell.tcl pdn.tcl sram_registers.tcl \
 	after_global_place.tcl scan_stitch.tcl spare_cells.tcl)
-FLOW_CTS_INPUTS = $(FLOW_SHIFT_SDC) flow/clock_tree.mk flow/before_clock_tree.tcl flow/after_clock_tree.tcl flow/clock_latency.tcl \
+FLOW_CTS_INPUTS = $(FLOW_SHIFT_SDC) flow/clock_tree.mk flow/after_clock_tree.tcl flow/clock_latency.tcl \
 	flow/sram_clock.tcl
 FLOW_ROUTE_INPUTS = flow/routing.mk flow/before_global_route.tcl flow/after_detailed_route.tcl
 FLOW_ROUTED = $(FLOW_WORK)/routed

@@ -110,6 +110,54 @@ foreach inst $srams {
       break
     }
   }
+  # Where the nets above the leaf are at the fanout limit before the lead is reached, the nearest
+  # net of the plain clk tree with room and about the right latency is taken instead.
+  if {$source eq "" || $lead < $sram_lead_target} {
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set candidates {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK" || ![string match clknet_*_clk [$net getName]]
+          || [llength [$net getITerms]] > 8} {
+        continue
+      }
+      set driver [net_driver $net]
+      if {$driver eq "" || [$input getNet] eq $net} {
+        continue
+      }
+      set driver_latency [pin_latency $driver]
+      if {$driver_latency eq ""} {
+        continue
+      }
+      set expected [expr {$register_latency - $driver_latency}]
+      if {$expected < $sram_lead_target || $expected > $sram_lead_target + 0.6} {
+        continue
+      }
+      set location [[$driver getInst] getLocation]
+      set distance [expr {abs([lindex $location 0] - $pin_x) + abs([lindex $location 1] - $pin_y)}]
+      lappend candidates [list $distance $net]
+    }
+    foreach candidate [lrange [lsort -integer -index 0 $candidates] 0 4] {
+      if {[$input getNet] ne "NULL"} {
+        $input disconnect
+      }
+      $input connect [lindex $candidate 1]
+      estimate_parasitics -placement
+      set latency [pin_latency $clock_pin]
+      if {$latency ne "" && $register_latency - $latency > $lead} {
+        set source [lindex $candidate 1]
+        set lead [expr {$register_latency - $latency}]
+        break
+      }
+    }
+  }
+  if {$source ne "" && ([$input getNet] eq "NULL" || [[$input getNet] getName] ne [$source getName])} {
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
+    $input connect $source
+    estimate_parasitics -placement
+  }
   if {$source eq "" || $lead < $sram_lead_least} {
     utl::error FLW 952 [format "%s leads the registers by %.3f ns only" [$inst getName] $lead]
   }
@@ -135,5 +183,3 @@ foreach inst $srams {
 detailed_placement
 estimate_parasitics -placement
 
-# the kit's own fanout limit again, now that the taps are taken
-set_max_fanout 8 [current_design]
