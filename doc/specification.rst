@@ -1436,7 +1436,8 @@ the four history memories once, and one history memory is written per pixel
 of a line that is not a pad. The calibration rows are read once a line. All
 these accesses are used by the data flow, so none can be taken out. Counted
 by access at the kit's typical energies (68.9 pJ a read, 80.0 pJ a write),
-the memories draw about 15.7 mW. Sign-off's figure is lower because its
+the memories draw about 14.6 mW (5 reads and 2 writes, 504.5 pJ, a pixel).
+Sign-off's figure is lower because its
 power tool reads the macro's read and write conditions as independent,
 although the wrapper drives ``A_REN`` as the inverse of ``A_WEN``. The goal
 is judged on sign-off's figure, so we note the difference and leave it.
@@ -1454,17 +1455,22 @@ clock tree's share.
    * - Measure
      - Expected gain
      - Setup and hold
-   * - Clock gates on idle registers: registers that load on an enable from
-       the free ``clk`` or ``s_axil_aclk`` (calibration row data, staging,
-       output data, counters, held line fields, address and data registers of
-       the register file) go behind a gate whose enable is exactly their load
-       condition, and registers behind a unit's busy gate that load once a
-       pixel go behind the unit's pixel-phase gate.
-     - 2.5 to 3 mW (flip-flop clock pins at about 6.5 uW each at 150 MHz, and
-       the free leaves that move behind the gates)
-     - Enables come from registers or short logic. The gated registers' clock
-       latency grows by a gate delay, which the tree balances. Hold on paths
-       into and out of them is repaired at the fast corner as elsewhere.
+   * - Clock gates on idle registers. Registers that load on an enable from
+       the free ``clk`` or ``s_axil_aclk`` go behind a gate whose enable is
+       their load condition, where that condition comes from registers of the
+       gate's own clock: the staging and read-data registers of the register
+       file, the ingress and egress counters, and the held line fields (on the
+       existing start gate). Registers behind a unit's busy gate that copy a
+       source once a pixel (``u_diff.loc_*``, ``u_recur.negative_*``,
+       ``u_avg.current_late``) go behind the gate of the cycle after their
+       source loads.
+     - about 1.3 mW (237 bits from the free clocks at 6.5 uW a flip-flop on
+       ``clk`` and 3.2 uW on ``s_axil_aclk``, 106 bits from the busy gates),
+       less about 5 uW for each new gate
+     - Enables come from registers of the gate's clock. The gated registers'
+       clock latency grows by a gate delay, which the tree balances. Hold on
+       the direct copies between gated branches is repaired at the fast corner
+       as elsewhere.
    * - Differential stage: operand selects decoded one cycle ahead into six
        flip-flops, and the CORDIC steps turned into fixed shifts with both
        turn directions of the second iteration computed at once
@@ -1495,24 +1501,53 @@ clock tree's share.
      - follows from the clock gates above (leaves behind gates)
      - the tree's skew and latency stay within release 2.1's
 
-Added up, the measures are expected to give 7 to 11 mW, against the 7.06 mW
-needed. The registered one-hot selects of release 2.0 (694 flip-flops, 7.6
-mW) are not tried again: every new register here either loads at the pixel
-rate behind a gate or replaces a decode on a path with many loads.
+The gains are not additive. The differential and recursion reworks,
+synthesis effort, power recovery and placement density all draw on the same
+repair cells of two units (3.96 and 5.77 mW), and the rework of the
+differential stage adds about 1,100 cells that switch with the unit's clock,
+which costs about as much as it is expected to save. Each measure is
+therefore judged on a routed layout, on top of the ones kept before it, and
+kept only for a net gain. The realistic total may fall short of the 7.06 mW
+needed, so the three further attempts below are planned from the start. The
+registered one-hot selects of release 2.0 (694 flip-flops, 7.6 mW) are not
+tried again.
+
+Some registers stay on their plain clocks. The output data, pointers and
+the AXI4-Lite channel registers load on conditions that come from input
+ports (``m_axis_tready``, the ``s_axil_*valid`` inputs), and a gate there
+would end the port's path at its latch, whose clock runs early, and take
+the port register out of the 200 ps skew window. The calibration address
+and row data registers load on ``cal_request`` and ``cal_write`` from the
+``s_axil_aclk`` domain, and ``demux_address`` loads in every cycle.
 
 Rules for the RTL changes:
 
-* Every gated register holds the same value in every cycle as before (its
-  gate's enable is its old load condition), so these changes keep the
-  registers' next-state functions.
+* A gated register loads at every edge at which its source can have changed,
+  so it holds the same value in every cycle as before. Where its old load
+  condition comes from its own clock's registers, the gate's enable is that
+  condition. Where the register used to load at every edge of the unit's
+  clock, the gate passes the edge after its source loads.
+* A register with a reset value other than zero stays on a free clock. Its
+  reset comes from the asynchronous input, and in a simulation where the
+  reset is low from time zero a closed gate would give it no edge at all, so
+  it would start at X (four-state) or 0 (two-state) instead of its reset
+  value.
 * Moved arithmetic keeps each unit's outputs cycle for cycle, so the unit
   testbenches and the locked bench compare them unchanged.
 * The recursion's product and renormalization stay inside one pixel
-  interval (see Depth recursion).
+  interval (see Depth recursion). ``rotation_*`` is written no later than
+  the ``stage_valid[10]`` edge, and the identity written at a line's depth 0
+  keeps priority over a write in the same cycle. At a line cut at bin 513 the
+  next line's depth 0 comes at least 6 cycles after the last pad, 2 cycles
+  more than the loop needs.
 * Spare cells stay at release 2.0's groups and types. The flip-flops of the
   two groups nearest the register file hang on ``s_axil_aclk``, so that a
   later metal change of a ``CTRL`` field needs no phase register.
 
 If 74 mW is missed, up to three further attempts follow, each aimed at the
-largest part that remains in the power report. After that the goal stays as
-an open item with the best figure, and the release goes on.
+largest part that remains in the power report: the repair cells through the
+flow (power priced on the workload's activity in the repairs, power recovery
+after global routing, synthesis effort, placement density), the clock tree
+(smaller drivers of the leaf clusters), and the flip-flops and logic of the
+units through the RTL measures above. After that the goal stays as an open
+item with the best figure, and the release goes on.
