@@ -11,7 +11,10 @@ grade (section 150 MHz grade of the specification), read by a reviewer who
 had no part in it before its RTL changes were merged. Entries 42 to 47 are the
 review of the release 2.1 metal ECO plan (section Release 2.1 metal ECO of
 the specification), read by a reviewer who had no part in it, before the
-layout patch was signed off.
+layout patch was signed off. Entries 48 to 56 are the review of the release
+2.2 power plan (section Release 2.2 power plan of the specification), read by
+a reviewer who had no part in it, with the first RTL changes of the plan on
+their branches and before they were merged.
 
 .. list-table::
    :header-rows: 1
@@ -210,6 +213,84 @@ layout patch was signed off.
      - The ECO's configuration compares it with the release netlist carrying
        the layout patch, and ``rtl`` with the patched RTL.
      - sign-off ``equiv`` and ``rtl`` of ``psoct_engine_150_eco1``
+   * - 48
+     - The plan gated the output data and the AXI4-Lite channel registers on
+       their load conditions, which come from ``m_axis_tready`` and the
+       ``s_axil_*valid`` inputs. The port paths would end at the gate's
+       latch, whose clock runs early, cutting the 3.116 ns ``m_axis_tready``
+       budget to about 2 ns and putting the port register outside the 200 ps
+       skew window.
+     - high
+     - These registers stay on their plain clocks, and the plan says why.
+     - sign-off ``slack`` (port budgets) and ``clocks`` (port skew) at both
+       corners
+   * - 49
+     - A gated register with a non-zero reset value gets no clock edge in a
+       simulation where its reset is low from time zero, so it starts at X
+       (four-state) or 0 (two-state): ``credits`` (32) or ``cfg_gain_shift``
+       (6) behind a gate would stop every pixel or read ``CTRL`` as 0.
+     - medium
+     - Rule added: registers with a non-zero reset stay on a free clock. No
+       gated register has one.
+     - ``make unit`` in both simulators, ``make xcheck``, the locked bench
+   * - 50
+     - The clock gates' 2.5 to 3 mW counted registers that the Clock gating
+       section keeps on plain branches and ran the ``s_axil_aclk`` flip-flops
+       at 150 MHz.
+     - medium
+     - The plan lists the gated groups with their power at each clock's rate
+       (about 1.3 mW) and says which registers stay plain and why.
+     - sign-off ``power`` on the routed layout, ``make report-power``
+   * - 51
+     - The plan added up gains that draw on the same repair cells, and did
+       not net the cost of the differential stage's 1,100 new cells against
+       its gain, so its 7 to 11 mW did not hold.
+     - medium
+     - Each measure is judged on a routed layout on top of those kept before
+       it, and the three further attempts are planned from the start.
+     - the routed runs of run record 13
+   * - 52
+     - Gating the calibration row data ends an ``s_axil_aclk`` path at a
+       latch, because its load condition holds ``cal_request`` and
+       ``cal_write``, and gating the held line fields made the ``CTRL``
+       ordering at a line start rest on hold of the copy across a gated
+       branch.
+     - low
+     - The row data and calibration address stay on ``clk``. The held line
+       fields join the existing start gate, whose enable is their load
+       condition.
+     - ``+test=config`` and ``+test=mirror`` (``CTRL`` written in the cycle of
+       a line start) on the RTL and both netlists, sign-off ``slack`` (hold)
+   * - 53
+     - Registers that loaded at every edge of a unit's clock now load once a
+       pixel, which breaks the plan's rule that an enable is the old load
+       condition, and a register-by-register proof against the earlier RTL
+       cannot show that the values are the same.
+     - low
+     - Rule restated: a gated register loads at every edge at which its
+       source can have changed. The unit benches at ``PIXEL_CYCLES`` 4 and 6
+       and the locked bench on the RTL and both netlists stand for the proof.
+     - ``make unit``, sign-off ``bench`` and ``gatesim``
+   * - 54
+     - The recursion measure gave no loop invariant: ``rotation_*`` must be
+       written by the ``stage_valid[10]`` edge and the identity must keep
+       priority, with 2 cycles of margin at a cut at bin 513.
+     - low
+     - Rule added to the plan.
+     - recursion unit bench (cut lines, back-to-back lines, gaps),
+       ``+test=errors``
+   * - 55
+     - The SRAM energy by access was given as 15.7 mW, where 5 reads and 2
+       writes a pixel give 14.6 mW.
+     - low
+     - Corrected.
+     - none beyond reading
+   * - 56
+     - The recursion unit bench reported UNIT PASS with 0 pixels on an empty
+       vector file.
+     - low
+     - The bench fails with "no vectors read" when it reads none.
+     - ``make recur-unit``, and the bench on an empty vector file (UNIT FAIL)
 
 
 Clock gating for release 1.1
