@@ -1390,15 +1390,15 @@ Clock gates                 0.34   86
 The 12.36 mW of hold and repair cells are almost all the router's setup
 repair. Hold cells are a small part.
 
-===============================================  ======  =====
-Kind                                             Cells   mW
-===============================================  ======  =====
-Setup rebuffers (6,930 inverters, 4,182 buffers)  11,112  7.55
-Logic rebuilt by setup repair                    11,469  4.32
-Fanout, slew and capacitance repair              530     0.36
-Hold cells                                       777     0.09
-Port buffers                                     218     0.04
-===============================================  ======  =====
+==================================================  ======  =====
+Kind                                                Cells   mW
+==================================================  ======  =====
+Setup rebuffers (6,930 inverters, 4,182 buffers)    11,112  7.55
+Logic rebuilt by setup repair                       11,469  4.32
+Fanout, slew and capacitance repair                 530     0.36
+Hold cells                                          777     0.09
+Port buffers                                        218     0.04
+==================================================  ======  =====
 
 We count each repair cell against the unit of the registers that its output
 cone reaches first (shared by bits where it reaches several).
