@@ -839,13 +839,29 @@ module psoct_diff #(
     end
 
     always_ff @(posedge gated_clk) begin
+        if (near_line_start) begin
+            loc_retardation <= '0;
+        end else begin
+            loc_retardation <= retardation_rounded[11:0];
+        end
+    end
+
+    // fields taken the cycle after the third handover
+    logic output_fields_clk;
+
+    clock_gate u_output_fields_gate (
+        .clk(gated_clk),
+        .enable(stage[THIRD_LOAD + 5]),
+        .test_enable(scan_en),
+        .gated_clk(output_fields_clk)
+    );
+
+    always_ff @(posedge output_fields_clk) begin
         loc_depth <= output_flags[10:2];
         loc_uniformity <= output_flags[18:11];
         if (near_line_start) begin
-            loc_retardation <= '0;
             loc_axis <= '0;
         end else begin
-            loc_retardation <= retardation_rounded[11:0];
             loc_axis <= {final_third, final_second, final_first};
         end
     end
