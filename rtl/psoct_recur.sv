@@ -323,9 +323,15 @@ module psoct_recur #(
 
     // The negated parts follow their sources one cycle late, which holds them from edges 6,
     // 7 and 8 until the loop has read them in cycle 9.
-    always_ff @(posedge datapath_clk) begin
+    always_ff @(posedge stage5_clk) begin
         negative_x <= -step_x;
+    end
+
+    always_ff @(posedge stage6_clk) begin
         negative_y <= -step_y;
+    end
+
+    always_ff @(posedge loop_phase0_clk) begin
         negative_z <= -step_z;
     end
 
