@@ -231,10 +231,18 @@ module psoct_avg #(
 
     // current parts for the even pair's sums, phases 3 to 5
     // The pixel register is reloaded after phase 4, so S11 is kept one cycle longer.
+    logic        phase1_clk;
     logic [19:0] current_late;
     logic [19:0] current_parts;
 
-    always_ff @(posedge datapath_clk) begin
+    clock_gate u_phase1_gate (
+        .clk(datapath_clk),
+        .enable(phase[1]),
+        .test_enable(scan_en),
+        .gated_clk(phase1_clk)
+    );
+
+    always_ff @(posedge phase1_clk) begin
         current_late <= pixel_word[59:40];
     end
 
