@@ -6,7 +6,7 @@ PYTHON ?= python3
 
 export TMPDIR := /tmp
 
-.PHONY: all ci ci-model ci-function ci-layout ci-eco model-test cases cases-check bench bench-threshold \
+.PHONY: all ci ci-model ci-function ci-layout model-test cases cases-check cases-check-case bench bench-runs \
 	ci-equiv ci-early ci-floorplan ci-scan ci-pins check-pins-release check-pins-release-case signoff own-checks report-power report-hold-cells drc-extra clean
 
 all: ci
@@ -18,38 +18,56 @@ model-test:
 cases:
 	$(PYTHON) tests/gen_cases.py
 
-# The release's generator checks a copy of the cases without those that only the ECO's patched
-# generator writes (ECO_CASES in eco/eco.mk), since it counts a case file that it does not write as
-# a difference.
-CASES_RELEASE = $(BUILD)/cases_release
-
+# Every committed case, the mirror case of AXIS_NEGATE included, against the generator. The
+# generator counts a case file that it does not write as a difference too.
 cases-check:
-	rm -rf $(CASES_RELEASE) && mkdir -p $(CASES_RELEASE)
-	cp tests/cases/*.hex $(CASES_RELEASE)/
-	rm -f $(foreach case,$(ECO_CASES),$(CASES_RELEASE)/$(case).*.hex)
-	$(PYTHON) tests/gen_cases.py --check --cases $(CASES_RELEASE)
+	$(PYTHON) tests/gen_cases.py --check
+
+# The check must fail on a copy of the cases in which one pixel of a negated line of the mirror case
+# leaves with its axis as it was before the negation.
+CASES_BAD = $(BUILD)/cases_bad
+CASES_BAD_LINE = 300
+CASES_UNDO = my $$word = hex($$_); my $$axis = ($$word >> 12) & 0xfff; \
+	$$word = ($$word & ~(0xfff << 12)) | (((4096 - $$axis) % 4096) << 12); $$_ = sprintf("%011x\n", $$word);
+
+cases-check-case:
+	rm -rf $(CASES_BAD) && mkdir -p $(CASES_BAD)
+	cp tests/cases/*.hex $(CASES_BAD)/
+	perl -pi -e 'if ($$. == $(CASES_BAD_LINE)) { $(CASES_UNDO) }' $(CASES_BAD)/mirror.pixels.hex
+	! cmp -s tests/cases/mirror.pixels.hex $(CASES_BAD)/mirror.pixels.hex
+	! $(PYTHON) tests/gen_cases.py --check --cases $(CASES_BAD) > $(BUILD)/cases_bad.log
+	grep -q 'differ from the model: mirror.pixels.hex$$' $(BUILD)/cases_bad.log
 
 # bench, coverage and mutants through the sign-off command
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 bench:
-	signoff run signoff/psoct_engine_150.toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff/bench -j 4
+	signoff run signoff/psoct_engine_150_lp.toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff/bench -j 4
 
 # The sign-off's bench check runs the twelve runs of the design file, the most that a design may
-# list, and an extra bench counts only for coverage and mutants. The threshold run of release 1.2
-# is therefore the only run of a second configuration, whose design file is the block's with that
-# run, written here.
-THRESHOLD_DESIGN = $(BUILD)/design_threshold.json
-THRESHOLD_CHECKS ?= design,bench
+# list, and an extra bench counts only for coverage and mutants. The mirror run of AXIS_NEGATE and
+# the threshold run of UNIFORMITY_MIN are therefore each the only run of a configuration of their
+# own, whose design file is the block's with that run, written here; both are also the extra bench
+# of psoct_engine_150_lp for coverage and mutants.
+BENCH_RUNS = mirror threshold
+BENCH_RUN_DESIGNS = $(foreach run,$(BENCH_RUNS),$(BUILD)/design_$(run).json)
+BENCH_RUN_CHECKS ?= design,bench
 
-$(THRESHOLD_DESIGN): design_150.json
+$(BENCH_RUN_DESIGNS): $(BUILD)/design_%.json: design_150.json
 	mkdir -p $(@D)
 	$(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); \
-	    design["bench"]["plusargs"] = ["+test=threshold"]; json.dump(design, open(sys.argv[2], "w"), indent=2)' $< $@
+	    design["bench"]["plusargs"] = ["+test=" + sys.argv[3]]; json.dump(design, open(sys.argv[2], "w"), indent=2)' \
+	    $< $@ $*
 
-bench-threshold: $(THRESHOLD_DESIGN)
-	signoff run signoff/psoct_engine_150_threshold.toml --only $(THRESHOLD_CHECKS) \
-	    --out $(BUILD)/signoff/threshold -j 4
+# the mirror and threshold runs, on the RTL alone or with gatesim on both netlists; each runs even
+# when the other fails
+bench-runs: $(BENCH_RUN_DESIGNS)
+	status=0; \
+	for run in $(BENCH_RUNS); do \
+	    signoff run signoff/psoct_engine_150_lp_$$run.toml --only $(BENCH_RUN_CHECKS) \
+	        --out $(BUILD)/signoff/$$run -j 4 || status=1; \
+	done; \
+	exit $$status
 
 include tools/tools.mk
 include tools/flow.mk
@@ -59,13 +77,12 @@ include tools/checks.mk
 include tools/views.mk
 
 # Continuous integration: the model, the unit tests, the bench through sign-off, then synthesis and the
-# flow through global placement, which must prove equal to the RTL and pass the early sign-off run,
-# and release 2.1's layout patch on that placement with the proofs of its RTL patch.
-ci: ci-model ci-function ci-layout ci-eco
+# flow through global placement, which must prove equal to the RTL and pass the early sign-off run.
+ci: ci-model ci-function ci-layout
 
-ci-model: model-test cases-check
+ci-model: model-test cases-check cases-check-case
 
-ci-function: unit xcheck bench bench-threshold formal-mutants formal-sram-hold
+ci-function: unit xcheck bench bench-runs formal-mutants formal-sram-hold
 
 CI_DIR = $(BUILD)/flow/ci
 CI_DB = $(FLOW_RESULTS)/3_place.odb
@@ -73,10 +90,6 @@ CI_DEF = $(FLOW_PLACED)/psoct_engine.def
 
 ci-layout: flow-ci flow-place ci-floorplan check-floorplan-case ci-early ci-equiv ci-scan \
 	check-current-density-case check-pins-case ci-pins
-
-ci-eco: flow-place
-	$(MAKE) --no-print-directory eco-model-test eco-cases-check eco-cases-check-case eco-bench
-	$(MAKE) --no-print-directory ci-eco-patch ci-eco-patch-case equiv-eco-tie equiv-eco-tie-case
 
 ci-pins: flow-place
 	$(MAKE) --no-print-directory check-pins-release check-pins-release-case PINS_DEF=$(CI_DEF)
@@ -100,24 +113,23 @@ ci-floorplan: flow-place
 	$(PYTHON) scripts/check_floorplan.py --def $(CI_DEF) --config flow/config.mk --netlist $(SYNTH_NETLIST)
 
 ci-early: flow-place
-	signoff run signoff/psoct_engine_150.toml --early $(CI_DEF) --out $(BUILD)/signoff/ci.early
+	signoff run signoff/psoct_engine_150_lp.toml --early $(CI_DEF) --out $(BUILD)/signoff/ci.early
 
 ci-scan: flow-place
 	$(MAKE) --no-print-directory check-scan check-scan-case CHECKS_DB=$(CI_DB) CHECKS_WORK=$(CI_DIR)/checks
 
 # Sign-off: every stage to GDS, the sign-off command, then the checks that it does not make, and the
-# threshold run on the RTL and both netlists, then the same for release 2.1's metal ECO
-# (eco/eco.mk). Each part runs even when an earlier one fails, and the target fails if any did.
-SIGNOFF_OUT = $(BUILD)/signoff/psoct_engine
+# mirror and threshold runs on the RTL and both netlists. Each part runs even when an earlier one fails, and the
+# target fails if any did.
+SIGNOFF_OUT = $(BUILD)/signoff/psoct_engine_150_lp
 SIGNOFF_CORES ?= 8
 
 signoff: flow-final
 	status=0; \
-	signoff run signoff/psoct_engine_150.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/psoct_engine_150_lp.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	$(MAKE) --no-print-directory report-power || status=1; \
-	$(MAKE) --no-print-directory bench-threshold THRESHOLD_CHECKS=design,bench,gatesim || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory bench-runs BENCH_RUN_CHECKS=design,bench,gatesim || status=1; \
 	exit $$status
 
 # Outline, pins and supply pins equal release 1.2's, whose list was written from its routed DEF.
@@ -161,16 +173,22 @@ report-hold-cells:
 DRC_EXTRA_DIR = $(BUILD)/drc_extra
 DRC_EXTRA_PATIENCE ?= 12
 
+# The decks' setting stands in the shared file, so the copy of the configuration includes a copy of
+# that file with the extra rules on.
 drc-extra:
 	mkdir -p $(DRC_EXTRA_DIR)
-	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e 's/^patience = .*/patience = $(DRC_EXTRA_PATIENCE)/' \
-	    signoff/psoct_engine_150.toml > $(DRC_EXTRA_DIR)/psoct_engine_150.toml
-	grep -q '^extra_rules = true$$' $(DRC_EXTRA_DIR)/psoct_engine_150.toml
-	signoff run $(DRC_EXTRA_DIR)/psoct_engine_150.toml --only drc --out $(BUILD)/signoff/drc_extra -j 2
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/psoct_engine.common.toml \
+	    > $(DRC_EXTRA_DIR)/psoct_engine.common.toml
+	grep -q '^extra_rules = true$$' $(DRC_EXTRA_DIR)/psoct_engine.common.toml
+	sed -e 's#"signoff/psoct_engine.common.toml"#"$(DRC_EXTRA_DIR)/psoct_engine.common.toml"#' \
+	    -e 's/^patience = .*/patience = $(DRC_EXTRA_PATIENCE)/' \
+	    signoff/psoct_engine_150_lp.toml > $(DRC_EXTRA_DIR)/psoct_engine_150_lp.toml
+	grep -q '"$(DRC_EXTRA_DIR)/psoct_engine.common.toml"' $(DRC_EXTRA_DIR)/psoct_engine_150_lp.toml
+	grep -q '^patience = $(DRC_EXTRA_PATIENCE)$$' $(DRC_EXTRA_DIR)/psoct_engine_150_lp.toml
+	signoff run $(DRC_EXTRA_DIR)/psoct_engine_150_lp.toml --only drc --out $(BUILD)/signoff/drc_extra -j 2
 
 clean:
 	rm -rf $(BUILD)/*
 
 # formal checks of the surviving mutants
 include tests/formal/formal.mk
-include eco/eco.mk

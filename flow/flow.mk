@@ -149,7 +149,7 @@ flow-final-image: $(FLOW_FINAL)/psoct_engine.def
 	    $(FLOW_VIEWER) -exit flow/save_image.tcl
 
 flow-early: $(FLOW_PLACED)/psoct_engine.def
-	signoff run signoff/psoct_engine_150.toml --early $<
+	signoff run signoff/psoct_engine_150_lp.toml --early $<
 
 flow-clean:
 	rm -rf $(FLOW_WORK)
@@ -161,4 +161,3 @@ check-floorplan: $(FLOW_PLACED)/psoct_engine.def
 # A bad floorplan must be rejected.
 check-floorplan-case:
 	! python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --config flow/config.mk
-include flow/metal_eco.mk
