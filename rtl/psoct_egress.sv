@@ -153,13 +153,30 @@ module psoct_egress #(
         if (!rst_n) begin
             credit_return <= 1'b0;
             line_taken <= 1'b0;
-            count_lines <= 16'd0;
         end else begin
             credit_return <= take;
             line_taken <= take & m_axis_tlast;
-            if (line_taken & (count_lines != 16'hFFFF)) begin
-                count_lines <= count_lines + 16'd1;
-            end
+        end
+    end
+
+    // line count
+    logic count_lines_load;
+    logic count_lines_clk;
+
+    assign count_lines_load = line_taken & (count_lines != 16'hFFFF);
+
+    clock_gate u_count_lines_gate (
+        .clk(clk),
+        .enable(count_lines_load),
+        .test_enable(scan_en),
+        .gated_clk(count_lines_clk)
+    );
+
+    always_ff @(posedge count_lines_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            count_lines <= 16'd0;
+        end else begin
+            count_lines <= count_lines + 16'd1;
         end
     end
 

@@ -224,28 +224,15 @@ module psoct_ingress #(
 
     always_ff @(posedge start_clk) begin
         held_angle <= head_angle;
+        held_gain_shift <= cfg_gain_shift;
     end
 
-    // The gain shift is taken straight from the register file's clock, so it stays on the
-    // plain clock with its enable, as every capture of that transfer does.
-    always_ff @(posedge clk) begin
-        if (do_start) begin
-            held_gain_shift <= cfg_gain_shift;
-        end
-    end
-
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge start_clk or negedge rst_n) begin
         if (!rst_n) begin
             held_uniformity_min <= 8'd0;
-        end else if (do_start) begin
-            held_uniformity_min <= cfg_uniformity_min;
-        end
-    end
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
             held_axis_negate <= 1'b0;
-        end else if (do_start) begin
+        end else begin
+            held_uniformity_min <= cfg_uniformity_min;
             held_axis_negate <= cfg_axis_negate;
         end
     end
@@ -421,7 +408,21 @@ module psoct_ingress #(
     // status
     assign status_line_open = line_open;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // The gate opens at every line start and dropped bin. A dropped line also needs
+    // cfg_enable low, and cfg_enable stays in the enable inside, as at the held bin.
+    logic count_open;
+    logic count_clk;
+
+    assign count_open = do_start | bin_outside;
+
+    clock_gate u_count_gate (
+        .clk(clk),
+        .enable(count_open),
+        .test_enable(scan_en),
+        .gated_clk(count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
         if (!rst_n) begin
             count_early_starts <= 16'd0;
             count_dropped_bins <= 16'd0;

@@ -245,7 +245,19 @@ module psoct_regs #(
         end
     end
 
-    always_ff @(posedge s_axil_aclk) begin
+    logic read_data_load;
+    logic read_data_clk;
+
+    assign read_data_load = (state == EXECUTE) | (state == HANDSHAKE);
+
+    clock_gate u_read_data_gate (
+        .clk(s_axil_aclk),
+        .enable(read_data_load),
+        .test_enable(scan_en),
+        .gated_clk(read_data_clk)
+    );
+
+    always_ff @(posedge read_data_clk) begin
         if (state == EXECUTE) begin
             s_axil_rdata <= response_error ? 32'd0 : register_value;
         end else if (state == HANDSHAKE) begin
@@ -290,7 +302,21 @@ module psoct_regs #(
         end
     end
 
-    always_ff @(posedge s_axil_aclk or negedge rst_n) begin
+    // The gate opens on the window write alone. The core's reset state in write_effect comes
+    // from clk, so it stays in the enable inside and never reaches the gate's latch.
+    logic staging_open;
+    logic staging_clk;
+
+    assign staging_open = (state == EXECUTE) & access_write & in_window;
+
+    clock_gate u_staging_gate (
+        .clk(s_axil_aclk),
+        .enable(staging_open),
+        .test_enable(scan_en),
+        .gated_clk(staging_clk)
+    );
+
+    always_ff @(posedge staging_clk or negedge rst_n) begin
         if (!rst_n) begin
             staging <= '0;
         end else if (write_effect & in_window) begin
