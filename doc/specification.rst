@@ -462,11 +462,15 @@ clock. The groups are:
      - Group gates
      - Flip-flops behind them (synthesized)
      - Enables
+   * - Register file
+     - 2
+     - 160
+     - staging (a window write), read data (execute and handshake states)
    * - Ingress
-     - 8 and one SRAM read gate
-     - 328
+     - 9 and one SRAM read gate
+     - 389
      - skid entries, bin counter, held bin, line start and load, pad count,
-       issue depth, demux read
+       issue depth, demux read, status counters
    * - Compensation
      - 3 and two SRAM read gates
      - 278
@@ -484,9 +488,10 @@ clock. The groups are:
      - 456
      - capture, stage-valid and loop-phase bits
    * - Egress
-     - 32
-     - 1,063
-     - the write of each of the 31 FIFO entries, the line's first angle
+     - 33
+     - 1,079
+     - the write of each of the 31 FIFO entries, the line's first angle,
+       the line count
 
 A group gets a gate when it has at least 8 flip-flops and its condition is
 not true in every working cycle. A gate draws about as much as two flip-flops
@@ -505,23 +510,40 @@ These registers have no group gate:
   ``m_axis_tready``, the AXI4-Lite channel registers), because the gate's
   latch sees its clock earlier than the registers do and the port's input
   delay leaves the least time
-* registers that launch or capture a transfer between ``clk`` and
-  ``s_axil_aclk``: the calibration request and acknowledge, the calibration
-  address, row, data and the word returned to the register file
-  (``row0_data`` in compensation), the gain shift and enable taken from
-  ``CTRL`` at a line start (``held_gain_shift`` in ingress, whose held bin
-  keeps ``cfg_enable`` as an enable inside its gate), the status counters
-  and the core's reset state. These keep plain clock branches at both ends
-  and are timed as the synchronous pair described above.
+* registers whose load condition needs a signal of the other clock: the
+  memory address and row data registers in compensation (``sram_address``,
+  ``row0_data``, ``row1_data``), because a calibration access starts in the
+  cycle in which ``cal_request`` from ``s_axil_aclk`` is first seen
+  (``cal_issue``)
 * registers that work outside a pixel: compensation's calibration port and
   its line sequence (``line_step``), which run while no pixel is in flight,
   and every register that drives an SRAM's enable, address or write data,
   which is reset through its data input or has no reset
 
+Registers at either end of a transfer between ``clk`` and ``s_axil_aclk``
+are gated like any other group where their load condition allows it. These
+are the staging register and ``s_axil_rdata`` in the register file, the
+copies of ``CTRL`` taken at a line start (``held_gain_shift``,
+``held_uniformity_min`` and ``held_axis_negate``, which join the held angle
+under ``u_start_gate``), the three status counters in ingress and
+``count_lines`` in egress. This is safe because the two clocks are one
+synchronous pair, so a crossing is timed as an ordinary path with the skew
+between its two registers' clock pins. A gate adds its delay to the branch,
+and the tree builder balances the subtree below it against the ungated sinks
+as for every other gate. The skew that remains is fixed by hold repair at the
+fast corner and checked at sign-off.
+
+A gate's enable still comes from its own clock. Where a load condition has a
+term from the other clock, the gate opens without it and the term stays as an
+enable inside the gate, as at ingress's held bin with ``cfg_enable``. The
+dropped-line counter keeps ``cfg_enable`` this way, and a staging write keeps
+the core's reset state, so no crossing ends at a gate's latch.
+
 Asynchronously reset registers may be gated, since the reset acts without a
-clock. Because each enable equals the old load condition, a register loads in
-exactly the cycles in which it loaded before and holds its value in the
-others, so every port shows the same values in every cycle. The equivalence
+clock. Because each enable equals the old load condition, or covers it with
+the rest kept inside, a register loads in exactly the cycles in which it
+loaded before and holds its value in the others, so every port shows the
+same values in every cycle. The equivalence
 checker proves the RTL equal to that of release 1.0 register by register,
 with the group gates read as enables (the unit gates are in both).
 
@@ -1029,7 +1051,8 @@ The held copy is on the plain clock because it samples a register of the
 ``s_axil_aclk`` domain, as every capture of that transfer does. All three
 have a reset, unlike ``held_gain_shift``, so that the threshold is 0
 everywhere after a reset and the ECO can be proved equal to release 1.1 with
-the field held at 0.
+the field held at 0. Release 2.2 moves the held copies behind
+``u_start_gate`` with the held angle (section Clock gating).
 
 Path to egress
 ~~~~~~~~~~~~~~

@@ -186,7 +186,9 @@ of their own, and the 4-bit gain shift keeps its enable. The whole
 calibration port also stays on ``clk``, because it works while no pixel is in
 flight. Its memory enable, write and address registers drive the macro pins,
 and the row data registers capture ``cal_write_data`` from ``s_axil_aclk``
-and return ``cal_read_data`` to it.
+and return ``cal_read_data`` to it. They have no group gate either, because
+an access starts at ``cal_issue``, which needs ``cal_request`` from
+``s_axil_aclk``, and a gate's enable is formed on its own clock.
 
 Size
 ----

@@ -77,11 +77,12 @@ Egress has no unit gate, and its group gates hang from ``clk``. Each of the
 the angle register. Together they clock 1,063 flip-flops (34 per slot and
 9 for the angle).
 
-The output register stays on ``clk`` with its enable, because it loads on
-``m_axis_tready``, and a port-fed enable would leave the least time at a
-gate's latch. The pointers, the fill count, ``credit_return`` and
-``count_lines`` stay on ``clk`` as well, and ``count_lines`` is also read by
-the register file on ``s_axil_aclk``.
+``u_count_lines_gate`` opens when ``line_taken`` is set and the count is
+below 0xFFFF, and clocks ``count_lines``, which the register file reads on
+``s_axil_aclk``. The output register stays on ``clk`` with its enable,
+because it loads on ``m_axis_tready``, and a port-fed enable would leave the
+least time at a gate's latch. The pointers, the fill count and
+``credit_return`` stay on ``clk`` as well.
 
 Size
 ----

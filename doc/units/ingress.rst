@@ -174,8 +174,8 @@ opens in the cycles in which its registers load.
      - 10
    * - ``u_start_gate``
      - ``do_start``
-     - held angle
-     - 9
+     - held angle, gain shift, uniformity threshold and axis negation
+     - 22
    * - ``u_line_load_gate``
      - ``do_load``, the input of ``line_load``
      - issue register
@@ -192,6 +192,10 @@ opens in the cycles in which its registers load.
      - ``stage2_valid``, the input of ``pix_valid``
      - ``pix_depth``
      - 9
+   * - ``u_count_gate``
+     - ``do_start`` or ``bin_outside``
+     - the three status counters
+     - 48
    * - ``u_read_gate`` in ``u_demux_buf``
      - a read one cycle earlier
      - wrapper read register
@@ -199,11 +203,12 @@ opens in the cycles in which its registers load.
 
 The held bin loads at a line start only if ``cfg_enable`` is set. Because
 ``cfg_enable`` comes from ``s_axil_aclk``, it stays as an enable inside the
-gate and never reaches the gate's latch. Registers at either end of a
-transfer between the clocks stay on ``clk`` with their enables: the gain
-shift taken from ``CTRL`` (``held_gain_shift``) and the three status
-counters. The ready register and the valid flags follow ``s_axis_tvalid`` and
-stay ungated as well. The demux buffer's enable, write and address registers,
+gate and never reaches the gate's latch. The dropped-line counter keeps it
+the same way inside ``u_count_gate``, as the counters keep their saturation.
+The copies of ``CTRL`` and the counters are ends of transfers between the
+clocks, which are timed as ordinary paths of the synchronous pair, gated or
+not. The ready register and the valid flags follow ``s_axis_tvalid`` and
+stay ungated. The demux buffer's enable, write and address registers,
 the issue flags and the credits load in every cycle.
 
 Size

@@ -77,10 +77,14 @@ crossing is an ordinary timed path and none has a synchronizer.
 The status inputs, ``cal_acknowledge``, ``cal_read_data`` and
 ``core_port_rst_n`` come from ``clk`` registers.
 
-The register file has no group gate, because every group of eight or more
-flip-flops either loads on an AXI4-Lite handshake at the ports (the address,
-write data and strobe registers) or launches or captures a transfer with
-``clk`` (staging and ``s_axil_rdata``).
+Two group gates on ``s_axil_aclk`` take ``scan_en`` as their test enable.
+``u_staging_gate`` opens on a window write in the execute state and clocks
+the 128 staging flip-flops. The core's reset state, which comes from ``clk``,
+stays as an enable inside the gate, so that a refused write still leaves
+staging as it was. ``u_read_data_gate`` opens in the execute and handshake
+states and clocks ``s_axil_rdata``. The address, write data and strobe
+registers stay ungated, because they load on an AXI4-Lite handshake at the
+ports.
 
 Size
 ----
