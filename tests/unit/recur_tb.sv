@@ -46,7 +46,8 @@ module recur_tb #(
         .res_depth(res_depth),
         .res_retardation(res_retardation),
         .res_axis_angle(res_axis_angle),
-        .res_uniformity(res_uniformity)
+        .res_uniformity(res_uniformity),
+        .line_axis_negate(1'b0)
     );
 
     localparam realtime HALF_PERIOD = 4.1665;
