@@ -395,6 +395,9 @@ module psoct_recur #(
     logic signed [27:0] square_partial;
     logic signed [15:0] gain;
 
+    // Each operand is an AND-OR of single stage-valid bits, which are one-hot by the pixel
+    // spacing, so no select waits on a priority decode.
+
     // unit A: -r_w, -r_y, e1, scale of u_w
     logic signed [13:0] unit_a_a0;
     logic signed [11:0] unit_a_a1;
@@ -407,54 +410,29 @@ module psoct_recur #(
     logic signed [29:0] unit_a_addend;
     logic signed [29:0] unit_a_sum;
 
-    always_comb begin
-        unit_a_a0 = '0;
-        unit_a_a1 = '0;
-        unit_a_a2 = '0;
-        unit_a_a3 = '0;
-        unit_a_b0 = '0;
-        unit_a_b1 = '0;
-        unit_a_b2 = '0;
-        unit_a_b3 = '0;
-        unit_a_addend = 30'sd512;
-        case (1'b1)
-            loop_phase[0]: begin
-                unit_a_a0 = negative_w;
-                unit_a_a1 = step_x;
-                unit_a_a2 = step_y;
-                unit_a_a3 = step_z;
-                unit_a_b0 = rotation_w;
-                unit_a_b1 = rotation_x;
-                unit_a_b2 = rotation_y;
-                unit_a_b3 = rotation_z;
-            end
-            loop_phase[1]: begin
-                unit_a_a0 = negative_w;
-                unit_a_a1 = step_x;
-                unit_a_a2 = negative_y;
-                unit_a_a3 = negative_z;
-                unit_a_b0 = rotation_y;
-                unit_a_b1 = rotation_z;
-                unit_a_b2 = rotation_w;
-                unit_a_b3 = rotation_x;
-            end
-            loop_phase[2]: begin
-                unit_a_a0 = rotation_w;
-                unit_a_a1 = rotation_y;
-                unit_a_a2 = rotation_z;
-                unit_a_b0 = cross1;
-                unit_a_b1 = cross3;
-                unit_a_b2 = cross2;
-                unit_a_addend = {{8{n1_c[11]}}, n1_c, 10'd512};
-            end
-            loop_phase[3]: begin
-                unit_a_a0 = unit_w;
-                unit_a_b0 = gain;
-            end
-            default: begin
-            end
-        endcase
-    end
+    assign unit_a_a0 = {14{loop_phase[0] | loop_phase[1]}} & 14'(negative_w)
+                     | {14{loop_phase[2]}} & 14'(rotation_w)
+                     | {14{loop_phase[3]}} & unit_w;
+    assign unit_a_a1 = {12{loop_phase[0] | loop_phase[1]}} & 12'(step_x)
+                     | {12{loop_phase[2]}} & rotation_y;
+    assign unit_a_a2 = {12{loop_phase[0]}} & 12'(step_y)
+                     | {12{loop_phase[1]}} & 12'(negative_y)
+                     | {12{loop_phase[2]}} & rotation_z;
+    assign unit_a_a3 = {11{loop_phase[0]}} & step_z
+                     | {11{loop_phase[1]}} & negative_z;
+    assign unit_a_b0 = {16{loop_phase[0]}} & 16'(rotation_w)
+                     | {16{loop_phase[1]}} & 16'(rotation_y)
+                     | {16{loop_phase[2]}} & 16'(cross1)
+                     | {16{loop_phase[3]}} & gain;
+    assign unit_a_b1 = {15{loop_phase[0]}} & 15'(rotation_x)
+                     | {15{loop_phase[1]}} & 15'(rotation_z)
+                     | {15{loop_phase[2]}} & cross3;
+    assign unit_a_b2 = {15{loop_phase[0]}} & 15'(rotation_y)
+                     | {15{loop_phase[1]}} & 15'(rotation_w)
+                     | {15{loop_phase[2]}} & cross2;
+    assign unit_a_b3 = {12{loop_phase[0]}} & rotation_z
+                     | {12{loop_phase[1]}} & rotation_x;
+    assign unit_a_addend = {{8{loop_phase[2] & n1_c[11]}}, {12{loop_phase[2]}} & n1_c, 10'd512};
 
     psoct_recur_dot #(
         .A0_WIDTH(14),
@@ -492,54 +470,29 @@ module psoct_recur #(
     logic signed [29:0] unit_b_addend;
     logic signed [29:0] unit_b_sum;
 
-    always_comb begin
-        unit_b_a0 = '0;
-        unit_b_a1 = '0;
-        unit_b_a2 = '0;
-        unit_b_a3 = '0;
-        unit_b_b0 = '0;
-        unit_b_b1 = '0;
-        unit_b_b2 = '0;
-        unit_b_b3 = '0;
-        unit_b_addend = 30'sd512;
-        case (1'b1)
-            loop_phase[0]: begin
-                unit_b_a0 = negative_w;
-                unit_b_a1 = negative_x;
-                unit_b_a2 = negative_y;
-                unit_b_a3 = step_z;
-                unit_b_b0 = rotation_x;
-                unit_b_b1 = rotation_w;
-                unit_b_b2 = rotation_z;
-                unit_b_b3 = rotation_y;
-            end
-            loop_phase[1]: begin
-                unit_b_a0 = negative_w;
-                unit_b_a1 = negative_x;
-                unit_b_a2 = step_y;
-                unit_b_a3 = negative_z;
-                unit_b_b0 = rotation_z;
-                unit_b_b1 = rotation_y;
-                unit_b_b2 = rotation_x;
-                unit_b_b3 = rotation_w;
-            end
-            loop_phase[2]: begin
-                unit_b_a0 = rotation_w;
-                unit_b_a1 = rotation_x;
-                unit_b_a2 = rotation_y;
-                unit_b_b0 = cross3;
-                unit_b_b1 = cross2;
-                unit_b_b2 = cross1;
-                unit_b_addend = {{8{n3_c[11]}}, n3_c, 10'd512};
-            end
-            loop_phase[3]: begin
-                unit_b_a0 = unit_x;
-                unit_b_b0 = gain;
-            end
-            default: begin
-            end
-        endcase
-    end
+    assign unit_b_a0 = {14{loop_phase[0] | loop_phase[1]}} & 14'(negative_w)
+                     | {14{loop_phase[2]}} & 14'(rotation_w)
+                     | {14{loop_phase[3]}} & unit_x;
+    assign unit_b_a1 = {12{loop_phase[0] | loop_phase[1]}} & 12'(negative_x)
+                     | {12{loop_phase[2]}} & rotation_x;
+    assign unit_b_a2 = {12{loop_phase[0]}} & 12'(negative_y)
+                     | {12{loop_phase[1]}} & 12'(step_y)
+                     | {12{loop_phase[2]}} & rotation_y;
+    assign unit_b_a3 = {11{loop_phase[0]}} & step_z
+                     | {11{loop_phase[1]}} & negative_z;
+    assign unit_b_b0 = {16{loop_phase[0]}} & 16'(rotation_x)
+                     | {16{loop_phase[1]}} & 16'(rotation_z)
+                     | {16{loop_phase[2]}} & 16'(cross3)
+                     | {16{loop_phase[3]}} & gain;
+    assign unit_b_b1 = {15{loop_phase[0]}} & 15'(rotation_w)
+                     | {15{loop_phase[1]}} & 15'(rotation_y)
+                     | {15{loop_phase[2]}} & cross2;
+    assign unit_b_b2 = {15{loop_phase[0]}} & 15'(rotation_z)
+                     | {15{loop_phase[1]}} & 15'(rotation_x)
+                     | {15{loop_phase[2]}} & cross1;
+    assign unit_b_b3 = {12{loop_phase[0]}} & rotation_y
+                     | {12{loop_phase[1]}} & rotation_w;
+    assign unit_b_addend = {{8{loop_phase[2] & n3_c[11]}}, {12{loop_phase[2]}} & n3_c, 10'd512};
 
     psoct_recur_dot #(
         .A0_WIDTH(14),
@@ -570,48 +523,28 @@ module psoct_recur #(
     logic signed [13:0] unit_c_a1;
     logic signed [15:0] unit_c_b0;
     logic signed [13:0] unit_c_b1;
-    logic [1:0]         unit_c_negate;
     logic signed [29:0] unit_c_addend;
     logic signed [29:0] unit_c_sum;
 
-    always_comb begin
-        unit_c_a0 = '0;
-        unit_c_a1 = '0;
-        unit_c_b0 = '0;
-        unit_c_b1 = '0;
-        unit_c_negate = 2'b00;
-        unit_c_addend = 30'sd512;
-        case (1'b1)
-            loop_phase[0]: begin
-                unit_c_a0 = rotation_z;
-                unit_c_a1 = rotation_y;
-                unit_c_b0 = n2_b;
-                unit_c_b1 = n3_b;
-                unit_c_negate = 2'b10;
-                unit_c_addend = 30'sd256;
-            end
-            loop_phase[1]: begin
-                unit_c_a0 = unit_w;
-                unit_c_a1 = unit_x;
-                unit_c_b0 = unit_w;
-                unit_c_b1 = unit_x;
-                unit_c_addend = -30'sd3144704;
-            end
-            loop_phase[2]: begin
-                unit_c_a0 = unit_y;
-                unit_c_a1 = unit_z;
-                unit_c_b0 = unit_y;
-                unit_c_b1 = unit_z;
-                unit_c_addend = {{2{square_partial[27]}}, square_partial};
-            end
-            loop_phase[3]: begin
-                unit_c_a0 = unit_y;
-                unit_c_b0 = gain;
-            end
-            default: begin
-            end
-        endcase
-    end
+    assign unit_c_a0 = {14{loop_phase[0]}} & 14'(rotation_z)
+                     | {14{loop_phase[1]}} & unit_w
+                     | {14{loop_phase[2] | loop_phase[3]}} & unit_y;
+    assign unit_c_b0 = {16{loop_phase[0]}} & 16'(n2_b)
+                     | {16{loop_phase[1]}} & 16'(unit_w)
+                     | {16{loop_phase[2]}} & 16'(unit_y)
+                     | {16{loop_phase[3]}} & gain;
+    assign unit_c_a1 = {14{loop_phase[0]}} & 14'(rotation_y)
+                     | {14{loop_phase[1]}} & unit_x
+                     | {14{loop_phase[2]}} & unit_z;
+    assign unit_c_b1 = {14{loop_phase[0]}} & 14'(n3_b)
+                     | {14{loop_phase[1]}} & unit_x
+                     | {14{loop_phase[2]}} & unit_z;
+
+    // addend: 2^8 in L0, -3 x 2^20 + 2^10 in L1, the L1 sum in L2, 2^9 in L3
+    assign unit_c_addend = {30{loop_phase[0]}} & 30'sd256
+                         | {30{loop_phase[1]}} & -30'sd3144704
+                         | {30{loop_phase[2]}} & 30'(square_partial)
+                         | {30{!(loop_phase[0] | loop_phase[1] | loop_phase[2])}} & 30'sd512;
 
     psoct_recur_dot #(
         .A0_WIDTH(14),
@@ -632,7 +565,7 @@ module psoct_recur #(
         .b2(1'b0),
         .a3(1'b0),
         .b3(1'b0),
-        .negate({2'b00, unit_c_negate}),
+        .negate({2'b00, loop_phase[0], 1'b0}),
         .addend(unit_c_addend),
         .sum(unit_c_sum)
     );
@@ -645,35 +578,17 @@ module psoct_recur #(
     logic signed [29:0] unit_d_addend;
     logic signed [29:0] unit_d_sum;
 
-    always_comb begin
-        unit_d_a0 = '0;
-        unit_d_a1 = '0;
-        unit_d_b0 = '0;
-        unit_d_b1 = '0;
-        unit_d_addend = 30'sd512;
-        case (1'b1)
-            loop_phase[0]: begin
-                unit_d_a0 = rotation_y;
-                unit_d_a1 = rotation_x;
-                unit_d_b0 = n1_b;
-                unit_d_b1 = n2_b;
-                unit_d_addend = 30'sd256;
-            end
-            loop_phase[1]: begin
-                unit_d_a0 = rotation_x;
-                unit_d_a1 = rotation_z;
-                unit_d_b0 = n3_c;
-                unit_d_b1 = n1_c;
-                unit_d_addend = 30'sd256;
-            end
-            loop_phase[3]: begin
-                unit_d_a0 = unit_z;
-                unit_d_b0 = gain;
-            end
-            default: begin
-            end
-        endcase
-    end
+    assign unit_d_a0 = {14{loop_phase[0]}} & 14'(rotation_y)
+                     | {14{loop_phase[1]}} & 14'(rotation_x)
+                     | {14{loop_phase[3]}} & unit_z;
+    assign unit_d_b0 = {16{loop_phase[0]}} & 16'(n1_b)
+                     | {16{loop_phase[1]}} & 16'(n3_c)
+                     | {16{loop_phase[3]}} & gain;
+    assign unit_d_a1 = {12{loop_phase[0]}} & rotation_x
+                     | {12{loop_phase[1]}} & rotation_z;
+    assign unit_d_b1 = {12{loop_phase[0]}} & n2_b
+                     | {12{loop_phase[1]}} & n1_c;
+    assign unit_d_addend = (loop_phase[0] | loop_phase[1]) ? 30'sd256 : 30'sd512;
 
     psoct_recur_dot #(
         .A0_WIDTH(14),
@@ -717,11 +632,10 @@ module psoct_recur #(
     assign unit_d_round9 = {unit_d_sum[23:10], unit_d_sum[9] & (unit_d_sum[8:0] != '0)};
     assign unit_c_round11 = {unit_c_sum[26:12], unit_c_sum[11] & (unit_c_sum[10:0] != '0)};
 
+    // A value fits 12 bits when bits 18 to 11 all equal its sign, so no comparator is needed.
     function automatic logic signed [11:0] saturate12(input logic signed [19:0] value);
-        if (value > 20'sd2047) begin
-            return 12'sd2047;
-        end else if (value < -20'sd2048) begin
-            return -12'sd2048;
+        if (value[18:11] != {8{value[19]}}) begin
+            return {value[19], {11{!value[19]}}};
         end else begin
             return value[11:0];
         end
