@@ -46,52 +46,108 @@ module psoct_diff_cordic #(
         endcase
     endfunction
 
-    // two iterations from the state
+    // Shifts by a constant for each step, so that a step is a four-way choice and not a shifter.
+    function automatic logic signed [19:0] shift_wide(input logic signed [19:0] value, input logic [1:0] step,
+                                                      input int offset);
+        case (step)
+            2'd0:    shift_wide = value >>> (FIRST + offset);
+            2'd1:    shift_wide = value >>> (FIRST + offset + 2);
+            2'd2:    shift_wide = value >>> (FIRST + offset + 4);
+            default: shift_wide = value >>> (FIRST + offset + 6);
+        endcase
+    endfunction
+
+    function automatic logic signed [15:0] shift_shadow(input logic signed [15:0] value, input logic [1:0] step,
+                                                        input int offset);
+        case (step)
+            2'd0:    shift_shadow = value >>> (FIRST + offset);
+            2'd1:    shift_shadow = value >>> (FIRST + offset + 2);
+            2'd2:    shift_shadow = value >>> (FIRST + offset + 4);
+            default: shift_shadow = value >>> (FIRST + offset + 6);
+        endcase
+    endfunction
+
+    function automatic logic [14:0] step_arctangent(input logic [1:0] step, input int offset);
+        case (step)
+            2'd0:    step_arctangent = arctangent(FIRST + offset);
+            2'd1:    step_arctangent = arctangent(FIRST + offset + 2);
+            2'd2:    step_arctangent = arctangent(FIRST + offset + 4);
+            default: step_arctangent = arctangent(FIRST + offset + 6);
+        endcase
+    endfunction
+
+    // first iteration, turned by the sign of the stored y
+    logic                      first_upward;
+    logic signed [19:0]        first_y_shifted;
+    logic signed [Y_WIDTH-1:0] first_x_shifted;
+    logic signed [15:0]        first_shadow_y_shifted;
+    logic signed [15:0]        first_shadow_x_shifted;
+    logic [14:0]               first_arctangent;
+    logic [14:0]               first_turn;
+    logic signed [19:0]        middle_x;
+    logic signed [Y_WIDTH-1:0] middle_y;
+    logic signed [15:0]        middle_shadow_x;
+    logic signed [15:0]        middle_shadow_y;
+
+    assign first_upward = ~y[Y_WIDTH-1];
+    assign first_y_shifted = shift_wide(20'(y), step, 0);
+    assign first_x_shifted = Y_WIDTH'(shift_wide(x, step, 0));
+    assign first_shadow_y_shifted = shift_shadow(shadow_y, step, 0);
+    assign first_shadow_x_shifted = shift_shadow(shadow_x, step, 0);
+    assign first_arctangent = step_arctangent(step, 0);
+
+    assign middle_x = first_upward ? x + first_y_shifted : x - first_y_shifted;
+    assign middle_y = first_upward ? y - first_x_shifted : y + first_x_shifted;
+    assign middle_shadow_x = first_upward ? shadow_x + first_shadow_y_shifted : shadow_x - first_shadow_y_shifted;
+    assign middle_shadow_y = first_upward ? shadow_y - first_shadow_x_shifted : shadow_y + first_shadow_x_shifted;
+    assign first_turn = first_upward ? first_arctangent : -first_arctangent;
+
+    // second iteration
+    // Both turns are formed from the middle values and the sign of the middle y picks one at the
+    // end, so that the sign does not have to reach the adders' inputs. The angle takes both
+    // arctangents in one addition, since their sum is a constant of the step and the stored sign.
+    logic                      second_upward;
+    logic signed [19:0]        second_y_shifted;
+    logic signed [Y_WIDTH-1:0] second_x_shifted;
+    logic signed [15:0]        second_shadow_y_shifted;
+    logic signed [15:0]        second_shadow_x_shifted;
+    logic [14:0]               second_arctangent;
+
+    assign second_upward = ~middle_y[Y_WIDTH-1];
+    assign second_y_shifted = shift_wide(20'(middle_y), step, 1);
+    assign second_x_shifted = Y_WIDTH'(shift_wide(middle_x, step, 1));
+    assign second_shadow_y_shifted = shift_shadow(middle_shadow_y, step, 1);
+    assign second_shadow_x_shifted = shift_shadow(middle_shadow_x, step, 1);
+    assign second_arctangent = step_arctangent(step, 1);
+
     always_comb begin
-        logic signed [19:0] x_now;
-        logic signed [Y_WIDTH-1:0] y_now;
-        logic signed [15:0] shadow_x_now;
-        logic signed [15:0] shadow_y_now;
-        logic [14:0]        angle_now;
+        logic signed [19:0]        x_up;
+        logic signed [19:0]        x_down;
+        logic signed [Y_WIDTH-1:0] y_up;
+        logic signed [Y_WIDTH-1:0] y_down;
+        logic signed [15:0]        shadow_x_up;
+        logic signed [15:0]        shadow_x_down;
+        logic signed [15:0]        shadow_y_up;
+        logic signed [15:0]        shadow_y_down;
+        logic [14:0]               angle_up;
+        logic [14:0]               angle_down;
 
-        x_now = x;
-        y_now = y;
-        shadow_x_now = shadow_x;
-        shadow_y_now = shadow_y;
-        angle_now = angle;
-        for (int half = 0; half < 2; half++) begin
-            logic [4:0]         amount;
-            logic signed [19:0] y_shifted;
-            logic signed [Y_WIDTH-1:0] x_shifted;
-            logic signed [15:0] shadow_y_shifted;
-            logic signed [15:0] shadow_x_shifted;
-            logic               upward;
+        x_up = middle_x + second_y_shifted;
+        x_down = middle_x - second_y_shifted;
+        y_up = middle_y - second_x_shifted;
+        y_down = middle_y + second_x_shifted;
+        shadow_x_up = middle_shadow_x + second_shadow_y_shifted;
+        shadow_x_down = middle_shadow_x - second_shadow_y_shifted;
+        shadow_y_up = middle_shadow_y - second_shadow_x_shifted;
+        shadow_y_down = middle_shadow_y + second_shadow_x_shifted;
+        angle_up = angle + (first_turn + second_arctangent);
+        angle_down = angle + (first_turn - second_arctangent);
 
-            amount = 5'(FIRST + half) + {2'b00, step, 1'b0};
-            y_shifted = 20'(y_now >>> amount);
-            x_shifted = Y_WIDTH'(x_now >>> amount);
-            shadow_y_shifted = shadow_y_now >>> amount;
-            shadow_x_shifted = shadow_x_now >>> amount;
-            upward = ~y_now[Y_WIDTH-1];
-            if (upward) begin
-                x_now = x_now + y_shifted;
-                y_now = y_now - x_shifted;
-                shadow_x_now = shadow_x_now + shadow_y_shifted;
-                shadow_y_now = shadow_y_now - shadow_x_shifted;
-                angle_now = angle_now + arctangent(int'(amount));
-            end else begin
-                x_now = x_now - y_shifted;
-                y_now = y_now + x_shifted;
-                shadow_x_now = shadow_x_now - shadow_y_shifted;
-                shadow_y_now = shadow_y_now + shadow_x_shifted;
-                angle_now = angle_now - arctangent(int'(amount));
-            end
-        end
-        next_x = x_now;
-        next_y = y_now;
-        next_shadow_x = shadow_x_now;
-        next_shadow_y = shadow_y_now;
-        next_angle = angle_now;
+        next_x = second_upward ? x_up : x_down;
+        next_y = second_upward ? y_up : y_down;
+        next_shadow_x = second_upward ? shadow_x_up : shadow_x_down;
+        next_shadow_y = second_upward ? shadow_y_up : shadow_y_down;
+        next_angle = second_upward ? angle_up : angle_down;
     end
 
     // The state takes the next value on every cycle of the gated clock, not only on its own steps,
