@@ -114,9 +114,8 @@ module psoct_diff #(
     endfunction
 
     // matrix products, slot 0 to 3: xI yI, xQ yQ, xI yQ, xQ yI
-    logic [1:0]         multiply_slot;
-    logic               x_quadrature;
-    logic               y_quadrature;
+    logic [2:0]         x_quadrature;
+    logic [2:0]         y_quadrature;
     logic signed [14:0] a_now;
     logic signed [14:0] b_now;
     logic signed [14:0] d_now;
@@ -129,17 +128,26 @@ module psoct_diff #(
     logic signed [30:0] sum_upper;
     logic signed [30:0] sum_lower;
 
-    assign multiply_slot[1] = stage[MULTIPLY + 2] | stage[MULTIPLY + 3];
-    assign multiply_slot[0] = stage[MULTIPLY + 1] | stage[MULTIPLY + 3];
-    assign x_quadrature = multiply_slot[0];
-    assign y_quadrature = multiply_slot[0] ^ multiply_slot[1];
+    // operand selects
+    // They are decoded from the valid pipeline a cycle ahead, one copy for each pair of operands,
+    // because a decode of the pipeline fanned out to 90 multiplexers was the latest path of the
+    // stage. They stay on clk with the pipeline, since the gated clock would start them late.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            x_quadrature <= '0;
+            y_quadrature <= '0;
+        end else begin
+            x_quadrature <= {3{stage[MULTIPLY] | stage[MULTIPLY + 2]}};
+            y_quadrature <= {3{stage[MULTIPLY] | stage[MULTIPLY + 1]}};
+        end
+    end
 
-    assign a_now = term(current, {31'd0, x_quadrature});
-    assign b_now = term(current, 2 + {31'd0, x_quadrature});
-    assign d_now = term(current, 4 + {31'd0, x_quadrature});
-    assign a_before = term(history[3], {31'd0, y_quadrature});
-    assign b_before = term(history[3], 2 + {31'd0, y_quadrature});
-    assign d_before = term(history[3], 4 + {31'd0, y_quadrature});
+    assign a_now = term(current, {31'd0, x_quadrature[0]});
+    assign b_now = term(current, 2 + {31'd0, x_quadrature[1]});
+    assign d_now = term(current, 4 + {31'd0, x_quadrature[2]});
+    assign a_before = term(history[3], {31'd0, y_quadrature[0]});
+    assign b_before = term(history[3], 2 + {31'd0, y_quadrature[1]});
+    assign d_before = term(history[3], 4 + {31'd0, y_quadrature[2]});
 
     assign product[0] = a_now * d_before;
     assign product[1] = d_now * a_before;

@@ -63,7 +63,10 @@ the clock at the slow corner, and two engines keep each one within its four
 cycles. The head hands over in the cycle of its last step, so its next
 pixel can load in that same cycle. The steps come from registers that are
 set from the valid pipeline a cycle ahead, so no decode lies on the
-iteration paths.
+iteration paths. Each step shifts by constants, so the shift is a four-way
+choice. The second iteration of a cycle is formed for both turns, and the
+sign of the y left by the first picks one, because that sign is the last bit
+of the first addition to settle.
 
 Values that later steps need ride along in registers that are copied every
 four cycles or less: r0' and v3' with V1 (loaded straight from the second
@@ -95,6 +98,10 @@ The operands are A(z) = [[a, b], [b, d]] and B = A(z-4) = [[a', b'], [b', d']].
      - \-
      - \+
      - \+
+
+Each operand takes its I or Q part by a select register that is set from
+the valid pipeline a cycle ahead, with one copy for each of a, b and d on
+both sides, so the multipliers start from registers and not from a decode.
 
 The seven products are a d', d a', b b', b a', a b', b d' and d b'. In the
 same cycle they are summed into four partial sums, which are registered:
@@ -286,8 +293,8 @@ handovers of the CORDICs and share their gates.
      - n beside the V3 tail, flag copy 8
      - 55
 
-The valid pipeline, the CORDIC step registers, the shared multiplier's
-selects and ``loc_valid``, ``loc_first`` and ``loc_pad`` stay on ``clk``. The
+The valid pipeline, the CORDIC step registers, the operand selects of the
+matrix multipliers, the shared multiplier's selects and ``loc_valid``, ``loc_first`` and ``loc_pad`` stay on ``clk``. The
 partial sums, the kept shifts, the chain of r0 and v terms with v1' and
 v2', the six CORDIC engines (whose load only chooses the start value) and
 the output register load at every edge of ``gated_clk`` and have no group
