@@ -191,7 +191,8 @@ module psoct_avg #(
     // current sample power, phases 1 to 3
     // The Soff parts go first and the sum is doubled in phase 2, which gives them their
     // weight of two without a shift behind the squarers. The sum is read in phase 4 only,
-    // so it runs on without an enable.
+    // so it runs on without an enable. Outside phases 1 and 2 the select stays on the S11
+    // parts of phase 3, which keeps the squarers still until the next word.
     logic signed [PART_WIDTH-1:0] current_operand_i;
     logic signed [PART_WIDTH-1:0] current_operand_q;
     logic [2*PART_WIDTH-2:0]      current_square_i;
@@ -200,15 +201,15 @@ module psoct_avg #(
     logic [21:0]                  current_base;
 
     always_comb begin
-        current_operand_i = part(pixel_word, 2);
-        current_operand_q = part(pixel_word, 3);
+        current_operand_i = part(pixel_word, 4);
+        current_operand_q = part(pixel_word, 5);
+        if (phase[1]) begin
+            current_operand_i = part(pixel_word, 2);
+            current_operand_q = part(pixel_word, 3);
+        end
         if (phase[2]) begin
             current_operand_i = part(pixel_word, 0);
             current_operand_q = part(pixel_word, 1);
-        end
-        if (phase[3]) begin
-            current_operand_i = part(pixel_word, 4);
-            current_operand_q = part(pixel_word, 5);
         end
     end
 
@@ -383,6 +384,7 @@ module psoct_avg #(
     end
 
     // coherent power, phases 5 to 7, Aoff first as for the current power
+    // Outside phases 5 and 6 the select stays on A11, as for the current power.
     logic signed [TERM_WIDTH-1:0] term_operand_i;
     logic signed [TERM_WIDTH-1:0] term_operand_q;
     logic [2*TERM_WIDTH-2:0]      term_square_i;
@@ -391,15 +393,15 @@ module psoct_avg #(
     logic [COHERENT_WIDTH-1:0]    coherent_base;
 
     always_comb begin
-        term_operand_i = terms[2];
-        term_operand_q = terms[3];
+        term_operand_i = terms[4];
+        term_operand_q = terms[5];
+        if (phase[5]) begin
+            term_operand_i = terms[2];
+            term_operand_q = terms[3];
+        end
         if (phase[6]) begin
             term_operand_i = terms[0];
             term_operand_q = terms[1];
-        end
-        if (phase[7]) begin
-            term_operand_i = terms[4];
-            term_operand_q = terms[5];
         end
     end
 

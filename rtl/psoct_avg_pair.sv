@@ -24,20 +24,21 @@ module psoct_avg_pair #(
 
     // part sums, two parts a slot: Soff in slot 0, S00 in slot 1, S11 in slot 2
     // Each sum is read in the next cycle only, so the register runs without an enable.
+    // Slot 3 and the cycles between pixels keep S11, so the adders see no change there.
     logic signed [PART_WIDTH-1:0] north_part [2];
     logic signed [PART_WIDTH-1:0] south_part [2];
 
     always_comb begin
         for (int lane = 0; lane < 2; lane++) begin
-            north_part[lane] = part(north_word, 2 + lane);
-            south_part[lane] = part(south_word, 2 + lane);
+            north_part[lane] = part(north_word, 4 + lane);
+            south_part[lane] = part(south_word, 4 + lane);
+            if (slot[0]) begin
+                north_part[lane] = part(north_word, 2 + lane);
+                south_part[lane] = part(south_word, 2 + lane);
+            end
             if (slot[1]) begin
                 north_part[lane] = part(north_word, lane);
                 south_part[lane] = part(south_word, lane);
-            end
-            if (slot[2]) begin
-                north_part[lane] = part(north_word, 4 + lane);
-                south_part[lane] = part(south_word, 4 + lane);
             end
             if (!north_counts) begin
                 north_part[lane] = '0;

@@ -88,7 +88,10 @@ the four Soff parts of both words with a fixed weight of two. The current word
 and the coherent power put their Soff parts first and double the partial sum
 in the next slot, so the weight of two costs no shift behind a squarer. This
 uses 30 of the 32 slots of the eight 10x10 squarers and 6 of the 8 slots of
-the two 15x15 squarers at ``PIXEL_CYCLES`` = 4.
+the two 15x15 squarers at ``PIXEL_CYCLES`` = 4. In a free slot, and between
+pixels, the current and coherent squarers keep the S11 or A11 parts of their
+last slot, and the pair sums keep S11, so their inputs do not change until the
+next word arrives.
 
 The sums L and A of the six parts are folded onto two lanes, one for the I and
 one for the Q part, which handle Soff, S00 and S11 in phases 4 to 6. The last
