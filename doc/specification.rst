@@ -1574,3 +1574,81 @@ after global routing, synthesis effort, placement density), the clock tree
 (smaller drivers of the leaf clusters), and the flip-flops and logic of the
 units through the RTL measures above. After that the goal stays as an open
 item with the best figure, and the release goes on.
+
+RTL freeze of release 2.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL of release 2.2 is frozen at commit a6b4031. Its trial synthesis at
+``PIXEL_CYCLES`` = 4 gives 69,351 cells (buffers and ties aside), 6,487
+flip-flops and 92 clock gates (release 2.1's sources: 67,900, 6,481 and 86),
+and the layout adds the 384 spare cells and 128 ties of release 2.0 in their
+32 groups. The six new flip-flops are the differential stage's operand
+selects. The outline, macro places, grid and pins stay as frozen above.
+
+Measured
+~~~~~~~~
+
+Each row is a whole flow from synthesis to the timing ECO, judged by the
+sign-off command's ``power`` and ``slack`` on the routed block. The flow runs
+on six threads, at which its results repeat, and two runs of one RTL with
+different flow settings differ by a few tenths of a milliwatt where the
+setting does not matter, so only larger steps count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Setup, slow (ns)
+     - Hold, fast (ns)
+     - Power (mW)
+   * - Release 2.1 (run R3 of run record 12)
+     - +0.037
+     - +0.104
+     - 81.06
+   * - Release 2.1's function folded into the sources
+     - +0.034
+     - +0.101
+     - 81.07
+   * - The same, synthesis at high effort
+     - +0.033
+     - +0.107
+     - 82.70
+   * - The same, the workload's activity priced in the repairs
+     - +0.043
+     - +0.103
+     - 81.21
+   * - The same, power recovery after global routing
+     - -0.026
+     - +0.108
+     - 81.39
+   * - The same, placement density 0.85
+     - -0.163
+     - +0.109
+     - 81.18
+   * - The same, leaf clusters driven by drive-4 buffers
+     - +0.025
+     - +0.107
+     - 81.48
+   * - Clock gates on idle registers
+     - +0.035
+     - +0.103
+     - 79.37
+   * - Clock gates and the recursion's selects
+     - +0.072
+     - +0.107
+     - 79.75
+   * - Clock gates, the differential stage's and recursion's reworks, and
+       the averaging network's operand isolation (release 2.2)
+     - +0.058
+     - +0.108
+     - 79.16
+
+The flow measures moved the power by less than the spread between runs, or
+cost setup, and none is kept. The clock gates gave the only large step (1.7
+mW, most of it flip-flop clock pins). The reworks of the differential stage
+and the recursion shortened their stages in synthesis (the estimated miss
+went from 0.66 to 0.27 ns) and gave back setup margin, but the router's
+repair moved with them: in the released layout the units' own logic is 2.1
+mW lower and the repair cells 2.6 mW higher than with the clock gates alone.
+The operand isolation saves about 0.1 mW by the toggle count. The goal of 74
+mW is missed by 5.2 mW, and what remains is set out in run record 13.
