@@ -195,3 +195,6 @@ Not run
   earlier releases).
 * The ECO stage's setup repair on a failing layout with the raised price was
   tried once more with ``-few_cells`` and changed nothing either.
+* The lock. The release runs were made on clean checkouts with no lock
+  beside them, so sign-off gave ``lock`` as not applicable there; the lock
+  was compared only in the working checkout.

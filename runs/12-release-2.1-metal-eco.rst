@@ -175,3 +175,6 @@ Not run
 
 * The kit's extra DRC rule sets, as at the earlier releases.
 * At-speed scan capture through the used spare flip-flops (review entry 45).
+* The lock. The release runs were made on clean checkouts with no lock
+  beside them, so sign-off gave ``lock`` as not applicable there; the lock
+  was compared only in the working checkout.

@@ -56,12 +56,12 @@ figures come from `make signoff` on a clean checkout of that commit.
 | A-line period | at most 3,000 cycles | 2,560.4 | 2,560.4 (`bench_line_cycles`) | 2,560.4 | bench workload |
 | Bit-exact against the model | RTL and netlist | every bench run, the mirror and threshold runs on the patched RTL, the patched release netlist and the ECO's final netlist | every bench run and the threshold run on the RTL, the synthesized and the final netlist | same | 12, 11, 10 |
 | Static IR drop | at most 3% per rail | 0.48% | 0.48% (5.8 mV) | 0.39% (4.7 mV) | 12, 11, 10 |
-| Current density | technology LEF limits | passed (own check) | worst 40.1% (Metal1) | worst 32.2% (Metal1) | own check on 12, 11, 10 |
+| Current density | technology LEF limits | worst 40.1% (Metal1, run R3) | worst 40.1% (Metal1) | worst 32.2% (Metal1) | own check on 12, 11, 10 |
 | Outline and pins | die at most 4,286.4 x 1,077.3 um; 2.0 drops into release 1.2's place | unchanged: base layers, pins, order, outline and tree frozen (sign-off `frozen`), pins equal to release 1.2's | 4,286.40 x 1,077.30 um, die and all 255 pins equal to release 1.2's | 4,286.40 x 1,077.30 um | own check on 12, 11 |
 | Global-route overflow | none | 0 | 0 | 0 | 12, 11, 10 |
 | DRC, LVS | clean | 0 markers (main rules), LVS clean | 0 markers (main rules), LVS clean | same | 12, 11, 10 |
 | Size | about 31,000 cells planned | no cell added, removed, moved or resized; 60 of 384 spare cells used; 120 nets rerouted (at most 130) | 68,368 cells, 6,478 flip-flops, 86 clock gates, 384 spare cells (planned size corrected to about 68,000) | 63,563 cells, 6,472 flip-flops | 12, 11, 10 |
-| Coverage, mutants | limits of the specification | all new lines and branches covered; mutants passed | 100% lines, 99.0% branches; 93.3% and 95% | same | 12, 11, 10 |
+| Coverage, mutants | limits of the specification | 100% lines (1,246), 98.8% branches (424 of 429); mutants 93.3% (28 of 30) and 95% of control (19 of 20), run R3 | 100% lines, 99.0% branches; 93.3% and 95% | same | 12, 11, 10 |
 
 ## Release 2.1
 
