@@ -45,6 +45,21 @@ psoct_engine_150_eco1,setup_slack_ns,0.037097
 psoct_engine_150_eco1,synth_cells,85432
 psoct_engine_150_eco1,timed_endpoints,28341
 psoct_engine_150_eco1,wire_length_um,3.46407e+06
+psoct_engine_150_lp,bench_line_cycles,2560.4
+psoct_engine_150_lp,bench_pixel_cycles,4
+psoct_engine_150_lp,cell_area_um2,1.17505e+06
+psoct_engine_150_lp,core_area_um2,4.57712e+06
+psoct_engine_150_lp,die_area_um2,4.61774e+06
+psoct_engine_150_lp,excepted_endpoints,1382
+psoct_engine_150_lp,exceptions,8
+psoct_engine_150_lp,hold_slack_ns,0.108192
+psoct_engine_150_lp,max_delays_ns,26
+psoct_engine_150_lp,period_ns,6.666
+psoct_engine_150_lp,power_mw,79.162
+psoct_engine_150_lp,setup_slack_ns,0.057512
+psoct_engine_150_lp,synth_cells,70034
+psoct_engine_150_lp,timed_endpoints,28391
+psoct_engine_150_lp,wire_length_um,3.56725e+06
 psoct_engine_eco1,bench_line_cycles,2560.4
 psoct_engine_eco1,bench_pixel_cycles,4
 psoct_engine_eco1,cell_area_um2,1.06714e+06
