@@ -1194,6 +1194,41 @@ phase register, since no write to ``CTRL`` can execute at the release of the
 register reset. A mutant that a later draw puts there will survive any bench
 and needs an argument like this one.
 
+Release 2.2
+-----------
+
+Release 2.2 carries release 2.1's function in its sources. The RTL, model,
+bench and case generator took release 2.1's patches, so the bench is the
+locked one and ``make cases-check`` checks every case, the mirror case
+included, against the generator. ``CTRL.AXIS_NEGATE`` is now a register on
+``s_axil_aclk`` beside the rest of ``CTRL``, and the mirror run checks it at
+the same events as before (writes in mid-line and in the cycle of a line
+start, either reset alone, a stalled output with two lines in the FIFO). The
+unit testbenches of the register file and the recursion took the field, and
+the recursion testbench fails when it reads no vectors.
+
+The power measures keep every port and register value of release 2.1 in
+every cycle, but not every register's next-state function: registers that
+loaded in every cycle of a unit's clock now load only at the edge after
+their source loads, the differential stage has six new select registers,
+and the averaging network's operand isolation changes ``current_power`` and
+``coherent`` in cycles where nothing reads them. So no register-by-register
+proof against release 2.1's RTL was made. These stand instead:
+
+* the unit testbenches at ``PIXEL_CYCLES`` 4 and 6 in both simulators, which
+  compare every unit output in every cycle against the vector models,
+* the locked bench, the mirror run and the threshold run on the RTL, the
+  synthesized netlist and the final netlist (sign-off ``bench`` and
+  ``gatesim``, ``make bench-runs``),
+* sign-off ``equiv`` (final netlist against the synthesized one, every
+  register) and ``rtl`` (final netlist against the RTL).
+
+Coverage and mutants come from the sign-off run of ``psoct_engine_150_lp``,
+whose extra bench holds the mirror and threshold runs: 100% of 1,118 lines,
+429 of 431 branches (99.5%), mutants 30 of 30 caught and 19 of 20 of the
+control set (one set aside). The mutants are drawn from the RTL, so these
+are not the mutants of release 2.1.
+
 Known limits
 ------------
 
