@@ -561,7 +561,10 @@ simulator that the sign-off bench uses:
   1.5 s in ABC and 12 s with the netlist build, with the multipliers left
   in, at commit 60786d1 on the frozen RTL. The same check finds a
   difference at once in a mutant that the bench kills (bit 1 of a1 in
-  unit C stuck at 1).
+  unit C stuck at 1). Release 2.2 builds operand a1 as AND-OR terms of
+  single ``stage_valid`` bits, so this arm no longer exists, the case was
+  taken out of ``make formal-mutants``, and the mutants of release 2.2's own
+  draw are all caught.
 * Bit 8 of the constant index in the part-select that gives ``d_now``
   (``word[15 * index +: 15]``). The index is 60 or 75, and the netlist
   holds it as a signed 9-bit value, so with bit 8 set it becomes -196 or

@@ -33,13 +33,6 @@ CASES = [
         "mutation": None,
         "expect": "equal",
     },
-    {
-        "name": "recur_a1_phase2_stuck1",
-        "unit": "psoct_recur",
-        "mutation": {"find": "arm", "net": "u_unit_a.a1", "select": ("loop_phase", 2),
-                     "mode": "const1", "port": "S", "bit": 0},
-        "expect": "equal",
-    },
     # killed by the bench, so the miter must find it
     {
         "name": "recur_unit_c_a1_bit1_stuck1",
