@@ -11,13 +11,39 @@ described in *psoct_engine interface*, and the clocking and floorplan in
 *psoct_engine specification*. These notes cover what the top needs to place
 the block, feed it, fill it and time against its views.
 
-The figures below come from the views of release 2.0, the 150 MHz grade
-(runs/11-release-2.0.rst), written by ``make views`` on a clean checkout of
-cc5a554 after its ``make signoff``, unless another release is named. The
-density table comes from the views of runs/06-signoff-pass.rst (commit
-fed94d9). Those of releases 1.1 to 2.0 differ by at most 0.5 point (Metal1
-25.27% in release 2.0 against 25.00%, Metal5 6.34% against 6.40%), and no
-rule changes side.
+The figures below come from the views of release 2.2, written by ``make
+views`` on the build of its clean ``make signoff`` (run R4 of
+runs/13-release-2.2-power.rst), unless another release is named. The density
+table comes from the views of runs/06-signoff-pass.rst (commit fed94d9).
+Those of releases 1.1 to 2.0 differ by at most 0.5 point (Metal1 25.27% in
+release 2.0 against 25.00%, Metal5 6.34% against 6.40%), and no rule changes
+side.
+
+Release 2.2
+-----------
+
+Release 2.2 has release 2.1's function and register map, in a new layout
+with lower power. For the top it changes the following.
+
+* ``CTRL.AXIS_NEGATE`` is a plain register on ``s_axil_aclk``, so the
+  two-cycle exception of release 2.1 is gone, and so is the need to mask a
+  spare flip-flop in at-speed scan capture.
+* The layout is new: the GDS, netlist and every view change, while the
+  outline, the pins and their shapes, the pin order files and the supply
+  straps stay those of release 1.2 (``make check-pins-release``).
+* The block draws 79.16 mW on the sustained workload (typical corner), 66.0
+  mA from the supply, and the static drop is 0.49% (5.9 mV).
+* The clock insertion delay is 2.21 ns at the slow corner (2.31 ns in
+  release 2.1), and the SRAMs' clock pins lead the registers by 1.10 to
+  1.21 ns, so the models' earliest clock arrival (``min_clock_tree_path`` of
+  ``clk``) is an SRAM's, 0.84 ns slow and 0.43 ns fast. The registers on the
+  port paths lie within 98 ps of the mean arrival.
+* Through the new models the worst port slacks at the slow corner are
+  +0.294 ns on ``m_axis_tready`` (+0.737 ns in release 2.1), into the output
+  FIFO's fill count through the port's buffer tree, +1.011 ns on the input
+  stream and +1.013 ns on the output stream. At the fast corner the worst
+  hold is +0.112 ns on the AXI4-Lite inputs. The models stay within 9 ps of
+  the block at every port path.
 
 Release 2.1
 -----------
@@ -101,11 +127,10 @@ the release 1.1 views had to be timed again with those of release 1.2.
 Views
 -----
 
-``make views`` writes every view into ``build/views/`` from the final
-database of release 2.1's metal ECO stage (release 2.0's final database with
-the layout patch), which it copies first, so that all views come from one
-layout. The views of release 1.2 are rebuilt from its
-commit, b484568, with ``make eco-views``.
+``make views`` writes every view into ``build/views/`` from the flow's final
+database, which it copies first, so that all views come from one layout.
+The views of releases 2.0 and 2.1 are rebuilt from commit c0d6e54, and those
+of release 1.2 from its commit, b484568, with ``make eco-views``.
 
 .. list-table::
    :header-rows: 1
