@@ -818,9 +818,12 @@ Each SRAM is clocked early, from a higher level of the ``clk`` tree, so that
 its ``A_CLK`` leads the registers by about 1.2 ns at the slow corner. After
 the tree is built, the flow gives each SRAM a buffer of its own beside its
 pins and connects it to the lowest tree net that gives the lead and has room
-under the kit's fanout limit of 8 (``flow/sram_clock.tcl``). The registers'
-mean arrival is taken again before each SRAM, and a lead under 0.9 ns stops
-the flow. The lead is measured on nominal delays, so the sign-off run's setup
+under the kit's fanout limit of 8 (``flow/sram_clock.tcl``). Where the nets
+above an SRAM's leaf are all at that limit before the lead is reached, which
+happened on the release 2.2 RTL, the buffer takes the nearest net of the
+plain tree with room whose latency gives the lead. The registers' mean
+arrival is taken again before each SRAM, and a lead under 0.85 ns stops the
+flow. The lead is measured on nominal delays, so the sign-off run's setup
 on the read paths, with OCV and without the shared-path credit above the tap,
 is the figure that counts. The read path gains the lead, which covers the
 0.68 ns shortfall with 0.5 ns to spare. The address, data and enable
