@@ -8,62 +8,102 @@ matrix logarithm of the local round-trip matrix with CORDICs and removes the
 overlying rotation with a quaternion recursion. For every depth it sends
 12-bit local retardation, 12-bit optic-axis angle and 8-bit uniformity to the
 scan converter, one pixel every four cycles. Release 2.0 runs at 150 MHz, a
-50 kHz A-line rate; releases 1.0 to 1.2 ran at 120 MHz (40 kHz). A register
+50 kHz A-line rate; releases 1.0 to 1.2 ran at 120 MHz (40 kHz). Release 2.2
+is the same 150 MHz grade with its power cut from 81.06 to 79.16 mW, short
+of its 74 mW goal. A register
 field (`CTRL.UNIFORMITY_MIN`, from release 1.2) blanks the retardation and
 axis of pixels whose uniformity is below a threshold, and another
 (`CTRL.AXIS_NEGATE`, from release 2.1) mirrors the axis angle of a line. It is one flat block in
 IHP SG13G2 with seven 512x64 SRAMs, placed as a 4:1 strip between the FFT
 block (north) and the scan converter (south).
 
-![Routed layout of release 2.0: registers and SRAMs of ingress (green), compensation (yellow), averaging network (teal), differential stage (orange), recursion (pink), egress (olive), register file (brown), and the spare cells (blue)](doc/images/layout.png)
+![Routed layout of release 2.2: registers and SRAMs of ingress (green), compensation (yellow), averaging network (teal), differential stage (orange), recursion (pink), egress (olive), register file (brown), and the spare cells (blue)](doc/images/layout.png)
 
 ## Targets and results
 
-Main carries release 2.1's function in its sources (534324e): `CTRL.AXIS_NEGATE`
-is an ordinary CTRL bit. The release 2.1 metal ECO (its patches in `eco/`, the
-metal ECO stage, its constraints and its sign-off configurations) is retired
-from main; releases 2.0 and 2.1 are rebuilt from their commit c0d6e54, where
-the records below were made. Main's sign-off configuration is
-`signoff/psoct_engine_150_lp.toml` (release 2.2, the power-recovered revision);
-`psoct_engine_150.toml` and its threshold configuration stay in c0d6e54.
+Main is release 2.2 (runs/13-release-2.2-power.rst). Its sources carry
+release 2.1's function, so `CTRL.AXIS_NEGATE` is an ordinary `CTRL` bit, and
+its sign-off configuration is `signoff/psoct_engine_150_lp.toml`, with the
+150 MHz limits and a power goal of 74.0 mW. The release 2.2 figures come from
+`make signoff` on a clean checkout of 4956cca placed beside the lock,
+with an empty build folder (run R4 of that record), and from `make views
+views-check` and `signoff run signoff/psoct_engine_150_lp.toml --release` on
+that build. Releases 2.0 and 2.1 are rebuilt from c0d6e54 (see below), where
+their make targets and configurations are.
 
-Release 2.1 is release 2.0 with `CTRL.AXIS_NEGATE` added as a metal-only ECO,
-commit c0d6e54 (runs/12-release-2.1-metal-eco.rst); later commits change
-documents and comments only. Its figures come from `make signoff` on a clean
-checkout of c0d6e54 with empty build folders (run R3 of that record), which
-rebuilt release 2.0 and signed it off, then ran the ECO and signed it off,
-record rows included, and from `make views views-check` and `signoff run
-signoff/psoct_engine_150_eco1.toml --release` on that build, which passed.
-Runs R1 (5afe8ff) and R2 (d9e16c3) built the same layout and gave the same
-figures. CI from a clean clone with an empty HOME passed at 8491cc0 (25 min
-9 s).
-
-Release 2.0 is the 150 MHz grade, commit 67ae26c (runs/11-release-2.0.rst).
-Its figures come from `make signoff` on clean checkouts of cc5a554 and of
-67ae26c with empty build folders, which built the same layout and gave the
-same figures; later commits change only documents and records. Release 1.2 is commit b484568 (runs/10-release-1.2-eco.rst), and its
-figures come from `make signoff` on a clean checkout of that commit.
-
-| Target | Specification | Release 2.1 (metal ECO) | Release 2.0, 150 MHz | Release 1.2, 120 MHz | Run |
+| Target | Specification | Release 2.2 | Release 2.1 (metal ECO) | Release 2.0, 150 MHz | Run |
 | --- | --- | --- | --- | --- | --- |
-| Core clock, setup at slow 1.08 V 125 C | 150 MHz (6.666 ns) for 2.0, 120 MHz (8.333 ns) before; 250 ps uncertainty, 5% OCV | +0.037 ns | +0.038 ns | +0.353 ns | 12, 11, 10 |
-| Hold at fast and slow | 50 ps uncertainty | +0.104 ns (fast), +0.311 ns (slow) | +0.104 ns (fast), +0.312 ns (slow) | +0.090, +0.255 ns | 12, 11, 10 |
-| AXI4-Lite clock | half the core clock, synchronous | met, with a two-cycle path into AXIS_NEGATE (exception with assertions) | met in the same run | met | 12, 11, 10 |
-| Scan shift mode | 25 MHz | setup +14.89 ns, hold +0.104 ns | setup +14.90 ns, hold +0.104 ns | +13.53, +0.090 ns | 12, 11, 10 |
-| Port budgets | 3.75 ns input stream, 3.3 ns output stream, 9.2 ns AXI4-Lite | met; views within 8 ps of the block, and the block timed with the views gives sign-off's slacks; worst +0.737 ns (`m_axis_tready`) | met; views within 9 ps of the block; worst +0.733 ns (`m_axis_tready`) | met; views within 10 ps | 12, 11, 10 |
-| Power, sustained workload, typical | at most 81.25 mW for 2.0, 65 mW before | 81.06 mW | 81.01 mW | 62.0 mW | 12, 11, 10 |
-| Pixel interval | 4 cycles | 4.0 | 4.0 (`bench_pixel_cycles`) | 4.0 | bench workload |
-| A-line period | at most 3,000 cycles | 2,560.4 | 2,560.4 (`bench_line_cycles`) | 2,560.4 | bench workload |
-| Bit-exact against the model | RTL and netlist | every bench run, the mirror and threshold runs on the patched RTL, the patched release netlist and the ECO's final netlist | every bench run and the threshold run on the RTL, the synthesized and the final netlist | same | 12, 11, 10 |
-| Static IR drop | at most 3% per rail | 0.48% | 0.48% (5.8 mV) | 0.39% (4.7 mV) | 12, 11, 10 |
-| Current density | technology LEF limits | worst 40.1% (Metal1, run R3) | worst 40.1% (Metal1) | worst 32.2% (Metal1) | own check on 12, 11, 10 |
-| Outline and pins | die at most 4,286.4 x 1,077.3 um; 2.0 drops into release 1.2's place | unchanged: base layers, pins, order, outline and tree frozen (sign-off `frozen`), pins equal to release 1.2's | 4,286.40 x 1,077.30 um, die and all 255 pins equal to release 1.2's | 4,286.40 x 1,077.30 um | own check on 12, 11 |
-| Global-route overflow | none | 0 | 0 | 0 | 12, 11, 10 |
-| DRC, LVS | clean | 0 markers (main rules), LVS clean | 0 markers (main rules), LVS clean | same | 12, 11, 10 |
-| Size | about 31,000 cells planned | no cell added, removed, moved or resized; 60 of 384 spare cells used; 120 nets rerouted (at most 130) | 68,368 cells, 6,478 flip-flops, 86 clock gates, 384 spare cells (planned size corrected to about 68,000) | 63,563 cells, 6,472 flip-flops | 12, 11, 10 |
-| Coverage, mutants | limits of the specification | 100% lines (1,246), 98.8% branches (424 of 429); mutants 93.3% (28 of 30) and 95% of control (19 of 20), run R3 | 100% lines, 99.0% branches; 93.3% and 95% | same | 12, 11, 10 |
+| Core clock, setup at slow 1.08 V 125 C | 150 MHz (6.666 ns) from 2.0; 250 ps uncertainty, 5% OCV; 2.2 keeps at least 2.1's +0.037 ns | +0.058 ns | +0.037 ns | +0.038 ns | 13, 12, 11 |
+| Hold at fast and slow | 50 ps uncertainty | +0.108 ns (fast), +0.307 ns (slow) | +0.104 ns (fast), +0.311 ns (slow) | +0.104 ns (fast), +0.312 ns (slow) | 13, 12, 11 |
+| AXI4-Lite clock | half the core clock, synchronous | met, no exception (AXIS_NEGATE on s_axil_aclk) | met, with a two-cycle path into AXIS_NEGATE (exception with assertions) | met in the same run | 13, 12, 11 |
+| Scan shift mode | 25 MHz | setup +14.72 ns, hold +0.108 ns | setup +14.89 ns, hold +0.104 ns | setup +14.90 ns, hold +0.104 ns | 13, 12, 11 |
+| Port budgets | 3.75 ns input stream, 3.3 ns output stream, 9.2 ns AXI4-Lite | met; views within 9 ps of the block, and the block timed with the views gives sign-off's slacks; worst +0.294 ns (`m_axis_tready`) | met; views within 8 ps of the block, and the block timed with the views gives sign-off's slacks; worst +0.737 ns (`m_axis_tready`) | met; views within 9 ps of the block; worst +0.733 ns (`m_axis_tready`) | 13, 12, 11 |
+| Power, sustained workload, typical | at most 74.0 mW for 2.2, 81.25 mW for 2.0 and 2.1 | 79.16 mW, goal missed (open) | 81.06 mW | 81.01 mW | 13, 12, 11 |
+| Pixel interval | 4 cycles | 4.0 | 4.0 | 4.0 (`bench_pixel_cycles`) | bench workload |
+| A-line period | at most 3,000 cycles | 2,560.4 | 2,560.4 | 2,560.4 (`bench_line_cycles`) | bench workload |
+| Bit-exact against the model | RTL and netlist | every bench run, the mirror and threshold runs on the RTL, the synthesized and the final netlist | every bench run, the mirror and threshold runs on the patched RTL, the patched release netlist and the ECO's final netlist | every bench run and the threshold run on the RTL, the synthesized and the final netlist | 13, 12, 11 |
+| Static IR drop | at most 3% per rail | 0.49% (5.9 mV) | 0.48% | 0.48% (5.8 mV) | 13, 12, 11 |
+| Current density | technology LEF limits | worst 46.9% (Metal1) | worst 40.1% (Metal1, run R3) | worst 40.1% (Metal1) | own check on 13, 12, 11 |
+| Outline and pins | die at most 4,286.4 x 1,077.3 um; 2.0 drops into release 1.2's place | die and all 255 pins equal to release 1.2's | unchanged: base layers, pins, order, outline and tree frozen (sign-off `frozen`), pins equal to release 1.2's | 4,286.40 x 1,077.30 um, die and all 255 pins equal to release 1.2's | own check on 13, 12, 11 |
+| Global-route overflow | none | 0 | 0 | 0 | 13, 12, 11 |
+| DRC, LVS | clean | 0 markers (main rules), LVS clean | 0 markers (main rules), LVS clean | 0 markers (main rules), LVS clean | 13, 12, 11 |
+| Size | about 31,000 cells planned | 69,351 cells, 6,487 flip-flops, 92 clock gates, 384 spare cells | no cell added, removed, moved or resized; 60 of 384 spare cells used; 120 nets rerouted (at most 130) | 68,368 cells, 6,478 flip-flops, 86 clock gates, 384 spare cells (planned size corrected to about 68,000) | 13, 12, 11 |
+| Coverage, mutants | limits of the specification | 100% lines (1,118), 99.5% branches (429 of 431); mutants 100% (30 of 30) and 95% of control (19 of 20) | 100% lines (1,246), 98.8% branches (424 of 429); mutants 93.3% (28 of 30) and 95% of control (19 of 20), run R3 | 100% lines, 99.0% branches; 93.3% and 95% | 13, 12, 11 |
+
+## Release 2.2
+
+Release 2.2 folds release 2.1's function into the sources and cuts the
+power of the 150 MHz grade. `CTRL.AXIS_NEGATE` is an ordinary `CTRL` bit on
+`s_axil_aclk`, held and issued with `UNIFORMITY_MIN`, so the phase register,
+its two-cycle exception and the metal ECO stage are gone from main, and two
+groups of spare cells nearest the register file now have their flip-flops on
+`s_axil_aclk`. The bench and cases are the locked ones of release 2.1. The
+power plan is section Release 2.2 power plan of doc/specification.rst, its
+review entries 48 to 56 of doc/design_review.rst. It put 343 idle register
+bits behind clock gates, reworked the operand selects of the differential
+stage and the recursion, and isolated the averaging network's squarers in
+their idle cycles. The flow, synthesis and clock-tree attempts gained
+nothing and are not kept. The early SRAM clocks now search the plain tree
+for a net with room where the nets above an SRAM are full, which a changed
+tree had made the flow stop on.
+
+The RTL is frozen at a6b4031. From a clean checkout of 4956cca beside
+the lock on an empty build folder, `make signoff` (36 min 28 s, exit 0) ended:
+
+    SIGNOFF OPEN psoct_engine_150_lp (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, levels, faults
+
+with the lock (3 of 3) and the record (17 of 17) passing and the power
+goal (79.162 against at most 74) as the only open item. Every own check
+passed, and the mirror and threshold runs passed on the RTL and both
+netlists. On that build `make views views-check` passed at both corners (the
+models within 9 ps of the block, the block's slack through the views equal
+to sign-off's), and `signoff run signoff/psoct_engine_150_lp.toml --release`
+ended `SIGNOFF FAIL` with the power goal as the only failed item (29 passed,
+lock included), since a release run allows nothing open. Release 2.2 is
+therefore not signed off at the release bars. The record rows were written
+by `--record` on the build of the same RTL and flow, which R4 rebuilt with
+the same figures. Later commits change documents, the run list and the CI
+list of formal mutant checks only, and CI from a
+clean clone with an empty HOME passed at 767e350 (15 min 30 s).
+
+The goal of 74.0 mW is missed by 5.2 mW after the plan and three further
+attempts, and stands open in `signoff/pending` with this figure. Setup and
+hold keep more than release 2.1's margins.
+
+Closed: release 2.1's function folded into the sources with the locked bench
+and cases unchanged and the lock judged; `AXIS_NEGATE` without its phase
+register or exception; the spare groups nearest the register file on
+`s_axil_aclk`; the power plan and its review; timing, DRC, LVS, IR drop,
+outline and pins at the 150 MHz limits; the views. Open: the power goal, and
+with it the release bars.
 
 ## Release 2.1
+
+Release 2.1 is commit c0d6e54 (runs/12-release-2.1-metal-eco.rst). To rebuild it, check that commit
+out, link `build/` to an empty folder and run `make signoff`, which builds release 2.0's layout and
+signs it off, then runs the metal ECO and signs that off; `make views views-check` and `signoff run
+signoff/psoct_engine_150_eco1.toml --release` follow on that build. Its figures come from that
+rebuild on a clean checkout (run R3).
 
 Release 2.1 adds `CTRL.AXIS_NEGATE` (bit 24): a line whose bit is set leaves
 with every axis angle replaced by (4096 - a) mod 4096, for a catheter or
@@ -129,6 +169,9 @@ taken out again because they cost 7.6 mW for no gain at sign-off. The
 routed layout goes through a scripted timing ECO stage on its own database
 with sign-off's parasitics (`flow/eco.mk`). 32 groups of spare cells are in
 the final netlist.
+
+Release 2.0 is rebuilt from c0d6e54 as well, whose `make signoff` signs off
+`psoct_engine_150` first, or from its own commit 67ae26c.
 
 Commit 67ae26c is release 2.0. From a clean checkout of it on an empty
 build folder, `make signoff` ended `SIGNOFF PASS` for `psoct_engine_150` (29
@@ -244,44 +287,50 @@ signoff/psoct_engine.toml --release` ended `SIGNOFF PASS` (29 passed).
 Open, and listed in `signoff/pending` where the project's own checks measure
 them:
 
-- Release 2.1's two-cycle path into the field is violated by an at-speed scan
-  capture that pulses `clk` and `s_axil_aclk` out of their functional ratio
-  (review entry 45). No capture patterns are part of this block's sign-off.
-- The result register's angle bit 11 keeps +0.152 ns at the slow corner
-  after the negation (2.91 ns before it); the block's worst stays +0.037 ns.
-
+- The power goal of release 2.2: 79.16 mW against 74.0 mW, after the plan and
+  three further attempts (runs/13-release-2.2-power.rst). What remains is the
+  flip-flops of the arithmetic units that load in every working cycle, the
+  logic of those units with its repair, and the SRAMs, whose every access is
+  used. Going lower needs the arithmetic to do its work in fewer register
+  loads, a redesign of the units.
+- No register-by-register proof of release 2.2's RTL against release 2.1's:
+  the power measures change some registers' next-state functions while
+  keeping every value. The unit testbenches, the locked bench on the RTL and
+  both netlists, and sign-off's `equiv` and `rtl` stand instead
+  (doc/verification.rst, Release 2.2).
+- Release 2.1 only: its two-cycle path into the field is violated by an
+  at-speed scan capture that pulses `clk` and `s_axil_aclk` out of their
+  functional ratio (review entry 45). Main has the field on `s_axil_aclk` and
+  no such path.
 - The kit's extra DRC rule sets are left out of a release of this size, as
   the sign-off command does above 10,000 cells. `make drc-extra` on the
   release 1.0 layout passed the main rule sets again (0 markers), but its
   extra rule deck had not finished after 5 hours on one core and was stopped,
   so its result is unknown (runs/08-release-1.0.rst). They were not run on
-  the release 1.1, 1.2 and 2.0 layouts.
+  the layouts since.
 - The block carries no metal fill, and its layers lie under the kit's minimum
   density (Metal5 6.4%). The top's fill must bring them up
   (doc/integration.rst). `block-metal-density` in `signoff/pending`.
-- Three mutants survive the bench, the same in release 2.0 as before. Two
-  are proved equal to the design
-  (`make formal-mutants` for `loop_phase[2]` of `u_recur`, `make
-  formal-sram-hold` for `read_pending` of `u_avg.u_hist3`, both in CI). Bit 8
-  of the `d_now` select index makes the select undefined, which the two-state
-  bench reads as the original (`mutant-d-now-index`).
+- The `d_now` select mutant of earlier draws: bit 8 of the select index makes
+  the select undefined, which the two-state bench reads as the original
+  (`mutant-d-now-index`). Release 2.2's own draw has all 30 mutants caught.
+  Of the two survivors of earlier draws that were proved equal to the
+  design, `read_pending` of `u_avg.u_hist3` is still checked in CI (`make
+  formal-sram-hold`); the other, `loop_phase[2]` of `u_recur`, went with
+  the operand select that it mutated, and its case left `make
+  formal-mutants`.
 - The locked `cells` of 62,000, the same in the 150 MHz limits, is below the
-  synthesized 68,368 of release 2.0 (63,563 in release 1.2). The size check's
-  ceiling of 93,000 holds, and the specification derives the corrected
-  planned size (sections Size and 150 MHz grade).
+  synthesized 69,351 of release 2.2 (68,368 in release 2.0). The size check's
+  ceiling holds, and the specification derives the corrected planned size.
 - The final netlist reaches the RTL through a chain of proofs. The sign-off
   run's `equiv` check proves it equal to the synthesized netlist, with no
-  point left open (an undecided point fails there), and `make equiv` proves
-  the synthesized netlist equal to the RTL (in CI). Both run on every
-  `make signoff` and CI run respectively. Only the sign-off run's direct
-  `rtl` check of the final netlist against the RTL leaves points to random
-  cycles: 606 of 6,478 registers' next states in release 2.0 (64 random runs
-  of 20,000 cycles, no difference), 603 of 21,418 points in the rebuild of
-  release 1.1 in the release 1.2 session. The CI proof of the placed netlist
-  takes the spare cells out of its copy first (`tools/remove_spares.py`),
-  because the checker refuses registers without a partner.
-- The power goal of release 2.0 is met with 0.24 mW to spare (81.01 mW
-  against 81.25 mW); release 2.1 draws 81.06 mW, 0.19 mW under it.
+  point left open, and `make equiv` proves the synthesized netlist equal to
+  the RTL (in CI). Only the sign-off run's direct `rtl` check of the final
+  netlist against the RTL leaves points to random cycles: 815 of 6,487
+  registers' next states in release 2.2 (606 of 6,478 in release 2.0). The
+  CI proof of the placed netlist takes the spare cells out of its copy first
+  (`tools/remove_spares.py`), because the checker refuses registers without a
+  partner.
 - Release 2.0's views, as delivered at 67ae26c, carry a SPEF with about 8%
   more capacitance than sign-off's; timed with it, the block reads -0.023 ns
   of setup slack at the slow corner. Release 2.1's views replace them; the
