@@ -40,13 +40,11 @@ T2: T0, the workload's activity priced in the repairs             +0.043     +0.
 T3: T0, placement density 0.85                                    -0.163     +0.109     81.18
 T4: T0, power recovery after global routing                       -0.026     +0.108     81.39
 T5: T0, leaf clusters driven by drive-4 buffers                   +0.025     +0.107     81.48
-T6: clock gates (first pass), differential rework, tree with      +0.034     +0.102     81.39
-room for the SRAM taps
+T6: first clock gates, differential rework, tree with room       +0.034     +0.102     81.39
 T7: T6 with all clock gates and the recursion's selects           +0.042     +0.108     79.64
 T8: clock gates, early SRAM clocks tapped by search               +0.035     +0.103     79.37
 T9: T8 and the recursion's selects                                +0.072     +0.107     79.75
-T10: T9, the differential rework and the averaging network's      +0.058     +0.108     79.16
-operand isolation (release 2.2)
+T10: T9, differential rework, averaging isolation (release 2.2)  +0.058     +0.108     79.16
 ===============================================================  =========  =========  ==========
 
 Setup is at the slow corner and hold at the fast one, in ns. The flow
