@@ -84,7 +84,8 @@ therefore not signed off at the release bars. The record rows were written
 by `--record` on the build of the same RTL and flow, which R4 rebuilt with
 the same figures. Later commits change documents, the run list and the CI
 list of formal mutant checks only, and CI from a
-clean clone with an empty HOME passed at 767e350 (15 min 30 s).
+clean clone with an empty HOME passed at 767e350 (15 min 30 s) and at
+2bd3035 (15 min 37 s).
 
 The goal of 74.0 mW is missed by 5.2 mW after the plan and three further
 attempts, and stands open in `signoff/pending` with this figure. Setup and
