@@ -3,16 +3,17 @@
 # usage: make -f tools/checks.mk check-scan   (or include it beside tools/flow.mk)
 
 PDK_ROOT ?= /opt/pdk
-CHECKS_WORK ?= build/checks
+BUILD ?= build
+CHECKS_WORK ?= $(BUILD)/checks
 CHECKS_THREADS ?= 4
 CHECKS_OPENROAD ?= /usr/local/bin/laypnr
 CHECKS_PLATFORM ?= /opt/orfs/flow/platforms/ihp-sg13g2
-CHECKS_LIBS ?= build/flow/lib
+CHECKS_LIBS ?= $(BUILD)/flow/lib
 CHECKS_SDC ?= constraints/func.sdc
-CHECKS_RESULTS ?= build/flow/results/ihp-sg13g2/psoct_engine/base
+CHECKS_RESULTS ?= $(BUILD)/flow/results/ihp-sg13g2/psoct_engine/base
 CHECKS_DB ?= $(CHECKS_RESULTS)/3_place.odb
-CHECKS_STITCH_LOG ?= build/flow/logs/ihp-sg13g2/psoct_engine/base/3_3_place_gp.log
-CHECKS_SIGNOFF ?= build/signoff/full
+CHECKS_STITCH_LOG ?= $(BUILD)/flow/logs/ihp-sg13g2/psoct_engine/base/3_3_place_gp.log
+CHECKS_SIGNOFF ?= $(BUILD)/signoff/full
 CHECKS_SPEF ?=
 
 CHECKS_CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
