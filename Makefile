@@ -1,8 +1,31 @@
 # psoct_engine build: model, tests, synthesis, layout, sign-off and hand-off views
 
 PIXEL_CYCLES ?= 4
-BUILD := build
 PYTHON ?= python3
+
+# Two layouts of the one synthesized netlist (build/synth): LAYOUT = base is release 2.2's layout in
+# the 150 MHz grade's outline, built in build/; LAYOUT = compact is the compact derivative in its
+# 4:1 strip, built in build/compact/. Each names its floorplan, its sign-off configurations, the one
+# whose run the own checks and views read, and its pin reference.
+LAYOUT ?= base
+ifeq ($(LAYOUT),base)
+BUILD := build
+FLOW_FLOORPLAN = flow/floorplan.mk
+SIGNOFF_CONFIGS = psoct_engine_150 psoct_engine_150_lp
+SIGNOFF_MAIN = psoct_engine_150_lp
+BENCH_RUN_PREFIX = psoct_engine_150_lp
+PINS_REFERENCE = tests/cases/pins_release_1.2.tsv
+else ifeq ($(LAYOUT),compact)
+BUILD := build/compact
+FLOW_FLOORPLAN = flow/floorplan_compact.mk
+SIGNOFF_CONFIGS = psoct_engine_150_compact
+SIGNOFF_MAIN = psoct_engine_150_compact
+BENCH_RUN_PREFIX = psoct_engine_150_compact
+PINS_REFERENCE = tests/cases/pins_compact.tsv
+else
+$(error LAYOUT is base or compact, not $(LAYOUT))
+endif
+export FLOW_LAYOUT := $(LAYOUT)
 
 export TMPDIR := /tmp
 
@@ -64,7 +87,7 @@ $(BENCH_RUN_DESIGNS): $(BUILD)/design_%.json: design_150.json
 bench-runs: $(BENCH_RUN_DESIGNS)
 	status=0; \
 	for run in $(BENCH_RUNS); do \
-	    signoff run signoff/psoct_engine_150_lp_$$run.toml --only $(BENCH_RUN_CHECKS) \
+	    signoff run signoff/$(BENCH_RUN_PREFIX)_$$run.toml --only $(BENCH_RUN_CHECKS) \
 	        --out $(BUILD)/signoff/$$run -j 4 || status=1; \
 	done; \
 	exit $$status
@@ -110,7 +133,8 @@ $(CI_NETLIST): $(CI_DB)
 	    > $(CI_DIR)/write_netlist.log 2>&1 || { tail -5 $(CI_DIR)/write_netlist.log; exit 1; }
 
 ci-floorplan: flow-place
-	$(PYTHON) scripts/check_floorplan.py --def $(CI_DEF) --config flow/config.mk --netlist $(SYNTH_NETLIST)
+	$(PYTHON) scripts/check_floorplan.py --def $(CI_DEF) --config flow/config.mk --layout $(FLOW_LAYOUT) \
+	    --floorplan $(FLOW_FLOORPLAN) --netlist $(SYNTH_NETLIST)
 
 ci-early: flow-place
 	signoff run signoff/psoct_engine_150_lp.toml --early $(CI_DEF) --out $(BUILD)/signoff/ci.early
@@ -119,22 +143,44 @@ ci-scan: flow-place
 	$(MAKE) --no-print-directory check-scan check-scan-case CHECKS_DB=$(CI_DB) CHECKS_WORK=$(CI_DIR)/checks
 
 # Sign-off: every stage to GDS, the sign-off command, then the checks that it does not make, and the
-# mirror and threshold runs on the RTL and both netlists. Each part runs even when an earlier one fails, and the
-# target fails if any did.
-SIGNOFF_OUT = $(BUILD)/signoff/psoct_engine_150_lp
-SIGNOFF_CORES ?= 8
+# mirror and threshold runs on the RTL and both netlists, for each layout. Each part runs even when
+# an earlier one fails, and the target fails if any did. The netlist is synthesized once, and the
+# two layouts are then built and judged side by side, each in its own build folder.
+# Release 2.2's layout is judged twice: at the 150 MHz grade's limits (psoct_engine_150) and at its
+# own 74 mW power goal (psoct_engine_150_lp). The runs of a layout go side by side, on
+# SIGNOFF_CORES each, and each writes its log beside its folder.
+SIGNOFF_OUT = $(BUILD)/signoff/$(SIGNOFF_MAIN)
+SIGNOFF_CORES ?= 4
+SIGNOFF_RUNS = $(addprefix signoff-run-,$(SIGNOFF_CONFIGS))
+SIGNOFF_LAYOUTS = base
 
-signoff: flow-final
+.PHONY: signoff-layout signoff-runs $(SIGNOFF_RUNS) $(addprefix signoff-,$(SIGNOFF_LAYOUTS))
+
+signoff: synth
+	$(MAKE) --no-print-directory -k -j 2 $(addprefix signoff-,$(SIGNOFF_LAYOUTS))
+
+$(addprefix signoff-,$(SIGNOFF_LAYOUTS)): signoff-%:
+	$(MAKE) --no-print-directory LAYOUT=$* signoff-layout
+
+signoff-layout: flow-final
 	status=0; \
-	signoff run signoff/psoct_engine_150_lp.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-runs || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	$(MAKE) --no-print-directory report-power || status=1; \
 	$(MAKE) --no-print-directory bench-runs BENCH_RUN_CHECKS=design,bench,gatesim || status=1; \
 	exit $$status
 
-# Outline, pins and supply pins equal release 1.2's, whose list was written from its routed DEF.
+signoff-runs: $(SIGNOFF_RUNS)
+
+$(SIGNOFF_RUNS): signoff-run-%:
+	mkdir -p $(BUILD)/signoff
+	signoff run signoff/$*.toml --out $(BUILD)/signoff/$* -j $(SIGNOFF_CORES) \
+	    > $(BUILD)/signoff/$*.log 2>&1; status=$$?; \
+	    grep -E '^(FAIL|OPEN|ERROR) ' $(BUILD)/signoff/$*.log; tail -3 $(BUILD)/signoff/$*.log; exit $$status
+
+# Outline, pins and supply pins equal the layout's reference (PINS_REFERENCE): release 1.2's, whose list
+# was written from its routed DEF, or the compact derivative's pin plan.
 # A copy of the DEF with m_axis_tlast moved by one track must fail on that pin alone.
-PINS_REFERENCE = tests/cases/pins_release_1.2.tsv
 PINS_DEF ?= $(FLOW_FINAL)/psoct_engine.def
 PINS_MOVED = $(BUILD)/checks/pins_moved.def
 

@@ -26,8 +26,14 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(SRAM_LIB_DIR)/$(SRAM)_fast_1p32V_m55C.lib
 export ADDITIONAL_LIBS = $(SRAM_LIB_DIR)/$(SRAM)_typ_1p20V_25C.lib
 
-# floorplan
+# floorplan: release 2.2's outline (FLOW_LAYOUT = base) or the compact derivative's 4:1 strip
+# (FLOW_LAYOUT = compact); the rest of the settings serve both layouts
+export FLOW_LAYOUT ?= base
+ifeq ($(FLOW_LAYOUT),compact)
+include $(FLOW_DIR)/floorplan_compact.mk
+else
 include $(FLOW_DIR)/floorplan.mk
+endif
 
 export MAKE_TRACKS = $(FLOW_DIR)/make_tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl

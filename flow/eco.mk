@@ -16,10 +16,10 @@ ECO_AREA_PER_PERIOD ?= 20
 .PHONY: eco-timing
 
 # sign-off timing of the routed layout, from a copy of the configuration that reads it
-$(ECO_WORK)/routed.toml: signoff/psoct_engine_150_lp.toml
+$(ECO_WORK)/routed.toml: signoff/$(SIGNOFF_MAIN).toml
 	mkdir -p $(@D)
-	sed 's#build/flow/final/#build/flow/routed/#' $< > $@
-	grep -q 'build/flow/routed/psoct_engine.def' $@
+	sed 's#$(BUILD)/flow/final/#$(BUILD)/flow/routed/#' $< > $@
+	grep -q '"$(BUILD)/flow/routed/psoct_engine.def"' $@
 
 $(ECO_SPEFS) &: $(FLOW_ROUTED)/psoct_engine.def $(ECO_WORK)/routed.toml
 	-signoff run $(ECO_WORK)/routed.toml --only slack --out $(ECO_TIMING_OUT) -j $(FLOW_CORES)
@@ -31,7 +31,7 @@ eco-timing: $(ECO_SPEFS)
 ECO_SCRIPTS = flow/eco_timing.tcl flow/optimization.tcl flow/fastroute.tcl flow/layer_parasitics.tcl \
 	flow/before_global_route.tcl
 ECO_INPUTS = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(ECO_SPEFS) $(ECO_SCRIPTS) \
-	flow/config.mk flow/routing.mk flow/clock_tree.mk flow/eco.mk constraints/shift.sdc
+	flow/config.mk $(FLOW_FLOORPLAN) flow/routing.mk flow/clock_tree.mk flow/eco.mk constraints/shift.sdc
 ECO_STAMP = $(ECO_WORK)/inputs.sha256
 
 $(ECO_STAMP): $(ECO_INPUTS)

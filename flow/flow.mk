@@ -6,7 +6,12 @@ FLOW_VIEWER ?= openroad
 FLOW_NETLIST ?= build/synth/psoct_engine.v
 FLOW_SDC ?= constraints/func.sdc
 FLOW_SHIFT_SDC ?= constraints/shift.sdc
-FLOW_WORK ?= $(abspath build/flow)
+BUILD ?= build
+FLOW_WORK ?= $(abspath $(BUILD)/flow)
+# the layout (flow/config.mk reads FLOW_LAYOUT) and its outline, configuration and floorplan check
+FLOW_LAYOUT ?= base
+FLOW_FLOORPLAN ?= flow/floorplan.mk
+SIGNOFF_MAIN ?= psoct_engine_150_lp
 # Results repeat exactly only at one thread count, so the count is fixed.
 FLOW_CORES ?= 6
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/psoct_engine/base
@@ -23,7 +28,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
 	OPENROAD_EXE=$(FLOW_OPENROAD) SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) \
 	SDC_FILE=$(abspath $(FLOW_SDC)) TIMING_SDC=$(abspath $(FLOW_SDC)) \
-	SHIFT_SDC=$(abspath $(FLOW_SHIFT_SDC)) NUM_CORES=$(FLOW_CORES) SRAM_LIB_DIR=$(FLOW_LIBS) $(FLOW_ARGS) \
+	SHIFT_SDC=$(abspath $(FLOW_SHIFT_SDC)) FLOW_LAYOUT=$(FLOW_LAYOUT) NUM_CORES=$(FLOW_CORES) SRAM_LIB_DIR=$(FLOW_LIBS) $(FLOW_ARGS) \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 FLOW_ENV = FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_RESULTS=$(FLOW_RESULTS) FLOW_LIBS=$(FLOW_LIBS) \
@@ -44,7 +49,7 @@ $(FLOW_LIBS)/%.lib: $(FLOW_PLATFORM)/lib/%.lib
 
 # Each stage starts again when its own scripts or settings change, and every later stage follows.
 # A change to the netlist, the constraints or a floorplan or placement script starts from the top.
-FLOW_PLACE_INPUTS = flow/config.mk flow/floorplan.mk $(addprefix flow/,floorplan.tcl make_tracks.tcl optimization.tcl \
+FLOW_PLACE_INPUTS = flow/config.mk $(FLOW_FLOORPLAN) $(addprefix flow/,floorplan.tcl unit_regions.tcl make_tracks.tcl optimization.tcl \
 	fastroute.tcl layer_parasitics.tcl scan_replace.tcl tapcell.tcl pdn.tcl sram_registers.tcl \
 	after_global_place.tcl scan_stitch.tcl spare_cells.tcl)
 FLOW_CTS_INPUTS = $(FLOW_SHIFT_SDC) flow/clock_tree.mk flow/after_clock_tree.tcl flow/clock_latency.tcl \
@@ -149,15 +154,17 @@ flow-final-image: $(FLOW_FINAL)/psoct_engine.def
 	    $(FLOW_VIEWER) -exit flow/save_image.tcl
 
 flow-early: $(FLOW_PLACED)/psoct_engine.def
-	signoff run signoff/psoct_engine_150_lp.toml --early $<
+	signoff run signoff/$(SIGNOFF_MAIN).toml --early $< --out $(BUILD)/signoff/early
 
 flow-clean:
 	rm -rf $(FLOW_WORK)
 
 # floorplan and scan targets on the placed design
 check-floorplan: $(FLOW_PLACED)/psoct_engine.def
-	python3 scripts/check_floorplan.py --def $< --config flow/config.mk --netlist $(FLOW_NETLIST)
+	python3 scripts/check_floorplan.py --def $< --config flow/config.mk --layout $(FLOW_LAYOUT) \
+	    --floorplan $(FLOW_FLOORPLAN) --netlist $(FLOW_NETLIST)
 
 # A bad floorplan must be rejected.
 check-floorplan-case:
-	! python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --config flow/config.mk
+	! python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --config flow/config.mk \
+	    --layout $(FLOW_LAYOUT) --floorplan $(FLOW_FLOORPLAN)

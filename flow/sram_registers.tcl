@@ -101,3 +101,6 @@ foreach sram [$block getInsts] {
   }
 }
 utl::info FLW 931 "$held SRAM read registers placed beside their pins"
+
+# the compact derivative's placement regions by unit (none in release 2.2's layout)
+source [file join [file dirname [info script]] unit_regions.tcl]

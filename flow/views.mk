@@ -1,6 +1,6 @@
 # Hand-off views of the routed block for chip integration
 
-VIEWS_DIR = build/views
+VIEWS_DIR = $(BUILD)/views
 
 # The views are the flow's final layout, from the database that the timing ECO stage wrote (make
 # flow-final), with the block's functional constraints.
@@ -121,7 +121,7 @@ views-check: $(addprefix $(VIEWS_CHECK_DIR)/,route.log density.log block_slow.lo
 
 # The block timed alone with the views must give the sign-off run's worst slacks of the functional
 # mode at both corners. It reads that run's report, so it runs after make signoff.
-VIEWS_SIGNOFF_REPORT ?= $(BUILD)/signoff/psoct_engine_150_lp/report.json
+VIEWS_SIGNOFF_REPORT ?= $(BUILD)/signoff/$(SIGNOFF_MAIN)/report.json
 
 $(VIEWS_CHECK_DIR)/signoff_match.log: $(VIEWS_CHECK_DIR)/block_slow.log $(VIEWS_CHECK_DIR)/block_fast.log \
 		$(VIEWS_SIGNOFF_REPORT) scripts/views_signoff_match.py

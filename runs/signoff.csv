@@ -16,19 +16,19 @@ psoct_engine,timed_endpoints,27926
 psoct_engine,wire_length_um,3.21207e+06
 psoct_engine_150,bench_line_cycles,2560.4
 psoct_engine_150,bench_pixel_cycles,4
-psoct_engine_150,cell_area_um2,1.16479e+06
+psoct_engine_150,cell_area_um2,1.17505e+06
 psoct_engine_150,core_area_um2,4.57712e+06
 psoct_engine_150,die_area_um2,4.61774e+06
-psoct_engine_150,excepted_endpoints,1362
+psoct_engine_150,excepted_endpoints,1382
 psoct_engine_150,exceptions,8
-psoct_engine_150,hold_slack_ns,0.103627
+psoct_engine_150,hold_slack_ns,0.108192
 psoct_engine_150,max_delays_ns,26
 psoct_engine_150,period_ns,6.666
-psoct_engine_150,power_mw,81.0123
-psoct_engine_150,setup_slack_ns,0.038468
-psoct_engine_150,synth_cells,69086
-psoct_engine_150,timed_endpoints,28325
-psoct_engine_150,wire_length_um,3.44872e+06
+psoct_engine_150,power_mw,79.162
+psoct_engine_150,setup_slack_ns,0.057512
+psoct_engine_150,synth_cells,70034
+psoct_engine_150,timed_endpoints,28391
+psoct_engine_150,wire_length_um,3.56725e+06
 psoct_engine_150_eco1,bench_line_cycles,2560.4
 psoct_engine_150_eco1,bench_pixel_cycles,4
 psoct_engine_150_eco1,cell_area_um2,1.16479e+06

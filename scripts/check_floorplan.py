@@ -10,7 +10,11 @@ from collections import defaultdict
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import floorplan  # noqa: E402
 
-UTILIZATION_RANGE = (44.0, 48.0)
+# starting utilization by layout: release 2.2's outline was sized at 46%; the compact derivative's is
+# the largest die within its goals, which puts the same netlist at about 57%
+UTILIZATION_RANGE = {"base": (44.0, 48.0), "compact": (55.0, 60.0)}
+# die goals of the compact derivative: area, width and height (its limits file)
+COMPACT_LIMITS = "signoff/psoct_engine_150_compact.limits.toml"
 ASPECT_TOLERANCE = 0.02
 HALO = 10.0
 SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
@@ -31,17 +35,20 @@ class Findings:
         return condition
 
 
-def read_settings(config):
-    """Exported variables of the flow config and the files it includes."""
+def read_settings(config, floorplan_file=None):
+    """Exported variables of the flow config and the files it includes, with the layout's floorplan
+    file in place of the floorplan files that the config includes by layout."""
     settings = {}
     folder = os.path.dirname(os.path.abspath(config))
     for line in open(config):
         include = re.match(r"\s*include\s+\$\(FLOW_DIR\)/(\S+)", line)
-        if include:
+        if include and not re.match(r"floorplan\w*\.mk$", include.group(1)):
             settings.update(read_settings(os.path.join(folder, include.group(1))))
         match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*)", line)
         if match:
             settings[match.group(1)] = match.group(2).strip()
+    if floorplan_file:
+        settings.update(read_settings(floorplan_file))
     return settings
 
 
@@ -109,7 +116,7 @@ def read_cell_lef(path):
     return sizes, outputs
 
 
-def check_outline(design, settings, findings, netlist):
+def check_outline(design, settings, findings, netlist, layout):
     die = design["die"]
     core = [float(v) for v in settings["CORE_AREA"].split()]
     findings.check([float(v) for v in settings["DIE_AREA"].split()] == die,
@@ -123,9 +130,15 @@ def check_outline(design, settings, findings, netlist):
         macro = floorplan.macro_size(floorplan.SRAM_LEF, floorplan.SRAM)
         used = floorplan.scan_cell_area(counts, areas) + counts.get(floorplan.SRAM, 0) * macro[0] * macro[1]
         start = 100.0 * used / (width * height)
-        findings.check(UTILIZATION_RANGE[0] <= start <= UTILIZATION_RANGE[1],
-                       f"starting utilization {start:.1f}%, outside {UTILIZATION_RANGE}")
+        low, high = UTILIZATION_RANGE[layout]
+        findings.check(low <= start <= high, f"starting utilization {start:.1f}%, outside {low} to {high}%")
         print(f"outline: core {width:.2f} x {height:.2f} um, starting utilization {start:.1f}%")
+    if layout == "compact":
+        area, max_width, max_height = floorplan.die_goals(COMPACT_LIMITS)
+        die_width, die_height = die[2] - die[0], die[3] - die[1]
+        findings.check(die_width * die_height <= area, f"die area {die_width * die_height:.0f} um2 over {area}")
+        findings.check(die_width <= max_width, f"die width {die_width:.2f} um over {max_width}")
+        findings.check(die_height <= max_height, f"die height {die_height:.2f} um over {max_height}")
     return core
 
 
@@ -295,17 +308,19 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", default="flow/config.mk")
+    parser.add_argument("--layout", choices=sorted(UTILIZATION_RANGE), default="base")
+    parser.add_argument("--floorplan", default="flow/floorplan.mk", help="the layout's outline settings")
     parser.add_argument("--netlist", help="synthesized netlist, for the starting utilization")
     args = parser.parse_args()
 
-    settings = read_settings(args.config)
+    settings = read_settings(args.config, args.floorplan)
     design = read_def(args.def_file)
     sizes, outputs = read_cell_lef(os.path.join(floorplan.PLATFORM, "lef", "sg13g2_stdcell.lef"))
     sizes[floorplan.SRAM] = floorplan.macro_size(floorplan.SRAM_LEF, floorplan.SRAM)
     findings = Findings()
 
     netlist = args.netlist if args.netlist and os.path.exists(args.netlist) else None
-    core = check_outline(design, settings, findings, netlist)
+    core = check_outline(design, settings, findings, netlist, args.layout)
     roles = check_macros(design, core, sizes, findings)
     check_keepouts(design, roles, core, sizes, findings)
     check_pins(design, roles, sizes, findings)

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Print the [power] sources of signoff/psoct_engine.common.toml from a routed DEF.
+"""Print the [power] sources of a layout's power file (signoff/psoct_engine.power.toml, or
+signoff/psoct_engine_compact.power.toml) from its routed DEF.
 
 The top level feeds each TopMetal1 strap of VDD and VSS at its north and south
 ends, 1 um inside the die, so each strap gives two sources.

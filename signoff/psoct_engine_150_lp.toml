@@ -1,6 +1,6 @@
 # psoct_engine, 150 MHz grade, release 2.2: the block at 6.666 ns with release 2.1's function and its power recovered
 include = ["signoff/psoct_engine_150_lp.limits.toml", "signoff/psoct_engine.common.toml",
-  "signoff/psoct_engine.modes.toml"]
+  "signoff/psoct_engine.modes.toml", "signoff/psoct_engine.power.toml"]
 name = "psoct_engine_150_lp"
 design = "design_150.json"
 # A whole run of the routed block takes about 40 minutes, and equivalence and DRC take the longest.
