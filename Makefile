@@ -22,6 +22,9 @@ SIGNOFF_CONFIGS = psoct_engine_150_compact
 SIGNOFF_MAIN = psoct_engine_150_compact
 BENCH_RUN_PREFIX = psoct_engine_150_compact
 PINS_REFERENCE = tests/cases/pins_compact.tsv
+# Results repeat exactly only at one thread count: the derivative's layout is pinned at four, so that
+# it runs beside release 2.2's (six) within the machine's cores.
+FLOW_CORES = 4
 else
 $(error LAYOUT is base or compact, not $(LAYOUT))
 endif
@@ -162,7 +165,9 @@ signoff: synth
 $(addprefix signoff-,$(SIGNOFF_LAYOUTS)): signoff-%:
 	$(MAKE) --no-print-directory LAYOUT=$* signoff-layout
 
-signoff-layout: flow-final
+# The flow's stages run one after the other, whatever -j the call was given.
+signoff-layout:
+	$(MAKE) --no-print-directory -j 1 flow-final
 	status=0; \
 	$(MAKE) --no-print-directory -k -j 2 signoff-runs || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
