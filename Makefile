@@ -33,7 +33,7 @@ export FLOW_LAYOUT := $(LAYOUT)
 export TMPDIR := /tmp
 
 .PHONY: all ci ci-model ci-function ci-layout model-test cases cases-check cases-check-case bench bench-runs \
-	ci-equiv ci-early ci-floorplan ci-scan ci-pins check-pins-release check-pins-release-case signoff own-checks report-power report-hold-cells drc-extra clean
+	ci-compact ci-equiv ci-equiv-place ci-early ci-floorplan ci-scan ci-pins check-pins-release check-pins-release-case signoff own-checks report-power report-hold-cells drc-extra clean
 
 all: ci
 
@@ -104,7 +104,7 @@ include tools/views.mk
 
 # Continuous integration: the model, the unit tests, the bench through sign-off, then synthesis and the
 # flow through global placement, which must prove equal to the RTL and pass the early sign-off run.
-ci: ci-model ci-function ci-layout
+ci: ci-model ci-function ci-layout ci-compact
 
 ci-model: model-test cases-check cases-check-case
 
@@ -117,16 +117,25 @@ CI_DEF = $(FLOW_PLACED)/psoct_engine.def
 ci-layout: flow-ci flow-place ci-floorplan check-floorplan-case ci-early ci-equiv ci-scan \
 	check-current-density-case check-pins-case ci-pins
 
+# the compact derivative's floorplan through placement, with its floorplan, scan and pin checks,
+# the early sign-off run and its placed netlist's proof against the same synthesized netlist
+ci-compact: synth
+	$(MAKE) --no-print-directory LAYOUT=compact flow-ci ci-floorplan check-floorplan-case ci-early ci-scan ci-pins \
+	    ci-equiv-place
+
 ci-pins: flow-place
 	$(MAKE) --no-print-directory check-pins-release check-pins-release-case PINS_DEF=$(CI_DEF)
 
 # The placed netlist is proved equal to the synthesized one register by register, and that one to
 # the RTL. A direct proof of the placed netlist left the squares of the averaging network undecided.
 CI_NETLIST = $(CI_DIR)/psoct_engine.v
-CI_EQ = ci
+CI_EQ = ci_$(LAYOUT)
 
 ci-equiv: synth flow-place
 	$(MAKE) --no-print-directory equiv EQ_NAME=$(CI_EQ)
+	$(MAKE) --no-print-directory ci-equiv-place
+
+ci-equiv-place: flow-place
 	$(MAKE) --no-print-directory $(CI_NETLIST)
 	$(MAKE) --no-print-directory equiv-layout equiv-layout-case EQ_NAME=$(CI_EQ)_place EQ_NETLIST=$(CI_NETLIST)
 
@@ -140,7 +149,7 @@ ci-floorplan: flow-place
 	    --floorplan $(FLOW_FLOORPLAN) --netlist $(SYNTH_NETLIST)
 
 ci-early: flow-place
-	signoff run signoff/psoct_engine_150_lp.toml --early $(CI_DEF) --out $(BUILD)/signoff/ci.early
+	signoff run signoff/$(SIGNOFF_MAIN).toml --early $(CI_DEF) --out $(BUILD)/signoff/ci.early
 
 ci-scan: flow-place
 	$(MAKE) --no-print-directory check-scan check-scan-case CHECKS_DB=$(CI_DB) CHECKS_WORK=$(CI_DIR)/checks
@@ -155,7 +164,7 @@ ci-scan: flow-place
 SIGNOFF_OUT = $(BUILD)/signoff/$(SIGNOFF_MAIN)
 SIGNOFF_CORES ?= 4
 SIGNOFF_RUNS = $(addprefix signoff-run-,$(SIGNOFF_CONFIGS))
-SIGNOFF_LAYOUTS = base
+SIGNOFF_LAYOUTS = base compact
 
 .PHONY: signoff-layout signoff-runs $(SIGNOFF_RUNS) $(addprefix signoff-,$(SIGNOFF_LAYOUTS))
 

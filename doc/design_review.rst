@@ -14,7 +14,10 @@ the specification), read by a reviewer who had no part in it, before the
 layout patch was signed off. Entries 48 to 56 are the review of the release
 2.2 power plan (section Release 2.2 power plan of the specification), read by
 a reviewer who had no part in it, with the first RTL changes of the plan on
-their branches and before they were merged.
+their branches and before they were merged. Entries 57 to 65 are the review of the
+compact derivative's plan (section Compact derivative of the specification),
+read by a reviewer who had no part in it, with the requirements and the
+trials of its floorplan, before the derivative's layout was signed off.
 
 .. list-table::
    :header-rows: 1
@@ -291,6 +294,90 @@ their branches and before they were merged.
      - low
      - The bench fails with "no vectors read" when it reads none.
      - ``make recur-unit``, and the bench on an empty vector file (UNIT FAIL)
+   * - 57
+     - ``make signoff`` built and judged release 2.2's layout only, while the
+       plan left the derivative's port paths, drop, current density and
+       power to sign-off, and its configuration and pin list were not in the
+       repository.
+     - high
+     - ``make signoff`` builds and judges both layouts, each in its own
+       build folder, and the derivative's configurations, power sources and
+       pin list are committed with the plan.
+     - ``make signoff`` on a clean checkout (SIGNOFF verdict of
+       ``psoct_engine_150_compact``, own checks on ``build/compact``)
+   * - 58
+     - The plan expected a shorter clock tree over the shorter strip, but the
+       trial's tree was longer (2.14 to 2.31 ns against 2.01 to 2.16 ns, 176
+       against 157 ps of skew), and the SRAM leads were 1.28 to 1.79 ns
+       against the plan's 1.2 ns aim. The plan's 2.21 ns was release 2.2's
+       ``s_axil_aclk`` arrival.
+     - medium
+     - The plan gives the trial's tree and leads. The leads are kept, since
+       the worst setup into an SRAM pin was +2.10 ns and the worst read hold
+       +1.31 ns after the tree; the flow bounds the lead from below only.
+     - sign-off ``slack`` and ``clocks``; the flow's lead lines for each
+       SRAM
+   * - 59
+     - The plan described the units in data-flow order, but free placement
+       put the recursion west of the differential stage and egress about
+       1.9 mm from its output pins, with ``m_axis_tready`` into
+       ``u_egress.used`` at +0.32 ns over 2.5 mm after the tree, and nothing
+       before sign-off watches these port paths.
+     - medium
+     - The plan gives the measured places and port slacks. Egress in a region
+       by its pins was taken to the routed block and lost 0.03 ns of setup
+       and 1.2 mW, so the flow places freely. A region for the port side
+       alone was not tried. The port paths are held to their budgets at
+       sign-off and through the views.
+     - sign-off ``slack`` (port budgets); ``make views-check LAYOUT=compact``
+       (port slacks through the views)
+   * - 60
+     - The power expectation was argued from wire length alone, with 2.1 mW
+       of margin to the goal, and a vectorless comparison of the trees
+       pointed the other way.
+     - medium
+     - Measured on the routed free-placement trial with the workload:
+       78.23 mW against 81.25 mW.
+     - sign-off ``power`` and ``goals`` of ``psoct_engine_150_compact``
+   * - 61
+     - The derivative starts at 57.3% utilization where the requirements
+       start a layout at 46%, and the plan did not say why.
+     - medium
+     - The plan states that the derivative's die goals fix the core at
+       3.654 mm2, where 46% would need 4.55 mm2, and judges the room for
+       repair by the density in the free area (46% placed). The floorplan
+       check holds this layout to 55 to 60%.
+     - ``make ci-floorplan LAYOUT=compact``
+   * - 62
+     - CI took the derivative through placement without its scan chains or
+       a proof of its placed netlist, although its chains are stitched by
+       location and differ from release 2.2's.
+     - medium
+     - ``ci-compact`` runs the scan shift through every chain, its broken
+       chains, and the placed netlist's proof with its changed-gate case.
+     - ``make ci-compact``
+   * - 63
+     - The band's track count used raw tracks and the history nets alone.
+     - low
+     - The plan uses the router's derated tracks (about 13% taken by the
+       history nets) and the trial's route counts across the band.
+     - the global route of the derivative (no overflow)
+   * - 64
+     - The plan argued hold from wire length, where hold follows skew, and
+       gave some figures wrongly (free area east of the rows, egress's
+       distance in release 2.2, the placed wire's source, the layers' use).
+     - low
+     - Hold is given from the trial's repair counts and the figures are
+       corrected.
+     - sign-off ``slack`` (hold at the fast corner)
+   * - 65
+     - The output stream moves 442.56 um west and the west pins 58.8 um down
+       in the derivative, and the plan spoke only of the pins' order.
+     - low
+     - The integration notes give the derivative's outline and pin
+       positions, and its own LEF and pin-order files come from its views.
+     - ``make views LAYOUT=compact``; the derivative's pin check against
+       its pin list
 
 
 Clock gating for release 1.1

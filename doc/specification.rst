@@ -1655,3 +1655,316 @@ repair moved with them: in the released layout the units' own logic is 2.1
 mW lower and the repair cells 2.6 mW higher than with the clock gates alone.
 The operand isolation saves about 0.1 mW by the toggle count. The goal of 74
 mW is missed by 5.2 mW, and what remains is set out in run record 13.
+
+Compact derivative
+------------------
+
+Release 3.0 adds a cost-down product of the 150 MHz grade: the same design
+(top module ``psoct_engine``, release 2.2's RTL as frozen at a6b4031, its
+ports, clocks, modes, seven 512 x 64 SRAMs and 384 spare cells) in a 4:1
+strip of at most 80% of the grade's die, with the grade's limits (power at
+most 81.25 mW) and the die goals of its own limits file: area at most
+3,694,191 um2, width at most 3,844.0 um and height at most 961.0 um. Both
+layouts come from one synthesis (``build/synth``); release 2.2's layout is
+built in ``build/`` and the derivative's in ``build/compact/``
+(``LAYOUT=compact``). The plan below is drawn from release 2.2's reports (run
+R4 of run record 13) and from trial placements and global routes of the
+derivative's floorplan, which are listed at the end.
+
+Why a smaller outline
+~~~~~~~~~~~~~~~~~~~~~
+
+In release 2.2's outline the standard cells fill about a third of the area
+that the SRAMs and their halos leave (1,175,049 um2 of placed cells in
+3,456,146 um2), the registers of the differential stage and of the recursion
+each spread over more than a millimetre, egress sits about 2 mm west of its
+output pins, and the router buys the arithmetic stages' 2.5 ns of growth
+after placement back with 13.67 mW of repair cells. A smaller strip shortens
+the average net and the strip's long trunks; it does not shorten a stage's
+logic depth, which stays as synthesized.
+
+Outline
+~~~~~~~
+
+The outline is the largest die on the row and site grid within the three die
+goals, with release 2.2's margins (eight sites east and west, one row north
+and south), written into ``flow/floorplan_compact.mk`` by
+``scripts/floorplan.py --limits`` from the limits file:
+
+=====================================  ======================  ======================
+Figure                                 Release 2.2             Compact derivative
+=====================================  ======================  ======================
+Die (um)                               4,286.40 x 1,077.30     3,843.84 x 960.12
+Die area (um2)                         4,617,739               3,690,548 (79.9%)
+Core (um)                              4,278.72 x 1,069.74     3,836.16 x 952.56
+Core aspect                            4.00                    4.03
+Utilization, section RTL freeze        45.7%                   57.3%
+Area left by SRAMs and halos (um2)     3,456,146               2,534,277
+Cell density there, synthesized        30.2%                   41.1%
+Cell density there, placed at 2.2      34.0%                   46.4%
+=====================================  ======================  ======================
+
+The utilization counts the synthesized netlist's cells with scan flip-flops
+(1,042,426 um2 for release 2.2's netlist) and the SRAMs (1,050,717 um2) over
+the core, as section RTL freeze does. The last row applies release 2.2's
+placed cell area (1,175,049 um2 with repair, clock tree, spares and hold
+cells) to each layout; a density under half leaves the router and the
+repair steps the room that the release 2.0 plan measured (taps, repair and
+the tree add 7 to 10 points). The die is 0.2% under the area goal, 0.16 um
+under the width goal and 0.88 um under the height goal; one more site or one
+more row would break a goal.
+
+The requirements start a layout at 46% utilization. The derivative's die
+goals fix its core at 3.654 mm2, and 46% would need 4.55 mm2, so the
+derivative starts at 57.3%, and the floorplan check holds this layout to 55
+to 60% where it holds release 2.2's to 44 to 48%. What the 46% rule protects
+is room for repair and routing, and the density in the free area (46% placed)
+is what we judge that by.
+
+Macro places
+~~~~~~~~~~~~
+
+The release 1.2 topology stays: a north row with the demux buffer at the
+input pin gap and ``u_hist0`` and ``u_hist1``, a south row with the
+calibration rows and ``u_hist2`` and ``u_hist3``, each history SRAM over its
+partner so that each pair faces across the band, 10 um between SRAMs and
+10 um halos as hard blockages. ``flow/floorplan.tcl`` computes every place
+from the core, so the same script serves both outlines. The topology is kept
+because its reasons hold in the strip: the early SRAM clocks and the read
+registers under each SRAM's pins fix the read paths in place, a facing pair
+puts a pair's two reads 570 um apart across the band (a row of four history
+SRAMs would put them up to 2.4 mm apart), and the calibration rows and the
+demux buffer sit at the west end where compensation and ingress start. Moving
+a history pair east would leave the averaging network's write bus and reads
+on the same lengths and shift free area from east to west, against the data
+flow.
+
+=====================================  ======================  ======================
+Place (um, lower left)                 Release 2.2             Compact derivative
+=====================================  ======================  ======================
+``u_demux_buf``                        (226.56, 882.18)        (226.56, 765.00)
+``u_hist0``, ``u_hist1``               x 1,593.60, 2,388.48    x 1,593.60, 2,388.48
+``u_cal_row0``, ``u_cal_row1``         x 3.84, 798.72          x 3.84, 798.72
+``u_hist2``, ``u_hist3``               x 1,593.60, 2,388.48    x 1,593.60, 2,388.48
+Band between the rows, edge to edge    687.06                  569.88
+Band, placeable (halos out)            667.06                  549.88
+Free area east of the rows             1,099.6 x 1,069.7       657.0 x 952.6
+North gap, ``u_demux_buf`` to          562.6 x 181.3           562.6 x 181.3
+``u_hist0`` (placeable)
+=====================================  ======================  ======================
+
+The west ends of both rows are unchanged, so the strip loses its width at
+the east end, in the free area where the recursion and egress stand, and its
+height in the band.
+
+Pin plan
+~~~~~~~~
+
+The sides and orders are release 1.2's, so the neighbours' pin-order files
+keep their order: the input stream on the north edge from 24.00 um east at
+2.4 um pitch (Metal4), the output stream on the south edge ending 20 um
+inside the core's east end at 2.4 um pitch (Metal4), and the AXI4-Lite,
+clock, reset, scan and test pins on the west edge at 2.1 um pitch (Metal3),
+spread both ways from the band's middle with ``clk`` there, and the supply
+pins on the TopMetal1 straps at the north and south edges. The positions that
+the outline gives:
+
+=====================================  ======================  ======================
+Pins (um, centre line)                 Release 2.2             Compact derivative
+=====================================  ======================  ======================
+Input stream, north edge, 76 pins      x 24.00 to 204.00       x 24.00 to 204.00
+Output stream, south edge, 45 pins     x 4,157.28 to 4,262.88  x 3,714.72 to 3,820.32
+West edge, 132 pins                    y 375.06 to 650.16      y 316.26 to 591.36
+``clk`` (``s_axil_aclk`` 2.1 below,    y 538.86                y 480.06
+``rst_n`` 2.1 above)
+Band between the SRAM halos            y 205.12 to 872.18      y 205.12 to 755.00
+=====================================  ======================  ======================
+
+The west pins take 275.1 um of the band's 549.9 um, with 111.1 um to spare
+below and 163.6 um above; ``flow/floorplan.tcl`` stops the flow if they
+leave the band. The output pins stand 541.8 um east of ``u_hist3``'s east
+edge. The pin check of the derivative holds its DEF to
+``tests/cases/pins_compact.tsv``, the list of these positions written by
+``scripts/pin_list.py`` from its floorplan DEF and frozen with this plan,
+and fails a copy with ``m_axis_tlast`` moved by one track.
+
+Unit placement
+~~~~~~~~~~~~~~
+
+The units follow the data flow from west to east: ingress behind the input
+pins and the demux buffer, the register file by the AXI4-Lite pins,
+compensation by the calibration rows, the averaging network between the
+history pairs, then the differential stage, the recursion and egress in the
+eastern part. Synthesis is flat, so only registers, SRAMs and clock gates
+keep their unit's name, and the placer sees the units only through their
+nets.
+
+Three ways to keep each unit's arithmetic together were weighed:
+
+- Placement regions by unit (``flow/unit_regions.tcl``). Every cell is given
+  the unit of the nearest register or SRAM that its output reaches, and the
+  unit's cells are held in a box along the strip during global placement;
+  the regions are removed after it, so repair, the tree and legalization are
+  free. The layout tool closes a region to all other cells, so the boxes
+  must tile the strip with a ring for the port buffers.
+- Placement density: release 2.2's attempt at 0.85 lost 0.22 ns of setup
+  (run record 13) because the repair cells then had no room beside the
+  stages they mend; 0.70 stays.
+- The timing-driven weights of global placement, which already pull the
+  critical nets of each stage together; they stay at the flow's values.
+
+The regions were tried at placement and global route on this floorplan (table
+below). A tiling of all seven units cut the averaging network from the
+eastern history pair and the reset copies from their loads, and forced the
+placer's timing buffers into the ring: wire grew 73% and the worst placed
+path fell to -1.87 ns. Regions for the recursion and egress alone, and for
+egress alone, each left the recursion's worst stage 0.2 to 0.3 ns worse than
+free placement and the routed wire longer, because they pulled egress's
+1,140 FIFO flip-flops away from the recursion that fills them. Taken to the
+routed block, egress alone in its region gave +0.039 ns of setup and 79.45 mW
+against +0.071 ns and 78.23 mW for free placement. Free placement in the
+smaller strip gave the best figures, so the derivative's flow sets no region
+(``UNIT_REGION_UNITS`` unset) and keeps the script for such trials. A region
+for egress's port registers and read side alone, which would leave the FIFO
+by the recursion, was not tried.
+
+Free placement does not follow the data flow in order. Measured on the
+trial's registers after the tree (median x), the differential stage stands
+at 3,115 um, east over the eastern pair and in the free area, the recursion
+at 1,519 um over the western pair and partly in the north gap, and egress at
+1,847 um in the band under the western pair, about 1.9 mm from its output
+pins (release 2.2: about 2.0 mm). The path from the differential stage to
+the recursion and on to egress thus crosses the western pair's band twice,
+on register-to-register paths that have the whole period. The output
+stream's port paths carry the long wires: after the tree,
+``m_axis_tdata[22]`` had +0.69 ns over 2.2 mm and ``m_axis_tready`` into
+``u_egress.used`` +0.32 ns over 2.5 mm (release 2.2 at the same stage: +0.50
+and +0.25 ns). They are judged against the locked 3.3 ns budget by
+sign-off's ``slack`` and through the views (``make views-check``).
+``m_axis_tready`` reaches the FIFO's read-side counter without a register
+at the port, in the RTL as frozen for release 2.2.
+
+History buses
+~~~~~~~~~~~~~
+
+Each SRAM has its 64 read-data, 64 write-data and mask pins on Metal2 along
+its whole inner edge (10.6 to 773.6 um), so a facing pair's buses cross the
+band upright. Per pair the band carries two 60-bit read buses from the read
+registers under each SRAM to the pair's adders, the pair sum (about 62 bits)
+to the averaging network's squarers, and the 60-bit write bus, which runs
+along the band to all four history SRAMs.
+
+=====================================  ======================  ======================
+Band, per history pair                 Release 2.2             Compact derivative
+=====================================  ======================  ======================
+Upright tracks over a pair's width     3,268 (Metal2, Metal4 at 0.48 um, 784 um)
+Upright nets crossing the band         about 250 (read, sum, write)
+Length of an upright net               up to 667 um            up to 550 um
+Level tracks in the band               3,176 (Metal3, Metal5)  2,618 (Metal3, Metal5)
+Level nets along the band              write bus 60, control and unit nets
+=====================================  ======================  ======================
+
+The global router derates Metal2 by 60 to 65% and Metal3 by 50%
+(``flow/fastroute.tcl``), which leaves about 1,960 upright tracks over a
+pair, so the history nets take about 13% of them, and the shorter band
+shortens these nets by 18%. The level tracks fall by 18% with the band's
+height, and the band also carries the traffic of the units that stand in it.
+Counted from the free-placement trial's global routes across upright cuts in
+the band, about 600 to 870 routes run on Metal3 and 265 to 313 on Metal5, against
+1,309 tracks a layer (655 on Metal3 after derating). The trial's global route
+uses 15 to 28% of each layer over the whole die with no overflow, and its
+tightest area lies in the east free area among the recursion's cells (93% of
+what detailed routing can fill), not in the band or at a macro corner.
+
+Power grid, drop and current
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is release 2.2's (``flow/pdn.tcl``): Metal1 rails under TopMetal1
+straps 2.2 um wide every 151.2 um a net, Metal5 straps over the SRAMs, and the
+top level feeding each TopMetal1 strap at its north and south ends
+(``signoff/psoct_engine_compact.power.toml``, written by
+``scripts/power_sources.py``). The strip has 25 straps a net over 3,836 um
+(28 in release 2.2). About 66 mA over 25 straps is 2.6 mA a strap (2.4 in
+release 2.2), each 958 um long instead of 1,075 um, so a strap's own drop
+(I x R / 8) stays within 1% of release 2.2's; the drop of 0.49% at sign-off
+should stay near 0.5%. The current density grows with the local cell
+density: release 2.2's worst was 46.9% of the limit on Metal1 rails, and a
+third more cells a row (46% density against 34%) gives about 63%, under the
+limit. Sign-off's ``ir`` check and the project's current-density check judge
+both.
+
+Clock tree, SRAM leads and spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree settings stay (clusters of eight, the builder's own levels, skew
+bound 0.15 ns). A shorter strip would suggest a shorter trunk, but the
+trial's tree came out longer: 2.14 to 2.31 ns of ``clk`` latency at the slow
+corner against 2.01 to 2.16 ns in release 2.2, 176 ps of skew against 157 ps,
+and 192 mm of clock wire against 187 mm, with 11 to 13 levels. The tree
+builder kept to the drive-1 buffer's family along the ways to the registers,
+so that every way is built alike, which it counts as 18% of the latency. The
+denser rows put more sinks under each leaf region, and we have not traced the
+longer tree further. It costs the OCV on unshared branches and some clock
+power, and both are judged by sign-off's ``slack``, ``clocks`` and ``power``.
+
+Each SRAM's early clock taps a higher tree level through its own buffer
+(``flow/sram_clock.tcl``), aimed at a 1.2 ns lead; a lead under 0.85 ns stops
+the flow, and there is no upper bound. The trial's leads were 1.30 to 1.42 ns
+at the history SRAMs, 1.28 and 1.65 ns at the calibration rows and 1.79 ns at
+the demux buffer (release 2.2: 1.10 to 1.21 ns), because the nets with room
+one level up lead by more. A larger lead only moves margin from the SRAM
+inputs to the reads: after the tree the worst setup into an SRAM pin was
++2.10 ns and the worst read hold at the fast corner +1.31 ns, so the leads
+stand. The port registers' arrivals must stay within the sign-off rule
+around the mean arrival at both ends of the strip (the trial: within 0.06
+ns at both corners).
+
+Hold follows skew, not wire length. The trial's hold repair after the tree
+found 548 ends (451 buffers) against release 2.2's 415 (403), and after
+global routing 94 (238) against 398 (463). The flow's hold repair margin of
+0.1 ns stays, and the fast-corner hold at sign-off is set by it.
+
+The 32 spare groups stand on the same grid of 16 columns at 35% and 65% of
+the core height, both inside the band (337.2 and 622.9 um against the band's
+205.1 to 755.0 um), and the two groups nearest the register file's
+flip-flops take ``s_axil_aclk``, as in release 2.2.
+
+Expected figures
+~~~~~~~~~~~~~~~~
+
+The trials' global routes give 4.56 m of global-route wire against release
+2.2's 4.72 m (3.4% less) and +0.15 ns of estimated setup after repair at
+global route against +0.10 ns, with no overflow. We therefore expect the
+routed wire about 3 to 4% under release 2.2's 3.567 m, repair cells about as
+many as in release 2.2 (the stages' depth sets most of them), and power at
+or a little under release 2.2's 79.16 mW, inside the grade's 81.25 mW.
+
+Trials
+~~~~~~
+
+Placement trials (``make LAYOUT=compact flow-place flow-timing``, regions by
+``UNIT_REGION_UNITS``) and global routes, against release 2.2's placed
+database timed with the same script. The SRAM read paths (-0.68 to -0.69 ns
+in every row) are mended by the early SRAM clocks after the tree and are
+left out of the worst non-SRAM column.
+
+=====================================  ===========  =============  ===========  ==============
+Trial                                  Placed wire  Worst placed   Global-route Setup after
+                                       (HPWL, m)    path, non-SRAM wire (m)     repair at GRT
+=====================================  ===========  =============  ===========  ==============
+Release 2.2 (R4 build)                 2.910        -0.957 recur.  4.717        +0.10
+Derivative, free placement             2.823        -0.639 recur.  4.557        +0.15
+Derivative, all seven units in regions 4.891        -1.869 comp.   not run      not run
+Derivative, recursion and egress       2.875        -0.932 recur.  not run      not run
+Derivative, egress alone               2.930        -0.856 recur.  4.716        +0.13
+=====================================  ===========  =============  ===========  ==============
+
+Both global-routed trials were also taken through detailed routing and
+judged by sign-off's ``power`` and ``slack``: free placement +0.071 ns setup,
++0.104 ns hold, 78.23 mW; egress in its region +0.039 ns, +0.104 ns, 79.45
+mW.
+
+The placed wire is the global placer's final half-perimeter figure
+(detailed placement reads about 4% more in every row). The placement trials
+ran on six threads and the global routes on four, the derivative's pinned
+count.
