@@ -19,6 +19,39 @@ Those of releases 1.1 to 2.0 differ by at most 0.5 point (Metal1 25.27% in
 release 2.0 against 25.00%, Metal5 6.34% against 6.40%), and no rule changes
 side.
 
+Release 3.0: compact derivative
+-------------------------------
+
+Release 3.0 adds a second product of the 150 MHz grade, the compact
+derivative (``psoct_engine_150_compact``): release 2.2's netlist, function,
+register map, clocks and port budgets in a smaller strip. Release 2.2's
+layout stays a product of its own, now signed off at the grade's limits as
+well. For a top that takes the derivative, the following changes.
+
+* The outline is 3,843.84 x 960.12 um (3.69 mm2, 79.9% of release 2.2's
+  die), a 4:1 strip placed between the same neighbours. Its views (GDS, LEF,
+  slow and fast Liberty, netlist, SPEF, SDC and pin-order files) are its own,
+  from ``make views LAYOUT=compact`` in ``build/compact/views``.
+* The pins keep release 1.2's sides and order, so the neighbours' pin-order
+  files list the same pins in the same order, but their positions follow the
+  outline: the input stream stays at x 24.00 to 204.00 um on the north edge,
+  the output stream moves 442.56 um west to x 3,714.72 to 3,820.32 um on the
+  south edge, and the west pins move 58.8 um down to y 316.26 to 591.36 um
+  (``clk`` at 480.06 um). The supply straps keep their pitch, 25 of VDD and
+  26 of VSS (``tests/cases/pins_compact.tsv`` lists every
+  shape).
+* The block draws 78.23 mW on the sustained workload (typical corner), 65.2
+  mA from the supply, and the static drop is 0.44% (5.3 mV) with every strap
+  fed at both ends.
+* The clock insertion delay is 2.52 ns at the slow corner (the budgets'
+  reference), and the SRAMs' clock pins lead the registers by 1.28 to 1.79
+  ns, so the models' earliest ``clk`` arrival is an SRAM's, 0.68 ns slow.
+* Through its models the worst port slacks at the slow corner are +0.628 ns
+  on ``m_axis_tready`` (+0.294 ns for release 2.2), +0.878 ns on the input
+  stream and +0.963 ns on the output stream. At the fast corner the worst
+  hold is +0.104 ns on the AXI4-Lite inputs. The models stay within 7 ps of
+  the block at every port path.
+
 Release 2.2
 -----------
 

@@ -29,6 +29,21 @@ psoct_engine_150,setup_slack_ns,0.057512
 psoct_engine_150,synth_cells,70034
 psoct_engine_150,timed_endpoints,28391
 psoct_engine_150,wire_length_um,3.56725e+06
+psoct_engine_150_compact,bench_line_cycles,2560.4
+psoct_engine_150_compact,bench_pixel_cycles,4
+psoct_engine_150_compact,cell_area_um2,1.16258e+06
+psoct_engine_150_compact,core_area_um2,3.65417e+06
+psoct_engine_150_compact,die_area_um2,3.69055e+06
+psoct_engine_150_compact,excepted_endpoints,1382
+psoct_engine_150_compact,exceptions,8
+psoct_engine_150_compact,hold_slack_ns,0.103663
+psoct_engine_150_compact,max_delays_ns,26
+psoct_engine_150_compact,period_ns,6.666
+psoct_engine_150_compact,power_mw,78.2271
+psoct_engine_150_compact,setup_slack_ns,0.07107
+psoct_engine_150_compact,synth_cells,70034
+psoct_engine_150_compact,timed_endpoints,28391
+psoct_engine_150_compact,wire_length_um,3.36905e+06
 psoct_engine_150_eco1,bench_line_cycles,2560.4
 psoct_engine_150_eco1,bench_pixel_cycles,4
 psoct_engine_150_eco1,cell_area_um2,1.16479e+06
