@@ -139,11 +139,11 @@ Picture
 .. image:: images/11-release-2.0.png
 
 Registers and SRAMs by unit: ingress green, compensation yellow, averaging
-network teal, differential stage orange, recursion pink, egress olive,
+network teal, differential stage pink, recursion orange, egress olive,
 register file brown, spare cells blue. The netlist is flat, so the gates
 between the registers carry no unit's name and are not coloured. Egress
 settled in the middle of the strip, beside the averaging network's history
-columns, not at the output pins, and the recursion took the east quarter.
+columns, not at the output pins, and the differential stage took the east quarter.
 
 Verdict lines
 -------------

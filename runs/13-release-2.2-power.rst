@@ -162,7 +162,7 @@ Picture
 .. image:: images/13-release-2.2.png
 
 Registers and SRAMs by unit: ingress green, compensation yellow, averaging
-network teal, differential stage orange, recursion pink, egress olive,
+network teal, differential stage pink, recursion orange, egress olive,
 register file brown, spare cells blue.
 
 Verdict lines

@@ -17,7 +17,7 @@ axis of pixels whose uniformity is below a threshold, and another
 IHP SG13G2 with seven 512x64 SRAMs, placed as a 4:1 strip between the FFT
 block (north) and the scan converter (south).
 
-![Routed layout of release 2.2: registers and SRAMs of ingress (green), compensation (yellow), averaging network (teal), differential stage (orange), recursion (pink), egress (olive), register file (brown), and the spare cells (blue)](doc/images/layout.png)
+![Routed layout of release 2.2: registers and SRAMs of ingress (green), compensation (yellow), averaging network (teal), differential stage (pink), recursion (orange), egress (olive), register file (brown), and the spare cells (blue)](doc/images/layout.png)
 
 ## Targets and results
 
