@@ -11,3 +11,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,note
 09-release-1.1,5747df5,signoff,0.356,0,0.089,0,0,75016,1064309,82 group clock gates; 61.9 mW against at most 65; RTL frozen at 47630b6; proved equal to release 1.0 with the gates as enables
 10-release-1.2-eco,b484568,signoff,0.353,0,0.090,0,0,75188,1067138,functional ECO on release 1.1 for CTRL.UNIFORMITY_MIN; 230 cells added and 58 removed; none moved; 503 nets rerouted; 62.0 mW
 13-release-2.2-power,4956cca,signoff,0.058,0,0.108,0,0,86564,1175049,power plan: 343 bits behind clock gates and reworked selects; 79.16 mW against a 74.0 mW goal (open); SIGNOFF OPEN with the power goal alone; lock and record passed
+14-release-2.2-grade-limits,6051156,signoff,0.058,0,0.108,0,0,86564,1175049,release 2.2's layout at the 150 MHz grade's limits: SIGNOFF PASS psoct_engine_150 (30 passed) in make signoff and --release; psoct_engine_150_lp OPEN with its 74 mW goal alone

@@ -91,12 +91,27 @@ The goal of 74.0 mW is missed by 5.2 mW after the plan and three further
 attempts, and stands open in `signoff/pending` with this figure. Setup and
 hold keep more than release 2.1's margins.
 
+Release 2.2 is signed off at the 150 MHz grade's limits
+(runs/14-release-2.2-grade-limits.rst). `signoff/psoct_engine_150.toml` is
+back with the locked grade limits, its record rows were renewed with
+`--record` on run R4's build, and `make signoff` judges the layout under
+both configurations. From a clean checkout of 6051156 beside the lock on an
+empty build folder (run R5, 54 min 21 s, exit 0):
+
+    SIGNOFF PASS psoct_engine_150: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF OPEN psoct_engine_150_lp (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, levels, faults
+
+and `signoff run signoff/psoct_engine_150.toml --release` on that build ended
+`SIGNOFF PASS psoct_engine_150: 30 passed`, with the lock, goals and record
+judged. The figures are run R4's, figure for figure.
+
 Closed: release 2.1's function folded into the sources with the locked bench
 and cases unchanged and the lock judged; `AXIS_NEGATE` without its phase
 register or exception; the spare groups nearest the register file on
 `s_axil_aclk`; the power plan and its review; timing, DRC, LVS, IR drop,
-outline and pins at the 150 MHz limits; the views. Open: the power goal, and
-with it the release bars.
+outline and pins at the 150 MHz limits; the views; sign-off and the release
+bars at the 150 MHz grade's limits (`psoct_engine_150`). Open: the 74 mW power
+goal, and with it the release bars of `psoct_engine_150_lp`.
 
 ## Release 2.1
 
