@@ -2,7 +2,8 @@ psoct_engine integration notes
 ==============================
 
 ``psoct_engine`` is handed to chip integration as a hardened block: a
-4,286.40 x 1,077.30 um strip in IHP SG13G2 that is placed between the FFT
+4,286.40 x 1,077.30 um strip in IHP SG13G2 (3,843.84 x 960.12 um for the
+compact derivative of release 3.0) that is placed between the FFT
 block to the north and the scan converter to the south, with the AXI4-Lite
 interconnect and the clocks arriving from the west. Its signals are
 routed on Metal1 to Metal5, its supply pins are TopMetal1 straps over the
@@ -26,7 +27,9 @@ Release 3.0 adds a second product of the 150 MHz grade, the compact
 derivative (``psoct_engine_150_compact``): release 2.2's netlist, function,
 register map, clocks and port budgets in a smaller strip. Release 2.2's
 layout stays a product of its own, now signed off at the grade's limits as
-well. For a top that takes the derivative, the following changes.
+well. For a top that takes the derivative, the following changes. The
+figures come from its views and sign-off run in run R6 of
+runs/15-release-3.0-compact.rst.
 
 * The outline is 3,843.84 x 960.12 um (3.69 mm2, 79.9% of release 2.2's
   die), a 4:1 strip placed between the same neighbours. Its views (GDS, LEF,

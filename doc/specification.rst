@@ -1968,3 +1968,13 @@ The placed wire is the global placer's final half-perimeter figure
 (detailed placement reads about 4% more in every row). The placement trials
 ran on six threads and the global routes on four, the derivative's pinned
 count.
+
+Measured
+~~~~~~~~
+
+The derivative's layout, signed off in run R6 of run record 15, has 3.369 m
+of wire (5.6% under release 2.2's 3.567 m), 22,383 repair and hold buffers
+(10.92 mW) against 27,622 (13.67 mW), and draws 78.23 mW against 79.16 mW.
+Setup is +0.071 ns at the slow corner and hold +0.104 ns at the fast corner,
+the static drop 0.44%. Both layouts repeat exactly from a clean checkout:
+run R6 wrote the same final DEF for each as the working builds before it.

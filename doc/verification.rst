@@ -1232,6 +1232,28 @@ whose extra bench holds the mirror and threshold runs: 100% of 1,118 lines,
 control set (one set aside). The mutants are drawn from the RTL, so these
 are not the mutants of release 2.1.
 
+Release 3.0
+-----------
+
+The compact derivative has release 2.2's RTL, bench and cases, so the
+function is verified as for release 2.2, and its sign-off run repeats the
+bench, coverage and mutants. What changes is the layout, and the runs that
+look at a layout run on both:
+
+* sign-off ``gatesim`` (the locked bench on the derivative's synthesized and
+  final netlists) and ``make bench-runs LAYOUT=compact`` (the mirror and
+  threshold runs on the RTL and both netlists),
+* sign-off ``equiv`` and ``rtl`` on the derivative's final netlist, and in CI
+  the proof of its placed netlist against the synthesized one, with a
+  changed-gate case that must fail,
+* the scan shift through every chain of its stitched netlist, with three
+  broken copies that must fail on the broken chains alone (``make ci-scan``
+  and the own checks of ``make signoff``),
+* its floorplan check against its own outline and the 55 to 60% starting
+  utilization that its die goals give, with the bad floorplan case, and its
+  pin check against ``tests/cases/pins_compact.tsv``, with a copy whose
+  ``m_axis_tlast`` moved one track that must fail.
+
 Known limits
 ------------
 

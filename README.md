@@ -10,45 +10,103 @@ overlying rotation with a quaternion recursion. For every depth it sends
 scan converter, one pixel every four cycles. Release 2.0 runs at 150 MHz, a
 50 kHz A-line rate; releases 1.0 to 1.2 ran at 120 MHz (40 kHz). Release 2.2
 is the same 150 MHz grade with its power cut from 81.06 to 79.16 mW, short
-of its 74 mW goal. A register
+of its 74 mW goal, and signed off at the grade's limits. Release 3.0 adds a
+compact derivative of the grade: the same netlist in a strip of 80% of the
+die. A register
 field (`CTRL.UNIFORMITY_MIN`, from release 1.2) blanks the retardation and
 axis of pixels whose uniformity is below a threshold, and another
 (`CTRL.AXIS_NEGATE`, from release 2.1) mirrors the axis angle of a line. It is one flat block in
 IHP SG13G2 with seven 512x64 SRAMs, placed as a 4:1 strip between the FFT
 block (north) and the scan converter (south).
 
+![Routed layout of the compact derivative (release 3.0): registers and SRAMs of ingress (green), compensation (yellow), averaging network (teal), differential stage (pink), recursion (orange), egress (olive), register file (brown), and the spare cells (blue)](runs/images/15-release-3.0-compact.png)
+
 ![Routed layout of release 2.2: registers and SRAMs of ingress (green), compensation (yellow), averaging network (teal), differential stage (pink), recursion (orange), egress (olive), register file (brown), and the spare cells (blue)](doc/images/layout.png)
 
 ## Targets and results
 
-Main is release 2.2 (runs/13-release-2.2-power.rst). Its sources carry
+Main builds two products from one synthesis: release 2.2's layout in the 150
+MHz grade's outline (`build/`) and the compact derivative of release 3.0
+(`build/compact/`, runs/15-release-3.0-compact.rst), whose configuration is
+`signoff/psoct_engine_150_compact.toml`, with the grade's limits and its die
+goals. The figures of both come from `make signoff` on a clean checkout of
+b27d42f placed beside the lock, with an empty build folder (run R6 of run
+record 15), and from `make views views-check`, `make views views-check
+LAYOUT=compact` and the `--release` runs on that build.
+
+Release 2.2 is in runs/13-release-2.2-power.rst and runs/14-release-2.2-grade-limits.rst. Its sources carry
 release 2.1's function, so `CTRL.AXIS_NEGATE` is an ordinary `CTRL` bit, and
-its sign-off configuration is `signoff/psoct_engine_150_lp.toml`, with the
-150 MHz limits and a power goal of 74.0 mW. The release 2.2 figures come from
+its sign-off configurations are `signoff/psoct_engine_150.toml`, with the
+150 MHz limits, and `signoff/psoct_engine_150_lp.toml`, with a power goal of
+74.0 mW. Release 2.2's figures are the same in run R6 and came first from
 `make signoff` on a clean checkout of 4956cca placed beside the lock,
 with an empty build folder (run R4 of that record), and from `make views
 views-check` and `signoff run signoff/psoct_engine_150_lp.toml --release` on
 that build. Releases 2.0 and 2.1 are rebuilt from c0d6e54 (see below), where
 their make targets and configurations are.
 
-| Target | Specification | Release 2.2 | Release 2.1 (metal ECO) | Release 2.0, 150 MHz | Run |
-| --- | --- | --- | --- | --- | --- |
-| Core clock, setup at slow 1.08 V 125 C | 150 MHz (6.666 ns) from 2.0; 250 ps uncertainty, 5% OCV; 2.2 keeps at least 2.1's +0.037 ns | +0.058 ns | +0.037 ns | +0.038 ns | 13, 12, 11 |
-| Hold at fast and slow | 50 ps uncertainty | +0.108 ns (fast), +0.307 ns (slow) | +0.104 ns (fast), +0.311 ns (slow) | +0.104 ns (fast), +0.312 ns (slow) | 13, 12, 11 |
-| AXI4-Lite clock | half the core clock, synchronous | met, no exception (AXIS_NEGATE on s_axil_aclk) | met, with a two-cycle path into AXIS_NEGATE (exception with assertions) | met in the same run | 13, 12, 11 |
-| Scan shift mode | 25 MHz | setup +14.72 ns, hold +0.108 ns | setup +14.89 ns, hold +0.104 ns | setup +14.90 ns, hold +0.104 ns | 13, 12, 11 |
-| Port budgets | 3.75 ns input stream, 3.3 ns output stream, 9.2 ns AXI4-Lite | met; views within 9 ps of the block, and the block timed with the views gives sign-off's slacks; worst +0.294 ns (`m_axis_tready`) | met; views within 8 ps of the block, and the block timed with the views gives sign-off's slacks; worst +0.737 ns (`m_axis_tready`) | met; views within 9 ps of the block; worst +0.733 ns (`m_axis_tready`) | 13, 12, 11 |
-| Power, sustained workload, typical | at most 74.0 mW for 2.2, 81.25 mW for 2.0 and 2.1 | 79.16 mW, goal missed (open) | 81.06 mW | 81.01 mW | 13, 12, 11 |
-| Pixel interval | 4 cycles | 4.0 | 4.0 | 4.0 (`bench_pixel_cycles`) | bench workload |
-| A-line period | at most 3,000 cycles | 2,560.4 | 2,560.4 | 2,560.4 (`bench_line_cycles`) | bench workload |
-| Bit-exact against the model | RTL and netlist | every bench run, the mirror and threshold runs on the RTL, the synthesized and the final netlist | every bench run, the mirror and threshold runs on the patched RTL, the patched release netlist and the ECO's final netlist | every bench run and the threshold run on the RTL, the synthesized and the final netlist | 13, 12, 11 |
-| Static IR drop | at most 3% per rail | 0.49% (5.9 mV) | 0.48% | 0.48% (5.8 mV) | 13, 12, 11 |
-| Current density | technology LEF limits | worst 46.9% (Metal1) | worst 40.1% (Metal1, run R3) | worst 40.1% (Metal1) | own check on 13, 12, 11 |
-| Outline and pins | die at most 4,286.4 x 1,077.3 um; 2.0 drops into release 1.2's place | die and all 255 pins equal to release 1.2's | unchanged: base layers, pins, order, outline and tree frozen (sign-off `frozen`), pins equal to release 1.2's | 4,286.40 x 1,077.30 um, die and all 255 pins equal to release 1.2's | own check on 13, 12, 11 |
-| Global-route overflow | none | 0 | 0 | 0 | 13, 12, 11 |
-| DRC, LVS | clean | 0 markers (main rules), LVS clean | 0 markers (main rules), LVS clean | 0 markers (main rules), LVS clean | 13, 12, 11 |
-| Size | about 31,000 cells planned | 69,351 cells, 6,487 flip-flops, 92 clock gates, 384 spare cells | no cell added, removed, moved or resized; 60 of 384 spare cells used; 120 nets rerouted (at most 130) | 68,368 cells, 6,478 flip-flops, 86 clock gates, 384 spare cells (planned size corrected to about 68,000) | 13, 12, 11 |
-| Coverage, mutants | limits of the specification | 100% lines (1,118), 99.5% branches (429 of 431); mutants 100% (30 of 30) and 95% of control (19 of 20) | 100% lines (1,246), 98.8% branches (424 of 429); mutants 93.3% (28 of 30) and 95% of control (19 of 20), run R3 | 100% lines, 99.0% branches; 93.3% and 95% | 13, 12, 11 |
+| Target | Specification | Release 3.0, compact derivative | Release 2.2 | Release 2.1 (metal ECO) | Release 2.0, 150 MHz | Run |
+| --- | --- | --- | --- | --- | --- | --- |
+| Core clock, setup at slow 1.08 V 125 C | 150 MHz (6.666 ns) from 2.0; 250 ps uncertainty, 5% OCV; 2.2 keeps at least 2.1's +0.037 ns | +0.071 ns | +0.058 ns | +0.037 ns | +0.038 ns | 15, 13, 12, 11 |
+| Hold at fast and slow | 50 ps uncertainty | +0.104 ns (fast, 0.3 ps under 2.1 at the AXI4-Lite inputs, padded to the flow's 0.1 ns), +0.275 ns (slow) | +0.108 ns (fast), +0.307 ns (slow) | +0.104 ns (fast), +0.311 ns (slow) | +0.104 ns (fast), +0.312 ns (slow) | 15, 13, 12, 11 |
+| AXI4-Lite clock | half the core clock, synchronous | met, no exception | met, no exception (AXIS_NEGATE on s_axil_aclk) | met, with a two-cycle path into AXIS_NEGATE (exception with assertions) | met in the same run | 15, 13, 12, 11 |
+| Scan shift mode | 25 MHz | setup +13.80 ns, hold +0.104 ns | setup +14.72 ns, hold +0.108 ns | setup +14.89 ns, hold +0.104 ns | setup +14.90 ns, hold +0.104 ns | 15, 13, 12, 11 |
+| Port budgets | 3.75 ns input stream, 3.3 ns output stream, 9.2 ns AXI4-Lite | met; views within 7 ps of the block, and the block timed with the views gives sign-off's slacks; worst +0.621 ns (`m_axis_tready`) | met; views within 9 ps of the block, and the block timed with the views gives sign-off's slacks; worst +0.294 ns (`m_axis_tready`) | met; views within 8 ps of the block, and the block timed with the views gives sign-off's slacks; worst +0.737 ns (`m_axis_tready`) | met; views within 9 ps of the block; worst +0.733 ns (`m_axis_tready`) | 15, 13, 12, 11 |
+| Power, sustained workload, typical | at most 74.0 mW for 2.2's own goal, 81.25 mW for the grade (2.0, 2.1, 2.2 and 3.0) | 78.23 mW (at most 81.25) | 79.16 mW, goal missed (open) | 81.06 mW | 81.01 mW | 15, 13, 12, 11 |
+| Pixel interval | 4 cycles | 4.0 | 4.0 | 4.0 | 4.0 (`bench_pixel_cycles`) | bench workload |
+| A-line period | at most 3,000 cycles | 2,560.4 | 2,560.4 | 2,560.4 | 2,560.4 (`bench_line_cycles`) | bench workload |
+| Bit-exact against the model | RTL and netlist | every bench run, the mirror and threshold runs on the RTL, the synthesized and the final netlist | every bench run, the mirror and threshold runs on the RTL, the synthesized and the final netlist | every bench run, the mirror and threshold runs on the patched RTL, the patched release netlist and the ECO's final netlist | every bench run and the threshold run on the RTL, the synthesized and the final netlist | 15, 13, 12, 11 |
+| Static IR drop | at most 3% per rail | 0.44% (5.3 mV) | 0.49% (5.9 mV) | 0.48% | 0.48% (5.8 mV) | 15, 13, 12, 11 |
+| Current density | technology LEF limits | worst 37.6% (Metal1) | worst 46.9% (Metal1) | worst 40.1% (Metal1, run R3) | worst 40.1% (Metal1) | own check on 15, 13, 12, 11 |
+| Outline and pins | die at most 4,286.4 x 1,077.3 um, 2.0 drops into release 1.2's place; 3.0 at most 3,694,191 um2, 3,844.0 x 961.0 um, a 4:1 strip | 3,843.84 x 960.12 um (3,690,548 um2); die and all 255 pins equal to its pin plan | die and all 255 pins equal to release 1.2's | unchanged: base layers, pins, order, outline and tree frozen (sign-off `frozen`), pins equal to release 1.2's | 4,286.40 x 1,077.30 um, die and all 255 pins equal to release 1.2's | own check on 15, 13, 12, 11 |
+| Global-route overflow | none | 0 | 0 | 0 | 0 | 15, 13, 12, 11 |
+| DRC, LVS | clean | 0 markers (main rules), LVS clean | 0 markers (main rules), LVS clean | 0 markers (main rules), LVS clean | 0 markers (main rules), LVS clean | 15, 13, 12, 11 |
+| Size | about 31,000 cells planned | the same netlist; 85,656 placed cells (86,564 in 2.2) | 69,351 cells, 6,487 flip-flops, 92 clock gates, 384 spare cells | no cell added, removed, moved or resized; 60 of 384 spare cells used; 120 nets rerouted (at most 130) | 68,368 cells, 6,478 flip-flops, 86 clock gates, 384 spare cells (planned size corrected to about 68,000) | 15, 13, 12, 11 |
+| Coverage, mutants | limits of the specification | as release 2.2 (the same RTL and bench) | 100% lines (1,118), 99.5% branches (429 of 431); mutants 100% (30 of 30) and 95% of control (19 of 20) | 100% lines (1,246), 98.8% branches (424 of 429); mutants 93.3% (28 of 30) and 95% of control (19 of 20), run R3 | 100% lines, 99.0% branches; 93.3% and 95% | 15, 13, 12, 11 |
+
+## Release 3.0
+
+Release 3.0 is the compact derivative of the 150 MHz grade
+(`psoct_engine_150_compact`): release 2.2's RTL (frozen at a6b4031),
+netlist, ports, clocks, modes, SRAMs and spare cells in a 4:1 strip of
+3,843.84 x 960.12 um, the largest die on the grid within its die goals
+(3,694,191 um2, 3,844.0 x 961.0 um). The plan is section Compact derivative
+of doc/specification.rst, its review entries 57 to 65 of
+doc/design_review.rst. The SRAMs keep release 1.2's topology, the pins
+release 1.2's sides and order at the positions that the outline gives, and
+the cells place freely: placement regions by unit were tried at placement,
+global route and through routing, and each placed worse. Both layouts come
+from one synthesis and are built by one `make signoff`, release 2.2's in
+`build/` and the derivative's in `build/compact/` (`LAYOUT=compact` for any
+layout target).
+
+From a clean checkout of b27d42f beside the lock on an empty build folder
+(run R6, 58 min 11 s, exit 0), `make signoff` ended:
+
+    SIGNOFF PASS psoct_engine_150: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF OPEN psoct_engine_150_lp (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS psoct_engine_150_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with the lock and the record judged in every run and every own check passing
+on both layouts (the derivative's current density worst 37.6% on Metal1, its
+pins equal to its pin list), and the mirror and threshold runs passing on
+the RTL and both netlists of each layout. On that build `make views
+views-check` and `make views views-check LAYOUT=compact` passed at both
+corners, and `signoff run ... --release` ended `SIGNOFF PASS` for
+`psoct_engine_150` and for `psoct_engine_150_compact` (30 passed each). The
+derivative draws 78.23 mW against 79.16 for release 2.2's layout, with 5.6%
+less wire and 19% fewer repair and hold buffers (runs/15-release-3.0-compact.rst).
+CI from a clean clone with an empty HOME passed at f2af5a4 (14 min 21 s);
+later commits change documents and run records only.
+
+Closed: the derivative at the grade's limits in its first outline, with the
+die goals met; its plan and review; setup and hold in both modes at every
+corner (setup +0.071 ns against release 2.2's +0.058 ns, hold +0.104 ns
+against +0.108 ns; the hold is 0.3 ps under release 2.1's +0.104 ns on the
+AXI4-Lite input paths, which the flow's hold repair pads to 0.1 ns); power
+78.23 mW; wire 5.6% shorter than release 2.2's; its own checks, pin list,
+views and release run; CI through its placement. Open: nothing of the
+derivative's own; the items below that concern both layouts.
 
 ## Release 2.2
 
@@ -354,6 +412,17 @@ them:
 - The timing ECO stage's setup repair changed nothing on a layout 0.098 ns
   short (runs/11-release-2.0.rst), so the stage is not relied on for setup.
 
+- The compact derivative: free placement leaves egress in the band under
+  the western history pair, about 1.9 mm from its output pins, and the
+  recursion west of the differential stage. The port paths meet their
+  budgets (worst `m_axis_tready` +0.621 ns), but a placement region for
+  egress's port side alone, which might shorten them further, was not tried.
+  Its clock tree is 0.13 ns longer than release 2.2's at the tree, and the
+  cause was not traced beyond the denser sinks.
+- `m_axis_tready` reaches the output FIFO's read-side counter without a
+  register at the port, in release 2.2's RTL, which the derivative shares; its paths are timed
+  against the 3.3 ns output budget.
+
 The block is one level, so no flat timing across a hierarchy is needed.
 
 ## Using it
@@ -366,14 +435,14 @@ rebuilt from the committed files by make:
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: model tests, bench cases with a failing copy of the mirror case, unit tests, the four-state check, reset runs from random start states, the formal check of the surviving mutants, bench, coverage and mutants through sign-off, the mirror and threshold runs, synthesis and the placed netlist's equivalence with the RTL, the flow through placement with its checks, the early sign-off run, the scan shift, and the pin check against release 1.2 |
+| `make ci` | the test command: model tests, bench cases with a failing copy of the mirror case, unit tests, the four-state check, reset runs from random start states, the formal check of the surviving mutants, bench, coverage and mutants through sign-off, the mirror and threshold runs, synthesis and the placed netlist's equivalence with the RTL, the flow through placement with its checks, the early sign-off run, the scan shift, and the pin check against release 1.2; the same for the compact derivative's placement (`make ci-compact`: floorplan, scan, pin and early sign-off checks and its placed netlist's proof) |
 | `make synth` | synthesis into `build/synth/` |
-| `make flow-place`, `make flow-routed`, `make flow-final` | layout to placement, to the routed database, or through the timing ECO stage to the final DEF, GDS and netlist |
-| `make signoff` | every stage to the final layout, the whole sign-off run of `psoct_engine_150_lp`, the project's own checks, the power report and the mirror and threshold runs on the RTL and both netlists |
-| `make views`, `make views-check` | the hand-off views of the final layout in `build/views/` (GDS, LEF, slow and fast Liberty, netlist, SPEF, SDC, a pin order file for each neighbour) and their check in a small top, with the block's slack through the views held to the sign-off report's (after `make signoff`) |
+| `make flow-place`, `make flow-routed`, `make flow-final` | layout to placement, to the routed database, or through the timing ECO stage to the final DEF, GDS and netlist; release 2.2's layout in `build/`, or with `LAYOUT=compact` the derivative's in `build/compact/` (every layout, check and views target takes `LAYOUT`) |
+| `make signoff` | for both layouts side by side: every stage to the final layout, the whole sign-off runs (`psoct_engine_150` and `psoct_engine_150_lp` on release 2.2's layout, `psoct_engine_150_compact` on the derivative's), the project's own checks, the power report and the mirror and threshold runs on the RTL and both netlists |
+| `make views`, `make views-check` | the hand-off views of the final layout in `build/views/` (`build/compact/views/` with `LAYOUT=compact`) (GDS, LEF, slow and fast Liberty, netlist, SPEF, SDC, a pin order file for each neighbour) and their check in a small top, with the block's slack through the views held to the sign-off report's (after `make signoff`) |
 | `make bench`, `make bench-runs` | the bench, coverage and mutants of `psoct_engine_150_lp` through sign-off, with the mirror and threshold runs as its extra bench; those two runs each as the only run of `psoct_engine_150_lp_mirror` and `psoct_engine_150_lp_threshold` |
 | `make formal-mutants` | the formal check of the surviving mutants |
-| `make check-pins-release` | the die and pins of the final DEF against release 1.2's (also run by `make signoff`, with a moved-pin case) |
+| `make check-pins-release` | the die and pins of the final DEF against release 1.2's, or with `LAYOUT=compact` against the derivative's pin list (also run by `make signoff`, with a moved-pin case) |
 | `make report-power`, `make report-hold-cells` | the sign-off run's power by part and unit, and how long each clock gate is open; hold cells by path class with their power |
 | `make flow-units-image` | the picture of the final layout with each unit's registers and SRAMs highlighted |
 | `make drc-extra` | the kit's extra DRC rule sets through the sign-off command, in a run of its own |
