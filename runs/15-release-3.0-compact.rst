@@ -82,6 +82,11 @@ Static IR drop                            0.49% (5.9 mV)              0.44% (5.3
 Current density, worst                    46.9% (Metal1)              37.6% (Metal1)
 ========================================  ==========================  ==========================
 
+By unit the flip-flops draw the same in both layouts (differential stage
+9.55 against 9.54 mW, compensation 4.67 against 4.68, averaging network 3.80
+against 3.80, recursion 2.76 against 2.74, ingress 1.15 against 1.14, egress
+0.81 against 0.80, register file 0.29 against 0.29), since the netlist and
+workload are the same; the power report gives no unit split of the logic.
 The repair cells fall by 5,239 and 2.75 mW, and the units' own logic takes
 1.68 mW more, so the derivative draws 0.93 mW less. The worst hold at the
 fast corner, +0.104 ns (0.3 ps under release 2.1's +0.104 ns), is on the
