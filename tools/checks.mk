@@ -10,21 +10,23 @@ CHECKS_OPENROAD ?= /usr/local/bin/laypnr
 CHECKS_PLATFORM ?= /opt/orfs/flow/platforms/ihp-sg13g2
 CHECKS_LIBS ?= $(BUILD)/flow/lib
 CHECKS_SDC ?= constraints/func.sdc
-CHECKS_RESULTS ?= $(BUILD)/flow/results/ihp-sg13g2/psoct_engine/base
+FLOW_DESIGN ?= psoct_engine
+FLOW_SRAMS ?= RM_IHPSG13_1P_512x64_c2_bm_bist
+CHECKS_RESULTS ?= $(BUILD)/flow/results/ihp-sg13g2/$(FLOW_DESIGN)/base
 CHECKS_DB ?= $(CHECKS_RESULTS)/3_place.odb
-CHECKS_STITCH_LOG ?= $(BUILD)/flow/logs/ihp-sg13g2/psoct_engine/base/3_3_place_gp.log
+CHECKS_STITCH_LOG ?= $(BUILD)/flow/logs/ihp-sg13g2/$(FLOW_DESIGN)/base/3_3_place_gp.log
 CHECKS_SIGNOFF ?= $(BUILD)/signoff/full
 CHECKS_SPEF ?=
 
-CHECKS_CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+CHECKS_CELL_MODELS = $(foreach sram,$(FLOW_SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/$(sram).v) \
                       $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                       $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
                       -v $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 SCAN_SIM = poppy sim -nospecify --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS) \
-	--top scan_shift_tb --seed 1 tests/scan/scan_shift_tb.sv
+	--top scan_shift_tb --seed 1 +define+SCAN_TOP=$(FLOW_DESIGN) tests/scan/scan_shift_tb.sv
 SCAN_DIR = $(CHECKS_WORK)/scan
 CHECKS_ENV = FLOW_PLATFORM=$(CHECKS_PLATFORM) FLOW_LIBS=$(CHECKS_LIBS) FLOW_SDC=$(CHECKS_SDC) \
-	FLOW_SPEF=$(CHECKS_SPEF)
+	FLOW_SPEF=$(CHECKS_SPEF) FLOW_SRAMS="$(FLOW_SRAMS)"
 
 .PHONY: scan-netlist check-scan check-scan-case check-current-density check-current-density-case report-avg-paths checks
 
@@ -63,7 +65,7 @@ check-scan-case: scan-netlist
 check-current-density:
 	python3 scripts/check_current_density.py --lef $(CHECKS_PLATFORM)/lef/sg13g2_tech.lef \
 	    --ir $(CHECKS_SIGNOFF)/ir --def $(CHECKS_SIGNOFF)/layout/final.def \
-	    --macro-lef $(CHECKS_PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+	    --macro-lef $(foreach sram,$(FLOW_SRAMS),$(CHECKS_PLATFORM)/lef/$(sram).lef)
 
 # The hand-written sample passes, the same grid over its limits fails.
 check-current-density-case:

@@ -5,6 +5,7 @@ include tools/sim_avg.mk
 include tools/sim_diff.mk
 include tools/sim_recur.mk
 include tools/sim_ingress.mk
+include tools/sim_sram.mk
 
 AVG_BUILD = build/avg
 DIFF_DIR = build/diff
@@ -12,4 +13,4 @@ RECUR_BUILD = build/recur
 EDGE_BUILD = build/ingress
 
 .PHONY: unit
-unit: comp-unit regs-unit avg-unit unit-diff recur-unit ingress-unit egress-unit
+unit: comp-unit regs-unit avg-unit unit-diff recur-unit recur-mutant ingress-unit egress-unit sram-unit avg-deep edge-deep

@@ -10,7 +10,7 @@ TB_SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13
                   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 TB_CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
                   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
-TB_RTL ?= $(wildcard rtl/*.sv)
+TB_RTL ?= $(RTL_FILES)
 TB_FILES := tb/axil_master.sv tb/stream_source.sv tb/stream_sink.sv tb/psoct_engine_tb.sv
 TB_BINARY := $(TB_BUILD)/obj/psoct_engine_tb
 
@@ -22,9 +22,9 @@ TB_RUNS ?= workload stalls:seed=1 stalls:seed=2 config errors layers reset_core 
 
 tb-build: $(TB_BINARY)
 
-$(TB_BINARY): $(TB_RTL) $(TB_FILES)
+$(TB_BINARY): $(TB_RTL) $(RTL_INCLUDES) $(TB_FILES)
 	mkdir -p $(TB_BUILD)
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(TB_THREADS) +define+FUNCTIONAL \
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(TB_THREADS) +define+FUNCTIONAL -Irtl \
 	    --top-module psoct_engine_tb -Mdir $(TB_BUILD)/obj -o psoct_engine_tb \
 	    $(TB_RTL) $(TB_SRAM_MODELS) $(TB_CELL_MODELS) $(TB_FILES) > $(TB_BUILD)/build.log 2>&1 \
 	    || { tail -20 $(TB_BUILD)/build.log; exit 1; }
@@ -42,11 +42,14 @@ tb-runs: $(TB_BINARY)
 	done; \
 	exit $$status
 
+# a derivative's top and further models (+define+XCHECK_TOP=NAME and files)
+XCHECK_EXTRA ?=
+
 # the cell file is read as a library, so that only the clock gate is built from it
 xcheck:
 	mkdir -p $(TB_BUILD)
-	poppy sim +define+FUNCTIONAL --top xcheck_tb --seed 1 tests/xcheck_tb.sv \
-	    $(TB_RTL) $(TB_SRAM_MODELS) $(TB_CELL_MODELS:%sg13g2_stdcell.v=-v %sg13g2_stdcell.v) \
+	poppy sim +define+FUNCTIONAL +incdir+rtl --top xcheck_tb --seed 1 tests/xcheck_tb.sv \
+	    $(TB_RTL) $(TB_SRAM_MODELS) $(XCHECK_EXTRA) $(TB_CELL_MODELS:%sg13g2_stdcell.v=-v %sg13g2_stdcell.v) \
 	    > $(TB_BUILD)/xcheck.log 2>&1 || { tail -20 $(TB_BUILD)/xcheck.log; exit 1; }
 	tail -1 $(TB_BUILD)/xcheck.log
 
@@ -59,15 +62,21 @@ TB_RANDOM_SEEDS ?= $(shell seq 1 50)
 TB_RANDOM_CI_RUNS ?= reset_core reset_axil reset_both reset_sweep test_mode
 TB_RANDOM_CI_SEEDS ?= 1 2
 
-tb-random-start:
+# a derivative's top, bench copy, and further defines and models
+TB_RANDOM_DUT ?= psoct_engine
+TB_RANDOM_BENCH ?= $(TB_FILES)
+TB_RANDOM_EXTRA ?=
+
+tb-random-start: $(TB_RANDOM_BENCH)
 	rm -rf $(TB_RANDOM_DIR) && mkdir -p $(TB_RANDOM_DIR)
-	{ echo +define+FUNCTIONAL; echo $(TB_RTL) $(TB_SRAM_MODELS); \
-	  echo $(TB_CELL_MODELS:%sg13g2_stdcell.v=-v %sg13g2_stdcell.v); echo $(TB_FILES); } > $(TB_RANDOM_DIR)/files.f
+	{ echo +define+FUNCTIONAL +incdir+rtl; echo $(TB_RTL) $(TB_SRAM_MODELS); \
+	  echo $(TB_CELL_MODELS:%sg13g2_stdcell.v=-v %sg13g2_stdcell.v); echo $(TB_RANDOM_BENCH); } > $(TB_RANDOM_DIR)/files.f
+	$(if $(TB_RANDOM_EXTRA),echo $(TB_RANDOM_EXTRA) >> $(TB_RANDOM_DIR)/files.f)
 	for run in $(TB_RANDOM_RUNS); do for seed in $(TB_RANDOM_SEEDS); do echo $$run $$seed; done; done \
 	| xargs -P $(TB_THREADS) -L 1 sh -c ' \
 	    log=$(TB_RANDOM_DIR)/$$0.$$1.log; \
 	    poppy sim -f $(TB_RANDOM_DIR)/files.f --top psoct_engine_tb --threads 1 --seed $$1 \
-	        --two-state=random:$$1 --two-state-module psoct_engine \
+	        --two-state=random:$$1 --two-state-module $(TB_RANDOM_DUT) \
 	        +test=$$(echo $$0 | sed "s/:/ +/g") +period_ns=$(PERIOD_NS) > $$log 2>&1; status=$$?; \
 	    if [ $$status -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ] && ! grep -q "^ERROR" $$log; \
 	    then echo "$$0 $$1 pass"; else echo "$$0 $$1 FAIL"; fi' \

@@ -1,10 +1,21 @@
-# Synthesis of psoct_engine with gatesyn
-# usage: gatesyn tools/synth.tcl OUT_DIR PIXEL_CYCLES SOURCES..
+# Synthesis of psoct_engine or a derivative with gatesyn
+# usage: gatesyn tools/synth.tcl OUT_DIR PIXEL_CYCLES TOP SOURCES..
+# SYNTH_SRAMS lists the SRAM cells (the 512x64 alone by default), SYNTH_DEFINES the macros and
+# SYNTH_SDC the constraint files (constraints/func.sdc by default).
 
-lassign $argv out_dir pixel_cycles
-set sources [lrange $argv 2 end]
+lassign $argv out_dir pixel_cycles top
+set sources [lrange $argv 3 end]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram RM_IHPSG13_1P_512x64_c2_bm_bist
+set srams RM_IHPSG13_1P_512x64_c2_bm_bist
+if {[info exists ::env(SYNTH_SRAMS)]} {
+    set srams $::env(SYNTH_SRAMS)
+}
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+    foreach name $::env(SYNTH_DEFINES) {
+        lappend defines -define $name
+    }
+}
 file mkdir $out_dir
 
 if {[info exists ::env(SYNTH_THREADS)]} {
@@ -13,10 +24,14 @@ if {[info exists ::env(SYNTH_THREADS)]} {
 
 # libraries, slow corner
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $platform/lib/${sram}_slow_1p08V_125C.lib
+foreach sram $srams {
+    read_liberty $platform/lib/${sram}_slow_1p08V_125C.lib
+}
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $platform/lef/$sram.lef
+foreach sram $srams {
+    read_lef $platform/lef/$sram.lef
+}
 
 # The flow bars the first four cells. Scan flip-flops are barred too, because scan insertion
 # replaces every flip-flop after the floorplan and must find none used as a multiplexer.
@@ -29,8 +44,14 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # design and constraints
-read_rtl -top psoct_engine -parameter PIXEL_CYCLES=$pixel_cycles {*}$sources
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+read_rtl -top $top -include rtl {*}$defines -parameter PIXEL_CYCLES=$pixel_cycles {*}$sources
+set constraints constraints/func.sdc
+if {[info exists ::env(SYNTH_SDC)]} {
+    set constraints $::env(SYNTH_SDC)
+}
+foreach sdc $constraints {
+    read_sdc -read_dir /opt/signoff $sdc
+}
 
 # The reset synchronizers' test bypass multiplexers are kit cells in the RTL; left free, synthesis
 # merged one into a gate that let the raw reset reach the port registers with test_mode low.
@@ -39,7 +60,7 @@ set_dont_touch [get_cells {u_core_reset.u_port_bypass u_core_reset.g_copy*.u_res
 synthesize -stages $out_dir/stages
 
 # results
-write_netlist $out_dir/psoct_engine.v
+write_netlist $out_dir/$top.v
 write_register_record $out_dir/registers.tsv
 report_cell_usage > $out_dir/cell_usage.txt
 report_design_area > $out_dir/area.txt

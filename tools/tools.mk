@@ -11,6 +11,7 @@ PIXEL_CYCLES ?= 4
 TOOL_THREADS ?= 6
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design_150.json"))["files"]))' \
                 2>/dev/null || ls rtl/*.sv)
+RTL_INCLUDES := $(wildcard rtl/*.svh)
 
 SYNTH_DIR ?= build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/psoct_engine.v
@@ -19,23 +20,46 @@ SYNTH_NETLIST := $(SYNTH_DIR)/psoct_engine.v
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/cell_count.py
+$(SYNTH_NETLIST): $(RTL_FILES) $(RTL_INCLUDES) constraints/func.sdc tools/synth.tcl tools/cell_count.py
 	mkdir -p $(SYNTH_DIR)
-	TMPDIR=/tmp SYNTH_THREADS=$(TOOL_THREADS) gatesyn tools/synth.tcl $(SYNTH_DIR) $(PIXEL_CYCLES) \
+	TMPDIR=/tmp SYNTH_THREADS=$(TOOL_THREADS) gatesyn tools/synth.tcl $(SYNTH_DIR) $(PIXEL_CYCLES) psoct_engine \
 	    $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E '^(Warning|Error)|FLOW-040' $(SYNTH_DIR)/synth.log || true
 	python3 tools/cell_count.py $(SYNTH_DIR)/cell_usage.txt | tee $(SYNTH_DIR)/cells.txt
 
+# The deep-range derivative, from its design file's sources and macros, with the SRAM cells of
+# both sizes and the two-cycle read's constraints where the layout has them.
+DEEP_DESIGN = design_150_deep.json
+DEEP_SYNTH_DIR ?= build/deep/synth
+DEEP_SYNTH_NETLIST := $(DEEP_SYNTH_DIR)/psoct_engine_deep.v
+DEEP_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DEEP_DESIGN)"))["files"]))')
+DEEP_DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DEEP_DESIGN)")).get("defines") or []))')
+DEEP_SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist
+DEEP_SDC = constraints/func.sdc $(wildcard constraints/deep_read.sdc)
+
+.PHONY: synth-deep
+synth-deep: $(DEEP_SYNTH_NETLIST)
+
+$(DEEP_SYNTH_NETLIST): $(DEEP_RTL_FILES) $(RTL_INCLUDES) $(DEEP_DESIGN) $(DEEP_SDC) tools/synth.tcl \
+		tools/cell_count.py
+	mkdir -p $(DEEP_SYNTH_DIR)
+	TMPDIR=/tmp SYNTH_THREADS=$(TOOL_THREADS) SYNTH_SRAMS="$(DEEP_SRAMS)" SYNTH_DEFINES="$(DEEP_DEFINES)" \
+	    SYNTH_SDC="$(DEEP_SDC)" gatesyn tools/synth.tcl $(DEEP_SYNTH_DIR) $(PIXEL_CYCLES) psoct_engine_deep \
+	    $(DEEP_RTL_FILES) > $(DEEP_SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -20 $(DEEP_SYNTH_DIR)/synth.log; exit 1; }
+	grep -E '^(Warning|Error)|FLOW-04[02]' $(DEEP_SYNTH_DIR)/synth.log || true
+	python3 tools/cell_count.py $(DEEP_SYNTH_DIR)/cell_usage.txt | tee $(DEEP_SYNTH_DIR)/cells.txt
+
 # trial synthesis over the pixel interval
 TRIAL_CYCLES ?= 4 5 6
 
 .PHONY: synth-trial
-synth-trial: $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/cell_count.py
+synth-trial: $(RTL_FILES) $(RTL_INCLUDES) constraints/func.sdc tools/synth.tcl tools/cell_count.py
 	mkdir -p $(SYNTH_DIR)/trial
 	echo "pixel_cycles,cells,flops,cell_area_um2,total_area_um2" > $(SYNTH_DIR)/trial.csv
 	for cycles in $(TRIAL_CYCLES); do \
-	    TMPDIR=/tmp SYNTH_THREADS=$(TOOL_THREADS) gatesyn tools/synth.tcl $(SYNTH_DIR)/trial/$$cycles $$cycles \
+	    TMPDIR=/tmp SYNTH_THREADS=$(TOOL_THREADS) gatesyn tools/synth.tcl $(SYNTH_DIR)/trial/$$cycles $$cycles psoct_engine \
 	        $(RTL_FILES) > $(SYNTH_DIR)/trial/$$cycles.log 2>&1 || exit 1; \
 	    python3 tools/cell_count.py --csv-row $$cycles $(SYNTH_DIR)/trial/$$cycles/cell_usage.txt \
 	        >> $(SYNTH_DIR)/trial.csv; \
@@ -61,7 +85,7 @@ comma := ,
 .PHONY: equiv
 equiv: $(EQ_NETLIST)
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
-	TMPDIR=/tmp gatesyn ref --top psoct_engine -G PIXEL_CYCLES=$(PIXEL_CYCLES) \
+	TMPDIR=/tmp gatesyn ref --top psoct_engine -I rtl -G PIXEL_CYCLES=$(PIXEL_CYCLES) \
 	    $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
 	    $(if $(filter 1,$(EQ_SCAN)),--remove-port scan_out) \
 	    --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1
@@ -100,6 +124,7 @@ equiv: $(EQ_NETLIST)
 # layout's copy first; the checker refuses registers without a partner in a paired job. make equiv on the synthesized netlist carries it on to the RTL, because a direct
 # proof of the placed netlist left the squares of the averaging network undecided.
 EQ_GOLDEN ?= $(SYNTH_NETLIST)
+EQ_LAYOUT_TOP ?= psoct_engine
 EQ_LAYOUT_BUDGET_S ?= 600
 
 # A netlist with a metal patch keeps the spares that the patch uses (EQ_SPARES_USED, a list of
@@ -122,8 +147,8 @@ equiv-layout: $(EQ_GOLDEN) $(EQ_NETLIST)
 	        > $(EQ_DIR)/in/netlist.v, \
 	    mv $(EQ_DIR)/netlist_spares.v $(EQ_DIR)/in/netlist.v)
 	@{ echo "input_paths: ['in/golden.v', 'in/netlist.v']"; \
-	  echo "verilog_design1_top: 'psoct_engine'"; \
-	  echo "verilog_design2_top: 'psoct_engine'"; \
+	  echo "verilog_design1_top: '$(EQ_LAYOUT_TOP)'"; \
+	  echo "verilog_design2_top: '$(EQ_LAYOUT_TOP)'"; \
 	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(patsubst %,'%',$(SLOW_LIBS))))]"; \
 	  echo "registers: $(EQ_LAYOUT_REGISTERS)"; \
 	  $(if $(filter free,$(EQ_LAYOUT_REGISTERS)),echo "mode: replace"; \
@@ -147,3 +172,61 @@ equiv-layout-case: $(EQ_GOLDEN) $(EQ_NETLIST)
 	python3 tools/change_gate.py $(EQ_NETLIST) --cell sg13g2_nand2_1 --to sg13g2_nor2_1 > $(EQ_CHANGED)
 	-$(MAKE) --no-print-directory equiv-layout EQ_NAME=$(EQ_NAME)-case EQ_NETLIST=$(EQ_CHANGED)
 	grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(EQ_DIR)-case/eqcheck.log
+
+# The parameterized RTL at 512 depths against the RTL frozen at release 2.2 (FROZEN_COMMIT), register by
+# register, since the line length changed no register name. The frozen RTL is the reference, and the
+# candidate is the parameterized RTL as generic gates from the synthesis front end, before any
+# optimisation, because the checker reads word-level cells on the reference side only. The frozen
+# sources come from git at run time, and a missing git or commit stops the target.
+FROZEN_COMMIT ?= a6b4031
+FROZEN_RTL ?= rtl
+FROZEN_NAME ?= rtl_frozen
+FROZEN_DIR = $(realpath build)/eqcheck/$(FROZEN_NAME)
+FROZEN_BUDGET_S ?= 900
+FROZEN_THREADS ?= 4
+
+.PHONY: equiv-rtl-frozen equiv-rtl-frozen-case
+equiv-rtl-frozen:
+	@command -v git > /dev/null || { echo "equiv-rtl-frozen: git is not installed"; exit 1; }
+	@git cat-file -e $(FROZEN_COMMIT)^{commit} 2> /dev/null \
+	    || { echo "equiv-rtl-frozen: commit $(FROZEN_COMMIT) is not in this repository"; exit 1; }
+	mkdir -p build/eqcheck
+	rm -rf $(FROZEN_DIR) && mkdir -p $(FROZEN_DIR)/in $(FROZEN_DIR)/frozen
+	git archive $(FROZEN_COMMIT) rtl design_150.json | tar -x -C $(FROZEN_DIR)/frozen
+	cd $(FROZEN_DIR)/frozen && TMPDIR=/tmp gatesyn ref --top psoct_engine \
+	    $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --findings $(FROZEN_DIR)/in/findings.txt \
+	    -o $(FROZEN_DIR)/in/frozen.v \
+	    $$(python3 -c 'import json; print(" ".join(json.load(open("design_150.json"))["files"]))') \
+	    > $(FROZEN_DIR)/frozen_ref.log 2>&1 || { tail -5 $(FROZEN_DIR)/frozen_ref.log; exit 1; }
+	TMPDIR=/tmp SYNTH_THREADS=$(FROZEN_THREADS) gatesyn tools/rtl_gates.tcl $(FROZEN_DIR)/in/rtl.gates.v \
+	    psoct_engine $(FROZEN_RTL) $(patsubst rtl/%,$(FROZEN_RTL)/%,$(RTL_FILES)) \
+	    > $(FROZEN_DIR)/rtl_gates.log 2>&1 || { tail -5 $(FROZEN_DIR)/rtl_gates.log; exit 1; }
+	@{ echo "input_paths:"; \
+	  echo "  - ['in/frozen.v', 'in/frozen.v.boxes']"; \
+	  echo "  - ['in/rtl.gates.v', 'in/frozen.v.boxes']"; \
+	  echo "verilog_design1_top: 'psoct_engine'"; \
+	  echo "verilog_design2_top: 'psoct_engine'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(patsubst %,'%',$(SLOW_LIBS))))]"; \
+	  echo "registers: paired"; \
+	  echo "coarse_cells: true"; \
+	  echo "fine_cells: both"; \
+	  echo "clock: ['clk', 's_axil_aclk']"; \
+	  echo "control_rule: off"; \
+	  echo "budget_wall_s: $(FROZEN_BUDGET_S)"; \
+	  echo "threads: $(FROZEN_THREADS)"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; \
+	} > $(FROZEN_DIR)/job.yaml
+	@cd $(FROZEN_DIR) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+	    grep -h 'Verdict' $(FROZEN_DIR)/eqcheck.log || tail -5 $(FROZEN_DIR)/run.log; exit $$status
+
+# A copy of the RTL with the derivative's ID in the 512-depth top must be found different.
+FROZEN_CASE_RTL = $(realpath build)/eqcheck/rtl_frozen_case_rtl
+
+equiv-rtl-frozen-case:
+	mkdir -p build/eqcheck
+	rm -rf $(FROZEN_CASE_RTL) && cp -r rtl $(FROZEN_CASE_RTL)
+	sed -i "s/32'h5053_4F43/32'h5053_4F44/" $(FROZEN_CASE_RTL)/psoct_engine.sv
+	! cmp -s rtl/psoct_engine.sv $(FROZEN_CASE_RTL)/psoct_engine.sv
+	-$(MAKE) --no-print-directory equiv-rtl-frozen FROZEN_RTL=$(FROZEN_CASE_RTL) FROZEN_NAME=rtl_frozen_case
+	grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' build/eqcheck/rtl_frozen_case/eqcheck.log
