@@ -53,8 +53,9 @@ class AveragingNetwork:
     over reset(), as the SRAMs do.
     """
 
-    def __init__(self):
-        self.memory = [[None] * DEPTHS for _ in range(HISTORY_LINES)]
+    def __init__(self, depths=DEPTHS):
+        self.depths = depths
+        self.memory = [[None] * depths for _ in range(HISTORY_LINES)]
         self.reset()
 
     def reset(self):
@@ -107,7 +108,7 @@ class AveragingNetwork:
         # history write, after the reads
         if not pad:
             self.memory[self.slot][depth] = word & ((1 << (6 * PART_WIDTH)) - 1)
-            if depth == DEPTHS - 1:
+            if depth == self.depths - 1:
                 self.valid[self.slot] = True
 
         return terms, uniformity(coherent_power, window_power)

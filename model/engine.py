@@ -2,13 +2,14 @@
 
 The model takes the input stream as a list of bins and, for each line start,
 the configuration and calibration that the line sees. It returns the output
-pixels in order, as (tdata, tuser, tlast), and the status counters.
+pixels in order, as (tdata, tuser, tlast), and the status counters. Engine(depths)
+sets the line length: 512 depths for psoct_engine, 1,024 for psoct_engine_deep.
 """
 
 import units
 
-LINE_BINS = 1024
-HALF = 512
+DEPTHS = 512
+DEEP_DEPTHS = 1024
 
 
 def pack_pixel(uniformity, axis_angle, retardation, uniformity_min, axis_negate=False):
@@ -30,8 +31,10 @@ def split_bin(tdata):
 
 
 class Engine:
-    def __init__(self):
-        self.averaging = units.averaging_network()
+    def __init__(self, depths=DEPTHS):
+        self.depths = depths
+        self.line_bins = 2 * depths
+        self.averaging = units.averaging_network(depths)
         self.counters = {"lines": 0, "early_starts": 0, "dropped_bins": 0, "dropped_lines": 0}
         self.restart_pending = False
         self.pixels = []
@@ -39,8 +42,8 @@ class Engine:
 
     # one line, from its line register, through every unit
     def _issue_line(self, line):
-        first_state = line["bins"][:HALF]
-        second_state = line["bins"][HALF:]
+        first_state = line["bins"][:self.depths]
+        second_state = line["bins"][self.depths:]
         issued = len(second_state)
         if issued == 0:
             return
@@ -51,7 +54,7 @@ class Engine:
         difference = units.differential_stage()
         recursion = units.depth_recursion()
         self.averaging.start_line(line["restart"])
-        for depth in range(HALF):
+        for depth in range(self.depths):
             pad = depth >= issued
             if pad:
                 self.averaging.pad_pixel(depth)
@@ -66,7 +69,7 @@ class Engine:
                 tdata = pack_pixel(uniformity, axis_angle, retardation, line["uniformity_min"],
                                    line["axis_negate"])
             tuser = ((line["angle"] << 1) | 1) if depth == 0 else 0
-            tlast = 1 if depth == HALF - 1 else 0
+            tlast = 1 if depth == self.depths - 1 else 0
             self.pixels.append((tdata, tuser, tlast))
         self.counters["lines"] = min(0xFFFF, self.counters["lines"] + 1)
 
@@ -75,7 +78,7 @@ class Engine:
         self.line = None
         if line is None or line.get("done"):
             return
-        if len(line["bins"]) < LINE_BINS:
+        if len(line["bins"]) < self.line_bins:
             self.counters["early_starts"] = min(0xFFFF, self.counters["early_starts"] + 1)
         if line["enabled"]:
             self._issue_line(line)
@@ -107,11 +110,11 @@ class Engine:
                     self.restart_pending = True
                     self.counters["dropped_lines"] = min(0xFFFF, self.counters["dropped_lines"] + 1)
                 self.line = line
-            elif self.line is None or len(self.line["bins"]) >= LINE_BINS:
+            elif self.line is None or len(self.line["bins"]) >= self.line_bins:
                 self.counters["dropped_bins"] = min(0xFFFF, self.counters["dropped_bins"] + 1)
             else:
                 self.line["bins"].append(tdata)
-            if self.line is not None and len(self.line["bins"]) == LINE_BINS and not self.line.get("done"):
+            if self.line is not None and len(self.line["bins"]) == self.line_bins and not self.line.get("done"):
                 self.line["done"] = True
                 if self.line["enabled"]:
                     self._issue_line(self.line)

@@ -10,8 +10,8 @@ def compensate(h1, v1, h2, v2, calibration, gain_shift):
     return comp.compensate(h1, v1, h2, v2, calibration, gain_shift)
 
 
-def averaging_network():
-    return avg.AveragingNetwork()
+def averaging_network(depths=avg.DEPTHS):
+    return avg.AveragingNetwork(depths)
 
 
 class _Difference:

@@ -3,26 +3,29 @@
 // then L over the last four depths of the line into the averaged term A. The squared
 // norms of the twenty samples give the window power W and those of A the coherent
 // power F, and a restoring divider turns them into the uniformity U. The current word
-// is written over the oldest line one cycle after the read, and every pixel leaves
-// exactly 12 cycles after it arrived.
+// is written over the oldest line in phase 2, and every pixel leaves exactly 12 cycles
+// after it arrived.
 module psoct_avg #(
-    parameter int PIXEL_CYCLES = 4
+    parameter int PIXEL_CYCLES = 4,
+    parameter int LINE_DEPTHS = 512,
+    localparam int DEPTH_WIDTH = $clog2(LINE_DEPTHS)
 ) (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        scan_en,
 
+    input  logic        sym_early,
     input  logic        sym_valid,
     input  logic        sym_first,
     input  logic        sym_pad,
-    input  logic [8:0]  sym_depth,
+    input  logic [DEPTH_WIDTH-1:0] sym_depth,
     input  logic [59:0] sym_word,
     input  logic        line_restart,
 
     output logic        avg_valid,
     output logic        avg_first,
     output logic        avg_pad,
-    output logic [8:0]  avg_depth,
+    output logic [DEPTH_WIDTH-1:0] avg_depth,
     output logic [89:0] avg_terms,
     output logic [7:0]  avg_uniformity
 );
@@ -37,6 +40,7 @@ module psoct_avg #(
     localparam int WINDOW_POWER_WIDTH = 26;
     localparam int COHERENT_WIDTH = 30;
     localparam int DIVISOR_WIDTH = 30;
+    localparam logic [DEPTH_WIDTH-1:0] LAST_DEPTH = DEPTH_WIDTH'(LINE_DEPTHS - 1);
 
     function automatic logic signed [PART_WIDTH-1:0] part(input logic [59:0] word, input int index);
         return word[PART_WIDTH*index +: PART_WIDTH];
@@ -71,7 +75,7 @@ module psoct_avg #(
     // pixel register, which also drives the memory address and write data
     logic        pixel_clk;
     logic [59:0] pixel_word;
-    logic [8:0]  pixel_depth;
+    logic [DEPTH_WIDTH-1:0] pixel_depth;
     logic        pixel_first;
     logic        pixel_pad;
 
@@ -99,7 +103,7 @@ module psoct_avg #(
     logic       line_complete;
 
     assign next_slot = write_slot + 2'd1;
-    assign line_complete = sym_valid & ~sym_pad & (sym_depth == 9'd511);
+    assign line_complete = sym_valid & ~sym_pad & (sym_depth == LAST_DEPTH);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -132,7 +136,7 @@ module psoct_avg #(
         end
     end
 
-    // history memories, read in phase 1 and written in phase 2, read data held in phases 3 to 6
+    // history memories, read data held in phases 3 to 6
     logic       pixel_writes;
     logic [3:0] write_select;
     logic [3:0] memory_enable;
@@ -141,12 +145,73 @@ module psoct_avg #(
     assign pixel_writes = phase[1] & ~pixel_pad;
     assign write_select = 4'b0001 << write_slot;
 
+    logic [63:0] history_data [4];
+
+    // The macro PSOCT_DEEP, and not LINE_DEPTHS, picks the derivative's 1024x64 memories, because
+    // a generate branch would put a scope into the instance path that the layout scripts name.
+`ifdef PSOCT_DEEP
+    // The 1024x64 memories take two cycles to read, and no access may follow a read at once. They
+    // read one cycle ahead, in phase 0, on sym_early and the depth that comp already holds then,
+    // idle in phase 1 and are written in phase 2, so the read data still arrives in phase 3.
+    logic [DEPTH_WIDTH-1:0] memory_address;
+
+    always_ff @(posedge clk) begin
+        memory_enable <= {4{rst_n}} & ({4{sym_early}} | ({4{pixel_writes}} & write_select));
+        memory_write <= rst_n & pixel_writes;
+        if (sym_early) begin
+            memory_address <= sym_depth;
+        end
+    end
+
+    sram_1024x64 u_hist0 (
+        .clk(clk),
+        .rst_n(rst_n),
+        .test_enable(scan_en),
+        .enable(memory_enable[0]),
+        .write(memory_write),
+        .address(memory_address),
+        .write_data({4'd0, pixel_word}),
+        .read_data(history_data[0])
+    );
+
+    sram_1024x64 u_hist1 (
+        .clk(clk),
+        .rst_n(rst_n),
+        .test_enable(scan_en),
+        .enable(memory_enable[1]),
+        .write(memory_write),
+        .address(memory_address),
+        .write_data({4'd0, pixel_word}),
+        .read_data(history_data[1])
+    );
+
+    sram_1024x64 u_hist2 (
+        .clk(clk),
+        .rst_n(rst_n),
+        .test_enable(scan_en),
+        .enable(memory_enable[2]),
+        .write(memory_write),
+        .address(memory_address),
+        .write_data({4'd0, pixel_word}),
+        .read_data(history_data[2])
+    );
+
+    sram_1024x64 u_hist3 (
+        .clk(clk),
+        .rst_n(rst_n),
+        .test_enable(scan_en),
+        .enable(memory_enable[3]),
+        .write(memory_write),
+        .address(memory_address),
+        .write_data({4'd0, pixel_word}),
+        .read_data(history_data[3])
+    );
+`else
+    // read in phase 1 and written in phase 2
     always_ff @(posedge clk) begin
         memory_enable <= {4{rst_n}} & ({4{sym_valid}} | ({4{pixel_writes}} & write_select));
         memory_write <= rst_n & pixel_writes;
     end
-
-    logic [63:0] history_data [4];
 
     sram_512x64 u_hist0 (
         .clk(clk),
@@ -187,6 +252,7 @@ module psoct_avg #(
         .write_data({4'd0, pixel_word}),
         .read_data(history_data[3])
     );
+`endif
 
     // current sample power, phases 1 to 3
     // The Soff parts go first and the sum is doubled in phase 2, which gives them their
@@ -298,9 +364,9 @@ module psoct_avg #(
 
     always_ff @(posedge datapath_clk) begin
         if (phase[3]) begin
-            reach[1] <= pixel_depth >= 9'd1;
-            reach[2] <= pixel_depth >= 9'd2;
-            reach[3] <= pixel_depth >= 9'd3;
+            reach[1] <= pixel_depth >= DEPTH_WIDTH'(1);
+            reach[2] <= pixel_depth >= DEPTH_WIDTH'(2);
+            reach[3] <= pixel_depth >= DEPTH_WIDTH'(3);
         end
     end
 
@@ -381,7 +447,7 @@ module psoct_avg #(
     end
 
     // flags between the pixel register and the output
-    logic [8:0] middle_depth;
+    logic [DEPTH_WIDTH-1:0] middle_depth;
     logic       middle_first;
     logic       middle_pad;
 

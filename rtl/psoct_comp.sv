@@ -5,7 +5,9 @@
 // products, and one pair of narrowers rounds the three terms of S. The calibration
 // memories also serve the register file through a four-phase handshake.
 module psoct_comp #(
-    parameter int PIXEL_CYCLES = 4
+    parameter int PIXEL_CYCLES = 4,
+    parameter int LINE_DEPTHS = 512,
+    localparam int DEPTH_WIDTH = $clog2(LINE_DEPTHS)
 ) (
     input  logic         clk,
     input  logic         rst_n,
@@ -14,7 +16,7 @@ module psoct_comp #(
     input  logic         pix_valid,
     input  logic         pix_first,
     input  logic         pix_pad,
-    input  logic [8:0]   pix_depth,
+    input  logic [DEPTH_WIDTH-1:0] pix_depth,
     input  logic [127:0] pix_jones,
 
     input  logic         line_load,
@@ -29,10 +31,11 @@ module psoct_comp #(
     output logic         cal_acknowledge,
     output logic [63:0]  cal_read_data,
 
+    output logic         sym_early,
     output logic         sym_valid,
     output logic         sym_first,
     output logic         sym_pad,
-    output logic [8:0]   sym_depth,
+    output logic [DEPTH_WIDTH-1:0] sym_depth,
     output logic [59:0]  sym_word
 );
 
@@ -64,6 +67,9 @@ module psoct_comp #(
             sym_valid <= phase[PHASES-1];
         end
     end
+
+    // sym_early comes a cycle ahead of sym_valid, while sym_depth already holds the pixel's depth
+    assign sym_early = phase[PHASES-1];
 
     // datapath clock gate
     logic gated_clk;
@@ -160,7 +166,7 @@ module psoct_comp #(
     logic       phase3_clk;
     logic       pixel_first;
     logic       pixel_pad;
-    logic [8:0] pixel_depth;
+    logic [DEPTH_WIDTH-1:0] pixel_depth;
 
     clock_gate u_pixel_gate (
         .clk(gated_clk),
@@ -207,7 +213,7 @@ module psoct_comp #(
 
     // The matrix loads straight from the memories when the line read returns, three
     // cycles after line_load. Ingress paces line_load like a pixel issue and sends
-    // depth 0 four cycles after it, so by then the previous line's last pixel has left
+    // depth 0 at least four cycles after it, so by then the previous line's last pixel has left
     // the slots and depth 0 is still to come.
     // The matrix gate hangs from clk, because line reads come while the datapath gate is shut.
     logic matrix_load;

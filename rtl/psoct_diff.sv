@@ -4,7 +4,9 @@
 // three vectoring CORDICs at two iterations per cycle. Each shared resource holds a pixel for at
 // most four consecutive cycles, so pixels may arrive at any spacing of four cycles or more.
 module psoct_diff #(
-    parameter int PIXEL_CYCLES = 4
+    parameter int PIXEL_CYCLES = 4,
+    parameter int LINE_DEPTHS = 512,
+    localparam int DEPTH_WIDTH = $clog2(LINE_DEPTHS)
 ) (
     input  logic        clk,
     input  logic        rst_n,
@@ -12,13 +14,13 @@ module psoct_diff #(
     input  logic        avg_valid,
     input  logic        avg_first,
     input  logic        avg_pad,
-    input  logic [8:0]  avg_depth,
+    input  logic [DEPTH_WIDTH-1:0] avg_depth,
     input  logic [89:0] avg_terms,
     input  logic [7:0]  avg_uniformity,
     output logic        loc_valid,
     output logic        loc_first,
     output logic        loc_pad,
-    output logic [8:0]  loc_depth,
+    output logic [DEPTH_WIDTH-1:0] loc_depth,
     output logic [11:0] loc_retardation,
     output logic [35:0] loc_axis,
     output logic [7:0]  loc_uniformity
@@ -34,6 +36,7 @@ module psoct_diff #(
     localparam int THIRD_LOAD = 28;
     localparam int OUTPUT = 36;
     localparam int FLAG_COPIES = OUTPUT / 4 - 1;
+    localparam int FLAG_WIDTH = DEPTH_WIDTH + 10;
 
     localparam logic signed [15:0] CORDIC_UNIT = 16'sd9949;
     localparam logic signed [15:0] CORDIC_GAIN_INVERSE = 16'sd19898;
@@ -766,7 +769,7 @@ module psoct_diff #(
 
     // flags travel in copies four cycles apart
     // From flags[3] on, the copies fall on the loads and handovers of the CORDICs and share their gates.
-    logic [FLAG_COPIES:0][18:0] flags;
+    logic [FLAG_COPIES:0][FLAG_WIDTH-1:0] flags;
     logic        flags_1_clk;
     logic        flags_2_clk;
 
@@ -821,12 +824,12 @@ module psoct_diff #(
     end
 
     // output
-    logic [18:0] output_flags;
+    logic [FLAG_WIDTH-1:0] output_flags;
     logic        near_line_start;
     logic [12:0] retardation_rounded;
 
     assign output_flags = flags[FLAG_COPIES];
-    assign near_line_start = output_flags[10:2] < 9'd4;
+    assign near_line_start = output_flags[DEPTH_WIDTH+1:2] < DEPTH_WIDTH'(4);
     logic [14:0] theta_clamped;
 
     // A degenerate input leaves theta up to 10 degrees past either end of its range, so it
@@ -865,8 +868,8 @@ module psoct_diff #(
     );
 
     always_ff @(posedge output_fields_clk) begin
-        loc_depth <= output_flags[10:2];
-        loc_uniformity <= output_flags[18:11];
+        loc_depth <= output_flags[DEPTH_WIDTH+1:2];
+        loc_uniformity <= output_flags[FLAG_WIDTH-1:DEPTH_WIDTH+2];
         if (near_line_start) begin
             loc_axis <= '0;
         end else begin

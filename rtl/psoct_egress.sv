@@ -4,7 +4,9 @@
 // so the slots number one fewer. Ingress holds one credit per entry, so the FIFO
 // never overflows, and a credit goes back as each beat is taken.
 module psoct_egress #(
-    parameter int EGRESS_DEPTH = 32
+    parameter int LINE_DEPTHS = 512,
+    parameter int EGRESS_DEPTH = 32,
+    localparam int DEPTH_WIDTH = $clog2(LINE_DEPTHS)
 ) (
     input  logic        clk,
     input  logic        rst_n,
@@ -14,7 +16,7 @@ module psoct_egress #(
     input  logic        res_valid,
     input  logic        res_first,
     input  logic        res_pad,
-    input  logic [8:0]  res_depth,
+    input  logic [DEPTH_WIDTH-1:0] res_depth,
     input  logic [11:0] res_retardation,
     input  logic [11:0] res_axis_angle,
     input  logic [7:0]  res_uniformity,
@@ -36,8 +38,8 @@ module psoct_egress #(
     localparam int COUNT_WIDTH = $clog2(SLOTS + 1);
     localparam logic [POINTER_WIDTH-1:0] LAST_SLOT = POINTER_WIDTH'(SLOTS - 1);
 
-    // A slot keeps {tlast, first, tdata}. Depth-0 pixels are 512 apart and the FIFO
-    // holds far fewer, so one angle register serves the single depth 0 inside.
+    // A slot keeps {tlast, first, tdata}. Depth-0 pixels are at least LINE_DEPTHS apart and the
+    // FIFO holds far fewer, so one angle register serves the single depth 0 inside.
     logic [SLOTS-1:0][33:0]   slot_data;
     logic [33:0]              slot_in;
     logic [33:0]              head;
@@ -49,13 +51,13 @@ module psoct_egress #(
     logic                     move;
     logic                     take;
 
-    // Ingress loads the next line's threshold at that line's depth-0 issue, at least 512 cycles
-    // after this line's last real pixel, so the threshold stands while the line arrives here.
+    // Ingress loads the next line's threshold at that line's depth-0 issue, at least LINE_DEPTHS
+    // cycles after this line's last real pixel, so the threshold stands while the line arrives here.
     logic masked;
 
     assign masked = res_uniformity < line_uniformity_min;
 
-    assign slot_in[33] = res_depth == 9'd511;
+    assign slot_in[33] = res_depth == DEPTH_WIDTH'(LINE_DEPTHS - 1);
     assign slot_in[32] = res_first;
     assign slot_in[31:24] = res_pad ? 8'd0 : res_uniformity;
     assign slot_in[23:0] = (res_pad | masked) ? 24'd0 : {res_axis_angle, res_retardation};

@@ -1,11 +1,13 @@
 // Ingress: input skid buffer, line framing, demux buffer and pixel issue.
-// The first state of a line (bins 0 to 511) is written into the demux buffer at one
-// bin per cycle. Each second-state bin 512 + z is read back against depth z and sent
-// out as pixel z, at most one every PIXEL_CYCLES cycles and only against a credit for
+// The first state of a line (bins 0 to LINE_DEPTHS - 1) is written into the demux buffer at
+// one bin per cycle. Each second-state bin LINE_DEPTHS + z is read back against depth z and
+// sent out as pixel z, at most one every PIXEL_CYCLES cycles and only against a credit for
 // the egress FIFO. A line cut short after its first pixel is completed with pad pixels.
 module psoct_ingress #(
     parameter int PIXEL_CYCLES = 4,
-    parameter int EGRESS_DEPTH = 32
+    parameter int LINE_DEPTHS = 512,
+    parameter int EGRESS_DEPTH = 32,
+    localparam int DEPTH_WIDTH = $clog2(LINE_DEPTHS)
 ) (
     input  logic         clk,
     input  logic         rst_n,
@@ -26,7 +28,7 @@ module psoct_ingress #(
     output logic         pix_valid,
     output logic         pix_first,
     output logic         pix_pad,
-    output logic [8:0]   pix_depth,
+    output logic [DEPTH_WIDTH-1:0] pix_depth,
     output logic [127:0] pix_jones,
 
     output logic         line_load,
@@ -47,6 +49,8 @@ module psoct_ingress #(
     localparam int HOLD_WIDTH = $clog2(PIXEL_CYCLES);
     localparam logic [HOLD_WIDTH-1:0] PIXEL_HOLD = HOLD_WIDTH'(PIXEL_CYCLES - 1);
     localparam logic [CREDIT_WIDTH-1:0] CREDITS_FULL = CREDIT_WIDTH'(EGRESS_DEPTH);
+    localparam logic [DEPTH_WIDTH-1:0] LAST_DEPTH = DEPTH_WIDTH'(LINE_DEPTHS - 1);
+    localparam logic [DEPTH_WIDTH:0] LAST_BIN = (DEPTH_WIDTH + 1)'(2 * LINE_DEPTHS - 1);
 
     // input skid buffer
     logic [73:0] head_word;
@@ -78,7 +82,7 @@ module psoct_ingress #(
     // line register
     logic       line_open;
     logic       line_enabled;
-    logic [9:0] bin_index;
+    logic [DEPTH_WIDTH:0] bin_index;
     logic [8:0] held_angle;
     logic [3:0] held_gain_shift;
     logic [7:0] held_uniformity_min;
@@ -88,7 +92,7 @@ module psoct_ingress #(
 
     // issue control
     logic                    pad_active;
-    logic [8:0]              pad_depth;
+    logic [DEPTH_WIDTH-1:0]  pad_depth;
     logic [HOLD_WIDTH-1:0]   issue_hold;
     logic [CREDIT_WIDTH-1:0] credits;
     logic [CREDIT_WIDTH-1:0] credits_next;
@@ -100,11 +104,16 @@ module psoct_ingress #(
     logic stage2_valid;
     logic stage2_first;
     logic stage2_pad;
+`ifdef PSOCT_DEEP
+    logic wait_valid;
+    logic wait_first;
+    logic wait_pad;
+`endif
 
     // demux buffer port
     logic        demux_enable;
     logic        demux_write;
-    logic [8:0]  demux_address;
+    logic [DEPTH_WIDTH-1:0] demux_address;
     logic [63:0] demux_read_data;
     logic [63:0] held_data;
 
@@ -132,16 +141,21 @@ module psoct_ingress #(
 
     assign slot_free = issue_hold == '0;
     assign credit_free = credits != '0;
-    assign depth_zero = bin_index[8:0] == 9'd0;
+    assign depth_zero = bin_index[DEPTH_WIDTH-1:0] == '0;
 
     // The held data register doubles as the write data of the demux buffer, so no
     // write may start while a second-state bin in it is still on its way out.
+`ifdef PSOCT_DEEP
+    assign read_busy = (wait_valid & ~wait_pad) | (stage1_valid & ~stage1_pad)
+                     | (stage2_valid & ~stage2_pad);
+`else
     assign read_busy = (stage1_valid & ~stage1_pad) | (stage2_valid & ~stage2_pad);
+`endif
 
     assign bin_outside = head_valid & ~head_start & ~line_open;
     assign bin_discarded = head_valid & ~head_start & line_open & ~line_enabled;
-    assign bin_first_state = head_valid & ~head_start & line_open & line_enabled & ~bin_index[9];
-    assign bin_second_state = head_valid & ~head_start & line_open & line_enabled & bin_index[9];
+    assign bin_first_state = head_valid & ~head_start & line_open & line_enabled & ~bin_index[DEPTH_WIDTH];
+    assign bin_second_state = head_valid & ~head_start & line_open & line_enabled & bin_index[DEPTH_WIDTH];
 
     assign second_ready = bin_second_state & ~pad_active & slot_free;
     assign do_load = second_ready & depth_zero & ~line_loaded;
@@ -155,7 +169,7 @@ module psoct_ingress #(
     assign head_take = bin_outside | do_start | do_advance;
 
     assign early_start = do_start & line_open;
-    assign start_pads = early_start & line_enabled & bin_index[9] & ~depth_zero;
+    assign start_pads = early_start & line_enabled & bin_index[DEPTH_WIDTH] & ~depth_zero;
 
     assign demux_write_next = (do_start & cfg_enable) | do_store;
     assign demux_access_next = demux_write_next | do_read;
@@ -173,7 +187,7 @@ module psoct_ingress #(
                 line_enabled <= cfg_enable;
                 line_loaded <= 1'b0;
             end else if (do_advance) begin
-                if (bin_index == 10'd1023) begin
+                if (bin_index == LAST_BIN) begin
                     line_open <= 1'b0;
                 end
             end else if (do_load) begin
@@ -204,11 +218,11 @@ module psoct_ingress #(
 
     always_ff @(posedge bin_index_clk or negedge rst_n) begin
         if (!rst_n) begin
-            bin_index <= 10'd0;
+            bin_index <= '0;
         end else if (do_start) begin
-            bin_index <= 10'd1;
+            bin_index <= (DEPTH_WIDTH + 1)'(1);
         end else begin
-            bin_index <= bin_index + 10'd1;
+            bin_index <= bin_index + (DEPTH_WIDTH + 1)'(1);
         end
     end
 
@@ -289,13 +303,13 @@ module psoct_ingress #(
     always_ff @(posedge pad_clk or negedge rst_n) begin
         if (!rst_n) begin
             pad_active <= 1'b0;
-            pad_depth <= 9'd0;
+            pad_depth <= '0;
         end else if (start_pads) begin
             pad_active <= 1'b1;
-            pad_depth <= bin_index[8:0];
+            pad_depth <= bin_index[DEPTH_WIDTH-1:0];
         end else begin
-            pad_depth <= pad_depth + 9'd1;
-            if (pad_depth == 9'd511) begin
+            pad_depth <= pad_depth + DEPTH_WIDTH'(1);
+            if (pad_depth == LAST_DEPTH) begin
                 pad_active <= 1'b0;
             end
         end
@@ -325,7 +339,7 @@ module psoct_ingress #(
     always_ff @(posedge clk) begin
         demux_enable <= demux_access_next;
         demux_write <= demux_write_next;
-        demux_address <= do_start ? 9'd0 : bin_index[8:0];
+        demux_address <= do_start ? '0 : bin_index[DEPTH_WIDTH-1:0];
     end
 
     // held bin
@@ -350,8 +364,16 @@ module psoct_ingress #(
         end
     end
 
+    // The macro PSOCT_DEEP, and not LINE_DEPTHS, picks the derivative's 1024x64 buffer, because
+    // a generate branch would put a scope into the instance path that the layout scripts name.
+`ifdef PSOCT_DEEP
+    sram_1024x64 u_demux_buf (
+        .clk(clk),
+        .rst_n(rst_n),
+`else
     sram_512x64 u_demux_buf (
         .clk(clk),
+`endif
         .test_enable(scan_en),
         .enable(demux_enable),
         .write(demux_write),
@@ -360,6 +382,21 @@ module psoct_ingress #(
         .read_data(demux_read_data)
     );
 
+`ifdef PSOCT_DEEP
+    // The 1024x64 buffer gives its read data a cycle later, so each issue waits one stage more.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            wait_valid <= 1'b0;
+            wait_first <= 1'b0;
+            wait_pad <= 1'b0;
+        end else begin
+            wait_valid <= do_issue;
+            wait_first <= do_read & depth_zero;
+            wait_pad <= do_pad;
+        end
+    end
+
+`endif
     // pixel output
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -373,9 +410,15 @@ module psoct_ingress #(
             pix_first <= 1'b0;
             pix_pad <= 1'b0;
         end else begin
+`ifdef PSOCT_DEEP
+            stage1_valid <= wait_valid;
+            stage1_first <= wait_first;
+            stage1_pad <= wait_pad;
+`else
             stage1_valid <= do_issue;
             stage1_first <= do_read & depth_zero;
             stage1_pad <= do_pad;
+`endif
             stage2_valid <= stage1_valid;
             stage2_first <= stage1_first;
             stage2_pad <= stage1_pad;
@@ -397,9 +440,9 @@ module psoct_ingress #(
 
     always_ff @(posedge pix_depth_clk or negedge rst_n) begin
         if (!rst_n) begin
-            pix_depth <= 9'd0;
+            pix_depth <= '0;
         end else begin
-            pix_depth <= stage2_first ? 9'd0 : pix_depth + 9'd1;
+            pix_depth <= stage2_first ? '0 : pix_depth + DEPTH_WIDTH'(1);
         end
     end
 

@@ -6,7 +6,9 @@
 // cycles apart, and every shared register or multiplier is used within four cycles of one
 // pixel.
 module psoct_recur #(
-    parameter int PIXEL_CYCLES = 4
+    parameter int PIXEL_CYCLES = 4,
+    parameter int LINE_DEPTHS = 512,
+    localparam int DEPTH_WIDTH = $clog2(LINE_DEPTHS)
 ) (
     input  logic        clk,
     input  logic        rst_n,
@@ -14,14 +16,14 @@ module psoct_recur #(
     input  logic        loc_valid,
     input  logic        loc_first,
     input  logic        loc_pad,
-    input  logic [8:0]  loc_depth,
+    input  logic [DEPTH_WIDTH-1:0] loc_depth,
     input  logic [11:0] loc_retardation,
     input  logic [35:0] loc_axis,
     input  logic [7:0]  loc_uniformity,
     output logic        res_valid,
     output logic        res_first,
     output logic        res_pad,
-    output logic [8:0]  res_depth,
+    output logic [DEPTH_WIDTH-1:0] res_depth,
     output logic [11:0] res_retardation,
     output logic [11:0] res_axis_angle,
     output logic [7:0]  res_uniformity,
@@ -74,7 +76,7 @@ module psoct_recur #(
     // pixel fields, each copy held for four cycles
     logic        first_a;
     logic        pad_a;
-    logic [8:0]  depth_a;
+    logic [DEPTH_WIDTH-1:0] depth_a;
     logic [11:0] retardation_a;
     logic [7:0]  uniformity_a;
     logic signed [11:0] n1_a;
@@ -83,7 +85,7 @@ module psoct_recur #(
 
     logic        first_b;
     logic        pad_b;
-    logic [8:0]  depth_b;
+    logic [DEPTH_WIDTH-1:0] depth_b;
     logic [11:0] retardation_b;
     logic [7:0]  uniformity_b;
     logic signed [11:0] n1_b;
@@ -92,7 +94,7 @@ module psoct_recur #(
 
     logic        first_c;
     logic        pad_c;
-    logic [8:0]  depth_c;
+    logic [DEPTH_WIDTH-1:0] depth_c;
     logic [11:0] retardation_c;
     logic [7:0]  uniformity_c;
     logic signed [11:0] n1_c;
@@ -100,7 +102,7 @@ module psoct_recur #(
 
     logic        first_d;
     logic        pad_d;
-    logic [8:0]  depth_d;
+    logic [DEPTH_WIDTH-1:0] depth_d;
     logic [11:0] retardation_d;
     logic [7:0]  uniformity_d;
 

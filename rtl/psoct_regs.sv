@@ -4,7 +4,8 @@
 // (the commit at offset 0xC of an angle, and every read) go to the core through a
 // four-phase handshake on cal_request and cal_acknowledge, and answer after it.
 module psoct_regs #(
-    parameter int PIXEL_CYCLES = 4
+    parameter int PIXEL_CYCLES = 4,
+    parameter logic [31:0] BLOCK_ID = 32'h5053_4F43
 ) (
     input  logic         s_axil_aclk,
     input  logic         rst_n,
@@ -52,7 +53,6 @@ module psoct_regs #(
     input  logic [63:0]  cal_read_data
 );
 
-    localparam logic [31:0] BLOCK_ID = 32'h5053_4F43;
     localparam logic [1:0] RESP_OKAY = 2'b00;
     localparam logic [1:0] RESP_SLVERR = 2'b10;
     localparam logic [1:0] RESP_DECERR = 2'b11;

@@ -1,5 +1,8 @@
 // Four-state check: no control output of psoct_engine is unknown once both resets have acted
 `timescale 1ns/1ps
+`ifndef XCHECK_TOP
+`define XCHECK_TOP psoct_engine
+`endif
 module xcheck_tb;
 
     localparam real PERIOD_NS = 8.333;
@@ -48,7 +51,7 @@ module xcheck_tb;
         end
     end
 
-    psoct_engine dut (
+    `XCHECK_TOP dut (
         .clk(clk),
         .rst_n(rst_n),
         .s_axis_tdata(s_axis_tdata),

@@ -1,5 +1,8 @@
 // Scan shift through every chain of a stitched psoct_engine netlist
 `timescale 1ns/10ps
+`ifndef SCAN_TOP
+`define SCAN_TOP psoct_engine
+`endif
 
 module scan_shift_tb;
 
@@ -18,7 +21,7 @@ module scan_shift_tb;
     always #(PERIOD / 2) s_axil_aclk = ~s_axil_aclk;
 
     // Resets stay inactive: test_mode bypasses the synchronizers, so the raw pins reach the flops.
-    psoct_engine dut (
+    `SCAN_TOP dut (
         .clk(clk),
         .rst_n(1'b1),
         .s_axis_tdata(64'd0),

@@ -4,6 +4,9 @@
 module avg_tb;
 
     parameter int PIXEL_CYCLES = 4;
+    parameter int LINE_DEPTHS = 512;
+
+    localparam int DEPTH_WIDTH = $clog2(LINE_DEPTHS);
 
     localparam int LATENCY = 12;
     localparam int MAX_PIXELS = 65536;
@@ -11,27 +14,30 @@ module avg_tb;
 
     logic        clk = 1'b0;
     logic        rst_n = 1'b0;
+    logic        sym_early = 1'b0;
     logic        sym_valid = 1'b0;
     logic        sym_first = 1'b0;
     logic        sym_pad = 1'b0;
-    logic [8:0]  sym_depth = '0;
+    logic [DEPTH_WIDTH-1:0] sym_depth = '0;
     logic [59:0] sym_word = '0;
     logic        line_restart = 1'b0;
     logic        avg_valid;
     logic        avg_first;
     logic        avg_pad;
-    logic [8:0]  avg_depth;
+    logic [DEPTH_WIDTH-1:0] avg_depth;
     logic [89:0] avg_terms;
     logic [7:0]  avg_uniformity;
 
     always #4.1665 clk = ~clk;
 
     psoct_avg #(
-        .PIXEL_CYCLES(PIXEL_CYCLES)
+        .PIXEL_CYCLES(PIXEL_CYCLES),
+        .LINE_DEPTHS(LINE_DEPTHS)
     ) dut (
         .clk(clk),
         .rst_n(rst_n),
         .scan_en(1'b0),
+        .sym_early(sym_early),
         .sym_valid(sym_valid),
         .sym_first(sym_first),
         .sym_pad(sym_pad),
@@ -47,8 +53,8 @@ module avg_tb;
     );
 
     // vectors
-    logic [80:0]  stimulus [MAX_PIXELS];
-    logic [108:0] expected [MAX_PIXELS];
+    logic [81:0]  stimulus [MAX_PIXELS];
+    logic [109:0] expected [MAX_PIXELS];
     logic [31:0]  count_word [1];
     int           count;
     string        folder;
@@ -67,7 +73,7 @@ module avg_tb;
     end
 
     // history writes that the non-pad pixels must make, in order
-    logic [68:0] write_queue [$];
+    logic [69:0] write_queue [$];
 
     // cycle counter and issue times
     longint cycle = 0;
@@ -90,11 +96,11 @@ module avg_tb;
         rst_n = 1'b1;
         idle(3);
         for (int index = 0; index < count; index++) begin
-            logic [80:0] entry;
+            logic [81:0] entry;
             entry = stimulus[index];
 
             // reset between lines, once every pixel has left
-            if (entry[72]) begin
+            if (entry[73]) begin
                 wait (received == issued);
                 idle(2);
                 rst_n = 1'b0;
@@ -104,21 +110,25 @@ module avg_tb;
             end
 
             // line state changes ahead of the line's first pixel and stays
-            if (entry[70]) begin
-                line_restart = entry[71];
+            if (entry[71]) begin
+                line_restart = entry[72];
                 idle(1);
             end
-            idle(int'(entry[80:73]));
+            idle(int'(entry[81:74]));
 
+            // As from comp, sym_early comes a cycle ahead with the depth, which then stays.
+            sym_early = 1'b1;
+            sym_depth = entry[69:60];
+            idle(1);
+            sym_early = 1'b0;
             sym_valid = 1'b1;
-            sym_first = entry[70];
-            sym_pad = entry[69];
-            sym_depth = entry[68:60];
+            sym_first = entry[71];
+            sym_pad = entry[70];
             sym_word = entry[59:0];
             issue_cycle[index] = cycle;
             issued = index + 1;
-            if (!entry[69]) begin
-                write_queue.push_back(entry[68:0]);
+            if (!entry[70]) begin
+                write_queue.push_back(entry[69:0]);
             end
             idle(1);
             sym_valid = 1'b0;
@@ -126,7 +136,7 @@ module avg_tb;
             sym_pad = 1'b0;
             sym_depth = 'x;
             sym_word = 'x;
-            idle(PIXEL_CYCLES - 1);
+            idle(PIXEL_CYCLES - 2);
         end
     end
 
@@ -140,15 +150,15 @@ module avg_tb;
                 $error("output without a pixel at cycle %0d", cycle);
                 errors++;
             end else begin
-                logic [108:0] want;
-                logic [108:0] seen;
+                logic [109:0] want;
+                logic [109:0] seen;
                 want = expected[received];
-                seen = {avg_first, avg_pad, avg_depth, avg_uniformity, avg_terms};
+                seen = {avg_first, avg_pad, 10'(avg_depth), avg_uniformity, avg_terms};
                 if (seen !== want) begin
                     if (errors < 20) begin
                         $error("pixel %0d (depth %0d): got first %b pad %b depth %0d U %0d terms %h, want first %b pad %b depth %0d U %0d terms %h",
-                               received, want[106:98], seen[108], seen[107], seen[106:98], seen[97:90], seen[89:0],
-                               want[108], want[107], want[106:98], want[97:90], want[89:0]);
+                               received, want[107:98], seen[109], seen[108], seen[107:98], seen[97:90], seen[89:0],
+                               want[109], want[108], want[107:98], want[97:90], want[89:0]);
                     end
                     errors++;
                 end
@@ -169,7 +179,7 @@ module avg_tb;
     // only the avg_valid cycle. The check starts with the first reset, because an unknown
     // clock at power-up may load a less unknown value.
     logic [11:0]  taken = '0;
-    logic [106:0] held_terms;
+    logic [DEPTH_WIDTH+91:0] held_terms;
     logic [7:0]   held_uniformity;
     bit           sampled = 1'b0;
 
@@ -211,10 +221,10 @@ module avg_tb;
                 $error("history write with no non-pad pixel to make it at cycle %0d", cycle);
                 errors++;
             end else begin
-                logic [68:0] want;
+                logic [69:0] want;
                 want = write_queue.pop_front();
-                if ({dut.u_hist0.address, data} !== want) begin
-                    $error("history write of depth %0d at cycle %0d, want depth %0d", dut.u_hist0.address, cycle, want[68:60]);
+                if ({10'(dut.u_hist0.address), data} !== want) begin
+                    $error("history write of depth %0d at cycle %0d, want depth %0d", dut.u_hist0.address, cycle, want[69:60]);
                     errors++;
                 end
             end

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Writes stimulus and expected output of the averaging network's unit testbench.
 
-usage: avg_vectors.py OUTPUT_FOLDER [--seed N]
+usage: avg_vectors.py OUTPUT_FOLDER [--seed N] [--depths N]
 """
 
 import argparse
@@ -38,8 +38,10 @@ class Stimulus:
         self.pixels = []
         self.reset_pending = False
 
-    def line(self, words, restart=False, issued=DEPTHS, line_gap=None, pixel_gaps=True):
+    def line(self, words, restart=False, issued=None, line_gap=None, pixel_gaps=True):
         """One line: words[depth] for the issued depths, pads after them."""
+        if issued is None:
+            issued = DEPTHS
         for depth in range(DEPTHS):
             pad = depth >= issued
             word = words[depth] if not pad else 0
@@ -83,7 +85,7 @@ def build(rng):
     # zero lines after a restart: W = 0, then single samples
     stimulus.line([0] * DEPTHS, restart=True)
     words = [0] * DEPTHS
-    for depth in (0, 1, 100, 200, 203, 511):
+    for depth in (0, 1, 100, 200, 203, DEPTHS - 1):
         words[depth] = random_word(rng)
     stimulus.line(words)
 
@@ -92,9 +94,9 @@ def build(rng):
     for _ in range(5):
         stimulus.line(base)
 
-    # lines cut after depth 0 and before depth 511
+    # lines cut after depth 0 and before the last depth
     stimulus.line([random_word(rng) for _ in range(DEPTHS)], issued=1)
-    stimulus.line([random_word(rng) for _ in range(DEPTHS)], issued=511)
+    stimulus.line([random_word(rng) for _ in range(DEPTHS)], issued=DEPTHS - 1)
     for _ in range(2):
         stimulus.line([random_word(rng, 0.5) for _ in range(DEPTHS)])
 
@@ -109,7 +111,7 @@ def build(rng):
 
 
 def expect(pixels):
-    network = avg.AveragingNetwork()
+    network = avg.AveragingNetwork(DEPTHS)
     results = []
     for pixel in pixels:
         if pixel["reset"]:
@@ -124,25 +126,30 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("folder")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--depths", type=int, default=avg.DEPTHS, help="depths of a line (512 or 1024)")
     arguments = parser.parse_args()
+
+    # The model takes the line length from its module.
+    global DEPTHS
+    DEPTHS = arguments.depths
 
     rng = random.Random(arguments.seed)
     pixels = build(rng)
     results = expect(pixels)
     os.makedirs(arguments.folder, exist_ok=True)
 
-    # stimulus: gap (80:73), reset (72), restart (71), first (70), pad (69), depth (68:60), word (59:0)
+    # stimulus: gap (81:74), reset (73), restart (72), first (71), pad (70), depth (69:60), word (59:0)
     with open(os.path.join(arguments.folder, "avg_stimulus.hex"), "w") as stream:
         for pixel in pixels:
-            value = (pixel["gap"] << 73) | (int(pixel["reset"]) << 72) | (int(pixel["restart"]) << 71)
-            value |= (int(pixel["first"]) << 70) | (int(pixel["pad"]) << 69) | (pixel["depth"] << 60)
+            value = (pixel["gap"] << 74) | (int(pixel["reset"]) << 73) | (int(pixel["restart"]) << 72)
+            value |= (int(pixel["first"]) << 71) | (int(pixel["pad"]) << 70) | (pixel["depth"] << 60)
             value |= pixel["word"]
             stream.write(f"{value:021x}\n")
 
-    # expected: first (108), pad (107), depth (106:98), uniformity (97:90), terms (89:0)
+    # expected: first (109), pad (108), depth (107:98), uniformity (97:90), terms (89:0)
     with open(os.path.join(arguments.folder, "avg_expected.hex"), "w") as stream:
         for pixel, (terms, uniformity) in zip(pixels, results):
-            value = (int(pixel["first"]) << 108) | (int(pixel["pad"]) << 107) | (pixel["depth"] << 98)
+            value = (int(pixel["first"]) << 109) | (int(pixel["pad"]) << 108) | (pixel["depth"] << 98)
             value |= (uniformity << 90) | terms
             stream.write(f"{value:028x}\n")
 

@@ -4,6 +4,8 @@
 module egress_tb;
 
     parameter int PIXEL_CYCLES = 4;
+    parameter int LINE_DEPTHS = 512;
+    localparam int DEPTH_WIDTH = $clog2(LINE_DEPTHS);
     localparam int EGRESS_DEPTH = 32;
     localparam int WATCHDOG_CYCLES = 2000000;
 
@@ -11,7 +13,7 @@ module egress_tb;
         longint      due;
         logic        first;
         logic        pad;
-        logic [8:0]  depth;
+        logic [DEPTH_WIDTH-1:0] depth;
         logic [11:0] retardation;
         logic [11:0] axis_angle;
         logic [7:0]  uniformity;
@@ -29,7 +31,7 @@ module egress_tb;
     logic        res_valid = 1'b0;
     logic        res_first = 1'b0;
     logic        res_pad = 1'b0;
-    logic [8:0]  res_depth = '0;
+    logic [DEPTH_WIDTH-1:0] res_depth = '0;
     logic [11:0] res_retardation = '0;
     logic [11:0] res_axis_angle = '0;
     logic [7:0]  res_uniformity = '0;
@@ -43,6 +45,7 @@ module egress_tb;
     logic [15:0] count_lines;
 
     psoct_egress #(
+        .LINE_DEPTHS(LINE_DEPTHS),
         .EGRESS_DEPTH(EGRESS_DEPTH)
     ) dut (
         .clk(clk),
@@ -101,18 +104,18 @@ module egress_tb;
         end
     endtask
 
-    // one output line: depths 0 to 511, pads from pad_from on
-    task automatic add_line(int pad_from = 512);
+    // one output line: depths 0 to LINE_DEPTHS - 1, pads from pad_from on
+    task automatic add_line(int pad_from = LINE_DEPTHS);
         result_t pixel;
-        for (int depth = 0; depth < 512; depth++) begin
+        for (int depth = 0; depth < LINE_DEPTHS; depth++) begin
             pixel.due = 0;
             pixel.first = depth == 0;
             pixel.pad = depth >= pad_from;
-            pixel.depth = 9'(depth);
+            pixel.depth = DEPTH_WIDTH'(depth);
             pixel.retardation = 12'($urandom);
             pixel.axis_angle = 12'($urandom);
             pixel.uniformity = 8'($urandom);
-            if (depth < 3 || depth > 509) begin
+            if (depth < 3 || depth > LINE_DEPTHS - 3) begin
                 pixel.retardation = ($urandom % 2) ? 12'hFFF : 12'h000;
                 pixel.axis_angle = ($urandom % 2) ? 12'hFFF : 12'h800;
                 pixel.uniformity = ($urandom % 2) ? 8'hFF : 8'h00;
@@ -126,7 +129,7 @@ module egress_tb;
         beat_t beat;
         beat.data = pixel.pad ? 32'd0 : {pixel.uniformity, pixel.axis_angle, pixel.retardation};
         beat.user = pixel.first ? {angle, 1'b1} : 10'd0;
-        beat.last = pixel.depth == 9'd511;
+        beat.last = pixel.depth == DEPTH_WIDTH'(LINE_DEPTHS - 1);
         return beat;
     endfunction
 
@@ -219,7 +222,7 @@ module egress_tb;
                 res_valid <= 1'b0;
                 res_first <= 1'($urandom);
                 res_pad <= 1'($urandom);
-                res_depth <= 9'($urandom);
+                res_depth <= DEPTH_WIDTH'($urandom);
                 res_retardation <= 12'($urandom);
                 res_axis_angle <= 12'($urandom);
                 res_uniformity <= 8'($urandom);
@@ -352,7 +355,7 @@ module egress_tb;
         pipeline_delay = 3;
         ready_percent = 15;
         spacing_extra_percent = 30;
-        add_line(511);
+        add_line(LINE_DEPTHS - 1);
         add_line();
         drain("sparse ready");
         ready_percent = 100;
@@ -379,7 +382,8 @@ module egress_tb;
         drain("reset in mid-traffic");
 
         if (errors == 0) begin
-            $display("UNIT PASS egress PIXEL_CYCLES=%0d: %0d lines", PIXEL_CYCLES, lines_total);
+            $display("UNIT PASS egress PIXEL_CYCLES=%0d LINE_DEPTHS=%0d: %0d lines", PIXEL_CYCLES, LINE_DEPTHS,
+                     lines_total);
         end else begin
             $error("UNIT FAIL egress: %0d errors", errors);
         end

@@ -4,6 +4,9 @@
 module ingress_tb;
 
     parameter int PIXEL_CYCLES = 4;
+    parameter int LINE_DEPTHS = 512;
+    localparam int DEPTH_WIDTH = $clog2(LINE_DEPTHS);
+    localparam int BINS = 2 * LINE_DEPTHS;
     localparam int EGRESS_DEPTH = 32;
     localparam int WATCHDOG_CYCLES = 4000000;
 
@@ -17,7 +20,7 @@ module ingress_tb;
     typedef struct {
         logic         pad;
         logic         first;
-        logic [8:0]   depth;
+        logic [DEPTH_WIDTH-1:0] depth;
         logic [127:0] jones;
         logic [8:0]   angle;
         logic [3:0]   gain_shift;
@@ -37,7 +40,7 @@ module ingress_tb;
     logic         pix_valid;
     logic         pix_first;
     logic         pix_pad;
-    logic [8:0]   pix_depth;
+    logic [DEPTH_WIDTH-1:0] pix_depth;
     logic [127:0] pix_jones;
     logic         line_load;
     logic [8:0]   line_angle;
@@ -51,6 +54,7 @@ module ingress_tb;
 
     psoct_ingress #(
         .PIXEL_CYCLES(PIXEL_CYCLES),
+        .LINE_DEPTHS(LINE_DEPTHS),
         .EGRESS_DEPTH(EGRESS_DEPTH)
     ) dut (
         .clk(clk),
@@ -107,7 +111,7 @@ module ingress_tb;
     logic [13:0] issue_previous = '0;
 
     // reference line state
-    logic [63:0] first_state [512];
+    logic [63:0] first_state [LINE_DEPTHS];
     bit          ref_open = 0;
     bit          ref_enabled = 0;
     int          ref_bin = 0;
@@ -148,7 +152,7 @@ module ingress_tb;
         pixel_t pixel;
         pixel.pad = pad;
         pixel.first = !pad && depth == 0;
-        pixel.depth = 9'(depth);
+        pixel.depth = DEPTH_WIDTH'(depth);
         pixel.jones = jones;
         pixel.angle = ref_angle;
         pixel.gain_shift = ref_gain_shift;
@@ -161,8 +165,8 @@ module ingress_tb;
         if (beat.user[0]) begin
             if (ref_open) begin
                 expect_early_starts++;
-                if (ref_enabled && ref_bin > 512) begin
-                    for (int depth = ref_bin - 512; depth < 512; depth++) begin
+                if (ref_enabled && ref_bin > LINE_DEPTHS) begin
+                    for (int depth = ref_bin - LINE_DEPTHS; depth < LINE_DEPTHS; depth++) begin
                         push_pixel(1, depth, '0);
                     end
                 end
@@ -182,17 +186,17 @@ module ingress_tb;
             expect_dropped_bins++;
         end else begin
             if (ref_enabled) begin
-                if (ref_bin < 512) begin
+                if (ref_bin < LINE_DEPTHS) begin
                     first_state[ref_bin] = beat.data;
                 end else begin
-                    push_pixel(0, ref_bin - 512, {beat.data, first_state[ref_bin - 512]});
-                    if (ref_bin == 512) begin
+                    push_pixel(0, ref_bin - LINE_DEPTHS, {beat.data, first_state[ref_bin - LINE_DEPTHS]});
+                    if (ref_bin == LINE_DEPTHS) begin
                         ref_restart_pending = 0;
                     end
                 end
             end
             ref_bin++;
-            if (ref_bin == 1024) begin
+            if (ref_bin == BINS) begin
                 ref_open = 0;
             end
         end
@@ -239,7 +243,7 @@ module ingress_tb;
                 if (loads_since_first != 0) begin
                     fail("second line_load before depth 0");
                 end
-                if (cycle - last_load_cycle < 512) begin
+                if (cycle - last_load_cycle < LINE_DEPTHS) begin
                     fail($sformatf("line_load only %0d cycles after the last", cycle - last_load_cycle));
                 end
                 loads_since_first++;
@@ -474,62 +478,65 @@ module ingress_tb;
         drain("bins before the first line start");
 
         // back-to-back lines at full rate
-        add_line(1024, 1, 4'd3, 9'd17);
-        add_line(1024, 1, 4'd15, 9'd511);
-        add_line(1024, 1, 4'd0, 9'd0);
+        add_line(BINS, 1, 4'd3, 9'd17);
+        add_line(BINS, 1, 4'd15, 9'd511);
+        add_line(BINS, 1, 4'd0, 9'd0);
         drain("back-to-back lines");
 
         // random input gaps and slow credits
         gap_percent = 40;
         return_percent = 20;
-        add_line(1024, 1);
-        add_line(1024, 1);
+        add_line(BINS, 1);
+        add_line(BINS, 1);
         drain("random input gaps");
         gap_percent = 0;
         return_percent = 100;
 
         // credit starvation
-        add_line(1024, 1);
-        add_line(1024, 1);
+        add_line(BINS, 1);
+        add_line(BINS, 1);
         starve_while_busy(700, 40);
         drain("credit starvation");
 
-        // early starts before and after bin 512, with the pad sequence
+        // early starts in the first state, at its last bin, at the first and later bins of the
+        // second state and one bin before the end, with the pad sequence
         add_line(300, 1);
-        add_line(512, 1);
-        add_line(513, 1);
-        add_line(700, 1);
-        add_line(1023, 1);
+        add_line(LINE_DEPTHS - 1, 1);
+        add_line(LINE_DEPTHS, 1);
+        add_line(LINE_DEPTHS + 1, 1);
+        add_line(LINE_DEPTHS + 188, 1);
+        add_line(BINS - 48, 1);
+        add_line(BINS - 1, 1);
         add_line(1, 1);
-        add_line(1024, 1);
+        add_line(BINS, 1);
         drain("early starts");
 
         // early start while credits are short, pads waiting for credits
         return_percent = 5;
         add_line(600, 1);
-        add_line(1024, 1);
+        add_line(BINS, 1);
         drain("early start with slow credits");
         return_percent = 100;
 
         // extra bins after a whole line
-        add_line(1024, 1);
+        add_line(BINS, 1);
         add_bins(10);
-        add_line(1024, 1);
+        add_line(BINS, 1);
         add_bins(3);
         drain("extra bins");
 
         // disabled lines, then a restart
-        add_line(1024, 0);
+        add_line(BINS, 0);
         add_line(200, 0);
-        add_line(1024, 1);
-        add_line(1024, 1);
+        add_line(BINS, 1);
+        add_line(BINS, 1);
         drain("disabled lines then restart");
 
         // a line cut before its first pixel keeps the restart for the next one
-        add_line(1024, 0);
+        add_line(BINS, 0);
         add_line(100, 1);
-        add_line(1024, 1);
-        add_line(1024, 1);
+        add_line(BINS, 1);
+        add_line(BINS, 1);
         drain("restart kept over a cut line");
 
         // random mix of everything
@@ -539,46 +546,46 @@ module ingress_tb;
             int kind;
             kind = $urandom % 8;
             case (kind)
-                0: add_line(1 + $urandom % 512, 1);
-                1: add_line(513 + $urandom % 510, 1);
-                2: add_line(1024, 0);
+                0: add_line(1 + $urandom % LINE_DEPTHS, 1);
+                1: add_line(LINE_DEPTHS + 1 + $urandom % (LINE_DEPTHS - 2), 1);
+                2: add_line(BINS, 0);
                 3: add_bins(1 + $urandom % 20);
-                default: add_line(1024, 1);
+                default: add_line(BINS, 1);
             endcase
         end
-        add_line(1024, 1);
+        add_line(BINS, 1);
         drain("random mix");
         gap_percent = 0;
         return_percent = 100;
 
         // reset in the middle of traffic, then lines again
-        add_line(1024, 1);
-        add_line(1024, 1);
+        add_line(BINS, 1);
+        add_line(BINS, 1);
         pixels_before = pixels_seen;
         wait (pixels_seen > pixels_before + 100);
         core_reset(4);
         beat_queue.delete();
         wait (!presenting);
-        add_line(1024, 1);
-        add_line(1024, 1);
+        add_line(BINS, 1);
+        add_line(BINS, 1);
         drain("reset in mid-traffic");
 
         // reset while the line is still in its first state
-        add_line(1024, 1);
+        add_line(BINS, 1);
         repeat (200) @(posedge clk);
         core_reset(6);
         drain("reset in the first state");
 
         // counters saturate at 65,535
-        add_line(1024, 1);
+        add_line(BINS, 1);
         add_bins(65540);
         drain("dropped bins saturate");
         for (int line = 0; line < 65540; line++) begin
             add_line(1, 0);
         end
         drain("early starts and dropped lines saturate");
-        add_line(1024, 1);
-        add_line(1024, 1);
+        add_line(BINS, 1);
+        add_line(BINS, 1);
         drain("restart after saturation");
 
         if (demux_reads_ahead != 0) begin
@@ -588,8 +595,8 @@ module ingress_tb;
             fail($sformatf("only %0d lines with the restart flag", restarts_seen));
         end
         if (errors == 0) begin
-            $display("UNIT PASS ingress PIXEL_CYCLES=%0d: %0d pixels, %0d pads, %0d lines, %0d restarts",
-                     PIXEL_CYCLES, pixels_seen, pads_seen, lines_seen, restarts_seen);
+            $display("UNIT PASS ingress PIXEL_CYCLES=%0d LINE_DEPTHS=%0d: %0d pixels, %0d pads, %0d lines, %0d restarts",
+                     PIXEL_CYCLES, LINE_DEPTHS, pixels_seen, pads_seen, lines_seen, restarts_seen);
         end else begin
             $error("UNIT FAIL ingress: %0d errors", errors);
         end

@@ -57,7 +57,7 @@ module recur_tb #(
 
     // vectors
     logic [31:0] sizes [1];
-    logic [74:0] stimulus [MAX_PIXELS];
+    logic [123:0] stimulus [MAX_PIXELS];
     logic [42:0] expected [MAX_PIXELS];
     int          pixel_count;
 
@@ -124,10 +124,18 @@ module recur_tb #(
         repeat (3) @(negedge clk);
 
         for (int index = 0; index < pixel_count; index++) begin
-            logic [74:0] word;
+            logic [123:0] word;
             word = stimulus[index];
             repeat (int'(word[74:67])) begin
                 @(negedge clk);
+            end
+
+            // No input stream takes the rotation far enough from unit length to saturate the
+            // renormalization, so such a pixel comes with a rotation that is written into the
+            // registers here. It is a plain write because Verilator drops a forced value at
+            // its release.
+            if (word[123]) begin
+                {dut.rotation_w, dut.rotation_x, dut.rotation_y, dut.rotation_z} = word[122:75];
             end
             loc_valid = 1'b1;
             {loc_first, loc_pad, loc_depth, loc_retardation, loc_axis, loc_uniformity} = word[66:0];

@@ -35,7 +35,7 @@ CORNER_RETARDATIONS = [0, 1, 7, 8, 1024, 2047, 2048, 4094, 4095]
 
 
 class Pixel:
-    def __init__(self, retardation, axis, uniformity, first=False, pad=False, depth=0, gap=0):
+    def __init__(self, retardation, axis, uniformity, first=False, pad=False, depth=0, gap=0, rotation=None):
         self.retardation = retardation
         self.axis = axis
         self.uniformity = uniformity
@@ -43,6 +43,7 @@ class Pixel:
         self.pad = pad
         self.depth = depth
         self.gap = gap
+        self.rotation = rotation
 
 
 def unit_axis(rng):
@@ -122,7 +123,7 @@ def corner_line(rng):
         elif z < 200:
             pixels.append(Pixel(rng.choice(CORNER_RETARDATIONS), rng.choice(CORNER_AXES), 255))
         elif z < 300:
-            # drives the rotation far from unit length and into saturation
+            # drives the rotation far from unit length
             pixels.append(Pixel(4095, (-2048, -2048, -2048) if z % 7 else (2047, 2047, 2047), 0))
         else:
             pixels.append(Pixel(rng.choice(CORNER_RETARDATIONS), random_axis(rng), rng.randrange(256)))
@@ -199,6 +200,37 @@ def gain_tie_pixels(rng, count):
     return found
 
 
+# The step quaternion is at most 1.62 long, so from any input stream |r| stays below sqrt(3), the
+# gain stays positive and no component of q passes 1.0. The testbench writes these rotations into
+# the unit instead, so that the gain goes negative and each component saturates both ways.
+SATURATING_ROTATIONS = [
+    (-2048, -2048, -2048, -2048),
+    (2047, 2047, 2047, 2047),
+    (-2048, 0, 0, 0),
+    (-2048, 1024, 0, 0),
+    (-1536, 2047, -1024, 512),
+]
+
+
+def saturation_line(rng):
+    pixels = [Pixel(0, (0, 0, 0), rng.randrange(256))]
+    rotations = SATURATING_ROTATIONS + [
+        tuple(rng.randrange(-2048, 2048) for _ in range(4)) for _ in range(27)
+    ]
+    for index, rotation in enumerate(rotations):
+        if index < len(SATURATING_ROTATIONS):
+            retardation, axis = 0, (0, 0, 0)
+        else:
+            retardation, axis = rng.randrange(4096), random_axis(rng)
+        pixels.append(Pixel(retardation, axis, rng.randrange(256), rotation=rotation))
+
+        # small axes keep the corrected axis clear of saturation, so the rotation shows in AXIS
+        for _ in range(3):
+            small_axis = tuple(rng.randrange(-16, 17) for _ in range(3))
+            pixels.append(Pixel(rng.randrange(4096), small_axis, rng.randrange(256)))
+    return pixels
+
+
 def frame(pixels, rng, cut=None):
     """Marks depth 0, numbers the depths, turns the tail after a cut into pad pixels and sets gaps."""
     for z, pixel in enumerate(pixels):
@@ -228,12 +260,21 @@ def build(seed):
         line[0].axis = axis
     # back to back: the next line starts at the minimum spacing after a line's last pixel
     lines[3][0].gap = 0
+
+    # the pixel before a written rotation must have left the loop
+    lines.append(frame(saturation_line(rng), rng))
+    for pixel in lines[-1]:
+        if pixel.rotation is not None:
+            pixel.gap = 16
+
     recursion = DepthRecursion()
     stimulus = []
     expected = []
     counts = {}
     for line in lines:
         for pixel in line:
+            if pixel.rotation is not None:
+                recursion.rotation = pixel.rotation
             rotation = (1024, 0, 0, 0) if pixel.first else recursion.rotation
             for name in ties(rotation, pixel.retardation, pixel.axis):
                 counts[name] = counts.get(name, 0) + 1
@@ -241,7 +282,9 @@ def build(seed):
                 pixel.retardation, pixel.axis, pixel.uniformity, pixel.first
             )
             stimulus.append(
-                (pixel.gap << 67)
+                (int(pixel.rotation is not None) << 123)
+                | (pack_rotation(pixel.rotation or (0, 0, 0, 0)) << 75)
+                | (pixel.gap << 67)
                 | (int(pixel.first) << 66)
                 | (int(pixel.pad) << 65)
                 | (pixel.depth << 56)
@@ -260,6 +303,11 @@ def build(seed):
     return stimulus, expected, counts
 
 
+def pack_rotation(rotation):
+    """(w, x, y, z) as 48 bits, w in the top 12."""
+    return sum((component & 0xFFF) << (12 * (3 - k)) for k, component in enumerate(rotation))
+
+
 def main():
     if len(sys.argv) < 2:
         sys.exit("usage: recur_vectors.py FOLDER [SEED]")
@@ -268,7 +316,7 @@ def main():
     stimulus, expected, counts = build(seed)
     folder.mkdir(parents=True, exist_ok=True)
     (folder / "sizes.hex").write_text(f"{len(stimulus):08x}\n")
-    (folder / "stimulus.hex").write_text("".join(f"{word:019x}\n" for word in stimulus))
+    (folder / "stimulus.hex").write_text("".join(f"{word:031x}\n" for word in stimulus))
     (folder / "expected.hex").write_text("".join(f"{word:011x}\n" for word in expected))
     print(f"{len(stimulus)} pixels; ties hit: " + ", ".join(f"{k} {v}" for k, v in sorted(counts.items())))
 
