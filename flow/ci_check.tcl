@@ -3,7 +3,9 @@
 set platform $::env(FLOW_PLATFORM)
 set placed $::env(FLOW_PLACED)
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $platform/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+foreach sram $::env(FLOW_SRAMS) {
+  read_liberty $platform/lib/${sram}_slow_1p08V_125C.lib
+}
 read_db $::env(FLOW_DB)
 
 set block [ord::get_db_block]

@@ -18,8 +18,10 @@ export TIMING_SDC ?= $(SDC_FILE)
 export SHIFT_SDC ?= $(PROJECT_DIR)/constraints/shift.sdc
 export HOLD_SLACK_MARGIN = 0.1
 
-# The SRAMs' clocks lead the registers' (flow/sram_clock.tcl). The read needs about 0.7 ns at the
-# slow corner and about 0.1 ns more for OCV on the clock branches that the SRAM and its read
-# register do not share. The lead aims at 1.2 ns, and less than 0.85 ns stops the flow.
+# The 512x64 SRAMs' clocks lead the registers' (flow/sram_clock.tcl). The read needs about 0.7 ns
+# at the slow corner and about 0.1 ns more for OCV on the clock branches that the SRAM and its read
+# register do not share. The lead aims at 1.2 ns, and less than 0.85 ns stops the flow. The
+# deep-range derivative's 1024x64 SRAMs read in two cycles and stay on the plain tree.
+export SRAM_CLOCK_MASTERS = RM_IHPSG13_1P_512x64_c2_bm_bist
 export SRAM_CLOCK_LEAD = 1.2
 export SRAM_CLOCK_LEAD_MIN = 0.85

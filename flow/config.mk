@@ -3,15 +3,23 @@
 FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
 
-export DESIGN_NAME = psoct_engine
+export FLOW_LAYOUT ?= base
 export PLATFORM = ihp-sg13g2
 
 # design and libraries
-SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
+# The deep-range derivative has a top of its own, with 1024x64 SRAMs for the demux buffer and the
+# history beside the 512x64 calibration rows.
+ifeq ($(FLOW_LAYOUT),deep)
+export DESIGN_NAME = psoct_engine_deep
+export SRAM_MASTERS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist
+else
+export DESIGN_NAME = psoct_engine
+export SRAM_MASTERS = RM_IHPSG13_1P_512x64_c2_bm_bist
+endif
 
 export SDC_FILE ?= $(PROJECT_DIR)/constraints/func.sdc
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef
-export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAM_MASTERS),$(PLATFORM_DIR)/gds/$(sram).gds)
 
 # The platform's copies of the SRAM views quote A_DOUT's max_capacitance as "6.4e-14", which the
 # timer reads in pF, so repair buffered every read-data pin. The kit's own SRAM Liberty gives
@@ -21,16 +29,18 @@ SRAM_LIB_DIR ?= $(PLATFORM_DIR)/lib
 
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                        $(SRAM_LIB_DIR)/$(SRAM)_slow_1p08V_125C.lib
+                        $(foreach sram,$(SRAM_MASTERS),$(SRAM_LIB_DIR)/$(sram)_slow_1p08V_125C.lib)
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                        $(SRAM_LIB_DIR)/$(SRAM)_fast_1p32V_m55C.lib
-export ADDITIONAL_LIBS = $(SRAM_LIB_DIR)/$(SRAM)_typ_1p20V_25C.lib
+                        $(foreach sram,$(SRAM_MASTERS),$(SRAM_LIB_DIR)/$(sram)_fast_1p32V_m55C.lib)
+export ADDITIONAL_LIBS = $(foreach sram,$(SRAM_MASTERS),$(SRAM_LIB_DIR)/$(sram)_typ_1p20V_25C.lib)
 
-# floorplan: release 2.2's outline (FLOW_LAYOUT = base) or the compact derivative's 4:1 strip
-# (FLOW_LAYOUT = compact); the rest of the settings serve both layouts
-export FLOW_LAYOUT ?= base
+# floorplan: release 2.2's outline (FLOW_LAYOUT = base), the compact derivative's 4:1 strip
+# (FLOW_LAYOUT = compact) or the deep-range derivative's (FLOW_LAYOUT = deep); the rest of the
+# settings serve every layout
 ifeq ($(FLOW_LAYOUT),compact)
 include $(FLOW_DIR)/floorplan_compact.mk
+else ifeq ($(FLOW_LAYOUT),deep)
+include $(FLOW_DIR)/floorplan_deep.mk
 else
 include $(FLOW_DIR)/floorplan.mk
 endif

@@ -3,9 +3,9 @@
 # repaired on its own database with the parasitics that sign-off extracted. The stage runs under
 # a variant of its own, and the stock flow then writes its final report and GDS.
 ECO_VARIANT = eco
-ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/psoct_engine/$(ECO_VARIANT)
-ECO_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/psoct_engine/$(ECO_VARIANT)
-ECO_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/psoct_engine/$(ECO_VARIANT)
+ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/$(FLOW_DESIGN)/$(ECO_VARIANT)
+ECO_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/$(FLOW_DESIGN)/$(ECO_VARIANT)
+ECO_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/$(FLOW_DESIGN)/$(ECO_VARIANT)
 ECO_WORK = $(abspath $(BUILD))/eco
 ECO_TIMING_OUT = $(BUILD)/signoff/routed
 ECO_SPEFS = $(ECO_TIMING_OUT)/parasitics/slow_1p08V_125C.spef $(ECO_TIMING_OUT)/parasitics/fast_1p32V_m40C.spef
@@ -19,9 +19,9 @@ ECO_AREA_PER_PERIOD ?= 20
 $(ECO_WORK)/routed.toml: signoff/$(SIGNOFF_MAIN).toml
 	mkdir -p $(@D)
 	sed 's#$(BUILD)/flow/final/#$(BUILD)/flow/routed/#' $< > $@
-	grep -q '"$(BUILD)/flow/routed/psoct_engine.def"' $@
+	grep -q '"$(BUILD)/flow/routed/$(FLOW_DESIGN).def"' $@
 
-$(ECO_SPEFS) &: $(FLOW_ROUTED)/psoct_engine.def $(ECO_WORK)/routed.toml
+$(ECO_SPEFS) &: $(FLOW_ROUTED)/$(FLOW_DESIGN).def $(ECO_WORK)/routed.toml
 	-signoff run $(ECO_WORK)/routed.toml --only slack --out $(ECO_TIMING_OUT) -j $(FLOW_CORES)
 	test -s $(word 1,$(ECO_SPEFS)) && test -s $(word 2,$(ECO_SPEFS))
 
@@ -49,12 +49,12 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_STAMP)
 	$(ECO_ENV) $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl \
 	    RUN_LOG_NAME_STEM=6_0_eco
 
-$(FLOW_FINAL)/psoct_engine.def: $(ECO_RESULTS)/6_1_fill.odb
+$(FLOW_FINAL)/$(FLOW_DESIGN).def: $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	mkdir -p $(FLOW_FINAL)
 	$(FLOW_ENV) FLOW_DB=$(ECO_RESULTS)/6_final.odb FLOW_DEF=$@ $(FLOW_OPENROAD) -exit flow/write_def.tcl
-	cp $(ECO_RESULTS)/6_final.gds $(FLOW_FINAL)/psoct_engine.gds
-	cp $(ECO_RESULTS)/6_final.v $(FLOW_FINAL)/psoct_engine.v
+	cp $(ECO_RESULTS)/6_final.gds $(FLOW_FINAL)/$(FLOW_DESIGN).gds
+	cp $(ECO_RESULTS)/6_final.v $(FLOW_FINAL)/$(FLOW_DESIGN).v
 
-$(ECO_RESULTS)/6_final.odb: $(FLOW_FINAL)/psoct_engine.def ;
+$(ECO_RESULTS)/6_final.odb: $(FLOW_FINAL)/$(FLOW_DESIGN).def ;

@@ -41,15 +41,17 @@ set west_pitch 2.1
 set pin_margin 20.0
 
 # SRAMs by master and instance name
-set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
+# The deep-range derivative's demux buffer and history SRAMs are 1024x64 macros, as wide as the
+# 512x64 calibration rows and 336.46 um high, so each SRAM is placed by its own height.
+set sram_masters $::env(SRAM_MASTERS)
 set srams {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $sram_master} {
+  if {[[$inst getMaster] getName] in $sram_masters} {
     lappend srams $inst
   }
 }
 if {[llength $srams] != 7} {
-  utl::error FLW 901 "expected 7 instances of $sram_master, found [llength $srams]"
+  utl::error FLW 901 "expected 7 instances of $sram_masters, found [llength $srams]"
 }
 
 proc find_sram {srams role} {
@@ -65,17 +67,21 @@ proc find_sram {srams role} {
   return [lindex $found 0]
 }
 
-set master [[lindex $srams 0] getMaster]
-set sram_width [expr {[$master getWidth] / double($dbu)}]
-set sram_height [expr {[$master getHeight] / double($dbu)}]
+proc sram_size {inst dbu} {
+  set master [$inst getMaster]
+  list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]
+}
 
 # South row, flush with the west and south core edges, pins up
 set south_y $core_ly
+set south_height 0.0
 set x $core_lx
 foreach role {u_cal_row0 u_cal_row1 u_hist2 u_hist3} {
+  set inst [find_sram $srams $role]
+  lassign [sram_size $inst $dbu] sram_width sram_height
+  set south_height [expr {max($south_height, $sram_height)}]
   set column($role) $x
-  place_macro -macro_name [[find_sram $srams $role] getName] -location [list $x $south_y] \
-    -orientation MX -exact
+  place_macro -macro_name [$inst getName] -location [list $x $south_y] -orientation MX -exact
   set x [snap_up [expr {$x + $sram_width + $spacing}] $site_width]
 }
 set output_gap_lx [expr {$column(u_hist3) + $sram_width + $halo}]
@@ -83,16 +89,20 @@ set output_gap_lx [expr {$column(u_hist3) + $sram_width + $halo}]
 # North row, flush with the north core edge, pins down
 # The demux buffer leaves a gap for the input stream pins and the skid buffer below them.
 # Each history SRAM stands over its partner of the south row.
-set north_y [expr {$core_uy - $sram_height}]
+set north_height 0.0
 set input_gap [expr {[llength $input_pins] * $edge_pitch + 2 * $pin_margin}]
 set column(u_demux_buf) [snap_up [expr {$core_lx + $input_gap}] $site_width]
 set column(u_hist0) $column(u_hist2)
 set column(u_hist1) $column(u_hist3)
 foreach role {u_demux_buf u_hist0 u_hist1} {
-  place_macro -macro_name [[find_sram $srams $role] getName] \
-    -location [list $column($role) $north_y] -orientation R0 -exact
+  set inst [find_sram $srams $role]
+  lassign [sram_size $inst $dbu] sram_width sram_height
+  set north_height [expr {max($north_height, $sram_height)}]
+  place_macro -macro_name [$inst getName] \
+    -location [list $column($role) [expr {$core_uy - $sram_height}]] -orientation R0 -exact
 }
-if {$column(u_demux_buf) + $sram_width + $spacing > $column(u_hist0)} {
+lassign [sram_size [find_sram $srams u_demux_buf] $dbu] demux_width
+if {$column(u_demux_buf) + $demux_width + $spacing > $column(u_hist0)} {
   utl::error FLW 903 "the demux buffer overlaps u_hist0"
 }
 
@@ -145,8 +155,8 @@ place_row $west_north_pins Metal3 $die_lx $y 0 $west_pitch {1.0 0.2}
 set y [expr {$y - $west_pitch}]
 place_row [lreverse $west_south_pins] Metal3 $die_lx $y 0 [expr {-$west_pitch}] {1.0 0.2}
 
-set band_ly [expr {$core_ly + $sram_height + $halo}]
-set band_uy [expr {$core_uy - $sram_height - $halo}]
+set band_ly [expr {$core_ly + $south_height + $halo}]
+set band_uy [expr {$core_uy - $north_height - $halo}]
 set west_lowest [expr {$y - ([llength $west_south_pins] - 1) * $west_pitch}]
 set west_highest [expr {$band_middle + ([llength $west_north_pins] - 1) * $west_pitch}]
 if {$west_lowest < $band_ly || $west_highest > $band_uy} {

@@ -31,8 +31,7 @@ add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
 # The SRAMs' VDD!, VDDARRAY! and VSS! pins run upright on Metal4, so Metal5 straps cross them
 # and reach the TopMetal1 straps above. Metal5 is the only signal layer over the SRAMs, so the
 # straps take a sixth of its tracks.
-define_pdn_grid -name sram_grid -macro -cells {RM_IHPSG13_1P_512x64_c2_bm_bist} \
-  -grid_over_boundary
+define_pdn_grid -name sram_grid -macro -cells $::env(SRAM_MASTERS) -grid_over_boundary
 add_pdn_stripe -grid sram_grid -layer Metal5 -width 2.0 -pitch 24.0 -offset 6.0
 add_pdn_connect -grid sram_grid -layers {Metal4 Metal5}
 add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}

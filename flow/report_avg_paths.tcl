@@ -2,7 +2,9 @@
 
 set platform $::env(FLOW_PLATFORM)
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $::env(FLOW_LIBS)/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+foreach sram $::env(FLOW_SRAMS) {
+  read_liberty $::env(FLOW_LIBS)/${sram}_slow_1p08V_125C.lib
+}
 read_db $::env(FLOW_DB)
 
 set block [ord::get_db_block]

@@ -4,9 +4,13 @@ set platform $::env(FLOW_PLATFORM)
 set libs $::env(FLOW_LIBS)
 define_corners slow fast
 read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner slow $libs/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+foreach sram $::env(FLOW_SRAMS) {
+  read_liberty -corner slow $libs/${sram}_slow_1p08V_125C.lib
+}
 read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-read_liberty -corner fast $libs/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
+foreach sram $::env(FLOW_SRAMS) {
+  read_liberty -corner fast $libs/${sram}_fast_1p32V_m55C.lib
+}
 read_db $::env(FLOW_DB)
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)

@@ -1,13 +1,24 @@
-# Placed timing at the slow corner, with ideal clocks and placement parasitics
+# Timing of a saved stage at the slow corner, with ideal clocks before the tree and parasitics from
+# placement or, once routed globally, from the global routes
 
 set platform $::env(FLOW_PLATFORM)
 set placed $::env(FLOW_PLACED)
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $::env(FLOW_LIBS)/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+foreach sram $::env(FLOW_SRAMS) {
+  read_liberty $::env(FLOW_LIBS)/${sram}_slow_1p08V_125C.lib
+}
 read_db $::env(FLOW_DB)
+set clock_net [[[ord::get_db_block] findBTerm clk] getNet]
+if {[llength [$clock_net getITerms]] < 100} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
-estimate_parasitics -placement
+if {[grt::have_routes]} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -2,7 +2,9 @@
 set platform $::env(FLOW_PLATFORM)
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $platform/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+foreach sram $::env(FLOW_SRAMS) {
+  read_lef $platform/lef/$sram.lef
+}
 read_def $::env(FLOW_DEF)
 
 # cells and macros without the supply grid

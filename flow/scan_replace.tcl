@@ -45,3 +45,9 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 913 "$swapped flip-flops replaced by scan flip-flops"
+
+# The swap drops every exception that names a replaced flip-flop, so the deep-range derivative's
+# constraints, whose two-cycle reads end at the read registers, are read again.
+if {$::env(FLOW_LAYOUT) eq "deep"} {
+  read_sdc $::env(TIMING_SDC)
+}

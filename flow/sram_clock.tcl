@@ -30,9 +30,10 @@ proc pin_latency {iterm} {
   return [lindex $latencies 0]
 }
 
+# SRAMs clocked early, by master (SRAM_CLOCK_MASTERS)
 set srams {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "BLOCK"} {
+  if {[[$inst getMaster] getType] eq "BLOCK" && [[$inst getMaster] getName] in $::env(SRAM_CLOCK_MASTERS)} {
     lappend srams $inst
   }
 }

@@ -4,7 +4,8 @@ source [file join [file dirname [info script]] optimization.tcl]
 
 # The read data leaves the SRAM about 6.5 ns after the clock at the slow corner and is registered
 # at once, so each read register is put in the first rows outside its SRAM's halo, under its
-# A_DOUT pin, and held there through global placement.
+# A_DOUT pin, and held there through global placement. The 1024x64 macros' two-cycle read has
+# time to spare, but their registers take the same places, which keeps the read buses short.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set halo [expr {round(10.0 * $dbu)}]
@@ -44,7 +45,7 @@ proc read_register {iterm} {
 
 set held 0
 foreach sram [$block getInsts] {
-  if {[[$sram getMaster] getName] ne "RM_IHPSG13_1P_512x64_c2_bm_bist"} {
+  if {[[$sram getMaster] getName] ni $::env(SRAM_MASTERS)} {
     continue
   }
   set box [$sram getBBox]

@@ -66,7 +66,7 @@ foreach lib $::env(VIEWS_CHECK_LIBS) {
   read_liberty $lib
 }
 set ports {}
-foreach pin [get_lib_pins psoct_engine/*] {
+foreach pin [get_lib_pins $::env(VIEWS_CELL)/*] {
   dict set ports [get_name $pin] [get_property $pin direction]
 }
 
@@ -218,7 +218,7 @@ dict for {bus bits} $buses {
     lappend connections ".$bus\({[join $nets {, }]})"
   }
 }
-puts $top "  psoct_engine u_engine ([join $connections ",\n    "]);
+puts $top "  $::env(VIEWS_CELL) u_engine ([join $connections ",\n    "]);
 endmodule"
 close $top
 read_verilog $work/views_top_$corner.v

@@ -5,7 +5,7 @@ foreach lib $::env(VIEWS_CHECK_LIBS) {
   read_liberty $lib
 }
 read_verilog $::env(VIEWS_NETLIST)
-link_design psoct_engine
+link_design $::env(VIEWS_CELL)
 read_spef $::env(VIEWS_SPEF)
 read_sdc $::env(VIEWS_SDC)
 

@@ -5,7 +5,7 @@ set work $::env(VIEWS_CHECK_DIR)
 foreach lef $::env(VIEWS_CHECK_LEFS) {
   read_lef $lef
 }
-set master [[ord::get_db] findMaster psoct_engine]
+set master [[ord::get_db] findMaster $::env(VIEWS_CELL)]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set width [expr {[$master getWidth] / double($dbu)}]
 set height [expr {[$master getHeight] / double($dbu)}]
@@ -123,7 +123,7 @@ dict for {bus bits} $buses {
     lappend connections ".$bus\({[join $nets {, }]})"
   }
 }
-puts $top "  psoct_engine u_engine ([join $connections ",\n    "]);\nendmodule"
+puts $top "  $::env(VIEWS_CELL) u_engine ([join $connections ",\n    "]);\nendmodule"
 close $top
 read_verilog $work/route_top.v
 link_design route_top
@@ -133,7 +133,11 @@ link_design route_top
 # same tracks and places the block on a point of that grid.
 set block_x 96.0
 set block_y 151.2
-initialize_floorplan -die_area {0 0 4480 1400} -core_area {20 20 4460 1380} -site CoreSite
+# The top is the one drawn for release 1.2's outline, widened only for a larger block.
+set die_width [expr {max(4480, ceil((2 * $block_x + $width) / 20.0) * 20)}]
+set die_height [expr {max(1400, ceil(($block_y + $height + $channel + $neighbour_height + 60.0) / 20.0) * 20)}]
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 20 20 [expr {$die_width - 20}] [expr {$die_height - 20}]] -site CoreSite
 source $::env(VIEWS_CHECK_TRACKS)
 place_macro -macro_name u_engine -location [list $block_x $block_y] -orientation R0
 place_macro -macro_name u_fft_standin -location \

@@ -22,5 +22,5 @@ report_checks -path_delay min -group_path_count 1 -format end
 report_worst_slack -max
 report_worst_slack -min
 
-write_timing_model -library_name psoct_engine_$::env(VIEWS_CORNER) -cell_name psoct_engine \
+write_timing_model -library_name $::env(VIEWS_CELL)_$::env(VIEWS_CORNER) -cell_name $::env(VIEWS_CELL) \
   $::env(VIEWS_LIB)

@@ -11,15 +11,20 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import floorplan  # noqa: E402
 
 # starting utilization by layout: release 2.2's outline was sized at 46%; the compact derivative's is
-# the largest die within its goals, which puts the same netlist at about 57%
-UTILIZATION_RANGE = {"base": (44.0, 48.0), "compact": (55.0, 60.0)}
-# die goals of the compact derivative: area, width and height (its limits file)
-COMPACT_LIMITS = "signoff/psoct_engine_150_compact.limits.toml"
+# the largest die within its goals, which puts the same netlist at about 57%; the deep-range
+# derivative's goals were set for 46%
+UTILIZATION_RANGE = {"base": (44.0, 48.0), "compact": (55.0, 60.0), "deep": (44.0, 48.0)}
+# die goals of the derivatives: area, width and height (their limits files)
+LIMITS = {"compact": "signoff/psoct_engine_150_compact.limits.toml",
+          "deep": "signoff/psoct_engine_150_deep.limits.toml"}
 ASPECT_TOLERANCE = 0.02
 HALO = 10.0
 SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
 NORTH_ROW = ("u_demux_buf", "u_hist0", "u_hist1")
 SOUTH_ROW = ("u_cal_row0", "u_cal_row1", "u_hist2", "u_hist3")
+# the deep-range derivative keeps the calibration rows in 512x64 SRAMs
+DEEP_MASTERS = {role: floorplan.DEEP_SRAM for role in ("u_demux_buf", "u_hist0", "u_hist1", "u_hist2", "u_hist3")}
+DEEP_MASTERS.update({"u_cal_row0": floorplan.SRAM, "u_cal_row1": floorplan.SRAM})
 CHAINS = 8
 SYNCHRONIZERS = re.compile(r"(^|[./])u_(core|axil)_reset[./](?!g_copy)")
 PASS_THROUGH = re.compile(r"^sg13g2_(buf|inv|dlygate)")
@@ -127,14 +132,17 @@ def check_outline(design, settings, findings, netlist, layout):
     if netlist:
         areas = floorplan.liberty_areas(floorplan.CELL_LIB)
         counts = floorplan.netlist_cells(netlist)
-        macro = floorplan.macro_size(floorplan.SRAM_LEF, floorplan.SRAM)
-        used = floorplan.scan_cell_area(counts, areas) + counts.get(floorplan.SRAM, 0) * macro[0] * macro[1]
+        used = floorplan.scan_cell_area(counts, areas)
+        for master in floorplan.SRAMS:
+            if counts.get(master):
+                macro_width, macro_height = floorplan.sram_size(master)
+                used += counts[master] * macro_width * macro_height
         start = 100.0 * used / (width * height)
         low, high = UTILIZATION_RANGE[layout]
         findings.check(low <= start <= high, f"starting utilization {start:.1f}%, outside {low} to {high}%")
         print(f"outline: core {width:.2f} x {height:.2f} um, starting utilization {start:.1f}%")
-    if layout == "compact":
-        area, max_width, max_height = floorplan.die_goals(COMPACT_LIMITS)
+    if layout in LIMITS:
+        area, max_width, max_height = floorplan.die_goals(LIMITS[layout])
         die_width, die_height = die[2] - die[0], die[3] - die[1]
         findings.check(die_width * die_height <= area, f"die area {die_width * die_height:.0f} um2 over {area}")
         findings.check(die_width <= max_width, f"die width {die_width:.2f} um over {max_width}")
@@ -142,21 +150,25 @@ def check_outline(design, settings, findings, netlist, layout):
     return core
 
 
-def check_macros(design, core, sizes, findings):
+def check_macros(design, core, sizes, findings, layout):
     srams = {name: comp for name, comp in design["components"].items()
-             if comp["master"] == floorplan.SRAM}
-    findings.check(len(srams) == 7, f"{len(srams)} SRAMs placed, expected 7")
-    width, height = sizes[floorplan.SRAM]
+             if comp["master"] in floorplan.SRAMS}
+    findings.check(len(srams) == floorplan.SRAM_COUNT, f"{len(srams)} SRAMs placed, expected {floorplan.SRAM_COUNT}")
     roles = {}
     for role in NORTH_ROW + SOUTH_ROW:
         found = [comp for name, comp in srams.items() if re.search(rf"(^|[./]){role}[./]u_macro$", name)]
         if findings.check(len(found) == 1, f"{len(found)} SRAMs named for {role}"):
             roles[role] = found[0]
-    if len(roles) != 7:
+    if len(roles) != floorplan.SRAM_COUNT:
         return roles
+    masters = DEEP_MASTERS if layout == "deep" else dict.fromkeys(roles, floorplan.SRAM)
+    for role, comp in roles.items():
+        findings.check(comp["master"] == masters[role], f"{role} is a {comp['master']}, expected {masters[role]}")
+    width = sizes[floorplan.SRAM][0]
 
     for role in NORTH_ROW:
         comp = roles[role]
+        height = sizes[comp["master"]][1]
         findings.check(comp["orient"] == "N", f"{role} is {comp['orient']}, expected N (R0)")
         findings.check(abs(comp["y"] + height - core[3]) < 0.01, f"{role} is not flush with the north edge")
     for role in SOUTH_ROW:
@@ -178,9 +190,9 @@ def check_macros(design, core, sizes, findings):
 
 
 def check_keepouts(design, roles, core, sizes, findings):
-    width, height = sizes[floorplan.SRAM]
     halos = []
     for role, comp in roles.items():
+        width, height = sizes[comp["master"]]
         halo = [max(comp["x"] - HALO, core[0]), max(comp["y"] - HALO, core[1]),
                 min(comp["x"] + width + HALO, core[2]), min(comp["y"] + height + HALO, core[3])]
         halos.append(halo)
@@ -189,7 +201,7 @@ def check_keepouts(design, roles, core, sizes, findings):
         findings.check(covered, f"{role} has no hard placement blockage over its {HALO} um halo")
     intruders = []
     for name, comp in design["components"].items():
-        if comp["master"] == floorplan.SRAM or comp["master"] not in sizes:
+        if comp["master"] in floorplan.SRAMS or comp["master"] not in sizes:
             continue
         w, h = sizes[comp["master"]]
         for halo in halos:
@@ -316,12 +328,13 @@ def main():
     settings = read_settings(args.config, args.floorplan)
     design = read_def(args.def_file)
     sizes, outputs = read_cell_lef(os.path.join(floorplan.PLATFORM, "lef", "sg13g2_stdcell.lef"))
-    sizes[floorplan.SRAM] = floorplan.macro_size(floorplan.SRAM_LEF, floorplan.SRAM)
+    for master in floorplan.SRAMS:
+        sizes[master] = floorplan.sram_size(master)
     findings = Findings()
 
     netlist = args.netlist if args.netlist and os.path.exists(args.netlist) else None
     core = check_outline(design, settings, findings, netlist, args.layout)
-    roles = check_macros(design, core, sizes, findings)
+    roles = check_macros(design, core, sizes, findings, args.layout)
     check_keepouts(design, roles, core, sizes, findings)
     check_pins(design, roles, sizes, findings)
     check_layers(design, settings, findings)

@@ -150,10 +150,10 @@ def check_groups(die, placed):
     return faults
 
 
-def write_edge(output, source, die, edge, entries):
+def write_edge(output, source, cell, die, edge, entries):
     axis = EDGES[edge][0]
     position = {"north": ("y", die[3]), "south": ("y", die[1]), "west": ("x", die[0])}[edge]
-    output.write("# psoct_engine pins on the %s edge, for %s\n" % (edge, NEIGHBOURS[edge]))
+    output.write("# %s pins on the %s edge, for %s\n" % (cell, edge, NEIGHBOURS[edge]))
     output.write("# Written by scripts/pin_order.py from %s. Coordinates in um from the block's "
                  "south-west corner.\n" % source)
     output.write("die %.3f %.3f\n" % (die[2] - die[0], die[3] - die[1]))
@@ -171,6 +171,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--prefix", help="write PREFIX_north.pins, _south.pins and _west.pins; "
                         "all edges to standard output if left out")
+    parser.add_argument("--cell", default="psoct_engine", help="the block's cell name, for the headers")
     args = parser.parse_args()
 
     die, pins = read_pins(args.def_file)
@@ -188,9 +189,9 @@ def main():
     for edge in ("north", "south", "west"):
         if args.prefix:
             with open("%s_%s.pins" % (args.prefix, edge), "w") as output:
-                write_edge(output, args.def_file, die, edge, placed[edge])
+                write_edge(output, args.def_file, args.cell, die, edge, placed[edge])
         else:
-            write_edge(sys.stdout, args.def_file, die, edge, placed[edge])
+            write_edge(sys.stdout, args.def_file, args.cell, die, edge, placed[edge])
     counts = ", ".join("%d %s" % (len(placed[edge]), edge) for edge in ("north", "south", "west"))
     print("PASS: pin order (%s)" % counts, file=sys.stderr)
 

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Print the [power] sources of a layout's power file (signoff/psoct_engine.power.toml, or
-signoff/psoct_engine_compact.power.toml) from its routed DEF.
+"""Print the [power] sources of a layout's power file (signoff/psoct_engine.power.toml,
+signoff/psoct_engine_compact.power.toml or signoff/psoct_engine_deep.power.toml) from its DEF.
 
 The top level feeds each TopMetal1 strap of VDD and VSS at its north and south
 ends, 1 um inside the die, so each strap gives two sources.

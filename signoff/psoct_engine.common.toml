@@ -1,12 +1,9 @@
-# Ports, scan, crossings, power and decks of psoct_engine, shared by the releases; the modes stand
-# in a file of each layout's own
+# Ports, scan, crossings and decks of psoct_engine, shared by the releases; the modes and the
+# SRAM macros stand in a file of each layout's own
 
 # The clock generator divides s_axil_aclk from clk with rising edges aligned at the pins, so the
 # two clocks have a fixed phase and are timed together as one synchronous pair.
 related_clocks = [["clk", "s_axil_aclk"]]
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 # The functional constraints give the scan ports a quarter of the core period, the tester's share
 # in shift, so that the chain heads and ends stay timed; no other entry covers them in func.

@@ -1,4 +1,7 @@
-# Modes of the release 2.0 layout
+# Modes and SRAMs of the layouts with 1,024-bin lines (release 2.2 and the compact derivative)
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
