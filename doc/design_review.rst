@@ -18,6 +18,11 @@ their branches and before they were merged. Entries 57 to 65 are the review of t
 compact derivative's plan (section Compact derivative of the specification),
 read by a reviewer who had no part in it, with the requirements and the
 trials of its floorplan, before the derivative's layout was signed off.
+Entries 66 and 67 are the findings on the deep-range derivative's memories
+and power goal that came with its requirements, and entries 68 to 76 the
+review of its plan (section Deep-range derivative of the specification),
+read by a reviewer who had no part in it, with the requirements, the RTL
+and a trial layout, before the derivative's layout was signed off.
 
 .. list-table::
    :header-rows: 1
@@ -378,7 +383,117 @@ trials of its floorplan, before the derivative's layout was signed off.
        positions, and its own LEF and pin-order files come from its views.
      - ``make views LAYOUT=compact``; the derivative's pin check against
        its pin list
+   * - 66
+     - A read of ``u_hist1`` at the slow corner: the 1024x64 takes 7.27 to
+       7.58 ns from ``A_CLK`` to ``A_DOUT``, 0.86 ns more than the 512x64
+       (0.90 ns with the late derate), so an early clock would need a lead
+       of about 2.1 ns, where the registers' mean arrival is 2.14 to
+       2.31 ns and the SRAM's clock pin lies about 2.78 mm from the clock
+       pin. Release 3.0's history leads were 1.30 to 1.42 ns.
+     - medium
+     - The plan gives the five 1024x64 macros a two-cycle read (history:
+       read, idle, write, idle; demux buffer: no access between a read and
+       its capture) and keeps the early clock on the calibration rows. The
+       wrapper asserts the capture edge and the idle cycle, and the
+       exception stands in ``constraints/deep_read.sdc`` with its reason.
+     - sign-off ``slack`` on the read paths at both corners, the wrapper's
+       assertions in every run of the derivative's bench, ``make sram-unit``
+   * - 67
+     - Sign-off's power takes each SRAM's enables at their own rates (13.73
+       mW for release 2.2's SRAMs, where counting accesses gives 14.6 mW). At
+       the workload's rates the typical Liberty gives 4.1 mW more for the
+       five 1024x64 macros, where the first limits had added 5.25 mW.
+     - low
+     - ``power_mw`` at most 85.5 mW, with the derivation in the limits'
+       comment and the plan.
+     - sign-off ``power`` and ``goals``, with SRAM power beside the enable
+       rates in the run record
 
+   * - 68
+     - The plan's power was an estimate (about 84.5 mW) with a 1 mW margin,
+       where its own inputs were off: the derivative's workload enables each
+       SRAM more often than the limits assumed (demux 0.3905, history up to
+       0.2604), which gives 4.3 mW more for the SRAMs, and the trial's
+       netlist has 2,005 more logic cells than release 2.2's.
+     - medium
+     - Sign-off's ``power`` measured on the first routed layout and tabled
+       by part beside the estimate: 85.36 mW, 0.14 mW under the goal. The
+       plan names the smaller strip as the step if a later change needs
+       power back.
+     - sign-off ``power`` and ``goals`` of ``psoct_engine_150_deep``; run
+       record of release 4.0 (SRAM power beside the enable rates)
+   * - 69
+     - Without the early clock, hold at the 1024x64 inputs became the
+       block's worst: +0.091 ns at the fast corner into ``u_hist3``'s
+       ``A_ADDR[7]`` on the trial, under the flow's 0.1 ns margin, and the
+       plan did not give it, nor the ``s_axil_aclk`` to ``clk`` skew behind
+       387 hold cells on the calibration write data.
+     - medium
+     - The plan gives the SRAM input hold at both corners and the
+       crossing's skew and hold cells, and names a small lead for the
+       1024x64 macros as the option if hold ever fails; sign-off holds
+       +0.095 ns on the layout as built.
+     - sign-off ``slack`` (hold, fast and slow)
+   * - 70
+     - In the cut-line runs ``line_load`` comes one cycle after the last
+       pad's ``pix_valid``, so the matrix loads at the edge at which the
+       last slot's product takes the old matrix, and the plan and
+       specification still gave ``PIXEL_CYCLES`` - 2 as the rule.
+     - low
+     - Correct as built. The specification gives the derivative's rule
+       (five cycles before depth 0, ``PIXEL_CYCLES`` - 3 after the last
+       pixel) and says that it leaves no cycle to spare.
+     - ``+test=errors``, ``+test=mirror``, ``+test=threshold`` of the
+       derivative's bench, compensation's assertions
+   * - 71
+     - The derivative's bench fails its own lower bound on the line period
+       at ``PIXEL_CYCLES`` 5 and 6 (6,143.6 against 6,144), as the locked
+       bench does at 5 on release 2.2, and neither is run there.
+     - low
+     - Listed as a known limit of the benches: sign-off runs them at 4,
+       the only interval that meets the line budget of either product; the
+       bound comes from the locked bench and is kept.
+     - none; the unit benches run at 4 and 6
+   * - 72
+     - The wrapper's capture assertion compared ``read_data`` with its own
+       gate's enable, so a wrapper that captured at the first edge would
+       still pass it.
+     - low
+     - The property is written against the access two edges earlier, and
+       the failing case is a wrapper that really captures at the first
+       edge.
+     - ``make sram-unit``
+   * - 73
+     - Figures of the plan did not match the files: die area, the area left
+       by the SRAMs, the calibration leads and the history SRAMs' offset
+       from the mean arrival.
+     - low
+     - Corrected from ``flow/floorplan_deep.mk`` and the routed trial's
+       reports.
+     - none beyond reading
+   * - 74
+     - The plan put egress with the recursion east of the pairs and called
+       the strip's density lower, where the trial has egress at x 1.7 mm in
+       the band and local columns at 65 to 66%.
+     - low
+     - The plan gives the trial's unit places and local density; the
+       current-density check runs on the derivative.
+     - the derivative's current-density check in ``make signoff``
+   * - 75
+     - The interface said a line start is at least 1,024 cycles after the
+       previous line's depth-0 pixel, where a line cut at bin 1,025 starts
+       the next one right after its depth 0.
+     - low
+     - The interface gives the rule that the RTL relies on: two depth-0
+       pixels are at least 1,024 cycles apart.
+     - ``+test=errors`` of the derivative's bench
+   * - 76
+     - The RTL random-start runs could not run on the derivative: they took
+       the locked bench, the ``psoct_engine`` top and no ``PSOCT_DEEP``.
+     - low
+     - With ``LAYOUT=deep`` they take the derivative's bench copy, top,
+       define and SRAM model.
+     - ``make tb-random-ci LAYOUT=deep``
 
 Clock gating for release 1.1
 ----------------------------

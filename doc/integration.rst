@@ -3,7 +3,8 @@ psoct_engine integration notes
 
 ``psoct_engine`` is handed to chip integration as a hardened block: a
 4,286.40 x 1,077.30 um strip in IHP SG13G2 (3,843.84 x 960.12 um for the
-compact derivative of release 3.0) that is placed between the FFT
+compact derivative of release 3.0, and 4,821.12 x 1,213.38 um for the
+deep-range derivative ``psoct_engine_deep`` of release 4.0) that is placed between the FFT
 block to the north and the scan converter to the south, with the AXI4-Lite
 interconnect and the clocks arriving from the west. Its signals are
 routed on Metal1 to Metal5, its supply pins are TopMetal1 straps over the
@@ -19,6 +20,40 @@ table comes from the views of runs/06-signoff-pass.rst (commit fed94d9).
 Those of releases 1.1 to 2.0 differ by at most 0.5 point (Metal1 25.27% in
 release 2.0 against 25.00%, Metal5 6.34% against 6.40%), and no rule changes
 side.
+
+Release 4.0: deep-range derivative
+----------------------------------
+
+Release 4.0 adds a third product of the 150 MHz grade, the deep-range
+derivative (``psoct_engine_150_deep``), for A-lines of 2,048 bins. It is a
+cell of its own, ``psoct_engine_deep``, with the same ports, clocks and port
+budgets as ``psoct_engine``, so a chip can hold either block or both. What a
+top sees of the line length is listed in *psoct_engine interface*, section
+Deep-range derivative. The figures come from its views and sign-off run in
+run R8 of runs/16-release-4.0-deep.rst.
+
+* The outline is 4,821.12 x 1,213.38 um (5.85 mm2), a 4:1 strip placed
+  between the same neighbours. Its views (GDS, LEF, slow and fast Liberty,
+  netlist, SPEF, SDC and pin-order files, all under the cell name
+  ``psoct_engine_deep``) come from ``make views LAYOUT=deep`` in
+  ``build/deep/views``.
+* The pins keep release 1.2's sides and order: the input stream at x 24.0 to
+  204.0 um on the north edge, the output stream at x 4,692.0 to 4,797.6 um on
+  the south edge, and the west pins at y 443.1 to 718.2 um (``clk`` at
+  606.9 um). There are 32 TopMetal1 straps of each supply
+  (``tests/cases/pins_deep.tsv`` lists every shape).
+* The block draws 85.36 mW on the sustained workload (typical corner),
+  71.1 mA from the supply, and the static drop is 0.62% (7.4 mV) with every
+  strap fed at both ends.
+* The clock insertion delay, from which the port budgets count, is 2.339 ns
+  at the slow corner (1.076 ns fast). The models' earliest ``clk`` arrival is
+  0.708 ns (slow), at a sink clocked ahead of the registers' 2.116 ns, so
+  the top's tree must treat the clock pin as a sink with that spread.
+* Through its models the worst port slacks at the slow corner are +0.462 ns
+  on ``m_axis_tready``, +0.857 ns on the input stream and +1.110 ns on the
+  output stream. At the fast corner the worst hold is +0.113 ns on the
+  AXI4-Lite inputs. The models stay within 10 ps of the block at every port
+  path.
 
 Release 3.0: compact derivative
 -------------------------------

@@ -324,3 +324,54 @@ Test ports
 In functional use ``scan_en`` and ``test_mode`` are held at 0. In scan shift
 both are 1, both clocks run at 25 MHz, and ``scan_in[i]`` to ``scan_out[i]``
 is chain i.
+
+Deep-range derivative
+---------------------
+
+``psoct_engine_deep`` (release 4.0) has the ports, clocks, stream formats and
+register map above, with lines of twice the length for twice the imaging
+depth. The two blocks differ only where the line length enters, as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``psoct_engine``
+     - ``psoct_engine_deep``
+   * - Bins per input line
+     - 1,024 (0 to 511 the first polarization state)
+     - 2,048 (0 to 1,023 the first polarization state)
+   * - Bins at one per cycle, then one per ``PIXEL_CYCLES``
+     - 512, then 512
+     - 1,024, then 1,024
+   * - Shortest line at ``PIXEL_CYCLES`` = 4
+     - 2,560 cycles
+     - 5,120 cycles
+   * - Line period at 150 MHz, A-line rate
+     - 3,000 cycles, 50 kHz
+     - 6,000 cycles, 25 kHz
+   * - Pixels per output line, ``m_axis_tlast``
+     - 512, on depth 511
+     - 1,024, on depth 1,023
+   * - Line cut by a line start
+     - before bin 1,023; pads to depth 511 when the start came after bin 512
+     - before bin 2,047; pads to depth 1,023 when the start came after bin
+       1,024
+   * - Bin dropped (``DROPPED_BINS``)
+     - no line open, or after bin 1,023
+     - no line open, or after bin 2,047
+   * - ``ID``
+     - 0x50534F43 ("PSOC")
+     - 0x50534F44 ("PSOD")
+   * - Calibration window
+     - 512 angles
+     - 512 angles (unchanged)
+   * - ``LINES``, ``EARLY_STARTS``, ``DROPPED_LINES``, ``PIXEL_CYCLES``
+     - as above
+     - as above (a line counts once, whatever its length)
+
+Software tells the two blocks apart by ``ID``. Two depth-0 pixels are at
+least 1,024 cycles apart, since a whole first state lies between them, so
+each line keeps its own ``CTRL`` values as described above. The output FIFO
+keeps 32 pixels in both blocks, so the input stream waits after the same
+number of held pixels.

@@ -341,7 +341,8 @@ even when a line start cuts the previous line short. Compensation reads the
 calibration matrix at the issue of depth 0 (``line_load``) and loads it into
 its active matrix register when the read returns. Ingress issues
 ``line_load`` at least four cycles before the depth-0 pixel and, like a pixel,
-no earlier than ``PIXEL_CYCLES`` - 2 cycles after the previous line's last
+no earlier than ``PIXEL_CYCLES`` - 2 cycles (``PIXEL_CYCLES`` - 3 in the
+deep-range derivative) after the previous line's last
 pixel, which has left the multipliers by then.
 
 Back-pressure
@@ -888,6 +889,7 @@ full-FIFO runs of the bench must pass on it:
 
 * ``line_load`` at least four cycles before the depth-0 pixel, and no earlier
   than ``PIXEL_CYCLES`` - 2 cycles after the previous line's last pixel
+  (five cycles and ``PIXEL_CYCLES`` - 3 in the deep-range derivative)
 * the recursion's loop within one pixel interval
 * at most 32 pixels in flight, the egress credits, at the full rate
 
@@ -1857,11 +1859,11 @@ along the band to all four history SRAMs.
 =====================================  ======================  ======================
 Band, per history pair                 Release 2.2             Compact derivative
 =====================================  ======================  ======================
-Upright tracks over a pair's width     3,268 (Metal2, Metal4 at 0.48 um, 784 um)
-Upright nets crossing the band         about 250 (read, sum, write)
+Upright tracks over a pair's width     3,268 (Metal2, Metal4)  3,268 (Metal2, Metal4)
+Upright nets crossing the band         about 250               about 250
 Length of an upright net               up to 667 um            up to 550 um
 Level tracks in the band               3,176 (Metal3, Metal5)  2,618 (Metal3, Metal5)
-Level nets along the band              write bus 60, control and unit nets
+Level nets along the band              write bus, control      write bus, control
 =====================================  ======================  ======================
 
 The global router derates Metal2 by 60 to 65% and Metal3 by 50%
@@ -1948,16 +1950,16 @@ database timed with the same script. The SRAM read paths (-0.68 to -0.69 ns
 in every row) are mended by the early SRAM clocks after the tree and are
 left out of the worst non-SRAM column.
 
-=====================================  ===========  =============  ===========  ==============
-Trial                                  Placed wire  Worst placed   Global-route Setup after
-                                       (HPWL, m)    path, non-SRAM wire (m)     repair at GRT
-=====================================  ===========  =============  ===========  ==============
-Release 2.2 (R4 build)                 2.910        -0.957 recur.  4.717        +0.10
-Derivative, free placement             2.823        -0.639 recur.  4.557        +0.15
-Derivative, all seven units in regions 4.891        -1.869 comp.   not run      not run
-Derivative, recursion and egress       2.875        -0.932 recur.  not run      not run
-Derivative, egress alone               2.930        -0.856 recur.  4.716        +0.13
-=====================================  ===========  =============  ===========  ==============
+========================================  ===========  ==============  ============  =============
+Trial                                     Placed wire  Worst placed    Global-route  Setup after
+                                          (HPWL, m)    path, non-SRAM  wire (m)      repair at GRT
+========================================  ===========  ==============  ============  =============
+Release 2.2 (R4 build)                    2.910        -0.957 recur.   4.717         +0.10
+Derivative, free placement                2.823        -0.639 recur.   4.557         +0.15
+Derivative, all seven units in regions    4.891        -1.869 comp.    not run       not run
+Derivative, recursion and egress          2.875        -0.932 recur.   not run       not run
+Derivative, egress alone                  2.930        -0.856 recur.   4.716         +0.13
+========================================  ===========  ==============  ============  =============
 
 Both global-routed trials were also taken through detailed routing and
 judged by sign-off's ``power`` and ``slack``: free placement +0.071 ns setup,
@@ -1978,3 +1980,355 @@ of wire (5.6% under release 2.2's 3.567 m), 22,383 repair and hold buffers
 Setup is +0.071 ns at the slow corner and hold +0.104 ns at the fast corner,
 the static drop 0.44%. Both layouts repeat exactly from a clean checkout:
 run R6 wrote the same final DEF for each as the working builds before it.
+
+Deep-range derivative
+---------------------
+
+Release 4.0 adds a product for twice the imaging depth,
+``psoct_engine_150_deep``: the top module ``psoct_engine_deep`` takes A-lines
+of 2,048 bins, 1,024 for each input polarization state, and gives 1,024 depth
+pixels per line, one every four cycles. A line needs 1,024 cycles to buffer
+the first state and 4,096 pixel cycles, 5,120 in all, against a line budget
+of 6,000 cycles (25 kHz at 150 MHz), so the pixel rate stays at about 29 M
+pixels a second. The demux buffer and the four history SRAMs become
+RM_IHPSG13_1P_1024x64_c2_bm_bist macros (784.48 x 336.46 um, against
+191.34 um for the 512x64), and the calibration rows stay 512x64 with 512
+angles. Everything else of the function is release 2.2's. The derivative has
+the 150 MHz grade's limits with its own goals: power at most 85.5 mW on the
+workload, die at most 5,850,000 um2, 4,830.0 um wide and 1,215.0 um high.
+It has its own synthesis (``make synth-deep``, ``build/deep/synth``), layout
+(``LAYOUT=deep``, ``build/deep/``), netlist and views under the cell name
+``psoct_engine_deep``, so that a chip can hold either block.
+
+Line length in the RTL
+~~~~~~~~~~~~~~~~~~~~~~
+
+The line length is the parameter ``LINE_DEPTHS`` of every unit. The two tops
+share their port list and body (``rtl/psoct_engine_ports.svh`` and
+``rtl/psoct_engine_core.svh``) and each sets ``LINE_DEPTHS`` and the ``ID``
+value: 512 and 0x50534F43 in ``psoct_engine``, 1,024 and 0x50534F44 in
+``psoct_engine_deep``. The depth counters and addresses are 10 bits and the
+bin index 11 bits in the derivative. Which SRAM wrapper ingress and the
+averaging network instantiate is chosen by the macro ``PSOCT_DEEP``
+(``design_150_deep.json`` defines it), not by the parameter, because a
+generate branch would put a scope into the instance paths that the layout
+scripts name. As a result the RTL of both blocks cannot be compiled into one
+simulation; a chip takes the blocks as netlists, where the names differ.
+
+At 512 depths the RTL synthesizes to release 2.2's netlist byte for byte
+(compared with ``cmp`` against the netlist of run R6), so release 2.2's layout
+and the compact derivative keep their layouts and record rows. CI proves the
+parameterized RTL at 512 depths equal to the RTL frozen at a6b4031, register
+by register (``make equiv-rtl-frozen``), and a copy with a changed ``ID``
+fails that proof.
+
+What the line length changes for a user is listed in *psoct_engine
+interface*, section Deep-range derivative: bins per line, the two states,
+the line period, ``m_axis_tlast`` on depth 1,023, the cut and dropped-bin
+rules at bin 2,047 and ``ID``. The status counters, ``CTRL``, the
+calibration window and the stream formats are unchanged.
+
+Two-cycle read
+~~~~~~~~~~~~~~
+
+At the slow corner the 1024x64 takes 7.27 to 7.58 ns from ``A_CLK`` to
+``A_DOUT``, more than the 6.666 ns period and 0.86 ns more than the 512x64,
+whose read release 2.2 closes with early SRAM clocks. The 1024x64 would need
+a lead of about 2.1 ns with its 5% late derate, but the history SRAMs' clock
+pins lie 2.0 to 2.8 mm from the west clock pin while the registers' mean
+arrival is only 2.1 to 2.3 ns, and release 3.0's history leads were 1.30 to
+1.42 ns. So the five 1024x64 macros take a two-cycle read, and the early clock
+stays on the two calibration rows.
+
+``sram_1024x64`` registers the read data at the macro pins, as
+``sram_512x64`` does, but opens the register's clock gate only at the second
+edge after a read (``read_pending`` and then ``read_due``). The constraints
+(``constraints/deep_read.sdc``, read by the flow and by sign-off's functional
+mode) give the path from each macro's ``A_CLK`` to its ``read_data``
+flip-flops two cycles for setup and keep the hold check at the launch edge.
+The exception holds only if the register loads at the second edge alone and
+the macro sees no access at the first, since a new access would change
+``A_DOUT`` before the capture. Two assertions in the wrapper check both in
+every simulation of the derivative (the locked bench's runs through the
+derivative's patch, and the unit benches), and ``make sram-unit`` shows them
+failing on back-to-back accesses and on a copy that captures at the first
+edge. Taking the extra stage out of ingress's write guard, or reading the
+history on the old phase, also set them off.
+
+Each SRAM's accesses at ``PIXEL_CYCLES`` = 4:
+
+=========================  ==================================================
+SRAM                       Accesses
+=========================  ==================================================
+History (each of four)     Phase 0 read at the pixel's depth, phase 1 idle,
+                           phase 2 write of the current word into slot w
+                           (the read's capture edge), phase 3 idle; intervals
+                           of 5 and 6 add idle cycles
+Demux buffer               First state: one write a cycle. Second state: a
+                           read, two cycles with no access, the capture, and
+                           the pixel a cycle later. A write (the next line's
+                           first bin, or a line start that cuts the line)
+                           waits until the read's pixel has left, four
+                           cycles after the read decision
+Calibration rows           Unchanged: one read at each line's ``line_load``,
+                           AXI4-Lite commits and reads, single-cycle read
+                           with the early clock
+=========================  ==================================================
+
+The history SRAMs read a cycle earlier than in release 2.2 rather than
+delivering a cycle later. Compensation gives ``sym_early`` a cycle ahead of
+``sym_valid``, when ``sym_depth`` already holds the pixel's depth, and the
+averaging network registers that depth in ``memory_address``. The read data
+therefore still arrives in phase 3, no consumer moves, and the network keeps
+its 12 cycles. Ingress adds one cycle between the read decision and
+``pix_valid``, so ``line_load`` comes at least five cycles before depth 0
+(four in release 2.2) and no earlier than ``PIXEL_CYCLES`` - 3 cycles after
+the previous line's last pixel, which compensation's assertions check. At
+that earliest point, which the cut lines of the errors, mirror and threshold
+runs reach, the matrix loads at the same edge at which the last slot's
+product takes the old matrix. That is correct but leaves no cycle to spare,
+so a later change of either schedule must keep it. The guard also covers a line start right after bin 2,047, whose first write
+follows the last read of the line by at least four cycles.
+
+Trial synthesis
+~~~~~~~~~~~~~~~
+
+==================================  ==================  ======================
+Synthesis, ``PIXEL_CYCLES`` = 4     ``psoct_engine``    ``psoct_engine_deep``
+==================================  ==================  ======================
+Cells (buffers and ties aside)      69,351              69,709
+Flip-flops                          6,487               6,529
+Standard cell area (um2)            946,024             956,200
+Cell area with scan flip-flops      1,042,426           1,053,111
+(um2)
+SRAM area (um2)                     1,050,717           1,619,936
+==================================  ==================  ======================
+
+The derivative's 42 extra flip-flops are the wider depth, pad, address and
+bin registers of each unit, the history read address and the ingress stage
+that waits for the demux read. Its cell area with scan flip-flops is 1.0%
+over release 2.2's, against the 0.6% that the limits allowed for.
+
+Outline
+~~~~~~~
+
+The requirements start a layout at 46% utilization. By the formula of
+section RTL freeze, the derivative's cells with scan flip-flops and its
+SRAMs need a core of about 5.80 mm2, which in a 4:1 strip is the die that
+the limits hold as goals. ``scripts/floorplan.py --limits`` writes the
+largest die on the row and site grid within them into
+``flow/floorplan_deep.mk``, with release 2.2's margins:
+
+=====================================  ======================  ======================  ======================
+Figure                                 Release 2.2             Compact derivative      Deep-range derivative
+=====================================  ======================  ======================  ======================
+Die (um)                               4,286.40 x 1,077.30     3,843.84 x 960.12       4,821.12 x 1,213.38
+Die area (um2)                         4,617,739               3,690,548               5,849,851
+Core (um)                              4,278.72 x 1,069.74     3,836.16 x 952.56       4,813.44 x 1,205.82
+Core aspect                            4.00                    4.03                    3.99
+Utilization, section RTL freeze        45.7%                   57.3%                   46.1%
+Area left by SRAMs and halos (um2)     3,456,146               2,534,277               4,099,125
+Cell density there, synthesized        30.2%                   41.1%                   25.7%
+=====================================  ======================  ======================  ======================
+
+The die is 149 um2 under the area goal, 8.9 um under the width goal and
+1.6 um under the height goal. The height is set by the SRAMs: two rows of
+336.46 um macros leave a band of 532.9 um between the history pairs. The
+derivative is the sparsest of the three layouts, and its free area is
+mostly east of the SRAM rows, where the differential stage, the recursion
+and egress stand. A smaller strip is the way to less wire and clock power if
+the power goal needs it (section Expected power).
+
+Macro places
+~~~~~~~~~~~~
+
+Release 1.2's topology fits and stays: the north row holds the demux buffer
+at the input pin gap and ``u_hist0`` and ``u_hist1`` (2,353 um of macros),
+the south row the calibration rows and ``u_hist2`` and ``u_hist3`` (3,138 um),
+each history SRAM facing its partner across the band, with 10 um between
+SRAMs and 10 um halos. ``flow/floorplan.tcl`` places each SRAM by its own
+master's height, so the same places in x as in the other layouts serve.
+
+=====================================  ======================  ======================
+Place (um, lower left)                 Compact derivative      Deep-range derivative
+=====================================  ======================  ======================
+``u_demux_buf``                        (226.56, 765.00)        (226.56, 873.14)
+``u_hist0``, ``u_hist1``               x 1,593.60, 2,388.48    x 1,593.60, 2,388.48
+``u_cal_row0``, ``u_cal_row1``         x 3.84, 798.72          x 3.84, 798.72
+``u_hist2``, ``u_hist3``               x 1,593.60, 2,388.48    x 1,593.60, 2,388.48
+Band between the history pairs         569.88                  532.90
+Band, placeable (halos out)            549.88                  512.90
+Free area east of the rows             657.0 x 952.6           1,634.3 x 1,205.8
+North gap, demux buffer to             562.6 x 181.3           562.6 x 326.5
+``u_hist0`` (placeable)
+=====================================  ======================  ======================
+
+The calibration rows keep their 191.34 um height, so the band widens to
+about 670 um west of the history pairs, where compensation stands.
+
+Pin plan
+~~~~~~~~
+
+The sides and orders are release 1.2's, at the positions that the outline
+gives: the input stream on the north edge from x 24.0 to 204.0 um, the output
+stream on the south edge from x 4,692.0 to 4,797.6 um (20 um inside the
+core's east end), the 132 west pins from y 443.1 to 718.2 um with ``clk`` at
+606.9 um, and the supply pins on the TopMetal1 straps. The west pins lie
+within the band (92.9 um to spare below, 144.9 um above). The pin check holds
+the derivative's DEF to ``tests/cases/pins_deep.tsv``, written by
+``scripts/pin_list.py`` from its floorplan DEF and frozen with this plan.
+
+Unit placement
+~~~~~~~~~~~~~~
+
+Placement is free, as in the compact derivative, whose trials showed regions
+costing wire and setup. Measured on the routed trial's registers (median x),
+ingress stands at 361 um by the input pins and the demux buffer, the
+register file at 410 um by its pins, compensation at 709 um by the
+calibration rows, the averaging network at 2,520 um in the band between the
+history pairs, the recursion at 2,802 um in the band under the eastern pair
+and the differential stage at 3,582 um east of the pairs. Egress stands at
+1,709 um in the band under the western pair, fed by the recursion, so its
+output pins lie about 3 mm east of it. The placer leaves the east end of the
+strip, about 700 um, and the north gap almost empty. The output stream's
+port paths are judged against the locked 3.3 ns budget by sign-off's
+``slack`` and through the views. Although the strip is sparse on average,
+the cells gather: in 250 um columns the local density reaches 65 to 66% of
+the placeable area (x 500 to 750 and 2,750 to 3,000 um), as high as the
+compact derivative's 57 to 64%.
+
+History buses
+~~~~~~~~~~~~~
+
+Each history SRAM has its data pins on Metal2 along its inner edge, so a
+pair's read buses, the pair sum and the write bus cross the band upright, as
+in the other layouts. Over a pair's 784 um width there are 3,268 upright
+tracks on Metal2 and Metal4 for about 250 nets, and the band's 512.9
+placeable microns give 2,442 level tracks on Metal3 and Metal5. A 1024x64
+SRAM is 145 um taller than a 512x64, which adds nothing to the band's nets;
+the nets turning at the SRAMs' inner corners meet halos 336 um long instead
+of 191 um. The trial's global route (below) leaves 25.3% of Metal2 and 30.6%
+of Metal3 free in the band and 18.0% and 22.7% at the 1024x64 corners, with
+no overflowed gcell in either.
+
+Power grid, drop and current
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is release 2.2's (``flow/pdn.tcl``): TopMetal1 straps 2.2 um wide
+every 151.2 um a net, fed at their north and south ends
+(``signoff/psoct_engine_deep.power.toml``), Metal5 straps over every SRAM.
+The strip has 32 straps a net over 4,813 um, each 1,206 um long (release
+2.2: 28 straps, 1,075 um). About 71 mA (85 mW at 1.2 V) over 32 straps is
+2.2 mA a strap, and the longer strap adds 12% to its resistance, so the drop
+should stay near release 2.2's 0.49%. The current density follows the local
+cell density, which reaches the compact derivative's in the busiest columns
+(section Unit placement); release 2.2's worst was 46.9% of the limit and the
+compact derivative's 37.6%. Sign-off's ``ir`` and the project's
+current-density check judge both.
+
+Clock tree, SRAM leads and spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree settings stay. The early SRAM clock is given only to the
+calibration rows (``SRAM_CLOCK_MASTERS``), whose single-cycle read needs it
+as in release 2.2; the five 1024x64 macros hang on the ordinary tree, where
+the trial put them 0.02 to 0.13 ns ahead of the registers' mean arrival,
+which the flow does not aim for. The trial's ``clk`` latency was 2.12 to
+2.40 ns at the slow corner with 281 ps of skew (compact 2.14 to 2.31 ns,
+176 ps), because the strip is 0.98 mm longer. The calibration leads were
+1.43 and 1.29 ns (nominal delays, as the flow measures them). The 32 spare groups stand on the
+same grid of 16 columns at 35% and 65% of the core height, both inside the
+band, and the two nearest the register file take ``s_axil_aclk``.
+
+Read path at both corners
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Timed on the trial's routed layout with sign-off's parasitics, the five
+two-cycle reads have +5.01 to +5.18 ns of setup at the slow corner and +2.46
+to +2.51 ns of hold at the fast corner, whose check stays at the launch edge.
+The calibration rows' single-cycle reads have +0.51 and +0.73 ns (slow) and
++1.56 and +1.65 ns (fast). A one-cycle read of the 1024x64 would have missed
+by about 1.4 ns in synthesis.
+
+The 1024x64 macros lost the early clock's lead, so the hold checks at their
+inputs, which the lead used to pad, are now the block's worst: at sign-off
+on the trial, +0.095 ns at the fast corner from ``u_avg.memory_address[6]``
+to ``u_hist2``'s ``A_ADDR[6]`` and +0.306 ns at the slow corner from
+``u_ingress.held_data[14]`` to the demux buffer's ``A_DIN[14]``. The flow's
+hold repair pads to 0.1 ns with the flow's own delays, which sign-off reads
+5 ps lower on these pins. The other limiting hold class is the
+``s_axil_aclk`` to ``clk`` crossing of the calibration write data into
+``u_comp``: ``clk`` arrives 0.167 ns after ``s_axil_aclk`` at the fast corner
+and 0.090 ns before it at the slow corner, and the flow puts 438 of its
+1,444 hold cells on those crossings (the compact derivative has 726 hold
+cells in all). A small lead for the 1024x64 macros would move hold margin
+to their inputs at the cost of input setup, which has 3.4 to 4.9 ns to
+spare; it was not needed for sign-off and was not tried.
+
+Expected power
+~~~~~~~~~~~~~~
+
+From release 2.2's sign-off power (79.16 mW, run R4) by part, with the
+derivative's changes, against sign-off's power of the first routed layout
+(section Trials):
+
+==============================  ==========  ==========  ==========  ====================================
+Part                            2.2 (mW)    Expected    Trial       Reason
+==============================  ==========  ==========  ==========  ====================================
+Flip-flops                      23.27       23.4        23.59       42 more, a faster workload
+Other logic                     19.69       19.9        20.26       wider counters, 2,005 more cells
+SRAMs                           13.73       17.8        18.02       five 1024x64 at their enable rates
+Repair and hold buffers         13.67       about 14    13.88       1,444 hold cells, longer nets
+Clock tree                      8.45        about 9     9.25        a longer trunk, 1,698 cells
+Clock gates                     0.35        0.35        0.36
+Total                           79.16       about 84.5  85.36       goal 85.5
+==============================  ==========  ==========  ==========  ====================================
+
+The SRAM row follows the limits' derivation: with each SRAM's enables at
+the workload's rates, as sign-off takes them, the typical Liberty gives
+about 4.1 mW more for the five 1024x64 than for release 2.2's 512x64s. On
+the derivative's own workload sign-off measured higher rates than the limits
+assumed: demux enable 0.3905 and write 0.1953 a cycle (against 0.386 and
+0.193), and history enables 0.2604 for ``u_hist0`` and ``u_hist1`` and
+0.2278 for ``u_hist2`` and ``u_hist3`` (against 0.241), since the
+workload's six lines fall unevenly on the four slots. The SRAMs draw
+18.02 mW, 4.29 mW over release 2.2. The trial meets the goal by 0.14 mW, a margin smaller
+than the estimate's error, and sign-off's ``power`` and ``goals`` decide.
+The strip's empty east end (section Unit placement) is the room for a
+smaller outline, the first step if a later change needs power back.
+
+Trials
+~~~~~~
+
+One layout was built before sign-off (``make LAYOUT=deep flow-final`` on the
+derivative's synthesis, four threads) and judged at placement, after the
+tree and at global route, then taken to the routed block because nothing
+called for a change. Worst setup by unit at the slow corner:
+
+==========================  ==================  ===========  ==================
+Unit                        Placed, ideal       After the    After global
+                            clocks              tree         route
+==========================  ==================  ===========  ==================
+Recursion                   -1.004 ns           +0.102 ns    +0.111 ns
+Compensation                -0.977 ns           +0.110 ns    +0.302 ns
+Differential stage          -0.415 ns           +0.196 ns    +0.182 ns
+Averaging network           -0.309 ns           +0.022 ns    +0.170 ns
+==========================  ==================  ===========  ==================
+
+Global routing used 12.7% of the die's resources and ended with one Metal2
+gcell edge over its derated capacity, east of the eastern history pair
+(94% of what detailed routing can fill there), with none in the band or at
+an SRAM corner; detailed routing finished with no violation. The routed
+trial passed every sign-off check (run record of release 4.0), so it is the
+layout of the release.
+
+Measured
+~~~~~~~~
+
+The derivative's layout, signed off in run R8 of the run record of release
+4.0 (the layout of the trial, repeated byte for byte from a clean checkout),
+has 3.624 m of wire, 87,707 placed cells and draws
+85.36 mW against its 85.5 mW goal, 18.02 mW of it in the SRAMs. Setup is
++0.072 ns at the slow corner (the recursion's axis correction) and hold
++0.095 ns at the fast corner (a history SRAM's address), the static drop
+0.62%, and the worst current density 44.4% of the limit on Metal1.

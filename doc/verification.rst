@@ -352,6 +352,15 @@ and all three fired throughout ``reset_both``. On the RTL before the change,
 ``make tb-random-start`` over seeds 3 to 5 of ``reset_both`` failed seeds 4
 and 5 and exited with status 1.
 
+With ``LAYOUT=deep`` both targets run the deep-range derivative instead. The
+part in two-state mode is then ``psoct_engine_deep``, built from the
+derivative's sources with ``PSOCT_DEEP`` and the 1024x64 memory model, under
+the patched bench copy in ``build/deep/tb``, which ``make
+deep-bench-source`` writes first. Results go to ``build/deep/sim``. At commit
+a06b51e, ``make tb-random-ci LAYOUT=deep`` passed all ten runs in 20 s, and
+CI now runs it as ``ci-random-deep``. The derivative's 600 runs of ``make
+tb-random-start`` have not been made.
+
 Equivalence
 -----------
 
@@ -1253,6 +1262,70 @@ look at a layout run on both:
   utilization that its die goals give, with the bad floorplan case, and its
   pin check against ``tests/cases/pins_compact.tsv``, with a copy whose
   ``m_axis_tlast`` moved one track that must fail.
+
+Release 4.0
+-----------
+
+The deep-range derivative (``psoct_engine_deep``) shares the RTL of the
+other products with ``LINE_DEPTHS`` at 1,024 and the macro ``PSOCT_DEEP``,
+and has a bench and cases of its own. The locked bench and cases are left as
+they are for the two 1,024-bin products.
+
+* The model takes the line length (``Engine(depths)``), and
+  ``tests/gen_cases.py`` writes the derivative's cases beside the others:
+  ``deep_workload`` (6 lines of 2,048 bins), ``deep_short``,
+  ``deep_corners``, ``deep_errors`` (cuts at bins 1,023, 1,025, 2,000 and
+  2,047, stray bins, disabled lines), ``deep_config``, ``deep_layers``,
+  ``deep_mirror`` and ``deep_threshold``. ``make cases-check`` covers them,
+  and its failing case also turns back one ``deep_mirror`` pixel and removes
+  a ``deep_workload`` file. ``tests/model/test_deep.py`` checks ``tlast`` at
+  depth 1,023, the cut and pad rules at bins 1,023 to 2,047, dropped bins,
+  the history across 1,024 depths, and that the first 512 depths of a deep
+  line equal the 512-depth model's.
+* The bench is the locked bench with ``tests/deep/bench.patch``, written from
+  the interface alone and applied by ``make deep-bench-source`` to copies in
+  ``build/deep/tb``; a patch that does not apply exactly leaves no copy. It
+  reads the ``deep_`` cases, expects ``ID`` 0x50534F44, 1,024 pixels a line
+  and the 6,000-cycle budget, and adds checks of its own: every workload
+  line is 2,048 bins and gives 1,024 pixels, each line start is taken
+  within 32 cycles of the previous line's bin 2,047 (4 measured), the errors
+  case must cut at bins 1,023, 2,000 and 2,047, the core reset run cuts lines
+  at bins 1,023 and 1,024, and the layers run replays five lines after 1, 1,
+  2 and 1 dropped lines, which puts a restart at each of the four history
+  slots (the pass fails at pixel 0 without the dropped lines).
+* ``sram_1024x64`` asserts the two-cycle read in every simulation: no access
+  in the cycle after a read, and read data that loads at the second edge
+  after a read access and holds at every other edge. The capture checks look
+  back at the access (``enable`` high, ``write`` low) rather than at
+  ``read_due``. ``make sram-unit`` shows them failing on two back-to-back
+  reads and on a copy of the wrapper whose ``read_due`` is loaded from the
+  access, which captures at the first edge. The check against ``read_due``
+  that stood before commit 6b39d7d passed that copy, and only the unit bench
+  failed it. The change left both synthesized netlists byte for byte as
+  they were.
+* The unit benches of ingress, the averaging network and egress also run at
+  1,024 depths (``make unit``), with line starts at bins 1,023 and 2,000.
+* ``make equiv-rtl-frozen`` proves the parameterized RTL at 512 depths equal
+  to the RTL frozen at a6b4031, register by register, and a copy with a
+  changed ``ID`` must fail it. Both run in CI.
+
+From ``make deep-bench`` (sign-off ``design``, ``bench``, ``coverage`` and
+``mutants`` of ``psoct_engine_150_deep``) on commit 1c0c5d7: every run ends
+``BENCH PASS`` with ``bench_pixel_cycles`` 4.0 and ``bench_line_cycles``
+5,120.8, lines 1,134 of 1,134 and branches 433 of 435 are reached (the
+divider's zero divisor and one register-file branch are not), and the
+mutants are caught 30 of 30 and 20 of 20. The mirror and threshold runs
+pass as runs of their own (``make bench-runs LAYOUT=deep``). A further draw
+of mutants (``--seed 2``), beyond the one that sign-off takes, left one
+survivor: ``!value[19]`` held at 0 in the recursion's ``saturate12`` on
+``rotation_w_next``, which changes only a positive saturation of w. It lies
+in logic shared with release 2.2. No input stream can reach it, because the
+renormalization keeps every component of q at or below 1.0 whenever the
+step quaternion is shorter than sqrt(3), and it is at most 1.615 long. The
+recursion's unit bench now writes rotations far from unit length into the
+unit's registers, and the mutant fails it (*Depth recursion (u_recur)*,
+Verification). The locked bench and cases are unchanged, so a sign-off draw
+of this mutant would still see it survive.
 
 Known limits
 ------------

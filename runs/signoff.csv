@@ -44,6 +44,22 @@ psoct_engine_150_compact,setup_slack_ns,0.07107
 psoct_engine_150_compact,synth_cells,70034
 psoct_engine_150_compact,timed_endpoints,28391
 psoct_engine_150_compact,wire_length_um,3.36905e+06
+psoct_engine_150_deep,bench_line_cycles,5120.8
+psoct_engine_150_deep,bench_pixel_cycles,4
+psoct_engine_150_deep,cell_area_um2,1.1985e+06
+psoct_engine_150_deep,core_area_um2,5.80414e+06
+psoct_engine_150_deep,die_area_um2,5.84985e+06
+psoct_engine_150_deep,excepted_endpoints,2002
+psoct_engine_150_deep,exceptions,18
+psoct_engine_150_deep,hold_slack_ns,0.094596
+psoct_engine_150_deep,max_delays_ns,26
+psoct_engine_150_deep,multicycles,3
+psoct_engine_150_deep,period_ns,6.666
+psoct_engine_150_deep,power_mw,85.3561
+psoct_engine_150_deep,setup_slack_ns,0.072394
+psoct_engine_150_deep,synth_cells,70494
+psoct_engine_150_deep,timed_endpoints,28581
+psoct_engine_150_deep,wire_length_um,3.62445e+06
 psoct_engine_150_eco1,bench_line_cycles,2560.4
 psoct_engine_150_eco1,bench_pixel_cycles,4
 psoct_engine_150_eco1,cell_area_um2,1.16479e+06

@@ -244,8 +244,9 @@ Verification
 
 ``tests/unit/recur_vectors.py`` writes eight lines of 512 pixels: two
 layered samples built from Jones matrices, random unit axes, fully random
-12-bit inputs with a cut line and its pad pixels, corner values that drive q
-into saturation, and two lines whose pixels are chosen to hit rounding ties.
+12-bit inputs with a cut line and its pad pixels, corner values that take q
+far from unit length and saturate the corrected axis, and two lines whose
+pixels are chosen to hit rounding ties.
 Every narrowing except the last is hit by a tie. The vectoring CORDIC's angle
 is always odd (the sum of the table's entries is odd), so AXIS never rounds
 a tie. Ties of |u|^2 need every u_k to be a multiple of 16, so four first
@@ -254,6 +255,21 @@ follows the previous one at the minimum spacing. The testbench drives the
 pixels every ``PIXEL_CYCLES`` cycles with junk data in between, checks every
 output field and the latency of 17 cycles, and passes at
 ``PIXEL_CYCLES`` = 4, 5 and 6.
+
+No input stream saturates q itself. The step quaternion is at most 1.615
+long (RET near 4095 with every axis part at -2048), so from the identity |r|
+stays below sqrt(3), the gain g stays positive and u (3 - |u|^2) / 2 never
+passes 1.0. A ninth line of 129 pixels therefore starts from rotations that
+the testbench writes straight into ``rotation_w`` to ``rotation_z``, at
+least 20 cycles after the pixel before. Five are fixed, such as (-2048,
+-2048, -2048, -2048), which with RET 0 gives |u|^2 = 16, g = -6656 and every
+component at +2047, and 27 are random. Each is followed by three pixels with
+axis parts of at most 16, which keep the corrected axis small, so that the
+saturated q shows in AXIS. In the model every component of q saturates both
+ways, w upwards 16 times. A copy of the RTL whose w gives 0x000 instead of
+0x7FF on a positive overflow fails at pixel 4,098, the first after such a
+write, with 36 mismatches in all, and ``make recur-mutant`` keeps that
+check.
 
 The model's own test builds a sample from one-way Jones matrices, forms the
 round-trip matrices and the local codes with a floating-point differential
