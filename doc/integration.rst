@@ -14,9 +14,11 @@ described in *psoct_engine interface*, and the clocking and floorplan in
 the block, feed it, fill it and time against its views.
 
 The figures below come from the views of release 2.2, written by ``make
-views`` on the build of its clean ``make signoff`` (run R4 of
-runs/13-release-2.2-power.rst), unless another release is named. The density
-table comes from the views of runs/06-signoff-pass.rst (commit fed94d9).
+views`` on the build of its clean ``make signoff`` (run R4 of the
+run record *Release 2.2: power of the 150 MHz grade*), unless another
+release is named. The density
+table comes from the views of the run record *Sign-off of the frozen RTL*
+(commit fed94d9).
 Those of releases 1.1 to 2.0 differ by at most 0.5 point (Metal1 25.27% in
 release 2.0 against 25.00%, Metal5 6.34% against 6.40%), and no rule changes
 side.
@@ -30,7 +32,7 @@ cell of its own, ``psoct_engine_deep``, with the same ports, clocks and port
 budgets as ``psoct_engine``, so a chip can hold either block or both. What a
 top sees of the line length is listed in *psoct_engine interface*, section
 Deep-range derivative. The figures come from its views and sign-off run in
-run R8 of runs/16-release-4.0-deep.rst.
+run R9 of the run record *Release 4.0: the deep-range derivative*.
 
 * The outline is 4,821.12 x 1,213.38 um (5.85 mm2), a 4:1 strip placed
   between the same neighbours. Its views (GDS, LEF, slow and fast Liberty,
@@ -64,7 +66,7 @@ register map, clocks and port budgets in a smaller strip. Release 2.2's
 layout stays a product of its own, now signed off at the grade's limits as
 well. For a top that takes the derivative, the following changes. The
 figures come from its views and sign-off run in run R6 of
-runs/15-release-3.0-compact.rst.
+the run record *Release 3.0: the compact derivative*.
 
 * The outline is 3,843.84 x 960.12 um (3.69 mm2, 79.9% of release 2.2's
   die), a 4:1 strip placed between the same neighbours. Its views (GDS, LEF,

@@ -29,7 +29,7 @@ the rebuild runs.
      - Run record
      - Rebuild
    * - 4.0
-     - main (run R8 on 4a792f3)
+     - main (run R9 on 9bafb6c)
      - 150 MHz
      - `Release 4.0: the deep-range derivative <../runs/16-release-4.0-deep.rst>`__
      - ``make signoff`` builds the three layouts, the derivative's in

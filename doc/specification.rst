@@ -9,7 +9,7 @@ RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs. The core clock is 150 MHz from
 release 2.0 (120 MHz in releases 1.0 to 1.2) and the block delivers one depth
 pixel every ``PIXEL_CYCLES`` = 4 cycles, which gives a 50 kHz A-line rate
 (40 kHz at 120 MHz). The ports, registers and reset behaviour are in
-*psoct_engine interface* (interface.rst). This document gives the data flow,
+*psoct_engine interface*. This document gives the data flow,
 the arithmetic that the reference model (``model/``) computes bit for bit, the
 clocking, the floorplan and the size.
 
@@ -699,7 +699,7 @@ half adder cell, and several products are wider than planned (the depth
 recursion's squares are 14 x 14 and its scale products 14 x 16). Flat
 synthesis adds about 8,000 cells over the sum of the units, mostly to meet the
 clock. The figures come from the trial synthesis runs
-(runs/01-trial-synthesis.rst).
+(run record *Trial synthesis at PIXEL_CYCLES 4, 5 and 6*).
 
 RTL freeze
 ----------
@@ -2325,8 +2325,8 @@ layout of the release.
 Measured
 ~~~~~~~~
 
-The derivative's layout, signed off in run R8 of the run record of release
-4.0 (the layout of the trial, repeated byte for byte from a clean checkout),
+The derivative's layout, signed off in run R9 of the run record of release
+4.0 (the layout of the trial, repeated from a clean checkout with the same figures and picture),
 has 3.624 m of wire, 87,707 placed cells and draws
 85.36 mW against its 85.5 mW goal, 18.02 mW of it in the SRAMs. Setup is
 +0.072 ns at the slow corner (the recursion's axis correction) and hold

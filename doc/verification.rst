@@ -510,7 +510,7 @@ at commit 29e3e4b reach 100% of the RTL's lines (1,202) and 99.2% of its
 branches (482 of 486). The counts fell from 1,215 and 496 when the
 assertions left their ``always_ff`` blocks. With the group clock gates of
 release 1.1 many enable branches became gated clocks, and the release 1.1
-run (runs/09-release-1.1.rst) covers 1,211 of 1,211 lines and 405 of 409
+run (run record *Release 1.1: clock gating at the register groups*) covers 1,211 of 1,211 lines and 405 of 409
 branches (99.0%). Its mutants reach 93.3% (28 of 30) and 95% (19 of 20), with
 the same three survivors as release 1.0, discussed below.
 
@@ -913,7 +913,7 @@ ns). Its twelve runs go through the sign-off command's ``bench`` and
 ``gatesim`` checks, and the threshold run is the only run of
 ``signoff/psoct_engine_150_threshold.toml`` (``make bench-threshold``), since
 a design lists twelve runs at most. On a clean checkout of cc5a554 (run R1 of
-runs/11-release-2.0.rst):
+the run record *Release 2.0: the 150 MHz grade*):
 
 .. list-table::
    :header-rows: 1
@@ -1299,10 +1299,9 @@ they are for the two 1,024-bin products.
   back at the access (``enable`` high, ``write`` low) rather than at
   ``read_due``. ``make sram-unit`` shows them failing on two back-to-back
   reads and on a copy of the wrapper whose ``read_due`` is loaded from the
-  access, which captures at the first edge. The check against ``read_due``
-  that stood before commit 6b39d7d passed that copy, and only the unit bench
-  failed it. The change left both synthesized netlists byte for byte as
-  they were.
+  access, which captures at the first edge. An earlier form of the check,
+  against ``read_due``, passed that copy, and only the unit bench failed it.
+  Changing it left both synthesized netlists byte for byte as they were.
 * The unit benches of ingress, the averaging network and egress also run at
   1,024 depths (``make unit``), with line starts at bins 1,023 and 2,000.
 * ``make equiv-rtl-frozen`` proves the parameterized RTL at 512 depths equal

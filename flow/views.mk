@@ -57,7 +57,7 @@ $(VIEWS_LAYOUT) &: $(VIEWS_WORK)/final.odb flow/views_layout.tcl
 # Parasitics by OpenROAD's extractor from the DEF in a fresh database, the way sign-off extracts
 # them, so that the block timed with the views' SPEF gives sign-off's slack. The flow's own tool
 # gave about 8% more capacitance a net with the same rules, and -0.024 ns where sign-off gives
-# +0.037 ns at the slow corner (tools/README.rst).
+# +0.037 ns at the slow corner (Tools notes, section Views).
 VIEWS_EXTRACT_OPENROAD ?= openroad
 VIEWS_LEFS = $(VIEWS_TECH_LEF) $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef \
 	$(foreach sram,$(FLOW_SRAMS),$(FLOW_PLATFORM)/lef/$(sram).lef)

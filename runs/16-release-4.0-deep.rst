@@ -9,7 +9,8 @@ derivative of *psoct_engine specification*, reviewed before the layout was
 signed off (entries 66 to 76 of *Design review*). The derivative closes at
 its limits in its first outline, the largest within its die goals, with
 0.14 mW under its power goal. Release 2.2's layout and the compact derivative
-come out of the same run byte for byte as in release 3.0.
+come out of the same run with release 3.0's figures and pictures, from a
+netlist byte for byte equal to release 3.0's.
 
 Two-cycle read
 --------------
@@ -57,7 +58,7 @@ Before and after
 Figures of the release run for the three layouts (sign-off reports, the
 flow's clock and global-route reports, the views check and the project's
 reports). Release 2.2's and the compact derivative's columns are those of
-run record 15, whose layouts this run repeats byte for byte.
+run record 15, whose figures this run repeats.
 
 ========================================  ===========================  ==========================  =============================
 Figure                                    Release 2.2                  Compact derivative          Deep-range derivative

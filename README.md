@@ -47,10 +47,12 @@ the same layout off at the grade's limits with the same figures ([Release 2.2
 at the 150 MHz grade's limits](runs/14-release-2.2-grade-limits.rst)). Release
 3.0's figures come from run R6, the same on b27d42f, which gave release
 2.2's figures again ([Release 3.0: the compact derivative](runs/15-release-3.0-compact.rst)).
-Release 4.0's figures come from run R8, `make signoff` on a clean checkout of
-4a792f3 beside the lock with an empty build folder, which gave the other two
-layouts byte for byte again ([Release 4.0: the deep-range
-derivative](runs/16-release-4.0-deep.rst)). The full table with releases 2.0 and 2.1, and the rebuild of every release,
+Release 4.0's figures come from run R9, `make signoff` on a clean checkout of
+9bafb6c beside the lock with an empty build folder, which gave the other two
+layouts' figures and pictures again, from a netlist byte for byte equal to
+release 3.0's ([Release 4.0: the deep-range
+derivative](runs/16-release-4.0-deep.rst)). Later commits change documents and
+comments only. The full table with releases 2.0 and 2.1, and the rebuild of every release,
 are in [psoct_engine releases](doc/releases.rst).
 
 ## Closed and open
@@ -58,7 +60,7 @@ are in [psoct_engine releases](doc/releases.rst).
 Release 2.2's layout and the compact and deep-range derivatives are signed
 off at their limits, with `SIGNOFF PASS` for `psoct_engine_150`,
 `psoct_engine_150_compact` and `psoct_engine_150_deep` from `make signoff`
-(run R8) and from the `--release` runs, and their views pass their check at
+(run R9) and from the `--release` runs, and their views pass their check at
 both corners. The line-length RTL gives release 2.2's netlist byte for byte
 at 512 depths, so the first two layouts are the same as in release 3.0.
 
