@@ -639,5 +639,15 @@ derivative alike. Those that the project's own checks measure are listed in
 * ``m_axis_tready`` reaches the output FIFO's read-side counter without a
   register at the port, in release 2.2's RTL, which the derivative shares.
   Its paths are timed against the 3.3 ns output budget.
+* The RTL runs from random start states (``make tb-random-start``) fail 73
+  of 600 runs on main, release 2.2's RTL and the deep-range derivative's
+  alike, on the same seeds. The counters and staging registers that release
+  2.2 put behind group clock gates keep their power-up values when the reset
+  synchronizer's last stage powers up at 0 and never falls in simulation. A
+  probe points to the simulation's edge-triggered reset rather than to the
+  cells, whose reset acts on the level, but the simulator starts the
+  netlist's flip-flops at 0, not at random, so no run on the netlist can
+  show it (section Reset runs from random
+  start states of the *Verification plan*).
 
 The block is one level, so no flat timing across a hierarchy is needed.

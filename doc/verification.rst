@@ -356,10 +356,62 @@ With ``LAYOUT=deep`` both targets run the deep-range derivative instead. The
 part in two-state mode is then ``psoct_engine_deep``, built from the
 derivative's sources with ``PSOCT_DEEP`` and the 1024x64 memory model, under
 the patched bench copy in ``build/deep/tb``, which ``make
-deep-bench-source`` writes first. Results go to ``build/deep/sim``. At commit
-a06b51e, ``make tb-random-ci LAYOUT=deep`` passed all ten runs in 20 s, and
-CI now runs it as ``ci-random-deep``. The derivative's 600 runs of ``make
-tb-random-start`` have not been made.
+deep-bench-source`` writes first. Results go to ``build/deep/sim``. CI runs
+``make tb-random-ci LAYOUT=deep`` as ``ci-random-deep``; its ten runs passed
+in the CI run on a clean clone of 80a18de.
+
+Open: the 600 runs fail 73 times on main
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make tb-random-start`` on main (commit 80a18de's RTL, 11 min 41 s) and
+``make tb-random-start LAYOUT=deep`` (20 min 45 s) each failed 73 of their
+600 runs, with the same seeds in both:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs
+     - Seeds that failed
+   * - ``reset_core``, ``reset_sweep``
+     - none of 50
+   * - ``workload``, ``stalls +seed=1``, ``stalls +seed=2``, ``config``,
+       ``errors``, ``layers``, ``reset_axil``, ``reset_both``, ``test_mode``
+     - 8, 16, 19, 27, 29, 35 and 44 of 50 each
+   * - ``regs``
+     - 6, 8, 16, 17, 18, 19, 27, 29, 35 and 44 of 50
+
+Every failure is a register read that finds a power-up value where the reset
+value was due: ``LINES``, ``EARLY_STARTS``, ``DROPPED_BINS`` and
+``DROPPED_LINES``, and in ``regs`` the staged calibration words. These are
+the registers that release 2.2 put behind group clock gates (the ingress
+status counters, ``count_lines`` and the staging registers); the 600 runs
+were last made before that, at 5931dd2, and a bisection over seeds 6 and 8
+of ``workload`` and ``regs`` names the commit that added the gates as the
+first failing one (19e93bd). Release 3.0's checkout (b27d42f), whose RTL
+is release 2.2's, fails those four runs too.
+
+The cause lies in how the simulation starts, as far as these runs show.
+The reset synchronizer asserts its outputs on clock edges, and its third
+stage is a plain flip-flop. In two-state mode it can power up at 0, and then
+stays 0 while the pin is low, so it never falls. The flip-flops behind it
+have an asynchronous reset written as ``negedge rst_n``, which acts only on
+a falling edge or, with the reset low, at a clock edge. A flip-flop behind a
+clock gate that stays shut during reset gets neither, and keeps its power-up
+value. In the layout these resets are the cells' ``RESET_B`` pins, which act
+on the level. In a copy of the RTL where the third stage starts at 1, so
+that it falls at the first clock edge, seeds 8 of ``workload`` and 6 and 8
+of ``regs`` passed, and the same three runs of the unchanged RTL failed with
+the same command. All 600 runs of the deep-range derivative passed on that
+copy (19 min 35 s), so no other cause shows in them. That copy is a probe,
+not a test, and the 73 failures stay listed as open. The faithful form of
+this check would start the synthesized netlist, whose flip-flop models reset
+on the level, from random states. The simulator does not give that: with the
+netlist's ``psoct_engine`` in two-state mode, seed 8 of ``workload`` (20
+min) and seed 6 of ``regs`` passed, but a small probe bench read
+``count_lines`` as 0 before the first clock edge under every seed tried (1,
+2, 3 and 8), where the RTL reads random values, so the cells' flip-flops
+start at 0 rather than at random. Those two runs therefore show nothing
+about the random start.
 
 Equivalence
 -----------
@@ -414,7 +466,9 @@ difference at ``u_avg.coherent[15]`` to ``[29]`` in 1.3 s.
 The whole CI run (``.ci/run`` from a clean checkout, with an empty home
 folder) took 536 s at commit 97bd42e, 776 s at commit ffdf46d (release 1.1) and
 766 s at commit f01b6b4 (release 1.2, with the patched model, cases and
-bench of ``make ci-eco``), each beside other runs on the same machine.
+bench of ``make ci-eco``), each beside other runs on the same machine, and
+1,477 s at commit 80a18de (release 4.0, with the three layouts through
+placement), beside the deep-range derivative's release run.
 
 A direct proof of the placed netlist against the RTL does not end. With a
 budget of 800 s it left 143 compare points undecided (792 s), all of them bits 9
@@ -1308,13 +1362,15 @@ they are for the two 1,024-bin products.
   to the RTL frozen at a6b4031, register by register, and a copy with a
   changed ``ID`` must fail it. Both run in CI.
 
-From ``make deep-bench`` (sign-off ``design``, ``bench``, ``coverage`` and
-``mutants`` of ``psoct_engine_150_deep``) on commit 1c0c5d7: every run ends
+From sign-off's ``design``, ``bench``, ``coverage`` and ``mutants`` of
+``psoct_engine_150_deep`` in run R9 (``make signoff`` on a clean checkout of
+9bafb6c; ``make deep-bench`` runs the same four checks alone): every run ends
 ``BENCH PASS`` with ``bench_pixel_cycles`` 4.0 and ``bench_line_cycles``
 5,120.8, lines 1,134 of 1,134 and branches 433 of 435 are reached (the
 divider's zero divisor and one register-file branch are not), and the
 mutants are caught 30 of 30 and 20 of 20. The mirror and threshold runs
-pass as runs of their own (``make bench-runs LAYOUT=deep``). A further draw
+pass as runs of their own (``make bench-runs LAYOUT=deep``, in run R9 on
+the RTL and both netlists). A further draw
 of mutants (``--seed 2``), beyond the one that sign-off takes, left one
 survivor: ``!value[19]`` held at 0 in the recursion's ``saturate12`` on
 ``rotation_w_next``, which changes only a positive saturation of w. It lies

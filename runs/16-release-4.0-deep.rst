@@ -167,10 +167,15 @@ unit, and wire is at most 1.0% of each path's delay. Release 2.2's worst was
 Verdict lines
 -------------
 
-Run R8, ``make signoff`` on a clean checkout of 4a792f3 placed beside the
-lock, with an empty build folder (68 min 29 s, exit 0). Release 2.2's and
-the compact derivative's final DEFs came out byte for byte as in run R6, and
-the derivative's as on the working build that wrote its record rows.
+Run R9, ``make signoff`` on a clean checkout of 9bafb6c placed beside the
+lock, with an empty build folder (99 min 11 s, exit 0; the release runs of
+``psoct_engine_150`` and ``psoct_engine_150_compact`` ran beside it for its
+last 34 and 9 minutes). The netlist of
+release 2.2's and the compact derivative's layouts came out byte for byte
+equal to release 3.0's (synthesis of b27d42f, compared by checksum), and
+their figures and the pictures drawn from their final DEFs equal run R6's.
+The derivative's figures, the picture above and the averaging network's
+report came out as on the working build that wrote its record rows.
 
 .. code-block:: text
 
@@ -193,43 +198,48 @@ each layout. Sign-off notes that the ten two-cycle read exceptions need the
 project's proof or assertion, which the wrapper's assertions give.
 
 On that build ``make views views-check`` passed for the three layouts at
-both corners. The derivative's models lie within 10 ps of the block at every
-port path, the block timed through its views gives sign-off's slacks
-(+0.072 ns setup slow, +0.095 ns hold fast), the views' small top routes to
-the stand-ins with 0 markers, and no layer is over its maximum density. The
-derivative's check needed the small top to grow with the block (da5f77f);
-release 2.2's and the compact derivative's top is unchanged by it. The
-release runs on the same build:
+both corners (3 min 32 s, 3 min 17 s and 5 min 4 s). The derivative's models
+lie within 10 ps of the block at every one of the 24 port path figures, the block timed through
+its views gives sign-off's slacks (+0.072 ns setup slow, +0.095 ns hold
+fast), the views' small top routes to the stand-ins with 0 markers, and no
+layer is over its maximum density. The small top grows with the block, so
+the derivative's is larger than release 2.2's and the compact derivative's.
+The release runs on the same build:
 
 .. code-block:: text
 
-   signoff run signoff/psoct_engine_150.toml --release (27 min 56 s)
+   signoff run signoff/psoct_engine_150.toml --release (40 min 21 s)
    SIGNOFF PASS psoct_engine_150: 30 passed; not applicable: frozen, rebuilt, levels, faults
-   signoff run signoff/psoct_engine_150_compact.toml --release (28 min 16 s)
+   signoff run signoff/psoct_engine_150_compact.toml --release (33 min 31 s)
    SIGNOFF PASS psoct_engine_150_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
-   signoff run signoff/psoct_engine_150_deep.toml --release (29 min 49 s)
+   signoff run signoff/psoct_engine_150_deep.toml --release (38 min 46 s)
    SIGNOFF PASS psoct_engine_150_deep: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 At the release bars coverage counts the derivative's own bench alone, 100%
 of lines and 99.3% of branches (99.5% with the mirror and threshold runs).
 
+CI (``.ci/run`` with an empty HOME on a clean clone of 80a18de) passed in
+24 min 37 s, beside the derivative's release run.
+
 The derivative's record rows were written by ``--record`` on the working
 build of the same layout (SIGNOFF PASS, 29 passed) and committed before run
-R8.
+R9.
 
-Two earlier attempts did not complete. Run R7 on 1ef1e0d, started beside a
-CI run, lost the whole runs of ``psoct_engine_150_lp`` and
+Earlier runs R7 and R8 were made on commits that main does not carry. R7,
+started beside a CI run, lost the whole runs of ``psoct_engine_150_lp`` and
 ``psoct_engine_150_deep`` to the out-of-memory killer with four runs side by
 side (each peaks at 8 to 13 GB); its other two runs passed, and ``make
-signoff`` now lets at most three whole runs go at once (4a792f3). The first
-start of R8 stopped within three minutes on a full disk, which old build
-folders had filled, and was started again after they were removed.
+signoff`` now lets at most three whole runs go at once. R8 gave the verdicts
+and figures above.
 
 
 Not run
 -------
 
-The kit's extra DRC rule sets were not run on any layout. The derivative's
-RTL random-start runs were run in CI's short form only (ten runs), not the
-600 runs of ``make tb-random-start``. No smaller outline was tried, since
+The kit's extra DRC rule sets were not run on any layout. After run R9,
+``make tb-random-start LAYOUT=deep`` ran the derivative's 600 RTL runs from
+random start states (20 min 45 s): 73 failed, as 73 of release 2.2's 600
+do on main, on registers that keep their power-up values behind clock gates
+(section Reset runs from random start states of the *Verification plan*).
+They stay open; CI's ten runs pass. No smaller outline was tried, since
 the first met the goals. The bench runs only at ``PIXEL_CYCLES`` = 4.

@@ -82,6 +82,7 @@ These items stay open, and [psoct_engine releases](doc/releases.rst) gives each 
 - The deep-range derivative meets its 85.5 mW goal by only 0.14 mW. Its 1024x64 SRAM inputs set the block's hold (+0.095 ns at the fast corner), and its egress stands about 3 mm from the output pins.
 - The derivative's SRAMs are chosen by the macro `PSOCT_DEEP`, so the RTL of both tops cannot be compiled into one simulation; chips take the netlists.
 - The benches fail their own lower bound on the line period at `PIXEL_CYCLES` 5 and 6, where sign-off never runs them.
+- The RTL runs from random start states fail 73 of 600 runs since release 2.2's clock gating of the status counters and staging registers, in both tops: those registers keep their power-up values when the reset synchronizer powers up asserted, which a probe ties to the simulation's edge-triggered reset; the simulator starts the netlist's flip-flops at 0, so the netlist cannot show it.
 
 ## Building and testing
 
