@@ -219,7 +219,8 @@ At the release bars coverage counts the derivative's own bench alone, 100%
 of lines and 99.3% of branches (99.5% with the mirror and threshold runs).
 
 CI (``.ci/run`` with an empty HOME on a clean clone of 80a18de) passed in
-24 min 37 s, beside the derivative's release run.
+24 min 37 s, beside the derivative's release run, and on 9f4c38a, which adds
+documents only, in 22 min 20 s.
 
 The derivative's record rows were written by ``--record`` on the working
 build of the same layout (SIGNOFF PASS, 29 passed) and committed before run
