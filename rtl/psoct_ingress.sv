@@ -59,9 +59,15 @@ module psoct_ingress #(
     logic        head_start;
     logic [8:0]  head_angle;
     logic [63:0] head_data;
+    logic        start_enable;
+    logic [3:0]  start_gain_shift;
+    logic [7:0]  start_uniformity_min;
+    logic        start_axis_negate;
 
     psoct_ingress_skid #(
-        .WIDTH(74)
+        .WIDTH(74),
+        .START_BIT(64),
+        .TAG_WIDTH(14)
     ) u_skid (
         .clk(clk),
         .rst_n(rst_n),
@@ -70,8 +76,10 @@ module psoct_ingress #(
         .in_data({s_axis_tuser, s_axis_tdata}),
         .in_valid(s_axis_tvalid),
         .in_ready(s_axis_tready),
+        .in_tag({cfg_axis_negate, cfg_uniformity_min, cfg_gain_shift, cfg_enable}),
         .out_data(head_word),
         .out_valid(head_valid),
+        .out_tag({start_axis_negate, start_uniformity_min, start_gain_shift, start_enable}),
         .out_take(head_take)
     );
 
@@ -171,7 +179,7 @@ module psoct_ingress #(
     assign early_start = do_start & line_open;
     assign start_pads = early_start & line_enabled & bin_index[DEPTH_WIDTH] & ~depth_zero;
 
-    assign demux_write_next = (do_start & cfg_enable) | do_store;
+    assign demux_write_next = (do_start & start_enable) | do_store;
     assign demux_access_next = demux_write_next | do_read;
 
     // line framing
@@ -184,7 +192,7 @@ module psoct_ingress #(
         end else begin
             if (do_start) begin
                 line_open <= 1'b1;
-                line_enabled <= cfg_enable;
+                line_enabled <= start_enable;
                 line_loaded <= 1'b0;
             end else if (do_advance) begin
                 if (bin_index == LAST_BIN) begin
@@ -195,7 +203,7 @@ module psoct_ingress #(
             end
 
             // a dropped line makes the next issued line clear the history
-            if (do_start & ~cfg_enable) begin
+            if (do_start & ~start_enable) begin
                 restart_pending <= 1'b1;
             end else if (do_load) begin
                 restart_pending <= 1'b0;
@@ -238,7 +246,7 @@ module psoct_ingress #(
 
     always_ff @(posedge start_clk) begin
         held_angle <= head_angle;
-        held_gain_shift <= cfg_gain_shift;
+        held_gain_shift <= start_gain_shift;
     end
 
     always_ff @(posedge start_clk or negedge rst_n) begin
@@ -246,8 +254,8 @@ module psoct_ingress #(
             held_uniformity_min <= 8'd0;
             held_axis_negate <= 1'b0;
         end else begin
-            held_uniformity_min <= cfg_uniformity_min;
-            held_axis_negate <= cfg_axis_negate;
+            held_uniformity_min <= start_uniformity_min;
+            held_axis_negate <= start_axis_negate;
         end
     end
 
@@ -343,9 +351,9 @@ module psoct_ingress #(
     end
 
     // held bin
-    // At a line start the held bin loads only if cfg_enable is set, and cfg_enable comes from
-    // the s_axil_aclk domain. The gate opens on the head's own conditions and cfg_enable stays
-    // in the enable inside, so that this crossing never ends at the gate's latch.
+    // At a line start the held bin loads only if start_enable is set, and start_enable can come
+    // straight from the s_axil_aclk domain. The gate opens on the head's own conditions and
+    // start_enable stays in the enable inside, so that this crossing never ends at the gate's latch.
     logic held_data_open;
     logic held_data_clk;
 
@@ -452,7 +460,7 @@ module psoct_ingress #(
     assign status_line_open = line_open;
 
     // The gate opens at every line start and dropped bin. A dropped line also needs
-    // cfg_enable low, and cfg_enable stays in the enable inside, as at the held bin.
+    // start_enable low, and start_enable stays in the enable inside, as at the held bin.
     logic count_open;
     logic count_clk;
 
@@ -477,7 +485,7 @@ module psoct_ingress #(
             if (bin_outside & (count_dropped_bins != 16'hFFFF)) begin
                 count_dropped_bins <= count_dropped_bins + 16'd1;
             end
-            if (do_start & ~cfg_enable & (count_dropped_lines != 16'hFFFF)) begin
+            if (do_start & ~start_enable & (count_dropped_lines != 16'hFFFF)) begin
                 count_dropped_lines <= count_dropped_lines + 16'd1;
             end
         end

@@ -1,19 +1,26 @@
 // Two-entry skid buffer with a registered ready
+// Each entry also holds a tag for the line start in it. The tag is the configuration as it stands
+// in the cycle after the port takes the beat, so a start that waits behind an earlier bin keeps
+// the configuration of its own arrival.
 module psoct_ingress_skid #(
-    parameter int WIDTH = 74
+    parameter int WIDTH = 74,
+    parameter int START_BIT = 64,
+    parameter int TAG_WIDTH = 14
 ) (
-    input  logic             clk,
-    input  logic             rst_n,
-    input  logic             scan_en,
-    input  logic             port_rst_n,
+    input  logic                 clk,
+    input  logic                 rst_n,
+    input  logic                 scan_en,
+    input  logic                 port_rst_n,
 
-    input  logic [WIDTH-1:0] in_data,
-    input  logic             in_valid,
-    output logic             in_ready,
+    input  logic [WIDTH-1:0]     in_data,
+    input  logic                 in_valid,
+    output logic                 in_ready,
+    input  logic [TAG_WIDTH-1:0] in_tag,
 
-    output logic [WIDTH-1:0] out_data,
-    output logic             out_valid,
-    input  logic             out_take
+    output logic [WIDTH-1:0]     out_data,
+    output logic                 out_valid,
+    output logic [TAG_WIDTH-1:0] out_tag,
+    input  logic                 out_take
 );
 
     logic [WIDTH-1:0] spare_data;
@@ -79,6 +86,59 @@ module psoct_ingress_skid #(
 
     always_ff @(posedge spare_clk) begin
         spare_data <= in_data;
+    end
+
+    // entries that took a beat at the last edge
+    logic head_fresh;
+    logic spare_fresh;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            head_fresh <= 1'b0;
+            spare_fresh <= 1'b0;
+        end else begin
+            head_fresh <= head_free & ~spare_valid & in_push;
+            spare_fresh <= spare_load & in_push;
+        end
+    end
+
+    // start tags
+    // A fresh entry passes the tag input straight through and holds it at the next edge. The tag
+    // gates open only for entries that hold a line start.
+    logic [TAG_WIDTH-1:0] head_tag;
+    logic [TAG_WIDTH-1:0] spare_tag;
+    logic [TAG_WIDTH-1:0] spare_tag_now;
+    logic                 head_tag_load;
+    logic                 spare_tag_load;
+    logic                 head_tag_clk;
+    logic                 spare_tag_clk;
+
+    assign spare_tag_now = spare_fresh ? in_tag : spare_tag;
+    assign out_tag = head_fresh ? in_tag : head_tag;
+
+    assign head_tag_load = head_free ? spare_valid & spare_data[START_BIT] : head_fresh & out_data[START_BIT];
+    assign spare_tag_load = spare_fresh & spare_data[START_BIT];
+
+    clock_gate u_head_tag_gate (
+        .clk(clk),
+        .enable(head_tag_load),
+        .test_enable(scan_en),
+        .gated_clk(head_tag_clk)
+    );
+
+    always_ff @(posedge head_tag_clk) begin
+        head_tag <= head_free ? spare_tag_now : in_tag;
+    end
+
+    clock_gate u_spare_tag_gate (
+        .clk(clk),
+        .enable(spare_tag_load),
+        .test_enable(scan_en),
+        .gated_clk(spare_tag_clk)
+    );
+
+    always_ff @(posedge spare_tag_clk) begin
+        spare_tag <= in_tag;
     end
 
 endmodule
