@@ -6,6 +6,14 @@ create_clock -name s_axil_aclk -period 13.332 [get_ports s_axil_aclk]
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# Transfers between the two clocks also take the skew that the top may leave between the two
+# clock pins, 0.15 ns either way: 5% on each of the two unshared branches of the top's tree, up
+# to 1.5 ns long, one of them through the divider. These figures replace the ones above.
+foreach {launch capture} {clk s_axil_aclk s_axil_aclk clk} {
+    set_clock_uncertainty -setup 0.40 -from [get_clocks $launch] -to [get_clocks $capture]
+    set_clock_uncertainty -hold 0.20 -from [get_clocks $launch] -to [get_clocks $capture]
+}
+
 # The two clocks are timed together, with no clock groups, because the clock generator divides s_axil_aclk
 # from clk and delivers both with rising edges aligned. Register file transfers are single-cycle paths.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
