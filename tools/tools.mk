@@ -173,12 +173,12 @@ equiv-layout-case: $(EQ_GOLDEN) $(EQ_NETLIST)
 	-$(MAKE) --no-print-directory equiv-layout EQ_NAME=$(EQ_NAME)-case EQ_NETLIST=$(EQ_CHANGED)
 	grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(EQ_DIR)-case/eqcheck.log
 
-# The parameterized RTL at 512 depths against the RTL frozen at release 2.2 (FROZEN_COMMIT), register by
-# register, since the line length changed no register name. The frozen RTL is the reference, and the
-# candidate is the parameterized RTL as generic gates from the synthesis front end, before any
-# optimisation, because the checker reads word-level cells on the reference side only. The frozen
+# The RTL at 512 depths against the RTL that release 4.1's layouts were built from (FROZEN_COMMIT),
+# register by register, so that no later commit changes the signed-off design unnoticed. The frozen
+# RTL is the reference, and the candidate is the parameterized RTL as generic gates from the
+# synthesis front end, before any optimisation, because the checker reads word-level cells on the reference side only. The frozen
 # sources come from git at run time, and a missing git or commit stops the target.
-FROZEN_COMMIT ?= a6b4031
+FROZEN_COMMIT ?= 7b0bf51
 FROZEN_RTL ?= rtl
 FROZEN_NAME ?= rtl_frozen
 FROZEN_DIR = $(realpath build)/eqcheck/$(FROZEN_NAME)
