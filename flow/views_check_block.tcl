@@ -53,4 +53,40 @@ foreach {group selection} $port_groups {
       [expr {$check eq "max" ? "setup" : "hold"}] [get_property $path slack]]
   }
 }
+
+# transfers between the two clocks
+# The constraints give these paths an inter-clock uncertainty above each clock's own, and the
+# difference is the skew between the two clock pins that the block was closed for. The skew that
+# a transfer takes in one direction is that difference plus its slack.
+set pin_skew {}
+foreach check {setup hold} {
+  if {![regexp "set_clock_uncertainty -$check (\\S+) \\\[all_clocks" $text - own]
+      || ![regexp "set_clock_uncertainty -$check (\\S+) -from" $text - between]} {
+    error "no $check uncertainty between the clocks in the constraints"
+  }
+  dict set pin_skew $check [expr {$between - $own}]
+}
+set transfers {}
+foreach {launch capture} {clk s_axil_aclk s_axil_aclk clk} {
+  foreach check {max min} {
+    set path [lindex [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] \
+      -path_delay $check] 0]
+    if {$path eq ""} {
+      error "no $check path from $launch to $capture"
+    }
+    set kind [expr {$check eq "max" ? "setup" : "hold"}]
+    set slack [get_property $path slack]
+    dict set transfers $launch $kind $slack
+    puts [format "%s crossing %-11s to %-11s %-5s slack %7.3f ns at %s" $corner $launch $capture $kind \
+      $slack [get_full_name [get_property $path endpoint]]]
+  }
+}
+
+# A later s_axil_aclk pin eats the hold of clk to s_axil_aclk and the setup of s_axil_aclk to clk.
+set later [expr {min([dict get $transfers clk hold] + [dict get $pin_skew hold],
+                     [dict get $transfers s_axil_aclk setup] + [dict get $pin_skew setup])}]
+set earlier [expr {min([dict get $transfers s_axil_aclk hold] + [dict get $pin_skew hold],
+                       [dict get $transfers clk setup] + [dict get $pin_skew setup])}]
+puts [format "%s pin skew s_axil_aclk later than clk up to %.3f ns, earlier up to %.3f ns (closed for %.3f ns)" \
+  $corner $later $earlier [dict get $pin_skew hold]]
 exit
