@@ -82,8 +82,9 @@ foreach inst $srams {
   $clock_pin connect $early_net
   [$buffer findITerm X] connect $early_net
 
-  # The highest net is taken where none gives the lead, and each step up is kept only while the
-  # lead is still short of the target.
+  # The walk up the tree stops at the first net that gives the lead. Where none does, the net
+  # with the largest lead is taken, because a higher net can be later at the SRAM than the one
+  # below it when its driver stands far away.
   # The registers' mean is taken again for each SRAM, since each tap loads the tree above it.
   set register_latency [mean [clock_latencies [register_clock_pins clk] clk slow]]
   set lead 0.0
@@ -100,13 +101,12 @@ foreach inst $srams {
     estimate_parasitics -placement
     set latency [pin_latency $clock_pin]
     if {$latency eq ""} {
-      $input disconnect
-      $input connect $source
-      estimate_parasitics -placement
       break
     }
-    set source $net
-    set lead [expr {$register_latency - $latency}]
+    if {$source eq "" || $register_latency - $latency > $lead} {
+      set source $net
+      set lead [expr {$register_latency - $latency}]
+    }
     if {$lead >= $sram_lead_target} {
       break
     }
