@@ -1382,6 +1382,104 @@ unit's registers, and the mutant fails it (*Depth recursion (u_recur)*,
 Verification). The locked bench and cases are unchanged, so a sign-off draw
 of this mutant would still see it survive.
 
+Ingress unit bench
+------------------
+
+``tests/unit/ingress_tb.sv`` runs with ``make -f tools/sim_ingress.mk
+ingress-unit`` (``PIXEL_CYCLES`` 4 and 6, four-state simulator and
+Verilator) and ``edge-deep`` (1,024 depths, 1024x64 buffer). Its reference
+frames every beat that the port takes, and the bench checks every pixel
+(flags, depth, J), the issue register at each depth 0 (angle,
+``GAIN_SHIFT``, ``UNIFORMITY_MIN``, ``AXIS_NEGATE``, restart) and that it
+moves only with ``line_load``, the ``line_load`` and pixel spacing, the
+credit limit, the demux buffer's reads, the status flags and the counters.
+
+A line takes the cfg inputs as they stand in the cycle after the edge at
+which the port takes its start bin. The reference takes each beat one edge
+later with the inputs it sees there, so a change at the port's edge reaches
+the line and a change one edge later, or while the start waits inside
+ingress, does not. The inputs change at random edges: 1 in 200, 1 in 8 more
+while a start waits in the skid buffer, 1 in 25 in the random mix. A run
+fails unless some random write met a waiting start and some met the port's
+edge of a start.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 42 36
+
+   * - Scenario
+     - Drives
+     - Checks besides the reference
+   * - back-to-back lines
+     - five whole lines at full rate, credits back at once, random writes
+       leave ``ENABLE``
+     - prints ``line period`` per line (below)
+   * - start held behind a credit
+     - credits stop so that bin 2L - 1 waits at the head with the next
+       start in the spare entry; four writes over 40 cycles, every field,
+       ``ENABLE`` 0 among them and last
+     - at each write the start waits (spare entry, no credit left); the
+       line runs with its own values
+   * - timed writes (four)
+     - a write at the port's edge of a start, and one an edge later, for a
+       start after idle and for one behind a whole line's bin 2L - 1
+     - at the port's edge the line takes the write (``ENABLE`` 0 drops the
+       waiting line), an edge later it keeps its own; the framer took the
+       idle start at the later edge, the other waited there and behind a
+       read in the issue pipeline
+   * - start held behind pads
+     - a line cut at bin L + 2, the next at L + 1, so its bin L waits for
+       the pads with the third start in the spare entry; three writes
+     - at each write the pads run and the start waits; the third line runs
+       with its own values
+   * - the others
+     - bins before the first start, random gaps, credit starvation, early
+       starts with pads, slow credits, extra bins, disabled lines and
+       restart, a restart kept over a cut line, random mix, resets in the
+       first and second state, counters into saturation
+     - saturation reached; at least three restart lines
+
+L is ``LINE_DEPTHS``. A scenario that stalls fails, and a core reset clears
+it for the next one. On the RTL before the repair (a2fbe88), at
+``PIXEL_CYCLES`` 4, both simulators fail: from the back-to-back lines on,
+lines run with a ``GAIN_SHIFT``, ``UNIFORMITY_MIN`` or ``AXIS_NEGATE``
+written after their start, and the held starts are dropped or run with the
+last write.
+
+For each line of the back-to-back scenario the bench prints the cycles since
+the previous line start taken at the port, and the first state's hold-off:
+the edge at which the framer takes bin L - 1, less the port's edge of bin 0,
+less L. Credits return one cycle after each pixel, not through egress as in
+the engine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``PIXEL_CYCLES``, L
+     - first line from idle
+     - steady state
+     - hold-off, steady (first line)
+   * - 4, 512
+     - 2,556
+     - 2,561
+     - 5 (0)
+   * - 5, 512
+     - 3,066
+     - 3,072
+     - 6 (0)
+   * - 6, 512
+     - 3,576
+     - 3,583
+     - 7 (0)
+   * - 4, 1,024
+     - 5,116
+     - 5,122
+     - 6 (0)
+
+The hold-off is the start's wait behind the last bin of the line before
+(the pacing counter) and its read in the issue pipeline; the first state
+then runs at one bin per cycle.
+
 Known limits
 ------------
 
