@@ -135,9 +135,21 @@ Input stream
 A line is 1,024 bins. The first bin has ``s_axis_tuser[0]`` set and carries
 the catheter angle in ``s_axis_tuser[9:1]``. The user bits of the other bins
 are ignored except bit 0. Bins 0 to 511 are taken at one per cycle, and bins
-512 to 1,023 at one per ``PIXEL_CYCLES`` cycles (4), so a line takes at
-least 2,560 cycles. ``s_axis_tready`` also falls when the output FIFO is
-full, when a cut line is still being padded, and while the core is in reset.
+512 to 1,023 at one per ``PIXEL_CYCLES`` cycles (4).
+
+With the input always valid and the output always ready, back-to-back lines
+take 2,561 cycles each in steady state at ``PIXEL_CYCLES`` 4 (3,072 at 5 and
+3,583 at 6), and the first line from idle takes 2,556 (3,066 and 3,576).
+Every line start after the first waits ``PIXEL_CYCLES`` + 1 cycles behind the
+last bin of the line before, while that bin's pixel interval runs out and
+its read leaves the issue pipeline. These figures come from the ingress unit
+bench (*Verification plan*, section Ingress unit bench).
+
+``s_axis_tready`` falls when a second-state bin finds no credit for the
+output FIFO, and the bin behind it waits too. First-state bins need no
+credit. While a cut line is padded, the next line's first state is taken and
+its bin 512 waits until the last pad has gone. ``s_axis_tready`` is also low
+while the core is in reset.
 
 Output stream
 -------------
@@ -172,8 +184,9 @@ Registers
 The register file is an AXI4-Lite slave with a 14-bit byte address and
 32-bit data. It takes one access at a time. When a write (address and data
 both present) and a read are offered in the same cycle, the write is served
-first. Write strobes select bytes. An address outside the map answers
-DECERR, and a write to a read-only register is ignored with OKAY.
+first. Write strobes select bytes, and address bits 1:0 are ignored. An address
+outside the map answers DECERR, and a write to a read-only register is
+ignored with OKAY.
 
 .. list-table::
    :header-rows: 1
@@ -198,8 +211,8 @@ DECERR, and a write to a read-only register is ignored with OKAY.
      - ``STATUS``
      - RO, core
      - 0
-     - LINE_OPEN (0): a line is being received; BUSY (1): pixels are in
-       flight
+     - LINE_OPEN (0): a line, enabled or not, is open; BUSY (1): pixels
+       are in flight
    * - 0x000C
      - ``LINES``
      - RO, core
@@ -233,6 +246,10 @@ DECERR, and a write to a read-only register is ignored with OKAY.
 
 "Core" marks a resource behind the core clock domain. While the core is in
 reset, every access to such a resource answers SLVERR and has no effect.
+``STATUS``, ``EARLY_STARTS``, ``DROPPED_BINS`` and ``DROPPED_LINES`` change
+when ingress takes the bin from its two-entry input buffer, which is one
+cycle after the port, or later while an earlier bin waits for a credit or for
+pads.
 
 Calibration window
 ~~~~~~~~~~~~~~~~~~
@@ -260,13 +277,15 @@ Where requests meet
   uses the old matrix.
 * Calibration read from AXI4-Lite and a line's read: the line's read goes
   first.
-* ``CTRL`` written during a line: the line keeps the values that it sampled
-  at its line start. The next line start takes the new values.
-* ``CTRL`` written in the cycle of a line start: the register changes at an
-  ``s_axil_aclk`` edge, which is also a ``clk`` edge, and a line start taken
-  at that edge samples the old values (``ENABLE``, ``GAIN_SHIFT``,
-  ``UNIFORMITY_MIN`` and ``AXIS_NEGATE`` alike). A write with byte strobe 3
-  low leaves ``AXIS_NEGATE`` as it was.
+* ``CTRL`` and a line start: a line takes ``ENABLE``, ``GAIN_SHIFT``,
+  ``UNIFORMITY_MIN`` and ``AXIS_NEGATE`` as ``CTRL`` holds them in the cycle
+  after the ``clk`` edge at which the input port takes its start bin, however
+  long the bin then waits inside the block. ``CTRL`` changes at the
+  ``s_axil_aclk`` edge that raises ``s_axil_bvalid``, which is also a ``clk``
+  edge. A write that changes ``CTRL`` at the edge at which the port takes the
+  start, or earlier, therefore reaches the line, and a write that changes it
+  at any later edge does not. A write with byte strobe 3 low leaves
+  ``AXIS_NEGATE`` as it was.
 * A line start before the previous line's depth 0 has left the block (a line
   cut at bin 513): each line is masked with its own threshold and its angles
   negated by its own ``AXIS_NEGATE``, the cut line's pads included.
@@ -302,12 +321,12 @@ register file see a core reset at one of its own edges.
        before the rest is cleared
      - ``CTRL``, the calibration memories' contents, the AXI4-Lite port
    * - ``s_axil_aresetn`` alone
-     - ``CTRL`` (so ``ENABLE``, ``UNIFORMITY_MIN`` and ``AXIS_NEGATE`` are 0
-       from the next line start on), the staging
-       register, a calibration request in progress; the AXI4-Lite readies
-       and valids fall one cycle before the rest is cleared
-     - the core, the line in progress (it completes with the values it
-       sampled), the calibration memories
+     - ``CTRL``, the staging register, a calibration request in progress;
+       the AXI4-Lite readies and valids fall one cycle before the rest is
+       cleared
+     - the core, every line whose start bin the port took before ``CTRL``
+       cleared (it completes with its own values, also while its start bin
+       still waits in the input buffer), the calibration memories
    * - both
      - all of the above
      - the calibration memories' contents
@@ -317,6 +336,12 @@ commit in both memories or drops it, and the access answers SLVERR. A
 register reset in the middle of a commit leaves the core to finish or drop
 it on its own, and no response is given to the access. In the first cycle
 after a reset ends, an access is taken as soon as the port shows ready.
+After ``rst_n`` rises, an access to a core resource answers OKAY if its
+address is taken at or after the first ``clk`` edge that sees ``rst_n``
+high, and SLVERR if earlier. ``CTRL`` clears like a write of 0x00000600 at
+the edge at which the third synchronizer stage of ``s_axil_aresetn`` falls,
+so a line whose start bin the port takes at that edge or later runs with
+``ENABLE`` at 0 and is dropped.
 
 Test ports
 ----------
@@ -344,9 +369,9 @@ depth. The two blocks differ only where the line length enters, as follows.
    * - Bins at one per cycle, then one per ``PIXEL_CYCLES``
      - 512, then 512
      - 1,024, then 1,024
-   * - Shortest line at ``PIXEL_CYCLES`` = 4
-     - 2,560 cycles
-     - 5,120 cycles
+   * - Line back to back at ``PIXEL_CYCLES`` = 4, steady state
+     - 2,561 cycles
+     - 5,122 cycles (a line start waits 6 cycles)
    * - Line period at 150 MHz, A-line rate
      - 3,000 cycles, 50 kHz
      - 6,000 cycles, 25 kHz

@@ -208,16 +208,17 @@ The Pauli components of M, each doubled, are then:
 
 These use seven distinct complex products (28 real products of 15 by 15
 bits), and each part of t0 to t3 fits 33 bits. The eight parts are
-block-normalized to 15 bits: the shift s1 is the smallest that makes the
-widest part fit 15 signed bits, and every part becomes rne_sat(part, s1, 15)
-(``block_normalize`` in the model). With the normalized parts:
+block-normalized to 15 bits: s1 is the smallest shift for which the widest
+part, shifted right by s1 before rounding, fits 15 signed bits, and every
+part becomes rne_sat(part, s1, 15) (``block_normalize`` in the model). A part
+that rounds out of range saturates. With the normalized parts:
 
 * r0 = t0.I^2 + t0.Q^2
 * v_k = t0.Q t_k.I - t0.I t_k.Q for k = 1, 2, 3
 
 For a pure retarder M = c (cos(delta/2) I - i sin(delta/2) n . sigma), these
 are r0 = |c|^2 cos^2(delta/2) and v = |c|^2 cos(delta/2) sin(delta/2) n, so
-the phase of c drops out. (r0, v1, v2, v3) are block-normalized again, to 16
+the phase of c drops out. (r0, v1, v2, v3) are block-normalized again in the same way, to 16
 bits, giving r0', v1', v2', v3'. Three vectoring CORDICs follow, with inputs
 shifted left by 2 bits:
 
@@ -293,6 +294,18 @@ which returns angle 0 when both inputs are zero, and AXIS = rne(angle, 4)
 modulo 4096. AXIS is the axis angle on the Poincare sphere, twice the
 physical orientation, so 4,096 codes span 180 degrees of orientation.
 
+The recursion follows exact Jones calculus only as closely as its 12-bit
+quaternions allow. The vector part of q_step holds 1024 sin(phi/2), which is
+only 5 LSBs at 0.5 degrees a step, so the step's axis and the rounding of
+q(z) at every depth are coarse against it, and the axis error builds up
+within a weakly birefringent layer. Below 100 depths of 3.4 degrees a step,
+the model run from input bins keeps the AXIS of a lower layer of 2 degrees a
+step within 58 codes of exact (2.6 degrees of orientation) over 400 depths
+and 60 orientations, and that of a lower layer of 0.5 degrees a step within
+239 codes (10.5 degrees). RET stays within 1 code. These are the worst
+measured values of ``scripts/axis_accuracy.py`` (run on dc7b42b), not
+proven bounds.
+
 The depth recursion uses the measured axis in q_step and multiplies on the
 left, which composes layers in the order in which light crosses them. For
 example, take an upper layer with axis 0 degrees and 120 degrees of one-way
@@ -313,8 +326,11 @@ Line framing
 ------------
 
 A bin with ``s_axis_tuser[0]`` set starts a line, and its bits 9:1 give the
-catheter angle. ``CTRL.ENABLE`` and ``CTRL.GAIN_SHIFT`` are sampled at that
-bin, so a register write never changes a line that has started. An enabled
+catheter angle. The line takes ``CTRL`` (``ENABLE``, ``GAIN_SHIFT``,
+``UNIFORMITY_MIN`` and ``AXIS_NEGATE``) as it stands in the cycle after the
+input port takes that bin. Each entry of the input skid buffer keeps this
+start tag beside its bin, so a register write never changes a line that has
+started, even while its start bin waits behind earlier bins. An enabled
 line is processed, and a disabled one is accepted and dropped in full, which
 counts in ``DROPPED_LINES``. The first enabled line after one or more dropped
 lines carries the restart flag, which clears the history, because the lines
@@ -360,10 +376,14 @@ Throughput
 ----------
 
 The first state enters at one bin per cycle (512 cycles) and the second at
-one bin per ``PIXEL_CYCLES`` cycles, so a line takes 512 + 512 x
-``PIXEL_CYCLES`` cycles of input: 2,560 at 4, 3,072 at 5 and 3,584 at 6. At 4
-this fits the 3,000-cycle line period (50 kHz at 150 MHz, 40 kHz at
-120 MHz), with 440 cycles to spare. The design works at every interval from 4 to 6, and the
+one bin per ``PIXEL_CYCLES`` cycles, about 512 + 512 x ``PIXEL_CYCLES``
+cycles of input. Back to back, with the output always ready, a line takes
+2,561 cycles in steady state at 4, 3,072 at 5 and 3,583 at 6, and the first
+line from idle takes 2,556 at 4. Every line start after the first waits
+``PIXEL_CYCLES`` + 1 cycles behind the last bin of the line before (the
+ingress unit bench, *Verification plan*). At 4 this fits the 3,000-cycle
+line period (50 kHz at 150 MHz, 40 kHz at 120 MHz), with 439 cycles to
+spare. The design works at every interval from 4 to 6, and the
 multiplier schedules below use four slots, so intervals of 5 or 6 leave the
 extra slots idle.
 
@@ -408,7 +428,8 @@ so every ``s_axil_aclk`` edge is also a ``clk`` edge, and the two are timed
 together as one synchronous pair. Transfers between them are ordinary
 synchronous paths, all at the register file's boundary:
 
-* configuration (``CTRL``) into ingress, sampled at a line start
+* configuration (``CTRL``) into the start tags of ingress's input buffer and
+  its line framer
 * status counters and flags from the core into the read mux
 * the calibration request: a four-phase handshake (request from
   ``s_axil_aclk``, acknowledge from ``clk``) whose address and data are held
@@ -420,6 +441,17 @@ synchronous paths, all at the register file's boundary:
 The ``clk`` tree spans the whole strip, so the ``s_axil_aclk`` tree is built
 to the ``clk`` tree's insertion delay at the register file, and only the
 remaining skew is left to hold repair.
+
+The top cannot align the two pins exactly. The two clocks leave its clock
+generator on separate branches, one of them through the divider's
+flip-flop. On-chip variation of 5% on two unshared branches of up to
+1.5 ns, one taken early and the other late, puts the edges 0.15 ns apart. The constraints therefore give the
+transfers between the two clocks an inter-clock uncertainty 0.15 ns above
+each clock's own (0.40 ns setup, 0.20 ns hold), so the block holds with the
+``s_axil_aclk`` pin up to 0.15 ns early or late against ``clk`` at both
+corners. The hand-off models have no path between the two clocks, so the
+integration notes give the skew that the transfers take, from the sign-off
+figures.
 
 Each clock has its own active-low reset. The raw reset reaches only a
 three-flop synchronizer (``reset_sync``). Only the second stage reads the
@@ -746,8 +778,8 @@ multiplexers.
 
 Release 2.0 runs the block at 150 MHz (``clk`` 6.666 ns, ``s_axil_aclk``
 13.332 ns, still divided by two and synchronous) for a 50 kHz A-line rate.
-With ``PIXEL_CYCLES`` at 4 a line takes 2,560 cycles, 440 under the
-3,000-cycle line period at this clock. Function, registers, ports, pin
+With ``PIXEL_CYCLES`` at 4 a line takes 2,561 cycles back to back, 439 under
+the 3,000-cycle line period at this clock. Function, registers, ports, pin
 positions and outline are those of release 1.2, so the grade drops into the
 same place at the top. The port budgets stay in nanoseconds (input stream
 3.75, output stream 3.3, AXI4-Lite 9.2), since the neighbours' delays do not
@@ -1091,16 +1123,17 @@ Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
 * A ``CTRL`` write changes the field at an ``s_axil_aclk`` edge, which is
-  also a ``clk`` edge. A line start taken at that same edge samples the old
-  value, and so does every pixel of that line. The next line start takes the
-  new value.
+  also a ``clk`` edge. A line whose start bin the input port takes at that
+  edge or later takes the new value, with every pixel of that line, and a
+  line whose start the port took earlier keeps the old value (section Line
+  framing).
 * A line cut short keeps its own threshold for its real pixels and its pads,
   and the line that cut it uses its own, even when it starts before the cut
   line's depth 0 has reached egress (a cut at bin 513).
-* A reset of the register domain alone sets the field to 0. The open line
-  keeps the value it sampled, and the next line start samples 0. A line
-  start taken at the edge at which the reset clears the field samples the
-  old value.
+* A reset of the register domain alone sets the field to 0 at the edge at
+  which its third synchronizer stage falls. A line whose start bin the port
+  took before that edge keeps the value it sampled, and a line whose start
+  the port takes at that edge or later samples 0.
 * A reset of the core alone clears the two core copies with the pixels in
   flight. ``CTRL`` keeps its value, and the next line start samples it.
 
@@ -1988,8 +2021,8 @@ Release 4.0 adds a product for twice the imaging depth,
 ``psoct_engine_150_deep``: the top module ``psoct_engine_deep`` takes A-lines
 of 2,048 bins, 1,024 for each input polarization state, and gives 1,024 depth
 pixels per line, one every four cycles. A line needs 1,024 cycles to buffer
-the first state and 4,096 pixel cycles, 5,120 in all, against a line budget
-of 6,000 cycles (25 kHz at 150 MHz), so the pixel rate stays at about 29 M
+the first state and 4,096 pixel cycles, 5,122 back to back in steady state
+with the start's wait, against a line budget of 6,000 cycles (25 kHz at 150 MHz), so the pixel rate stays at about 29 M
 pixels a second. The demux buffer and the four history SRAMs become
 RM_IHPSG13_1P_1024x64_c2_bm_bist macros (784.48 x 336.46 um, against
 191.34 um for the 512x64), and the calibration rows stay 512x64 with 512

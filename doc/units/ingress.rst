@@ -25,8 +25,8 @@ when one of these holds:
      - Action
    * - line start
      - no second-state read is still in the issue pipeline
-     - samples ``cfg_enable`` and ``cfg_gain_shift`` with the angle into the
-       line register, writes bin 0 if enabled, counts an early start if a
+     - copies the entry's start tag and the angle into the line register,
+       writes bin 0 if the tag's enable is set, counts an early start if a
        line was open
    * - no line open
      - always
@@ -41,9 +41,17 @@ when one of these holds:
      - no pads are pending, the pacing counter is zero and a credit is left
      - read at address z and issued as pixel z
 
-The configuration inputs come from the register file, whose clock is
-synchronous with ``clk``, so they are sampled directly. A register write
-reaches only lines that start after it.
+Each entry also holds a start tag, which is ``cfg_enable``,
+``cfg_gain_shift``, ``cfg_uniformity_min`` and ``cfg_axis_negate`` as they
+stand in the cycle after the port takes the beat. An entry that took a beat
+at the last edge passes the cfg inputs straight through and holds them at the
+next edge, so a line start keeps the configuration of its arrival however
+long it waits at the head. For example, with the output held, the last bin of
+a line can wait at the head for a credit while the next line's start sits in
+the spare entry, and a ``CTRL`` write meanwhile does not reach that next
+line. The tag registers sit behind two clock gates that open only for an
+entry that holds a line start. The cfg inputs come from the register file,
+whose clock is synchronous with ``clk``, so they are sampled directly.
 
 Issue pipeline
 --------------
@@ -168,6 +176,15 @@ opens in the cycles in which its registers load.
      - head kept and spare empty
      - spare entry
      - 74
+   * - ``u_skid.u_head_tag_gate``
+     - a start moves from the spare entry to the head, or a fresh head holds
+       a start and stays
+     - head start tag
+     - 14
+   * - ``u_skid.u_spare_tag_gate``
+     - a fresh spare entry holds a start
+     - spare start tag
+     - 14
    * - ``u_bin_index_gate``
      - ``do_start`` or ``do_advance``
      - bin counter
@@ -201,14 +218,15 @@ opens in the cycles in which its registers load.
      - wrapper read register
      - 64
 
-The held bin loads at a line start only if ``cfg_enable`` is set. Because
-``cfg_enable`` comes from ``s_axil_aclk``, it stays as an enable inside the
-gate and never reaches the gate's latch. The dropped-line counter keeps it
-the same way inside ``u_count_gate``, as the counters keep their saturation.
-The copies of ``CTRL`` and the counters are ends of transfers between the
-clocks, which are timed as ordinary paths of the synchronous pair, gated or
-not. The ready register and the valid flags follow ``s_axis_tvalid`` and
-stay ungated. The demux buffer's enable, write and address registers,
+The held bin loads at a line start only if the start tag's enable is set.
+Because a fresh entry's tag comes straight from ``cfg_enable`` on
+``s_axil_aclk``, it stays as an enable inside the gate and never reaches the
+gate's latch. The dropped-line counter keeps it the same way inside
+``u_count_gate``, as the counters keep their saturation. The start tags, the
+framer's registers that read them, the copies of ``CTRL`` and the counters
+are ends of transfers between the clocks, which are timed as ordinary paths
+of the synchronous pair, gated or not. The ready register, the valid flags
+and the two fresh flags follow ``s_axis_tvalid`` and stay ungated. The demux buffer's enable, write and address registers,
 the issue flags and the credits load in every cycle.
 
 Size
@@ -226,10 +244,9 @@ Unit test
 ``tests/unit/ingress_tb.sv`` keeps its own line-framing reference, fed with
 every beat that the port takes, and checks every pixel (flags, depth and J),
 the issue register at each depth 0, the ``line_load`` spacing, the pixel
-spacing, the credit limit, the status flags and the counters. Its scenarios
-are back-to-back lines, random input gaps, credit starvation, early starts
-before and after bin 512 with their pads, extra bins, bins before the first
-line start, disabled lines and restart, resets in the middle of traffic, and
-the three error counters running into saturation.
-The register inputs change at random while lines are open, after the framer
-has taken the last line start. The run commands are in ``tools/``.
+spacing, the credit limit, the status flags and the counters. The cfg inputs
+change at random edges, and directed scenarios hold a start behind a bin
+without a credit and behind a cut line's pads while they change, and change
+them at the port's edge of a start and one edge later. *Verification plan*,
+section Ingress unit bench, lists the scenarios. The run commands are in
+``tools/``.
