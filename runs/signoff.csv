@@ -19,7 +19,7 @@ psoct_engine_150,bench_pixel_cycles,4
 psoct_engine_150,cell_area_um2,1.17505e+06
 psoct_engine_150,core_area_um2,4.57712e+06
 psoct_engine_150,die_area_um2,4.61774e+06
-psoct_engine_150,excepted_endpoints,1382
+psoct_engine_150,excepted_endpoints,1386
 psoct_engine_150,exceptions,8
 psoct_engine_150,hold_slack_ns,0.108192
 psoct_engine_150,max_delays_ns,26
@@ -28,13 +28,13 @@ psoct_engine_150,power_mw,79.162
 psoct_engine_150,setup_slack_ns,0.057512
 psoct_engine_150,synth_cells,70034
 psoct_engine_150,timed_endpoints,28391
-psoct_engine_150,wire_length_um,3.56725e+06
+psoct_engine_150,wire_length_um,3.46562e+06
 psoct_engine_150_compact,bench_line_cycles,2560.4
 psoct_engine_150_compact,bench_pixel_cycles,4
 psoct_engine_150_compact,cell_area_um2,1.16258e+06
 psoct_engine_150_compact,core_area_um2,3.65417e+06
 psoct_engine_150_compact,die_area_um2,3.69055e+06
-psoct_engine_150_compact,excepted_endpoints,1382
+psoct_engine_150_compact,excepted_endpoints,1386
 psoct_engine_150_compact,exceptions,8
 psoct_engine_150_compact,hold_slack_ns,0.103663
 psoct_engine_150_compact,max_delays_ns,26
@@ -43,13 +43,13 @@ psoct_engine_150_compact,power_mw,78.2271
 psoct_engine_150_compact,setup_slack_ns,0.07107
 psoct_engine_150_compact,synth_cells,70034
 psoct_engine_150_compact,timed_endpoints,28391
-psoct_engine_150_compact,wire_length_um,3.36905e+06
+psoct_engine_150_compact,wire_length_um,3.38933e+06
 psoct_engine_150_deep,bench_line_cycles,5120.8
 psoct_engine_150_deep,bench_pixel_cycles,4
 psoct_engine_150_deep,cell_area_um2,1.1985e+06
 psoct_engine_150_deep,core_area_um2,5.80414e+06
 psoct_engine_150_deep,die_area_um2,5.84985e+06
-psoct_engine_150_deep,excepted_endpoints,2002
+psoct_engine_150_deep,excepted_endpoints,2006
 psoct_engine_150_deep,exceptions,18
 psoct_engine_150_deep,hold_slack_ns,0.094596
 psoct_engine_150_deep,max_delays_ns,26
@@ -59,7 +59,7 @@ psoct_engine_150_deep,power_mw,85.3561
 psoct_engine_150_deep,setup_slack_ns,0.072394
 psoct_engine_150_deep,synth_cells,70494
 psoct_engine_150_deep,timed_endpoints,28581
-psoct_engine_150_deep,wire_length_um,3.62445e+06
+psoct_engine_150_deep,wire_length_um,3.50072e+06
 psoct_engine_150_eco1,bench_line_cycles,2560.4
 psoct_engine_150_eco1,bench_pixel_cycles,4
 psoct_engine_150_eco1,cell_area_um2,1.16479e+06
@@ -81,7 +81,7 @@ psoct_engine_150_lp,bench_pixel_cycles,4
 psoct_engine_150_lp,cell_area_um2,1.17505e+06
 psoct_engine_150_lp,core_area_um2,4.57712e+06
 psoct_engine_150_lp,die_area_um2,4.61774e+06
-psoct_engine_150_lp,excepted_endpoints,1382
+psoct_engine_150_lp,excepted_endpoints,1386
 psoct_engine_150_lp,exceptions,8
 psoct_engine_150_lp,hold_slack_ns,0.108192
 psoct_engine_150_lp,max_delays_ns,26
@@ -90,7 +90,7 @@ psoct_engine_150_lp,power_mw,79.162
 psoct_engine_150_lp,setup_slack_ns,0.057512
 psoct_engine_150_lp,synth_cells,70034
 psoct_engine_150_lp,timed_endpoints,28391
-psoct_engine_150_lp,wire_length_um,3.56725e+06
+psoct_engine_150_lp,wire_length_um,3.46562e+06
 psoct_engine_eco1,bench_line_cycles,2560.4
 psoct_engine_eco1,bench_pixel_cycles,4
 psoct_engine_eco1,cell_area_um2,1.06714e+06
