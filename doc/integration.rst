@@ -13,15 +13,52 @@ described in *psoct_engine interface*, and the clocking and floorplan in
 *psoct_engine specification*. These notes cover what the top needs to place
 the block, feed it, fill it and time against its views.
 
-The figures below come from the views of release 2.2, written by ``make
-views`` on the build of its clean ``make signoff`` (run R4 of the
-run record *Release 2.2: power of the 150 MHz grade*), unless another
-release is named. The density
-table comes from the views of the run record *Sign-off of the frozen RTL*
-(commit fed94d9).
-Those of releases 1.1 to 2.0 differ by at most 0.5 point (Metal1 25.27% in
-release 2.0 against 25.00%, Metal5 6.34% against 6.40%), and no rule changes
-side.
+The figures below come from the views of release 4.1, written by ``make
+views`` on the build of its clean ``make signoff`` (run R10 of the run record
+*Release 4.1: the line start's CTRL sample and the clock pins' skew*), unless
+another release is named. The density table comes from the views of the run
+record *Sign-off of the frozen RTL* (commit fed94d9). Those of releases 1.1 to
+2.0 differ by at most 0.5 point (Metal1 25.27% in release 2.0 against
+25.00%, Metal5 6.34% against 6.40%), and no rule changes side.
+
+Release 4.1
+-----------
+
+Release 4.1 rebuilds the three products with a repair of the line start's
+``CTRL`` sample and a margin for skew between the two clock pins. For the
+top it changes the following.
+
+* A line now takes ``CTRL`` as it stands in the cycle after the port takes
+  its start bin, however long the bin waits inside the block (*psoct_engine
+  interface*, section Where requests meet). Software that writes ``CTRL``
+  while the output is held no longer changes or drops a line that has
+  started.
+* The two clock pins may be up to 0.15 ns apart either way (section Clocks,
+  with the skew that each layout takes). The top balances them as one pair,
+  not each to its own row of the insertion-delay table.
+* Every layout is new: the GDS, netlist and every view change, while the
+  outlines, the pins and their shapes, the pin order files and the supply
+  straps stay as they were (``make check-pins-release`` for each layout).
+
+==========================================  =====================  =====================  =====================
+Figure                                      Release 2.2's          Compact                Deep-range
+==========================================  =====================  =====================  =====================
+Power, sustained workload, typical          78.40 mW, 65.3 mA      78.11 mW, 65.1 mA      83.80 mW, 69.8 mA
+Static drop, every strap fed at both ends   0.50% (6.0 mV)         0.43% (5.2 mV)         0.54% (6.5 mV)
+``clk`` insertion delay, slow               0.568 to 2.428 ns      0.931 to 2.158 ns      0.822 to 2.516 ns
+``clk`` insertion delay, fast               0.280 to 1.099 ns      0.428 to 0.948 ns      0.365 to 1.094 ns
+``s_axil_aclk`` insertion delay, slow       2.436 to 2.497 ns      2.125 to 2.168 ns      2.591 to 2.655 ns
+``s_axil_aclk`` insertion delay, fast       1.051 to 1.075 ns      0.864 to 0.899 ns      1.063 to 1.100 ns
+SRAM clock lead, slow                       1.24 to 1.79 ns        0.96 to 1.10 ns        1.46 and 1.29 ns
+Worst port setup through the models, slow   +0.747 ns (input)      +0.716 ns              +0.788 ns
+                                                                   (``m_axis_tready``)    (``m_axis_tready``)
+Worst port hold through the models, fast    +0.123 ns (AXI4)       +0.099 ns (AXI4)       +0.111 ns (AXI4)
+Models against the block, every port path   within 15 ps           within 5 ps            within 11 ps
+==========================================  =====================  =====================  =====================
+
+The earliest ``clk`` arrival of each layout is an SRAM's clock pin, which
+leads the registers on purpose. The deep-range derivative's 1024x64 SRAMs
+stay on the plain tree, and only its two calibration rows lead.
 
 Release 4.0: deep-range derivative
 ----------------------------------
@@ -358,41 +395,76 @@ Clocks
 
 ``clk`` runs at 150 MHz (6.666 ns) and ``s_axil_aclk`` at 75 MHz
 (13.332 ns), 120 and 60 MHz in releases 1.0 to 1.2. The top's clock
-generator divides ``s_axil_aclk`` from ``clk``, and both must reach the block's pins with their rising edges aligned, because
-the two clocks are timed as one synchronous pair with no clock groups and the
-register file's transfers are single-cycle paths. Inside the block, the
-``s_axil_aclk`` tree is delayed at its root to match the ``clk`` tree at the
-registers that trade data between them, so aligned edges at the pins give
-aligned edges at those registers.
+generator divides ``s_axil_aclk`` from ``clk``. The two clocks are timed as
+one synchronous pair with no clock groups, and the register file's transfers
+are single-cycle paths, so the rising edges must reach the block's two clock
+pins together. Inside the block, the ``s_axil_aclk`` tree is delayed at its
+root to match the ``clk`` tree at the registers that trade data between
+them, so aligned edges at the pins give aligned edges at those registers.
+
+From release 4.1 the two pins may be up to 0.15 ns apart, either way, at
+every corner. The constraints give the transfers between the two clocks an
+inter-clock uncertainty 0.15 ns above each clock's own, and sign-off closed
+them with it (section Clocking and resets of *psoct_engine specification*
+derives the figure). The hand-off models have no path between the two
+clocks, so the top cannot check these transfers. ``make views-check``
+reports the skew that they take in each layout, the 0.15 ns plus the slack
+that sign-off left, from the block's timing through its views (run R10). A
+later ``s_axil_aclk`` pin takes from the hold of the transfers into the
+register file (``s_axil_rdata``) and from the setup of those out of it, and
+an earlier one the reverse.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - ``s_axil_aclk`` later than ``clk``, slow / fast
+     - ``s_axil_aclk`` earlier than ``clk``, slow / fast
+   * - release 2.2's (``psoct_engine_150``)
+     - 0.686 / 0.288 ns
+     - 1.189 / 0.393 ns
+   * - compact derivative
+     - 0.435 / 0.288 ns
+     - 1.316 / 0.457 ns
+   * - deep-range derivative
+     - 0.452 / 0.311 ns
+     - 1.347 / 0.452 ns
 
 The ``clk`` tree spans the whole strip, so both clocks reach the block's
 registers long after the pins. The timing models carry this insertion delay
 in two ways. Every arc to or from a register already contains it, and each
 clock pin has ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs that
-give the earliest and latest register, at the smallest input transition:
+give the earliest and latest register, at the smallest input transition
+(release 2.2's layout in release 4.1):
 
 ==================  ================  ================
 Clock pin           Slow (ns)         Fast (ns)
 ==================  ================  ================
-``clk``             0.756 to 2.389    0.377 to 1.053
-``s_axil_aclk``     2.278 to 2.314    0.932 to 0.965
+``clk``             0.568 to 2.428    0.280 to 1.099
+``s_axil_aclk``     2.436 to 2.497    1.051 to 1.075
 ==================  ================  ================
 
 The earliest ``clk`` sink is an SRAM's clock pin, which leads the registers
 on purpose (see *psoct_engine specification*, section 150 MHz grade). The
-registers themselves lie within the tree's skew of 0.24 ns below the latest
+registers themselves lie within the tree's skew of 0.23 ns below the latest
 arrival.
 
-The top's clock tree must treat the block's clock pins as sinks with this
-insertion delay, and reach them that much earlier than the neighbours'
-registers. A top that feeds the block's clock pins together with the
-neighbours' registers launches into the block an insertion delay early. Hold
-at the inputs would then miss by about that delay less the hold slack in the
-table of the views check, about 1.8 ns at the slow corner and 0.8 ns at the
-fast corner. The clock gates of release 1.1 put every gated register one gate
-and a subtree further from the pin (about 0.4 ns more at the slow corner than
-release 1.0), and release 2.0's tree with fewer levels took about 0.8 ns off
-again.
+The top's clock tree must treat the block's two clock pins as one pair of
+sinks with the insertion delay of ``clk``, drive them with aligned edges
+within the skew above, and reach them that much earlier than the
+neighbours' registers. It must not balance each pin to its own row of the
+table. The latest ``s_axil_aclk`` register is 69 ps later than the latest
+``clk`` register at the slow corner and 24 ps earlier at the fast corner, so
+a tree that followed the table pin by pin would put that much skew between
+the pins and spend the allowance above for nothing. The block's own timing
+already contains the difference. A top that feeds
+the block's clock pins together with the neighbours' registers launches into
+the block an insertion delay early. Hold at the inputs would then miss by
+about that delay less the hold slack in the table of the views check, about
+1.8 ns at the slow corner and 0.8 ns at the fast corner. The clock gates of
+release 1.1 put every gated register one gate and a subtree further from the
+pin (about 0.4 ns more at the slow corner than release 1.0), and release
+2.0's tree with fewer levels took about 0.8 ns off again.
 
 The models are written one corner at a time, from the functional constraints
 without their ``set_driving_cell`` lines, so that the fast model has its own

@@ -7,8 +7,11 @@ later release added a register field or cut power without changing the
 ports. Release 2.2 is the 150 MHz grade with its power cut and release 2.1's
 function folded into the sources, and release 3.0 puts the same netlist into
 a smaller strip. Release 4.0 adds the deep-range derivative, a top of its
-own for 2,048-bin lines, which the README and its run record describe. Main
-builds release 2.2's layout and release 3.0's compact derivative from one
+own for 2,048-bin lines. Release 4.1 repairs how a line start samples
+``CTRL`` in both tops and gives the transfers between the two clocks a
+margin for skew at the clock pins, in new layouts of all three products,
+which the README and its run record describe. Main builds the three layouts
+of release 4.1: release 2.2's layout and the compact derivative from one
 synthesis, and the deep-range derivative from its own. Every older release is rebuilt from its own
 commit, and the make targets and configurations that its section names exist
 at that commit, not on main.
@@ -28,20 +31,27 @@ the rebuild runs.
      - Clock
      - Run record
      - Rebuild
+   * - 4.1
+     - main (run R10 on 53ecba4)
+     - 150 MHz
+     - `Release 4.1: the line start's CTRL sample and the clock pins' skew <../runs/17-release-4.1-line-start.rst>`__
+     - ``make signoff`` builds the three layouts, the derivatives' in
+       ``build/compact/`` and ``build/deep/``. ``make views views-check``
+       follows for each ``LAYOUT``.
    * - 4.0
-     - main (run R9 on 9bafb6c)
+     - 9bafb6c (run R9)
      - 150 MHz
      - `Release 4.0: the deep-range derivative <../runs/16-release-4.0-deep.rst>`__
      - ``make signoff`` builds the three layouts, the derivative's in
        ``build/deep/``. ``make views views-check LAYOUT=deep`` follows.
    * - 3.0
-     - main (run R6 on b27d42f)
+     - b27d42f (run R6)
      - 150 MHz
      - `Release 3.0: the compact derivative <../runs/15-release-3.0-compact.rst>`__
      - ``make signoff`` builds both layouts, the derivative's in
        ``build/compact/``. ``make views views-check LAYOUT=compact`` follows.
    * - 2.2
-     - main (run R4 on 4956cca, run R5 on 6051156)
+     - 4956cca (run R4), 6051156 (run R5)
      - 150 MHz
      - `Release 2.2: power of the 150 MHz grade <../runs/13-release-2.2-power.rst>`__
        and `Release 2.2 at the 150 MHz grade's limits <../runs/14-release-2.2-grade-limits.rst>`__
@@ -74,6 +84,22 @@ the rebuild runs.
      - 120 MHz
      - `Release 1.0 <../runs/08-release-1.0.rst>`__
      - ``make signoff``, ``make views views-check``
+
+Release 4.1
+-----------
+
+Release 4.1 rebuilds the three products with two changes. A line start now
+takes ``CTRL`` as it stands in the cycle after the port takes its start bin,
+from a start tag that each entry of ingress's input buffer holds, where it
+took ``CTRL`` when ingress took the bin from that buffer, which could be any
+number of cycles later. The transfers between ``clk`` and ``s_axil_aclk``
+are closed for 0.15 ns of skew between the two clock pins either way. The
+run record *Release 4.1: the line start's CTRL sample and the clock pins'
+skew* gives the cause, the fix, the figures before and after, and the
+verdicts, and the README's table gives the figures of run R10 (``make
+signoff`` on a clean checkout of 53ecba4). No ECO or metal-change script was
+written for release 4.1: the layouts were built anew, and release 2.1's metal
+ECO runs at c0d6e54.
 
 Targets and results of the 150 MHz grade
 ----------------------------------------
@@ -598,11 +624,10 @@ folder, ``make signoff`` ended ``SIGNOFF PASS`` with all own checks passing,
 10 ps of the block at every port), and ``signoff run
 signoff/psoct_engine.toml --release`` ended ``SIGNOFF PASS`` (29 passed).
 
-Open in both layouts
---------------------
+Open on main
+------------
 
-These items stay open on main for release 2.2's layout and the compact
-derivative alike. Those that the project's own checks measure are listed in
+These items stay open on main for release 4.1's layouts. Those that the project's own checks measure are listed in
 ``signoff/pending``.
 
 * The kit's extra DRC rule sets are left out of a release of this size, as
@@ -624,7 +649,8 @@ derivative alike. Those that the project's own checks measure are listed in
   ``u_recur``, went with the operand select that it mutated, and its case
   left ``make formal-mutants``.
 * The locked ``cells`` of 62,000, the same in the 150 MHz limits, is below
-  the synthesized 69,351 of release 2.2 (68,368 in release 2.0). The size
+  the synthesized 70,033 of release 4.1 (69,351 in release 2.2, 68,368 in
+  release 2.0). The size
   check's ceiling holds, and the specification derives the corrected planned
   size.
 * The final netlist reaches the RTL through a chain of proofs. The sign-off
@@ -649,5 +675,15 @@ derivative alike. Those that the project's own checks measure are listed in
   netlist's flip-flops at 0, not at random, so no run on the netlist can
   show it (section Reset runs from random
   start states of the *Verification plan*).
+* Global route of release 2.2's layout and of the compact derivative in
+  release 4.1 ended with one gcell edge over its derated capacity, with free
+  tracks left on it, and detailed routing finished with no violation. The
+  deep-range derivative's ended with none.
+* The record rows of release 4.1 renew only the figures that moved out of
+  their band (wire length and the exceptions' figures); the others are
+  release 4.0's, within 2% of release 4.1's.
+* The compact derivative's SRAM clocks lead its registers by 0.96 to
+  1.10 ns in release 4.1, under the 1.2 ns aim of the flow and over its
+  0.85 ns floor. Sign-off's setup into the read registers holds.
 
 The block is one level, so no flat timing across a hierarchy is needed.

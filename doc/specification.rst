@@ -2050,10 +2050,12 @@ simulation; a chip takes the blocks as netlists, where the names differ.
 
 At 512 depths the RTL synthesizes to release 2.2's netlist byte for byte
 (compared with ``cmp`` against the netlist of run R6), so release 2.2's layout
-and the compact derivative keep their layouts and record rows. CI proves the
-parameterized RTL at 512 depths equal to the RTL frozen at a6b4031, register
-by register (``make equiv-rtl-frozen``), and a copy with a changed ``ID``
-fails that proof.
+and the compact derivative kept their layouts and record rows in release
+4.0. Its CI proved the parameterized RTL at 512 depths equal to the RTL frozen
+at a6b4031, register by register (``make equiv-rtl-frozen``), and a copy with
+a changed ``ID`` failed that proof. Release 4.1's repair of the line start
+changes both tops, and the same target now holds the RTL to release 4.1's
+(7b0bf51).
 
 What the line length changes for a user is listed in *psoct_engine
 interface*, section Deep-range derivative: bins per line, the two states,

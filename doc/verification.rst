@@ -1358,9 +1358,11 @@ they are for the two 1,024-bin products.
   Changing it left both synthesized netlists byte for byte as they were.
 * The unit benches of ingress, the averaging network and egress also run at
   1,024 depths (``make unit``), with line starts at bins 1,023 and 2,000.
-* ``make equiv-rtl-frozen`` proves the parameterized RTL at 512 depths equal
-  to the RTL frozen at a6b4031, register by register, and a copy with a
-  changed ``ID`` must fail it. Both run in CI.
+* ``make equiv-rtl-frozen`` proves the RTL at 512 depths equal to a frozen
+  RTL, register by register, and a copy with a changed ``ID`` must fail it.
+  Both run in CI. In release 4.0 the frozen RTL was release 2.2's
+  (a6b4031). Release 4.1 changes ingress on purpose, so the target now
+  takes release 4.1's RTL (7b0bf51) and guards it against later commits.
 
 From sign-off's ``design``, ``bench``, ``coverage`` and ``mutants`` of
 ``psoct_engine_150_deep`` in run R9 (``make signoff`` on a clean checkout of
