@@ -14,3 +14,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,note
 14-release-2.2-grade-limits,6051156,signoff,0.058,0,0.108,0,0,86564,1175049,release 2.2's layout at the 150 MHz grade's limits: SIGNOFF PASS psoct_engine_150 (30 passed) in make signoff and --release; psoct_engine_150_lp OPEN with its 74 mW goal alone
 15-release-3.0-compact,b27d42f,signoff,0.071,0,0.104,0,0,85656,1162579,"compact derivative 3,843.84 x 960.12 um (79.9% of the grade's die): SIGNOFF PASS psoct_engine_150_compact (30 passed) in make signoff and --release; 78.23 mW; 3.369 m of wire; release 2.2's layout SIGNOFF PASS psoct_engine_150 in the same run"
 16-release-4.0-deep,9bafb6c,signoff,0.072,0,0.095,1,0,87707,1198502,"deep-range derivative 4,821.12 x 1,213.38 um (2,048-bin lines; five 1024x64 SRAMs on a two-cycle read): SIGNOFF PASS psoct_engine_150_deep (30 passed) in make signoff; 85.36 mW against 85.5; 3.624 m of wire; one Metal2 gcell edge over derated capacity at global route; release 2.2 and compact layouts with the figures and pictures of run 15"
+17-release-4.1-line-start,53ecba4,signoff,0.075,0,0.105,1,0,85423,1169470,"release 4.1: line start takes CTRL in the cycle after the port takes its start bin (start tags in the skid buffer); 0.15 ns of clock-pin skew in the inter-clock constraints; three layouts rebuilt: SIGNOFF PASS psoct_engine_150, _compact and _deep with --release after the record rows were renewed; 78.40 / 78.11 / 83.80 mW"
