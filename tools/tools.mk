@@ -174,10 +174,12 @@ equiv-layout-case: $(EQ_GOLDEN) $(EQ_NETLIST)
 	grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(EQ_DIR)-case/eqcheck.log
 
 # The RTL at 512 depths against the RTL that release 4.1's layouts were built from (FROZEN_COMMIT),
-# register by register, so that no later commit changes the signed-off design unnoticed. The frozen
-# RTL is the reference, and the candidate is the parameterized RTL as generic gates from the
-# synthesis front end, before any optimisation, because the checker reads word-level cells on the reference side only. The frozen
-# sources come from git at run time, and a missing git or commit stops the target.
+# register by register, so that no later commit changes the signed-off design unnoticed. Both sides
+# are generic gates from the synthesis front end, before any optimisation, with every register kept.
+# Against a word-level reference of the same RTL the averaging network's coherent sums stayed
+# undecided after 900 s; from the same front end on both sides the proof takes seconds. The
+# reference step still writes the SRAM boxes. The frozen sources come from git at run time, and a
+# missing git or commit stops the target.
 FROZEN_COMMIT ?= 7b0bf51
 FROZEN_RTL ?= rtl
 FROZEN_NAME ?= rtl_frozen
@@ -198,11 +200,16 @@ equiv-rtl-frozen:
 	    -o $(FROZEN_DIR)/in/frozen.v \
 	    $$(python3 -c 'import json; print(" ".join(json.load(open("design_150.json"))["files"]))') \
 	    > $(FROZEN_DIR)/frozen_ref.log 2>&1 || { tail -5 $(FROZEN_DIR)/frozen_ref.log; exit 1; }
+	TMPDIR=/tmp SYNTH_THREADS=$(FROZEN_THREADS) gatesyn tools/rtl_gates.tcl $(FROZEN_DIR)/in/frozen.gates.v \
+	    psoct_engine $(FROZEN_DIR)/frozen/rtl $$(python3 -c 'import json, sys; folder = sys.argv[1]; \
+	    print(" ".join(folder + "/" + name for name in json.load(open(folder + "/design_150.json"))["files"]))' \
+	    $(FROZEN_DIR)/frozen) \
+	    > $(FROZEN_DIR)/frozen_gates.log 2>&1 || { tail -5 $(FROZEN_DIR)/frozen_gates.log; exit 1; }
 	TMPDIR=/tmp SYNTH_THREADS=$(FROZEN_THREADS) gatesyn tools/rtl_gates.tcl $(FROZEN_DIR)/in/rtl.gates.v \
 	    psoct_engine $(FROZEN_RTL) $(patsubst rtl/%,$(FROZEN_RTL)/%,$(RTL_FILES)) \
 	    > $(FROZEN_DIR)/rtl_gates.log 2>&1 || { tail -5 $(FROZEN_DIR)/rtl_gates.log; exit 1; }
 	@{ echo "input_paths:"; \
-	  echo "  - ['in/frozen.v', 'in/frozen.v.boxes']"; \
+	  echo "  - ['in/frozen.gates.v', 'in/frozen.v.boxes']"; \
 	  echo "  - ['in/rtl.gates.v', 'in/frozen.v.boxes']"; \
 	  echo "verilog_design1_top: 'psoct_engine'"; \
 	  echo "verilog_design2_top: 'psoct_engine'"; \
