@@ -51,7 +51,7 @@ mean from idle. Back to back, a line takes 2,561 cycles in steady state
 (5,122 deep). In run R10 itself every sign-off run failed its record check
 alone, because the new layouts moved the wire length and the excepted
 endpoints out of their recorded bands. Those rows were renewed on that build
-(d4d0941), and `signoff run signoff/NAME.toml --release` on the same build
+(ecaec4f), and `signoff run signoff/NAME.toml --release` on the same build
 then ended `SIGNOFF PASS` for the three layouts. Later commits change
 documents only.
 Earlier releases, their figures and their rebuild are in [psoct_engine
