@@ -319,7 +319,7 @@ Closed in release 3.0:
   placement
 
 Nothing of the derivative's own stayed open beyond the two points below.
-The items under `Open in both layouts`_ concern it as well.
+The items under `Open on main`_ concern it as well.
 
 * Free placement leaves egress in the band under the western history pair,
   about 1.9 mm from its output pins, and the recursion west of the
