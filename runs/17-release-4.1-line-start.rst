@@ -200,3 +200,9 @@ through the views equal sign-off's.
 top, on the same seeds as before the repair (8, 16, 19, 27, 29, 35 and 44 in
 most benches), so the repair neither caused nor cured that open item
 (*Verification plan*, section Reset runs from random start states).
+
+CI (``.ci/run`` with an empty HOME on a clean clone) failed once at an
+earlier commit of this release, on ``make equiv-rtl-frozen``, whose proof
+against a word-level reference of release 4.1's RTL ran out of its 900 s.
+With both sides taken from the synthesis front end's generic gates, CI passed
+at f1151e6 in 23 min 12 s.
