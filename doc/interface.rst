@@ -134,22 +134,26 @@ Input stream
 
 A line is 1,024 bins. The first bin has ``s_axis_tuser[0]`` set and carries
 the catheter angle in ``s_axis_tuser[9:1]``. The user bits of the other bins
-are ignored except bit 0. Bins 0 to 511 are taken at one per cycle, and bins
-512 to 1,023 at one per ``PIXEL_CYCLES`` cycles (4).
+are ignored except bit 0. Bins 0 to 511 are taken at one per cycle, except
+that bins 1 and 2 of a line wait up to ``PIXEL_CYCLES`` + 1 cycles in all (6
+in ``psoct_engine_deep``) while its start bin waits inside the block behind
+the last bin of the line before. Bins 512 to 1,023 are taken at one per
+``PIXEL_CYCLES`` cycles (4), and the next line's start bin follows the last
+of them at that interval too.
 
 With the input always valid and the output always ready, back-to-back lines
 take 2,561 cycles each in steady state at ``PIXEL_CYCLES`` 4 (3,072 at 5 and
 3,583 at 6), and the first line from idle takes 2,556 (3,066 and 3,576).
-Every line start after the first waits ``PIXEL_CYCLES`` + 1 cycles behind the
-last bin of the line before, while that bin's pixel interval runs out and
-its read leaves the issue pipeline. These figures come from the ingress unit
-bench (*Verification plan*, section Ingress unit bench).
+These figures, and the port's stall in each line's first state, come from
+the ingress unit bench (*Verification plan*, section Ingress unit bench).
 
 ``s_axis_tready`` falls when a second-state bin finds no credit for the
 output FIFO, and the bin behind it waits too. First-state bins need no
-credit. While a cut line is padded, the next line's first state is taken and
-its bin 512 waits until the last pad has gone. ``s_axis_tready`` is also low
-while the core is in reset.
+credit. While a cut line is padded, the port takes the next line's first
+state and its bins 512 and 513, which wait in the input buffer, and it takes
+bin 514 once ingress has issued the last pad, one pass through the units
+before that pad leaves the block. ``s_axis_tready`` is also low while the
+core is in reset.
 
 Output stream
 -------------
@@ -337,11 +341,11 @@ register reset in the middle of a commit leaves the core to finish or drop
 it on its own, and no response is given to the access. In the first cycle
 after a reset ends, an access is taken as soon as the port shows ready.
 After ``rst_n`` rises, an access to a core resource answers OKAY if its
-address is taken at or after the first ``clk`` edge that sees ``rst_n``
-high, and SLVERR if earlier. ``CTRL`` clears like a write of 0x00000600 at
-the edge at which the third synchronizer stage of ``s_axil_aresetn`` falls,
-so a line whose start bin the port takes at that edge or later runs with
-``ENABLE`` at 0 and is dropped.
+address (for a write, the later of AW and W) is taken at or after the first
+``clk`` edge that sees ``rst_n`` high, and SLVERR if earlier. ``CTRL``
+clears like a write of 0x00000600 at the edge at which the third
+synchronizer stage of ``s_axil_aresetn`` falls, so a line whose start bin the
+port takes at that edge or later runs with ``ENABLE`` at 0 and is dropped.
 
 Test ports
 ----------
@@ -371,7 +375,7 @@ depth. The two blocks differ only where the line length enters, as follows.
      - 1,024, then 1,024
    * - Line back to back at ``PIXEL_CYCLES`` = 4, steady state
      - 2,561 cycles
-     - 5,122 cycles (a line start waits 6 cycles)
+     - 5,122 cycles (bins 1 and 2 wait 6 cycles in all)
    * - Line period at 150 MHz, A-line rate
      - 3,000 cycles, 50 kHz
      - 6,000 cycles, 25 kHz

@@ -90,14 +90,14 @@ Release 4.1
 
 Release 4.1 rebuilds the three products with two changes. A line start now
 takes ``CTRL`` as it stands in the cycle after the port takes its start bin,
-from a start tag that each entry of ingress's input buffer holds, where it
-took ``CTRL`` when ingress took the bin from that buffer, which could be any
-number of cycles later. The transfers between ``clk`` and ``s_axil_aclk``
-are closed for 0.15 ns of skew between the two clock pins either way. The
-run record *Release 4.1: the line start's CTRL sample and the clock pins'
-skew* gives the cause, the fix, the figures before and after, and the
-verdicts, and the README's table gives the figures of run R10 (``make
-signoff`` on a clean checkout of 53ecba4). No ECO or metal-change script was
+from a start tag that each entry of ingress's input buffer holds. Before, a
+line took ``CTRL`` when ingress took its start bin from that buffer, which
+could be any number of cycles later. The transfers between ``clk`` and
+``s_axil_aclk`` are closed for 0.15 ns of skew between the two clock pins
+either way. The run record *Release 4.1: the line start's CTRL sample and
+the clock pins' skew* gives the cause, the fix, the figures before and
+after, and the verdicts, and the README's table gives the figures of run R10
+(``make signoff`` on a clean checkout of 53ecba4). No ECO or metal-change script was
 written for release 4.1: the layouts were built anew, and release 2.1's metal
 ECO runs at c0d6e54.
 

@@ -378,12 +378,11 @@ Throughput
 The first state enters at one bin per cycle (512 cycles) and the second at
 one bin per ``PIXEL_CYCLES`` cycles, about 512 + 512 x ``PIXEL_CYCLES``
 cycles of input. Back to back, with the output always ready, a line takes
-2,561 cycles in steady state at 4, 3,072 at 5 and 3,583 at 6, and the first
-line from idle takes 2,556 at 4. Every line start after the first waits
-``PIXEL_CYCLES`` + 1 cycles behind the last bin of the line before (the
-ingress unit bench, *Verification plan*). At 4 this fits the 3,000-cycle
-line period (50 kHz at 150 MHz, 40 kHz at 120 MHz), with 439 cycles to
-spare. The design works at every interval from 4 to 6, and the
+2,561 cycles in steady state at 4, 3,072 at 5 and 3,583 at 6, with the
+hold-off of its bins 1 and 2 at the port (*psoct_engine interface*, Input
+stream), and the first line from idle takes 2,556 at 4. At 4 this fits the
+3,000-cycle line period (50 kHz at 150 MHz, 40 kHz at 120 MHz), with 439
+cycles to spare. The design works at every interval from 4 to 6, and the
 multiplier schedules below use four slots, so intervals of 5 or 6 leave the
 extra slots idle.
 
@@ -2022,8 +2021,8 @@ Release 4.0 adds a product for twice the imaging depth,
 of 2,048 bins, 1,024 for each input polarization state, and gives 1,024 depth
 pixels per line, one every four cycles. A line needs 1,024 cycles to buffer
 the first state and 4,096 pixel cycles, 5,122 back to back in steady state
-with the start's wait, against a line budget of 6,000 cycles (25 kHz at 150 MHz), so the pixel rate stays at about 29 M
-pixels a second. The demux buffer and the four history SRAMs become
+with the hold-off of bins 1 and 2, against a line budget of 6,000 cycles
+(25 kHz at 150 MHz), so the pixel rate stays at about 29 M pixels a second. The demux buffer and the four history SRAMs become
 RM_IHPSG13_1P_1024x64_c2_bm_bist macros (784.48 x 336.46 um, against
 191.34 um for the 512x64), and the calibration rows stay 512x64 with 512
 angles. Everything else of the function is release 2.2's. The derivative has

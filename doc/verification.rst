@@ -1478,9 +1478,12 @@ the engine.
      - 5,122
      - 6 (0)
 
-The hold-off is the start's wait behind the last bin of the line before
-(the pacing counter) and its read in the issue pipeline; the first state
-then runs at one bin per cycle.
+The hold-off is the start bin's wait in the input buffer behind the last
+bin of the line before (the pacing counter) and its read in the issue
+pipeline. The port's stalls in the first state, which the bench prints too,
+equal it at every row: the port takes the start bin at the second state's
+interval and holds off the bins behind it, and the first state then runs at
+one bin per cycle.
 
 Known limits
 ------------

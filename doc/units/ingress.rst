@@ -129,8 +129,9 @@ line had issued pixels (the start came after bin 512), ingress sets a pad
 counter to the next depth and issues pads up to depth 511 at the pixel rate,
 each against a credit, with ``pix_pad`` = 1 and J = 0. The new line's first
 state is written meanwhile, because pads read nothing, but its bin 512 waits
-until the last pad has gone. If no pixel had been issued the cut line gives
-nothing.
+at the head of the input buffer until the last pad has been issued, and the
+port takes no bin after bin 513 until then. If no pixel had been issued the
+cut line gives nothing.
 
 .. list-table::
    :header-rows: 1
