@@ -135,11 +135,11 @@ Input stream
 A line is 1,024 bins. The first bin has ``s_axis_tuser[0]`` set and carries
 the catheter angle in ``s_axis_tuser[9:1]``. The user bits of the other bins
 are ignored except bit 0. Bins 0 to 511 are taken at one per cycle, except
-that bins 1 and 2 of a line wait up to ``PIXEL_CYCLES`` + 1 cycles in all (6
-in ``psoct_engine_deep``) while its start bin waits inside the block behind
-the last bin of the line before. Bins 512 to 1,023 are taken at one per
-``PIXEL_CYCLES`` cycles (4), and the next line's start bin follows the last
-of them at that interval too.
+that bins 1 and 2 of a line wait up to ``PIXEL_CYCLES`` + 1 cycles in all
+(``PIXEL_CYCLES`` + 2 in ``psoct_engine_deep``) while its start bin waits
+inside the block behind the last bin of the line before. Bins 512 to 1,023
+are taken at one per ``PIXEL_CYCLES`` cycles (4), and the next line's start
+bin follows the last of them at that interval too.
 
 With the input always valid and the output always ready, back-to-back lines
 take 2,561 cycles each in steady state at ``PIXEL_CYCLES`` 4 (3,072 at 5 and

@@ -1477,13 +1477,23 @@ the engine.
      - 5,116
      - 5,122
      - 6 (0)
+   * - 5, 1,024
+     - 6,138
+     - 6,145
+     - 7 (0)
+   * - 6, 1,024
+     - 7,160
+     - 7,168
+     - 8 (0)
 
-The hold-off is the start bin's wait in the input buffer behind the last
-bin of the line before (the pacing counter) and its read in the issue
-pipeline. The port's stalls in the first state, which the bench prints too,
-equal it at every row: the port takes the start bin at the second state's
-interval and holds off the bins behind it, and the first state then runs at
-one bin per cycle.
+The rows at 5 come from ``ingress-verilator`` with ``EDGE_CYCLES=5`` (and
+``EDGE_DEPTHS=1024`` for L = 1,024). The hold-off is the start bin's wait in
+the input buffer behind the last bin of the line before (the pacing counter)
+and its read in the issue pipeline, one cycle longer at L = 1,024, whose
+buffer read takes two cycles. The port's stalls in the first state, which
+the bench prints too, equal it at every row: the port takes the start bin at
+the second state's interval and holds off the bins behind it, and the first
+state then runs at one bin per cycle.
 
 Known limits
 ------------
