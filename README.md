@@ -54,7 +54,7 @@ endpoints out of their recorded bands. Those rows were renewed on that build
 (ecaec4f), and `signoff run signoff/NAME.toml --release` on the same build
 then ended `SIGNOFF PASS` for the three layouts. Later commits change
 documents and the set-up of the frozen-RTL proof only. CI (`.ci/run` with an
-empty HOME on a clean clone) passed at f1151e6 in 23 min 12 s.
+empty HOME on a clean clone) passed at f5bca84 in 24 min 57 s.
 Earlier releases, their figures and their rebuild are in [psoct_engine
 releases](doc/releases.rst).
 
